@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# wfp_shift.sdc             Scan shift mode constraints
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Every clock mux selects the test clock, and every reset synchronizer is
+# bypassed so that the tester drives each domain's reset from its port
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan enable is high for the whole shift, so only the chains are timed here
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# The test clock reaches the lane and ring domains through the core mux
+# output, so one clock times every register
+create_clock -name test_clk -period 40.0 [get_ports test_clk]
+
+set_clock_uncertainty -setup 0.80 [get_clocks test_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks test_clk]
+
+# ============================================================================
+# Derates and port environment
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set functional_clocks [get_ports {core_clk lane_clk* ring_clk test_clk}]
+set held_inputs       [get_ports {test_mode scan_en}]
+set timed_inputs      [all_inputs]
+foreach port [concat $functional_clocks $held_inputs] {
+    set timed_inputs [delete_from_list $timed_inputs $port]
+}
+
+set outside [at_mean_arrival test_clk]
+set_input_delay  {*}$outside -max 10.0 $timed_inputs
+set_input_delay  {*}$outside -min 0.0  $timed_inputs
+set_output_delay {*}$outside -max 10.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0  [all_outputs]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# The functional crossings keep their bounds here, named by pins, so that
+# no path between former domains is padded for hold on the test clock
+
+set gray_pins [get_pins g_lane*u_lane_fifo*stage1*/D]
+set word_pins [get_pins g_lane*u_lane_fifo*mem*/CLK]
+
+# Gray write pointers, lane to core
+set_max_delay 6.0 -ignore_clock_latency -to $gray_pins
+set_false_path -hold -to $gray_pins
+
+# FIFO words, lane to core, are read only after the pointer shows them written
+set_max_delay 6.0 -ignore_clock_latency -from $word_pins
+set_false_path -hold -from $word_pins
+
+# Ring request and acknowledge toggles into their synchronizers
+set toggle_pins [get_pins {u_req_sync.stage1*/D u_ack_sync.stage1*/D}]
+set_max_delay 6.0 -ignore_clock_latency -to $toggle_pins
+set_false_path -hold -to $toggle_pins
+
+# Request and read data are held while their toggle crosses
+set ring_clock_pins [get_pins u_ring_station.*/CLK]
+set bank_clock_pins [get_pins u_reg_bank.*/CLK]
+set ring_data_pins  [get_pins u_ring_station.*/D]
+set bank_data_pins  [get_pins u_reg_bank.*/D]
+set_max_delay 6.0 -ignore_clock_latency -from $ring_clock_pins -to $bank_data_pins
+set_false_path -hold -from $ring_clock_pins -to $bank_data_pins
+set_max_delay 6.0 -ignore_clock_latency -from $bank_clock_pins -to $ring_data_pins
+set_false_path -hold -from $bank_clock_pins -to $ring_data_pins
