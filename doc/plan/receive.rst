@@ -139,6 +139,10 @@ Output          Bits   Meaning
 ``lane_error``  4      with ``drop``, the lanes at fault
 ==============  =====  ======================================================
 
+The transmit header words carry all 16 bits, so bit 12 may be set in them. They
+are never checked for a marker inside the shot, and whenever the deskew discards
+a lane 3 marker it also discards the four words after it, whatever their bit 12.
+
 A lane skew is absorbed when the last marker reaches its head at most 15 core
 cycles (130.4 ns) after the first. The synchronizers add up to one core cycle of
 difference between lanes, so a skew of up to 12 words is always absorbed and a
@@ -180,7 +184,11 @@ After a drop every lane is flushed to its next marker, as follows:
 
 A missing marker or a dead lane therefore costs one shot, and the following shot
 is received. A shot that a lane sends short, so that its next marker falls inside
-the current shot, also costs the following shot on that lane.
+the current shot, also costs the following shot on that lane. A lane 3 marker
+that never reaches the deskew (a corrupted bit, or a FIFO emptied by a reset or
+an overflow) leaves its header words unprotected, and a header word with bit 12
+set is then taken for a marker. The shot is then aligned with its transmit words
+shifted, which is only detected if the shift leaves lane 3 short of words.
 
 Latency
 ~~~~~~~

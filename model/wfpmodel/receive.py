@@ -1,0 +1,293 @@
+# ----------------------------------------------------------------------------
+# receive.py                Shot-level model of lane receive
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------------
+
+CORE_NS         = 8.695
+LANE_NS         = 10.0
+LANES           = 4
+SHOT_WORDS      = (513, 513, 257, 257)
+WIDE_WORDS      = 257                  # words 0 to 256 are popped on all lanes
+LAST_INDEX      = 512
+HEADER_WORDS    = 4
+FIFO_WORDS      = 24
+OVERFLOW_FILL   = 21
+WINDOW_CYCLES   = 16
+GUARD_CYCLES    = 16
+MARKER          = 1 << 12
+SAMPLE_MASK     = 0xFFF
+
+# Cause names in drop events
+WINDOW          = "window"
+MARKER_INSIDE   = "marker"
+OVERFLOW        = "overflow"
+RESET           = "reset"
+
+
+class Uncertain(Exception):
+    """A decision fell within one core cycle of a timing limit."""
+
+
+def is_marker(word):
+    return bool(word & MARKER)
+
+
+# ----------------------------------------------------------------------------
+# Stream preparation
+# ----------------------------------------------------------------------------
+
+def timed(stream):
+    """Return [(time_ns, word)], giving plain words one lane cycle each."""
+    out = []
+    for position, item in enumerate(stream):
+        if isinstance(item, tuple):
+            out.append((float(item[0]), int(item[1]) & 0xFFFF))
+        else:
+            out.append((position * LANE_NS, int(item) & 0xFFFF))
+    return out
+
+
+def next_marker(lane, start):
+    for position in range(start, len(lane)):
+        if is_marker(lane[position][1]):
+            return position
+    return None
+
+
+def first_after(lane, start, time_ns):
+    position = start
+    while position < len(lane) and lane[position][0] <= time_ns:
+        position += 1
+    return position
+
+
+def past_marker(lane_number, lane, marker):
+    """Position after a discarded marker.
+
+    The transmit header words carry all 16 bits, so bit 12 may be set in them.
+    A discarded transmit marker takes its four header words with it, so that
+    none of them is taken for a marker later.
+    """
+    if lane_number == 3:
+        return min(marker + 1 + HEADER_WORDS, len(lane))
+    return marker + 1
+
+
+def discard_until(lane_number, lane, start, time_ns):
+    """Discard every word written up to time_ns, markers included."""
+    position = start
+    while position < len(lane) and lane[position][0] <= time_ns:
+        if is_marker(lane[position][1]):
+            position = past_marker(lane_number, lane, position)
+        else:
+            position += 1
+    return position
+
+
+def check(value, limit, strict):
+    """Compare value against limit, raising Uncertain within one core cycle."""
+    if abs(value - limit) < CORE_NS:
+        if strict:
+            raise Uncertain(f"{value:.1f} ns against {limit:.1f} ns")
+        return None
+    return value <= limit
+
+
+# ----------------------------------------------------------------------------
+# Shot assembly
+# ----------------------------------------------------------------------------
+
+def assemble(lanes, starts):
+    words = [
+        [lanes[lane][starts[lane] + k][1] for k in range(1, SHOT_WORDS[lane])]
+        for lane in range(LANES)
+    ]
+    tx = words[3]
+    return {
+        "starts":    tuple(starts),
+        "g0":        [w & SAMPLE_MASK for w in words[0]],
+        "g1":        [w & SAMPLE_MASK for w in words[1]],
+        "ir":        [w & SAMPLE_MASK for w in words[2]],
+        "tx_header": tx[:HEADER_WORDS],
+        "tx":        [w & SAMPLE_MASK for w in tx[HEADER_WORDS:]],
+        "irtx":      [(tx[k] << 16) | (words[2][k] & SAMPLE_MASK)
+                      for k in range(WIDE_WORDS - 1)],
+    }
+
+
+def needed_lanes(index):
+    return range(LANES) if index < WIDE_WORDS else range(2)
+
+
+# ----------------------------------------------------------------------------
+# One shot after alignment
+# ----------------------------------------------------------------------------
+
+def run_shot(lanes, starts, first_ns, resets, strict):
+    """Follow the pops of one aligned shot.
+
+    Returns (event, positions): event is None for a complete shot, else a
+    drop dictionary, and positions are where each lane resumes its search.
+    """
+    pop_ns = first_ns
+    popped = [starts[lane] + 1 for lane in range(LANES)]
+
+    for index in range(1, LAST_INDEX + 1):
+        needed = list(needed_lanes(index))
+        if any(popped[lane] >= len(lanes[lane]) for lane in needed):
+            return {"cause": "end", "lanes": 0, "index": index}, popped
+
+        arrival = {lane: lanes[lane][popped[lane]][0] for lane in needed}
+        ready_ns = max(max(arrival.values()), pop_ns + CORE_NS)
+
+        # Lane reset falling before this pop
+        for reset in resets:
+            lane, fall_ns = reset[0], reset[1]
+            if pop_ns < fall_ns + 2.5 * CORE_NS <= ready_ns:
+                positions = list(popped)
+                positions[lane] = first_after(lanes[lane], popped[lane], fall_ns)
+                return {"cause": RESET, "lanes": 1 << lane, "index": index,
+                        "after_first": True, "reset": reset}, positions
+
+        # Marker inside the shot, the transmit header words excepted
+        inside = [lane for lane in needed
+                  if is_marker(lanes[lane][popped[lane]][1])
+                  and not (lane == 3 and index <= HEADER_WORDS)]
+        marker_ns = min((arrival[lane] for lane in inside), default=None)
+
+        # Overflow: the time at which a lane first holds more than the limit
+        overflow_ns = None
+        overflowed = []
+        for lane in range(LANES):
+            limit_position = popped[lane] + OVERFLOW_FILL
+            if limit_position >= len(lanes[lane]):
+                continue
+            reach_ns = lanes[lane][limit_position][0]
+            if reach_ns < ready_ns:
+                if strict and ready_ns - reach_ns < 2 * CORE_NS:
+                    raise Uncertain(f"lane {lane} fill near {OVERFLOW_FILL} at word {index}")
+                if overflow_ns is None or reach_ns < overflow_ns:
+                    overflow_ns = reach_ns
+                overflowed.append(lane)
+
+        if overflow_ns is not None and (marker_ns is None or overflow_ns < marker_ns):
+            stalled = [lane for lane in needed if arrival[lane] > overflow_ns]
+            fault = stalled if stalled else overflowed
+            positions = list(popped)
+            for lane in overflowed:
+                positions[lane] = first_after(lanes[lane], popped[lane], overflow_ns)
+            return {"cause": OVERFLOW, "lanes": sum(1 << lane for lane in fault),
+                    "index": index, "after_first": True}, positions
+
+        if inside:
+            positions = list(popped)
+            for lane in inside:
+                positions[lane] = past_marker(lane, lanes[lane], positions[lane])
+            return {"cause": MARKER_INSIDE, "lanes": sum(1 << lane for lane in inside),
+                    "index": index, "after_first": True}, positions
+
+        pop_ns = ready_ns
+        for lane in needed:
+            popped[lane] += 1
+
+    return None, popped
+
+
+# ----------------------------------------------------------------------------
+# Alignment of the four lanes
+# ----------------------------------------------------------------------------
+
+def align(lane_streams, resets=(), strict=True):
+    """Align four lane streams into shots.
+
+    lane_streams holds four lists of words, or of (time_ns, word) pairs where
+    time_ns is the lane clock edge that writes the word into its FIFO. resets
+    holds (lane, fall_ns, rise_ns) for lane resets. With strict set, a decision
+    within one core cycle of a timing limit raises Uncertain.
+
+    Returns {"shots": [...], "drops": [...], "events": [...]}, events holding
+    both in order.
+    """
+    lanes = [timed(stream) for stream in lane_streams]
+    position = [0] * LANES
+    events = []
+    pending = sorted(resets, key=lambda item: item[1])
+
+    while True:
+        markers = [next_marker(lanes[lane], position[lane]) for lane in range(LANES)]
+        if all(marker is None for marker in markers):
+            break
+        open_ns = min(lanes[lane][markers[lane]][0]
+                      for lane in range(LANES) if markers[lane] is not None)
+
+        # Resets that fall before the window empty the lane's FIFO
+        for reset in [item for item in pending if item[1] <= open_ns]:
+            lane, fall_ns = reset[0], reset[1]
+            position[lane] = first_after(lanes[lane], position[lane], fall_ns)
+            pending.remove(reset)
+        markers = [next_marker(lanes[lane], position[lane]) for lane in range(LANES)]
+        if all(marker is None for marker in markers):
+            break
+        open_ns = min(lanes[lane][markers[lane]][0]
+                      for lane in range(LANES) if markers[lane] is not None)
+
+        window_ns = open_ns + (WINDOW_CYCLES - 1) * CORE_NS
+        in_window = []
+        for lane in range(LANES):
+            if markers[lane] is None:
+                in_window.append(False)
+                continue
+            inside = check(lanes[lane][markers[lane]][0], window_ns, strict)
+            in_window.append(bool(inside))
+
+        if not all(in_window):
+            fault = [lane for lane in range(LANES) if not in_window[lane]]
+            drop = {"cause": WINDOW, "lanes": sum(1 << lane for lane in fault),
+                    "after_first": False}
+            events.append(("drop", drop))
+            guard_ns = window_ns + GUARD_CYCLES * CORE_NS
+            for lane in range(LANES):
+                if in_window[lane]:
+                    position[lane] = past_marker(lane, lanes[lane], markers[lane])
+                else:
+                    if markers[lane] is not None and strict:
+                        check(lanes[lane][markers[lane]][0], guard_ns, strict)
+                    position[lane] = discard_until(lane, lanes[lane], position[lane],
+                                                   guard_ns)
+            continue
+
+        first_ns = max(lanes[lane][markers[lane]][0] for lane in range(LANES))
+        active = [item for item in pending if item[1] >= first_ns]
+        event, resume = run_shot(lanes, markers, first_ns, active, strict)
+        if event is None:
+            events.append(("shot", assemble(lanes, markers)))
+        elif event["cause"] == "end":
+            break
+        else:
+            if event["cause"] == RESET:
+                pending.remove(event.pop("reset"))
+            events.append(("drop", event))
+        position = resume
+
+    return {
+        "shots":  [item for kind, item in events if kind == "shot"],
+        "drops":  [item for kind, item in events if kind == "drop"],
+        "events": events,
+    }
+
+
+# ----------------------------------------------------------------------------
+# Stream builders for tests
+# ----------------------------------------------------------------------------
+
+def shot_words(lane, samples, header=None):
+    """Words of one shot on one lane: a marker, then samples (and header)."""
+    words = [MARKER]
+    if lane == 3:
+        words += list(header or [0] * HEADER_WORDS)
+    words += [s & SAMPLE_MASK for s in samples]
+    assert len(words) == SHOT_WORDS[lane]
+    return words
