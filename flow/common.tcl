@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# common.tcl                Loading and saving of flow stages
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+
+set_thread_count $thread_count
+set stage_start [clock milliseconds]
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc set_wire_values {} {
+  set_dont_use $::dont_use_cells
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal5
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Every stage after the floorplan starts from the database of the one before
+proc load_stage {previous {constraints 1}} {
+  read_libraries
+  read_db $::results_dir/$previous.odb
+  if {$constraints} {
+    read_sdc $::env(SDC_FILE)
+  }
+  set_wire_values
+}
+
+proc save_stage {name} {
+  write_db $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+  set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+  set log [open $::reports_dir/runtime.rpt a]
+  puts $log [format "%-14s %8.1f s  %s" $name $seconds [clock format [clock seconds] -format %H:%M:%S]]
+  close $log
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc core_box {} {
+  return [[ord::get_db_block] getCoreArea]
+}
+
+proc is_macro {inst} {
+  return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+}
+
+# Instance name as written in the netlist, without the escapes that the
+# database keeps before brackets
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# Macro inside a memory wrapper, found by its master type and instance name
+proc find_macro {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_macro $inst] && [string match "$wrapper.*" [plain_name $inst]]} {
+      return $inst
+    }
+  }
+  error "no macro inside $wrapper"
+}
+
+proc master_width {inst} {
+  return [microns [[$inst getMaster] getWidth]]
+}
+
+proc master_height {inst} {
+  return [microns [[$inst getMaster] getHeight]]
+}
+
+# Area of a row of macros and the halos that lie inside the core
+proc macro_row_area {wrappers open_sides} {
+  set width 0.0
+  set height 0.0
+  foreach wrapper $wrappers {
+    set macro [find_macro $wrapper]
+    set width [expr {$width + [master_width $macro]}]
+    set height [expr {max($height, [master_height $macro])}]
+  }
+  set width [expr {$width + ([llength $wrappers] - 1) * $::macro_gap + $open_sides * $::macro_halo}]
+  return [expr {$width * ($height + $::macro_halo)}]
+}

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# flow.mk                   Layout stages from floorplan to placement
+# ----------------------------------------------------------------------------
+
+TOOLS_MK       ?= tools/tools.mk
+include $(TOOLS_MK)
+
+# ----------------------------------------------------------------------------
+# Inputs and outputs
+# ----------------------------------------------------------------------------
+
+NETLIST        ?= build/synth/wfp.v
+SDC_FILE       ?= constraints/wfp_func.sdc
+RESULTS_DIR    ?= build
+REPORTS_DIR    ?= $(RESULTS_DIR)/reports
+LOG_DIR        ?= $(RESULTS_DIR)/logs
+
+# Placement leaves the scan enable free, so that it gets a buffer tree, and
+# holds the Gray pointer bits to 1 ns
+SCAN_EN_FREE   ?= 1
+GRAY_MAX_DELAY ?= 1.0
+
+export NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR SCAN_EN_FREE GRAY_MAX_DELAY
+
+FLOW_SCRIPTS   := flow/settings.tcl flow/common.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own, so any
+# stage can be run again alone
+LAYOUT_STAGES  := floorplan macros pins fence scan_swap grid global_place scan_stitch placed
+
+define layout_stage
+$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_SCRIPTS) $(SDC_FILE)
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
+
+.PHONY: $(1)
+$(1): $(RESULTS_DIR)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,macros,macros,$(RESULTS_DIR)/floorplan.odb))
+$(eval $(call layout_stage,pins,pins,$(RESULTS_DIR)/macros.odb))
+$(eval $(call layout_stage,fence,fence,$(RESULTS_DIR)/pins.odb))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(RESULTS_DIR)/fence.odb))
+$(eval $(call layout_stage,grid,grid,$(RESULTS_DIR)/scan_swap.odb))
+$(eval $(call layout_stage,global_place,global_place,$(RESULTS_DIR)/grid.odb))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(RESULTS_DIR)/global_place.odb))
+$(eval $(call layout_stage,placed,detail_place,$(RESULTS_DIR)/scan_stitch.odb))
+
+.PHONY: place
+place: placed

@@ -1,0 +1,209 @@
+# ----------------------------------------------------------------------------
+# settings.tcl              Layout settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design_name         wfp
+set kit_root            $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir            $kit_root/sg13g2_stdcell
+set sram_dir            $kit_root/sg13g2_sram
+
+set sram_masters {
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+set tech_lef            $cell_dir/lef/sg13g2_tech.lef
+set cell_lef            $cell_dir/lef/sg13g2_stdcell.lef
+set macro_lefs          [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
+
+# Slow corner, 1.08 V and 125 C
+set slow_libs           [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+set site_name           CoreSite
+set site_width          0.48
+set row_height          3.78
+set thread_count        4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilization  0.52
+set aspect_ratio        4.0
+set core_margin_x       4.80
+set core_margin_y       3.78
+
+# Routing tracks on the cells' grid; TopMetal2 gets none and stays free
+set track_layers {
+  Metal1     0.48  0.42  0.00  0.00
+  Metal2     0.48  0.42  0.00  0.00
+  Metal3     0.48  0.42  0.00  0.00
+  Metal4     0.48  0.42  0.00  0.00
+  Metal5     0.48  0.42  0.00  0.00
+  TopMetal1  3.28  3.28  1.64  1.64
+}
+
+set signal_layers       Metal2-TopMetal1
+set clock_layers        Metal4-TopMetal1
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_halo          20.0
+set macro_gap           4.80
+
+# Rows of macros, west to east, by wrapper instance. Positions are in core
+# coordinates: a south row starts at its west edge, the north row ends flush
+# with the east edge of the core.
+set south_raw_x         350.0
+set south_raw_row       {u_raw_g0_0 u_raw_g0_1 u_raw_g1_0 u_raw_g1_1}
+set south_irtx_x        1860.0
+set south_irtx_row      {u_irtx_0 u_irtx_1}
+set north_row           {u_surf u_dcv_0 u_dcv_1}
+
+# South row mirrored so that the pins face north into the core
+set south_orient        MX
+set north_orient        R0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_ns        Metal4
+set pin_layer_we        Metal3
+set pin_pitch           4.80
+
+# Bits of a bus, in the order given
+proc bits {bus first last} {
+  set step [expr {$first <= $last ? 1 : -1}]
+  set names {}
+  for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+# Lane groups on the south edge, west to east, each with its clock in the middle
+set lane_group_x        {1402.5 1527.5 1652.5 1777.5}
+set lane_groups {}
+foreach lane {0 1 2 3} {
+  lappend lane_groups [concat \
+    [bits lane_data$lane 0 7] lane_valid$lane lane_clk$lane lane_rst_n$lane \
+    [bits lane_data$lane 8 15]]
+}
+
+# Records on the north edge of the west end
+set record_x            165.0
+set record_pins         [concat [bits rec_data 0 63] rec_valid rec_ready]
+
+# West and east edges, north to south, spread evenly over a span of y. The
+# scan ports of the core chains rise with the chain number, as the bands that
+# the chains are stitched through do, and core_clk enters at mid-height.
+set west_span           {40.0 -40.0}
+set west_pins [concat \
+  [bits scan_in 11 6] {scan_in[16]} ring_clk ring_rst_n ring_in_frame \
+  [bits ring_in_data 7 2] core_clk [bits ring_in_data 1 0] \
+  core_rst_n test_clk test_mode scan_en [bits scan_in 15 12] [bits scan_in 5 0]]
+
+# The east end of the north row is flush with the edge, so the east pins stay
+# below its halo
+set east_span           {20.0 460.0}
+set east_pins [concat \
+  [bits scan_out 11 6] ring_out_frame [bits ring_out_data 7 0] {scan_out[16]} \
+  [bits scan_out 15 12] [bits scan_out 5 0]]
+
+# ----------------------------------------------------------------------------
+# Lane fence
+# ----------------------------------------------------------------------------
+
+set fence_name          lane_fence
+set fence_x             {1340.0 1840.0}
+set fence_patterns {
+  g_lane[[]*].u_lane_fifo.*
+  g_lane_rst[[]*
+  g_lane_clk[[]*
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net           VDD
+set ground_net          VSS
+set rail_width          0.44
+set strap_layer         TopMetal1
+set strap_width         6.00
+set strap_pitch         80.0
+set strap_offset        20.0
+set macro_stripe_layer  Metal5
+set macro_stripe_width  3.00
+set macro_stripe_pitch  24.0
+set macro_stripe_offset 6.00
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_twins {
+  sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+
+# First chain of each domain and how many chains it takes
+set chain_domains {
+  core  0   12
+  lane0 12  1
+  lane1 13  1
+  lane2 14  1
+  lane3 15  1
+  ring  16  1
+}
+
+# Clock mux that roots each domain
+set domain_roots {
+  u_core_clk_mux.u_cell                 core
+  g_lane_clk[0].u_lane_clk_mux.u_cell   lane0
+  g_lane_clk[1].u_lane_clk_mux.u_cell   lane1
+  g_lane_clk[2].u_lane_clk_mux.u_cell   lane2
+  g_lane_clk[3].u_lane_clk_mux.u_cell   lane3
+  u_ring_clk_mux.u_cell                 ring
+}
+
+# First stage of a synchronizer, which must never end a chain
+set sync_first_stage    {*.stage1$*}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+# Cells that placement repair must not pick: clock and scan cells are placed
+# by the RTL or by the later stages, and fill and decap by the router's flow
+set dont_use_cells {
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_dl*
+  sg13g2_ebufn*
+  sg13g2_einvn*
+  sg13g2_antennanp
+  sg13g2_fill*
+  sg13g2_decap*
+}
+
+set place_density       0.62
+set setup_margin        0.0
+set repair_utilization  80
