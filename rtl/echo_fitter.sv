@@ -1,0 +1,356 @@
+// ----------------------------------------------------------------------------
+// echo_fitter.sv            Log-linear decay fit and bottom search
+// ----------------------------------------------------------------------------
+
+module echo_fitter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic        set,
+  input  logic        skip,
+  input  logic [12:0] surface,
+  input  logic [8:0]  cfg_fit_offset,
+  input  logic [8:0]  cfg_fit_length,
+  input  logic [3:0]  cfg_guard,
+  input  logic [15:0] cfg_min_echo,
+  output logic        done,
+  output logic [8:0]  bottom,
+  output logic        channel,
+  output logic        found,
+  output logic        settled,
+  output logic [2:0]  sweeps,
+  output logic        dcv_en,
+  output logic        dcv_set,
+  output logic [8:0]  dcv_addr,
+  input  logic [63:0] dcv_q
+);
+
+  localparam int         CHANNELS   = 2;
+  localparam logic [2:0] LAST_SWEEP = 3'd6;
+  localparam logic [4:0] LAST_STEP  = 5'd20;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETUP,
+    PASS,
+    SOLVE,
+    FINISH
+  } state_t;
+
+  state_t      state;
+
+  logic        set_reg;
+  logic [9:0]  window_start;
+  logic [8:0]  fit_length;
+  logic [3:0]  guard;
+  logic [15:0] min_echo;
+
+  logic [2:0]  sweep;
+  logic        first_sweep;
+  logic [3:0]  tap;
+  logic [9:0]  remaining;
+  logic [9:0]  first_reads;
+  logic [9:0]  next_reads;
+  logic        begin_pass;
+
+  logic [9:0]  cycle;
+  logic [9:0]  pass_last;
+  logic        read_en;
+  logic [8:0]  address;
+  logic [9:0]  reads_left;
+  logic        pass_start;
+  logic        fit_load;
+  logic [4:0]  solve_step;
+  logic        solving;
+
+  logic        read_valid_1;
+  logic        read_valid_2;
+  logic        sample_valid;
+  logic        read_valid_4;
+  logic        read_valid_5;
+  logic [31:0] word;
+  logic        search_valid;
+  logic [9:0]  search_index;
+  logic [9:0]  tap_time;
+
+  logic [CHANNELS-1:0] count_ok;
+  logic [8:0]          peak_index [CHANNELS];
+  logic [17:0]         peak_value [CHANNELS];
+
+  logic [CHANNELS-1:0] active;
+  logic [CHANNELS-1:0] finishing;
+  logic [CHANNELS-1:0] same;
+  logic [CHANNELS-1:0] above_minimum;
+  logic [8:0]          previous       [CHANNELS];
+  logic [8:0]          result_bottom  [CHANNELS];
+  logic [CHANNELS-1:0] result_found;
+  logic [CHANNELS-1:0] result_settled;
+  logic [2:0]          result_sweeps  [CHANNELS];
+  logic [17:0]         result_peak    [CHANNELS];
+  logic                any_continue;
+  logic                choose_deep;
+
+  // ==========================================================================
+  // Sweep parameters
+  // ==========================================================================
+
+  assign first_sweep = sweep == 3'd1;
+  assign tap         = first_sweep ? 4'd0 : guard;
+  assign solving     = state == SOLVE;
+
+  assign remaining   = window_start[9] ? 10'd0 : 10'd512 - window_start;
+  assign first_reads = ({1'b0, fit_length} < remaining) ? {1'b0, fit_length} : remaining;
+  assign next_reads  = (state == SETUP) ? first_reads : remaining;
+  assign begin_pass  = (state == SETUP) || (solving && solve_step == LAST_STEP);
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      sweep      <= 3'd0;
+      cycle      <= 10'd0;
+      pass_last  <= 10'd0;
+      solve_step <= 5'd0;
+      pass_start <= 1'b0;
+      fit_load   <= 1'b0;
+    end else begin
+      pass_start <= begin_pass;
+      fit_load   <= pass_start;
+
+      case (state)
+        IDLE : begin
+          if (start && !skip) begin
+            state <= SETUP;
+          end
+        end
+
+        SETUP : begin
+          state     <= PASS;
+          sweep     <= 3'd1;
+          cycle     <= 10'd0;
+          pass_last <= next_reads + 10'd5;
+        end
+
+        PASS : begin
+          cycle <= cycle + 10'd1;
+          if (cycle == pass_last) begin
+            state      <= SOLVE;
+            solve_step <= 5'd0;
+          end
+        end
+
+        SOLVE : begin
+          solve_step <= solve_step + 5'd1;
+          if (solve_step == 5'd0 && !any_continue) begin
+            state <= FINISH;
+          end else if (solve_step == LAST_STEP) begin
+            state     <= PASS;
+            sweep     <= sweep + 3'd1;
+            cycle     <= 10'd0;
+            pass_last <= next_reads + 10'd5;
+          end
+        end
+
+        FINISH : begin
+          state <= IDLE;
+        end
+
+        default : begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Shot parameters
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      set_reg      <= set;
+      window_start <= {1'b0, surface[12:4]} + {1'b0, cfg_fit_offset};
+      fit_length   <= cfg_fit_length;
+      guard        <= cfg_guard;
+      min_echo     <= cfg_min_echo;
+    end
+  end
+
+  // ==========================================================================
+  // Memory reads
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_en    <= 1'b0;
+      address    <= 9'd0;
+      reads_left <= 10'd0;
+    end else if (begin_pass) begin
+      read_en    <= next_reads != 10'd0;
+      address    <= (next_reads != 10'd0) ? window_start[8:0] : 9'd0;
+      reads_left <= next_reads;
+    end else if (read_en) begin
+      read_en    <= reads_left != 10'd1;
+      address    <= (reads_left != 10'd1) ? address + 9'd1 : 9'd0;
+      reads_left <= reads_left - 10'd1;
+    end
+  end
+
+  assign dcv_en   = read_en;
+  assign dcv_set  = read_en & set_reg;
+  assign dcv_addr = address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_1 <= 1'b0;
+      read_valid_2 <= 1'b0;
+      sample_valid <= 1'b0;
+      read_valid_4 <= 1'b0;
+      read_valid_5 <= 1'b0;
+    end else begin
+      read_valid_1 <= read_en;
+      read_valid_2 <= read_valid_1;
+      sample_valid <= read_valid_2;
+      read_valid_4 <= sample_valid;
+      read_valid_5 <= read_valid_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid_2) begin
+      word <= set_reg ? dcv_q[63:32] : dcv_q[31:0];
+    end
+  end
+
+  // ==========================================================================
+  // Search and tap positions
+  // ==========================================================================
+
+  // Both count from the second cycle of a pass, in which the search stage
+  // would hold sample w0 - 4 and the tap sample -4 - g.
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      search_index <= window_start - 10'd4;
+      tap_time     <= 10'd0 - 10'd4 - {6'd0, tap};
+    end else begin
+      search_index <= search_index + 10'd1;
+      tap_time     <= tap_time + 10'd1;
+    end
+  end
+
+  assign search_valid = read_valid_5 & ~first_sweep;
+
+  // ==========================================================================
+  // Channel datapaths
+  // ==========================================================================
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    fit_datapath u_datapath (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .pass_start   (pass_start),
+      .fit_load     (fit_load),
+      .first_sweep  (first_sweep),
+      .sample_valid (sample_valid),
+      .sample       (word[16*c +: 16]),
+      .search_valid (search_valid),
+      .search_index (search_index[8:0]),
+      .tap          (tap),
+      .tap_time     (tap_time[8:0]),
+      .solving      (solving),
+      .solve_step   (solve_step),
+      .count_ok     (count_ok[c]),
+      .peak_index   (peak_index[c]),
+      .peak_value   (peak_value[c])
+    );
+  end
+
+  // ==========================================================================
+  // Sweep decisions
+  // ==========================================================================
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      same[c]      = sweep >= 3'd3 && peak_index[c] == previous[c];
+      above_minimum[c]    = ~peak_value[c][17] && peak_value[c][16:0] >= {1'b0, min_echo};
+      finishing[c] = first_sweep ? ~count_ok[c] : same[c] || sweep == LAST_SWEEP || ~count_ok[c];
+    end
+    any_continue = |(active & ~finishing);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= '0;
+    end else if (state == IDLE && start && !skip) begin
+      active <= '1;
+    end else if (solving && solve_step == 5'd0) begin
+      active <= active & ~finishing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (solving && solve_step == 5'd0) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (active[c] && !finishing[c]) begin
+          previous[c] <= peak_index[c];
+        end
+        if (active[c] && finishing[c]) begin
+          result_bottom[c]  <= first_sweep ? 9'd0 : peak_index[c];
+          result_found[c]   <= ~first_sweep && (same[c] || sweep == LAST_SWEEP) && above_minimum[c];
+          result_settled[c] <= ~first_sweep && same[c];
+          result_sweeps[c]  <= sweep;
+          result_peak[c]    <= peak_value[c];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Channel choice and results
+  // ==========================================================================
+
+  always_comb begin
+    if (result_found[0] != result_found[1]) begin
+      choose_deep = result_found[1];
+    end else if (result_found[0] && result_settled[0] != result_settled[1]) begin
+      choose_deep = result_settled[1];
+    end else if (result_found[0]) begin
+      choose_deep = (result_peak[1] ^ 18'h20000) > (result_peak[0] ^ 18'h20000);
+    end else begin
+      choose_deep = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done    <= 1'b0;
+      bottom  <= 9'd0;
+      channel <= 1'b0;
+      found   <= 1'b0;
+      settled <= 1'b0;
+      sweeps  <= 3'd0;
+    end else begin
+      done <= 1'b0;
+      if (state == IDLE && start && skip) begin
+        done    <= 1'b1;
+        bottom  <= 9'd0;
+        channel <= 1'b0;
+        found   <= 1'b0;
+        settled <= 1'b0;
+        sweeps  <= 3'd0;
+      end else if (state == FINISH) begin
+        done    <= 1'b1;
+        bottom  <= result_bottom[choose_deep];
+        channel <= choose_deep;
+        found   <= result_found[choose_deep];
+        settled <= result_settled[choose_deep];
+        sweeps  <= result_sweeps[choose_deep];
+      end
+    end
+  end
+
+endmodule

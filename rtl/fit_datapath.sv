@@ -1,0 +1,250 @@
+// ----------------------------------------------------------------------------
+// fit_datapath.sv           Fit sums, decay removal and peak, one channel
+// ----------------------------------------------------------------------------
+
+module fit_datapath (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pass_start,
+  input  logic        fit_load,
+  input  logic        first_sweep,
+  input  logic        sample_valid,
+  input  logic [15:0] sample,
+  input  logic        search_valid,
+  input  logic [8:0]  search_index,
+  input  logic [3:0]  tap,
+  input  logic [8:0]  tap_time,
+  input  logic        solving,
+  input  logic [4:0]  solve_step,
+  output logic        count_ok,
+  output logic [8:0]  peak_index,
+  output logic [17:0] peak_value
+);
+
+  localparam int LINE_LENGTH = 16;
+
+  logic        log_valid;
+  logic [15:0] log_value;
+  logic [15:0] line_log   [LINE_LENGTH];
+  logic        line_valid [LINE_LENGTH];
+  logic [15:0] tap_log;
+  logic        tap_valid;
+
+  logic        term_valid;
+  logic [8:0]  term_time;
+  logic [17:0] term_square;
+  logic [15:0] term_log;
+  logic [24:0] term_product;
+
+  logic [9:0]  count;
+  logic [16:0] sum_t;
+  logic [25:0] sum_tt;
+  logic [24:0] sum_l;
+  logic [32:0] sum_tl;
+  logic [9:0]  count_next;
+  logic [16:0] sum_t_next;
+  logic [25:0] sum_tt_next;
+  logic [24:0] sum_l_next;
+  logic [32:0] sum_tl_next;
+
+  logic [9:0]  snap_count;
+  logic [16:0] snap_t;
+  logic [25:0] snap_tt;
+  logic [24:0] snap_l;
+  logic [32:0] snap_tl;
+
+  logic [34:0] intercept;
+  logic [24:0] slope;
+  logic [35:0] exponent;
+  logic [15:0] fit_value;
+  logic [15:0] sample_late;
+  logic [17:0] residual;
+  logic [17:0] residual_biased;
+  logic [17:0] peak_biased;
+  logic        moved;
+
+  // ==========================================================================
+  // Logarithm and guard delay
+  // ==========================================================================
+
+  fit_log2 u_log2 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .valid_in  (sample_valid),
+    .sample    (sample),
+    .valid_out (log_valid),
+    .log_out   (log_value)
+  );
+
+  assign line_log[0]   = log_value;
+  assign line_valid[0] = log_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i < LINE_LENGTH; i++) begin
+        line_valid[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 1; i < LINE_LENGTH; i++) begin
+        line_valid[i] <= line_valid[i-1] & ~pass_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 1; i < LINE_LENGTH; i++) begin
+      line_log[i] <= line_log[i-1];
+    end
+  end
+
+  assign tap_log   = line_log[tap];
+  assign tap_valid = line_valid[tap];
+
+  // ==========================================================================
+  // Sum terms
+  // ==========================================================================
+
+  // Entries still in flight from the previous shot reach the tap in the first
+  // cycle of a pass, so that cycle adds nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= tap_valid & ~pass_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_time    <= tap_time;
+    term_log     <= tap_log;
+    term_square  <= tap_time * tap_time;
+    term_product <= tap_time * tap_log;
+  end
+
+  // ==========================================================================
+  // Accumulators
+  // ==========================================================================
+
+  always_comb begin
+    if (term_valid) begin
+      count_next  = count + 10'd1;
+      sum_t_next  = sum_t + {8'd0, term_time};
+      sum_tt_next = sum_tt + {8'd0, term_square};
+      sum_l_next  = sum_l + {9'd0, term_log};
+      sum_tl_next = sum_tl + {8'd0, term_product};
+    end else begin
+      count_next  = count;
+      sum_t_next  = sum_t;
+      sum_tt_next = sum_tt;
+      sum_l_next  = sum_l;
+      sum_tl_next = sum_tl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      count  <= 10'd0;
+      sum_t  <= 17'd0;
+      sum_tt <= 26'd0;
+      sum_l  <= 25'd0;
+      sum_tl <= 33'd0;
+    end else begin
+      count  <= count_next;
+      sum_t  <= sum_t_next;
+      sum_tt <= sum_tt_next;
+      sum_l  <= sum_l_next;
+      sum_tl <= sum_tl_next;
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot
+  // ==========================================================================
+
+  // The first sweep has no guard and no peak, so the snapshot follows the
+  // sums one cycle ahead and is final when the pass has drained.
+  always_ff @(posedge clk) begin
+    if (first_sweep) begin
+      snap_count <= count_next;
+      snap_t     <= sum_t_next;
+      snap_tt    <= sum_tt_next;
+      snap_l     <= sum_l_next;
+      snap_tl    <= sum_tl_next;
+    end else if (moved) begin
+      snap_count <= count;
+      snap_t     <= sum_t;
+      snap_tt    <= sum_tt;
+      snap_l     <= sum_l;
+      snap_tl    <= sum_tl;
+    end
+  end
+
+  assign count_ok = snap_count >= 10'd2;
+
+  // ==========================================================================
+  // Solve
+  // ==========================================================================
+
+  fit_solver u_solver (
+    .clk       (clk),
+    .solving   (solving),
+    .step      (solve_step),
+    .count     (snap_count),
+    .sum_t     (snap_t),
+    .sum_tt    (snap_tt),
+    .sum_l     (snap_l),
+    .sum_tl    (snap_tl),
+    .intercept (intercept),
+    .slope     (slope)
+  );
+
+  // ==========================================================================
+  // Fit value and residual
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (fit_load) begin
+      exponent <= {intercept[34], intercept};
+    end else begin
+      exponent <= exponent + {{11{slope[24]}}, slope};
+    end
+  end
+
+  fit_exp2 u_exp2 (
+    .clk      (clk),
+    .exponent (exponent),
+    .value    (fit_value)
+  );
+
+  always_ff @(posedge clk) begin
+    sample_late <= sample;
+    residual    <= {{2{sample_late[15]}}, sample_late} - {2'd0, fit_value};
+  end
+
+  // ==========================================================================
+  // Peak
+  // ==========================================================================
+
+  // Offset binary turns the signed comparison into an unsigned one
+  assign residual_biased = residual ^ 18'h20000;
+  assign peak_biased     = peak_value ^ 18'h20000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_value <= 18'h20000;
+      peak_index <= 9'd0;
+      moved      <= 1'b0;
+    end else if (pass_start) begin
+      peak_value <= 18'h20000;
+      peak_index <= 9'd0;
+      moved      <= 1'b0;
+    end else if (search_valid && residual_biased > peak_biased) begin
+      peak_value <= residual;
+      peak_index <= search_index;
+      moved      <= 1'b1;
+    end else begin
+      moved      <= 1'b0;
+    end
+  end
+
+endmodule
