@@ -269,6 +269,7 @@ def align(lane_streams, resets=(), strict=True):
         else:
             if event["cause"] == RESET:
                 pending.remove(event.pop("reset"))
+            event["starts"] = tuple(markers)
             events.append(("drop", event))
         position = resume
 
