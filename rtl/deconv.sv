@@ -115,7 +115,6 @@ module deconv #(
   logic       read_d1;
   logic       read_d2;
   logic       channel_d1;
-  logic       channel_d2;
   logic       preamble_d1;
   logic       preamble_d2;
   logic [4:0] step_d1;
@@ -133,7 +132,6 @@ module deconv #(
       read_d1       <= 1'b0;
       read_d2       <= 1'b0;
       channel_d1    <= 1'b0;
-      channel_d2    <= 1'b0;
       preamble_d1   <= 1'b0;
       preamble_d2   <= 1'b0;
       step_d1       <= 5'd0;
@@ -149,7 +147,6 @@ module deconv #(
       read_d1       <= raw_en;
       read_d2       <= read_d1;
       channel_d1    <= channel;
-      channel_d2    <= channel_d1;
       preamble_d1   <= preamble;
       preamble_d2   <= preamble_d1;
       step_d1       <= step;
@@ -215,7 +212,9 @@ module deconv #(
   logic [11:0] chain [MAC_COLUMNS + 1];
   logic [18:0] results [MAC_COLUMNS];
 
-  assign raw_sample         = raw_q[16 * {read_set, channel_d2} +: 12];
+  // The slot before the first read of channel 1 never reads, so a channel
+  // delayed by one cycle already selects the right half of every read.
+  assign raw_sample         = raw_q[16 * {read_set, channel_d1} +: 12];
   assign chain[MAC_COLUMNS] = read_d2 ? raw_sample : 12'd0;
 
   for (genvar j = 0; j < MAC_COLUMNS; j++) begin : g_column
