@@ -1,0 +1,265 @@
+// ----------------------------------------------------------------------------
+// depth_unit.sv             Refraction-corrected depth and horizontal offset
+// ----------------------------------------------------------------------------
+
+module depth_unit (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [12:0] surface,
+  input  logic [8:0]  bottom,
+  input  logic [15:0] angle,
+  input  logic [15:0] cfg_roll,
+  input  logic [15:0] cfg_pitch,
+  input  logic [15:0] cfg_index,
+  output logic        done,
+  output logic [15:0] depth,
+  output logic [15:0] offset
+);
+
+  localparam logic [1:0]         ROTATE       = 2'd0;
+  localparam logic [1:0]         VECTOR       = 2'd1;
+  localparam logic [1:0]         RECIPROCAL   = 2'd2;
+  localparam logic signed [17:0] INVERSE_GAIN = 18'sd39797;
+  localparam logic signed [17:0] RANGE_SCALE  = 18'sd85423;
+
+  // --------------------------------------------------------------------------
+  // Schedule
+  // --------------------------------------------------------------------------
+
+  localparam logic [6:0] ATTITUDE     = 7'd1;
+  localparam logic [6:0] TURN_ALPHA   = 7'd2;
+  localparam logic [6:0] TURN_PSI     = 7'd20;
+  localparam logic [6:0] ALONG        = 7'd38;
+  localparam logic [6:0] LENGTH       = 7'd40;
+  localparam logic [6:0] SIN_THETA    = 7'd58;
+  localparam logic [6:0] SIN_KEEP     = 7'd60;
+  localparam logic [6:0] SIN_WATER    = 7'd76;
+  localparam logic [6:0] SCALE        = 7'd77;
+  localparam logic [6:0] SIN_SQUARE   = 7'd78;
+  localparam logic [6:0] SLANT        = 7'd79;
+  localparam logic [6:0] COS_WATER    = 7'd80;
+  localparam logic [6:0] OFFSET_MUL   = 7'd81;
+  localparam logic [6:0] OFFSET_OUT   = 7'd83;
+  localparam logic [6:0] DEPTH_MUL    = 7'd98;
+  localparam logic [6:0] DEPTH_OUT    = 7'd100;
+
+  logic       busy;
+  logic [6:0] step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= 7'd0;
+    end else if (start && !busy) begin
+      busy <= 1'b1;
+      step <= 7'd1;
+    end else if (busy) begin
+      step <= step + 7'd1;
+      if (step == DEPTH_OUT) begin
+        busy <= 1'b0;
+        step <= 7'd0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Shot inputs
+  // --------------------------------------------------------------------------
+
+  logic signed [14:0] travel;
+  logic [12:0]        delta;
+  logic [15:0]        scan_angle;
+  logic [15:0]        alpha;
+  logic [15:0]        psi;
+  logic [14:0]        index_fraction;
+
+  assign travel = $signed({2'b00, bottom, 4'd0}) - $signed({2'b00, surface});
+
+  always_ff @(posedge clk) begin
+    if (start && !busy) begin
+      delta      <= travel[14] ? 13'd0 : travel[12:0];
+      scan_angle <= angle;
+    end
+  end
+
+  // Roll and pitch are committed on the edge that ends the start cycle. An
+  // index below 1.0 is taken as 1.0, so only its fraction is kept.
+  always_ff @(posedge clk) begin
+    if (busy && step == ATTITUDE) begin
+      alpha          <= scan_angle + cfg_roll;
+      psi            <= cfg_pitch;
+      index_fraction <= cfg_index[15] ? cfg_index[14:0] : 15'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Shared multiplier
+  // --------------------------------------------------------------------------
+
+  logic signed [17:0] multiplier_a;
+  logic signed [17:0] multiplier_b;
+  logic signed [35:0] full_product;
+  logic signed [17:0] product;
+
+  assign full_product = multiplier_a * multiplier_b;
+
+  always_ff @(posedge clk) begin
+    product <= full_product[33:16];
+  end
+
+  // --------------------------------------------------------------------------
+  // CORDIC and square root
+  // --------------------------------------------------------------------------
+
+  logic               cordic_start;
+  logic [1:0]         cordic_mode;
+  logic [15:0]        cordic_angle;
+  logic signed [17:0] cordic_x;
+  logic signed [17:0] cordic_y;
+  logic signed [17:0] cordic_z;
+  logic signed [17:0] cos_alpha;
+  logic signed [17:0] sin_alpha;
+  logic signed [17:0] sin_alpha_size;
+  logic signed [17:0] sin_theta;
+  logic signed [17:0] reciprocal;
+  logic signed [17:0] sin_water;
+  logic signed [17:0] slant;
+  logic               root_start;
+  logic [16:0]        root_value;
+  logic [16:0]        root;
+
+  always_comb begin
+    cordic_start = 1'b0;
+    cordic_mode  = ROTATE;
+    cordic_angle = alpha;
+    case (step)
+      TURN_ALPHA: begin
+        cordic_start = 1'b1;
+      end
+      TURN_PSI: begin
+        cordic_start = 1'b1;
+        cordic_angle = psi;
+      end
+      LENGTH: begin
+        cordic_start = 1'b1;
+        cordic_mode  = VECTOR;
+      end
+      SIN_THETA: begin
+        cordic_start = 1'b1;
+        cordic_mode  = RECIPROCAL;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign sin_alpha_size = sin_alpha[17] ? -sin_alpha : sin_alpha;
+
+  depth_cordic u_cordic (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (cordic_start),
+    .mode    (cordic_mode),
+    .angle   (cordic_angle),
+    .x_in    (sin_alpha_size),
+    .y_in    (product),
+    .divisor ({1'b1, index_fraction}),
+    .x_out   (cordic_x),
+    .y_out   (cordic_y),
+    .z_out   (cordic_z)
+  );
+
+  assign root_start = (step == COS_WATER);
+  assign root_value = (product > 18'sd65536) ? 17'd0 : 17'd65536 - 17'(product);
+
+  depth_sqrt u_sqrt (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (root_start),
+    .value (root_value),
+    .root  (root)
+  );
+
+  // --------------------------------------------------------------------------
+  // Operands and intermediate results
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    case (step)
+      TURN_PSI: begin
+        cos_alpha <= cordic_x;
+        sin_alpha <= cordic_y;
+      end
+      ALONG: begin
+        multiplier_a <= cos_alpha;
+        multiplier_b <= cordic_y;
+      end
+      SIN_THETA: begin
+        multiplier_a <= cordic_x;
+        multiplier_b <= INVERSE_GAIN;
+      end
+      SIN_KEEP: begin
+        sin_theta <= product;
+      end
+      SIN_WATER: begin
+        reciprocal   <= cordic_z;
+        multiplier_a <= sin_theta;
+        multiplier_b <= cordic_z;
+      end
+      SCALE: begin
+        multiplier_a <= RANGE_SCALE;
+        multiplier_b <= reciprocal;
+      end
+      SIN_SQUARE: begin
+        sin_water    <= product;
+        multiplier_a <= product;
+        multiplier_b <= product;
+      end
+      SLANT: begin
+        multiplier_a <= {2'b00, delta, 3'b000};
+        multiplier_b <= product;
+      end
+      OFFSET_MUL: begin
+        slant        <= product;
+        multiplier_a <= product;
+        multiplier_b <= sin_water;
+      end
+      DEPTH_MUL: begin
+        multiplier_a <= slant;
+        multiplier_b <= $signed({1'b0, root});
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+
+  logic [17:0] rounded;
+
+  assign rounded = 18'(product + 18'sd1) >> 1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done   <= 1'b0;
+      depth  <= 16'd0;
+      offset <= 16'd0;
+    end else begin
+      done <= busy && step == DEPTH_OUT;
+      if (busy && step == OFFSET_OUT) begin
+        if (rounded > 18'd32767) begin
+          offset <= sin_alpha[17] ? -16'sd32767 : 16'sd32767;
+        end else begin
+          offset <= sin_alpha[17] ? -rounded[15:0] : rounded[15:0];
+        end
+      end
+      if (busy && step == DEPTH_OUT) begin
+        depth <= rounded[15:0];
+      end
+    end
+  end
+
+endmodule
