@@ -5,17 +5,14 @@
 from . import deconv as deconv_model
 from . import depth as depth_model
 from . import fitter as fitter_model
+from . import receive as receive_model
 from . import surface as surface_model
 
-# ----------------------------------------------------------------------------
-# Shot layout
-# ----------------------------------------------------------------------------
-
-GREEN_WORDS     = 513
-SHORT_WORDS     = 257
-MARKER          = 1 << 12
-SAMPLE_MASK     = 0xFFF
 DROP_MAX        = 255
+
+# A core reset also holds every lane end in reset, and its synchronizer takes
+# three lane edges after the release, so earlier words never reach the FIFOs
+RESET_SETTLE_NS = 40.0
 
 # ----------------------------------------------------------------------------
 # Record fields
@@ -102,21 +99,15 @@ class Block:
     def drop(self, count=1):
         self.drops += count
 
-    def process(self, lanes):
-        """One aligned shot: four lists of lane words, marker first."""
-        assert len(lanes[0]) == GREEN_WORDS and len(lanes[1]) == GREEN_WORDS
-        assert len(lanes[2]) >= SHORT_WORDS and len(lanes[3]) >= SHORT_WORDS
+    def process(self, shot):
+        """One aligned shot, as the receive model assembles it."""
         config = self.config
+        transmit = list(shot["tx_header"]) + list(shot["tx"])
 
-        raw = [[word & SAMPLE_MASK for word in lanes[lane][1:GREEN_WORDS]]
-               for lane in (0, 1)]
-        infrared = [word & SAMPLE_MASK for word in lanes[2][1:SHORT_WORDS]]
-        transmit = [word & 0xFFFF for word in lanes[3][1:SHORT_WORDS]]
+        filtered = [deconv_model.deconv(shot[channel], config["kernel"], config["ref_tap"])
+                    for channel in ("g0", "g1")]
 
-        filtered = [deconv_model.deconv(samples, config["kernel"], config["ref_tap"])
-                    for samples in raw]
-
-        found_surface = self.surface.process(infrared, transmit, config)
+        found_surface = self.surface.process(shot["ir"], transmit, config)
         fit = fitter_model.fit(filtered[0], filtered[1], found_surface["surface"],
                                config, skip=bool(found_surface["none"]))
 
@@ -133,3 +124,53 @@ class Block:
         self.drops = 0
         return dict(fields, word=record_word(fields), surface=found_surface,
                     fit=fit, cycles=fit["cycles"])
+
+
+# ----------------------------------------------------------------------------
+# Whole block
+# ----------------------------------------------------------------------------
+
+def apply_writes(block, writes):
+    for name, value in writes:
+        if name == "commit":
+            block.commit()
+        elif name in COMMITTED:
+            block.stage(name, value)
+        else:
+            block.configure(name, value)
+
+
+def run(lane_streams, writes=None, lane_resets=(), core_resets=(), strict=True):
+    """Expected outcome of a whole case.
+
+    lane_streams holds four lists of (time_ns, word), the time being the lane
+    edge that writes the word into its FIFO. writes maps a shot number to the
+    register writes, as (name, value) pairs with ("commit", None) for a commit,
+    that are in effect when that shot is processed. lane_resets holds
+    (lane, fall_ns, rise_ns) and core_resets (fall_ns, rise_ns).
+
+    Returns the events in order: ("record", result), ("drop", drop) and
+    ("reset", fall_ns).
+    """
+    writes = writes or {}
+    block = Block()
+    events = []
+    edges = [(-1.0, 0.0)] + sorted(core_resets) + [(float("inf"), float("inf"))]
+    for (_, rise_ns), (next_fall_ns, _) in zip(edges, edges[1:]):
+        if rise_ns > 0:
+            block.reset_core()
+            events.append(("reset", rise_ns))
+        begin_ns = rise_ns + RESET_SETTLE_NS if rise_ns > 0 else rise_ns
+        segment = [[(time, word) for time, word in lane if begin_ns <= time < next_fall_ns]
+                   for lane in lane_streams]
+        resets = [item for item in lane_resets if begin_ns <= item[1] < next_fall_ns]
+        aligned = receive_model.align(segment, resets, strict)
+        for kind, item in aligned["events"]:
+            if kind == "drop":
+                block.drop()
+                events.append(("drop", item))
+                continue
+            number = item["tx_header"][0]
+            apply_writes(block, writes.get(number, ()))
+            events.append(("record", block.process(item)))
+    return events
