@@ -1,0 +1,432 @@
+// ----------------------------------------------------------------------------
+// wfp_tb.sv                 Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+module wfp_tb;
+
+  // --------------------------------------------------------------------------
+  // Ports of the block
+  // --------------------------------------------------------------------------
+
+  logic        lane_clk [4];
+  logic        lane_rst_n [4];
+  logic [15:0] lane_data [4];
+  logic        lane_valid [4];
+  logic [63:0] rec_data;
+  logic        rec_valid;
+  logic        rec_ready;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        test_clk;
+  logic        test_mode;
+  logic        scan_en;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+
+  wfp dut (
+    .lane_clk0      (lane_clk[0]),
+    .lane_clk1      (lane_clk[1]),
+    .lane_clk2      (lane_clk[2]),
+    .lane_clk3      (lane_clk[3]),
+    .lane_rst_n0    (lane_rst_n[0]),
+    .lane_rst_n1    (lane_rst_n[1]),
+    .lane_rst_n2    (lane_rst_n[2]),
+    .lane_rst_n3    (lane_rst_n[3]),
+    .lane_data0     (lane_data[0]),
+    .lane_data1     (lane_data[1]),
+    .lane_data2     (lane_data[2]),
+    .lane_data3     (lane_data[3]),
+    .lane_valid0    (lane_valid[0]),
+    .lane_valid1    (lane_valid[1]),
+    .lane_valid2    (lane_valid[2]),
+    .lane_valid3    (lane_valid[3]),
+    .rec_data       (rec_data),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+
+  string       test;
+  string       case_dir;
+  int          seed;
+  real         core_period;
+  real         lane_period [4];
+  real         lane_phase [4];
+  real         ring_period;
+  real         ring_phase;
+  logic        clocks_ready;
+  logic [31:0] random_state;
+  int          errors;
+  longint      start_ps;
+
+  // Case configuration words
+  localparam int CFG_MAGIC       = 0;
+  localparam int CFG_STATION     = 1;
+  localparam int CFG_COMMANDS    = 2;
+  localparam int CFG_SCRATCH     = 3;
+  localparam int CFG_SCRATCH_RST = 4;
+  localparam int CFG_MIN_RESET   = 5;    // lanes 0 to 3, ring, core
+  localparam int CFG_RING_SKIP   = 11;
+  localparam int CFG_LIMIT_US    = 12;
+  localparam int CFG_DRAIN_US    = 13;
+  localparam int CFG_FLAGS       = 14;
+  localparam int CFG_WORDS       = 16;
+
+  localparam logic [31:0] MAGIC = 32'h5746_5030;
+
+  // Flags
+  localparam int FLAG_FIGURE      = 0;
+  localparam int FLAG_CORE_SWEEP  = 1;
+  localparam int FLAG_RING_SWEEP  = 2;
+  localparam int FLAG_LANE_SWEEP  = 3;
+
+  logic [31:0] config_words [CFG_WORDS];
+  logic [31:0] event_script [4096];
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t: %s", $realtime, message);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  // Edges are placed on an ideal grid and rounded to the time precision, so a
+  // period offset of a few ppm is kept on average
+  initial begin : core_clock
+    real edge_time;
+    core_clk = 1'b0;
+    wait (clocks_ready);
+    edge_time = $realtime + core_period / 2.0;
+    forever begin
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+      edge_time += core_period / 2.0;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_clock
+    initial begin
+      real edge_time;
+      lane_clk[lane] = 1'b0;
+      wait (clocks_ready);
+      edge_time = $realtime + lane_phase[lane];
+      forever begin
+        #(edge_time - $realtime);
+        lane_clk[lane] = ~lane_clk[lane];
+        edge_time += lane_period[lane] / 2.0;
+      end
+    end
+  end
+
+  initial begin : ring_clock
+    real edge_time;
+    ring_clk = 1'b0;
+    wait (clocks_ready);
+    edge_time = $realtime + ring_phase;
+    forever begin
+      #(edge_time - $realtime);
+      ring_clk = ~ring_clk;
+      edge_time += ring_period / 2.0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Agents
+  // --------------------------------------------------------------------------
+
+  logic [255:0] marker_ps_all;
+  logic [127:0] marker_count_all;
+  logic [63:0]  marker_ps [4];
+  logic [31:0]  marker_count [4];
+
+  assign marker_ps_all    = {marker_ps[3], marker_ps[2], marker_ps[1], marker_ps[0]};
+  assign marker_count_all = {marker_count[3], marker_count[2], marker_count[1], marker_count[0]};
+
+  wfp_lane_driver #(.LANE(0)) u_lane0 (
+    .clk              (lane_clk[0]),
+    .marker_ps_all    (marker_ps_all),
+    .marker_count_all (marker_count_all),
+    .data             (lane_data[0]),
+    .valid            (lane_valid[0]),
+    .rst_n            (lane_rst_n[0]),
+    .marker_ps        (marker_ps[0]),
+    .marker_count     (marker_count[0])
+  );
+
+  wfp_lane_driver #(.LANE(1)) u_lane1 (
+    .clk              (lane_clk[1]),
+    .marker_ps_all    (marker_ps_all),
+    .marker_count_all (marker_count_all),
+    .data             (lane_data[1]),
+    .valid            (lane_valid[1]),
+    .rst_n            (lane_rst_n[1]),
+    .marker_ps        (marker_ps[1]),
+    .marker_count     (marker_count[1])
+  );
+
+  wfp_lane_driver #(.LANE(2)) u_lane2 (
+    .clk              (lane_clk[2]),
+    .marker_ps_all    (marker_ps_all),
+    .marker_count_all (marker_count_all),
+    .data             (lane_data[2]),
+    .valid            (lane_valid[2]),
+    .rst_n            (lane_rst_n[2]),
+    .marker_ps        (marker_ps[2]),
+    .marker_count     (marker_count[2])
+  );
+
+  wfp_lane_driver #(.LANE(3)) u_lane3 (
+    .clk              (lane_clk[3]),
+    .marker_ps_all    (marker_ps_all),
+    .marker_count_all (marker_count_all),
+    .data             (lane_data[3]),
+    .valid            (lane_valid[3]),
+    .rst_n            (lane_rst_n[3]),
+    .marker_ps        (marker_ps[3]),
+    .marker_count     (marker_count[3])
+  );
+
+  wfp_ring_agent u_ring (
+    .clk       (ring_clk),
+    .out_data  (ring_out_data),
+    .out_frame (ring_out_frame),
+    .in_data   (ring_in_data),
+    .in_frame  (ring_in_frame),
+    .rst_n     (ring_rst_n)
+  );
+
+  wfp_record_monitor u_records (
+    .clk        (core_clk),
+    .core_rst_n (core_rst_n),
+    .rec_data   (rec_data),
+    .rec_valid  (rec_valid),
+    .rec_ready  (rec_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  function automatic int min_reset(input int domain);
+    return int'(config_words[CFG_MIN_RESET + domain]);
+  endfunction
+
+  task automatic core_reset_pulse(input int cycles);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Domains 0 to 3 are the lanes, 4 the ring and 5 the core. A length of zero
+  // takes the specification's minimum.
+  task automatic reset_domain(input int domain, input int cycles);
+    int length;
+    length = (cycles == 0) ? min_reset(domain) : cycles;
+    case (domain)
+      0: u_lane0.reset_pulse(length);
+      1: u_lane1.reset_pulse(length);
+      2: u_lane2.reset_pulse(length);
+      3: u_lane3.reset_pulse(length);
+      4: u_ring.reset_pulse(length);
+      default: core_reset_pulse(length);
+    endcase
+  endtask
+
+  // All six asserted in the same instant, each released after its own minimum
+  task automatic reset_all();
+    fork
+      reset_domain(0, 0);
+      reset_domain(1, 0);
+      reset_domain(2, 0);
+      reset_domain(3, 0);
+      reset_domain(4, 0);
+      reset_domain(5, 0);
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Event script
+  // --------------------------------------------------------------------------
+
+  task automatic play_events(input string path);
+    int unsigned pc;
+    logic [31:0] op;
+    longint      target_ps;
+    logic        done;
+
+    $readmemh(path, event_script);
+    pc   = 0;
+    done = 1'b0;
+    while (!done) begin
+      op = event_script[pc];
+      pc++;
+      case (op[31:28])
+        4'h1: begin
+          target_ps = start_ps + longint'(op[27:0]) * 1000;
+          if (now_ps() < target_ps)
+            #(real'(target_ps - now_ps()) / 1000.0);
+        end
+
+        4'h4: begin
+          if (op[27:24] == 4'd6)
+            reset_all();
+          else
+            fork
+              reset_domain(int'(op[27:24]), int'(op[23:0]));
+            join_none
+        end
+
+        4'h5: u_records.set_ready(int'(op[27:24]), int'(op[23:0]));
+
+        default: done = 1'b1;
+      endcase
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+
+  initial begin : watchdog
+    wait (clocks_ready);
+    #(real'(config_words[CFG_LIMIT_US]) * 1000.0);
+    fail($sformatf("watchdog: case %s still running after %0d us", test, config_words[CFG_LIMIT_US]));
+    report();
+  end
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+
+  task automatic report();
+    int total;
+    real mean_cycles;
+    $display("records %0d, ring bytes judged %0d, longest stall %0d cycles",
+             u_records.records, u_ring.bytes_checked, u_records.longest_stall);
+    if (config_words[CFG_FLAGS][FLAG_FIGURE]) begin
+      if (u_records.figure_records < 2) begin
+        fail("too few records for the throughput figure");
+      end else begin
+        mean_cycles = real'(u_records.last_cycle - u_records.first_cycle)
+                    / real'(u_records.figure_records - 1);
+        $display("FIGURE shot_cycles %0d", int'(mean_cycles + 0.5));
+      end
+    end
+    total = errors + u_records.errors + u_ring.errors;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  endtask
+
+  initial begin : main
+    longint drain_end_ps;
+
+    errors       = 0;
+    clocks_ready = 1'b0;
+    start_ps     = 0;
+    core_rst_n   = 1'b1;
+    test_clk     = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    for (int i = 0; i < CFG_WORDS; i++)
+      config_words[i] = '0;
+    config_words[CFG_LIMIT_US] = 32'd2000;
+    for (int i = 0; i < 4096; i++)
+      event_script[i] = 32'hF000_0000;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.695;
+    case_dir = {"tests/cases/", test};
+
+    $readmemh({case_dir, "/config.hex"}, config_words);
+    if (config_words[CFG_MAGIC] != MAGIC) begin
+      fail($sformatf("no configuration in %s", case_dir));
+      report();
+    end
+    u_records.load({case_dir, "/expect.hex"});
+    u_ring.release_cycles = int'(config_words[CFG_RING_SKIP]);
+
+    // Lane and ring clocks within 200 ppm, at random phases
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_period[lane] = 10.0 * (1.0 + real'(int'(next_random() % 401) - 200) * 1.0e-6);
+      lane_phase[lane]  = 0.1 + 9.8 * real'(next_random() % 1000) / 1000.0;
+    end
+    ring_period = 40.0 * (1.0 + real'(int'(next_random() % 401) - 200) * 1.0e-6);
+    ring_phase  = 0.1 + 39.8 * real'(next_random() % 1000) / 1000.0;
+    $display("case %s seed %0d: core %.4f ns, lanes %.5f %.5f %.5f %.5f ns, ring %.4f ns",
+             test, seed, core_period, lane_period[0], lane_period[1], lane_period[2],
+             lane_period[3], ring_period);
+    u_records.seed_random(32'(seed) * 32'd2654435761 + 32'd1);
+    clocks_ready = 1'b1;
+
+    // A real falling edge on every reset, whatever the start state
+    #(1.0);
+    u_records.armed = 1'b0;
+    reset_all();
+    u_records.armed = 1'b1;
+    #(500.0);
+    start_ps = now_ps();
+
+    fork
+      u_lane0.play({case_dir, "/lane0.hex"}, "tests/cases/library.hex", start_ps);
+      u_lane1.play({case_dir, "/lane1.hex"}, "tests/cases/library.hex", start_ps);
+      u_lane2.play({case_dir, "/lane2.hex"}, "tests/cases/library.hex", start_ps);
+      u_lane3.play({case_dir, "/lane3.hex"}, "tests/cases/library.hex", start_ps);
+      u_ring.play({case_dir, "/ring.hex"}, start_ps);
+      play_events({case_dir, "/events.hex"});
+    join
+
+    drain_end_ps = now_ps() + longint'(config_words[CFG_DRAIN_US]) * 1000000;
+    while (u_records.musts_left() > 0 && now_ps() < drain_end_ps)
+      @(posedge core_clk);
+    #(20000.0);
+
+    u_records.finish_check();
+    report();
+  end
+
+endmodule
