@@ -43,18 +43,21 @@ module surface_finder (
 
   localparam logic [8:0] LAST_CANDIDATE = 9'd257;
 
+  state_t state;
+
   // --------------------------------------------------------------------------
   // Shot header
   // --------------------------------------------------------------------------
 
-  logic        pending;
+  // The header is registered at the start because it comes from the sequencer
+  // at the far end of the block and feeds the range adders.
   logic        buffer_set;
   logic [8:0]  angle_coarse;
   logic [15:0] gate_delay;
   logic        line_start;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start && state == IDLE) begin
       angle_coarse <= hdr_angle[15:7];
       gate_delay   <= hdr_range;
       line_start   <= hdr_flags[0];
@@ -95,7 +98,6 @@ module surface_finder (
   // Edge detectors
   // --------------------------------------------------------------------------
 
-  state_t      state;
   logic [31:0] irtx_word;
   logic        sample_valid;
   logic        divide;
@@ -212,16 +214,13 @@ module surface_finder (
 
   logic [2:0] divide_count;
   logic       hit;
-  logic       go;
 
   assign hit = tag_valid[1] & tag_read[1] & surf_q[31];
-  assign go  = start | pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= CLEAR_ALL;
       clearing     <= 1'b1;
-      pending      <= 1'b0;
       done         <= 1'b0;
       line         <= 2'd0;
       bin          <= 7'd0;
@@ -240,10 +239,6 @@ module surface_finder (
       surf_din     <= 32'd0;
     end else begin
       done <= 1'b0;
-
-      if (start && state == CLEAR_ALL) begin
-        pending <= 1'b1;
-      end
 
       case (state)
 
@@ -264,9 +259,8 @@ module surface_finder (
         end
 
         IDLE: begin
-          if (go) begin
-            pending <= 1'b0;
-            state   <= SETUP;
+          if (start) begin
+            state <= SETUP;
           end
         end
 

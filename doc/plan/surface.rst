@@ -36,10 +36,9 @@ Port                  Dir    Width   Function
 ``clearing``          out    1       the model is being emptied after a core reset
 ====================  =====  ======  ===================================================
 
-The shot's header values are taken from the ports when ``start`` is high. The
-header words stored in the buffer at addresses 0 to 3 are not read. A ``start``
-that arrives while the model is being cleared is held and served when the
-clearing ends.
+The header ports are registered in the ``start`` cycle, and the header words
+stored in the buffer at addresses 0 to 3 are not read. ``start`` is taken only
+while the unit is idle and ``clearing`` is low, and the sequencer waits for both.
 
 Time base
 ---------
