@@ -98,6 +98,18 @@ sample that is not copied is read again from the raw memory.
 Before the first block of each channel, a preamble of N shifts fills the chain
 with samples T - 23 to T - 24 + N.
 
+The registers of one column are listed in the following table, 104 bits in all.
+
+=================  ======  =====================================================
+Register           Bits    Content
+=================  ======  =====================================================
+chain              12      sample of the current step
+copy               12      sample of step 0 of the next block
+product            28      sample times coefficient, signed
+accumulator        33      rounded partial sum, signed
+result             19      accumulator bits 32 to 14 of the finished block
+=================  ======  =====================================================
+
 Schedule
 --------
 
