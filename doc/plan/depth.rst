@@ -54,7 +54,7 @@ adds to it. The pitch tilts it along the track. With
 
 the beam leaves the aircraft at an angle theta from the vertical, with
 
-   sin theta = |(sin alpha, cos alpha sin psi)|
+   sin theta = sqrt(sin^2 alpha + cos^2 alpha sin^2 psi)
 
 The angle in water follows from Snell's law, sin theta_w = sin theta / n. The
 slant range in water and the results are
@@ -98,8 +98,8 @@ register. It runs exactly 17 iterations (i = 0 to 16) in each of three modes:
 * Rotation of (1/K, 0) by an angle, giving the cosine and the sine. An angle of
   90 degrees or more in magnitude is first turned by 180 degrees and the start
   vector negated, so every 16-bit angle is valid.
-* Vectoring of (|sin alpha|, cos alpha sin psi) onto the x axis, giving K sin
-  theta.
+* Vectoring of (abs(sin alpha), cos alpha sin psi) onto the x axis, giving
+  K sin theta.
 * Linear vectoring of (n, 1), giving 1/n in z, which moves by 2^-i per step.
 
 The square root gives floor(sqrt(v 2^16)) for a Q1.16 value v by the restoring
@@ -118,7 +118,7 @@ Cycle    Operation
 2        CORDIC rotation by alpha
 20       CORDIC rotation by psi, cos alpha and sin alpha kept
 38       multiply cos alpha by sin psi
-40       CORDIC vectoring of (|sin alpha|, cos alpha sin psi)
+40       CORDIC vectoring of (abs(sin alpha), cos alpha sin psi)
 58       multiply K sin theta by ``INVERSE_GAIN``, CORDIC 1/n
 76       multiply sin theta by 1/n, giving sin theta_w
 77       multiply ``RANGE_SCALE`` by 1/n
@@ -133,6 +133,13 @@ Cycle    Operation
 
 The bit-exact reference is the depth model of the reference model package, which
 follows this schedule operation by operation.
+
+Reset
+-----
+
+A core reset ends a shot in progress without ``done``. ``depth`` and ``offset``
+are 0 after the reset, and the first ``start`` may follow in the first cycle
+after its release. The unit keeps no state from one shot to the next.
 
 Accuracy
 --------

@@ -13,7 +13,8 @@ Ports
 -----
 
 The ports are listed in the following table. Every output is registered. The
-result outputs hold their values from ``done`` until the next shot ends.
+result outputs hold their values from ``done`` until the next shot sets them, a
+few cycles before its own ``done``.
 
 ====================  =====  ======  ===================================================
 Port                  Dir    Width   Function
@@ -150,7 +151,10 @@ Reset and clearing
 every release of the core reset, the finder writes the empty code to all 512
 words, one word per cycle, with ``clearing`` high from the reset until the last
 write. The clearing takes 513 cycles from the first clock edge after the release,
-well inside the receive of the first shot (about 590 cycles).
+well inside the receive of the first shot (about 590 cycles). A core reset also
+ends a shot in progress without ``done``, returns the line slot to 0 and sets
+``surface``, ``from_model`` and ``none`` to 0. The first shot may start in the
+first cycle in which ``clearing`` is low.
 
 Cycles
 ------
