@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# tools.mk                  Tool commands for synthesis, layout and checks
+# ----------------------------------------------------------------------------
+
+THREADS        ?= 4
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+synthesize      = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) \
+                  > $(1)/synth.log 2>&1 || (grep -E 'ERROR|FLOW-04' $(1)/synth.log; exit 1)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+PNR             = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# $(call layout_netlist,DATABASE,NETLIST)
+layout_netlist  = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(PNR) tools/layout_netlist.tcl
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# $(call simulate,FILE_LIST,TOP,SEED)
+simulate        = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
+prove_equal     = python3 tools/equivalence.py --work $(1) --netlist $(2) --stages $(3) \
+                  --threads $(THREADS) --wall 1800 $(4)
