@@ -49,12 +49,15 @@ module surface_finder (
   // Shot header
   // --------------------------------------------------------------------------
 
-  // The header is registered at the start because it comes from the sequencer
-  // at the far end of the block and feeds the range adders.
+  // The header and thresholds are registered at the start because they come
+  // from the far end of the block, and so that a register write during a shot
+  // waits for the next one.
   logic        buffer_set;
   logic [8:0]  angle_coarse;
   logic [15:0] gate_delay;
   logic        line_start;
+  logic [11:0] ir_threshold;
+  logic [11:0] tx_threshold;
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
@@ -62,6 +65,8 @@ module surface_finder (
       gate_delay   <= hdr_range;
       line_start   <= hdr_flags[0];
       buffer_set   <= set;
+      ir_threshold <= cfg_ir_threshold;
+      tx_threshold <= cfg_tx_threshold;
     end
   end
 
@@ -119,7 +124,7 @@ module surface_finder (
     .sample_valid (sample_valid),
     .address      (tag_address[1]),
     .sample       (irtx_word[11:0]),
-    .threshold    (cfg_ir_threshold),
+    .threshold    (ir_threshold),
     .divide       (divide),
     .found        (ir_found),
     .time_q4      (ir_time)
@@ -134,7 +139,7 @@ module surface_finder (
     .sample_valid (sample_valid),
     .address      (tag_address[1]),
     .sample       (irtx_word[27:16]),
-    .threshold    (cfg_tx_threshold),
+    .threshold    (tx_threshold),
     .divide       (divide),
     .found        (tx_found),
     .time_q4      (tx_time)

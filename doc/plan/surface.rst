@@ -37,7 +37,8 @@ Port                  Dir    Width   Function
 ``clearing``          out    1       the model is being emptied after a core reset
 ====================  =====  ======  ===================================================
 
-The header ports are registered in the ``start`` cycle, and the header words
+The header ports and both thresholds are registered in the ``start`` cycle, so
+a threshold written during a shot applies from the next shot. The header words
 stored in the buffer at addresses 0 to 3 are not read. ``start`` is taken only
 while the unit is idle and ``clearing`` is low, and the sequencer waits for both.
 
