@@ -142,8 +142,13 @@ gate delay:
 
 A prediction from 0 to 8,191 is output with ``from_model`` set. A prediction
 outside that span, or a search without a filled word, sets ``none``. A dropout
-never writes the model. The neighbouring bin's range is used as it is, without
-a correction for the change of slant range with scan angle.
+never writes the model.
+
+Note that a stored range is used as it is, without a correction for the scan
+angle of the shot. Over flat water the slant range grows as 1/cos of the
+incidence angle, by about 0.6% per bin at 25 degrees and by much less near
+nadir, so a prediction from a neighbouring bin, or from a shot at the other
+edge of the same bin, carries that error.
 
 Reset and clearing
 ------------------
