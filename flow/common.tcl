@@ -95,3 +95,42 @@ proc macro_row_area {wrappers open_sides} {
   set width [expr {$width + ([llength $wrappers] - 1) * $::macro_gap + $open_sides * $::macro_halo}]
   return [expr {$width * ($height + $::macro_halo)}]
 }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Walks back from a clock pin through buffers, inverters and clock gates to
+# the clock mux at the root of its domain
+proc clock_domain {net} {
+  global domain_cache domain_roots
+  set name [$net getName]
+  if {[info exists domain_cache($name)]} {
+    return $domain_cache($name)
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    error "clock net $name has no driving cell"
+  }
+  set inst [$driver getInst]
+  set inst_name [plain_name $inst]
+  if {[dict exists $domain_roots $inst_name]} {
+    set domain [dict get $domain_roots $inst_name]
+  } else {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "cannot trace clock net $name through $inst_name"
+    }
+    set domain [clock_domain [$input getNet]]
+  }
+  set domain_cache($name) $domain
+  return $domain
+}

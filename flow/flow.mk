@@ -53,3 +53,32 @@ $(eval $(call layout_stage,placed,detail_place,$(RESULTS_DIR)/scan_stitch.odb))
 
 .PHONY: place
 place: placed
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+
+IMAGE_FILE     ?= doc/images/placement.png
+
+.PHONY: regions check_floorplan placement_image
+
+# Fill by region at the first global placement and after repair, with the
+# congestion of a global route
+regions: $(RESULTS_DIR)/global_place.odb $(RESULTS_DIR)/placed.odb flow/regions.tcl
+	REGION_STAGE=global_place $(PNR) flow/regions.tcl > $(LOG_DIR)/regions_global_place.log 2>&1
+	REGION_STAGE=placed $(PNR) flow/regions.tcl > $(LOG_DIR)/regions_placed.log 2>&1
+	@cat $(REPORTS_DIR)/regions_global_place.rpt $(REPORTS_DIR)/regions_placed.rpt
+
+check_floorplan: $(RESULTS_DIR)/global_place.odb $(RESULTS_DIR)/placed.odb flow/check_floorplan.tcl
+	@status=0; \
+	for stage in global_place placed; do \
+	  CHECK_STAGE=$$stage $(PNR) flow/check_floorplan.tcl > $(LOG_DIR)/check_$$stage.log 2>&1 || status=1; \
+	  grep -h "^FAIL\|^PASS [a-z_]*:" $(LOG_DIR)/check_$$stage.log; \
+	done; \
+	exit $$status
+
+# The router draws no pictures, so the image comes from OpenROAD's viewer
+placement_image: $(RESULTS_DIR)/placed.odb flow/placement_image.tcl
+	@mkdir -p $(dir $(IMAGE_FILE))
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(IMAGE_FILE) openroad -no_init -exit \
+	  flow/placement_image.tcl > $(LOG_DIR)/placement_image.log 2>&1

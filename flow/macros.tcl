@@ -67,6 +67,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     error "[$inst getName] lies outside the core"
   }
   odb::dbBox_create $inst -$halo -$halo $halo $halo
+
+  # Cut rows keep legal cells out of the halo; the blockage keeps global
+  # placement from counting on that room
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -190,6 +190,13 @@ set sync_first_stage    {*.stage1$*}
 # Placement and repair
 # ----------------------------------------------------------------------------
 
+# Synthesis ties every unreset flop to one cell, thousands of loads apart;
+# placement gives each load its own tie cell instead
+set tie_cells {
+  sg13g2_tiehi/L_HI
+  sg13g2_tielo/L_LO
+}
+
 # Cells that placement repair must not pick: clock and scan cells are placed
 # by the RTL or by the later stages, and fill and decap by the router's flow
 set dont_use_cells {
@@ -207,3 +214,16 @@ set dont_use_cells {
 set place_density       0.62
 set setup_margin        0.0
 set repair_utilization  80
+
+# ----------------------------------------------------------------------------
+# Regions of the plan
+# ----------------------------------------------------------------------------
+
+# West edge in core coordinates, placeable area and cell area needed at 52%
+# of the plan's core of 2,790 x 697 um; the last region runs to the east edge
+set plan_regions {
+  west_end     0.0     230000  206000
+  mac_array    330.0   490000  460000
+  lane_fence   1340.0  280000  260000
+  channel      1840.0  329000  302000
+}
