@@ -8,6 +8,27 @@
     "rtl/sram_512x16.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_512x32.sv",
+    "rtl/deconv.sv",
+    "rtl/depth_cordic.sv",
+    "rtl/depth_sqrt.sv",
+    "rtl/depth_unit.sv",
+    "rtl/echo_fitter.sv",
+    "rtl/fit_datapath.sv",
+    "rtl/fit_divider.sv",
+    "rtl/fit_exp2.sv",
+    "rtl/fit_log2.sv",
+    "rtl/fit_multiplier.sv",
+    "rtl/fit_solver.sv",
+    "rtl/lane_deskew.sv",
+    "rtl/lane_fifo.sv",
+    "rtl/mac_column.sv",
+    "rtl/record_out.sv",
+    "rtl/reg_bank.sv",
+    "rtl/ring_station.sv",
+    "rtl/shot_sequencer.sv",
+    "rtl/shot_writer.sv",
+    "rtl/surface_edge.sv",
+    "rtl/surface_finder.sv",
     "rtl/wfp.sv"
   ],
   "inc": [],

@@ -278,6 +278,7 @@ module wfp #(
   ring_station #(.STATION(STATION)) u_ring_station (
     .ring_clk        (clk_ring),
     .ring_rst_n      (rst_ring_n),
+    .scan_en         (scan_en),
     .ring_in_data    (ring_in_data),
     .ring_in_frame   (ring_in_frame),
     .ring_out_data   (ring_out_data),
@@ -412,6 +413,7 @@ module wfp #(
     .srf_surface    (srf_surface),
     .srf_from_model (srf_from_model),
     .srf_none       (srf_none),
+    .srf_clearing   (srf_clearing),
     .fit_start      (fit_start),
     .fit_set        (fit_set),
     .fit_surface    (fit_surface),
