@@ -28,7 +28,7 @@ module echo_fitter (
 
   localparam int         CHANNELS   = 2;
   localparam logic [2:0] LAST_SWEEP = 3'd6;
-  localparam logic [4:0] LAST_STEP  = 5'd20;
+  localparam logic [4:0] LAST_STEP  = 5'd21;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -73,6 +73,8 @@ module echo_fitter (
   logic        search_valid;
   logic [9:0]  search_index;
   logic [9:0]  tap_time;
+  logic [8:0]  term_time;
+  logic [17:0] term_square;
 
   logic [CHANNELS-1:0] count_ok;
   logic [8:0]          peak_index [CHANNELS];
@@ -244,6 +246,11 @@ module echo_fitter (
 
   assign search_valid = read_valid_5 & ~first_sweep;
 
+  always_ff @(posedge clk) begin
+    term_time   <= tap_time[8:0];
+    term_square <= tap_time[8:0] * tap_time[8:0];
+  end
+
   // ==========================================================================
   // Channel datapaths
   // ==========================================================================
@@ -261,6 +268,8 @@ module echo_fitter (
       .search_index (search_index[8:0]),
       .tap          (tap),
       .tap_time     (tap_time[8:0]),
+      .term_time    (term_time),
+      .term_square  (term_square),
       .solving      (solving),
       .solve_step   (solve_step),
       .count_ok     (count_ok[c]),

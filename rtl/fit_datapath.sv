@@ -14,6 +14,8 @@ module fit_datapath (
   input  logic [8:0]  search_index,
   input  logic [3:0]  tap,
   input  logic [8:0]  tap_time,
+  input  logic [8:0]  term_time,
+  input  logic [17:0] term_square,
   input  logic        solving,
   input  logic [4:0]  solve_step,
   output logic        count_ok,
@@ -25,14 +27,12 @@ module fit_datapath (
 
   logic        log_valid;
   logic [15:0] log_value;
-  logic [15:0] line_log   [LINE_LENGTH];
-  logic        line_valid [LINE_LENGTH];
+  logic [15:0] line_log   [1:LINE_LENGTH-1];
+  logic        line_valid [1:LINE_LENGTH-1];
   logic [15:0] tap_log;
   logic        tap_valid;
 
   logic        term_valid;
-  logic [8:0]  term_time;
-  logic [17:0] term_square;
   logic [15:0] term_log;
   logic [24:0] term_product;
 
@@ -76,48 +76,53 @@ module fit_datapath (
     .log_out   (log_value)
   );
 
-  assign line_log[0]   = log_value;
-  assign line_valid[0] = log_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 1; i < LINE_LENGTH; i++) begin
         line_valid[i] <= 1'b0;
       end
     end else begin
-      for (int i = 1; i < LINE_LENGTH; i++) begin
-        line_valid[i] <= line_valid[i-1] & ~pass_start;
+      line_valid[1] <= log_valid;
+      for (int i = 2; i < LINE_LENGTH; i++) begin
+        line_valid[i] <= line_valid[i-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i < LINE_LENGTH; i++) begin
+    line_log[1] <= log_value;
+    for (int i = 2; i < LINE_LENGTH; i++) begin
       line_log[i] <= line_log[i-1];
     end
   end
 
-  assign tap_log   = line_log[tap];
-  assign tap_valid = line_valid[tap];
+  always_comb begin
+    tap_log   = log_value;
+    tap_valid = log_valid;
+    for (int i = 1; i < LINE_LENGTH; i++) begin
+      if (tap == 4'(i)) begin
+        tap_log   = line_log[i];
+        tap_valid = line_valid[i];
+      end
+    end
+  end
 
   // ==========================================================================
   // Sum terms
   // ==========================================================================
 
-  // Entries still in flight from the previous shot reach the tap in the first
-  // cycle of a pass, so that cycle adds nothing.
+  // A pass starts at least 28 cycles after the last sample of the pass before
+  // it, and the first sweep has no guard, so the tap never sees an old sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= tap_valid & ~pass_start;
+      term_valid <= tap_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_time    <= tap_time;
     term_log     <= tap_log;
-    term_square  <= tap_time * tap_time;
     term_product <= tap_time * tap_log;
   end
 

@@ -12,14 +12,13 @@ module fit_divider #(
   input  logic                      step,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
   input  logic [DIVISOR_WIDTH-1:0]  divisor,
+  input  logic [DIVISOR_WIDTH+1:0]  triple,
   output logic [2*STEPS-1:0]        quotient
 );
 
   localparam int TRIAL_WIDTH = DIVISOR_WIDTH + 2;
 
   logic [DIVISOR_WIDTH-1:0] remainder;
-  logic [DIVISOR_WIDTH-1:0] divisor_reg;
-  logic [TRIAL_WIDTH-1:0]   triple_reg;
   logic [TRIAL_WIDTH-1:0]   trial;
   logic [TRIAL_WIDTH:0]     minus_one;
   logic [TRIAL_WIDTH:0]     minus_two;
@@ -34,9 +33,9 @@ module fit_divider #(
   // The quotient shifts in where the dividend bits shift out
   assign trial = {remainder, quotient[2*STEPS-1 -: 2]};
 
-  assign minus_one   = {1'b0, trial} - {3'b0, divisor_reg};
-  assign minus_two   = {1'b0, trial} - {2'b0, divisor_reg, 1'b0};
-  assign minus_three = {1'b0, trial} - {1'b0, triple_reg};
+  assign minus_one   = {1'b0, trial} - {3'b0, divisor};
+  assign minus_two   = {1'b0, trial} - {2'b0, divisor, 1'b0};
+  assign minus_three = {1'b0, trial} - {1'b0, triple};
 
   always_comb begin
     if (!minus_three[TRIAL_WIDTH]) begin
@@ -60,13 +59,11 @@ module fit_divider #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      remainder   <= DIVISOR_WIDTH'(dividend >> (2 * STEPS));
-      quotient    <= dividend[2*STEPS-1:0];
-      divisor_reg <= divisor;
-      triple_reg  <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
+      remainder <= DIVISOR_WIDTH'(dividend >> (2 * STEPS));
+      quotient  <= dividend[2*STEPS-1:0];
     end else if (step) begin
-      remainder   <= next_remainder[DIVISOR_WIDTH-1:0];
-      quotient    <= {quotient[2*STEPS-3:0], digit};
+      remainder <= next_remainder[DIVISOR_WIDTH-1:0];
+      quotient  <= {quotient[2*STEPS-3:0], digit};
     end
   end
 

@@ -1,16 +1,16 @@
 // ----------------------------------------------------------------------------
-// fit_multiplier.sv         Two-stage 18 x 34 multiplier, 42-bit product
+// fit_multiplier.sv         Two-stage 18 x 33 multiplier, 42-bit product
 // ----------------------------------------------------------------------------
 
 module fit_multiplier (
   input  logic        clk,
   input  logic [17:0] left,
-  input  logic [33:0] right,
+  input  logic [32:0] right,
   output logic [41:0] product
 );
 
   logic [34:0] low_part;
-  logic [34:0] high_part;
+  logic [33:0] high_part;
 
   // ==========================================================================
   // Partial products
@@ -18,7 +18,7 @@ module fit_multiplier (
 
   always_ff @(posedge clk) begin
     low_part  <= left * right[16:0];
-    high_part <= left * right[33:17];
+    high_part <= left * right[32:17];
   end
 
   // ==========================================================================

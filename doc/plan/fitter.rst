@@ -20,7 +20,7 @@ The ports are listed in the following table. All are synchronous to ``clk``.
 =====================  =====  =====  ===============================================================
 Port                   Dir    Bits   Function
 =====================  =====  =====  ===============================================================
-``start``              in     1      one-cycle pulse, fit the shot; ignored while busy
+``start``              in     1      one-cycle pulse that starts a shot, ignored while busy
 ``set``                in     1      memory set that holds the shot (``u_dcv_0`` or ``u_dcv_1``)
 ``skip``               in     1      no surface: return at once without a fit
 ``surface``            in     13     surface sample index, Q9.4
@@ -219,24 +219,26 @@ remainder with D, 2D and 3D at once.
 Solve schedule
 ~~~~~~~~~~~~~~
 
-The solve takes 21 cycles and is the same in both datapaths. It uses one
-multiplier of 18 by 34 bits, pipelined in two stages, and three dividers. The
-cycles are counted from the first cycle after the pass has drained, when the sums
-are final, as given in the following table.
+The solve takes 22 cycles and is the same in both datapaths. It uses one
+multiplier of 18 by 33 bits, pipelined in two stages, and three dividers. Every
+operation reads registers only, so each closes in one cycle. The cycles are
+counted from the first cycle after the pass has drained, when the sums are final,
+as given in the following table.
 
-=======  ================================================================================
-Cycle    Operation
-=======  ================================================================================
-0        St St into the multiplier, mean dividers loaded
-1        N Stt into the multiplier
-2        St Sl into the multiplier
-3        N Stl into the multiplier, D formed
-4        St Sl held
-5        ``|M|`` and the sign of M formed, slope divider loaded with D and 3D
-6 to 17  slope divider, 12 steps (mean dividers end at cycles 9 and 12)
-18       ``|b|`` mt into the multiplier
-20       a and b formed, fit ready
-=======  ================================================================================
+========  ================================================================================
+Cycle     Operation
+========  ================================================================================
+0         St St into the multiplier, mean dividers loaded
+1         N Stt into the multiplier
+2         St Sl into the multiplier
+3         N Stl into the multiplier, D formed
+4         St Sl held, 3D formed
+5         M formed
+6         slope divider loaded with ``|M|`` << 8
+7 to 18   slope divider, 12 steps (mean dividers end at cycles 9 and 12)
+19        ``|b|`` mt into the multiplier, ml + 2^12 formed
+21        a and b formed, fit ready
+========  ================================================================================
 
 Pass pipeline
 -------------
@@ -261,8 +263,9 @@ t + 6 + g      sums updated
 
 The delay line holds 16 logarithms and their valid bits, so ``cfg_guard`` can take
 any value from 0 to 15. Sweep 1 takes the logarithm from the head of the line,
-because its window needs no guard. The line is cleared at the start of every
-sweep.
+because its window needs no guard. The line is not cleared between passes. A
+later sweep starts at least 28 cycles after the last read of the sweep before it,
+so its tap never reaches an older sample, and a new shot starts with sweep 1.
 
 Cycle budget
 ------------
@@ -278,16 +281,16 @@ Set-up                     2                                      2
 Reads, sweep 1             min(``cfg_fit_length``, 512 - w0)      511
 Reads, sweeps 2 to 6       512 - w0                               512
 Drain, every sweep         6                                      6
-Solve, every sweep but     21                                     21
+Solve, every sweep but     22                                     22
 the last
 Finish                     2                                      2
 Skip, whole shot           1                                      1
 =========================  =====================================  ==================
 
-A sweep that is followed by another takes its reads plus 27 cycles, so the longest
-sweep is 512 + 6 + 21 = 539 cycles. The last sweep takes its reads plus 6. The
+A sweep that is followed by another takes its reads plus 28 cycles, so the longest
+sweep is 512 + 6 + 22 = 540 cycles. The last sweep takes its reads plus 6. The
 longest shot has w0 = 0, ``cfg_fit_length`` = 511 and six sweeps, and takes
-2 + 538 + 4 x 539 + 518 + 2 = 3,216 cycles. This is within the block's limits of
+2 + 539 + 4 x 540 + 518 + 2 = 3,221 cycles. This is within the block's limits of
 540 cycles a sweep and 3,260 cycles a shot. A shot without a sample in the first
 window takes 2 + 6 + 2 = 10 cycles.
 
@@ -323,7 +326,7 @@ Its window would then be empty and no decay would ever be fitted. Here fit 1 is
 solved from the first window and gives a slope of -0.01441 per sample
 (the true value is -0.01443). Sweep 2 finds the largest residual, 200, at sample
 300. Fit 2 then covers samples 110 to 295, sweep 3 finds sample 300 again, and the
-bottom settles after three sweeps. The shot takes 127 + 429 + 408 + 4 = 968
+bottom settles after three sweeps. The shot takes 128 + 430 + 408 + 4 = 970
 cycles.
 
 Strong shallow bottom
