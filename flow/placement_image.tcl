@@ -12,7 +12,7 @@ foreach lef $macro_lefs {
 read_def $::env(RESULTS_DIR)/placed.def
 
 # Cells, macros and the fence only: the grid would hide the placement
-save_image -width 2400 \
+save_image -width 1600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions true} \

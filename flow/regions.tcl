@@ -78,7 +78,13 @@ foreach inst [$block getInsts] {
 set congested 0
 if {$stage eq "placed"} {
   set congestion_file $reports_dir/congestion.rpt
+  file delete $congestion_file
   global_route -allow_congestion -congestion_report_file $congestion_file
+
+  # The router writes the file only when some gcell is over capacity
+  if {![file exists $congestion_file]} {
+    close [open $congestion_file w]
+  }
   set file [open $congestion_file]
   while {[gets $file line] >= 0} {
     if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+),} $line -> x0 y0 x1]} {
