@@ -4,7 +4,7 @@
 
 module wfp #(
   parameter logic [7:0] STATION     = 8'h01,
-  parameter int         MAC_COLUMNS = 12
+  parameter int         MAC_COLUMNS = 8
 ) (
   // Lanes, south edge
   input  logic        lane_clk0,
