@@ -74,6 +74,8 @@ module deconv #(
         busy <= 1'b0;
       end
 
+      // Next slot. A block turn steps the read index back by 23 - N, to the
+      // first sample that the copied chain does not hold.
       if (issuing) begin
         if (step != 5'd23) begin
           step    <= step + 5'd1;
@@ -121,12 +123,12 @@ module deconv #(
   logic [4:0] step_d2;
   logic       reload;
   logic       copy_enable;
-  logic       first_next;
   logic       first;
   logic       finish_d1;
   logic       finish_d2;
   logic       result_enable;
 
+  // Outside the channel turns, step_d2 is the step that the columns multiply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_d1       <= 1'b0;
@@ -138,7 +140,6 @@ module deconv #(
       step_d2       <= 5'd0;
       reload        <= 1'b0;
       copy_enable   <= 1'b0;
-      first_next    <= 1'b0;
       first         <= 1'b0;
       finish_d1     <= 1'b0;
       finish_d2     <= 1'b0;
@@ -153,8 +154,7 @@ module deconv #(
       step_d2       <= step_d1;
       reload        <= (step_d1 == 5'd23) & !preamble_d1;
       copy_enable   <= (step_d2 == COPY_STEP);
-      first_next    <= (step_d2 == 5'd23);
-      first         <= first_next;
+      first         <= (step_d2 == 5'd0);
       finish_d1     <= (step_d2 == 5'd22) & !preamble_d2;
       finish_d2     <= finish_d1;
       result_enable <= finish_d2;
