@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage scan_stitch
 
 foreach tie $tie_cells {
-  repair_tie_fanout -separation 2.0 $tie
+  repair_tie_fanout $tie
 }
 detailed_placement
 

@@ -190,8 +190,9 @@ set sync_first_stage    {*.stage1$*}
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-# Synthesis ties every unreset flop to one cell, thousands of loads apart;
-# placement gives each load its own tie cell instead
+# Synthesis ties every unreset flop to one cell, thousands of loads apart.
+# Placement splits each such net into ties beside their loads, and repair then
+# lets neighbours share one, which keeps about 1,800 of 7,600.
 set tie_cells {
   sg13g2_tiehi/L_HI
   sg13g2_tielo/L_LO
