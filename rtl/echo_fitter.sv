@@ -38,7 +38,7 @@ module echo_fitter (
     FINISH
   } state_t;
 
-  state_t      state;
+  state_t state;
 
   logic        set_reg;
   logic [9:0]  window_start;
@@ -284,9 +284,9 @@ module echo_fitter (
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      same[c]      = sweep >= 3'd3 && peak_index[c] == previous[c];
-      above_minimum[c]    = ~peak_value[c][17] && peak_value[c][16:0] >= {1'b0, min_echo};
-      finishing[c] = first_sweep ? ~count_ok[c] : same[c] || sweep == LAST_SWEEP || ~count_ok[c];
+      same[c]          = sweep >= 3'd3 && peak_index[c] == previous[c];
+      above_minimum[c] = ~peak_value[c][17] && peak_value[c][16:0] >= {1'b0, min_echo};
+      finishing[c]     = first_sweep ? ~count_ok[c] : same[c] || sweep == LAST_SWEEP || ~count_ok[c];
     end
     any_continue = |(active & ~finishing);
   end

@@ -26,32 +26,32 @@ module fit_datapath (
   localparam int LINE_LENGTH = 16;
 
   logic        log_valid;
-  logic [15:0] log_value;
-  logic [15:0] line_log   [1:LINE_LENGTH-1];
+  logic [11:0] log_value;
+  logic [11:0] line_log   [1:LINE_LENGTH-1];
   logic        line_valid [1:LINE_LENGTH-1];
-  logic [15:0] tap_log;
+  logic [11:0] tap_log;
   logic        tap_valid;
 
   logic        term_valid;
-  logic [15:0] term_log;
-  logic [24:0] term_product;
+  logic [11:0] term_log;
+  logic [20:0] term_product;
 
   logic [9:0]  count;
   logic [16:0] sum_t;
   logic [25:0] sum_tt;
-  logic [24:0] sum_l;
-  logic [32:0] sum_tl;
+  logic [20:0] sum_l;
+  logic [28:0] sum_tl;
   logic [9:0]  count_next;
   logic [16:0] sum_t_next;
   logic [25:0] sum_tt_next;
-  logic [24:0] sum_l_next;
-  logic [32:0] sum_tl_next;
+  logic [20:0] sum_l_next;
+  logic [28:0] sum_tl_next;
 
   logic [9:0]  snap_count;
   logic [16:0] snap_t;
   logic [25:0] snap_tt;
-  logic [24:0] snap_l;
-  logic [32:0] snap_tl;
+  logic [20:0] snap_l;
+  logic [28:0] snap_tl;
 
   logic [34:0] intercept;
   logic [24:0] slope;
@@ -151,8 +151,8 @@ module fit_datapath (
       count  <= 10'd0;
       sum_t  <= 17'd0;
       sum_tt <= 26'd0;
-      sum_l  <= 25'd0;
-      sum_tl <= 33'd0;
+      sum_l  <= 21'd0;
+      sum_tl <= 29'd0;
     end else begin
       count  <= count_next;
       sum_t  <= sum_t_next;

@@ -9,26 +9,26 @@ module fit_solver (
   input  logic [9:0]  count,
   input  logic [16:0] sum_t,
   input  logic [25:0] sum_tt,
-  input  logic [24:0] sum_l,
-  input  logic [32:0] sum_tl,
+  input  logic [20:0] sum_l,
+  input  logic [28:0] sum_tl,
   output logic [34:0] intercept,
   output logic [24:0] slope
 );
 
-  logic [17:0] left;
-  logic [32:0] right;
-  logic [41:0] product;
+  logic [16:0] left;
+  logic [28:0] right;
+  logic [40:0] product;
 
   logic [34:0] square;
   logic [34:0] denominator;
   logic [36:0] triple;
-  logic [41:0] cross_term;
-  logic [42:0] difference;
-  logic [41:0] magnitude;
+  logic [38:0] numerator;
+  logic [37:0] magnitude;
   logic [11:0] count_triple;
 
   logic [23:0] slope_magnitude;
-  logic [17:0] mean_time;
+  logic [17:0] time_quotient;
+  logic [16:0] mean_time;
   logic [23:0] mean_log;
 
   logic [34:0] base;
@@ -41,28 +41,28 @@ module fit_solver (
   always_comb begin
     case (step)
       5'd0 : begin
-        left  = {1'b0, sum_t};
-        right = {16'd0, sum_t};
+        left  = sum_t;
+        right = {12'd0, sum_t};
       end
       5'd1 : begin
-        left  = {8'd0, count};
-        right = {7'd0, sum_tt};
+        left  = {7'd0, count};
+        right = {3'd0, sum_tt};
       end
       5'd2 : begin
-        left  = {1'b0, sum_t};
+        left  = sum_t;
         right = {8'd0, sum_l};
       end
       5'd3 : begin
-        left  = {8'd0, count};
+        left  = {7'd0, count};
         right = sum_tl;
       end
       5'd19 : begin
         left  = mean_time;
-        right = {9'd0, slope_magnitude};
+        right = {5'd0, slope_magnitude};
       end
       default : begin
-        left  = 18'd0;
-        right = 33'd0;
+        left  = 17'd0;
+        right = 29'd0;
       end
     endcase
   end
@@ -81,20 +81,29 @@ module fit_solver (
   always_ff @(posedge clk) begin
     if (solving) begin
       case (step)
-        5'd2 : square      <= product[34:0];
-        5'd3 : denominator <= product[34:0] - square;
-        5'd4 : begin
-          cross_term  <= product;
-          triple <= {2'd0, denominator} + {1'd0, denominator, 1'b0};
+        5'd2 : begin
+          square <= product[34:0];
         end
-        5'd5 : difference  <= {1'b0, product} - {1'b0, cross_term};
-        5'd19 : base       <= {11'd0, mean_log} + 35'd4096;
-        default : ;
+        5'd3 : begin
+          denominator <= product[34:0] - square;
+        end
+        5'd4 : begin
+          numerator <= {1'b0, product[37:0]};
+          triple    <= {2'd0, denominator} + {1'd0, denominator, 1'b0};
+        end
+        5'd5 : begin
+          numerator <= {1'b0, product[37:0]} - numerator;
+        end
+        5'd19 : begin
+          base <= {11'd0, mean_log} + 35'd4096;
+        end
+        default : begin
+        end
       endcase
     end
   end
 
-  assign magnitude = difference[42] ? 42'd0 - difference[41:0] : difference[41:0];
+  assign magnitude = numerator[38] ? 38'd0 - numerator[37:0] : numerator[37:0];
 
   // ==========================================================================
   // Dividers
@@ -110,7 +119,7 @@ module fit_solver (
     .clk      (clk),
     .load     (solving && step == 5'd6),
     .step     (solving && step >= 5'd7 && step <= 5'd18),
-    .dividend ({magnitude, 8'd0}),
+    .dividend ({magnitude, 12'd0}),
     .divisor  (denominator),
     .triple   (triple),
     .quotient (slope_magnitude)
@@ -120,16 +129,16 @@ module fit_solver (
 
   fit_divider #(
     .DIVISOR_WIDTH  (10),
-    .DIVIDEND_WIDTH (26),
+    .DIVIDEND_WIDTH (25),
     .STEPS          (9)
   ) u_time_divider (
     .clk      (clk),
     .load     (solving && step == 5'd0),
     .step     (solving && step >= 5'd1 && step <= 5'd9),
-    .dividend ({sum_t, 9'd0}),
+    .dividend ({sum_t, 8'd0}),
     .divisor  (count),
     .triple   (count_triple),
-    .quotient (mean_time)
+    .quotient (time_quotient)
   );
 
   fit_divider #(
@@ -140,23 +149,26 @@ module fit_solver (
     .clk      (clk),
     .load     (solving && step == 5'd0),
     .step     (solving && step >= 5'd1 && step <= 5'd12),
-    .dividend ({sum_l, 8'd0}),
+    .dividend ({sum_l, 12'd0}),
     .divisor  (count),
     .triple   (count_triple),
     .quotient (mean_log)
   );
+
+  // The mean time is below 2^17, so the top quotient bit is always zero
+  assign mean_time = time_quotient[16:0];
 
   // ==========================================================================
   // Intercept and slope
   // ==========================================================================
 
   // The intercept carries half an exponent table step for rounding
-  assign correction = product[41:9];
+  assign correction = product[40:8];
 
   always_ff @(posedge clk) begin
     if (solving && step == 5'd21) begin
-      intercept <= difference[42] ? base + {2'd0, correction} : base - {2'd0, correction};
-      slope     <= difference[42] ? 25'd0 - {1'b0, slope_magnitude} : {1'b0, slope_magnitude};
+      intercept <= numerator[38] ? base + {2'd0, correction} : base - {2'd0, correction};
+      slope     <= numerator[38] ? 25'd0 - {1'b0, slope_magnitude} : {1'b0, slope_magnitude};
     end
   end
 

@@ -95,9 +95,8 @@ Sweep    Condition                                           Result
 A channel that finishes at sweep k reports b(k) as its bottom and k as its sweeps,
 and one that finishes at sweep 1 reports bottom 0 and one sweep. Its bottom is
 found when its last largest residual is ``cfg_min_echo`` or more, and never in the
-cases that the table gives as not found.
-A window of two or more samples has at least two distinct times, so the
-denominator of the fit is never zero.
+cases that the table gives as not found. A window of two or more samples has at
+least two distinct times, so the denominator of the fit is never zero.
 
 Channel selection
 ~~~~~~~~~~~~~~~~~
@@ -110,6 +109,9 @@ following rules, applied in order:
 3. If both are found and alike in settling, the channel with the larger last
    residual peak is chosen.
 4. Otherwise channel 0 is chosen.
+
+A settled bottom has been found by two fits in a row, which is why it is preferred
+to one that was still moving at the sixth sweep.
 
 ``bottom``, ``found``, ``settled`` and ``sweeps`` are those of the chosen channel.
 The number of sweeps read is that of the channel that finished last, so it can
@@ -139,18 +141,18 @@ Quantity                             Symbol                    Format           
 ===================================  ========================  ================  ==============================
 Sample                               y                         signed 16         -32,768 to 32,767
 Relative time                        t                         unsigned 9        511
-Logarithm of a sample                l = log2 y                unsigned Q4.12    61,440
+Logarithm of a sample                l = log2 y                unsigned Q4.8     3,840
 Sample count                         N                         unsigned 10       512
 Sum of t                             St                        unsigned 17       130,816
 Sum of t squared                     Stt                       unsigned 26       44,608,256
-Sum of l                             Sl                        unsigned 25       31,457,280
-Sum of t times l                     Stl                       unsigned 33       8,037,335,040
-Products N Stl, St Sl                                          unsigned 42       4,115,115,540,480
+Sum of l                             Sl                        unsigned 21       1,966,080
+Sum of t times l                     Stl                       unsigned 29       502,333,440
+Products N Stl, St Sl                                          unsigned 38       257,194,721,280
 Products N Stt, St St                                          unsigned 35       22,839,427,072
 Denominator N Stt - St St            D                         unsigned 35       D > 0
-Numerator N Stl - St Sl              M                         signed 43
+Numerator N Stl - St Sl              M                         signed 39
 Slope                                b                         signed Q4.20      magnitude 15 x 2^20
-Mean time                            mt                        unsigned Q9.9     511 x 2^9
+Mean time                            mt                        unsigned Q9.8     511 x 2^8
 Mean logarithm                       ml                        unsigned Q4.20    15 x 2^20
 Intercept with rounding offset       a                         signed Q14.20     2^33 + 2^24 + 2^12
 Exponent                             e                         signed Q15.20     below 2^35
@@ -158,8 +160,10 @@ Fit value                            F                         unsigned 16      
 Residual                             r = y - F                 signed 18         -98,303 to 32,767
 ===================================  ========================  ================  ==============================
 
-The sums are accumulated in one cycle each, at most 33 bits wide, which is inside
-the 40 bits that the block's timing budget allows for this path.
+The sums are accumulated in one cycle each, at most 29 bits wide, which is inside
+the 40 bits that the block's timing budget allows for this path. The logarithm
+keeps 8 fraction bits because the table steps are 1/128 octave, so further bits
+would carry only the table's own rounding.
 
 Logarithm
 ~~~~~~~~~
@@ -168,9 +172,9 @@ The logarithm is taken of samples from 1 to 32,767. With k the position of the
 leading one (0 to 14), the 14 bits below it are m = (y << (14 - k)) mod 2^14, and
 the table index is i = (m + 64) >> 7, from 0 to 128. The result is::
 
-  l = 4096 k + LOG[i],   LOG[i] = floor(4096 log2(1 + i/128) + 1/2).
+  l = 256 k + LOG[i],   LOG[i] = floor(256 log2(1 + i/128) + 1/2).
 
-LOG has 129 entries, from 0 to 4,096. The last entry carries the rounded mantissa
+LOG has 129 entries, from 0 to 256. The last entry carries the rounded mantissa
 into the next octave, so 32,767 gives exactly 15.0. Every power of two and every
 sample below 256 is exact to the table's rounding.
 
@@ -200,9 +204,9 @@ A fit is solved from the five sums as follows, with every division a truncating
 unsigned division:
 
 1. D = N Stt - St St and M = N Stl - St Sl.
-2. ``|b|`` = (``|M|`` << 8) / D, and b takes the sign of M.
-3. mt = (St << 9) / N and ml = (Sl << 8) / N.
-4. p = (``|b|`` mt) >> 9.
+2. ``|b|`` = (``|M|`` << 12) / D, and b takes the sign of M.
+3. mt = (St << 8) / N and ml = (Sl << 12) / N.
+4. p = (``|b|`` mt) >> 8.
 5. a = ml - p + 2^12 if b >= 0, else ml + p + 2^12.
 
 The fit of sweep k is then evaluated incrementally, e(0) = a and e(t + 1) = e(t)
@@ -211,7 +215,7 @@ compared with F(t).
 
 The quotients are bounded as follows. ``|b|`` is at most 15 x 2^20 because the
 least-squares slope is a weighted mean of the slopes between pairs of samples,
-and no pair differs by more than 15 in l. mt is below 2^18 and ml at most
+and no pair differs by more than 15 in l. mt is below 2^17 and ml at most
 15 x 2^20. Each quotient therefore has at most 24 bits, which radix-4 restoring
 division produces in 12 steps (9 steps for mt). Each step compares the partial
 remainder with D, 2D and 3D at once.
@@ -220,7 +224,7 @@ Solve schedule
 ~~~~~~~~~~~~~~
 
 The solve takes 22 cycles and is the same in both datapaths. It uses one
-multiplier of 18 by 33 bits, pipelined in two stages, and three dividers. Every
+multiplier of 17 by 29 bits, pipelined in two stages, and three dividers. Every
 operation reads registers only, so each closes in one cycle. The cycles are
 counted from the first cycle after the pass has drained, when the sums are final,
 as given in the following table.
@@ -234,7 +238,7 @@ Cycle     Operation
 3         N Stl into the multiplier, D formed
 4         St Sl held, 3D formed
 5         M formed
-6         slope divider loaded with ``|M|`` << 8
+6         slope divider loaded with ``|M|`` << 12
 7 to 18   slope divider, 12 steps (mean dividers end at cycles 9 and 12)
 19        ``|b|`` mt into the multiplier, ml + 2^12 formed
 21        a and b formed, fit ready

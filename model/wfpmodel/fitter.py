@@ -11,7 +11,7 @@ import sys
 
 SAMPLES         = 512
 MAX_SWEEPS      = 6
-LOG_FRACTION    = 12                   # log2 y in Q4.12
+LOG_FRACTION    = 8                    # log2 y in Q4.8
 SLOPE_FRACTION  = 20                   # slope, intercept and exponent in Q.20
 TABLE_BITS      = 7                    # 128 steps per octave
 ROUND_OFFSET    = 1 << (SLOPE_FRACTION - TABLE_BITS - 1)
@@ -27,10 +27,10 @@ SKIP_CYCLES     = 1
 SLOPE_STEPS     = 12                   # radix-4 steps, 24 quotient bits
 MEAN_LOG_STEPS  = 12
 MEAN_TIME_STEPS = 9
-MEAN_TIME_SHIFT = 9
+MEAN_TIME_SHIFT = 8
 
-# log2(1 + i/128) in Q.12, 129 entries (the last one carries into the octave)
-LOG_TABLE = [int(math.floor(4096.0 * math.log2(1.0 + i / 128.0) + 0.5))
+# log2(1 + i/128) in Q.8, 129 entries (the last one carries into the octave)
+LOG_TABLE = [int(math.floor(256.0 * math.log2(1.0 + i / 128.0) + 0.5))
              for i in range(129)]
 
 # 2^(i/128) in Q1.15
@@ -47,8 +47,8 @@ def signed16(value):
 # Arithmetic units
 # ----------------------------------------------------------------------------
 
-def log2_q12(y):
-    """log2 of a positive 15-bit sample in Q4.12."""
+def log2_q8(y):
+    """log2 of a positive 15-bit sample in Q4.8."""
     assert 1 <= y <= 0x7FFF
     octave = y.bit_length() - 1
     mantissa = (y << (14 - octave)) & 0x3FFF
@@ -124,7 +124,7 @@ def window_sums(samples, start, end):
     for t in range(max(start, 0), end):
         y = samples[t]
         if y > 0:
-            log = log2_q12(y)
+            log = log2_q8(y)
             count += 1
             sum_t += t
             sum_tt += t * t
@@ -271,7 +271,7 @@ def fit(ch0, ch1, surface_q4, cfg, skip=False):
 def table_rows():
     lines = ["// log2 table"]
     for index, value in enumerate(LOG_TABLE):
-        lines.append(f"      8'd{index:<3d} : entry = 13'd{value};")
+        lines.append(f"      8'd{index:<3d} : entry = 9'd{value};")
     lines.append("// exp2 table")
     for index, value in enumerate(EXP_TABLE):
         lines.append(f"      7'd{index:<3d} : entry = 16'd{value};")
