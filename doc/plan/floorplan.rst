@@ -1,0 +1,220 @@
+Floorplan
+=========
+
+The block is a strip with its long edges north and south. The lanes enter in
+the middle of the south edge, the records leave at the west end of the north
+edge, and the nine SRAMs stand in two rows along the long edges, so the logic
+fills the middle of the strip and the channel between the rows. The layout
+stages in ``flow/`` build it from the synthesized netlist and find every
+macro, port and fenced cell by name, so the scripts hold no coordinates that
+the netlist could invalidate.
+
+Coordinates below are in the core, with its origin at the south-west corner.
+
+Size
+----
+
+The die is derived from the measured cell area. Every flip-flop is counted at
+the area of its scan twin, which replaces it after the floorplan. Clock-tree,
+repair, fill and decap cells are not counted. The core area is the cell area
+over 52% plus the area of the macros and the parts of their 20 um halos that
+lie inside the core. The core is made four times as wide as it is high, its
+height a whole number of rows (3.78 um) and its width a whole number of sites
+(0.48 um). A margin of one row at the south and north edges and of ten sites
+at the west and east edges holds the pins.
+
+The figures of the first synthesis of the complete RTL are given in the
+following table.
+
+===================================  ========================
+Figure                               Value
+===================================  ========================
+Cells, flip-flops                    55,642, of them 8,581
+Cell area with scan flip-flops       984,733 um²
+Macros and halos inside the core     603,952 um²
+Core                                 3,161.76 x 790.02 um
+Die                                  3,171.36 x 797.58 um
+Utilization at first placement       52.0%
+===================================  ========================
+
+The cell area is 47% above the estimate of the size budget (672,000 um²), so
+the strip is 13% longer and higher than the 2,800 x 700 um first planned. The
+outline is fixed at RTL freeze.
+
+Macros
+------
+
+The macros are placed by script in rows that touch each other's halo, with
+4.80 um between neighbours. The south row is mirrored about the x axis so that
+its pins face north into the core. The north row is not mirrored, so its pins
+face south, and it ends flush with the east edge. Every macro starts on the
+site grid. The north row is flush with the top of the core, and because the
+macro height (191.34 um) is not a whole number of rows its lower edge is not
+on a row boundary. The rows under the macros and their halos are removed, and
+placement blockages cover the halos.
+
+The placement of the first full netlist is given in the following table.
+
+==============  ===============================  ======  =========  ========
+Wrapper         Macro                            Orient  x (um)     y (um)
+==============  ===============================  ======  =========  ========
+``u_raw_g0_0``  RM_IHPSG13_1P_512x16_c2_bm_bist  MX      350.40     0.00
+``u_raw_g0_1``  RM_IHPSG13_1P_512x16_c2_bm_bist  MX      592.32     0.00
+``u_raw_g1_0``  RM_IHPSG13_1P_512x16_c2_bm_bist  MX      834.24     0.00
+``u_raw_g1_1``  RM_IHPSG13_1P_512x16_c2_bm_bist  MX      1,076.16   0.00
+``u_irtx_0``    RM_IHPSG13_1P_256x32_c2_bm_bist  MX      1,860.00   0.00
+``u_irtx_1``    RM_IHPSG13_1P_256x32_c2_bm_bist  MX      2,281.44   0.00
+``u_surf``      RM_IHPSG13_1P_512x32_c2_bm_bist  R0      1,902.24   598.68
+``u_dcv_0``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,323.68   598.68
+``u_dcv_1``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,745.12   598.68
+==============  ===============================  ======  =========  ========
+
+The south rows are anchored at the west, so the west end (330 um) and the lane
+gap keep their widths whatever the core length. The north row follows the east
+edge.
+
+Pins
+----
+
+Every port is placed by script from the port table. The pins of the long
+edges are on Metal4, 4.80 um apart within a group, and those of the short
+edges on Metal3. The edges are given in the following table.
+
+=======  ======================================================  =========================================
+Edge     Ports, in order                                         Place
+=======  ======================================================  =========================================
+South    per lane: ``lane_dataN[0:7]``, ``lane_validN``,         four groups centred at x 1,402.5,
+         ``lane_clkN``, ``lane_rst_nN``, ``lane_dataN[8:15]``    1,527.5, 1,652.5 and 1,777.5, lane 0 west
+North    ``rec_data[0:63]``, ``rec_valid``, ``rec_ready``        one group centred at x 165
+West     ``scan_in[11:6]``, ``scan_in[16]``, ring inputs,        spread from 40 um below the top to 40 um
+         ``core_clk``, ``ring_in_data[1:0]``, resets, test       above the bottom, north to south,
+         inputs, ``scan_in[15:12]``, ``scan_in[5:0]``            ``core_clk`` at mid-height
+East     ``scan_out[11:6]``, ring outputs, ``scan_out[16]``,     spread from y 460 down to y 20, below the
+         ``scan_out[15:12]``, ``scan_out[5:0]``                  halo of the north row
+=======  ======================================================  =========================================
+
+Each lane's clock stands in the middle of its group. The scan ports of the core
+chains rise with the chain number on both short edges, as the bands through
+which those chains are stitched do.
+
+Lane fence
+----------
+
+An exclusive region from x 1,340 to 1,840, over the full height less the north
+row and its halo where they reach into it, holds the four lane FIFOs, their
+synchronizers, the lane reset synchronizers and the lane clock muxes (1,627
+instances). No other cell may enter it, so every Gray bus stays inside the
+500 um gap next to its lane pins. Its cells fill 26% of its rows at the first
+placement, against 52% for the block, because the lane receive estimate of the
+size budget also counted the deskew and the shot writer, which sit east of the
+fence.
+
+Power grid
+----------
+
+The grid has the layers given in the following table. Every cell supply pin
+and every SRAM supply pin (``VDD!``, ``VDDARRAY!``, ``VSS!``) is connected,
+and nothing is drawn on TopMetal2, which belongs to the chip grid.
+
+==========  ===========  ============  =============  ========================================
+Layer       Direction    Width (um)    Pitch (um)     Use
+==========  ===========  ============  =============  ========================================
+Metal1      horizontal   0.44          row            rails of the cell rows
+Metal5      horizontal   3.00          24.0           stripes over each SRAM, joined to its
+                                                      Metal4 supply pins and to TopMetal1
+TopMetal1   vertical     6.00          80.0 a pair    straps from edge to edge, first at
+                                                      20 um; the block's supply pins
+==========  ===========  ============  =============  ========================================
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin after the floorplan, before the
+grid is built, with ``scan_en`` on its scan enable and its scan input tied low.
+After the first global placement the chains are stitched by location. Each
+flip-flop belongs to the domain of the clock mux that its clock pin traces back
+to, through buffers and clock gates. The core domain is cut by height into 12
+bands of equal count, chain 0 at the south. Each chain runs from its
+``scan_in`` port on the west edge to its ``scan_out`` port on the east edge,
+through slices from west to east, up one slice and down the next. A
+synchronizer's first stage that would end a chain is moved one place back.
+The chain order is written to ``scan_chains.txt`` in the layout folder for the
+shift test.
+
+The chains of the first full netlist are given in the following table.
+
+=======  ==========  =========  ================
+Chain    Domain      Flops      Wire (mm)
+=======  ==========  =========  ================
+0 - 11   core_clk    581 - 582  9.5 - 13.7 each
+12       lane_clk0   336        6.8
+13       lane_clk1   336        6.8
+14       lane_clk2   336        7.1
+15       lane_clk3   411        11.6
+16       ring_clk    181        3.0
+=======  ==========  =========  ================
+
+Regions
+-------
+
+The fill of each region of the plan at the first global placement is given in
+the following table. The rows are those left after the macro halos are cut.
+The region table of the plan was made for a core of 2,790 x 697 um, so the
+longer core gives the channel twice its planned room.
+
+============  ========  ============  ===========  ======  =============
+Region        From x    Rows (um²)    Cells (um²)  Fill    Plan (um²)
+============  ========  ============  ===========  ======  =============
+West end      0         260,707       156,617      60.1%   230,000
+MAC array     330       585,664       344,380      58.8%   490,000
+Lane fence    1,340     394,988       102,169      25.9%   280,000
+Channel       1,840     650,504       381,574      58.7%   329,000
+Total                   1,891,862     984,740      52.1%
+============  ========  ============  ===========  ======  =============
+
+A global route of the placed design left no gcell over its capacity.
+
+Timing at placement
+-------------------
+
+Repair runs at the slow corner (1.08 V, 125 C) with the SRAMs' slow views,
+ideal clocks and wire estimates from placement. It leaves the slack given in
+the following table. The Gray pointer bits are held to 1.0 ns in the flow in
+place of the constraints' 6.0 ns.
+
+=====================  =========  ==========================================================
+Group                  Slack      Worst endpoint
+=====================  =========  ==========================================================
+core_clk               +0.41 ns   ``u_deconv`` column accumulator, bit 30
+Gray pointer, 1.0 ns   +0.23 ns   ``g_lane[0]`` pointer bit 3, first synchronizer stage
+Reset bounds, 6.0 ns   +3.89 ns   ``g_lane_rst[1]`` reset synchronizer
+lane_clk0 to 3         +4.01 ns   ``scan_out[15]``
+ring_clk               +19.25 ns  ``u_ring_station.reset_seen``
+=====================  =========  ==========================================================
+
+The clock trees, routing, hold repair and the fast corner come after these
+stages and were not run.
+
+Checks
+------
+
+``make -f flow/flow.mk check_floorplan`` holds the layout to the rules given in
+the following table, and fails on any of them.
+
+=======================  ==================================================================
+Rule                     Held on
+=======================  ==================================================================
+Utilization              52% within one point at the first global placement, by the
+                         definition above, halos merged where they overlap
+Halos                    no cell within 20 um of a macro, once placement is legal
+Macros                   nine, orientation and side of their pins, flush with their edge,
+                         on the site grid, fixed, no overlap
+Pins                     every port on the edge of its group, on Metal2 to TopMetal1,
+                         each lane clock in the middle of its group, lanes west to east
+Supply                   a via from Metal4 to Metal5 on every SRAM supply pin, no shape
+                         on TopMetal2
+Scan                     no flip-flop left without scan, 17 chains traced from port to
+                         port through buffers and inverter pairs, each within its domain,
+                         none ending on a first synchronizer stage, every scan flop in one
+Settings                 52%, 20 um halos, 17 chains, signals and straps up to TopMetal1
+=======================  ==================================================================
