@@ -17,7 +17,7 @@ proc read_libraries {} {
   }
 }
 
-proc set_wire_values {} {
+proc apply_layout_settings {} {
   set_dont_use $::dont_use_cells
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal5
@@ -31,7 +31,7 @@ proc load_stage {previous {constraints 1}} {
   if {$constraints} {
     read_sdc $::env(SDC_FILE)
   }
-  set_wire_values
+  apply_layout_settings
 }
 
 proc save_stage {name} {

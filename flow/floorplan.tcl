@@ -67,7 +67,7 @@ foreach {layer x_pitch y_pitch x_offset y_offset} $track_layers {
   make_tracks $layer -x_pitch $x_pitch -y_pitch $y_pitch -x_offset $x_offset -y_offset $y_offset
 }
 
-set_wire_values
+apply_layout_settings
 
 # ----------------------------------------------------------------------------
 # Report

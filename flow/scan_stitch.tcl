@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage global_place
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -22,6 +21,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set domain [clock_domain [[$inst findITerm CLK] getNet]]
+  if {![info exists flops($domain)]} {
+    error "[plain_name $inst] is clocked from $domain, which has no chain"
+  }
   lassign [$inst getLocation] x y
   lappend flops($domain) [list $inst $x $y]
 }
