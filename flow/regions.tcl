@@ -79,7 +79,7 @@ set congested 0
 if {$stage eq "placed"} {
   set congestion_file $reports_dir/congestion.rpt
   file delete $congestion_file
-  global_route -allow_congestion -congestion_report_file $congestion_file
+  global_route -allow_congestion -verbose -congestion_report_file $congestion_file
 
   # The router writes the file only when some gcell is over capacity
   if {![file exists $congestion_file]} {
