@@ -1,0 +1,741 @@
+##########################
+wfp interface description
+##########################
+
+.. sectnum::
+
+Design
+======
+
+The ``wfp`` block separates the water surface and the bottom echo in the
+waveforms of a green and infrared airborne bathymetric lidar. Four digitizer
+lanes enter on the south edge, each on its own clock. One 64-bit record per
+accepted shot leaves on the north edge with a valid/ready handshake on the core
+clock. A register ring passes through the block from west to east and reaches
+the configuration and status registers.
+
+The behaviour described here is that of the RTL as seen from outside. The
+internal design is specified in the plan.
+
+Ports
+=====
+
+Port list
+---------
+
+Every port is sampled or launched on the rising edge of the clock listed with
+it. The edge column gives the side of the die, and the budget is the external
+delay that the constraints assume. The ports are given in the following table.
+
+==================  ===  =====  ==========  =====  ==========================================
+Port                Dir  Width  Clock       Edge   Budget
+==================  ===  =====  ==========  =====  ==========================================
+``lane_clkN``       in   1      own         south  100 MHz, +/-200 ppm
+``lane_rst_nN``     in   1      async       south  6.0 ns to the reset synchronizer
+``lane_dataN``      in   16     lane_clkN   south  input 4.0 ns
+``lane_validN``     in   1      lane_clkN   south  input 4.0 ns
+``rec_data``        out  64     core_clk    north  output 4.3 ns
+``rec_valid``       out  1      core_clk    north  output 4.3 ns
+``rec_ready``       in   1      core_clk    north  input 4.3 ns
+``ring_clk``        in   1      own         west   25 MHz
+``ring_rst_n``      in   1      async       west   6.0 ns to the reset synchronizer
+``ring_in_data``    in   8      ring_clk    west   input 18 ns
+``ring_in_frame``   in   1      ring_clk    west   input 18 ns
+``ring_out_data``   out  8      ring_clk    east   output 18 ns
+``ring_out_frame``  out  1      ring_clk    east   output 18 ns
+``core_clk``        in   1      own         west   115 MHz (8.695 ns)
+``core_rst_n``      in   1      async       west   6.0 ns to the reset synchronizer
+``test_clk``        in   1      own         west   25 MHz, shift mode only
+``test_mode``       in   1      static      west   0 in functional mode
+``scan_en``         in   1      static      west   0 in functional mode
+``scan_in``         in   17     test_clk    west   10 ns in shift mode
+``scan_out``        out  17     test_clk    east   10 ns in shift mode
+==================  ===  =====  ==========  =====  ==========================================
+
+N is the lane number, 0 to 3. The lanes are placed on the south edge from west to
+east in lane order, each group holding its data, valid, clock and reset pins.
+Every input is driven by an ``sg13g2_buf_4`` and every output sees 20 fF. In
+shift mode every timed port is held to 10 ns against ``test_clk``.
+
+Parameters
+----------
+
+The top level has the parameters given in the following table.
+
+================  =======  ===================================================
+Parameter         Default  Meaning
+================  =======  ===================================================
+``STATION``       0x01     station number that the ring frames address
+``MAC_COLUMNS``   12       columns of the deconvolution array, 8 to 16
+================  =======  ===================================================
+
+``MAC_COLUMNS`` changes only the cycle count of the deconvolution, which stays
+inside the fit time, so nothing at the ports depends on it.
+
+Clocks
+------
+
+The four lane clocks, the ring clock and the core clock are mutually
+asynchronous. The register crossing needs a core clock above about 65 MHz for
+the ring timing of the register ring section to hold. The lane clocks may stop
+while their lane is in reset.
+
+Lanes
+=====
+
+Lane words
+----------
+
+A lane word is taken on every rising edge of its lane clock at which
+``lane_validN`` is high. The fields of a word are given in the following table.
+
+=====  ========  ==================================================================
+Bits   Field     Use
+=====  ========  ==================================================================
+11:0   sample    12-bit unsigned sample
+12     marker    1 on the first word of a shot, 0 on every other word
+15:13  flags     stored on lane 3 only, ignored on lanes 0 to 2
+=====  ========  ==================================================================
+
+Shots
+-----
+
+Each lane sends one shot per laser shot, starting with its marker word. The word
+index counts from 0 at the marker. The shot of each lane is given in the
+following table.
+
+====  ==============  =====  =============================================================
+Lane  Content         Words  Words after the marker
+====  ==============  =====  =============================================================
+0     green shallow   513    samples 0 to 511
+1     green deep      513    samples 0 to 511
+2     infrared        257    samples 0 to 255
+3     transmit        257    header at indices 1 to 4, samples at indices 5 to 256
+====  ==============  =====  =============================================================
+
+The four header words are the shot number, the scan angle, the range gate delay
+and the flags, in that order. They are taken whole, so bit 12 may be set in
+them. Bit 0 of the flags word marks the first shot of a scan line. The scan
+angle is a two's complement binary angle of 2^-16 turn per LSB, and the range
+gate delay is counted in samples.
+
+Valid, gaps and shot spacing
+----------------------------
+
+The lanes have no flow control, and the block never stalls a lane. Within a shot
+the words normally follow on consecutive lane cycles. A cycle with
+``lane_validN`` low is a gap, which only delays the shot inside the block. A gap
+becomes a drop when another lane runs more than about 21 words ahead of the
+stalled one (see the drop table below).
+
+The next marker of a lane must not be sent sooner than 560 lane words after its
+previous marker, because lanes 2 and 3 are not read while lanes 0 and 1 finish
+their shot. Words that a lane sends beyond the length of its shot, and every word
+between shots that is not a marker, are discarded.
+
+Alignment and skew
+------------------
+
+The four markers of a shot are aligned inside the block. The first marker that
+is seen opens a window of 16 core cycles. If the other three markers arrive
+within the window, the shot is accepted. A skew of up to 12 lane words between
+the first and the last marker is always accepted, a skew of 14 words or more is
+always dropped, and a skew of 13 words may go either way. Lane 3 header words are
+never taken for a marker once the lane 3 marker has been seen.
+
+Drops
+-----
+
+A shot that cannot be aligned or received whole is dropped. The causes, as seen
+at the ports, and the lanes reported for them are given in the following table.
+
+==============================================  ===============================================
+Cause                                           Lanes reported at fault
+==============================================  ===============================================
+a marker misses the 16-cycle window             every lane without its marker in the window
+(lost marker, dead lane, skew of 14 words)
+a word with bit 12 set inside a shot (lanes 0   the lane of that word
+and 1 at indices 1 to 512, lane 2 at 1 to 256,
+lane 3 at 5 to 256)
+a lane FIFO holds more than 21 words            the lanes that had no word for the shot, or the
+(a gap, or lanes 2 and 3 sending too early)     overflowing lanes if every lane had one
+a lane reset after the shot was aligned         the lanes in reset
+no free input buffer set at the markers         none
+==============================================  ===============================================
+
+A dropped shot gives no record. It is counted in the drop field of the next
+record, which saturates at 255, and in ``drop_total`` of ``STATUS``, which
+saturates at 65,535. The lanes at fault set their sticky bits in ``STATUS``.
+A shot that meets no free buffer set and is then also dropped by the alignment
+is counted twice.
+
+After a drop every lane is flushed to its next marker. After a window expiry the
+lanes at fault also discard every word, markers included, for 16 more core
+cycles, so that a late marker of up to about 27 words is discarded with its
+shot. A single fault therefore costs one shot, and the next shot is received,
+with one exception. A shot that a lane sends short, so that its next marker falls
+inside the current shot, costs the following shot on that lane as well.
+
+A lost lane 3 marker leaves that shot's header words unguarded. A header word
+with bit 12 set (a negative scan angle, for instance) can then open a window,
+which expires with lanes 0 to 2 reported at fault.
+
+Latency
+-------
+
+From the lane clock edge that samples the last marker of a shot at its port to
+the aligned four-lane word inside the core, the latency is at most one lane cycle
+and 5 core cycles, against the specification's 10 core cycles.
+
+Records
+=======
+
+Handshake
+---------
+
+A record is transferred on each rising ``core_clk`` edge at which ``rec_valid``
+and ``rec_ready`` are both high. ``rec_valid`` does not depend on ``rec_ready``
+in the same cycle. Once ``rec_valid`` is high, it and ``rec_data`` hold until the
+record is transferred, and only a core reset can withdraw a record. ``rec_valid``
+is low while no record is held and throughout a core reset. ``rec_data`` is not
+defined while ``rec_valid`` is low.
+
+The block holds up to four finished records in a FIFO on the port. Records leave
+in the order of their shots, one for every shot that was not dropped.
+
+Record fields
+-------------
+
+The fields of ``rec_data`` are given in the following table.
+
+=======  ==============================================================================
+Bits     Field
+=======  ==============================================================================
+63:48    shot number, the whole transmit header word 0
+47:32    depth, unsigned, 2^-10 m, 0 when no bottom is found
+31:16    horizontal offset, two's complement, 2^-10 m, 0 when no bottom is found
+15:8     shots dropped since the previous record, saturating at 255
+7        channel used, 0 green shallow and 1 green deep
+6        surface taken from the surface model
+5        no surface
+4        bottom found
+3        bottom settled, found at the same sample by two sweeps in a row
+2:0      sweeps done by the channel used, 0 to 6
+=======  ==============================================================================
+
+A shot with no surface has bit 5 set and bits 7, 6, 4, 3 and 2:0, the depth and
+the offset all 0. A bottom earlier than the surface gives a depth and offset of
+0 with bit 4 set. The offset is positive on the side of positive scan angles.
+
+Throughput and back-pressure
+----------------------------
+
+With ``rec_ready`` high, one shot every 3,300 core cycles (34.8 kHz) is accepted
+without a drop. The fit stage sets the rate, with at most 3,221 core cycles of
+fitter time and 2 of sequencing per shot, so 3,223. The testbench's sustained
+workload prints ``FIGURE shot_cycles N``, the mean number of core cycles between
+records under a saturating load of six-sweep shots, and the limit on it is 3,300.
+
+While ``rec_ready`` is low no record is lost. The shots behind the FIFO wait in
+the block's double buffers: four records in the FIFO, one finished shot and one
+fitted shot in the sequencer, two deconvolved and two input buffer sets. With
+these ten held, every further shot is dropped at its markers and counted.
+
+Register ring
+=============
+
+Frames
+------
+
+The ring carries frames of 8 bytes, one byte per ring cycle, with
+``ring_in_frame`` high on the first byte only. Bytes outside frames may carry
+anything. The bytes of a frame are given in the following table.
+
+====  =====================================
+Byte  Content
+====  =====================================
+0     station number
+1     command
+2     register address, bits 15:8
+3     register address, bits 7:0
+4     data, bits 31:24
+5     data, bits 23:16
+6     data, bits 15:8
+7     data, bits 7:0
+====  =====================================
+
+The bits of the command byte are given in the following table.
+
+====  ========================================================================
+Bit   Meaning
+====  ========================================================================
+0     1 write, 0 read
+6:1   reserved, sent as 0 and passed unchanged
+7     not done, sent as 0 and set by the addressed station
+====  ========================================================================
+
+Pass-through
+------------
+
+Every byte and its frame flag leave on ``ring_out_data`` and ``ring_out_frame``
+exactly 8 ring cycles after they were sampled at the inputs. A frame whose byte 0
+differs from ``STATION`` passes unchanged. A frame addressed to this station
+passes with at most two changes. Bit 7 of its command byte is set if the access
+was not performed, and a performed read carries the register's value in bytes 4
+to 7. A write leaves with its data unchanged. The pass-through bytes are not
+reset, so ``ring_out_data`` is defined from the eighth ring cycle after the clock
+starts.
+
+Frames may follow each other without idle bytes. A frame flag inside a frame
+starts a new frame. A write cut short in this way is not performed and leaves
+with bit 7 set. A read cut short after its byte 3 may return the data of a later
+access, so frames must be sent whole.
+
+Access timing
+-------------
+
+The timing of a frame addressed to this station is given in the following
+table, in ring cycles counted from the cycle in which byte 0 is sampled
+(cycle 0). An edge is named by the cycle that it ends.
+
+=====================================  ==========
+Event                                  Ring cycle
+=====================================  ==========
+read request issued                    edge 3
+write request issued                   edge 7
+not-done bit decided, read data taken  edge 8
+command byte on ``ring_out_data``      9
+read data on ``ring_out_data``         12 to 15
+=====================================  ==========
+
+The core performs a request within 5 core cycles, and its acknowledge reaches
+the ring within two ring cycles after that. A request is issued only when the
+previous one has been acknowledged and the core is not in reset.
+
+A write is reported done when it was issued. A read is reported done when it was
+issued, its acknowledge arrived by edge 8, and no core reset was seen since the
+issue. A read not done leaves with its data bytes unchanged. While ``test_mode``
+is high both ends of the crossing run on the test clock, and every read is
+reported not done.
+
+Registers
+=========
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Unused bits read 0. Addresses not
+listed read 0 and ignore writes, and an access to them is reported done. The
+registers are given in the following table.
+
+==========  ==============  =====  =========  =========  ==================================
+Address     Name            Bits   Access     Reset      Content
+==========  ==============  =====  =========  =========  ==================================
+0x0000      ``CONTROL``     0      W1S        0          kernel commit pending
+\           \               1      W1S        0          attitude commit pending
+0x0001      ``STATUS``      15:0   RO         0          ``drop_total``
+\           \               19:16  W1C        0          sticky lane error, lanes 3 to 0
+\           \               20     RO         1          surface model clearing
+0x0002      ``REF_TAP``     4:0    RW shadow  0          kernel reference tap, 0 to 23
+0x0003      ``ROLL``        15:0   RW shadow  0          roll, binary angle
+0x0004      ``PITCH``       15:0   RW shadow  0          pitch, binary angle
+0x0005      ``INDEX``       15:0   RW         0xAAA0     refractive index, unsigned Q1.15
+0x0006      ``THRESHOLD``   11:0   RW         512        infrared leading-edge threshold
+\           \               27:16  RW         2048       transmit leading-edge threshold
+0x0007      ``FIT_WINDOW``  8:0    RW         10         first-sweep window start, samples
+\           \               24:16  RW         100        first-sweep window length, samples
+\           \               31:28  RW         4          guard distance, samples
+0x0008      ``MIN_ECHO``    15:0   RW         50         smallest residual peak accepted
+0x0020 + k  ``KERNEL_k``    15:0   RW shadow  see below  kernel tap k, signed Q2.14
+==========  ==============  =====  =========  =========  ==================================
+
+The kernel taps k run from 0 to 23 (addresses 0x0020 to 0x0037). Their reset
+value is the identity kernel, 0x4000 at k = 0 and 0 elsewhere. The clearing bit
+of ``STATUS`` is 1 from a core reset until the surface model has been emptied,
+513 core cycles after the release. ``REF_TAP`` values above 23 must not be
+written. A ``CONTROL`` read returns the two pending bits.
+
+Shadows and commits
+-------------------
+
+A write to a shadow register changes the shadow, and a read returns the shadow.
+The committed values drive the datapath and cannot be read. Writing 1 to
+``CONTROL`` bit 0 sets the kernel commit pending, and writing 0 has no effect. At
+the start of the next shot's deconvolution the 24 kernel shadows and the
+reference tap are committed and the bit is cleared. Bit 1 does the same for roll
+and pitch at the start of the next depth computation. A shot in the
+deconvolution or in the depth unit never sees a commit.
+
+``INDEX``, ``THRESHOLD``, ``FIT_WINDOW`` and ``MIN_ECHO`` change in the core edge
+in which the write is performed. Each unit takes its values at the start of its
+own part of a shot and keeps them for that shot. The thresholds are taken at the
+surface finder's start, the window and ``MIN_ECHO`` at the fitter's start, and
+``INDEX`` one core cycle after the depth start.
+
+Resets
+======
+
+Reset structure
+---------------
+
+Each clock domain has its own active-low reset port. A reset is asserted
+asynchronously and released through a two-stage synchronizer on its own clock,
+so the logic behind it runs from the third rising edge of that clock after the
+port rises. The lane end of each FIFO is held in reset by its own
+lane reset or by the core reset, and its write pointer by the core reset alone,
+so a lane reset never moves the pointer that the core reads. A domain learns
+that another is in reset through a two-flop synchronizer and blocks its end of
+the crossing.
+
+Flip-flop groups
+----------------
+
+The flip-flop groups that each reset clears are given in the following table.
+"Kept" means that the reset leaves the group as it is. A lane reset has the same
+effect for every lane N and touches only lane N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 17 17 16
+
+   * - Group
+     - Unit
+     - ``core_rst_n``
+     - ``ring_rst_n``
+     - ``lane_rst_nN``
+   * - input valid flag of lane N
+     - ``lane_fifo``
+     - cleared
+     - kept
+     - cleared
+   * - Gray write pointer of lane N
+     - ``lane_fifo``
+     - cleared
+     - kept
+     - kept
+   * - input data register and 24 storage words
+     - ``lane_fifo``
+     - kept
+     - kept
+     - kept
+   * - read count and address, fill, head valid, overflow
+     - ``lane_fifo``
+     - cleared
+     - kept
+     - emptied in every core cycle of the reset
+   * - Gray pointer and lane-in-reset synchronizers
+     - ``wfp``
+     - cleared
+     - kept
+     - kept
+   * - marker window, shot state, header guard, aligned-word flags
+     - ``lane_deskew``
+     - cleared
+     - kept
+     - kept, a shot in progress is dropped
+   * - buffer claim, receive pulses, memory write requests
+     - ``shot_writer``
+     - cleared
+     - kept
+     - kept
+   * - buffer set states, pointers, stage starts, fit and depth slots
+     - ``shot_sequencer``
+     - cleared, every set free
+     - kept
+     - kept
+   * - drop counters
+     - ``shot_sequencer``
+     - cleared to 0
+     - kept
+     - kept
+   * - control state and clock-gate enables
+     - ``deconv``
+     - cleared
+     - kept
+     - kept
+   * - control state, line slot, surface results
+     - ``surface_finder``
+     - cleared, model emptying starts
+     - kept
+     - kept
+   * - control state and results
+     - ``echo_fitter``, ``depth_unit``
+     - cleared
+     - kept
+     - kept
+   * - FIFO pointers, count, ``rec_valid``, full flag
+     - ``record_out``
+     - cleared
+     - kept
+     - kept
+   * - configuration, shadow and committed registers, pending commits,
+       sticky lane errors
+     - ``reg_bank``
+     - reset values
+     - kept
+     - kept
+   * - capture settle counter and busy flag
+     - ``reg_bank``
+     - cleared
+     - kept
+     - kept
+   * - captured request, acknowledge toggle, read data
+     - ``reg_bank``
+     - kept
+     - kept, the toggle follows the request
+     - kept
+   * - request and ring-in-reset synchronizers (core clock)
+     - ``wfp``
+     - cleared
+     - kept
+     - kept
+   * - frame flags of the 8 stages, deframer, issue tags, output-side state
+     - ``ring_station``
+     - kept
+     - cleared
+     - kept
+   * - request toggle
+     - ``ring_station``
+     - kept
+     - cleared from the second ring edge
+     - kept
+   * - pass-through bytes, request registers, read data register
+     - ``ring_station``
+     - kept
+     - kept
+     - kept
+   * - acknowledge and core-in-reset synchronizers (ring clock)
+     - ``wfp``
+     - kept
+     - cleared
+     - kept
+   * - data registers of the datapaths, header and shot descriptors,
+       record FIFO entries
+     - all
+     - kept
+     - kept
+     - kept
+
+No reset clears a memory macro. After every core reset the surface finder writes
+the empty code to all 512 words of ``u_surf``, and every other memory is
+written before it is read.
+
+Minimum lengths
+---------------
+
+Each reset port must be held low for the time given in the following table, with
+the clocks marked as running. The lengths cover the synchronizers and
+handshakes that the reset must clear.
+
+================  ====================  ===================  ======================
+Reset             ``core_clk``          ``ring_clk``         ``lane_clkN``
+================  ====================  ===================  ======================
+``core_rst_n``    14 cycles, running    3 cycles, running    may stop
+``ring_rst_n``    running               3 cycles, running    not involved
+``lane_rst_nN``   5 cycles, running     not involved         5 cycles, may stop
+================  ====================  ===================  ======================
+
+The core reset is therefore at least 122 ns long, the ring reset 120 ns and a
+lane reset 50 ns. The ring reset lasts 3 ring cycles so that the request toggle,
+cleared at its second edge, reaches the core while the core still sees the ring
+in reset. The core reset lasts 3 ring cycles so that the ring sees it before the
+core discards a request that was pending. A lane reset lasts 5 core cycles so
+that the core sees it and discards every word written before it.
+
+First transfer after a reset
+----------------------------
+
+Edges are counted as rising edges of the port's own clock after the reset port
+rises. Where the rise falls within the setup or hold window of the first edge,
+every count below may be one edge later. The first transfer that each port
+accepts after each reset on its own is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - Lane ports
+     - Ring ports
+     - Record port
+   * - ``lane_rst_nN``
+     - lane N takes words from the third edge, and a marker there starts a
+       shot; the other lanes are not affected
+     - not affected
+     - not affected, held records stay
+   * - ``ring_rst_n``
+     - not affected
+     - a frame whose byte 0 is sampled at the third edge or later is passed and
+       performed; bytes sampled earlier leave with ``ring_out_frame`` low
+     - not affected
+   * - ``core_rst_n``
+     - every lane takes words from the third edge, and a marker there starts a
+       shot
+     - frames pass throughout; a frame whose byte 0 is sampled at the second
+       edge or later is performed
+     - ``rec_valid`` stays low until the first shot after the reset is finished
+
+During a lane reset the words of that lane are ignored. During a ring reset the
+bytes keep passing with ``ring_out_frame`` low, so frames in flight are lost.
+During a core reset every frame passes, and a frame addressed to this station
+leaves with bit 7 of its command byte set. A write frame whose byte 0 is sampled
+at the first edge after a core reset is also performed, and so is a read unless a
+request was still outstanding when the core reset began.
+
+All resets together
+-------------------
+
+At power-up the core and ring resets must be asserted together, so that the ring
+clears its request toggle and the core copies it into its acknowledge, which has
+no reset. The lane resets may be asserted with them or left high, because the
+core reset holds every lane end. All resets together must meet the longest
+length of the minimum-length table, 14 core cycles and 3 ring cycles.
+
+After they are released, each port behaves as after its own reset, counted from
+the later of the ports that hold it. Lane N takes words from the third lane edge
+after both ``lane_rst_nN`` and ``core_rst_n`` are high. A frame is passed from
+the third ring edge after ``ring_rst_n`` rises and performed once the core has
+left reset as described above. The surface model is emptied in the first 513
+core cycles, well within the receive of the first shot, and the first record
+follows that shot.
+
+Requests that meet
+==================
+
+Registers and the core
+----------------------
+
+A register access reaches the core through the clock crossing, so the core cycle
+in which it is performed is not known at the ports. It lies between the issue
+edge and ring edge 8 of its frame. The outcome where an access meets an update
+by the core is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - read of ``STATUS`` while a drop, a lane error or the end of the clearing
+       updates it
+     - the value before or after the update, the order is free
+   * - write clearing a lane-error bit in the core edge in which that lane
+       reports an error
+     - the bit stays set
+   * - write of a commit bit in the core edge of the matching start
+     - not applied at that start, applied at the next one
+   * - write of a commit bit while that bit is pending, in the core edge of the
+       matching start
+     - committed at this start, and the bit stays set, so the next start commits
+       again
+   * - write of a shadow register in the core edge of its commit
+     - the old shadow is committed, the new one waits for the next commit
+   * - commit during a shot
+     - a shot already in the deconvolution or the depth unit is not affected,
+       and the next start of that unit takes the committed values
+   * - write of ``THRESHOLD``, ``FIT_WINDOW``, ``MIN_ECHO`` or ``INDEX`` during a
+       shot
+     - the running shot keeps the value that its unit took at its start, and
+       the next start takes the new value; a write near a start may reach
+       either shot, the order is free
+   * - read of ``CONTROL`` in the core edge of a commit
+     - the pending bit as it was before the commit
+
+Shots and buffers
+-----------------
+
+The outcome where shots compete for a buffer or a port is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - record FIFO full
+     - the finished shot waits in the sequencer, the pipeline stops behind it,
+       and no record is lost
+   * - shot arriving with no free input buffer set
+     - dropped at its markers and counted, with no lane error
+   * - lane FIFO above 21 words during a shot
+     - the FIFO discards every word it holds, and the shot is dropped with the
+       lanes of the drop table at fault
+   * - lane FIFO above 21 words between shots
+     - the words are discarded, and a marker lost with them drops its shot at
+       the end of the window
+   * - drop during a shot's receive
+     - the buffer set is released for the next shot, no record is given, and
+       the drop is counted once
+   * - two alignment faults in one core cycle
+     - one drop, with the lanes of every fault reported
+
+Resets in each state
+--------------------
+
+The outcome of each reset in each state of the block is given in the following
+table. Lane reset means a reset of lane N alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - State
+     - ``core_rst_n``
+     - ``ring_rst_n``
+     - ``lane_rst_nN``
+   * - between shots
+     - lane words and partial shots are discarded up to the next marker after
+       the release
+     - no effect on the lanes
+     - a shot whose lane N marker falls into the reset is dropped at the end
+       of its window, with lane N at fault
+   * - marker window open
+     - the shot is lost and not counted
+     - no effect
+     - lane N's FIFO is emptied, so the window expires and the shot is dropped
+   * - shot being received
+     - the shot is lost and not counted
+     - no effect
+     - the shot is dropped with lane N at fault, counted in the next record
+   * - shot in the filter, fit or depth stage
+     - the shot is lost, no record, not counted
+     - no effect
+     - no effect
+   * - records waiting in the FIFO
+     - the records are lost and ``rec_valid`` falls with the reset
+     - no effect
+     - no effect
+   * - surface model being emptied
+     - the emptying starts again after the release
+     - no effect
+     - no effect
+   * - commit pending
+     - cleared with every register
+     - no effect
+     - no effect
+   * - ring frame in flight, not for this station
+     - passes unchanged
+     - lost, its bytes leave with ``ring_out_frame`` low
+     - no effect
+   * - register request issued, not yet performed
+     - not performed; a read is reported not done, a write is reported done
+       and the register ends at its reset value
+     - performed once or not at all, and the frame is lost
+     - no effect
+   * - register request performed, acknowledge on its way
+     - the register ends at its reset value, and a read is reported either
+       done, with the value read before the reset, or not done
+     - the access stands, and the frame is lost
+     - no effect
+
+A ring reset never changes a register or performs part of an access. After
+either reset the first request is performed and acknowledged normally.
+
+Test mode
+=========
+
+In shift mode (``test_mode`` and ``scan_en`` high) every register is clocked by
+``test_clk`` and every reset follows its port without synchronization. The 17
+scan chains never cross a clock domain. Chains 0 to 11 hold the core domain,
+chains 12 to 15 lanes 0 to 3, and chain 16 the ring domain.
