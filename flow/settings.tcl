@@ -17,8 +17,12 @@ set sram_masters {
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
 
-set tech_lef            $cell_dir/lef/sg13g2_tech.lef
-set cell_lef            $cell_dir/lef/sg13g2_stdcell.lef
+# Sign-off reads the layout with the technology and cell LEF of the kit's
+# platform, whose via rules are named otherwise than the PDK's, so the layout
+# is made with those two files
+set platform_lef_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef            $platform_lef_dir/sg13g2_tech.lef
+set cell_lef            $platform_lef_dir/sg13g2_stdcell.lef
 set macro_lefs          [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
 
 # Slow corner, 1.08 V and 125 C
