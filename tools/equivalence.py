@@ -22,6 +22,10 @@ SCAN_OUTPUT = "scan_out"
 X_KINDS = {"x", "undriven", "full_case", "parallel_case"}
 
 
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
 def run(command, log):
     print("+", " ".join(map(str, command)), flush=True)
     with open(log, "w") as stream:
@@ -29,7 +33,7 @@ def run(command, log):
 
 
 def without_scan_output(source, target):
-    """Copy the netlist with the scan output port turned into a plain wire."""
+    """Copy a netlist with the scan output port turned into a plain wire."""
     text = source.read_text()
     header = re.search(r"module\s+wfp\s*\((.*?)\);", text, re.S)
     if not header:
@@ -45,12 +49,30 @@ def without_scan_output(source, target):
     target.write_text(text)
 
 
+def prove(folder, job, wall, threads):
+    """Run one job in its own folder; only exit code 0 is a proof."""
+    job += [
+        f"liberty_files: {quoted(LIBRARIES)}",
+        f"clock: {quoted(CLOCKS)}",
+        "constants: {scan_en: 0}",
+        "control_rule: off",
+        f"budget_wall_s: {wall}",
+        f"threads: {threads}",
+        "report_json: 'report.json'",
+        "log_file: 'check.log'",
+    ]
+    (folder / "job.yaml").write_text("\n".join(job) + "\n")
+    code = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder).returncode
+    print(f"equivalence {folder.name}: exit {code} ({'equivalent' if code == 0 else 'not proved'})", flush=True)
+    return code
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages")
-    parser.add_argument("--parameter", action="append", default=[])
+    parser.add_argument("--synthesized", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--stages", required=True)
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("rtl", nargs="+")
@@ -59,57 +81,49 @@ def main():
     # The checker refuses paths through a link and inputs in its own folder
     work = Path(options.work).resolve()
     shutil.rmtree(work, ignore_errors=True)
-    inputs = work / "in"
-    inputs.mkdir(parents=True)
 
-    # Reference
+    # RTL against the synthesized netlist, guided by the synthesis stages
+    first = work / "rtl_synthesized"
+    inputs = first / "in"
+    inputs.mkdir(parents=True)
     reference = ["gatesyn", "ref", "--top", "wfp", "--remove-port", SCAN_OUTPUT,
                  "--findings", inputs / "findings.txt", "-o", inputs / "ref.v", "--threads", options.threads]
     for library in LIBRARIES:
         reference += ["--lib", library]
-    for parameter in options.parameter:
-        reference += ["-G", parameter]
     reference += [Path(file).resolve() for file in options.rtl]
-    if run(reference, work / "ref.log"):
-        sys.exit(f"reference failed, see {work / 'ref.log'}")
+    if run(reference, first / "ref.log"):
+        sys.exit(f"reference failed, see {first / 'ref.log'}")
     findings = {line.split()[0] for line in (inputs / "findings.txt").read_text().splitlines() if line.strip()}
-
-    # Candidate
-    without_scan_output(Path(options.netlist), inputs / "net.v")
-    hints = []
-    if options.stages:
-        shutil.copytree(Path(options.stages).resolve(), inputs / "stages")
-        hints = ["in/stages"]
-
-    # Job
-    quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
-    job = [
+    without_scan_output(Path(options.synthesized), inputs / "synthesized.v")
+    shutil.copytree(Path(options.stages).resolve(), inputs / "stages")
+    code = prove(first, [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+        "  - ['in/synthesized.v', 'in/ref.v.boxes']",
         "verilog_design1_top: 'wfp'",
         "verilog_design2_top: 'wfp'",
-        f"liberty_files: {quoted(LIBRARIES)}",
         "mode: replace",
-        f"golden_x: {'dont_care' if findings & X_KINDS else 'free'}",
-        "coarse_cells: true",
-        f"clock: {quoted(CLOCKS)}",
         "reset: {" + ", ".join(f"{port}: 0" for port in RESETS) + "}",
         "reset_cycles: 4",
-        "constants: {scan_en: 0}",
-        "control_rule: off",
-        f"budget_wall_s: {options.wall}",
-        f"threads: {options.threads}",
-        "report_json: 'report.json'",
-        "log_file: 'check.log'",
-    ]
-    if hints:
-        job.append(f"hints: {quoted(hints)}")
-    (work / "job.yaml").write_text("\n".join(job) + "\n")
+        f"golden_x: {'dont_care' if findings & X_KINDS else 'free'}",
+        "coarse_cells: true",
+        "hints: ['in/stages']",
+    ], options.wall, options.threads)
 
-    # Only a proof passes; no answer (2) fails like a difference
-    code = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work).returncode
-    print(f"equivalence: exit {code} ({'equivalent' if code == 0 else 'not proved'})", flush=True)
+    # Synthesized against placed netlist, register by register. Scan flip-flops,
+    # chains and repair buffers are all that the layout adds.
+    second = work / "synthesized_placed"
+    inputs = second / "in"
+    inputs.mkdir(parents=True)
+    without_scan_output(Path(options.synthesized), inputs / "synthesized.v")
+    without_scan_output(Path(options.placed), inputs / "placed.v")
+    code = code or prove(second, [
+        "input_paths: ['in/synthesized.v', 'in/placed.v']",
+        "verilog_design1_top: 'wfp'",
+        "verilog_design2_top: 'wfp'",
+        "registers: paired",
+    ], options.wall, options.threads)
+
     sys.exit(code)
 
 

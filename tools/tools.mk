@@ -32,6 +32,7 @@ simulate        = poppy sim -f $(1) --top $(2) --seed $(3)
 # Equivalence
 # ============================================================================
 
-# $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
-prove_equal     = python3 tools/equivalence.py --work $(1) --netlist $(2) --stages $(3) \
-                  --threads $(THREADS) --wall 1800 $(4)
+# The RTL against the synthesized netlist, and that against the placed one
+# $(call prove_equal,WORK_DIR,SYNTHESIZED,STAGES_DIR,PLACED,RTL_FILES)
+prove_equal     = python3 tools/equivalence.py --work $(1) --synthesized $(2) --stages $(3) \
+                  --placed $(4) --threads $(THREADS) --wall 1800 $(5)
