@@ -19,8 +19,7 @@ proc read_libraries {} {
 
 proc apply_layout_settings {} {
   set_dont_use $::dont_use_cells
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal5
+  source $::platform_rc
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 

@@ -20,9 +20,13 @@ set sram_masters {
 # Sign-off reads the layout with the technology and cell LEF of the kit's
 # platform, whose via rules are named otherwise than the PDK's, so the layout
 # is made with those two files
-set platform_lef_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-set tech_lef            $platform_lef_dir/sg13g2_tech.lef
-set cell_lef            $platform_lef_dir/sg13g2_stdcell.lef
+set platform_dir        $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef            $platform_dir/lef/sg13g2_tech.lef
+set cell_lef            $platform_dir/lef/sg13g2_stdcell.lef
+
+# Wire resistance and capacitance by layer, fitted to extraction; those of the
+# LEF alone give wires a quarter of their resistance and half their capacitance
+set platform_rc         $platform_dir/setRC.tcl
 set macro_lefs          [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
 
 # Slow corner, 1.08 V and 125 C
