@@ -172,25 +172,28 @@ Channel       1,840     650,504       381,574      58.7%   329,000
 Total                   1,891,862     984,740      52.1%
 ============  ========  ============  ===========  ======  =============
 
-A global route of the placed design left no gcell over its capacity.
+A global route of the placed design uses 16.7% of the routing resources and
+leaves no gcell over its capacity. Its tightest area, above the pins of
+``u_irtx_1``, is at 91% of what detailed routing can fill.
 
 Timing at placement
 -------------------
 
 Repair runs at the slow corner (1.08 V, 125 C) with the SRAMs' slow views,
-ideal clocks and wire estimates from placement. It leaves the slack given in
-the following table. The Gray pointer bits are held to 1.0 ns in the flow in
-place of the constraints' 6.0 ns.
+ideal clocks and wire estimates from placement, with the platform's layer
+values fitted to extraction. The Gray pointer bits are held to 1.0 ns in the
+flow in place of the constraints' 6.0 ns. Repair leaves 61,326 instances and
+the slack given in the following table.
 
-=====================  =========  ==========================================================
-Group                  Slack      Worst endpoint
-=====================  =========  ==========================================================
-core_clk               +0.41 ns   ``u_deconv`` column accumulator, bit 30
-Gray pointer, 1.0 ns   +0.23 ns   ``g_lane[0]`` pointer bit 3, first synchronizer stage
-Reset bounds, 6.0 ns   +3.89 ns   ``g_lane_rst[1]`` reset synchronizer
-lane_clk0 to 3         +4.01 ns   ``scan_out[15]``
-ring_clk               +19.25 ns  ``u_ring_station.reset_seen``
-=====================  =========  ==========================================================
+====================  =========  =====================================================
+Group                 Slack      Worst endpoint
+====================  =========  =====================================================
+core_clk              +0.24 ns   ``u_echo_fitter`` channel 0 product term, bit 23
+Gray pointer, 1.0 ns  +0.15 ns   ``g_lane[2]`` pointer bit 0, first synchronizer stage
+Recovery, core_clk    +1.77 ns   ``u_echo_fitter.solve_step`` reset
+lane_clk0 to 3        +3.81 ns   ``scan_out[15]``
+ring_clk              +18.55 ns  ``u_ring_station.reset_seen``
+====================  =========  =====================================================
 
 The clock trees, routing, hold repair and the fast corner come after these
 stages and were not run.
