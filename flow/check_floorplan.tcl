@@ -182,6 +182,52 @@ foreach inst $cells {
 judge placed [expr {$unplaced == 0}] "$unplaced cells without a place"
 
 # ----------------------------------------------------------------------------
+# Lane fence
+# ----------------------------------------------------------------------------
+
+proc inside_region {inst boxes} {
+  set box [$inst getBBox]
+  foreach region_box $boxes {
+    if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] &&
+        [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set region [$block findRegion $fence_name]
+if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+  judge fence 0 "no exclusive region $fence_name"
+} else {
+  set boxes [$region getBoundaries]
+  set strays {}
+  set outside {}
+  foreach inst $cells {
+    set member 0
+    foreach pattern $fence_patterns {
+      if {[string match $pattern [plain_name $inst]]} {
+        set member 1
+        break
+      }
+    }
+    set inside [inside_region $inst $boxes]
+    if {$member && ([$inst getGroup] eq "NULL" || !$inside)} {
+      lappend strays [plain_name $inst]
+    }
+    if {$stage eq "placed" && !$member && [$inst getGroup] eq "NULL" && $inside} {
+      lappend outside [plain_name $inst]
+    }
+  }
+  judge fence_members [expr {[llength $strays] == 0}] \
+    "[llength $strays] lane FIFO, synchronizer or lane clock cells outside the fence [lrange $strays 0 3]"
+  if {$stage eq "placed"} {
+    judge fence_exclusive [expr {[llength $outside] == 0}] \
+      "[llength $outside] other cells inside the fence [lrange $outside 0 3]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage scan_stitch
 
+# ----------------------------------------------------------------------------
+# Ties and legal placement
+# ----------------------------------------------------------------------------
+
 foreach tie $tie_cells {
   repair_tie_fanout $tie
 }
