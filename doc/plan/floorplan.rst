@@ -212,6 +212,8 @@ Utilization              52% within one point at the first global placement, by 
 Halos                    no cell within 20 um of a macro, once placement is legal
 Macros                   nine, orientation and side of their pins, flush with their edge,
                          on the site grid, fixed, no overlap
+Lane fence               exclusive, every lane FIFO, synchronizer and lane clock cell in it,
+                         no other cell inside once placement is legal
 Pins                     every port on the edge of its group, on Metal2 to TopMetal1,
                          each lane clock in the middle of its group, lanes west to east
 Supply                   a via from Metal4 to Metal5 on every SRAM supply pin, no shape
