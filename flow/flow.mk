@@ -30,8 +30,6 @@ FLOW_SCRIPTS   := flow/settings.tcl flow/common.tcl
 
 # Each stage reads the database of the one before and writes its own, so any
 # stage can be run again alone
-LAYOUT_STAGES  := floorplan macros pins fence scan_swap grid global_place scan_stitch placed
-
 define layout_stage
 $(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(LOG_DIR)
@@ -79,6 +77,6 @@ check_floorplan: $(RESULTS_DIR)/global_place.odb $(RESULTS_DIR)/placed.odb flow/
 
 # The router draws no pictures, so the image comes from OpenROAD's viewer
 placement_image: $(RESULTS_DIR)/placed.odb flow/placement_image.tcl
-	@mkdir -p $(dir $(IMAGE_FILE))
+	@mkdir -p $(dir $(IMAGE_FILE)) $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(IMAGE_FILE) openroad -no_init -exit \
 	  flow/placement_image.tcl > $(LOG_DIR)/placement_image.log 2>&1
