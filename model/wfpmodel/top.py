@@ -6,6 +6,7 @@ from . import deconv as deconv_model
 from . import depth as depth_model
 from . import fitter as fitter_model
 from . import receive as receive_model
+from . import regs as regs_model
 from . import surface as surface_model
 
 DROP_MAX        = 255
@@ -28,23 +29,6 @@ NONE_BIT        = 5
 FOUND_BIT       = 4
 SETTLED_BIT     = 3
 
-# Configuration that the units read, with the reset values of the register bank
-RESET_CONFIG = {
-    "kernel":       [deconv_model.UNITY] + [0] * (deconv_model.TAPS - 1),
-    "ref_tap":      0,
-    "roll":         0,
-    "pitch":        0,
-    "index":        depth_model.INDEX_RESET,
-    "ir_threshold": 512,
-    "tx_threshold": 2048,
-    "fit_offset":   10,
-    "fit_length":   100,
-    "guard":        4,
-    "min_echo":     50,
-}
-
-COMMITTED = ("kernel", "ref_tap", "roll", "pitch")
-
 
 def record_word(fields):
     word = (fields["shot"] & 0xFFFF) << SHOT_SHIFT
@@ -66,42 +50,26 @@ class Block:
     def __init__(self):
         self.reset_core()
 
-    # ------------------------------------------------------------------------
-    # Reset and configuration
-    # ------------------------------------------------------------------------
-
     def reset_core(self):
-        self.config = {name: (list(value) if isinstance(value, list) else value)
-                       for name, value in RESET_CONFIG.items()}
-        self.shadow = {name: self.config[name] for name in COMMITTED}
+        self.bank = regs_model.RegisterBank()
         self.surface = surface_model.SurfaceModel()
         self.drops = 0
 
-    def configure(self, name, value):
-        """A register that takes effect at once."""
-        assert name in self.config and name not in COMMITTED, name
-        self.config[name] = value
-
-    def stage(self, name, value):
-        """A shadow register, applied by the next commit."""
-        assert name in COMMITTED, name
-        self.shadow[name] = list(value) if isinstance(value, list) else value
-
-    def commit(self):
-        for name in COMMITTED:
-            value = self.shadow[name]
-            self.config[name] = list(value) if isinstance(value, list) else value
-
-    # ------------------------------------------------------------------------
-    # Shots
-    # ------------------------------------------------------------------------
+    def write(self, address, data):
+        self.bank.edge(write=(address, data))
 
     def drop(self, count=1):
         self.drops += count
 
-    def process(self, shot):
-        """One aligned shot, as the receive model assembles it."""
-        config = self.config
+    def process(self, shot, depth_writes=()):
+        """One aligned shot, as the receive model assembles it.
+
+        The kernel commit is taken at the filter start, before the shot's
+        deconvolution. depth_writes reach the bank after that start and before
+        the depth start, which takes the attitude commit.
+        """
+        self.bank.edge(dcv_start=True)
+        config = self.bank.config()
         transmit = list(shot["tx_header"]) + list(shot["tx"])
 
         filtered = [deconv_model.deconv(shot[channel], config["kernel"], config["ref_tap"])
@@ -111,8 +79,12 @@ class Block:
         fit = fitter_model.fit(filtered[0], filtered[1], found_surface["surface"],
                                config, skip=bool(found_surface["none"]))
 
+        for address, data in depth_writes:
+            self.write(address, data)
         depth = offset = 0
         if fit["found"]:
+            self.bank.edge(dep_start=True)
+            config = self.bank.config()
             depth, offset = depth_model.depth(found_surface["surface"], fit["bottom"],
                                               transmit[1], config["roll"],
                                               config["pitch"], config["index"])
@@ -130,24 +102,16 @@ class Block:
 # Whole block
 # ----------------------------------------------------------------------------
 
-def apply_writes(block, writes):
-    for name, value in writes:
-        if name == "commit":
-            block.commit()
-        elif name in COMMITTED:
-            block.stage(name, value)
-        else:
-            block.configure(name, value)
-
-
 def run(lane_streams, writes=None, lane_resets=(), core_resets=(), strict=True):
     """Expected outcome of a whole case.
 
     lane_streams holds four lists of (time_ns, word), the time being the lane
     edge that writes the word into its FIFO. writes maps a shot number to the
-    register writes, as (name, value) pairs with ("commit", None) for a commit,
-    that are in effect when that shot is processed. lane_resets holds
-    (lane, fall_ns, rise_ns) and core_resets (fall_ns, rise_ns).
+    register writes, as (address, data) pairs, that reach the register bank
+    before that shot's filter start, and (number, "depth") to those that come
+    after it and before the shot's depth start. lane_resets holds
+    (lane, fall_ns, rise_ns) and core_resets (fall_ns, rise_ns). A core reset
+    clears the registers, so writes before it are given again after it.
 
     Returns the events in order: ("record", result), ("drop", drop) and
     ("reset", fall_ns).
@@ -171,6 +135,7 @@ def run(lane_streams, writes=None, lane_resets=(), core_resets=(), strict=True):
                 events.append(("drop", item))
                 continue
             number = item["tx_header"][0]
-            apply_writes(block, writes.get(number, ()))
-            events.append(("record", block.process(item)))
+            for address, data in writes.get(number, ()):
+                block.write(address, data)
+            events.append(("record", block.process(item, writes.get((number, "depth"), ()))))
     return events
