@@ -27,7 +27,7 @@ module wfp_lane_driver #(
   initial begin
     data         = '0;
     valid        = 1'b0;
-    rst_n        = 1'b0;
+    rst_n        = 1'b1;
     marker_ps    = '0;
     marker_count = '0;
     words_sent   = 0;

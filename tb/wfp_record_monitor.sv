@@ -38,6 +38,7 @@ module wfp_record_monitor (
   int          ready_mode;
   int          ready_percent;
   logic        armed;
+  logic        verbose;
   logic [31:0] random_state;
   longint      stall_cycles;
   longint      longest_stall;
@@ -56,6 +57,7 @@ module wfp_record_monitor (
     ready_mode    = READY_ALWAYS;
     ready_percent = 100;
     armed         = 1'b0;
+    verbose       = $test$plusargs("verbose");
     random_state  = 32'h1234_5678;
     stall_cycles  = 0;
     longest_stall = 0;
@@ -124,6 +126,8 @@ module wfp_record_monitor (
     int          dropped;
 
     records++;
+    if (verbose)
+      $display("%0t record %h", $realtime, word);
     found = -1;
     for (int i = next_entry; i < entries; i++)
       if (shot(i) == word[63:48]) begin

@@ -23,6 +23,8 @@ module wfp_tb;
   logic        ring_out_frame;
   logic        core_clk;
   logic        core_rst_n;
+  logic        core_rst_event_n;
+  logic        core_rst_ring_n;
   logic        test_clk;
   logic        test_mode;
   logic        scan_en;
@@ -222,13 +224,16 @@ module wfp_tb;
   );
 
   wfp_ring_agent u_ring (
-    .clk       (ring_clk),
-    .out_data  (ring_out_data),
-    .out_frame (ring_out_frame),
-    .in_data   (ring_in_data),
-    .in_frame  (ring_in_frame),
-    .rst_n     (ring_rst_n)
+    .clk        (ring_clk),
+    .out_data   (ring_out_data),
+    .out_frame  (ring_out_frame),
+    .in_data    (ring_in_data),
+    .in_frame   (ring_in_frame),
+    .rst_n      (ring_rst_n),
+    .core_rst_n (core_rst_ring_n)
   );
+
+  assign core_rst_n = core_rst_event_n & core_rst_ring_n;
 
   wfp_record_monitor u_records (
     .clk        (core_clk),
@@ -247,10 +252,10 @@ module wfp_tb;
   endfunction
 
   task automatic core_reset_pulse(input int cycles);
-    core_rst_n = 1'b0;
+    core_rst_event_n = 1'b0;
     repeat (cycles) @(posedge core_clk);
     #(1.0);
-    core_rst_n = 1'b1;
+    core_rst_event_n = 1'b1;
   endtask
 
   // Domains 0 to 3 are the lanes, 4 the ring and 5 the core. A length of zero
@@ -362,7 +367,7 @@ module wfp_tb;
     errors       = 0;
     clocks_ready = 1'b0;
     start_ps     = 0;
-    core_rst_n   = 1'b1;
+    core_rst_event_n = 1'b1;
     test_clk     = 1'b0;
     test_mode    = 1'b0;
     scan_en      = 1'b0;
