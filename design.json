@@ -101,7 +101,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "wfp_tb",
+    "files": [
+      "tb/wfp_lane_driver.sv",
+      "tb/wfp_ring_agent.sv",
+      "tb/wfp_record_monitor.sv",
+      "tb/wfp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=rate",
+      "+test=rate +seed=2",
+      "+test=skew",
+      "+test=lanefault",
+      "+test=lanereset",
+      "+test=corereset",
+      "+test=ringreset",
+      "+test=xfer",
+      "+test=backpressure",
+      "+test=shapes",
+      "+test=random +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/wfpmodel/top.py",
   "macros": [
