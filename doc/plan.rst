@@ -1,0 +1,152 @@
+####################################
+wfp waveform separator specification
+####################################
+
+.. sectnum::
+
+Design
+======
+
+The ``wfp`` block is the waveform separator of a green and infrared airborne
+bathymetric lidar. It receives four digitizer lanes on its south edge, finds the
+water surface and the bottom echo of every shot, and sends one 64-bit depth
+record per shot to the point-record formatter on its north edge. The block is
+implemented once per chip in IHP SG13G2, flat, at a 115 MHz core clock, with nine
+single-port SRAM macros.
+
+A shot passes four stages. Every buffer between two stages is doubled, so that
+one shot is written while the previous one is read. The stages and their cycle
+budgets, in core cycles, are given in the following table.
+
+=========  =============================================  ==========================================
+Stage      Units                                          Core cycles per shot
+=========  =============================================  ==========================================
+Receive    ``lane_fifo`` x4, ``lane_deskew``,             about 590 (513 lane words at 100 MHz)
+           ``shot_writer``
+Filter     ``deconv`` with ``mac_column`` x N,            24 x ceil(512 / N) x 2 plus overhead
+           ``surface_finder``                             (2,064 plus overhead at N = 12)
+Fit        ``echo_fitter``                                at most 6 x 540 + 20 = 3,260
+Depth      ``depth_unit``, ``shot_sequencer``,            about 120
+           ``record_out``
+=========  =============================================  ==========================================
+
+The fitter sets the throughput. One shot every 3,300 core cycles (34.8 kHz) is
+sustained with 40 cycles to spare. A shot that arrives while no input buffer is
+free is dropped and counted, and the count is reported in the next record.
+
+The register ring (``ring_station`` on the ring clock, ``reg_bank`` on the core
+clock) loads the deconvolution kernel, the attitude and the thresholds, and reads
+the status.
+
+Clocks and modes
+================
+
+The block has seven clock inputs. Every clock except ``test_clk`` passes a
+``clock_mux`` at its entry, which selects the test clock while ``test_mode`` is
+high. The lane and ring muxes take their test input from the output of the core
+mux, so that in shift mode every register is clocked from one tree. The clocks are
+listed in the following table.
+
+==============================  ===========  ======================  ==========  ================================
+Clock                           Period (ns)  Setup uncertainty (ns)  Enters      Sinks
+==============================  ===========  ======================  ==========  ================================
+``core_clk``                    8.695        0.26                    west edge   core logic and all nine macros
+``lane_clk0`` to ``lane_clk3``  9.998        0.30                    south edge  write side of one lane FIFO each
+``ring_clk``                    40.0         0.80                    west edge   ring station
+``test_clk``                    40.0         0.80                    west edge   every register in shift mode
+==============================  ===========  ======================  ==========  ================================
+
+The core clock is the digitizer's 1.84 GS/s divided by 16. Each lane clock is
+recovered by its link's deserializer and may differ from 100 MHz by 200 ppm, so
+its period is taken as 9.998 ns. The hold uncertainty is 0.05 ns on every clock.
+The lane, ring and core clocks are mutually asynchronous.
+
+The two modes are given in the following table.
+
+=========  ===============  ============  ===========================================================
+Mode       ``test_mode``    ``scan_en``   Behaviour
+=========  ===============  ============  ===========================================================
+func       0                0             normal operation
+shift      1                1             every register on ``test_clk`` at 25 MHz, every clock gate
+                                          open through its test enable, memories disabled
+=========  ===============  ============  ===========================================================
+
+Resets
+======
+
+Each clock domain has its own active-low reset port. A reset is asserted
+asynchronously and released through a ``reset_sync`` on its own clock, two clock
+edges after the port rises. In ``test_mode`` the output of every ``reset_sync``
+follows its port directly, so that scan controls every reset.
+
+Logic inside a domain is reset by that domain's port alone. A reset of one domain
+never changes, asynchronously, a flip-flop that logic of another domain reads
+while that domain runs. Data held across a crossing is therefore not reset. A
+domain learns that another domain is in reset only through a two-flop
+synchronizer, blocks the crossing and clears its own end synchronously. The
+effect of each reset on its own, its minimum length and the first cycle in which
+its port accepts a transfer again are given in the sections of the units. The
+flip-flop groups that each reset clears are collected in the reset table of the
+interface description.
+
+Clock-domain crossings
+======================
+
+Every crossing uses one of three structures, listed in the following table.
+
+=============  ============  =============================  ===============================
+From           To            Signals                        Structure
+=============  ============  =============================  ===============================
+``lane_clkN``  ``core_clk``  write pointer, 6 bits          Gray code, ``sync_2ff`` per bit
+``lane_clkN``  ``core_clk``  FIFO words                     held, qualified by the
+                                                            synchronized write pointer
+``ring_clk``   ``core_clk``  request toggle, write flag,    toggle through ``sync_2ff``,
+                             address, data                  the rest held
+``core_clk``   ``ring_clk``  acknowledge toggle, read data  toggle through ``sync_2ff``,
+                                                            the rest held
+reset ports    every domain  resets and reset indications   ``reset_sync``, ``sync_2ff``
+=============  ============  =============================  ===============================
+
+No clock groups are declared. Every crossing is bounded in the constraints by a
+maximum delay of at most 6.0 ns that ignores clock latency, with its hold check
+removed, written from and to pins so that it holds in both modes. The layout flow
+holds the Gray buses tighter, to about 1.0 ns, so that the arrival spread across
+the bits of each bus stays under the specification's 1.0 ns. The synchronizer
+depth is two, which the lane latency budget needs.
+
+Memories
+========
+
+All nine memories are IHP single-port macros behind wrappers. The wrapper ties
+the BIST pins off and ``A_DLY`` high, disables the macro while ``scan_en`` is high,
+and registers the read data in flip-flops placed at the macro's pins, so read data
+appears two cycles after the request. The memories are listed in the following
+table.
+
+==============================  ===================================  ====================================  ==================  ==================
+Instance                        Macro                                Content                               Writer              Reader
+==============================  ===================================  ====================================  ==================  ==================
+``u_raw_g0_0``, ``u_raw_g0_1``  ``RM_IHPSG13_1P_512x16_c2_bm_bist``  green shallow samples, ping and pong  ``shot_writer``     ``deconv``
+``u_raw_g1_0``, ``u_raw_g1_1``  ``RM_IHPSG13_1P_512x16_c2_bm_bist``  green deep samples, ping and pong     ``shot_writer``     ``deconv``
+``u_irtx_0``, ``u_irtx_1``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``  infrared (15:0) and transmit (31:16)  ``shot_writer``     ``surface_finder``
+``u_dcv_0``, ``u_dcv_1``        ``RM_IHPSG13_1P_512x32_c2_bm_bist``  deconvolved shallow (15:0) and        ``deconv``          ``echo_fitter``
+                                                                     deep (31:16)
+``u_surf``                      ``RM_IHPSG13_1P_512x32_c2_bm_bist``  surface model, 128 bins x 4 lines     ``surface_finder``  ``surface_finder``
+==============================  ===================================  ====================================  ==================  ==================
+
+Each macro has one writer and one reader, which never own it in the same shot, so
+the requests of the two are combined by an OR and no arbitration is needed. The
+input buffer set p is the raw pair of index p and ``u_irtx_p``. It is released
+when both ``deconv`` and ``surface_finder`` have finished with it.
+
+.. include:: plan/receive.rst
+
+.. include:: plan/deconv.rst
+
+.. include:: plan/surface.rst
+
+.. include:: plan/fitter.rst
+
+.. include:: plan/depth.rst
+
+.. include:: plan/control.rst
