@@ -196,6 +196,8 @@ proc inside_region {inst boxes} {
   return 0
 }
 
+# Members must be in the fence group at every stage, and inside its boxes once
+# placement is legal
 set region [$block findRegion $fence_name]
 if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
   judge fence 0 "no exclusive region $fence_name"
@@ -212,7 +214,7 @@ if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
       }
     }
     set inside [inside_region $inst $boxes]
-    if {$member && ([$inst getGroup] eq "NULL" || !$inside)} {
+    if {$member && ([$inst getGroup] eq "NULL" || ($stage eq "placed" && !$inside))} {
       lappend strays [plain_name $inst]
     }
     if {$stage eq "placed" && !$member && [$inst getGroup] eq "NULL" && $inside} {
@@ -220,7 +222,7 @@ if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
     }
   }
   judge fence_members [expr {[llength $strays] == 0}] \
-    "[llength $strays] lane FIFO, synchronizer or lane clock cells outside the fence [lrange $strays 0 3]"
+    "[llength $strays] lane FIFO, synchronizer or lane clock cells outside the fence group or boxes [lrange $strays 0 3]"
   if {$stage eq "placed"} {
     judge fence_exclusive [expr {[llength $outside] == 0}] \
       "[llength $outside] other cells inside the fence [lrange $outside 0 3]"
