@@ -340,7 +340,9 @@ foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
     }
   }
 }
-judge top_metal2 [expr {$top_metal2 == 0}] "$top_metal2 grid shapes on TopMetal2"
+set top_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer TopMetal2]]
+judge top_metal2 [expr {$top_metal2 == 0 && $top_tracks eq "NULL"}] \
+  "$top_metal2 grid shapes on TopMetal2, [expr {$top_tracks eq "NULL" ? "no" : "some"}] tracks there"
 
 # ----------------------------------------------------------------------------
 # Scan chains
