@@ -141,14 +141,21 @@ module wfp_ring_agent (
       core_rst_n = value;
   endtask
 
-  task automatic timed_pulse(input int target, input longint delay_ps, input int cycles);
-    if (delay_ps > 0)
-      #(real'(delay_ps) / 1000.0);
-    assert_target(target, 1'b0);
-    repeat (cycles) @(posedge clk);
-    #(DRIVE);
-    assert_target(target, 1'b1);
-  endtask
+  logic pulse_request;
+
+  initial begin
+    pulse_request = 1'b0;
+    forever begin
+      wait (pulse_request);
+      if (reset_delay_ps > 0)
+        #(real'(reset_delay_ps) / 1000.0);
+      assert_target(reset_target, 1'b0);
+      repeat (reset_cycles) @(posedge clk);
+      #(DRIVE);
+      assert_target(reset_target, 1'b1);
+      pulse_request = 1'b0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Driver
@@ -190,9 +197,7 @@ module wfp_ring_agent (
       end
       if (b == reset_at_byte) begin
         reset_at_byte = -1;
-        fork
-          timed_pulse(reset_target, reset_delay_ps, reset_cycles);
-        join_none
+        pulse_request = 1'b1;
       end
     end
   endtask

@@ -273,16 +273,33 @@ module wfp_tb;
     endcase
   endtask
 
+  // Each domain has its own process, so that resets overlap without a fork
+  logic reset_request [6];
+  int   reset_length [6];
+
+  for (genvar domain = 0; domain < 6; domain++) begin : g_reset
+    initial begin
+      reset_request[domain] = 1'b0;
+      reset_length[domain]  = 0;
+      forever begin
+        wait (reset_request[domain]);
+        reset_domain(domain, reset_length[domain]);
+        reset_request[domain] = 1'b0;
+      end
+    end
+  end
+
+  task automatic request_reset(input int domain, input int cycles);
+    reset_length[domain]  = cycles;
+    reset_request[domain] = 1'b1;
+  endtask
+
   // All six asserted in the same instant, each released after its own minimum
   task automatic reset_all();
-    fork
-      reset_domain(0, 0);
-      reset_domain(1, 0);
-      reset_domain(2, 0);
-      reset_domain(3, 0);
-      reset_domain(4, 0);
-      reset_domain(5, 0);
-    join
+    for (int domain = 0; domain < 6; domain++)
+      request_reset(domain, 0);
+    wait (!reset_request[0] && !reset_request[1] && !reset_request[2]
+          && !reset_request[3] && !reset_request[4] && !reset_request[5]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -312,9 +329,7 @@ module wfp_tb;
           if (op[27:24] == 4'd6)
             reset_all();
           else
-            fork
-              reset_domain(int'(op[27:24]), int'(op[23:0]));
-            join_none
+            request_reset(int'(op[27:24]), int'(op[23:0]));
         end
 
         4'h5: u_records.set_ready(int'(op[27:24]), int'(op[23:0]));
@@ -360,6 +375,51 @@ module wfp_tb;
       $display("BENCH FAIL (%0d errors)", total);
     $finish;
   endtask
+
+  // Each script has its own process, started together
+  logic       play_go;
+  logic [5:0] play_done;
+
+  initial begin
+    play_go   = 1'b0;
+    play_done = '0;
+  end
+
+  initial begin
+    wait (play_go);
+    u_lane0.play({case_dir, "/lane0.hex"}, "tests/cases/library.hex", start_ps);
+    play_done[0] = 1'b1;
+  end
+
+  initial begin
+    wait (play_go);
+    u_lane1.play({case_dir, "/lane1.hex"}, "tests/cases/library.hex", start_ps);
+    play_done[1] = 1'b1;
+  end
+
+  initial begin
+    wait (play_go);
+    u_lane2.play({case_dir, "/lane2.hex"}, "tests/cases/library.hex", start_ps);
+    play_done[2] = 1'b1;
+  end
+
+  initial begin
+    wait (play_go);
+    u_lane3.play({case_dir, "/lane3.hex"}, "tests/cases/library.hex", start_ps);
+    play_done[3] = 1'b1;
+  end
+
+  initial begin
+    wait (play_go);
+    u_ring.play({case_dir, "/ring.hex"}, start_ps);
+    play_done[4] = 1'b1;
+  end
+
+  initial begin
+    wait (play_go);
+    play_events({case_dir, "/events.hex"});
+    play_done[5] = 1'b1;
+  end
 
   initial begin : main
     longint drain_end_ps;
@@ -416,14 +476,8 @@ module wfp_tb;
     #(500.0);
     start_ps = now_ps();
 
-    fork
-      u_lane0.play({case_dir, "/lane0.hex"}, "tests/cases/library.hex", start_ps);
-      u_lane1.play({case_dir, "/lane1.hex"}, "tests/cases/library.hex", start_ps);
-      u_lane2.play({case_dir, "/lane2.hex"}, "tests/cases/library.hex", start_ps);
-      u_lane3.play({case_dir, "/lane3.hex"}, "tests/cases/library.hex", start_ps);
-      u_ring.play({case_dir, "/ring.hex"}, start_ps);
-      play_events({case_dir, "/events.hex"});
-    join
+    play_go = 1'b1;
+    wait (play_done == 6'b111111);
 
     drain_end_ps = now_ps() + longint'(config_words[CFG_DRAIN_US]) * 1000000;
     while (u_records.musts_left() > 0 && now_ps() < drain_end_ps)
