@@ -12,6 +12,37 @@ on the core clock) performs.
 Shot sequencing
 ---------------
 
+Ports
+~~~~~
+
+The sequencer's ports are grouped by the stage that they serve in the following
+table. Every ``*_start`` output and every set index is registered. The
+descriptor outputs (``srf_angle``, ``srf_range``, ``srf_flags``, ``fit_surface``,
+``fit_skip``, ``dep_*``) come from registers through a set multiplexer at most.
+
+=======  ==================================================  ==================================================
+Group    Inputs                                              Outputs
+=======  ==================================================  ==================================================
+receive  ``rx_claim``, ``rx_nobuf``, ``rx_done``,            ``rx_set_ready``, ``rx_set``
+         ``rx_abort``, ``deskew_drop``, ``hdr_shot``,
+         ``hdr_angle``, ``hdr_range``, ``hdr_flags``
+filter   ``dcv_done``, ``srf_done``, ``srf_surface``,        ``dcv_start``, ``dcv_in_set``, ``dcv_out_set``,
+         ``srf_from_model``, ``srf_none``, ``srf_clearing``  ``srf_start``, ``srf_set``, ``srf_angle``,
+                                                             ``srf_range``, ``srf_flags``
+fit      ``fit_done``, ``fit_bottom``, ``fit_channel``,      ``fit_start``, ``fit_set``, ``fit_surface``,
+         ``fit_found``, ``fit_settled``, ``fit_sweeps``      ``fit_skip``
+depth    ``dep_done``, ``dep_depth``, ``dep_offset``         ``dep_start``, ``dep_surface``, ``dep_bottom``,
+                                                             ``dep_angle``
+record   ``rec_full``                                        ``rec_push``, ``rec_word``
+status   --                                                  ``drop_total``, drops since the core reset
+=======  ==================================================  ==================================================
+
+The shot header (``hdr_*``) is valid at ``rx_done``.
+
+``srf_clearing`` is the surface finder's ``clearing`` output. It is an input
+beyond the unit list of the plan, added so that the filter stage never starts
+while the surface model is being emptied.
+
 Buffer sets
 ~~~~~~~~~~~
 
@@ -34,18 +65,20 @@ deconvolved q     ready            none                            ``fit_start``
 deconvolved q     fitting          ``echo_fitter``                 ``fit_done``
 ================  ===============  ==============================  ==================================
 
-Shots keep their order. Each pair of sets is used in turn through a pointer that
-moves on after each use: the receive pointer on ``rx_done``, the filter pointer
-and the deconvolved write pointer on each filter start, and the fit pointer on
-each ``fit_start``. An aborted shot leaves the receive pointer where it was, so
-the next shot reuses the set. ``rx_set_ready`` is high while the set at the
-receive pointer is free, and ``rx_set`` is that pointer.
+Shots keep their order. Each pair of sets is used in turn through pointers that
+move on after each use. The claim pointer moves at ``rx_claim`` and the done
+pointer at ``rx_done``, so a shot can be claimed before the previous shot has
+reported done. ``rx_abort`` frees the set claimed last and moves the claim
+pointer back, so the next shot reuses that set. The filter pointer and the
+deconvolved write pointer move at each filter start, and the fit pointer at each
+``fit_start``. ``rx_set_ready`` is high while the set at the claim pointer is
+free, and ``rx_set`` is that pointer.
 
 Stage starts
 ~~~~~~~~~~~~
 
-The sequencer starts one stage at a time per cycle, each with a one-cycle
-``*_start`` pulse, under the conditions given in the following table. Every set
+Each stage is started by a one-cycle ``*_start`` pulse in the cycle after its
+condition is met. The conditions are given in the following table. Every set
 index and descriptor output holds its value from the start until the stage's
 done pulse.
 
@@ -57,7 +90,7 @@ Start                         Condition                                       Co
                               ``deconv`` and ``surface_finder`` idle,
                               ``srf_clearing`` low
 ``fit_start``                 deconvolved set at the fit pointer ready,       none
-                              fitter idle, fit slot empty
+                              fitter idle, fit slot empty or emptying
 ``dep_start``                 fit slot full with a bottom found,              roll and pitch
                               depth slot empty
 record push                   depth slot done, ``rec_full`` low               none
@@ -113,11 +146,11 @@ previous record.
 Throughput
 ~~~~~~~~~~
 
-The fit stage sets the throughput. The sequencer adds 2 cycles to each shot in
-that stage: ``fit_done`` fills the fit slot in its own edge, the slot empties in
-the next one, and ``fit_start`` follows. With the fitter's worst shot of 3,216
-cycles a shot takes at most 3,218 cycles, against the 3,300 of the
-specification. The filter stage of the next shot starts as soon as the previous
+The fit stage sets the throughput. ``fit_done`` fills the fit slot in its own
+edge, the slot empties in the next edge while the next fit is decided, and
+``fit_start`` is high 2 cycles after ``fit_done``. The fitter's longest shot has
+``done`` 3,221 cycles after ``start``, so a shot takes at most 3,223 cycles,
+against the 3,300 of the specification. The filter stage of the next shot starts as soon as the previous
 fit starts, because that frees the deconvolved set of the shot before, so it ends
 within the fit. The receive of a shot overlaps the filter and fit of the
 previous ones, and a shot is dropped only when both input sets are taken.
@@ -152,6 +185,34 @@ port in the next cycle.
 
 Register ring station
 ---------------------
+
+Ports
+~~~~~
+
+The ring station's ports are given in the following table. It runs on the ring
+clock, and only ``ring_rst_n`` resets it.
+
+=====================  =====  ======  ========================================================
+Port                   Dir    Width   Function
+=====================  =====  ======  ========================================================
+``ring_clk``           in     1       ring clock, 25 MHz
+``ring_rst_n``         in     1       ring reset from its ``reset_sync``
+``scan_en``            in     1       test enable of the two clock gates
+``ring_in_data``       in     8       ring byte from the west
+``ring_in_frame``      in     1       high with the first byte of a frame
+``ring_out_data``      out    8       ring byte to the east, from a flip-flop
+``ring_out_frame``     out    1       frame flag to the east, from a flip-flop
+``core_in_reset``      in     1       core reset port, synchronized, 1 while in reset
+``req_toggle``         out    1       changes once for each request
+``req_write``          out    1       1 for a write
+``req_addr``           out    16      register address
+``req_wdata``          out    32      write data
+``ack_toggle_sync``    in     1       ``ack_toggle``, synchronized
+``ack_rdata``          in     32      read data, held by the register bank
+=====================  =====  ======  ========================================================
+
+``scan_en`` is an input beyond the unit list of the plan. The ``STATION``
+parameter (8 bits) is the station number.
 
 Frames
 ~~~~~~
@@ -299,10 +360,9 @@ Handshake state        Ring reset                              Core reset
 =====================  ======================================  ======================================
 idle                   toggles stay equal, or the ring         toggles stay equal
                        clears its toggle and the core follows
-issued, not captured   the core either captures it before it   discarded after the release, not
-                       blocks and performs it once, or          performed; a read is reported not
-                       follows without performing it            done, a write reported done ends at
-                                                               the register's reset value
+issued, not captured   the core either captures it before it   discarded after the release and not
+                       blocks and performs it once, or          performed, and a read is reported
+                       follows without performing it            not done
 captured               performed once and acknowledged, then   capture cleared, as issued
                        the core follows
 acknowledged, not yet  the ring clears its toggle and the      toggles stay equal
@@ -312,11 +372,44 @@ seen by the ring       core follows
 A ring reset therefore never changes a register or performs a partial access, and
 after either reset the first request is performed and acknowledged normally. At
 power-up both resets must be asserted together, so that the ring clears its toggle
-and the core copies it. A write that a core reset overtakes leaves the register as
-though the write had come before the reset.
+and the core copies it.
+
+A write is reported done when it is issued, so a core reset can still overtake
+it. Such a write is performed whole or not at all. It is lost if the reset begins
+before the core captures it, which leaves the register at its reset value, as
+though the write had come before the reset. A write issued in the last core cycle
+of the reset can be captured after the release and performed once.
 
 Register bank
 -------------
+
+Ports
+~~~~~
+
+The register bank's ports are given in the following table. Every output is
+registered.
+
+=====================  =====  ======  ========================================================
+Port                   Dir    Width   Function
+=====================  =====  ======  ========================================================
+``ring_in_reset``      in     1       ring reset port, synchronized, 1 while in reset
+``req_toggle_sync``    in     1       ``req_toggle``, synchronized
+``req_write``          in     1       request from the ring station, held
+``req_addr``           in     16      request from the ring station, held
+``req_wdata``          in     32      request from the ring station, held
+``ack_toggle``         out    1       copies the request toggle when a request is finished
+``ack_rdata``          out    32      read data, held until the next read
+``dcv_start``          in     1       commit point of the kernel and reference tap
+``dep_start``          in     1       commit point of roll and pitch
+``kernel``             out    384     committed kernel, tap k in bits 16k + 15 to 16k
+``ref_tap``            out    5       committed reference tap
+``roll``, ``pitch``    out    16      committed attitude
+``index`` and the      out    --      registers that take effect at once, widths as in
+other ``cfg_*``                       the register map
+``drop_total``         in     16      shown in ``STATUS``
+``lane_error``         in     4       pulses, set the sticky bits in ``STATUS``
+``clearing``           in     1       shown in ``STATUS``
+=====================  =====  ======  ========================================================
 
 Register map
 ~~~~~~~~~~~~
@@ -376,27 +469,38 @@ takes them one cycle later.
 Resets
 ------
 
-The effect of each reset on these units, and the least time that its port must be
-held low with every clock running, are given in the following table.
+The effect of each reset on these units is given in the following table.
 
-================  ==========================================================  ============================
-Reset             Effect                                                      Minimum length
-================  ==========================================================  ============================
-``ring_rst_n``    deframer idle, pass-through frame flags cleared, so frames  3 ring cycles (120 ns)
-                  in flight are lost; request toggle cleared from the second
-                  edge; request registers, read data and pass-through bytes
-                  kept; the core and its registers are not touched
-``core_rst_n``    sequencer idle with every set free and both drop counters  3 ring cycles (120 ns),
-                  at 0; record FIFO empty and ``rec_valid`` low; every        which covers 14 core cycles
-                  register at its reset value and no commit pending;
-                  ``ack_toggle`` and ``ack_rdata`` kept; the ring keeps
-                  running
-``lane_rst_nN``   none (the deskew reports the drops)                         --
-================  ==========================================================  ============================
+===============  ==================  ================================================================
+Reset            Unit                Effect
+===============  ==================  ================================================================
+``ring_rst_n``   ``ring_station``    deframer idle and the frame flags of the 8 stages cleared, so
+                                     frames in flight are lost
+``ring_rst_n``   ``ring_station``    request toggle cleared from the second edge of the reset
+``ring_rst_n``   ``ring_station``    request registers, read data and pass-through bytes kept
+``ring_rst_n``   ``reg_bank``        none, the crossing is blocked while ``ring_in_reset`` is high
+``core_rst_n``   ``shot_sequencer``  every set free, every stage idle, both drop counters at 0
+``core_rst_n``   ``record_out``      empty, ``rec_valid`` low
+``core_rst_n``   ``reg_bank``        every register at its reset value and no commit pending,
+                                     ``ack_toggle`` and ``ack_rdata`` kept
+``core_rst_n``   ``ring_station``    none, frames pass and those for this station are not done
+``lane_rst_nN``  all four            none, the deskew reports the dropped shots
+===============  ==================  ================================================================
 
-The ring reset must last 3 ring cycles so that the toggle cleared in its second
-edge reaches the core while ``ring_in_reset`` is still high there. The core reset
-must last 3 ring cycles so that ``core_in_reset`` rises in the ring before the
-core discards a pending request, which it does at the earliest 5 core cycles after
-the release. A frame whose byte 0 is on the inputs in the first ring cycle after
-``ring_rst_n`` is released is passed and performed normally.
+The least time that each reset port must be held low, with both clocks running,
+is given in the following table.
+
+===============  =========================  =====================================================
+Reset            Minimum length             Reason
+===============  =========================  =====================================================
+``ring_rst_n``   3 ring cycles (120 ns)     the toggle cleared in the second edge reaches the core
+                                            while ``ring_in_reset`` is still high there
+``core_rst_n``   3 ring cycles (120 ns),    ``core_in_reset`` rises in the ring before the core
+                 14 core cycles             discards a pending request, 5 core cycles after the
+                                            release at the earliest
+===============  =========================  =====================================================
+
+A frame whose byte 0 is on the inputs in the first ring cycle after the release
+of ``ring_rst_n`` is passed and performed normally. The first frame after the
+release of ``core_rst_n`` is performed normally once ``core_in_reset`` has fallen,
+2 to 3 ring cycles after the port rises, and is reported not done before that.
