@@ -153,6 +153,39 @@ foreach first $macros {
 judge macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
 
 # ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+
+# Every register on an SRAM's read data sits within six rows past the halo,
+# on the side that the pins face, and within the macro's span
+if {$stage eq "placed"} {
+  set reach [expr {$halo + 6 * [dbu $row_height]}]
+  set far {}
+  set registers 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] ne "D"} {
+          continue
+        }
+        incr registers
+        set cell [[$load getInst] getBBox]
+        set gap [expr {max([$cell yMin] - [$box yMax], [$box yMin] - [$cell yMax])}]
+        if {$gap > $reach || [$cell xMin] < [$box xMin] - $halo || [$cell xMax] > [$box xMax] + $halo} {
+          lappend far [plain_name [$load getInst]]
+        }
+      }
+    }
+  }
+  judge read_registers [expr {$registers > 0 && [llength $far] == 0}] \
+    "[llength $far] of $registers read registers away from their SRAM [lrange $far 0 3]"
+}
+
+# ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 
