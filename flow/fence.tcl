@@ -10,22 +10,16 @@ set block [ord::get_db_block]
 set core [core_box]
 set core_left [microns [$core xMin]]
 
-# The north row reaches into the fence, so the fence is the full-height
-# strip less that row and its halo
+# The fence runs from the south edge up to the halo of the north row, which
+# leaves the corner west of that row to the logic around the fence
 lassign $fence_x west east
-set west [dbu [expr {$core_left + $west}]]
-set east [dbu [expr {$core_left + $east}]]
 set north_halo [[find_macro [lindex $north_row 0]] getBBox]
-set halo [dbu $macro_halo]
-set step_x [expr {min($east, [$north_halo xMin] - $halo)}]
-set step_y [expr {[$north_halo yMin] - $halo}]
+set top [expr {[$north_halo yMin] - [dbu $macro_halo]}]
 
 set region [odb::dbRegion_create $block $fence_name]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region $west [$core yMin] $step_x [$core yMax]
-if {$step_x < $east} {
-  odb::dbBox_create $region $step_x [$core yMin] $east $step_y
-}
+odb::dbBox_create $region [dbu [expr {$core_left + $west}]] [$core yMin] \
+  [dbu [expr {$core_left + $east}]] $top
 
 set group [odb::dbGroup_create $region $fence_name]
 set members 0
