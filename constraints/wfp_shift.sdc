@@ -59,30 +59,50 @@ set_output_delay {*}$outside -min 0.0  [all_outputs]
 # Crossings
 # ============================================================================
 
-# The functional crossings keep their bounds here, named by pins, so that
-# no path between former domains is padded for hold on the test clock
+# The functional crossings keep their bounds here, named by pins, so that no
+# path between former domains is padded for hold on the test clock. Each ends
+# on functional data pins (D) alone, so that every shift path keeps its hold
+# check.
 
-set gray_pins [get_pins g_lane*u_lane_fifo*stage1*/D]
-set word_pins [get_pins g_lane*u_lane_fifo*mem*/CLK]
+# Clock pins of the flip-flops whose names match. Clock gates are left out,
+# because an exception that starts at a gate's clock pin stops the clock there.
+proc flop_clock_pins {pattern} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set gray_pins [get_pins g_lane*u_lane_fifo.g_sync*stage1*/D]
 
 # Gray write pointers, lane to core
 set_max_delay 6.0 -ignore_clock_latency -to $gray_pins
 set_false_path -hold -to $gray_pins
 
-# FIFO words, lane to core, are read only after the pointer shows them written
-set_max_delay 6.0 -ignore_clock_latency -from $word_pins
-set_false_path -hold -from $word_pins
+set word_pins   [flop_clock_pins g_lane*u_lane_fifo.g_word*word_data*]
+set reader_pins [get_pins {u_lane_deskew.*/D g_lane*u_lane_fifo.*/D}]
+
+# FIFO words, lane to core, are read only after the synchronized pointer shows
+# them written, so they are stable for at least two core cycles
+set_max_delay 6.0 -ignore_clock_latency -from $word_pins -to $reader_pins
+set_false_path -hold -from $word_pins -to $reader_pins
+
+set toggle_pins [get_pins {u_req_sync.stage1*/D u_ack_sync.stage1*/D}]
 
 # Ring request and acknowledge toggles into their synchronizers
-set toggle_pins [get_pins {u_req_sync.stage1*/D u_ack_sync.stage1*/D}]
 set_max_delay 6.0 -ignore_clock_latency -to $toggle_pins
 set_false_path -hold -to $toggle_pins
 
-# Request and read data are held while their toggle crosses
-set ring_clock_pins [get_pins u_ring_station.*/CLK]
-set bank_clock_pins [get_pins u_reg_bank.*/CLK]
+set ring_clock_pins [flop_clock_pins u_ring_station.*]
+set bank_clock_pins [flop_clock_pins u_reg_bank.*]
 set ring_data_pins  [get_pins u_ring_station.*/D]
 set bank_data_pins  [get_pins u_reg_bank.*/D]
+
+# Request and read data are held while their toggle crosses, so they are
+# stable when the other side samples them
 set_max_delay 6.0 -ignore_clock_latency -from $ring_clock_pins -to $bank_data_pins
 set_false_path -hold -from $ring_clock_pins -to $bank_data_pins
 set_max_delay 6.0 -ignore_clock_latency -from $bank_clock_pins -to $ring_data_pins
