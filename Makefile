@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# Makefile                  Build, layout and checks of the waveform separator
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Inputs and folders
+# ============================================================================
+
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC       := constraints/wfp_func.sdc
+SIGNOFF        := signoff/wfp.toml
+
+SYNTH_DIR      := build/synth
+LAYOUT_DIR     := build/layout
+EQ_DIR         := build/eq
+
+NETLIST        := $(SYNTH_DIR)/wfp.v
+PLACED_DB      := $(LAYOUT_DIR)/placed.odb
+PLACED_DEF     := $(LAYOUT_DIR)/placed.def
+PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
+
+# Checks that CI runs on the sources; mutants join once the testbench passes
+SOURCE_CHECKS  := lock,design,bench
+
+.PHONY: all synth place eq early bench ci signoff clean
+all: ci
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) design.json tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(SDC_FUNC),$(RTL_FILES))
+	cat $(SYNTH_DIR)/results.txt
+
+# ============================================================================
+# Layout through placement
+# ============================================================================
+
+place: $(PLACED_DB)
+
+$(PLACED_DB): $(NETLIST)
+	$(MAKE) -f flow/flow.mk place NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The placed netlist, scan held off, against the RTL
+eq: $(PLACED_DB)
+	$(call layout_netlist,$(PLACED_DB),$(PLACED_NETLIST))
+	$(call prove_equal,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(PLACED_NETLIST),$(RTL_FILES))
+
+# Constraints and taps of the placed layout in every mode and corner
+early: $(PLACED_DB)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+
+bench:
+	signoff run $(SIGNOFF) --only $(SOURCE_CHECKS)
+
+ci: bench place eq early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff: $(NETLIST)
+	$(MAKE) -f flow/flow.mk final NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
+	signoff run $(SIGNOFF)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR)
