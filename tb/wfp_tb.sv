@@ -369,10 +369,12 @@ module wfp_tb;
       end
     end
     total = errors + u_records.errors + u_ring.errors;
-    if (total == 0)
+    if (total == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL (%0d errors)", total);
+      $error("%0d errors", total);
+    end
     $finish;
   endtask
 
@@ -451,9 +453,6 @@ module wfp_tb;
       fail($sformatf("no configuration in %s", case_dir));
       report();
     end
-    u_records.load({case_dir, "/expect.hex"});
-    u_ring.release_cycles = int'(config_words[CFG_RING_SKIP]);
-
     // Lane and ring clocks within 200 ppm, at random phases
     random_state = 32'h9E37_79B9 ^ 32'(seed);
     for (int lane = 0; lane < 4; lane++) begin
@@ -465,11 +464,14 @@ module wfp_tb;
     $display("case %s seed %0d: core %.4f ns, lanes %.5f %.5f %.5f %.5f ns, ring %.4f ns",
              test, seed, core_period, lane_period[0], lane_period[1], lane_period[2],
              lane_period[3], ring_period);
-    u_records.seed_random(32'(seed) * 32'd2654435761 + 32'd1);
     clocks_ready = 1'b1;
 
-    // A real falling edge on every reset, whatever the start state
+    // The agents are set up after their own initial blocks have run, and
+    // every reset gets a real falling edge, whatever the start state
     #(1.0);
+    u_records.load({case_dir, "/expect.hex"});
+    u_records.seed_random(32'(seed) * 32'd2654435761 + 32'd1);
+    u_ring.release_cycles = int'(config_words[CFG_RING_SKIP]);
     u_records.armed = 1'b0;
     reset_all();
     u_records.armed = 1'b1;

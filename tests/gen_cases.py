@@ -1190,9 +1190,30 @@ def case_random():
     return case
 
 
+def case_xcheck():
+    """A short case for the four-state run: dropouts right after core resets."""
+    case = Case("xcheck", limit_us=400)
+    number = 1200
+    time = 600
+    for index in range(2):
+        case.send(Shot(number, seed=number % VARIANTS, flags=1, dropout=index == 0), time)
+        number += 1
+        time += SHOT_NS
+    case.ring_write(time - 20000, regs.MIN_ECHO, 40)
+    case.ring_read(None, regs.MIN_ECHO)
+    case.ring_pass(None, regs.MIN_ECHO, 7)
+    case.reset(time + 30000, DOMAIN_CORE)
+    case.bank.reset()
+    time += 31000
+    case.send(Shot(number, seed=number % VARIANTS, flags=1, dropout=True), time)
+    number += 1
+    case.ring_read(time + 60000, regs.MIN_ECHO)
+    return case
+
+
 CASES = [case_workload, case_rate, case_skew, case_lanefault, case_lanereset,
          case_corereset, case_ringreset, case_xfer, case_backpressure, case_shapes,
-         case_random]
+         case_random, case_xcheck]
 
 
 def main():
