@@ -243,8 +243,10 @@ module reg_bank (
 
   always_comb begin
     read_value = '0;
-    if (kernel_hit) begin
-      read_value[15:0] = kernel_shadow[kernel_tap];
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (kernel_hit && kernel_tap == 5'(tap)) begin
+        read_value[15:0] = kernel_shadow[tap];
+      end
     end
     case (bus_addr)
       ADDR_CONTROL:    read_value[1:0]   = {attitude_pending, kernel_pending};
