@@ -150,3 +150,87 @@ when both ``deconv`` and ``surface_finder`` have finished with it.
 .. include:: plan/depth.rst
 
 .. include:: plan/control.rst
+
+.. include:: plan/floorplan.rst
+
+Clock trees
+===========
+
+The core clock enters at mid-height on the west edge and must reach about
+8,200 flip-flops and all nine macros over the whole length of the strip, through
+the narrow channel between the macro rows. Its tree is built in two parts. A
+trunk of placed buffers runs from the pin to the middle of the block and splits
+as a balanced binary tree into eight taps, one for every eighth of the length.
+The trunk uses Metal5 and TopMetal1 at double width and spacing, and crosses the
+macros where it must. Each tap drives a tree that the tool builds for its slice,
+with at most eight loads on a buffer, because the cell library's fanout limit
+of 8 binds the clock too.
+
+The budgets at the slow corner with OCV are given in the following table.
+
+=========================  ===============  =================  ==================
+Part                       Insertion (ns)   Skew budget (ns)   Limit (ns)
+=========================  ===============  =================  ==================
+Clock mux                  0.2
+Trunk to the taps          1.2              0.1
+Tree below a tap           0.9              0.3
+Total                      2.3              0.4                2.7 and 0.6
+=========================  ===============  =================  ==================
+
+Each lane clock has a small tree inside the lane fence, and the ring clock one at
+the west end. The test inputs of the lane and ring clock muxes are taken from
+points of the core tree after its mux, chosen so that in shift mode every
+register is clocked within 1.2 ns of the mean arrival. Sign-off holds the
+registers on port paths within 3% of the period (1.2 ns at 40 ns) of their mean
+arrival when macros are present. ``scan_en`` gets a buffer tree.
+
+Timing budgets
+==============
+
+Memory read path
+----------------
+
+The memory read path binds the core clock. The slow-corner clock-to-output of
+the macros is given in the following table, with the time left for the wire to
+the capture flip-flop and the clock skew between the macro and that flip-flop.
+The time left is the period less the clock-to-output with a 5% derate, a setup
+time of 0.15 ns and the setup uncertainty of 0.26 ns.
+
+===================================  ========================  ===============
+Macro                                Clock-to-output (ns)      Left (ns)
+===================================  ========================  ===============
+``RM_IHPSG13_1P_512x16_c2_bm_bist``  6.25 to 6.56              1.40
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  5.13 to 5.44              2.58
+``RM_IHPSG13_1P_512x32_c2_bm_bist``  6.38 to 6.69              1.26
+===================================  ========================  ===============
+
+The wrappers therefore register the read data in flip-flops placed at the
+macro's pins, and nothing else is done in that cycle.
+
+Lane latency and synchronizers
+------------------------------
+
+The lane latency is derived in the section on lane receive. It is at most 5
+core cycles against the specification's 10, and the synchronizer depth of two
+that it allows gives the MTBF stated there.
+
+Size
+----
+
+The first synthesis of the complete RTL at the slow corner gave the cell counts
+given in the following table, for each allowed number of MAC columns. The
+figures exclude scan, clock-tree and repair cells.
+
+===========  ========  ===========  ======================
+Columns      Cells     Registers    Area with macros (um²)
+===========  ========  ===========  ======================
+8            50,484    8,164        1,314,102
+12           55,566    8,581        1,377,665
+16           59,961    8,997        1,441,599
+===========  ========  ===========  ======================
+
+A MAC column costs about 1,190 cells. The fitter (about 19,000 cells) and the
+register bank are larger than the size budget assumed, so every allowed value
+lies above the planned 33,000 instances, and ``MAC_COLUMNS`` is set to 8, which
+comes nearest. Deconvolution then takes 3,102 cycles a shot, inside the fitter's
+worst shot.
