@@ -84,4 +84,6 @@ puts $report [format "%-28s %12.1f %%" "utilization" \
 close $report
 puts [read [open $reports_dir/floorplan.rpt]]
 
+# A new floorplan starts a new record of stage times
+file delete $reports_dir/runtime.rpt
 save_stage floorplan
