@@ -29,16 +29,16 @@ following table.
 ===================================  ========================
 Figure                               Value
 ===================================  ========================
-Cells, flip-flops                    55,642, of them 8,581
-Cell area with scan flip-flops       984,733 um²
+Cells, flip-flops                    48,404, of them 7,890
+Cell area with scan flip-flops       878,204 um²
 Macros and halos inside the core     603,952 um²
-Core                                 3,161.76 x 790.02 um
-Die                                  3,171.36 x 797.58 um
+Core                                 3,032.64 x 756.00 um
+Die                                  3,042.24 x 763.56 um
 Utilization at first placement       52.0%
 ===================================  ========================
 
-The cell area is 47% above the estimate of the size budget (672,000 um²), so
-the strip is 13% longer and higher than the 2,800 x 700 um first planned. The
+The cell area is 31% above the estimate of the size budget (672,000 um²), so
+the strip is 9% longer and higher than the 2,800 x 700 um first planned. The
 outline is fixed at RTL freeze.
 
 Macros
@@ -53,6 +53,11 @@ macro height (191.34 um) is not a whole number of rows its lower edge is not
 on a row boundary. The rows under the macros and their halos are removed, and
 placement blockages cover the halos.
 
+An SRAM's read data has about 1 ns left after its clock-to-output, so every
+register that takes a read data pin directly is placed in the first rows past
+the halo, on the side that the pins face, in the order of its pin, and held
+there during global placement. The rest of the logic is placed around them.
+
 The placement of the first full netlist is given in the following table.
 
 ==============  ===============================  ======  =========  ========
@@ -64,9 +69,9 @@ Wrapper         Macro                            Orient  x (um)     y (um)
 ``u_raw_g1_1``  RM_IHPSG13_1P_512x16_c2_bm_bist  MX      1,076.16   0.00
 ``u_irtx_0``    RM_IHPSG13_1P_256x32_c2_bm_bist  MX      1,860.00   0.00
 ``u_irtx_1``    RM_IHPSG13_1P_256x32_c2_bm_bist  MX      2,281.44   0.00
-``u_surf``      RM_IHPSG13_1P_512x32_c2_bm_bist  R0      1,902.24   598.68
-``u_dcv_0``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,323.68   598.68
-``u_dcv_1``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,745.12   598.68
+``u_surf``      RM_IHPSG13_1P_512x32_c2_bm_bist  R0      1,773.12   564.66
+``u_dcv_0``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,194.56   564.66
+``u_dcv_1``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,616.00   564.66
 ==============  ===============================  ======  =========  ========
 
 The south rows are anchored at the west, so the west end (330 um) and the lane
@@ -100,12 +105,13 @@ which those chains are stitched do.
 Lane fence
 ----------
 
-An exclusive region from x 1,340 to 1,840, over the full height less the north
-row and its halo where they reach into it, holds the four lane FIFOs, their
+An exclusive region from x 1,340 to 1,840, from the south edge up to the halo
+of the north row (272,330 um²), holds the four lane FIFOs, their
 synchronizers, the lane reset synchronizers and the lane clock muxes (1,627
 instances). No other cell may enter it, so every Gray bus stays inside the
-500 um gap next to its lane pins. Its cells fill 26% of its rows at the first
-placement, against 52% for the block, because the lane receive estimate of the
+500 um gap next to its lane pins. The corner above the fence and west of the
+north row is left to the logic around it. The fenced cells fill 29% of the
+fence, against 52% for the block, because the lane receive estimate of the
 size budget also counted the deskew and the shot writer, which sit east of the
 fence.
 
@@ -146,11 +152,11 @@ The chains of the first full netlist are given in the following table.
 =======  ==========  =========  ================
 Chain    Domain      Flops      Wire (mm)
 =======  ==========  =========  ================
-0 - 11   core_clk    581 - 582  9.5 - 13.7 each
-12       lane_clk0   336        6.8
-13       lane_clk1   336        6.8
-14       lane_clk2   336        7.1
-15       lane_clk3   411        11.6
+0 - 11   core_clk    524 - 525  8.4 - 12.2 each
+12       lane_clk0   336        4.8
+13       lane_clk1   336        6.9
+14       lane_clk2   336        6.1
+15       lane_clk3   411        8.8
 16       ring_clk    181        3.0
 =======  ==========  =========  ================
 
@@ -159,22 +165,23 @@ Regions
 
 The fill of each region of the plan at the first global placement is given in
 the following table. The rows are those left after the macro halos are cut.
-The region table of the plan was made for a core of 2,790 x 697 um, so the
-longer core gives the channel twice its planned room.
+The region table of the plan was made for a core of 2,790 x 697 um. The lane
+gap counts the fence and the corner above it.
 
 ============  ========  ============  ===========  ======  =============
 Region        From x    Rows (um²)    Cells (um²)  Fill    Plan (um²)
 ============  ========  ============  ===========  ======  =============
-West end      0         260,707       156,617      60.1%   230,000
-MAC array     330       585,664       344,380      58.8%   490,000
-Lane fence    1,340     394,988       102,169      25.9%   280,000
-Channel       1,840     650,504       381,574      58.7%   329,000
-Total                   1,891,862     984,740      52.1%
+West end      0         249,480       131,412      52.7%   230,000
+MAC array     330       551,304       303,602      55.1%   490,000
+Lane gap      1,340     359,553       149,817      41.7%   280,000
+Channel       1,840     526,347       293,381      55.7%   329,000
+Total                   1,686,684     878,211      52.1%
 ============  ========  ============  ===========  ======  =============
 
-A global route of the placed design uses 16.7% of the routing resources and
-leaves no gcell over its capacity. Its tightest area, above the pins of
-``u_irtx_1``, is at 91% of what detailed routing can fill.
+A global route of the placed design uses 16.6% of the routing resources and
+3.73 m of wire, and after its extra passes leaves no gcell over its capacity.
+Its tightest area, at the north-east corner of the fence below ``u_surf``, is
+at 100% of what detailed routing can fill.
 
 Timing at placement
 -------------------
@@ -182,17 +189,18 @@ Timing at placement
 Repair runs at the slow corner (1.08 V, 125 C) with the SRAMs' slow views,
 ideal clocks and wire estimates from placement, with the platform's layer
 values fitted to extraction. The Gray pointer bits are held to 1.0 ns in the
-flow in place of the constraints' 6.0 ns. Repair leaves 61,326 instances and
+flow in place of the constraints' 6.0 ns. Repair leaves 53,273 instances and
 the slack given in the following table.
 
 ====================  =========  =====================================================
 Group                 Slack      Worst endpoint
 ====================  =========  =====================================================
-core_clk              +0.24 ns   ``u_echo_fitter`` channel 0 product term, bit 23
-Gray pointer, 1.0 ns  +0.15 ns   ``g_lane[2]`` pointer bit 0, first synchronizer stage
-Recovery, core_clk    +1.77 ns   ``u_echo_fitter.solve_step`` reset
-lane_clk0 to 3        +3.81 ns   ``scan_out[15]``
-ring_clk              +18.55 ns  ``u_ring_station.reset_seen``
+core_clk              +0.35 ns   ``u_echo_fitter`` channel 0 exponent, bit 33
+SRAM read data        +1.04 ns   ``u_dcv_1`` read register, bit 30
+Gray pointer, 1.0 ns  +0.15 ns   ``g_lane[0]`` pointer bit 5, first synchronizer stage
+Recovery, core_clk    +3.47 ns   ``u_echo_fitter.solve_step`` reset
+lane_clk0 to 3        +3.64 ns   ``scan_out[13]``
+ring_clk              +18.47 ns  ``scan_out[16]``
 ====================  =========  =====================================================
 
 The clock trees, routing, hold repair and the fast corner come after these
@@ -210,6 +218,8 @@ Rule                     Held on
 Utilization              52% within one point at the first global placement, by the
                          definition above, halos merged where they overlap
 Halos                    no cell within 20 um of a macro, once placement is legal
+Read registers           every register on an SRAM read data pin within six rows past the
+                         halo on the pin side, and within the macro's span
 Macros                   nine, orientation and side of their pins, flush with their edge,
                          on the site grid, fixed, no overlap
 Lane fence               exclusive, every lane FIFO, synchronizer and lane clock cell in it,
