@@ -133,3 +133,18 @@ proc clock_domain {net} {
   set domain_cache($name) $domain
   return $domain
 }
+
+# Every supply pin must be on a net, cells added by repair included
+proc check_supply_pins {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose "[plain_name $inst]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose] > 0} {
+    error "[llength $loose] supply pins on no net, such as [lrange $loose 0 4]"
+  }
+}

@@ -27,6 +27,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 detailed_placement
 check_placement
+global_connect
+check_supply_pins
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -48,6 +48,7 @@ pdngen
 # Checks
 # ----------------------------------------------------------------------------
 
+check_supply_pins
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 
