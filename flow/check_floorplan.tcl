@@ -12,7 +12,6 @@ read_db $results_dir/$stage.odb
 
 set block [ord::get_db_block]
 set core [core_box]
-set die [$block getDieArea]
 set failures 0
 
 proc judge {name passed detail} {
