@@ -132,7 +132,6 @@ module lane_fifo (
   logic [6:0] difference;
   logic [5:0] fill_now;
   logic [5:0] fill_next;
-  logic       take;
   logic       flush;
 
   // The synchronizers reset to zero, which is no pointer code. Until the first
@@ -142,8 +141,7 @@ module lane_fifo (
 
   assign difference = {1'b0, seen_count} - {1'b0, read_count};
   assign fill_now   = difference[6] ? difference[5:0] + COUNTS : difference[5:0];
-  assign take       = pop && head_valid;
-  assign fill_next  = take ? fill_now - 6'd1 : fill_now;
+  assign fill_next  = pop ? fill_now - 6'd1 : fill_now;
   assign flush      = lane_in_reset || overflow;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,7 +158,7 @@ module lane_fifo (
       head_valid   <= 1'b0;
       overflow     <= 1'b0;
     end else begin
-      if (take) begin
+      if (pop) begin
         read_count   <= next_count(read_count);
         read_address <= (read_address == ADDRESS_LAST) ? 5'd0 : read_address + 5'd1;
       end

@@ -87,11 +87,12 @@ Output          Bits   Meaning
 ``overflow``    1      one-cycle pulse when the fill exceeds 21
 ==============  =====  =====================================================
 
-A pop is taken only while ``head_valid`` is high. The fill after a pop is ready
+The reader must pop only while ``head_valid`` is high. The fill after a pop is ready
 in the next cycle, so the deskew can pop on every cycle. In the cycle after
 ``overflow`` the FIFO has discarded every word it held, by setting its read count
-to the synchronized write count. A FIFO that overflows is always in the middle of
-a shot, which is dropped, so no marker is lost by the discard.
+to the synchronized write count. A FIFO fills past 21 only while its lane waits
+for another lane, in a shot that is then dropped, so the discarded words belong
+to that shot.
 
 The fill threshold follows from the detection delay. The fill seen in a cycle
 includes every word written at least 3 core cycles earlier, and at most four more

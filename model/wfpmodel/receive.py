@@ -147,6 +147,10 @@ def run_shot(lanes, starts, first_ns, resets, strict):
         for reset in resets:
             lane, fall_ns = reset[0], reset[1]
             if pop_ns < fall_ns + 2.5 * CORE_NS <= ready_ns:
+                close = [item for item in resets
+                         if item is not reset and abs(item[1] - fall_ns) < 2 * CORE_NS]
+                if strict and close:
+                    raise Uncertain(f"lane resets at {fall_ns:.1f} ns fall within two core cycles")
                 positions = list(popped)
                 positions[lane] = first_after(lanes[lane], popped[lane], fall_ns)
                 return {"cause": RESET, "lanes": 1 << lane, "index": index,
@@ -243,6 +247,18 @@ def align(lane_streams, resets=(), strict=True):
             inside = check(lanes[lane][markers[lane]][0], window_ns, strict)
             in_window.append(bool(inside))
 
+        # A lane reset seen before the alignment empties the lane's FIFO
+        for reset in [item for item in pending if item[1] > open_ns]:
+            lane, fall_ns = reset[0], reset[1]
+            decision_ns = window_ns
+            if all(in_window):
+                decision_ns = max(lanes[other][markers[other]][0] for other in range(LANES))
+            seen_ns = fall_ns + 2.5 * CORE_NS
+            if strict and abs(seen_ns - decision_ns) < CORE_NS:
+                raise Uncertain(f"lane {lane} reset seen near the alignment")
+            if seen_ns < decision_ns and markers[lane] is not None:
+                in_window[lane] = False
+
         if not all(in_window):
             fault = [lane for lane in range(LANES) if not in_window[lane]]
             drop = {"cause": WINDOW, "lanes": sum(1 << lane for lane in fault),
@@ -260,7 +276,7 @@ def align(lane_streams, resets=(), strict=True):
             continue
 
         first_ns = max(lanes[lane][markers[lane]][0] for lane in range(LANES))
-        active = [item for item in pending if item[1] >= first_ns]
+        active = [item for item in pending if item[1] + 2.5 * CORE_NS >= first_ns]
         event, resume = run_shot(lanes, markers, first_ns, active, strict)
         if event is None:
             events.append(("shot", assemble(lanes, markers)))
