@@ -29,16 +29,16 @@ following table.
 ===================================  ========================
 Figure                               Value
 ===================================  ========================
-Cells, flip-flops                    48,404, of them 7,890
-Cell area with scan flip-flops       878,204 um²
+Cells, flip-flops                    48,837, of them 7,890
+Cell area with scan flip-flops       883,090 um²
 Macros and halos inside the core     603,952 um²
-Core                                 3,032.64 x 756.00 um
-Die                                  3,042.24 x 763.56 um
+Core                                 3,030.24 x 759.78 um
+Die                                  3,039.84 x 767.34 um
 Utilization at first placement       52.0%
 ===================================  ========================
 
 The cell area is 31% above the estimate of the size budget (672,000 um²), so
-the strip is 9% longer and higher than the 2,800 x 700 um first planned. The
+the strip is 9% longer and 10% higher than the 2,800 x 700 um first planned. The
 outline is fixed at RTL freeze.
 
 Macros
@@ -69,9 +69,9 @@ Wrapper         Macro                            Orient  x (um)     y (um)
 ``u_raw_g1_1``  RM_IHPSG13_1P_512x16_c2_bm_bist  MX      1,076.16   0.00
 ``u_irtx_0``    RM_IHPSG13_1P_256x32_c2_bm_bist  MX      1,860.00   0.00
 ``u_irtx_1``    RM_IHPSG13_1P_256x32_c2_bm_bist  MX      2,281.44   0.00
-``u_surf``      RM_IHPSG13_1P_512x32_c2_bm_bist  R0      1,773.12   564.66
-``u_dcv_0``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,194.56   564.66
-``u_dcv_1``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,616.00   564.66
+``u_surf``      RM_IHPSG13_1P_512x32_c2_bm_bist  R0      1,770.72   568.44
+``u_dcv_0``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,192.16   568.44
+``u_dcv_1``     RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,613.60   568.44
 ==============  ===============================  ======  =========  ========
 
 The south rows are anchored at the west, so the west end (330 um) and the lane
@@ -106,11 +106,11 @@ Lane fence
 ----------
 
 An exclusive region from x 1,340 to 1,840, from the south edge up to the halo
-of the north row (272,330 um²), holds the four lane FIFOs, their
+of the north row (274,220 um²), holds the four lane FIFOs, their
 synchronizers, the lane reset synchronizers and the lane clock muxes (1,627
 instances). No other cell may enter it, so every Gray bus stays inside the
 500 um gap next to its lane pins. The corner above the fence and west of the
-north row is left to the logic around it. The fenced cells fill 29% of the
+north row is left to the logic around it. The fenced cells fill 28% of the
 fence, against 52% for the block, because the lane receive estimate of the
 size budget also counted the deskew and the shot writer, which sit east of the
 fence.
@@ -152,11 +152,11 @@ The chains of the first full netlist are given in the following table.
 =======  ==========  =========  ================
 Chain    Domain      Flops      Wire (mm)
 =======  ==========  =========  ================
-0 - 11   core_clk    524 - 525  8.4 - 12.2 each
-12       lane_clk0   336        4.8
-13       lane_clk1   336        6.9
+0 - 11   core_clk    524 - 525  8.5 - 12.1 each
+12       lane_clk0   336        5.6
+13       lane_clk1   336        6.4
 14       lane_clk2   336        6.1
-15       lane_clk3   411        8.8
+15       lane_clk3   411        9.2
 16       ring_clk    181        3.0
 =======  ==========  =========  ================
 
@@ -171,17 +171,17 @@ gap counts the fence and the corner above it.
 ============  ========  ============  ===========  ======  =============
 Region        From x    Rows (um²)    Cells (um²)  Fill    Plan (um²)
 ============  ========  ============  ===========  ======  =============
-West end      0         249,480       131,412      52.7%   230,000
-MAC array     330       551,304       303,602      55.1%   490,000
-Lane gap      1,340     359,553       149,817      41.7%   280,000
-Channel       1,840     526,347       293,381      55.7%   329,000
-Total                   1,686,684     878,211      52.1%
+West end      0         250,727       134,434      53.6%   230,000
+MAC array     330       555,122       306,169      55.2%   490,000
+Lane gap      1,340     360,935       147,883      41.0%   280,000
+Channel       1,840     529,540       294,611      55.6%   329,000
+Total                   1,696,324     883,098      52.1%
 ============  ========  ============  ===========  ======  =============
 
-A global route of the placed design uses 16.6% of the routing resources and
-3.73 m of wire, and after its extra passes leaves no gcell over its capacity.
-Its tightest area, at the north-east corner of the fence below ``u_surf``, is
-at 100% of what detailed routing can fill.
+A global route of the placed design uses 16.9% of the routing resources and
+3.79 m of wire, and after its extra passes leaves no gcell over its capacity.
+Its tightest area, at the west edge of the fence at mid-height, is at 96% of
+what detailed routing can fill.
 
 Timing at placement
 -------------------
@@ -189,18 +189,18 @@ Timing at placement
 Repair runs at the slow corner (1.08 V, 125 C) with the SRAMs' slow views,
 ideal clocks and wire estimates from placement, with the platform's layer
 values fitted to extraction. The Gray pointer bits are held to 1.0 ns in the
-flow in place of the constraints' 6.0 ns. Repair leaves 53,273 instances and
+flow in place of the constraints' 6.0 ns. Repair leaves 53,830 instances and
 the slack given in the following table.
 
 ====================  =========  =====================================================
 Group                 Slack      Worst endpoint
 ====================  =========  =====================================================
-core_clk              +0.35 ns   ``u_echo_fitter`` channel 0 exponent, bit 33
-SRAM read data        +1.04 ns   ``u_dcv_1`` read register, bit 30
-Gray pointer, 1.0 ns  +0.15 ns   ``g_lane[0]`` pointer bit 5, first synchronizer stage
-Recovery, core_clk    +3.47 ns   ``u_echo_fitter.solve_step`` reset
-lane_clk0 to 3        +3.64 ns   ``scan_out[13]``
-ring_clk              +18.47 ns  ``scan_out[16]``
+core_clk              +0.43 ns   ``u_echo_fitter`` channel 1 solver, bit 35
+SRAM read data        +0.88 ns   ``u_dcv_0`` read register, bit 30
+Gray pointer, 1.0 ns  +0.16 ns   ``g_lane[0]`` pointer bit 5, first synchronizer stage
+Recovery, core_clk    +0.65 ns   ``u_shot_writer`` data register reset
+lane_clk0 to 3        +3.42 ns   ``scan_out[12]``
+ring_clk              +18.02 ns  ``scan_out[16]``
 ====================  =========  =====================================================
 
 The clock trees, routing, hold repair and the fast corner come after these
