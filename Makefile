@@ -28,7 +28,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 # Checks that CI runs on the sources; mutants join once the testbench passes
 SOURCE_CHECKS  := lock,design,bench
 
-.PHONY: all synth place eq early bench ci signoff clean
+.PHONY: all synth place floorplan_check eq early bench ci signoff clean
 all: ci
 
 # ============================================================================
@@ -55,6 +55,10 @@ $(PLACED_DB): $(NETLIST)
 # Checks
 # ============================================================================
 
+# Floorplan, scan and supply rules of the placed layout
+floorplan_check: $(PLACED_DB)
+	$(MAKE) -f flow/flow.mk check_floorplan NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
+
 # The placed netlist, scan held off, against the RTL
 eq: $(PLACED_DB)
 	$(call layout_netlist,$(PLACED_DB),$(PLACED_NETLIST))
@@ -67,7 +71,7 @@ early: $(PLACED_DB)
 bench:
 	signoff run $(SIGNOFF) --only $(SOURCE_CHECKS)
 
-ci: bench place eq early
+ci: bench place floorplan_check eq early
 
 # ============================================================================
 # Sign-off

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/wfp.v"
-def   = "build/flow/final/wfp.def"
-gds   = "build/flow/final/wfp.gds"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
