@@ -40,7 +40,11 @@ set block [ord::get_db_block]
 unset -nocomplain ::env(SCAN_EN_FREE) ::env(GRAY_MAX_DELAY)
 
 foreach mode $check_modes {
+  set reading_mode $mode
   read_sdc -mode $mode [file join $project_dir constraints wfp_$mode.sdc]
+  if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+    read_sdc -mode $mode $::env(CHECK_EXTRA_SDC)
+  }
 }
 
 # ----------------------------------------------------------------------------
