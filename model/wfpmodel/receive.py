@@ -204,13 +204,35 @@ def run_shot(lanes, starts, first_ns, resets, strict):
 # Alignment of the four lanes
 # ----------------------------------------------------------------------------
 
-def align(lane_streams, resets=(), strict=True):
+class CoreClock:
+    """Known core clock edges, for exact window decisions in simulation.
+
+    A word written at t reaches its FIFO head two edges after the first core
+    edge past t, when no synchronizer stage goes metastable.
+    """
+
+    def __init__(self, first_edge_ns, period_ns=CORE_NS):
+        self.first_edge_ns = first_edge_ns
+        self.period_ns = period_ns
+
+    def edge(self, cycle):
+        return self.first_edge_ns + cycle * self.period_ns
+
+    def head_cycle(self, time_ns):
+        cycle = int((time_ns - self.first_edge_ns) // self.period_ns) + 1
+        if abs(self.edge(cycle - 1) - time_ns) < 0.002:
+            raise Uncertain(f"write at {time_ns:.3f} ns meets a core edge")
+        return cycle + 2
+
+
+def align(lane_streams, resets=(), strict=True, core_clock=None):
     """Align four lane streams into shots.
 
     lane_streams holds four lists of words, or of (time_ns, word) pairs where
     time_ns is the lane clock edge that writes the word into its FIFO. resets
     holds (lane, fall_ns, rise_ns) for lane resets. With strict set, a decision
-    within one core cycle of a timing limit raises Uncertain.
+    within one core cycle of a timing limit raises Uncertain. With core_clock
+    given, the window and guard are decided in exact core cycles instead.
 
     Returns {"shots": [...], "drops": [...], "events": [...]}, events holding
     both in order.
@@ -240,12 +262,20 @@ def align(lane_streams, resets=(), strict=True):
 
         window_ns = open_ns + (WINDOW_CYCLES - 1) * CORE_NS
         in_window = []
+        if core_clock:
+            open_cycle = min(core_clock.head_cycle(lanes[lane][markers[lane]][0])
+                             for lane in range(LANES) if markers[lane] is not None)
+            last_cycle = open_cycle + WINDOW_CYCLES - 1
+            window_ns = core_clock.edge(last_cycle - 2)
         for lane in range(LANES):
             if markers[lane] is None:
                 in_window.append(False)
-                continue
-            inside = check(lanes[lane][markers[lane]][0], window_ns, strict)
-            in_window.append(bool(inside))
+            elif core_clock:
+                cycle = core_clock.head_cycle(lanes[lane][markers[lane]][0])
+                in_window.append(cycle <= last_cycle)
+            else:
+                inside = check(lanes[lane][markers[lane]][0], window_ns, strict)
+                in_window.append(bool(inside))
 
         # A lane reset seen before the alignment empties the lane's FIFO
         for reset in [item for item in pending if item[1] > open_ns]:
@@ -265,11 +295,13 @@ def align(lane_streams, resets=(), strict=True):
                     "after_first": False}
             events.append(("drop", drop))
             guard_ns = window_ns + GUARD_CYCLES * CORE_NS
+            if core_clock:
+                guard_ns = core_clock.edge(last_cycle + GUARD_CYCLES - 2) - 0.001
             for lane in range(LANES):
                 if in_window[lane]:
                     position[lane] = past_marker(lane, lanes[lane], markers[lane])
                 else:
-                    if markers[lane] is not None and strict:
+                    if markers[lane] is not None and strict and not core_clock:
                         check(lanes[lane][markers[lane]][0], guard_ns, strict)
                     position[lane] = discard_until(lane, lanes[lane], position[lane],
                                                    guard_ns)
