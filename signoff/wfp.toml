@@ -92,6 +92,17 @@ from   = ["core_rst_n", "lane_rst_n*", "ring_rst_n"]
 reason = "asynchronous assert, release through a reset synchronizer per domain"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["lane_data0[13]", "lane_data0[14]", "lane_data0[15]",
+          "lane_data1[13]", "lane_data1[14]", "lane_data1[15]",
+          "lane_data2[13]", "lane_data2[14]", "lane_data2[15]"]
+reason = "lane word flags are stored for the transmit lane only and ignored on lanes 0 to 2"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
