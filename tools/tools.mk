@@ -26,7 +26,7 @@ layout_netlist  = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(PNR) tools/layout_netlist
 # ============================================================================
 
 # $(call simulate,FILE_LIST,TOP,SEED)
-simulate        = poppy sim -f $(1) --top $(2) --seed $(3)
+simulate        = poppy sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3)
 
 # ============================================================================
 # Equivalence
