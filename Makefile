@@ -19,6 +19,7 @@ SIGNOFF        := signoff/wfp.toml
 SYNTH_DIR      := build/synth
 LAYOUT_DIR     := build/layout
 EQ_DIR         := build/eq
+LATENCY_DIR    := build/lane_latency
 
 NETLIST        := $(SYNTH_DIR)/wfp.v
 PLACED_DB      := $(LAYOUT_DIR)/placed.odb
@@ -28,7 +29,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 # Checks that CI runs on the sources; mutants join once the testbench passes
 SOURCE_CHECKS  := lock,design,bench
 
-.PHONY: all synth place floorplan_check eq early bench ci signoff clean
+.PHONY: all synth place floorplan_check lane_latency eq early bench ci signoff clean
 all: ci
 
 # ============================================================================
@@ -51,6 +52,9 @@ place: $(PLACED_DB)
 $(PLACED_DB): $(NETLIST)
 	$(MAKE) -f flow/flow.mk place NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
 
+$(PLACED_NETLIST): $(PLACED_DB)
+	$(call layout_netlist,$(PLACED_DB),$(PLACED_NETLIST))
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -59,9 +63,15 @@ $(PLACED_DB): $(NETLIST)
 floorplan_check: $(PLACED_DB)
 	$(MAKE) -f flow/flow.mk check_floorplan NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
 
+# Cycles from the last lane's marker to its raw write, on the placed netlist
+lane_latency: $(PLACED_NETLIST)
+	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR) --netlist $(PLACED_NETLIST)
+	$(call simulate,$(LATENCY_DIR)/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/simulation.log 2>&1 \
+	  || (tail -20 $(LATENCY_DIR)/simulation.log; exit 1)
+	python3 tests/lane_latency.py judge $(LATENCY_DIR)/simulation.log
+
 # The placed netlist, scan held off, against the RTL
-eq: $(PLACED_DB)
-	$(call layout_netlist,$(PLACED_DB),$(PLACED_NETLIST))
+eq: $(PLACED_NETLIST)
 	$(call prove_equal,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(PLACED_NETLIST),$(RTL_FILES))
 
 # Constraints and taps of the placed layout in every mode and corner
@@ -71,7 +81,7 @@ early: $(PLACED_DB)
 bench:
 	signoff run $(SIGNOFF) --only $(SOURCE_CHECKS)
 
-ci: bench place floorplan_check eq early
+ci: bench place floorplan_check lane_latency eq early
 
 # ============================================================================
 # Sign-off
