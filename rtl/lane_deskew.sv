@@ -39,7 +39,8 @@ module lane_deskew (
   state_t     state;
   logic [3:0] cycle;
   logic [9:0] index;
-  logic       wide;
+  logic       green_only;
+  logic       in_header;
   logic       last;
   logic [3:0] held;
   logic [2:0] header_skip;
@@ -52,11 +53,9 @@ module lane_deskew (
   logic [3:0] marker_at_head;
   logic [3:0] other_at_head;
   logic [3:0] needed;
-  logic       in_header;
 
-  assign skipping  = (header_skip != 3'd0);
-  assign needed    = (state == SHOT && !wide) ? GREEN_LANES : ALL_LANES;
-  assign in_header = (index <= 10'(HEADER_WORDS));
+  assign skipping = (header_skip != 3'd0);
+  assign needed   = green_only ? GREEN_LANES : ALL_LANES;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_head
     if (lane == 3) begin : g_transmit
@@ -127,14 +126,17 @@ module lane_deskew (
   // State
   // --------------------------------------------------------------------------
 
+  // green_only and in_header are kept as flags beside the index, so that the
+  // pop decision starts from flip-flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= SEEK;
-      cycle <= '0;
-      index <= '0;
-      wide  <= 1'b0;
-      last  <= 1'b0;
-      held  <= '0;
+      state      <= SEEK;
+      cycle      <= '0;
+      index      <= '0;
+      green_only <= 1'b0;
+      in_header  <= 1'b0;
+      last       <= 1'b0;
+      held       <= '0;
     end else begin
       case (state)
         SEEK: begin
@@ -172,13 +174,17 @@ module lane_deskew (
       endcase
 
       if (align) begin
-        index <= 10'd1;
-        wide  <= 1'b1;
-        last  <= 1'b0;
+        index      <= 10'd1;
+        green_only <= 1'b0;
+        in_header  <= 1'b1;
+        last       <= 1'b0;
       end else if (deliver) begin
-        index <= index + 10'd1;
-        wide  <= (index < WIDE_LAST);
-        last  <= (index == INDEX_LAST - 10'd1);
+        index      <= index + 10'd1;
+        green_only <= (index >= WIDE_LAST) && !last;
+        in_header  <= (index < 10'(HEADER_WORDS));
+        last       <= (index == INDEX_LAST - 10'd1);
+      end else if (shot_drop) begin
+        green_only <= 1'b0;
       end
     end
   end
@@ -222,7 +228,7 @@ module lane_deskew (
       al_index       <= align ? 10'd0 : index;
       al_data[31:0]  <= head[31:0];
     end
-    if (align || (deliver && wide)) begin
+    if (align || (deliver && !green_only)) begin
       al_data[63:32] <= head[63:32];
     end
   end

@@ -24,7 +24,6 @@ module lane_fifo (
   localparam logic [5:0] COUNT_LAST    = 6'd55;
   localparam logic [5:0] COUNTS        = 6'd48;
   localparam logic [5:0] OVERFLOW_FILL = 6'd21;
-  localparam logic [4:0] ADDRESS_LAST  = 5'd23;
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -125,14 +124,16 @@ module lane_fifo (
   // Core end
   // --------------------------------------------------------------------------
 
-  logic       code_valid;
-  logic [5:0] seen_count;
-  logic [5:0] read_count;
-  logic [4:0] read_address;
-  logic [6:0] difference;
-  logic [5:0] fill_now;
-  logic [5:0] fill_next;
-  logic       flush;
+  logic             code_valid;
+  logic [5:0]       seen_count;
+  logic [5:0]       read_count;
+  logic [WORDS-1:0] read_select;
+  logic [WORDS-1:0] read_select_next;
+  logic [6:0]       difference;
+  logic [5:0]       fill_now;
+  logic [5:0]       fill_next;
+  logic             flush;
+  logic [15:0]      head_next;
 
   // The synchronizers reset to zero, which is no pointer code. Until the first
   // code arrives the write count is taken to equal the read count.
@@ -144,30 +145,55 @@ module lane_fifo (
   assign fill_next  = pop ? fill_now - 6'd1 : fill_now;
   assign flush      = lane_in_reset || overflow;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_count   <= COUNT_FIRST;
-      read_address <= '0;
-      fill         <= '0;
-      head_valid   <= 1'b0;
-      overflow     <= 1'b0;
-    end else if (flush) begin
-      read_count   <= seen_count;
-      read_address <= address_of(seen_count);
-      fill         <= '0;
-      head_valid   <= 1'b0;
-      overflow     <= 1'b0;
+  // The read position is kept one-hot, so that a pop only rotates the select
+  // lines of the head multiplexer and no decoder follows the late pop
+  always_comb begin
+    if (flush) begin
+      read_select_next = WORDS'(1) << address_of(seen_count);
+    end else if (pop) begin
+      read_select_next = {read_select[WORDS-2:0], read_select[WORDS-1]};
     end else begin
-      if (pop) begin
-        read_count   <= next_count(read_count);
-        read_address <= (read_address == ADDRESS_LAST) ? 5'd0 : read_address + 5'd1;
-      end
-      fill       <= fill_next[4:0];
-      head_valid <= (fill_next != 6'd0);
-      overflow   <= (fill_next > OVERFLOW_FILL);
+      read_select_next = read_select;
     end
   end
 
-  assign head = storage[read_address];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_count  <= COUNT_FIRST;
+      read_select <= WORDS'(1);
+      fill        <= '0;
+      head_valid  <= 1'b0;
+      overflow    <= 1'b0;
+    end else begin
+      read_select <= read_select_next;
+      if (flush) begin
+        read_count <= seen_count;
+        fill       <= '0;
+        head_valid <= 1'b0;
+        overflow   <= 1'b0;
+      end else begin
+        if (pop) begin
+          read_count <= next_count(read_count);
+        end
+        fill       <= fill_next[4:0];
+        head_valid <= (fill_next != 6'd0);
+        overflow   <= (fill_next > OVERFLOW_FILL);
+      end
+    end
+  end
+
+  // Head register
+  always_comb begin
+    head_next = '0;
+    for (int word = 0; word < WORDS; word++) begin
+      head_next = head_next | (storage[word] & {16{read_select_next[word]}});
+    end
+  end
+
+  // The head is loaded from the next read position, so the crossing from the
+  // storage ends in this register and the deskew reads a core-clock word
+  always_ff @(posedge clk) begin
+    head <= head_next;
+  end
 
 endmodule

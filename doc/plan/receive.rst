@@ -81,7 +81,7 @@ The outputs of the read side are registered and are given in the following table
 ==============  =====  =====================================================
 Output          Bits   Meaning
 ==============  =====  =====================================================
-``head``        16     word at the read address, read from storage
+``head``        16     word at the read address
 ``head_valid``  1      fill is not zero
 ``fill``        5      write count less read count, modulo 48
 ``overflow``    1      one-cycle pulse when the fill exceeds 21
@@ -94,14 +94,14 @@ to the synchronized write count. A FIFO fills past 21 only while its lane waits
 for another lane, in a shot that is then dropped, so the discarded words belong
 to that shot.
 
-The fill threshold follows from the detection delay. The fill seen in a cycle
-includes every word written at least 3 core cycles earlier, and at most four more
-words are written before the head word of that cycle is captured. At 8 words of
-skew the early lane holds at most 14 words when the shot starts. A pop at a fill
-of 21 can therefore meet a word being overwritten only in the worst case of the
-synchronizer, a metastable first stage that resolves late while four writes fall
-into those 4 core cycles, and only in a shot in which one lane has stalled for
-about 7 words. A fill of 22 or more is never read.
+The head register is loaded in every cycle from the next read address, at the
+same edge as ``head_valid`` and ``fill``, so the crossing from storage ends in a
+core-clock register and adds no cycle. The fill threshold follows from the
+detection delay. The fill loaded at an edge includes every word written more than
+3 core cycles (26.1 ns) earlier, so at most 3 more words have been written when
+the head is loaded. A head loaded at a fill of 21 therefore has at most 24 words
+in front of it, and no word is overwritten before it is read. At 8 words of skew
+the early lane holds at most 14 words when the shot starts.
 
 Deskew
 ------
