@@ -118,7 +118,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rate",
-      "+test=rate +seed=2",
+      "+test=limits",
       "+test=skew",
       "+test=lanefault",
       "+test=lanereset",

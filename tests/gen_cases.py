@@ -155,7 +155,7 @@ class Shot:
         transmit = []
         for address in range(4, 256):
             value = 12.0 + rng.gauss(0.0, 2.0)
-            if address >= self.transmit_at - 1.0:
+            if self.transmit_at is not None and address >= self.transmit_at - 1.0:
                 rise = min(1.0, (address - self.transmit_at + 1.0) / 2.0)
                 value += 3600.0 * rise * math.exp(-max(0.0, address - self.transmit_at - 4.0) / 3.0)
             transmit.append(min(4095, max(0, int(round(value)))))
@@ -1190,6 +1190,74 @@ def case_random():
     return case
 
 
+def case_limits():
+    """Saturation, clamps and the ends of every range."""
+    case = Case("limits", limit_us=900)
+    number = 1300
+    time = 1000
+    pending = []
+
+    def shot(**settings):
+        nonlocal number, time
+        case.send(Shot(number, seed=number % VARIANTS, **settings), time)
+        number += 1
+        time += SHOT_NS
+
+    def before(stage, write):
+        """Write for the next shot, after the previous one's stage start."""
+        pending.append((number, stage, write))
+
+    # A deep bottom at a grazing angle, with the index below 1.0 and at 1.0
+    case.ring_write(200, regs.INDEX, 0x7000, number)
+    case.ring_read(None, regs.INDEX)
+    shot(angle=0x3F00, surface=3.2, bottom=480.0, echo=900.0)
+    before("dep_start", (regs.INDEX, 0x8000))
+    shot(angle=0x4000, surface=3.2, bottom=480.0, echo=900.0)
+    shot(angle=0x5000, flags=1)
+    shot(angle=(-0x5000) & 0xFFFF)
+    shot(angle=(-0x3F00) & 0xFFFF, surface=3.2, bottom=480.0, echo=900.0)
+
+    # Deconvolution outputs beyond 16 bits, both ways
+    before("dcv_start", {tap: 0x7FFF for tap in range(regs.TAPS)})
+    shot(surface_peak=3000.0, column=1500.0, decay=400.0)
+    before("dcv_start", {tap: 0x8001 for tap in range(regs.TAPS)})
+    shot(surface_peak=3000.0, column=1500.0, decay=400.0)
+    before("dcv_start", IDENTITY)
+    shot()
+
+    # A first window that starts beyond the last sample
+    before("fit_start", (regs.FIT_WINDOW, 300 | 100 << 16 | 4 << 28))
+    shot(surface=250.0, bottom=300.0)
+    before("fit_start", (regs.FIT_WINDOW, 10 | 100 << 16 | 4 << 28))
+
+    # Missing transmit pulses, and a prediction out of range after a gate jump
+    shot(flags=1, angle=0x0800)
+    shot(transmit_at=None, angle=0x0800)
+    shot(transmit_at=None, dropout=True, angle=0x0800)
+    shot(dropout=True, angle=0x0800, gate=900)
+
+    # More than 255 drops before one record: marker words alone, with the
+    # infrared lane silent
+    for _ in range(300):
+        case.send(Shot(number, seed=0), time, lanes_sent=(0, 1, 3),
+                  cut={0: 1, 1: 1, 3: 1})
+        number += 1
+        time += 400
+    time += 5000
+    shot()
+    shot()
+
+    # Register writes placed between the stage starts of two shots
+    for target, stage, write in pending:
+        write_ns = window(case, (target - 1, stage), (target, stage))
+        if isinstance(write, dict):
+            kernel_frames(case, write_ns, write, 0, target)
+        else:
+            case.ring_write(write_ns, write[0], write[1], target)
+    case.ring_read(time + 40000, regs.INDEX)
+    return case
+
+
 def case_xcheck():
     """A short case for the four-state run: dropouts right after core resets."""
     case = Case("xcheck", limit_us=400)
@@ -1213,7 +1281,7 @@ def case_xcheck():
 
 CASES = [case_workload, case_rate, case_skew, case_lanefault, case_lanereset,
          case_corereset, case_ringreset, case_xfer, case_backpressure, case_shapes,
-         case_random, case_xcheck]
+         case_random, case_limits, case_xcheck]
 
 
 def main():
