@@ -70,8 +70,8 @@ Read side
 
 Each bit of the Gray bus passes its own ``sync_2ff`` into the core clock. The read
 side converts the synchronized code to binary and keeps its own read count
-(8 to 55) and read address (0 to 23). No read pointer crosses back to the lane
-clock. The synchronizers are reset to zero, which is not one of the 48 codes (a
+(8 to 55) and a one-hot read position over the 24 words. No read pointer crosses
+back to the lane clock. The synchronizers are reset to zero, which is not one of the 48 codes (a
 code is valid when bit 3 or bit 4 is set). While the code is not valid, during
 the first two cycles after a core reset, the read side takes the write count to
 equal its read count.
@@ -81,7 +81,7 @@ The outputs of the read side are registered and are given in the following table
 ==============  =====  =====================================================
 Output          Bits   Meaning
 ==============  =====  =====================================================
-``head``        16     word at the read address
+``head``        16     word at the read position
 ``head_valid``  1      fill is not zero
 ``fill``        5      write count less read count, modulo 48
 ``overflow``    1      one-cycle pulse when the fill exceeds 21
@@ -94,7 +94,7 @@ to the synchronized write count. A FIFO fills past 21 only while its lane waits
 for another lane, in a shot that is then dropped, so the discarded words belong
 to that shot.
 
-The head register is loaded in every cycle from the next read address, at the
+The head register is loaded in every cycle from the next read position, at the
 same edge as ``head_valid`` and ``fill``, so the crossing from storage ends in a
 core-clock register and adds no cycle. The fill threshold follows from the
 detection delay. The fill loaded at an edge includes every word written more than
@@ -204,7 +204,7 @@ Step                                            Core cycles
 Gray bus to the first synchronizer stage         up to 1
 Metastable first stage, resolved late            up to 1
 Second synchronizer stage                        1
-FIFO fill and ``head_valid`` registered          1
+FIFO ``fill``, ``head_valid`` and ``head``       1
 Deskew decision, ``al_first`` registered         1
 Total                                            3 to 5
 ==============================================  ===================
@@ -250,8 +250,9 @@ Reset                  Clock         Clears
 =====================  ============  ===============================================
 ``rst_lane_n``         lane clock    input valid flag (the input data has no reset)
 ``rst_lane_wptr_n``    lane clock    Gray write pointer
-``rst_core_n``         core clock    read count and address, fill, ``head_valid``,
+``rst_core_n``         core clock    read count and position, fill, ``head_valid``,
                                      overflow, Gray synchronizers, deskew, writer
+                                     (the head register has no reset)
 =====================  ============  ===============================================
 
 Lane reset on its own
@@ -266,9 +267,10 @@ lane edge, can disturb at most the single pointer bit that was about to toggle,
 which settles to its old or new value.
 
 The core learns of the reset through ``lane_in_reset``, 2 to 3 core cycles after
-the port falls. While ``lane_in_reset`` is high, the FIFO shows no word, ignores
-pops and sets its read count to the synchronized write count in every cycle, so
-any word written around the start of the reset is discarded. A shot that is past
+the port falls. In every cycle in which ``lane_in_reset`` is high, the FIFO
+ignores pops and sets its read count to the synchronized write count, so from the
+next cycle on it shows no word, and any word written around the start of the
+reset is discarded. A shot that is past
 ``al_first`` is dropped with the lane at fault. The other lanes, the register bank
 and the rest of the core are not affected.
 
