@@ -25,11 +25,14 @@ NETLIST        := $(SYNTH_DIR)/wfp.v
 PLACED_DB      := $(LAYOUT_DIR)/placed.odb
 PLACED_DEF     := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
+FINAL_DB       := $(LAYOUT_DIR)/final.odb
+FINAL_GDS      := $(LAYOUT_DIR)/final.gds
+FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 
 # Checks that CI runs on the sources; mutants join once the testbench passes
 SOURCE_CHECKS  := lock,design,bench
 
-.PHONY: all synth place floorplan_check lane_latency eq early bench ci signoff clean
+.PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench ci signoff clean
 all: ci
 
 # ============================================================================
@@ -63,6 +66,10 @@ $(PLACED_NETLIST): $(PLACED_DB)
 floorplan_check: $(PLACED_DB)
 	$(MAKE) -f flow/flow.mk check_floorplan NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
 
+# Delay and spread of the Gray pointer buses, with estimated wires
+gray_bus: $(PLACED_DB)
+	CHECK_DB=$(PLACED_DB) $(PNR) checks/gray_bus.tcl
+
 # Cycles from the last lane's marker to its raw write, on the placed netlist
 lane_latency: $(PLACED_NETLIST)
 	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR) --netlist $(PLACED_NETLIST)
@@ -81,15 +88,25 @@ early: $(PLACED_DB)
 bench:
 	signoff run $(SIGNOFF) --only $(SOURCE_CHECKS)
 
-ci: bench place floorplan_check lane_latency eq early
+ci: bench place floorplan_check gray_bus lane_latency eq early
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
+# Every check runs, so that one failure does not hide the others
 signoff: $(NETLIST)
 	$(MAKE) -f flow/flow.mk final NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
-	signoff run $(SIGNOFF)
+	$(call layout_netlist,$(FINAL_DB),$(FINAL_NETLIST))
+	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR) --netlist $(FINAL_NETLIST)
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	CHECK_DB=$(FINAL_DB) $(PNR) checks/gray_bus.tcl || status=1; \
+	CHECK_DB=$(FINAL_DB) $(PNR) checks/clock_tree.tcl || status=1; \
+	python3 checks/top_metal2.py $(FINAL_GDS) || status=1; \
+	$(call simulate,$(LATENCY_DIR)/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/simulation.log 2>&1 \
+	  && python3 tests/lane_latency.py judge $(LATENCY_DIR)/simulation.log || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)
