@@ -375,10 +375,12 @@ power-up both resets must be asserted together, so that the ring clears its togg
 and the core copies it.
 
 A write is reported done when it is issued, so a core reset can still overtake
-it. Such a write is performed whole or not at all. It is lost if the reset begins
-before the core captures it, which leaves the register at its reset value, as
-though the write had come before the reset. A write issued in the last core cycle
-of the reset can be captured after the release and performed once.
+it. A write issued before the core reset port rises is never performed after the
+reset. It is either performed before the reset and cleared by it, or discarded,
+and in both cases the register holds its reset value, as though the write had come
+before the reset. The core's realignment takes the request toggle as it stands
+two core cycles after the port rises, and the ring issues nothing until it has
+seen ``core_in_reset`` fall, so no request of the reset window survives it.
 
 Register bank
 -------------
