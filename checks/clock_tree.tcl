@@ -29,7 +29,9 @@ if {[catch {
   # Arrival at every sink
   # --------------------------------------------------------------------------
 
-  # Early and late arrival of each clock's rising edge at a pin, by clock
+  # Early and late arrival of each clock's rising edge at a pin, by clock.
+  # Every register of the design takes the rising edge, so a sink without one
+  # is counted as unclocked.
   proc rising_arrivals {scene pin} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
     set found [dict create]
@@ -39,6 +41,11 @@ if {[catch {
       }
     }
     return $found
+  }
+
+  proc clock_reaches {scene pin clock} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    return [regexp -line "^\\($clock \[\\^v\]\\) .*\[0-9\]" $text]
   }
 
   # Registers whose data comes from or goes to a port with a delay. Reset
@@ -136,6 +143,9 @@ if {[catch {
             break
           }
         }
+        if {$mode eq "func" && $corner eq "slow" && $clock eq "core_clk"} {
+          set core_figures [format "core_clk %.3f ns insertion and %.3f ns skew at the slow corner" $insertion $skew]
+        }
         lappend rows [format "%-6s %-5s %-10s %6d %9.3f %7.3f %8.3f %9s  %s" $mode $corner $clock \
           [llength $times] $insertion $skew $ocv_skew $limit $window]
       }
@@ -165,7 +175,7 @@ if {[catch {
             continue
           }
           foreach output [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction == output"] {
-            if {[dict exists [rising_arrivals $scene $output] $clock]} {
+            if {[clock_reaches $scene $output $clock]} {
               lappend tree_pins $output
               set net [get_nets -quiet -of_objects $output]
               if {[llength $net]} {
@@ -218,10 +228,9 @@ if {[catch {
     }
   }
 
-  set core_rows [lsearch -all -inline -regexp $rows {^func\s+slow\s+core_clk\s}]
-  set summary "[llength $rows] clock rows over [llength $check_modes] modes and 2 corners"
-  if {[llength $core_rows]} {
-    set summary "$summary, core_clk at slow [lindex [lindex $core_rows 0] 4] ns insertion, [lindex [lindex $core_rows 0] 5] ns skew"
+  set summary "[llength $rows] clocks by mode and corner"
+  if {[info exists core_figures]} {
+    set summary "$summary, $core_figures"
   }
   if {[llength $failures]} {
     set shown [join [lrange $failures 0 2] ", "]
