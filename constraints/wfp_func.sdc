@@ -50,10 +50,16 @@ set_load 0.020 [all_outputs]
 # Lanes
 # ============================================================================
 
+# Budgets count from each clock's mean arrival at its registers, which is
+# measured once a clock and shared by the ports of its domain
 source /opt/signoff/sdc.tcl
+set arrival [dict create]
+foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 ring_clk} {
+    dict set arrival $clock [at_mean_arrival $clock]
+}
 
 foreach lane {0 1 2 3} {
-    set outside [at_mean_arrival lane_clk$lane]
+    set outside [dict get $arrival lane_clk$lane]
     set ports   [get_ports [list lane_data${lane}* lane_valid$lane]]
     set_input_delay {*}$outside -max 4.0 $ports
     set_input_delay {*}$outside -min 0.0 $ports
@@ -63,7 +69,7 @@ foreach lane {0 1 2 3} {
 # Records
 # ============================================================================
 
-set outside [at_mean_arrival core_clk]
+set outside [dict get $arrival core_clk]
 set_input_delay  {*}$outside -max 4.3 [get_ports rec_ready]
 set_input_delay  {*}$outside -min 0.0 [get_ports rec_ready]
 set_output_delay {*}$outside -max 4.3 [get_ports {rec_data* rec_valid}]
@@ -73,7 +79,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {rec_data* rec_valid}]
 # Register ring
 # ============================================================================
 
-set outside [at_mean_arrival ring_clk]
+set outside [dict get $arrival ring_clk]
 set_input_delay  {*}$outside -max 18.0 [get_ports {ring_in_data* ring_in_frame}]
 set_input_delay  {*}$outside -min 0.0  [get_ports {ring_in_data* ring_in_frame}]
 set_output_delay {*}$outside -max 18.0 [get_ports {ring_out_data* ring_out_frame}]
@@ -89,7 +95,7 @@ set_output_delay {*}$outside -min 0.0  [get_ports {ring_out_data* ring_out_frame
 set chain_clocks [concat [lrepeat 12 core_clk] lane_clk0 lane_clk1 lane_clk2 lane_clk3 ring_clk]
 set chain_budgets [concat [lrepeat 12 4.3] 4.0 4.0 4.0 4.0 18.0]
 for {set chain 0} {$chain < 17} {incr chain} {
-    set outside [at_mean_arrival [lindex $chain_clocks $chain]]
+    set outside [dict get $arrival [lindex $chain_clocks $chain]]
     set budget  [lindex $chain_budgets $chain]
     set_input_delay  {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$outside -min 0.0     [get_ports "scan_in\[$chain\]"]
