@@ -16,15 +16,14 @@ if {[catch {
   # --------------------------------------------------------------------------
 
   set launch_cells [get_cells -quiet g_lane*u_lane_fifo.write_gray*]
-  set first_stages [get_cells -quiet g_lane*u_lane_fifo.g_sync*u_sync.stage1*]
-  if {![llength $launch_cells] || ![llength $first_stages]} {
-    error "found [llength $launch_cells] pointer registers and [llength $first_stages] first stages"
+  set stage_inputs [get_pins -quiet g_lane*u_lane_fifo.g_sync*u_sync.stage1*/D]
+  if {![llength $launch_cells] || ![llength $stage_inputs]} {
+    error "found [llength $launch_cells] pointer registers and [llength $stage_inputs] first stages"
   }
-  set stage_inputs [get_pins -of_objects $first_stages -filter "direction == input"]
 
-  # ----------------------------------------------------------------------------
+  # --------------------------------------------------------------------------
   # Delay of every bit
-  # ----------------------------------------------------------------------------
+  # --------------------------------------------------------------------------
 
   # A bit's delay is the data arrival at the first stage less the arrival at
   # the launching clock pin, taken from the full path report so that it holds
@@ -69,9 +68,9 @@ if {[catch {
     }
   }
 
-  # ----------------------------------------------------------------------------
+  # --------------------------------------------------------------------------
   # Buses against the limits
-  # ----------------------------------------------------------------------------
+  # --------------------------------------------------------------------------
 
   puts "Parasitics: $parasitics"
   puts [format "%-5s %-6s %9s %9s  %s" lane corner "max ns" "spread ns" "delay of bits 0 up, ns"]
