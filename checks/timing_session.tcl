@@ -66,6 +66,28 @@ set capacitance_scale(fast) 0.88
 
 if {$routed_nets > 0} {
   set parasitics "extracted from $routed_nets routed nets"
+
+  # The flow's wire values lower the cut resistance that the database holds,
+  # so each cut layer takes the technology LEF's value again, as sign-off does
+  set channel [open $tech_lef]
+  set layer ""
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set is_cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set is_cut 1
+    } elseif {$layer ne "" && $is_cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL"} {
+        $tech_layer setResistance $ohms
+      }
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $channel
+
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set nominal_file [file tempfile nominal_path .spef]
   close $nominal_file
