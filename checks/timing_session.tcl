@@ -32,6 +32,9 @@ if {![info exists ::env(CHECK_DB)]} {
   error "CHECK_DB names no database"
 }
 set check_db $::env(CHECK_DB)
+if {![file isfile $check_db]} {
+  error "no database $check_db"
+}
 read_db $check_db
 set block [ord::get_db_block]
 
