@@ -197,7 +197,7 @@ module shot_sequencer (
       slot_surface <= dcv_surface[fit_set];
       slot_bottom  <= fit_bottom;
       if (dcv_none[fit_set]) begin
-        slot_flags <= 8'b0010_0000 | {1'b0, dcv_from_model[fit_set], 6'd0};
+        slot_flags <= {1'b0, dcv_from_model[fit_set], 1'b1, 5'd0};
       end else begin
         slot_flags <= {fit_channel, dcv_from_model[fit_set], 1'b0, fit_found,
                        fit_settled, fit_sweeps};
