@@ -2,3 +2,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 synth1,2026-12-25,synthesis,-1.81,-430.08,,,,1362439,55008,MAC_COLUMNS 12 with four control units stood in; ideal-clock slack of core_clk; ring_clk missed by the stand-in ring station
 synth2,2026-12-25,synthesis,-1.62,-209.25,,,,1282784,48404,MAC_COLUMNS 8 and the whole RTL; ideal-clock slack of core_clk; the layout estimate meets core_clk by 0.10 ns
 place1,2026-12-25,placement,0.147,0,,,,878204,53273,first CI run from a clean clone; slack of the placed stage report; area is standard cells with scan
+eq1,2026-12-25,equivalence,,,,,,,,direct proof of the placed netlist undecided after 280 s; split into RTL to synthesized and synthesized to placed (14 s)
