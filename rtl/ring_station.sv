@@ -63,7 +63,6 @@ module ring_station #(
   logic [2:0] in_index;
   logic       in_mine;
   logic       in_write;
-  logic       command_write;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -83,14 +82,6 @@ module ring_station #(
       if (in_index == 3'd1) begin
         in_write <= ring_in_data[WRITE_BIT];
       end
-    end
-  end
-
-  // Unreset copy that selects the request layout, so that a reset arriving at
-  // an issue edge cannot mix the read and write layouts
-  always_ff @(posedge ring_clk) begin
-    if (in_index == 3'd1) begin
-      command_write <= ring_in_data[WRITE_BIT];
     end
   end
 
@@ -141,8 +132,8 @@ module ring_station #(
 
   always_ff @(posedge request_clock) begin
     req_toggle <= !toggle_clear && !req_toggle;
-    req_write  <= command_write;
-    if (command_write) begin
+    req_write  <= in_write;
+    if (in_write) begin
       req_addr <= {stage_data[5], stage_data[4]};
     end else begin
       req_addr <= {stage_data[1], ring_in_data};
