@@ -58,6 +58,7 @@ def main():
     via_pairs, _ = map_layers(options.layer_map, "TopVia2")
     if not metal_pairs or metal_drawing is None or not via_pairs:
         fail(f"cannot run: TopMetal2 or TopVia2 is missing from {options.layer_map}")
+
     # Every datatype of these layer numbers counts, pins, labels and fill too.
     # A TopVia2 shape counts as well, since it lands on TopMetal2.
     numbers = {number: "TopMetal2" for number, _ in metal_pairs}
