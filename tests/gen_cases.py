@@ -123,6 +123,8 @@ class Shot:
         self.channels = None
         self.infrared_samples = None
         self.__dict__.update(settings)
+        if "transmit_at" not in settings:
+            self.transmit_at = 10.3 + (self.seed % 7) * 0.45
 
     def green(self, gain, rng):
         samples = []
@@ -769,26 +771,30 @@ def case_skew():
 
 def case_lanefault():
     """Missing markers, a dead lane, markers right after lane resets and gaps."""
-    case = Case("lanefault", limit_us=1300)
+    case = Case("lanefault", limit_us=1400)
     time = 1000
     number = 400
 
+    # A negative scan angle sets bit 12 in a header word, which the deskew
+    # must not take for a marker when it discards a transmit marker
+    ANGLE = (-0x0400) & 0xFFFF
+
     def clean():
         nonlocal number, time
-        case.send(Shot(number, seed=number % VARIANTS), time)
+        case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time)
         number += 1
         time += SHOT_NS
 
     # Missing marker on each lane
     for lane in range(4):
-        case.send(Shot(number, seed=number % VARIANTS), time, edits=[(lane, 0, 0)])
+        case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, edits=[(lane, 0, 0)])
         number += 1
         time += SHOT_NS
         clean()
 
     # Dead infrared lane for two shots
     for _ in range(2):
-        case.send(Shot(number, seed=number % VARIANTS), time, lanes_sent=(0, 1, 3))
+        case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, lanes_sent=(0, 1, 3))
         number += 1
         time += SHOT_NS
     clean()
@@ -797,7 +803,7 @@ def case_lanefault():
     # first cycle that the specification accepts is kept
     for lane in range(4):
         for delay in (0, 2):
-            shot = Shot(number, seed=number % VARIANTS)
+            shot = Shot(number, seed=number % VARIANTS, angle=ANGLE)
             words = shot.lane_words()
             case.lane_at(lane, time - (LANE_RESET_MIN + 4 + delay) * LANE_NS)
             case.lane_reset(lane, LANE_RESET_MIN, words[lane][0], delay)
@@ -807,11 +813,24 @@ def case_lanefault():
             time += SHOT_NS
         clean()
 
-    # A short gap delays the pops, a long one overflows the other lanes
-    case.send(Shot(number, seed=number % VARIANTS), time, gaps={1: {200: 6}})
+    # A lane reset while the marker window waits for the other lanes empties
+    # that lane's FIFO, so the shot is dropped
+    shot = Shot(number, seed=number % VARIANTS, angle=ANGLE)
+    words = shot.lane_words()
+    case.lane_at(2, time)
+    case.lane_send(2, words[2], end=3)
+    case.lane_reset(2, LANE_RESET_MIN, words[2][3])
+    case.lane_send(2, words[2], begin=4)
+    case.send(shot, time + 80, lanes_sent=(0, 1, 3))
     number += 1
     time += SHOT_NS
-    case.send(Shot(number, seed=number % VARIANTS), time, gaps={2: {100: 40}})
+    clean()
+
+    # A short gap delays the pops, a long one overflows the other lanes
+    case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, gaps={1: {200: 6}})
+    number += 1
+    time += SHOT_NS
+    case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, gaps={2: {100: 40}})
     number += 1
     time += SHOT_NS
     clean()
@@ -1192,7 +1211,7 @@ def case_random():
 
 def case_limits():
     """Saturation, clamps and the ends of every range."""
-    case = Case("limits", limit_us=900)
+    case = Case("limits", limit_us=1100)
     number = 1300
     time = 1000
     pending = []
@@ -1235,6 +1254,17 @@ def case_limits():
     shot(transmit_at=None, angle=0x0800)
     shot(transmit_at=None, dropout=True, angle=0x0800)
     shot(dropout=True, angle=0x0800, gate=900)
+
+    # A range gate delay past 8,192 samples, measured and then predicted
+    shot(flags=1, angle=0x0C00, gate=9000)
+    shot(dropout=True, angle=0x0C00, gate=9000)
+
+    # An entry expires after four line starts: the dropout finds its bin
+    # empty in every slot and the new line empty
+    shot(flags=1, angle=0x1000)
+    for _ in range(3):
+        shot(flags=1, angle=(-0x1000) & 0xFFFF)
+    shot(flags=1, angle=0x1000, dropout=True)
 
     # More than 255 drops before one record: marker words alone, with the
     # infrared lane silent
