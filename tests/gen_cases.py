@@ -815,16 +815,17 @@ def case_lanefault():
 
     # A lane reset while the marker window waits for the other lanes empties
     # that lane's FIFO, so the shot is dropped
-    shot = Shot(number, seed=number % VARIANTS, angle=ANGLE)
-    words = shot.lane_words()
-    case.lane_at(2, time)
-    case.lane_send(2, words[2], end=3)
-    case.lane_reset(2, LANE_RESET_MIN, words[2][3])
-    case.lane_send(2, words[2], begin=4)
-    case.send(shot, time + 80, lanes_sent=(0, 1, 3))
-    number += 1
-    time += SHOT_NS
-    clean()
+    for lead in (30, 50):
+        shot = Shot(number, seed=number % VARIANTS, angle=ANGLE)
+        words = shot.lane_words()
+        case.lane_at(2, time)
+        case.lane_send(2, words[2], end=2)
+        case.lane_reset(2, LANE_RESET_MIN, words[2][2])
+        case.lane_send(2, words[2], begin=3)
+        case.send(shot, time + lead, lanes_sent=(0, 1, 3))
+        number += 1
+        time += SHOT_NS
+        clean()
 
     # A short gap delays the pops, a long one overflows the other lanes
     case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, gaps={1: {200: 6}})
