@@ -1,0 +1,226 @@
+# ----------------------------------------------------------------------------
+# back_common.tcl           Loading and reports of the stages after placement
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] back_settings.tcl]
+
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Loading
+# ----------------------------------------------------------------------------
+
+# Both corners in one session: setup is judged at the slow one and hold at
+# the fast one. With a shift SDC given, its mode joins with a scene at each
+# corner, so that repair also sees the chains and ports on the test clock.
+proc load_corners {previous} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $::results_dir/$previous.odb
+  read_constraints
+  apply_layout_settings
+}
+
+proc read_constraints {} {
+  read_sdc -mode func $::env(SDC_FILE)
+  if {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne ""} {
+    if {![info exists ::shift_scenes]} {
+      set_mode shift
+      define_scene shift_slow -mode shift -liberty $::slow_libs
+      define_scene shift_fast -mode shift -liberty $::fast_libs
+      set_mode func
+      set ::shift_scenes 1
+    }
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach mode [modes_loaded] {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+    set_mode func
+  }
+}
+
+proc modes_loaded {} {
+  if {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne ""} {
+    return {func shift}
+  }
+  return func
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Supply pins of the cells that a stage adds, by the rules of the grid stage
+proc connect_supplies {} {
+  add_global_connection -net $::power_net -pin_pattern {^VDD$} -power
+  add_global_connection -net $::ground_net -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Buffers and inverters that a clock net feeds, down to the registers
+proc clock_buffers_below {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+        [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      lappend found $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[clock_buffers_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc root_instance {domain} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    if {[dict exists $::domain_roots $name] && [dict get $::domain_roots $name] eq $domain} {
+      return $inst
+    }
+  }
+  error "no clock mux roots domain $domain"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold slack of each clock at each corner
+proc report_slack_by_clock {file} {
+  set report [open $file w]
+  puts $report [format "%-12s %-10s %10s %10s" clock scene "setup ns" "hold ns"]
+  set scenes {slow fast}
+  if {"shift" in [modes_loaded]} {
+    lappend scenes shift_slow shift_fast
+  }
+  foreach corner $scenes {
+    set worst [dict create]
+    foreach delay {max min} {
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] {
+        set clock [get_name [get_property $path endpoint_clock]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $clock $delay] || $slack < [dict get $worst $clock $delay]} {
+          dict set worst $clock $delay $slack
+        }
+      }
+    }
+    foreach clock [lsort [dict keys $worst]] {
+      set values [lmap delay {max min} {
+        expr {[dict exists $worst $clock $delay] ? [format %.3f [dict get $worst $clock $delay]] : "-"}
+      }]
+      puts $report [format "%-12s %-10s %10s %10s" $clock $corner {*}$values]
+    }
+  }
+  close $report
+  puts [read [open $file]]
+}
+
+# Registers that a port reaches or that reach a port
+proc port_registers {} {
+  set found [dict create]
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set found [get_full_name [[get_property $path endpoint] instance]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set found [get_full_name [[get_property $path startpoint] instance]] 1
+  }
+  return $found
+}
+
+# Insertion, skew and the port-register window of each clock at each corner,
+# from the latency of every register clock pin, as the port budgets take it.
+# A clock that reaches several domains (the test clock) is broken down by
+# domain too.
+proc report_clock_figures {file} {
+  set ports [port_registers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set instances([plain_name $inst]) $inst
+  }
+  set report [open $file w]
+  puts $report [format "%-18s %-6s %7s %9s %9s %9s %9s %9s" \
+    clock corner sinks "min ns" "mean ns" "max ns" "skew ns" "window ns"]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set groups [dict create $clock {}]
+      dict for {pin time} $pins {
+        set inst $instances([get_full_name [$pin instance]])
+        if {[$inst isBlock]} {
+          continue
+        }
+        dict set groups $clock $pin $time
+        dict set groups $clock:[clock_domain [[$inst findITerm CLK] getNet]] $pin $time
+      }
+      set mean [::clock_arrival::mean [dict get $groups $clock]]
+      if {[dict size $groups] == 2} {
+        set groups [dict remove $groups [lindex [dict keys $groups] 1]]
+      }
+      dict for {name members} $groups {
+        set times [dict values $members]
+        set window 0.0
+        dict for {pin time} $members {
+          if {[dict exists $ports [get_full_name [$pin instance]]]} {
+            set window [expr {max($window, abs($time - $mean))}]
+          }
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts $report [format "%-18s %-6s %7d %9.3f %9.3f %9.3f %9.3f %9.3f" $name $corner \
+          [llength $times] $low [::clock_arrival::mean $members] $high [expr {$high - $low}] $window]
+      }
+    }
+  }
+  close $report
+  puts [read [open $file]]
+}
+
+# Worst slack over every mode and corner
+proc worst_slack {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? 0.0 : $worst}]
+}
+
+# Markers in a congestion or violation report of the router
+proc marker_count {file} {
+  set count 0
+  if {[file exists $file]} {
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $handle
+  }
+  return $count
+}

@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# back_settings.tcl         Settings of clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one, in one
+# session with both corners loaded
+set fast_libs           [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+if {[info exists ::env(THREADS)]} {
+  set thread_count      $::env(THREADS)
+}
+
+# ----------------------------------------------------------------------------
+# Core clock trunk
+# ----------------------------------------------------------------------------
+
+set trunk_cell          sg13g2_buf_16
+set test_tap_cell       sg13g2_buf_8
+set trunk_prefix        clock_trunk
+set tap_count           8
+set trunk_layers        Metal5-TopMetal1
+set trunk_rule          clock_trunk
+set trunk_rule_layers   {Metal5 TopMetal1}
+
+# Longest run of trunk wire between two trunk buffers on the way from the
+# pin to the middle of the block
+set trunk_segment       400.0
+
+# Trunk net that feeds the test input of each other domain's clock mux. A
+# lane or ring tree below its mux takes about 0.5 ns longer than a slice
+# below its tap, so these muxes join the trunk three levels above the taps,
+# at the net into the middle node.
+set test_clock_sources {
+  lane*  clock_trunk_west_3
+  ring   clock_trunk_west_3
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees below the taps
+# ----------------------------------------------------------------------------
+
+set clock_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout        8
+set clock_max_skew      0.25
+set clock_max_slew      0.25
+
+# Delay ahead of the taps of early slices, in steps of one buffer
+set balance_cell        sg13g2_buf_4
+set balance_step        0.12
+set balance_rounds      2
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# Hold into the SRAMs needs 0.1 ns at the fast corner, and the same margin
+# is kept everywhere
+set setup_margin_cts    0.05
+set hold_margin         0.10
+set hold_buffer_percent 10
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+# No reserve on any layer. The adjustments that speed up other routers
+# (0.65 on Metal2, 0.5 on Metal3, 0.15 above) overflow by about 300 tracks
+# at the west edge of the lane fence, already on the placed design, and
+# even 0.1 on Metal2 leaves a few gcells there over it. This detailed router
+# needs no reserve for speed.
+set layer_adjustments {
+  Metal2     0.00
+  Metal3     0.00
+  Metal4     0.00
+  Metal5     0.00
+  TopMetal1  0.00
+}
+
+# Every round is spent on the last few gcells at the fence edge, rather than
+# ending early once two rounds gain little
+set congestion_iterations 200
+
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+set route_seed          0
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fill only: decap cells break the Metal1 spacing rule M1.b
+set fill_cells          {sg13g2_fill_2 sg13g2_fill_1}
+
+set final_dir           $::env(RESULTS_DIR)/final
+set extraction_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cell_gds            $platform_dir/gds/sg13g2_stdcell.gds
+set sram_gds            [lmap master $sram_masters {string cat $sram_dir/gds/$master.gds}]
+set layer_map           $platform_dir/sg13g2.map

@@ -1,0 +1,347 @@
+# ----------------------------------------------------------------------------
+# cts.tcl                   Clock trees and repair after the tree
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] back_common.tcl]
+
+load_corners placed
+
+set block [ord::get_db_block]
+set core [core_box]
+set core_left  [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_width [expr {$core_right - $core_left}]
+set middle_x   [expr {($core_left + $core_right) / 2.0}]
+set middle_y   [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
+
+# ============================================================================
+# Core clock trunk
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Loads of the core clock mux
+# ----------------------------------------------------------------------------
+
+set core_mux [root_instance core]
+set root_net [[$core_mux findITerm X] getNet]
+
+# The other muxes' test inputs leave the root here and join the trunk
+# further down
+set sinks {}
+set test_inputs {}
+foreach iterm [net_loads $root_net] {
+  set name [plain_name [$iterm getInst]]
+  if {[dict exists $domain_roots $name]} {
+    lappend test_inputs $iterm
+  } else {
+    lappend sinks $iterm
+  }
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk buffers
+# ----------------------------------------------------------------------------
+
+set trunk_insts {}
+set trunk_nets  [list $root_net]
+set buffer_master [[ord::get_db] findMaster $trunk_cell]
+
+proc trunk_buffer {name x y input {master ""}} {
+  if {$master eq ""} {
+    set master $::buffer_master
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2.0}]] \
+    [dbu [expr {$y - [microns [$master getHeight]] / 2.0}]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  [$inst findITerm X] connect $output
+  lappend ::trunk_insts $inst
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# From the pin at mid-height to the middle of the block, in even runs
+lassign [$core_mux getLocation] mux_x mux_y
+set start_x [expr {[microns $mux_x] + 15.0}]
+set net [trunk_buffer ${trunk_prefix}_west_0 $start_x $middle_y $root_net]
+set runs [expr {int(ceil(($middle_x - $start_x) / $trunk_segment))}]
+for {set run 1} {$run < $runs} {incr run} {
+  set x [expr {$start_x + $run * ($middle_x - $start_x) / $runs}]
+  set net [trunk_buffer ${trunk_prefix}_west_$run $x $middle_y $net]
+}
+set net [trunk_buffer ${trunk_prefix}_middle $middle_x $middle_y $net]
+
+# Balanced binary split: each node feeds two children at the centres of the
+# halves of its span, and the last level holds one tap for each eighth
+set nodes [list [list $middle_x $net]]
+set levels [expr {int(round(log($tap_count) / log(2)))}]
+for {set level 1} {$level <= $levels} {incr level} {
+  set offset [expr {$core_width / pow(2, $level + 1)}]
+  set children {}
+  set index 0
+  foreach node $nodes {
+    lassign $node x parent
+    foreach side {-1 1} {
+      set child_x [expr {$x + $side * $offset}]
+      if {$level == $levels} {
+        set name ${trunk_prefix}_tap_$index
+      } else {
+        set name ${trunk_prefix}_${level}_$index
+      }
+      lappend children [list $child_x [trunk_buffer $name $child_x $middle_y $parent] $parent]
+      incr index
+    }
+  }
+  set nodes $children
+}
+set taps $nodes
+
+# ----------------------------------------------------------------------------
+# Sinks to the tap of their eighth
+# ----------------------------------------------------------------------------
+
+set slice_width [expr {$core_width / $tap_count}]
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set slice [expr {int(([microns $x] - $core_left) / $slice_width)}]
+  set slice [expr {min(max($slice, 0), $tap_count - 1)}]
+  $iterm connect [lindex $taps $slice 1]
+}
+
+# ----------------------------------------------------------------------------
+# Test inputs of the lane and ring muxes
+# ----------------------------------------------------------------------------
+
+# In shift every domain runs on the test clock through the core mux. Each
+# other mux takes it from a buffer beside it, fed from the trunk net that
+# brings its registers nearest the mean of the core registers.
+set test_master [[ord::get_db] findMaster $test_tap_cell]
+foreach iterm $test_inputs {
+  set mux [$iterm getInst]
+  set domain [dict get $domain_roots [plain_name $mux]]
+  set source ""
+  dict for {pattern net_name} $test_clock_sources {
+    if {[string match $pattern $domain]} {
+      set source [$block findNet $net_name]
+    }
+  }
+  if {$source eq "" || $source eq "NULL"} {
+    error "no trunk net is named for the test input of $domain"
+  }
+  lassign [$mux getLocation] x y
+  set name ${trunk_prefix}_test_$domain
+  set net [trunk_buffer $name [microns $x] [expr {[microns $y] + $row_height}] $source $test_master]
+  $iterm connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Wires, fence and legal places
+# ----------------------------------------------------------------------------
+
+connect_supplies
+
+create_ndr -name $trunk_rule \
+  -width [list [join $trunk_rule_layers :] *2] \
+  -spacing [list [join $trunk_rule_layers :] *2]
+foreach net $trunk_nets {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
+
+# Trunk buffers that fall in the lane fence join its group, which keeps
+# every other cell out
+set fence_region [$block findRegion $fence_name]
+set fence_group  [$block findGroup $fence_name]
+proc in_fence {inst} {
+  lassign [$inst getLocation] x y
+  foreach box [$::fence_region getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach inst $trunk_insts {
+  if {[in_fence $inst]} {
+    $fence_group addInst $inst
+  }
+}
+
+detailed_placement
+foreach inst $trunk_insts {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $trunk_insts {$inst getName}]
+set_dont_touch [lmap net $trunk_nets {$net getName}]
+
+# ============================================================================
+# Trees below the taps
+# ============================================================================
+
+set lane_roots {}
+foreach lane {0 1 2 3} {
+  lappend lane_roots [[[root_instance lane$lane] findITerm X] getNet]
+}
+
+# The tree is built from the clock ports through the trunk, so that the
+# branches behind clock gates and muxes are balanced with the rest. The trunk
+# nets above the taps are left as they are.
+set tap_nets [lmap tap $taps {lindex $tap 1}]
+set_cts_config -skip_nets [lmap net $trunk_nets {
+  expr {$net in $tap_nets ? [continue] : [$net getName]}
+}]
+
+clock_tree_synthesis \
+  -buf_list $clock_cells \
+  -sink_clustering_size $clock_fanout \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew \
+  -apply_ndr none
+
+# Each lane tree stays inside the fence with the registers that it clocks
+foreach net $lane_roots {
+  foreach inst [clock_buffers_below $net] {
+    if {[$inst getGroup] eq "NULL"} {
+      $fence_group addInst $inst
+    }
+  }
+}
+
+connect_supplies
+detailed_placement
+
+# The port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ============================================================================
+# Slices balanced at their taps
+# ============================================================================
+
+# Register clock pins of the core clock by the tap above them
+proc tap_of {net} {
+  global tap_cache
+  set name [$net getName]
+  if {![info exists tap_cache($name)]} {
+    set driver [driver_of $net]
+    set tap_cache($name) ""
+    if {[string match ${::trunk_prefix}_tap_* $name]} {
+      set tap_cache($name) $name
+    } elseif {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      foreach input {A CLK} {
+        set iterm [$inst findITerm $input]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          set tap_cache($name) [tap_of [$iterm getNet]]
+          break
+        }
+      }
+    }
+  }
+  return $tap_cache($name)
+}
+
+proc slice_latencies {} {
+  foreach inst [$::block getInsts] {
+    set instances([plain_name $inst]) $inst
+  }
+  set found [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks core_clk] slow] {
+    set inst $instances([get_full_name [$pin instance]])
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      set tap [tap_of [$clock_pin getNet]]
+      if {$tap ne ""} {
+        dict lappend found $tap $time
+      }
+    }
+  }
+  return [dict map {tap times} $found {
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+  }]
+}
+
+# The slices hold from about 100 to 1,150 registers, so their trees differ
+# in depth. A chain of buffers ahead of an early tap brings its slice to
+# the mean latency of the latest one.
+set balance_master [[ord::get_db] findMaster $balance_cell]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  array unset tap_cache
+  set means [slice_latencies]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {tap_name mean} $means {
+    set count [expr {int(floor(($latest - $mean) / $balance_step + 0.3))}]
+    puts [format "balance round %d  %-20s %7.3f ns  %d buffers" $round $tap_name $mean $count]
+    if {$count == 0} {
+      continue
+    }
+    set tap [$block findInst $tap_name]
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    $tap setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input disconnect
+    lassign [$tap getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set name ${tap_name}_delay_${round}_$step
+      set net [trunk_buffer $name [microns $x] [expr {[microns $y] - ($step + 1) * $row_height}] \
+        $net $balance_master]
+      set inst [lindex $trunk_insts end]
+      if {[in_fence $inst]} {
+        $fence_group addInst $inst
+      }
+      incr added
+    }
+    $input connect $net
+    $tap setDoNotTouch 1
+  }
+  if {$added == 0} {
+    break
+  }
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach inst $trunk_insts {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+foreach net $trunk_nets {
+  $net setDoNotTouch 1
+}
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+
+report_clock_figures $reports_dir/cts_clocks_before_repair.rpt
+
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_clock_figures $reports_dir/cts_clocks.rpt
+report_slack_by_clock $reports_dir/cts_slack.rpt
+report_clock_skew -setup > $reports_dir/cts_skew.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/cts_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports_dir/cts_paths.rpt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} > $reports_dir/cts_worst.rpt
+report_tns
+report_wns
+report_design_area
+
+save_stage cts
