@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# layout_image.tcl          Picture of the routed block
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+set options {}
+if {[info exists ::env(IMAGE_AREA)]} {
+  lappend options -area $::env(IMAGE_AREA)
+}
+
+# Signal and clock wires over the cells; the supply grid would cover them
+save_image -width 1600 {*}$options \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Regions true} \
+  $::env(IMAGE_FILE)
