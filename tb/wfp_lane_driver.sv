@@ -2,9 +2,7 @@
 // wfp_lane_driver.sv        Scripted lane word source with reset
 // ----------------------------------------------------------------------------
 
-module wfp_lane_driver #(
-  parameter int LANE = 0
-) (
+module wfp_lane_driver (
   input  logic         clk,
   input  logic [255:0] marker_ps_all,
   input  logic [127:0] marker_count_all,
@@ -21,7 +19,6 @@ module wfp_lane_driver #(
 
   logic [31:0] script [DEPTH];
   logic [15:0] shared_words [SHARED];
-  longint      words_sent;
   logic        done;
 
   initial begin
@@ -30,7 +27,6 @@ module wfp_lane_driver #(
     rst_n        = 1'b1;
     marker_ps    = '0;
     marker_count = '0;
-    words_sent   = 0;
     done         = 1'b0;
     for (int i = 0; i < DEPTH; i++)
       script[i] = 32'hF000_0000;
@@ -55,12 +51,6 @@ module wfp_lane_driver #(
     rst_n = 1'b1;
   endtask
 
-  task automatic release_reset();
-    @(posedge clk);
-    #(DRIVE);
-    rst_n = 1'b1;
-  endtask
-
   // --------------------------------------------------------------------------
   // Script player
   // --------------------------------------------------------------------------
@@ -77,7 +67,6 @@ module wfp_lane_driver #(
     #(DRIVE);
     valid = 1'b1;
     data  = word;
-    words_sent++;
     if (word[12]) begin
       marker_ps    = now_ps();
       marker_count = marker_count + 1;
@@ -144,8 +133,7 @@ module wfp_lane_driver #(
           pc++;
           valid = 1'b1;
           data  = op[15:0];
-          words_sent++;
-          if (op[12]) begin
+                if (op[12]) begin
             marker_ps    = now_ps();
             marker_count = marker_count + 1;
           end

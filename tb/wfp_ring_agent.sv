@@ -36,7 +36,6 @@ module wfp_ring_agent (
   logic [3:0]  frame_mode   [FRAMES];
   logic [63:0] frame_out    [FRAMES];
   logic [3:0]  frame_judged [FRAMES];
-  logic        frame_seen   [FRAMES];
 
   // Byte now on the input
   logic [31:0] drive_tag;
@@ -100,7 +99,6 @@ module wfp_ring_agent (
       frame_mode[i]   = '0;
       frame_out[i]    = '0;
       frame_judged[i] = '0;
-      frame_seen[i]   = 1'b0;
     end
     for (int i = 0; i < DEPTH; i++)
       script[i] = 32'hF000_0000;
@@ -121,12 +119,6 @@ module wfp_ring_agent (
   task automatic reset_pulse(input int cycles);
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
-    #(DRIVE);
-    rst_n = 1'b1;
-  endtask
-
-  task automatic release_reset();
-    @(posedge clk);
     #(DRIVE);
     rst_n = 1'b1;
   endtask
@@ -178,7 +170,6 @@ module wfp_ring_agent (
     next_tag++;
     frame_in[tag]     = frame;
     frame_judged[tag] = '0;
-    frame_seen[tag]   = 1'b0;
     repeat (idle) idle_cycle();
 
     // The referenced frame's command byte has left by now
@@ -324,7 +315,6 @@ module wfp_ring_agent (
         end
       end
       if (tag != 0 && pipe_byte[old] == 3'd7) begin
-        frame_seen[tag] = 1'b1;
         frames_out++;
         if (frame_judged[tag] == 4'd8)
           check_frame(tag);

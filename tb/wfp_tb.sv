@@ -85,24 +85,15 @@ module wfp_tb;
 
   // Case configuration words
   localparam int CFG_MAGIC       = 0;
-  localparam int CFG_STATION     = 1;
-  localparam int CFG_COMMANDS    = 2;
-  localparam int CFG_SCRATCH     = 3;
-  localparam int CFG_SCRATCH_RST = 4;
-  localparam int CFG_MIN_RESET   = 5;    // lanes 0 to 3, ring, core
-  localparam int CFG_RING_SKIP   = 11;
-  localparam int CFG_LIMIT_US    = 12;
-  localparam int CFG_DRAIN_US    = 13;
-  localparam int CFG_FLAGS       = 14;
-  localparam int CFG_WORDS       = 16;
+  localparam int CFG_MIN_RESET   = 1;    // lanes 0 to 3, ring, core
+  localparam int CFG_RING_SKIP   = 7;
+  localparam int CFG_LIMIT_US    = 8;
+  localparam int CFG_DRAIN_US    = 9;
+  localparam int CFG_FLAGS       = 10;
+  localparam int CFG_WORDS       = 11;
 
-  localparam logic [31:0] MAGIC = 32'h5746_5030;
-
-  // Flags
-  localparam int FLAG_FIGURE      = 0;
-  localparam int FLAG_CORE_SWEEP  = 1;
-  localparam int FLAG_RING_SWEEP  = 2;
-  localparam int FLAG_LANE_SWEEP  = 3;
+  localparam logic [31:0] MAGIC       = 32'h5746_5031;
+  localparam int          FLAG_FIGURE = 0;
 
   logic [31:0] config_words [CFG_WORDS];
   logic [31:0] event_script [4096];
@@ -179,7 +170,7 @@ module wfp_tb;
   assign marker_ps_all    = {marker_ps[3], marker_ps[2], marker_ps[1], marker_ps[0]};
   assign marker_count_all = {marker_count[3], marker_count[2], marker_count[1], marker_count[0]};
 
-  wfp_lane_driver #(.LANE(0)) u_lane0 (
+  wfp_lane_driver u_lane0 (
     .clk              (lane_clk[0]),
     .marker_ps_all    (marker_ps_all),
     .marker_count_all (marker_count_all),
@@ -190,7 +181,7 @@ module wfp_tb;
     .marker_count     (marker_count[0])
   );
 
-  wfp_lane_driver #(.LANE(1)) u_lane1 (
+  wfp_lane_driver u_lane1 (
     .clk              (lane_clk[1]),
     .marker_ps_all    (marker_ps_all),
     .marker_count_all (marker_count_all),
@@ -201,7 +192,7 @@ module wfp_tb;
     .marker_count     (marker_count[1])
   );
 
-  wfp_lane_driver #(.LANE(2)) u_lane2 (
+  wfp_lane_driver u_lane2 (
     .clk              (lane_clk[2]),
     .marker_ps_all    (marker_ps_all),
     .marker_count_all (marker_count_all),
@@ -212,7 +203,7 @@ module wfp_tb;
     .marker_count     (marker_count[2])
   );
 
-  wfp_lane_driver #(.LANE(3)) u_lane3 (
+  wfp_lane_driver u_lane3 (
     .clk              (lane_clk[3]),
     .marker_ps_all    (marker_ps_all),
     .marker_count_all (marker_count_all),
@@ -357,8 +348,8 @@ module wfp_tb;
   task automatic report();
     int total;
     real mean_cycles;
-    $display("records %0d, ring bytes judged %0d, longest stall %0d cycles",
-             u_records.records, u_ring.bytes_checked, u_records.longest_stall);
+    $display("records %0d, ring frames %0d, ring bytes judged %0d, longest stall %0d cycles",
+             u_records.records, u_ring.frames_out, u_ring.bytes_checked, u_records.longest_stall);
     if (config_words[CFG_FLAGS][FLAG_FIGURE]) begin
       if (u_records.figure_records < 2) begin
         fail("too few records for the throughput figure");

@@ -30,7 +30,6 @@ LANE_NS         = 10.0
 RING_NS         = 40.0
 SHOT_NS         = 28700          # 3,300 core cycles and 0.7 ns
 GREEN_WORDS     = 513
-SHORT_WORDS     = 257
 MARKER          = 1 << 12
 SHARED_FROM     = (0, 0, 0, 5)   # the transmit header is written out per shot
 VARIANTS        = 6              # noise seeds of the plain shots
@@ -62,12 +61,10 @@ MODE_REFERENCE  = 1 << 1
 MODE_EITHER     = 1 << 2
 MODE_PASS       = 1 << 3
 NOT_DONE        = 0x80 << 48
-DATA_BYTES      = 0xFFFFFFFF
 OP_END          = 0xF
 
 TARGET_RING     = 0
 TARGET_CORE     = 1
-DOMAIN_RING     = 4
 DOMAIN_CORE     = 5
 DOMAIN_ALL      = 6
 
@@ -76,11 +73,8 @@ READY_RANDOM    = 1
 READY_LOW       = 2
 
 # Configuration words
-MAGIC           = 0x57465030
+MAGIC           = 0x57465031
 FLAG_FIGURE     = 1 << 0
-FLAG_CORE_SWEEP = 1 << 1
-FLAG_RING_SWEEP = 1 << 2
-FLAG_LANE_SWEEP = 1 << 3
 
 # Minimum reset lengths in cycles of the domain's own clock
 LANE_RESET_MIN  = 5
@@ -91,7 +85,6 @@ STATION         = 0x01
 OTHER_STATION   = 0x22
 
 FULL_MASK       = (1 << 64) - 1
-DROP_FIELD      = 0xFF << 8
 
 
 # ----------------------------------------------------------------------------
@@ -579,10 +572,9 @@ class Case:
         for control, word, mask in self.entries:
             expect += [control, word >> 32, word & 0xFFFFFFFF, mask >> 32, mask & 0xFFFFFFFF]
         dump("expect.hex", expect + [OP_END << 28])
-        config = [MAGIC, STATION, 0, 0, 0,
-                  LANE_RESET_MIN, LANE_RESET_MIN, LANE_RESET_MIN, LANE_RESET_MIN,
+        config = [MAGIC, LANE_RESET_MIN, LANE_RESET_MIN, LANE_RESET_MIN, LANE_RESET_MIN,
                   RING_RESET_MIN, CORE_RESET_MIN, RING_SKIP,
-                  self.limit_us, self.drain_us, self.flags, 0]
+                  self.limit_us, self.drain_us, self.flags]
         dump("config.hex", config)
 
 
