@@ -806,14 +806,15 @@ def case_lanefault():
         clean()
 
     # A lane reset while the marker window waits for the other lanes empties
-    # that lane's FIFO, so the shot is dropped
-    for lead in (30, 50):
+    # that lane's FIFO, so the shot is dropped, whether the other lanes come
+    # inside the window or after it
+    for stored, lead in ((2, 30), (2, 50), (3, 80)):
         shot = Shot(number, seed=number % VARIANTS, angle=ANGLE)
         words = shot.lane_words()
         case.lane_at(2, time)
-        case.lane_send(2, words[2], end=2)
-        case.lane_reset(2, LANE_RESET_MIN, words[2][2])
-        case.lane_send(2, words[2], begin=3)
+        case.lane_send(2, words[2], end=stored)
+        case.lane_reset(2, LANE_RESET_MIN, words[2][stored])
+        case.lane_send(2, words[2], begin=stored + 1)
         case.send(shot, time + lead, lanes_sent=(0, 1, 3))
         number += 1
         time += SHOT_NS
