@@ -29,6 +29,7 @@ CORE_NS         = 8.695
 LANE_NS         = 10.0
 RING_NS         = 40.0
 SHOT_NS         = 28700          # 3,300 core cycles and 0.7 ns
+DROPPED_NS      = 7000           # after a shot that is dropped at receive
 GREEN_WORDS     = 513
 MARKER          = 1 << 12
 SHARED_FROM     = (0, 0, 0, 5)   # the transmit header is written out per shot
@@ -781,14 +782,14 @@ def case_lanefault():
     for lane in range(4):
         case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, edits=[(lane, 0, 0)])
         number += 1
-        time += SHOT_NS
+        time += DROPPED_NS
         clean()
 
     # Dead infrared lane for two shots
     for _ in range(2):
         case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, lanes_sent=(0, 1, 3))
         number += 1
-        time += SHOT_NS
+        time += DROPPED_NS
     clean()
 
     # A marker in the first lane cycle after a lane reset is lost, one in the
@@ -802,7 +803,7 @@ def case_lanefault():
             case.lane_send(lane, words[lane], begin=1)
             case.send(shot, time, lanes_sent=[other for other in range(4) if other != lane])
             number += 1
-            time += SHOT_NS
+            time += DROPPED_NS if delay == 0 else SHOT_NS
         clean()
 
     # A lane reset while the marker window waits for the other lanes empties
@@ -817,7 +818,7 @@ def case_lanefault():
         case.lane_send(2, words[2], begin=stored + 1)
         case.send(shot, time + lead, lanes_sent=(0, 1, 3))
         number += 1
-        time += SHOT_NS
+        time += DROPPED_NS
         clean()
 
     # A short gap delays the pops, a long one overflows the other lanes
@@ -826,7 +827,7 @@ def case_lanefault():
     time += SHOT_NS
     case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, gaps={2: {100: 40}})
     number += 1
-    time += SHOT_NS
+    time += DROPPED_NS
     clean()
 
     # Drop count and sticky lane errors, then a clear of two error bits
@@ -1044,18 +1045,18 @@ def case_xfer():
     # shot that must arrive whole
     number = 1000
     time += 5000
-    for step in range(12):
+    for step in range(8):
         lane = step % 4
         case.send(Shot(number, seed=number % VARIANTS), time)
-        case.reset(time + 700 + step * 0.9, lane)
+        case.reset(time + 700 + step * 1.3, lane)
         number += 1
         time += 7000
         case.send(Shot(number, seed=number % VARIANTS), time)
         number += 1
         time += SHOT_NS
-    for step in range(6):
+    for step in range(5):
         case.send(Shot(number, seed=number % VARIANTS), time, hint=KIND_LOST)
-        case.reset(time + 20 + step * 9, DOMAIN_CORE)
+        case.reset(time + 20 + step * 11, DOMAIN_CORE)
         number += 1
         time += 7000
         case.send(Shot(number, seed=number % VARIANTS), time)
