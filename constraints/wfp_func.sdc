@@ -47,7 +47,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ============================================================================
-# Lanes
+# Port reference
 # ============================================================================
 
 # Budgets count from each clock's mean arrival at its registers, which is
@@ -57,6 +57,10 @@ set arrival [dict create]
 foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 ring_clk} {
     dict set arrival $clock [at_mean_arrival $clock]
 }
+
+# ============================================================================
+# Lanes
+# ============================================================================
 
 foreach lane {0 1 2 3} {
     set outside [dict get $arrival lane_clk$lane]
