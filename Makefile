@@ -32,7 +32,7 @@ FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 # Checks that CI runs on the sources; mutants join once the testbench passes
 SOURCE_CHECKS  := lock,design,bench
 
-.PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench ci signoff clean
+.PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench ci signoff clean layout_stages
 all: ci
 
 # ============================================================================
@@ -52,8 +52,11 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) design.json tools/synth.tcl
 
 place: $(PLACED_DB)
 
-$(PLACED_DB): $(NETLIST)
+# The flow's own make decides which stages its scripts have made stale
+$(PLACED_DB): $(NETLIST) layout_stages
 	$(MAKE) -f flow/flow.mk place NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
+
+layout_stages:
 
 $(PLACED_NETLIST): $(PLACED_DB)
 	$(call layout_netlist,$(PLACED_DB),$(PLACED_NETLIST))
