@@ -502,7 +502,11 @@ Reset            Minimum length             Reason
                                             release at the earliest
 ===============  =========================  =====================================================
 
-A frame whose byte 0 is on the inputs in the first ring cycle after the release
-of ``ring_rst_n`` is passed and performed normally. The first frame after the
+The ring station leaves reset at the second ``ring_clk`` edge after
+``ring_rst_n`` rises, through its reset synchronizer. Bytes sampled at the first
+two edges pass without their frame flag, so a frame that starts there is neither
+marked nor performed. A frame whose byte 0 is sampled at the third edge or later
+is passed and performed normally, and that edge is the first in which the ring
+port accepts a frame after a ring reset. The first frame after the
 release of ``core_rst_n`` is performed normally once ``core_in_reset`` has fallen,
 2 to 3 ring cycles after the port rises, and is reported not done before that.
