@@ -444,8 +444,13 @@ module wfp_tb;
       fail($sformatf("no configuration in %s", case_dir));
       report();
     end
-    // Lane and ring clocks within 200 ppm, at random phases
+    // Lane and ring clocks within 200 ppm, at random phases that differ
+    // from run to run
     random_state = 32'h9E37_79B9 ^ 32'(seed);
+    for (int i = 0; i < test.len(); i++)
+      random_state = random_state * 32'd31 + 32'(test[i]);
+    if (random_state == 0)
+      random_state = 32'h9E37_79B9;
     for (int lane = 0; lane < 4; lane++) begin
       lane_period[lane] = 10.0 * (1.0 + real'(int'(next_random() % 401) - 200) * 1.0e-6);
       lane_phase[lane]  = 0.1 + 9.8 * real'(next_random() % 1000) / 1000.0;
