@@ -225,7 +225,8 @@ module wfp_ring_agent (
           pc += 9;
         end
 
-        // Reset now, released with byte 0 of the next frame
+        // Reset now for a number of cycles, with byte 0 of the next frame
+        // sampled at a given edge after the release
         4'h3: begin
           @(posedge clk);
           #(DRIVE);
@@ -234,8 +235,14 @@ module wfp_ring_agent (
           drive_tag  = '0;
           release_target = int'(op[27:24]);
           assert_target(release_target, 1'b0);
-          repeat (int'(op[23:0]) - 1) idle_cycle();
-          release_pending = 1'b1;
+          repeat (int'(op[15:0]) - 1) idle_cycle();
+          if (op[23:16] <= 8'd1) begin
+            release_pending = 1'b1;
+          end else begin
+            idle_cycle();
+            assert_target(release_target, 1'b1);
+            repeat (int'(op[23:16]) - 2) idle_cycle();
+          end
         end
 
         // Reset a delay after a byte of the next frame is driven
@@ -286,20 +293,32 @@ module wfp_ring_agent (
   endtask
 
   // Every byte must leave exactly LATENCY cycles after it entered. Bytes that
-  // entered during a ring reset, or within release_cycles after it, and
-  // frames with such a byte are not judged.
+  // entered during a ring reset are not judged. The station leaves its reset
+  // release_cycles edges after the port, so bytes sampled at those edges must
+  // leave without their frame flag, and frames with such a byte are not
+  // judged whole.
   always @(posedge clk) begin
     int slot;
     int old;
     int tag;
+    longint since;
     cycle++;
     if (!rst_n)
       last_reset_cycle = cycle;
-    slot = int'(cycle % 16);
-    old  = int'((cycle - LATENCY) % 16);
-    tag  = int'(pipe_tag[old]);
-    if (cycle > LATENCY && pipe_cycle[old] == cycle - LATENCY) begin
-      if (rst_n && pipe_cycle[old] - last_reset_cycle > longint'(release_cycles)) begin
+    slot  = int'(cycle % 16);
+    old   = int'((cycle - LATENCY) % 16);
+    tag   = int'(pipe_tag[old]);
+    since = pipe_cycle[old] - last_reset_cycle;
+    if (cycle > LATENCY && pipe_cycle[old] == cycle - LATENCY && rst_n && since > 0
+        && since <= longint'(release_cycles)) begin
+      bytes_checked++;
+      if (out_frame !== 1'b0 || out_data !== pipe_data[old]) begin
+        errors++;
+        $display("ERROR ring: byte %h with frame bit %b, sampled %0d edges after the ring reset, left as %h with frame bit %b",
+                 pipe_data[old], pipe_frame[old], since, out_data, out_frame);
+      end
+    end else if (cycle > LATENCY && pipe_cycle[old] == cycle - LATENCY) begin
+      if (rst_n && since > longint'(release_cycles)) begin
         bytes_checked++;
         if (out_frame !== pipe_frame[old]) begin
           errors++;

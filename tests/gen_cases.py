@@ -81,7 +81,7 @@ FLAG_FIGURE     = 1 << 0
 LANE_RESET_MIN  = 5
 RING_RESET_MIN  = 3
 CORE_RESET_MIN  = 14             # 3 ring cycles, 120 ns
-RING_SKIP       = 0
+RING_SKIP       = 2              # edges after a ring reset that take no frame
 STATION         = 0x01
 OTHER_STATION   = 0x22
 
@@ -426,11 +426,12 @@ class Case:
         word = frame_word(OTHER_STATION, write, address, data)
         return self.frame(time_ns, word, idle=idle, mode=MODE_PASS)
 
-    def reset_then_frame(self, time_ns, target, cycles=RING_RESET_MIN):
-        """A ring (target 0) or core (1) reset, released with byte 0 of the next frame."""
+    def reset_then_frame(self, time_ns, target, cycles=RING_RESET_MIN, edge=1):
+        """A ring (target 0) or core (1) reset, with byte 0 of the next frame
+        sampled at the given ring edge after the release."""
         if time_ns is not None:
             self.ring.append(OP_AT << 28 | int(time_ns))
-        self.ring.append(OP_RING_RESET << 28 | target << 24 | cycles)
+        self.ring.append(OP_RING_RESET << 28 | target << 24 | edge << 16 | cycles)
         if target == TARGET_CORE:
             self.bank.reset()
             fall = self.ring_time if time_ns is None else time_ns
@@ -970,8 +971,14 @@ def case_ringreset():
             case.frames_unjudged.append(case.frames)
             case.ring_read(None, regs.MIN_ECHO, idle=8)
         if index == 2:
-            # A ring reset released with byte 0 of a write to this station
-            case.reset_then_frame(time - 10000, TARGET_RING)
+            # A write to this station sampled at the first edge after a ring
+            # reset is neither marked nor performed, and one at the third
+            # edge is performed
+            case.reset_then_frame(time - 10000, TARGET_RING, edge=1)
+            case.frame(None, frame_word(STATION, True, regs.FIT_WINDOW, 11 | 100 << 16 | 4 << 28))
+            case.frames_unjudged.append(case.frames)
+            case.ring_read(None, regs.FIT_WINDOW, idle=4)
+            case.reset_then_frame(None, TARGET_RING, edge=3)
             case.ring_write(None, regs.FIT_WINDOW, 12 | 100 << 16 | 4 << 28, number + 1)
             case.ring_read(None, regs.FIT_WINDOW)
     case.ring_read(time + 40000, regs.kernel_address(5))
