@@ -131,6 +131,7 @@ module reg_bank (
 
   logic [15:0] kernel_shadow [TAPS];
   logic [4:0]  ref_tap_shadow;
+  logic [4:0]  ref_tap_active;
   logic [15:0] roll_shadow;
   logic [15:0] pitch_shadow;
   logic        kernel_pending;
@@ -141,6 +142,10 @@ module reg_bank (
 
   assign kernel_commit   = dcv_start && kernel_pending;
   assign attitude_commit = dep_start && attitude_pending;
+
+  // The deconvolution takes the reference tap in its start cycle, which is the
+  // commit edge, so the committing value is passed through in that cycle
+  assign ref_tap = kernel_commit ? ref_tap_shadow : ref_tap_active;
 
   // Kernel shadows and committed taps
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,7 +172,7 @@ module reg_bank (
       ref_tap_shadow   <= '0;
       roll_shadow      <= '0;
       pitch_shadow     <= '0;
-      ref_tap          <= '0;
+      ref_tap_active   <= '0;
       roll             <= '0;
       pitch            <= '0;
       kernel_pending   <= 1'b0;
@@ -183,7 +188,7 @@ module reg_bank (
         pitch_shadow <= bus_wdata[15:0];
       end
       if (kernel_commit) begin
-        ref_tap <= ref_tap_shadow;
+        ref_tap_active <= ref_tap_shadow;
       end
       if (attitude_commit) begin
         roll  <= roll_shadow;
