@@ -27,8 +27,8 @@ module fit_datapath (
 
   logic        log_valid;
   logic [11:0] log_value;
-  logic [11:0] line_log   [1:LINE_LENGTH-1];
-  logic        line_valid [1:LINE_LENGTH-1];
+  logic [11:0] line_log   [LINE_LENGTH-1];
+  logic        line_valid [LINE_LENGTH-1];
   logic [11:0] tap_log;
   logic        tap_valid;
 
@@ -78,20 +78,20 @@ module fit_datapath (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 1; i < LINE_LENGTH; i++) begin
+      for (int i = 0; i < LINE_LENGTH - 1; i++) begin
         line_valid[i] <= 1'b0;
       end
     end else begin
-      line_valid[1] <= log_valid;
-      for (int i = 2; i < LINE_LENGTH; i++) begin
+      line_valid[0] <= log_valid;
+      for (int i = 1; i < LINE_LENGTH - 1; i++) begin
         line_valid[i] <= line_valid[i-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    line_log[1] <= log_value;
-    for (int i = 2; i < LINE_LENGTH; i++) begin
+    line_log[0] <= log_value;
+    for (int i = 1; i < LINE_LENGTH - 1; i++) begin
       line_log[i] <= line_log[i-1];
     end
   end
@@ -99,8 +99,9 @@ module fit_datapath (
   always_comb begin
     tap_log   = log_value;
     tap_valid = log_valid;
-    for (int i = 1; i < LINE_LENGTH; i++) begin
-      if (tap == 4'(i)) begin
+    // Entry i holds the value delayed by i + 1 cycles
+    for (int i = 0; i < LINE_LENGTH - 1; i++) begin
+      if (tap == 4'(i + 1)) begin
         tap_log   = line_log[i];
         tap_valid = line_valid[i];
       end
