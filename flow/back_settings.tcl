@@ -18,11 +18,26 @@ if {[info exists ::env(THREADS)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Clock ports feed their muxes alone, and the mode inputs are held constant
+# in every mode, so none of these needs a buffer
+set port_buffer_cell    sg13g2_buf_4
+set unbuffered_ports {
+  core_clk test_clk ring_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
+  test_mode scan_en
+}
+
+# ----------------------------------------------------------------------------
 # Core clock trunk
 # ----------------------------------------------------------------------------
 
 set trunk_cell          sg13g2_buf_16
 set test_tap_cell       sg13g2_buf_8
+# Trunk buffers are named from this prefix, and each output net after its
+# buffer with the ending _out, since a net and an instance of one name
+# confuse the parasitics reader of sign-off
 set trunk_prefix        clock_trunk
 set tap_count           8
 set trunk_layers        Metal5-TopMetal1
@@ -38,8 +53,8 @@ set trunk_segment       400.0
 # below its tap, so these muxes join the trunk three levels above the taps,
 # at the net into the middle node.
 set test_clock_sources {
-  lane*  clock_trunk_west_3
-  ring   clock_trunk_west_3
+  lane*  clock_trunk_west_3_out
+  ring   clock_trunk_west_3_out
 }
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,68 @@ set core_width [expr {$core_right - $core_left}]
 set middle_x   [expr {($core_left + $core_right) / 2.0}]
 set middle_y   [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
 
+set fence_region [$block findRegion $fence_name]
+set fence_group  [$block findGroup $fence_name]
+proc in_fence {inst} {
+  lassign [$inst getLocation] x y
+  foreach box [$::fence_region getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Sign-off wants a buffer between every switching port and its logic, and
+# placement repair leaves some ports without one. Those get a buffer beside
+# their pin here, and the repairs below keep every port buffer.
+set port_master [[ord::get_db] findMaster $port_buffer_cell]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
+      [lsearch -exact $unbuffered_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name port_buffer_[string map {[ _ ] ""} [$bterm getName]]
+  set inst [odb::dbInst_create $block $port_master $name]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {[in_fence $inst]} {
+    $fence_group addInst $inst
+  }
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  } else {
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  }
+  incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
 # ============================================================================
 # Core clock trunk
 # ============================================================================
@@ -56,7 +118,7 @@ proc trunk_buffer {name x y input {master ""}} {
     [dbu [expr {$y - [microns [$master getHeight]] / 2.0}]]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm X] connect $output
   lappend ::trunk_insts $inst
   lappend ::trunk_nets $output
@@ -156,17 +218,6 @@ set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
 
 # Trunk buffers that fall in the lane fence join its group, which keeps
 # every other cell out
-set fence_region [$block findRegion $fence_name]
-set fence_group  [$block findGroup $fence_name]
-proc in_fence {inst} {
-  lassign [$inst getLocation] x y
-  foreach box [$::fence_region getBoundaries] {
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
 foreach inst $trunk_insts {
   if {[in_fence $inst]} {
     $fence_group addInst $inst
@@ -177,8 +228,15 @@ detailed_placement
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst $trunk_insts {$inst getName}]
-set_dont_touch [lmap net $trunk_nets {$net getName}]
+set tap_nets [lmap tap $taps {lindex $tap 1}]
+foreach inst $trunk_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $trunk_nets {
+  if {$net ni $tap_nets} {
+    $net setDoNotTouch 1
+  }
+}
 
 # ============================================================================
 # Trees below the taps
@@ -190,13 +248,8 @@ foreach lane {0 1 2 3} {
 }
 
 # The tree is built from the clock ports through the trunk, so that the
-# branches behind clock gates and muxes are balanced with the rest. The trunk
-# nets above the taps are left as they are.
-set tap_nets [lmap tap $taps {lindex $tap 1}]
-set_cts_config -skip_nets [lmap net $trunk_nets {
-  expr {$net in $tap_nets ? [continue] : [$net getName]}
-}]
-
+# branches behind clock gates and muxes are balanced with the rest. The
+# trunk above the taps is dont_touch, so it stays as placed.
 clock_tree_synthesis \
   -buf_list $clock_cells \
   -sink_clustering_size $clock_fanout \
@@ -225,22 +278,24 @@ estimate_parasitics -placement
 # Slices balanced at their taps
 # ============================================================================
 
-# Register clock pins of the core clock by the tap above them
+# Tap buffer above a clock net of the core tree
 proc tap_of {net} {
   global tap_cache
   set name [$net getName]
   if {![info exists tap_cache($name)]} {
-    set driver [driver_of $net]
     set tap_cache($name) ""
-    if {[string match ${::trunk_prefix}_tap_* $name]} {
-      set tap_cache($name) $name
-    } elseif {$driver ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
       set inst [$driver getInst]
-      foreach input {A CLK} {
-        set iterm [$inst findITerm $input]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          set tap_cache($name) [tap_of [$iterm getNet]]
-          break
+      if {[string match ${::trunk_prefix}_tap_* [$inst getName]]} {
+        set tap_cache($name) [$inst getName]
+      } else {
+        foreach input {A CLK} {
+          set iterm [$inst findITerm $input]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set tap_cache($name) [tap_of [$iterm getNet]]
+            break
+          }
         }
       }
     }
@@ -324,6 +379,7 @@ foreach net $trunk_nets {
 
 report_clock_figures $reports_dir/cts_clocks_before_repair.rpt
 
+set_opt_config -keep_port_buffers 1
 repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
