@@ -33,7 +33,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views of the block are written with VIEW_CONSTRAINTS=1 and no port
+# drivers, because a driver in the view would be counted again at the chip
+set view_constraints [expr {[info exists ::env(VIEW_CONSTRAINTS)] && $::env(VIEW_CONSTRAINTS)}]
+if {!$view_constraints} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ============================================================================
