@@ -32,7 +32,7 @@ FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 # Checks that CI runs on the sources; mutants join once the testbench passes
 SOURCE_CHECKS  := lock,design,bench
 
-.PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench ci signoff clean layout_stages
+.PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench ci signoff handoff clean layout_stages
 all: ci
 
 # ============================================================================
@@ -110,6 +110,10 @@ signoff: $(NETLIST)
 	$(call simulate,$(LATENCY_DIR)/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/simulation.log 2>&1 \
 	  && python3 tests/lane_latency.py judge $(LATENCY_DIR)/simulation.log || status=1; \
 	exit $$status
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC for the chip
+handoff: $(NETLIST)
+	$(MAKE) -f flow/flow.mk handoff NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)
