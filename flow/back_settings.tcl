@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
-# Corners
+# Session
 # ----------------------------------------------------------------------------
 
 # Setup is repaired at the slow corner and hold at the fast one, in one
@@ -35,11 +35,12 @@ set unbuffered_ports {
 
 set trunk_cell          sg13g2_buf_16
 set test_tap_cell       sg13g2_buf_8
+set tap_count           8
+
 # Trunk buffers are named from this prefix, and each output net after its
 # buffer with the ending _out, since a net and an instance of one name
 # confuse the parasitics reader of sign-off
 set trunk_prefix        clock_trunk
-set tap_count           8
 set trunk_layers        Metal5-TopMetal1
 set trunk_rule          clock_trunk
 set trunk_rule_layers   {Metal5 TopMetal1}
@@ -114,7 +115,7 @@ set route_seed          0
 set fill_cells          {sg13g2_fill_2 sg13g2_fill_1}
 
 set final_dir           $::env(RESULTS_DIR)/final
+if {[info exists ::env(FINAL_DIR)]} {
+  set final_dir         $::env(FINAL_DIR)
+}
 set extraction_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set cell_gds            $platform_dir/gds/sg13g2_stdcell.gds
-set sram_gds            [lmap master $sram_masters {string cat $sram_dir/gds/$master.gds}]
-set layer_map           $platform_dir/sg13g2.map

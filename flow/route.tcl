@@ -45,13 +45,11 @@ if {[worst_slack max] < 0 || [worst_slack min] < 0} {
 # Antennas
 # ============================================================================
 
-set diodes [repair_antennas $antenna_cell -ratio_margin $antenna_margin]
-if {[llength $diodes] > 0} {
-  connect_supplies
-  detailed_placement
-  global_route -start_incremental
-  global_route -end_incremental
-}
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+connect_supplies
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
 check_antennas -report_file $reports_dir/global_route_antennas.rpt
 
 # ============================================================================
