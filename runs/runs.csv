@@ -4,3 +4,4 @@ synth2,2026-12-25,synthesis,-1.62,-209.25,,,,1282784,48404,MAC_COLUMNS 8 and the
 place1,2026-12-25,placement,0.147,0,,,,878204,53273,first CI run from a clean clone; slack of the placed stage report; area is standard cells with scan
 eq1,2026-12-25,equivalence,,,,,,,,direct proof of the placed netlist undecided after 280 s; split into RTL to synthesized and synthesized to placed (14 s)
 rtl1,2026-12-25,placement,,,,,,,48971,sign-off rtl check on the placed netlist: 30 of 8063 registers paired wrongly through the fitter's ascending delay-line arrays; passes with [LINE_LENGTH-1:0] in a scratch copy
+gatesim1,2026-12-25,placement,,,,,,,,sign-off gatesim on the placed scratch build: 17 of 24 items; corereset hangs on the placed netlist alone in the two-state simulation and passes in the four-state one
