@@ -21,6 +21,13 @@ def words(text):
     return [word for word in text.split() if word]
 
 
+# KLayout exits with 0 on sys.exit with a message, so the message is printed
+# and the status given as a number
+def fail(message):
+    print(f"merge_gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 # ----------------------------------------------------------------------------
 # Routed DEF with the kit's cell and SRAM layouts
 # ----------------------------------------------------------------------------
@@ -53,7 +60,7 @@ layout.read(def_file, options)
 
 top_cells = layout.top_cells()
 if len(top_cells) != 1:
-    sys.exit(f"merge_gds: {len(top_cells)} top cells after reading {def_file}")
+    fail(f"{len(top_cells)} top cells after reading {def_file}")
 top = top_cells[0]
 
 # ----------------------------------------------------------------------------
@@ -64,12 +71,12 @@ top = top_cells[0]
 empty = sorted({layout.cell(index).name for index in top.each_child_cell()
                 if layout.cell(index).bbox().empty()})
 if empty:
-    sys.exit(f"merge_gds: no layout for {', '.join(empty[:10])}")
+    fail(f"no layout for {', '.join(empty[:10])}")
 
 # TopMetal2 belongs to the chip grid
 for index in layout.layer_indexes():
     if layout.get_info(index).layer == TOP_METAL2 and not top.bbox_per_layer(index).empty():
-        sys.exit("merge_gds: the block draws on TopMetal2")
+        fail("the block draws on TopMetal2")
 
 # Each top-level pin shape must lie on its drawn metal and carry a label
 for name, number in METALS.items():
@@ -79,7 +86,7 @@ for name, number in METALS.items():
     drawn = layout.layer(number, DRAWING)
     top.shapes(drawn).insert(pya.Region(top.shapes(pins)))
     if layout.find_layer(number, LABEL) is None and not pya.Region(top.shapes(pins)).is_empty():
-        sys.exit(f"merge_gds: pins on {name} have no labels on datatype {LABEL}")
+        fail(f"pins on {name} have no labels on datatype {LABEL}")
 
 write_options = pya.SaveLayoutOptions()
 write_options.format = "GDS2"
