@@ -116,6 +116,7 @@ class Shot:
         self.seed = number
         self.channels = None
         self.infrared_samples = None
+        self.transmit_samples = None
         self.__dict__.update(settings)
         if "transmit_at" not in settings:
             self.transmit_at = 10.3 + (self.seed % 7) * 0.45
@@ -149,7 +150,9 @@ class Shot:
             infrared.append(min(4095, max(0, int(round(value)))))
 
         transmit = []
-        for address in range(4, 256):
+        if self.transmit_samples is not None:
+            transmit = list(self.transmit_samples)
+        for address in range(4 + len(transmit), 256):
             value = 12.0 + rng.gauss(0.0, 2.0)
             if self.transmit_at is not None and address >= self.transmit_at - 1.0:
                 rise = min(1.0, (address - self.transmit_at + 1.0) / 2.0)
@@ -1190,6 +1193,25 @@ def case_shapes():
               time)
     number += 1
     time += SHOT_NS
+
+    # A weak transmit pulse whose sample before the crossing is 2,032, just
+    # under the threshold, so the interpolation divides by 18, then a dropout
+    # in the same bin that takes its surface from the stored range
+    weak_pulse = [12, 14, 11, 13, 12, 13, 900, 2032, 2050, 2110, 1900, 1400, 900, 500, 250,
+                  120, 60, 30, 20]
+    case.send(Shot(number, seed=number % VARIANTS, angle=0x1400, flags=1,
+                   transmit_samples=weak_pulse), time)
+    number += 1
+    time += SHOT_NS
+    case.send(Shot(number, seed=number % VARIANTS, angle=0x1400, dropout=True), time)
+    number += 1
+    time += SHOT_NS
+
+    def weak_transmit(records):
+        assert records[711]["surface"]["tx_time"] == 16 * 11 + 14
+        assert records[712]["from_model"] and records[712]["surface"]["candidate"] == 0
+
+    case.checks.append(weak_transmit)
     return case
 
 
