@@ -687,6 +687,19 @@ def kernel_frames(case, time_ns, taps, ref_tap, shot):
 KERNEL_DELAY_11 = {10: 0xF000, 11: 0x6000, 12: 0xF000}
 IDENTITY        = {0: deconv_model.UNITY}
 
+# Noisy shots, found by search, whose shallow-channel fit ends differently if a
+# single quotient digit of the mean time or a low bit of a solve product is off
+SOLVE_EDGES = [
+    dict(surface=59.57, column=354.7, decay=46.49, bottom=62.96, echo=313.21, noise=18.93,
+         deep_gain=3.0, seed=575),
+    dict(surface=14.5, column=1162.36, decay=223.7, bottom=457.11, echo=8.3, noise=6.84,
+         deep_gain=2.45, seed=279),
+    dict(surface=6.1, column=1347.51, decay=157.35, bottom=305.62, echo=53.36, noise=28.06,
+         deep_gain=3.7, seed=162),
+    dict(surface=6.62, column=1067.4, decay=142.13, bottom=390.18, echo=8.54, noise=20.84,
+         deep_gain=2.79, seed=336),
+]
+
 # The longest first window that starts clear of the surface pulse
 LONG_WINDOW     = 6 | 511 << 16 | 4 << 28
 
@@ -1212,6 +1225,13 @@ def case_shapes():
         assert records[712]["from_model"] and records[712]["surface"]["candidate"] == 0
 
     case.checks.append(weak_transmit)
+
+    # Noisy columns whose bottom or settling turns on the low bits of the
+    # mean time and of the solve products
+    for physics in SOLVE_EDGES:
+        case.send(Shot(number, **physics), time)
+        number += 1
+        time += SHOT_NS
     return case
 
 
