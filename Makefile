@@ -29,8 +29,8 @@ FINAL_DB       := $(LAYOUT_DIR)/final.odb
 FINAL_GDS      := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 
-# Checks that CI runs on the sources; mutants join once the testbench passes
-SOURCE_CHECKS  := lock,design,bench
+# Checks that CI runs on the sources
+SOURCE_CHECKS  := lock,design,bench,mutants
 
 .PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench ci signoff handoff clean layout_stages
 all: ci
@@ -86,10 +86,10 @@ eq: $(PLACED_NETLIST)
 
 # Constraints and taps of the placed layout in every mode and corner
 early: $(PLACED_DB)
-	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	signoff run -j $(THREADS) $(SIGNOFF) --early $(PLACED_DEF)
 
 bench:
-	signoff run $(SIGNOFF) --only $(SOURCE_CHECKS)
+	signoff run -j $(THREADS) $(SIGNOFF) --only $(SOURCE_CHECKS)
 
 ci: bench place floorplan_check gray_bus lane_latency eq early
 
@@ -103,7 +103,7 @@ signoff: $(NETLIST)
 	$(call layout_netlist,$(FINAL_DB),$(FINAL_NETLIST))
 	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR) --netlist $(FINAL_NETLIST)
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF) || status=1; \
 	CHECK_DB=$(FINAL_DB) $(PNR) checks/gray_bus.tcl || status=1; \
 	CHECK_DB=$(FINAL_DB) $(PNR) checks/clock_tree.tcl || status=1; \
 	python3 checks/top_metal2.py $(FINAL_GDS) || status=1; \
