@@ -843,16 +843,17 @@ def case_lanefault():
     # other lanes come inside the window, after the core has seen the reset
     # end, so the FIFO must empty itself or the stale marker starts a shot
     # spliced across the reset.
-    shot = Shot(number, seed=number % VARIANTS, angle=ANGLE)
-    words = shot.lane_words()
-    case.lane_at(2, time)
-    case.lane_send(2, words[2], end=3)
-    case.lane_reset(2, LANE_RESET_MIN, words[2][2], delay=2)
-    case.lane_send(2, words[2], begin=3)
-    case.send(shot, time + 90, lanes_sent=(0, 1, 3))
-    number += 1
-    time += DROPPED_NS
-    clean()
+    for lane in range(4):
+        shot = Shot(number, seed=number % VARIANTS, angle=ANGLE)
+        words = shot.lane_words()
+        case.lane_at(lane, time)
+        case.lane_send(lane, words[lane], end=3)
+        case.lane_reset(lane, LANE_RESET_MIN, words[lane][2], delay=2)
+        case.lane_send(lane, words[lane], begin=3)
+        case.send(shot, time + 90, lanes_sent=[other for other in range(4) if other != lane])
+        number += 1
+        time += DROPPED_NS
+        clean()
 
     # A short gap delays the pops, a long one overflows the other lanes
     case.send(Shot(number, seed=number % VARIANTS, angle=ANGLE), time, gaps={1: {200: 6}})
