@@ -1125,7 +1125,7 @@ def case_backpressure():
 
 
 def case_shapes():
-    """The fitter's worked cases, a known kernel delay and surface predictions."""
+    """The fitter's worked cases and solve edges, a known kernel delay and surface predictions."""
     case = Case("shapes", limit_us=900)
     time = 1000
     number = 700
