@@ -66,7 +66,7 @@ The top level has the parameters given in the following table.
 Parameter         Default  Meaning
 ================  =======  ===================================================
 ``STATION``       0x01     station number that the ring frames address
-``MAC_COLUMNS``   12       columns of the deconvolution array, 8 to 16
+``MAC_COLUMNS``   8        columns of the deconvolution array, 8 to 16
 ================  =======  ===================================================
 
 ``MAC_COLUMNS`` changes only the cycle count of the deconvolution, which stays
