@@ -39,14 +39,21 @@ Range of ``line_valid``         Registers that differ         Unpaired
 ``[0:LINE_LENGTH-1]``           30                            2
 ``[LINE_LENGTH-1:1]``           4                             2
 ``[LINE_LENGTH-1:0]``           0 (check passes)              0
+``[LINE_LENGTH-1]``             32                            0
+``[LINE_LENGTH-2:0]``           0 (check passes)              0
 ==============================  ============================  ============
+
+The last two rows were run on the later RTL, in which the delay line starts at
+index 0. The C-style size ``[LINE_LENGTH-1]`` is an ascending range and still
+fails. Only this array of one-bit elements is affected. The arrays of wider
+words elsewhere in the RTL, ascending ones included, pair correctly.
 
 Fix
 ---
 
 No file of the repository was changed. The fitter's delay-line arrays
-(``line_valid``, ``line_log``) need a descending range that ends at 0, with
-their indices shifted by one so that no element is left unused. Until then the
+(``line_valid``, ``line_log``) need the descending range
+``[LINE_LENGTH-2:0]``, with their indices as they now stand. Until then the
 check fails, and ``signoff/pending`` lists it.
 
 Not checked

@@ -7,3 +7,4 @@ rtl1,2026-12-25,placement,,,,,,,48971,sign-off rtl check on the placed netlist: 
 gatesim1,2026-12-25,placement,,,,,,,,sign-off gatesim on the placed scratch build: 17 of 24 items; corereset hangs on the placed netlist alone in the two-state simulation and passes in the four-state one
 synth3,2026-12-25,synthesis,-1.55,,,,,1295406,49158,CI build after the control and bench fixes; ideal-clock slack of core_clk (depth CORDIC); the layout estimate meets core_clk by 0.08 ns
 place3,2026-12-25,placement,0.223,0,,,,,54204,CI run with mutants in 382 s; core_clk +0.454 ns outside the Gray bits; Gray buses 0.791 ns slowest bit and 0.073 ns spread
+rtl2,2026-12-25,placement,,,,,,,49158,sign-off rtl check: the delay line declared [LINE_LENGTH-1] still pairs 32 registers wrongly; [LINE_LENGTH-2:0] passes in a scratch copy
