@@ -27,8 +27,8 @@ module fit_datapath (
 
   logic        log_valid;
   logic [11:0] log_value;
-  logic [11:0] line_log   [LINE_LENGTH-1];
-  logic        line_valid [LINE_LENGTH-1];
+  logic [11:0] line_log   [LINE_LENGTH-2:0];
+  logic        line_valid [LINE_LENGTH-2:0];
   logic [11:0] tap_log;
   logic        tap_valid;
 
