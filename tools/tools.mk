@@ -28,6 +28,19 @@ layout_netlist  = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(PNR) tools/layout_netlist
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate        = poppy sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3)
 
+# Four-state run of RTL or netlist with the kit's cell and SRAM models
+KIT_VERILOG     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS      = -v $(KIT_VERILOG)/sg13g2_stdcell.v -v $(KIT_VERILOG)/sg13g2_udp.v \
+                  $(foreach sram,512x16 256x32 512x32,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(sram)_c2_bm_bist.v) \
+                  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(call four_state,TOP,FILES,PLUSARGS)
+four_state      = poppy sim --threads 1 -DFUNCTIONAL --timescale 1ns/1ps --top $(1) $(KIT_MODELS) $(2) $(3)
+
+# Scan shift bench; checks/scan_shift.py fills in {files} and {top}
+SCAN_SIM        = poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top}
+
 # ============================================================================
 # Equivalence
 # ============================================================================
