@@ -26,7 +26,8 @@ PLACED_DB      := $(LAYOUT_DIR)/placed.odb
 PLACED_DEF     := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 FINAL_DB       := $(LAYOUT_DIR)/final.odb
-FINAL_GDS      := $(LAYOUT_DIR)/final.gds
+FINAL_DEF      := $(LAYOUT_DIR)/final/wfp.def
+FINAL_GDS      := $(LAYOUT_DIR)/final/wfp.gds
 FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 
 # Checks that CI runs on the sources
@@ -99,17 +100,63 @@ ci: bench place floorplan_check gray_bus lane_latency eq early
 
 # Every check runs, so that one failure does not hide the others
 signoff: $(NETLIST)
-	$(MAKE) -f flow/flow.mk final NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
+	$(MAKE) -f flow/flow.mk final gds NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
+	python3 flow/power_sources.py $(FINAL_DEF) signoff/wfp_power.toml
 	$(call layout_netlist,$(FINAL_DB),$(FINAL_NETLIST))
-	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR) --netlist $(FINAL_NETLIST)
 	status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF) || status=1; \
-	CHECK_DB=$(FINAL_DB) $(PNR) checks/gray_bus.tcl || status=1; \
-	CHECK_DB=$(FINAL_DB) $(PNR) checks/clock_tree.tcl || status=1; \
-	python3 checks/top_metal2.py $(FINAL_GDS) || status=1; \
-	$(call simulate,$(LATENCY_DIR)/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/simulation.log 2>&1 \
-	  && python3 tests/lane_latency.py judge $(LATENCY_DIR)/simulation.log || status=1; \
+	$(MAKE) -k own_checks || status=1; \
 	exit $$status
+
+# ============================================================================
+# The project's own checks of the final layout
+# ============================================================================
+
+CHECK_DIR      := build/checks
+PYTHON_EXE     ?= /opt/eda/bin/python3
+CHAIN_LIST     := $(LAYOUT_DIR)/scan_chains.txt
+RTL_BENCH      := tb/wfp_lane_driver.sv tb/wfp_ring_agent.sv tb/wfp_record_monitor.sv tb/wfp_tb.sv
+
+.PHONY: own_checks clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final
+own_checks: clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final
+
+# Insertion, skew and port-register window of every clock, both modes and corners
+clock_tree:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(FINAL_DB) $(PNR) checks/clock_tree.tcl > $(CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL) clock_tree" $(CHECK_DIR)/clock_tree.log \
+	  || { echo "FAIL clock_tree: no verdict in $(CHECK_DIR)/clock_tree.log"; exit 1; }; exit $$status
+
+# Gray pointer buses on extracted wires
+gray_bus_final:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(FINAL_DB) $(PNR) checks/gray_bus.tcl > $(CHECK_DIR)/gray_bus.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL) gray_bus" $(CHECK_DIR)/gray_bus.log \
+	  || { echo "FAIL gray_bus: no verdict in $(CHECK_DIR)/gray_bus.log"; exit 1; }; exit $$status
+
+# Nothing drawn on TopMetal2, and the kit's TM2.bR spacing
+top_metal2:
+	$(PYTHON_EXE) checks/top_metal2.py $(FINAL_GDS)
+
+# Every chain shifts through on the final netlist
+scan_shift:
+	@mkdir -p $(CHECK_DIR)
+	SIM_CMD='$(SCAN_SIM)' python3 checks/scan_shift.py --netlist $(FINAL_NETLIST) \
+	  --chains $(CHAIN_LIST) --work $(CHECK_DIR)/scan_shift
+
+# No control output unknown after reset, in four states
+xcheck:
+	@mkdir -p $(CHECK_DIR)
+	$(call four_state,xcheck_tb,$(RTL_FILES) $(RTL_BENCH) tests/xcheck_tb.sv,+test=xcheck +period_ns=8.695) \
+	  > $(CHECK_DIR)/xcheck.log 2>&1 || { tail -5 $(CHECK_DIR)/xcheck.log; exit 1; }
+	@tail -1 $(CHECK_DIR)/xcheck.log
+
+# Cycles from the last lane's marker to its raw write, on the final netlist
+lane_latency_final:
+	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR)/final --netlist $(FINAL_NETLIST)
+	$(call simulate,$(LATENCY_DIR)/final/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/final/simulation.log 2>&1 \
+	  || (tail -20 $(LATENCY_DIR)/final/simulation.log; exit 1)
+	python3 tests/lane_latency.py judge $(LATENCY_DIR)/final/simulation.log
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC for the chip
 handoff: $(NETLIST)

@@ -80,3 +80,9 @@ placement_image: $(RESULTS_DIR)/placed.odb flow/placement_image.tcl
 	@mkdir -p $(dir $(IMAGE_FILE)) $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(IMAGE_FILE) openroad -no_init -exit \
 	  flow/placement_image.tcl > $(LOG_DIR)/placement_image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+
+include flow/back.mk

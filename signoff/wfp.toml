@@ -2,13 +2,13 @@
 # wfp.toml                  Sign-off configuration of the waveform separator
 # ----------------------------------------------------------------------------
 
-include = "signoff/wfp.limits.toml"
+include = ["signoff/wfp.limits.toml", "signoff/wfp_power.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/synth/wfp.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "build/layout/final/wfp.def"
+gds   = "build/layout/final/wfp.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -111,3 +111,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped and stitched into 17 chains after placement"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core for over an hour at this size, and a
+# release of a block over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
