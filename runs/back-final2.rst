@@ -57,9 +57,20 @@ slow corner and +0.102 ns hold at the fast one, 58,471 cells). Its tightest
 routing area is still at the west edge of the lane fence, at 114% of what
 detailed routing can fill.
 
+The GDS merged from this DEF then passed the decks, run apart from the other
+checks::
+
+    PASS  drc          3 of 3 items passed, 4775 s
+            note: density was not checked
+    PASS  lvs          12 of 12 items passed, 420 s
+
+The DRC run included the kit's extra rules and took 80 minutes, most of it in
+one part of those rules. The SRAMs were black boxes in both.
+
 Not checked
 -----------
 
-DRC, LVS, power and IR drop were not run on this layout here. The figures of
+Power, IR drop and the density rules were not run on this layout here. The
+newest placement (``back-final3``) was not given to sign-off. The figures of
 the router's own reports rest on one extraction at nominal capacitance, where
 sign-off scales it by 1.12 and 0.88.

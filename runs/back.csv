@@ -6,5 +6,5 @@ back-cts4,2026-12-25,cts,0.132,0,0.100,,,944056,56631,slices balanced at the tap
 back-route1,2026-12-25,route,0.161,0,0.100,381,0,945613,56848,suggested layer adjustments overflow at the lane fence's west edge; 301 tracks already on the placed design
 back-route2,2026-12-25,route,0.150,0,-0.034,0,0,953658,57970,hold missed on extracted wires (ring station); repaired after routing; hold figure is before that repair
 back-final1,2026-12-25,finish,0.842,0,0.103,0,0,953658,57970,sign-off: 31 trunk nets partly annotated (named like their buffers); 13 ports without buffer
-back-final2,2026-12-25,finish,0.315,0,0.103,0,0,954975,58144,sign-off layout and timing checks pass (10 of 10); figures are sign-off's
+back-final2,2026-12-25,finish,0.315,0,0.103,0,0,954975,58144,sign-off layout and timing checks pass (10 of 10) and DRC with extra rules and LVS pass; figures are sign-off's
 back-final3,2026-12-25,finish,0.145,0,0.102,0,0,965798,58471,newest netlist and placement through every stage; router's figures
