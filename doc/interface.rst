@@ -48,14 +48,27 @@ Port                Dir  Width  Clock       Edge   Budget
 ``test_clk``        in   1      own         west   25 MHz, shift mode only
 ``test_mode``       in   1      static      west   0 in functional mode
 ``scan_en``         in   1      static      west   0 in functional mode
-``scan_in``         in   17     test_clk    west   10 ns in shift mode
-``scan_out``        out  17     test_clk    east   10 ns in shift mode
+``scan_in``         in   17     see below   west   as its chain's domain, 10 ns in shift
+``scan_out``        out  17     see below   east   as its chain's domain, 10 ns in shift
 ==================  ===  =====  ==========  =====  ==========================================
 
 N is the lane number, 0 to 3. The lanes are placed on the south edge from west to
 east in lane order, each group holding its data, valid, clock and reset pins.
 Every input is driven by an ``sg13g2_buf_4`` and every output sees 20 fF. In
 shift mode every timed port is held to 10 ns against ``test_clk``.
+
+In functional mode a scan chain end still follows its first or last flip-flop,
+so each ``scan_in`` and ``scan_out`` bit is timed on the clock of its chain's
+domain with that domain's budget. The chains and their functional budgets are
+given in the following table.
+
+===========  ====================  ================
+Chains       Clock in func mode    Budget (ns)
+===========  ====================  ================
+0 to 11      ``core_clk``          4.3
+12 to 15     ``lane_clk0`` to 3    4.0
+16           ``ring_clk``          18
+===========  ====================  ================
 
 Parameters
 ----------
@@ -423,8 +436,8 @@ effect for every lane N and touches only lane N.
      - cleared
      - kept
      - emptied in every core cycle of the reset
-   * - Gray pointer and lane-in-reset synchronizers
-     - ``wfp``
+   * - Gray pointer synchronizers, lane-in-reset synchronizers
+     - ``lane_fifo``, ``wfp``
      - cleared
      - kept
      - kept
