@@ -1,0 +1,313 @@
+# ----------------------------------------------------------------------------
+# handoff.tcl               Abstract, timing views, netlist and SPEF for the chip
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] back_settings.tcl]
+
+set_thread_count $thread_count
+
+set handoff_dir $::env(HANDOFF_DIR)
+set final_db    $::env(HANDOFF_DB)
+set final_def   $::env(HANDOFF_DEF)
+set step        $::env(HANDOFF_STEP)
+file mkdir $handoff_dir
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# The kit's extraction rules hold a single nominal model, so the slow and
+# fast views scale its capacitance by 12%, the spread that sign-off applies
+set view_corners {
+  slow_1p08V_125C  {slow_1p08V_125C  1.12}
+  typ_1p20V_25C    {typ_1p20V_25C    1.00}
+  fast_1p32V_m40C  {fast_1p32V_m55C  0.88}
+}
+
+# ============================================================================
+# Loading
+# ============================================================================
+
+# Port buffering leaves the net ahead of each record port buffer with the
+# port's name. In Verilog that name would be the port itself, so the netlist
+# writer renames it while SPEF and SDC keep it. Every session renames these
+# nets alike before it writes a view, so that the views agree.
+proc rename_port_shadows {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net eq "NULL" || $net eq [$port getNet]} {
+      continue
+    }
+    set name "[string map {\[ _ \] {}} [$port getName]]_internal"
+    if {[$block findNet $name] ne "NULL"} {
+      error "net $name exists already"
+    }
+    $net rename $name
+    incr renamed
+  }
+  puts "renamed $renamed nets named after ports they do not reach"
+}
+
+proc load_final {{libraries {}}} {
+  foreach lib $libraries {
+    read_liberty $lib
+  }
+  read_db $::final_db
+  rename_port_shadows
+}
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+proc read_file {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Signal and supply ports in the PINS section of the DEF
+proc def_ports {path} {
+  set handle [open $path]
+  set ports {}
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^PINS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*- (\S+) } $line -> name]} {
+      lappend ports [string map {\\ ""} $name]
+    }
+  }
+  close $handle
+  return [lsort $ports]
+}
+
+proc compare_names {what found wanted} {
+  set missing [lmap name $wanted {expr {$name in $found ? [continue] : $name}}]
+  set extra   [lmap name $found {expr {$name in $wanted ? [continue] : $name}}]
+  if {[llength $missing] || [llength $extra]} {
+    fail "$what: [llength $missing] missing ([lrange $missing 0 4]), [llength $extra] extra ([lrange $extra 0 4])"
+  }
+  puts "PASS $what: [llength $found] names"
+}
+
+# Text of the group that opens after the given index, braces matched
+proc group_body {text start} {
+  set open [string first "\{" $text $start]
+  set depth 0
+  for {set index $open} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {incr depth}
+      "\}" {
+        incr depth -1
+        if {$depth == 0} {
+          return [string range $text $open $index]
+        }
+      }
+    }
+  }
+  error "unbalanced group at $start"
+}
+
+# Pin names of the one cell in a written Liberty file, bus bits included
+proc liberty_pins {text} {
+  set pins {}
+  foreach {match name} [regexp -all -inline {[^_]pin\("([^"]+)"\)} $text] {
+    lappend pins $name
+  }
+  return [lsort $pins]
+}
+
+# First entry of a table in the late timing group of a pin that relates it
+# to a clock. The model writes early times in a second group with an sdf_cond.
+proc liberty_value {text pin clock type table} {
+  set at [string first "pin(\"$pin\")" $text]
+  if {$at < 0} {
+    fail "no pin $pin in the Liberty"
+  }
+  set body [group_body $text $at]
+  set start 0
+  while {[set at [string first "timing()" $body $start]] >= 0} {
+    set group [group_body $body $at]
+    set start [expr {$at + [string length $group]}]
+    if {[string first sdf_cond $group] >= 0 ||
+        ![regexp "related_pin : \"$clock\";" $group] ||
+        ![regexp "timing_type : $type;" $group]} {
+      continue
+    }
+    if {[regexp "$table\\(\[^)\]*\\) \\\{\\s*values\\(\"(\[-0-9.eE+\]+)" $group -> value]} {
+      return $value
+    }
+  }
+  fail "no $type $table from $clock at $pin"
+}
+
+# ============================================================================
+# Abstract and netlist
+# ============================================================================
+
+if {$step eq "abstract"} {
+  load_final
+
+  # Every layer that the block uses, Metal1 to TopMetal1, is blocked over the
+  # whole die with the pins cut out, because the chip routes nothing across
+  # the block below TopMetal2
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
+
+  # Fill carries no signal, so the netlist leaves it out. The kit needs no
+  # tap cells, and antenna diodes stay in.
+  write_verilog -remove_cells $fill_cells $handoff_dir/$design_name.v
+
+  set lef [read_file $handoff_dir/$design_name.lef]
+  set lef_pins {}
+  foreach {match name} [regexp -all -inline {\n\s*PIN\s+(\S+)} $lef] {
+    lappend lef_pins [string map {\\ ""} $name]
+  }
+  compare_names "LEF pins against DEF ports" [lsort $lef_pins] [def_ports $final_def]
+
+  set layers [lsort -unique [lmap {match layer} [regexp -all -inline {LAYER\s+(\S+)\s*;} \
+                [string range $lef [string first OBS $lef] end]] {set layer}]]
+  if {"TopMetal2" in $layers || "TopMetal1" ni $layers || "Metal1" ni $layers} {
+    fail "LEF obstructions on $layers"
+  }
+  puts "PASS LEF obstructions on $layers"
+
+  set netlist [read_file $handoff_dir/$design_name.v]
+  set fills [regexp -all {\msg13g2_fill_} $netlist]
+  if {$fills} {
+    fail "$fills fill cells in the netlist"
+  }
+  puts "PASS netlist without fill"
+}
+
+# ============================================================================
+# Timing view and parasitics of one corner
+# ============================================================================
+
+if {$step eq "corner"} {
+  set corner $::env(HANDOFF_CORNER)
+  lassign [dict get $view_corners $corner] sram_corner scale
+  set libs [list $cell_dir/lib/sg13g2_stdcell_$corner.lib]
+  foreach master $sram_masters {
+    lappend libs $sram_dir/lib/${master}_$sram_corner.lib
+  }
+  load_final $libs
+
+  extract_parasitics -ext_model_file $extraction_rules
+
+  # The SPEF unit carries the corner's capacitance scale, which every reader
+  # applies to the nominal values
+  set raw $handoff_dir/$design_name.$corner.nominal.spef
+  set spef $handoff_dir/${design_name}_$corner.spef
+  write_spef $raw
+  set input [open $raw]
+  set output [open $spef w]
+  set header 1
+  while {[gets $input line] >= 0} {
+    if {$header && [string match "\*C_UNIT *" $line]} {
+      set line "*C_UNIT $scale PF"
+      set header 0
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $raw
+
+  read_spef $spef
+
+  # The environment of the make rule reads the functional constraints as
+  # sign-off does and without port drivers
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+
+  write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
+    $handoff_dir/${design_name}_$corner.lib
+
+  # Checks of the two views. Unread SRAM data outputs have neither wire nor
+  # port, and no entry in the SPEF.
+  set block [ord::get_db_block]
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} &&
+        ([$net getWire] ne "NULL" || [llength [$net getBTerms]] > 0)} {
+      incr nets
+    }
+  }
+  set spef_nets [regexp -all -line {^\*D_NET } [read_file $spef]]
+  if {$spef_nets != $nets} {
+    fail "SPEF holds $spef_nets nets of $nets"
+  }
+  puts "PASS SPEF nets: $spef_nets"
+
+  set signal_ports [lmap port [def_ports $final_def] {
+    expr {$port in [list $power_net $ground_net] ? [continue] : $port}
+  }]
+  set liberty [read_file $handoff_dir/${design_name}_$corner.lib]
+  compare_names "Liberty pins against DEF ports" [liberty_pins $liberty] $signal_ports
+}
+
+# ============================================================================
+# Constraints as the chip reads them
+# ============================================================================
+
+# All three corners are loaded, so that each port budget refers to the
+# register whose clock arrival lies nearest the mean at every corner
+if {$step eq "constraints"} {
+  define_corners {*}[dict keys $view_corners]
+  dict for {corner setting} $view_corners {
+    set sram_corner [lindex $setting 0]
+    read_liberty -corner $corner $cell_dir/lib/sg13g2_stdcell_$corner.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner.lib
+    }
+  }
+  load_final
+  dict for {corner setting} $view_corners {
+    read_spef -corner $corner $handoff_dir/${design_name}_$corner.spef
+  }
+
+  set mode $::env(HANDOFF_MODE)
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  write_sdc -digits 4 $handoff_dir/${design_name}_$mode.sdc
+}
+
+# ============================================================================
+# Arcs across corners
+# ============================================================================
+
+# A clock-to-output and a setup time must each shrink from slow to fast. The
+# setup is negative, because the lane clock reaches its first register later
+# than the data, so its magnitude is compared.
+if {$step eq "arcs"} {
+  set report [open $handoff_dir/arcs.rpt w]
+  puts $report [format "%-16s %14s %14s" corner "rec_valid ns" "lane setup ns"]
+  set previous {}
+  foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+    set liberty [read_file $handoff_dir/${design_name}_$corner.lib]
+    set output [liberty_value $liberty rec_valid core_clk rising_edge cell_rise]
+    set setup  [liberty_value $liberty {lane_data0[0]} lane_clk0 setup_rising rise_constraint]
+    puts $report [format "%-16s %14.4f %14.4f" $corner $output $setup]
+    if {[llength $previous] && ($output >= [lindex $previous 0] || abs($setup) >= abs([lindex $previous 1]))} {
+      close $report
+      fail "$corner arcs not below those of the corner before"
+    }
+    set previous [list $output $setup]
+  }
+  close $report
+  puts [read_file $handoff_dir/arcs.rpt]
+  puts "PASS arcs fall from slow to fast"
+}
