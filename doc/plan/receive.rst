@@ -245,15 +245,16 @@ Each FIFO has three resets, and the deskew and the shot writer have the core
 reset alone. The flip-flops that each reset clears are given in the following
 table.
 
-=====================  ============  ===============================================
-Reset                  Clock         Clears
-=====================  ============  ===============================================
-``rst_lane_n``         lane clock    input valid flag (the input data has no reset)
-``rst_lane_wptr_n``    lane clock    Gray write pointer
-``rst_core_n``         core clock    read count and position, fill, ``head_valid``,
-                                     overflow, Gray synchronizers, deskew, writer
-                                     (the head register has no reset)
-=====================  ============  ===============================================
+=====================  ============  =====================  ===============================================
+Reset                  Clock         Ports                  Clears
+=====================  ============  =====================  ===============================================
+``rst_lane_n``         lane clock    ``lane_rst_nN`` or     input valid flag (the input data has no reset)
+                                     ``core_rst_n``
+``rst_lane_wptr_n``    lane clock    ``core_rst_n``         Gray write pointer
+``rst_core_n``         core clock    ``core_rst_n``         read count and position, fill, ``head_valid``,
+                                                            overflow, Gray synchronizers, deskew, writer
+                                                            (the head register has no reset)
+=====================  ============  =====================  ===============================================
 
 Lane reset on its own
 ~~~~~~~~~~~~~~~~~~~~~
