@@ -7,7 +7,7 @@ output set. It reads the raw memories of set ``in_set`` and writes ``u_dcv_0`` o
 ``u_dcv_1`` (set ``out_set``), channel 0 (green shallow) first and channel 1
 (green deep) second. The filter runs on an output-stationary array of N MAC
 columns, where N is the parameter ``MAC_COLUMNS``. Every value of N from 8 to 16
-is supported, and 12 is planned.
+is supported, and the top level sets 8 (the specification, section Size).
 
 Ports
 -----
@@ -39,9 +39,12 @@ Port          Dir    Width   Function
 ``dcv_bm``    out    32      bit mask, bits 15 to 0 for channel 0, 31 to 16 for channel 1
 ============  =====  ======  ===============================================================
 
-The kernel and the reference tap are held in the register bank and change only
-at the edge where ``start`` is high, so the unit reads them directly during the
-whole shot and keeps no copy.
+The kernel and the reference tap are held in the register bank, so the unit
+reads them directly during the whole shot and keeps no copy. The kernel changes
+only at the edge that ends the ``start`` cycle. The unit loads its first read
+address from ``ref_tap`` at that same edge, so the register bank already shows
+the committing reference tap during the ``start`` cycle and holds it for the
+shot.
 
 Kernel and output
 -----------------
@@ -92,7 +95,7 @@ toward column 0, and a new sample enters at column N - 1. At step N, every
 column's sample is the one that the same column needs at step 0 of the next
 block, and the whole chain is copied into a register of N samples. At the end of
 step 23 the chain is loaded from that copy instead of shifting. The sample
-window is thus held in 2N registers (24 at N = 12) rather than N + 23, and every
+window is thus held in 2N registers (16 at N = 8) rather than N + 23, and every
 sample that is not copied is read again from the raw memory.
 
 Before the first block of each channel, a preamble of N shifts fills the chain
@@ -128,12 +131,12 @@ block b, step 23     1 per block   load from the copy               none
 ===================  ============  ===============================  ====================
 
 A read whose index lies outside 0 to 511 is not issued, and a zero is shifted in
-instead. A channel therefore makes N + 23B read slots (1,001 at N = 12), fewer
+instead. A channel therefore makes N + 23B read slots (1,480 at N = 8), fewer
 at the ends of the waveform.
 
 The writes of block b start four cycles after its last step and take one cycle
 per address, in ascending order. Outputs beyond address 511 in the last block
-(columns 8 to 11 at N = 12) are not written. Each channel writes every address
+(columns 8 to 11 at N = 12, none at N = 8) are not written. Each channel writes every address
 exactly once.
 
 Cycle count
@@ -153,7 +156,8 @@ N       B       Blocks, 48B cycles   Overhead      ``done`` in cycle
 16      32      1,536                54            1,590
 ======  ======  ===================  ============  ====================
 
-Even at N = 8 the shot finishes 158 cycles within the fitter's 3,260.
+Even at N = 8 the shot finishes within the fitter's longest shot, given in the
+section Echo fitter.
 
 Clock gating
 ------------
