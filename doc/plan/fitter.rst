@@ -265,9 +265,10 @@ t + 5 + g      logarithm taken from the delay line, products t l and t t formed
 t + 6 + g      sums updated
 =============  =================================================================
 
-The delay line holds 16 logarithms and their valid bits, so ``cfg_guard`` can take
-any value from 0 to 15. Sweep 1 takes the logarithm from the head of the line,
-because its window needs no guard. The line is not cleared between passes. A
+The delay line holds 15 logarithms and their valid bits behind the logarithm
+register, entry i delayed by i + 1 cycles, so ``cfg_guard`` can take any value
+from 0 to 15 and a guard of 0 takes the logarithm register itself. Sweep 1
+takes the logarithm register, because its window needs no guard. The line is not cleared between passes. A
 later sweep starts at least 28 cycles after the last read of the sweep before it,
 so its tap never reaches an older sample, and a new shot starts with sweep 1.
 
@@ -294,9 +295,8 @@ Skip, whole shot           1                                      1
 A sweep that is followed by another takes its reads plus 28 cycles, so the longest
 sweep is 512 + 6 + 22 = 540 cycles. The last sweep takes its reads plus 6. The
 longest shot has w0 = 0, ``cfg_fit_length`` = 511 and six sweeps, and takes
-2 + 539 + 4 x 540 + 518 + 2 = 3,221 cycles. This is within the block's limits of
-540 cycles a sweep and 3,260 cycles a shot. A shot without a sample in the first
-window takes 2 + 6 + 2 = 10 cycles.
+2 + 539 + 4 x 540 + 518 + 2 = 3,221 cycles. A shot without a sample in the
+first window takes 2 + 6 + 2 = 10 cycles.
 
 Reset values
 ------------
