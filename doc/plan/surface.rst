@@ -157,7 +157,7 @@ Reset and clearing
 every release of the core reset, the finder writes the empty code to all 512
 words, one word per cycle, with ``clearing`` high from the reset until the last
 write. The clearing takes 513 cycles from the first clock edge after the release,
-well inside the receive of the first shot (about 590 cycles). A core reset also
+well inside the receive of the first shot (the specification, section Design). A core reset also
 ends a shot in progress without ``done``, returns the line slot to 0 and sets
 ``surface``, ``from_model`` and ``none`` to 0. The first shot may start in the
 first cycle in which ``clearing`` is low.
@@ -179,4 +179,4 @@ dropout, no filled candidate              527
 ========================================  =============
 
 The longest shot, a line start with a dropout and no filled candidate, takes 655
-cycles, against the 2,064 or more of the deconvolution.
+cycles, far fewer than the deconvolution's (section Deconvolution).
