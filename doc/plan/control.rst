@@ -148,9 +148,9 @@ Throughput
 
 The fit stage sets the throughput. ``fit_done`` fills the fit slot in its own
 edge, the slot empties in the next edge while the next fit is decided, and
-``fit_start`` is high 2 cycles after ``fit_done``. The fitter's longest shot has
-``done`` 3,221 cycles after ``start``, so a shot takes at most 3,223 cycles,
-against the 3,300 of the specification. The filter stage of the next shot starts as soon as the previous
+``fit_start`` is high 2 cycles after ``fit_done``. With the fitter's longest
+shot (section Echo fitter) a shot takes at most 3,223 cycles, against the 3,300
+of the specification. The filter stage of the next shot starts as soon as the previous
 fit starts, because that frees the deconvolved set of the shot before, so it ends
 within the fit. The receive of a shot overlaps the filter and fit of the
 previous ones, and a shot is dropped only when both input sets are taken.
@@ -389,7 +389,8 @@ Ports
 ~~~~~
 
 The register bank's ports are given in the following table. Every output is
-registered.
+registered except ``ref_tap``, which shows the reference tap shadow in a cycle
+in which the kernel is committed.
 
 =====================  =====  ======  ========================================================
 Port                   Dir    Width   Function
@@ -464,7 +465,11 @@ Where a write meets a start in one edge, the outcome is as follows:
 - A lane error in the edge of a write that clears the same bit leaves the bit set.
 
 The committed kernel and reference tap change only in the edge that ends a
-``dcv_start`` cycle, so a shot in the deconvolution never sees a change. Roll and
+``dcv_start`` cycle, so a shot in the deconvolution never sees a change. The
+deconvolution loads its first read address from the reference tap at that edge,
+so ``ref_tap`` passes the shadow through in the commit cycle. Otherwise the
+first shot after a commit would filter channel 0 with the old tap and channel 1
+with the new one. Roll and
 pitch change only in the edge that ends a ``dep_start`` cycle, and the depth unit
 takes them one cycle later.
 
