@@ -23,13 +23,13 @@ height a whole number of rows (3.78 um) and its width a whole number of sites
 (0.48 um). A margin of one row at the south and north edges and of ten sites
 at the west and east edges holds the pins.
 
-The figures of the first synthesis of the complete RTL are given in the
-following table.
+The die was derived from the first synthesis of the complete RTL at 8 MAC
+columns, whose cell count is given in the specification, section Size. The
+figures of the derivation are given in the following table.
 
 ===================================  ========================
 Figure                               Value
 ===================================  ========================
-Cells, flip-flops                    48,837, of them 7,890
 Cell area with scan flip-flops       883,090 um²
 Macros and halos inside the core     603,952 um²
 Core                                 3,030.24 x 759.78 um
@@ -203,8 +203,9 @@ lane_clk0 to 3        +3.42 ns   ``scan_out[12]``
 ring_clk              +18.02 ns  ``scan_out[16]``
 ====================  =========  =====================================================
 
-The clock trees, routing, hold repair and the fast corner come after these
-stages and were not run.
+The clock trees, routing and hold repair at both corners follow these stages,
+and their results are kept in the run records of the clock tree, routing and
+finishing stages.
 
 Checks
 ------
