@@ -16,23 +16,25 @@ single-port SRAM macros.
 
 A shot passes four stages. Every buffer between two stages is doubled, so that
 one shot is written while the previous one is read. The stages and their cycle
-budgets, in core cycles, are given in the following table.
+counts, in core cycles, are given in the following table.
 
 =========  =============================================  ==========================================
 Stage      Units                                          Core cycles per shot
 =========  =============================================  ==========================================
 Receive    ``lane_fifo`` x4, ``lane_deskew``,             about 590 (513 lane words at 100 MHz)
            ``shot_writer``
-Filter     ``deconv`` with ``mac_column`` x N,            24 x ceil(512 / N) x 2 plus overhead
-           ``surface_finder``                             (2,064 plus overhead at N = 12)
-Fit        ``echo_fitter``                                at most 6 x 540 + 20 = 3,260
-Depth      ``depth_unit``, ``shot_sequencer``,            about 120
-           ``record_out``
+Filter     ``deconv`` with ``mac_column`` x N,            48 x ceil(512 / N) plus overhead, given
+           ``surface_finder``                             in the section Deconvolution
+Fit        ``echo_fitter``                                up to six sweeps, given in the section
+                                                          Echo fitter
+Depth      ``depth_unit``, ``shot_sequencer``,            the depth unit's fixed schedule, given
+           ``record_out``                                 in the section Depth unit
 =========  =============================================  ==========================================
 
-The fitter sets the throughput. One shot every 3,300 core cycles (34.8 kHz) is
-sustained with 40 cycles to spare. A shot that arrives while no input buffer is
-free is dropped and counted, and the count is reported in the next record.
+The fitter sets the throughput. The specification's rate of one shot every
+3,300 core cycles (34.8 kHz) is sustained with the margin given in the section
+Control. A shot that arrives while no input buffer is free is dropped and
+counted, and the count is reported in the next record.
 
 The register ring (``ring_station`` on the ring clock, ``reg_bank`` on the core
 clock) loads the deconvolution kernel, the attitude and the thresholds, and reads
@@ -43,8 +45,8 @@ Clocks and modes
 
 The block has seven clock inputs. Every clock except ``test_clk`` passes a
 ``clock_mux`` at its entry, which selects the test clock while ``test_mode`` is
-high. The lane and ring muxes take their test input from the output of the core
-mux, so that in shift mode every register is clocked from one tree. The clocks are
+high. The lane and ring muxes take their test input from the core clock tree
+after its mux, so that in shift mode every register is clocked from one tree. The clocks are
 listed in the following table.
 
 ==============================  ===========  ======================  ==========  ================================
@@ -79,7 +81,10 @@ asynchronously and released through a ``reset_sync`` on its own clock, two clock
 edges after the port rises. In ``test_mode`` the output of every ``reset_sync``
 follows its port directly, so that scan controls every reset.
 
-Logic inside a domain is reset by that domain's port alone. A reset of one domain
+Logic inside a domain is reset by that domain's port alone, with one exception.
+The lane end of each FIFO is also held in reset by the core reset, and its write
+pointer is cleared by the core reset alone, so that a lane reset never moves the
+pointer that the core reads. A reset of one domain
 never changes, asynchronously, a flip-flop that logic of another domain reads
 while that domain runs. Data held across a crossing is therefore not reset. A
 domain learns that another domain is in reset only through a two-flop
@@ -157,7 +162,7 @@ Clock trees
 ===========
 
 The core clock enters at mid-height on the west edge and must reach about
-8,200 flip-flops and all nine macros over the whole length of the strip, through
+8,000 flip-flops and all nine macros over the whole length of the strip, through
 the narrow channel between the macro rows. Its tree is built in two parts. A
 trunk of placed buffers runs from the pin to the middle of the block and splits
 as a balanced binary tree into eight taps, one for every eighth of the length.
@@ -181,8 +186,9 @@ Each lane clock has a small tree inside the lane fence, and the ring clock one a
 the west end. The test inputs of the lane and ring clock muxes are taken from
 points of the core tree after its mux, chosen so that in shift mode every
 register is clocked within 1.2 ns of the mean arrival. Sign-off holds the
-registers on port paths within 3% of the period (1.2 ns at 40 ns) of their mean
-arrival when macros are present. ``scan_en`` gets a buffer tree.
+registers on port paths within 3% of the period or 0.5 ns, whichever is larger,
+of their clock's mean arrival when macros are present (0.5 ns on the core and
+lane clocks, 1.2 ns on the ring and test clocks). ``scan_en`` gets a buffer tree.
 
 Timing budgets
 ==============
@@ -210,27 +216,31 @@ macro's pins, and nothing else is done in that cycle.
 Lane latency and synchronizers
 ------------------------------
 
-The lane latency is derived in the section on lane receive. It is at most 5
-core cycles against the specification's 10, and the synchronizer depth of two
-that it allows gives the MTBF stated there.
+The lane latency is derived in the section Lane receive against the
+specification's limit, and the synchronizer depth of two that it allows gives
+the MTBF stated there.
 
 Size
 ----
 
 The first synthesis of the complete RTL at the slow corner gave the cell counts
-given in the following table, for each allowed number of MAC columns. The
-figures exclude scan, clock-tree and repair cells.
+given in the following table, for each allowed number of MAC columns, on one
+state of the RTL with the parameter overridden. The figures exclude scan,
+clock-tree and repair cells.
 
 ===========  ========  ===========  ======================
 Columns      Cells     Registers    Area with macros (um²)
 ===========  ========  ===========  ======================
-8            50,484    8,164        1,314,102
-12           55,566    8,581        1,377,665
-16           59,961    8,997        1,441,599
+8            48,837    7,890        1,287,674
+12           53,335    8,307        1,347,608
+16           58,233    8,723        1,410,605
 ===========  ========  ===========  ======================
 
-A MAC column costs about 1,190 cells. The fitter (about 19,000 cells) and the
-register bank are larger than the size budget assumed, so every allowed value
-lies above the planned 33,000 instances, and ``MAC_COLUMNS`` is set to 8, which
-comes nearest. Deconvolution then takes 3,102 cycles a shot, inside the fitter's
-worst shot.
+A MAC column costs about 1,170 cells. The fitter (about 20,500 cells at 8
+columns) and the register bank are larger than the size budget assumed, so
+every allowed value lies above the planned 33,000 instances, and
+``MAC_COLUMNS`` is set to 8, which comes nearest. The deconvolution then still
+ends within the fitter's longest shot, as the section Deconvolution shows.
+
+The current RTL at 8 columns synthesizes to 49,158 cells, and its placement
+after repair holds 54,204 instances with the nine macros.
