@@ -16,20 +16,25 @@ give what the chip must provide and what it receives.
 Hand-off views
 ==============
 
-The hand-off views are built by ``make handoff`` from the signed-off database.
-They are given in the following table.
+The hand-off views are written from the final layout database. The GDS is
+merged by the layout's finishing stage, which ``make signoff`` runs, and the
+other views are built by ``make handoff``. The views are given in the following
+table.
 
 =====================  ============================================================
 View                   Content
 =====================  ============================================================
 GDS                    the block's layout with the kit's cells and SRAMs merged
-LEF                    the abstract: outline, pins, obstructions up to TopMetal1
-Liberty                timing views at the slow, typical and fast corners, each
+LEF                    the abstract: outline, pins, and obstructions on every
+                       layer from Metal1 to TopMetal1 over the whole block
+Liberty                timing views at the slow (1.08 V, 125 C), typical
+                       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each
                        written in a session of its own from constraints without
-                       driving cells
-Netlist                the final Verilog netlist with scan
-SPEF                   the extracted parasitics at each corner
-SDC                    the constraints of the two modes, ``func`` and ``shift``
+                       port drivers
+Netlist                the final Verilog netlist with scan, without fill cells
+SPEF                   the extracted parasitics at each of the three corners
+SDC                    the constraints of the two modes, ``func`` and ``shift``,
+                       without port drivers
 =====================  ============================================================
 
 Placement in the chip
@@ -42,8 +47,9 @@ lane 1 green deep, lane 2 infrared, lane 3 transmit monitor), each with its
 lane clock in the middle of the group. The record pins sit at the west end of
 the north edge. The clocks, resets, test inputs, ring inputs and scan inputs
 enter on the west edge, and the ring and scan outputs leave on the east edge.
-Every pin is on Metal3 or Metal4, and the block routes signals on Metal1 to
-TopMetal1 only.
+The pins of the north and south edges are on Metal4 and those of the west and
+east edges on Metal3. The block routes signals on Metal2 to TopMetal1 and
+leaves TopMetal2 empty, so the chip may route across it on TopMetal2 alone.
 
 The lane pins must face the receive strip's lane outputs directly, because each
 lane's data is captured in its own clock domain inside a fenced region behind
@@ -73,13 +79,17 @@ link retrains, and drops only the shot in progress.
 Power
 =====
 
-The block's supply pins are its vertical TopMetal1 straps, 6 um wide, in
-VDD and VSS pairs at an 80 um pitch, from edge to edge. The block draws nothing
+The block's supply pins are its vertical TopMetal1 straps, 6 um wide, from the
+south edge to the north edge. Each net has a strap every 80 um, the first
+20 um from the west end of the core. The block draws nothing
 on TopMetal2, which belongs to the chip grid. The chip's TopMetal2 straps must
 cross the block's TopMetal1 straps and join them with vias at every crossing.
 Those crossings are the IR-drop sources of the block's sign-off. The analysis
-takes the chip's TopMetal2 straps as horizontal, in VDD and VSS pairs, one of
-each net every 100 um of height, and the crossings as ideal sources.
+takes the chip's TopMetal2 straps as horizontal, one of each net every 100 um
+of height, with the first VDD strap 25 um above the south edge and each VSS
+strap 50 um above its VDD strap, and takes the crossings of straps of the same
+net as ideal sources. A chip grid that differs from this must be given to the
+block's IR-drop analysis again.
 
 The specification's static IR-drop limit of 3% per rail applies to the drop
 inside the block, from those crossings to the cells. The drop in the chip grid
