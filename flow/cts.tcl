@@ -68,9 +68,13 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $inner
   } else {
-    $bterm connect $inner
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $inner
+    # The port keeps its net, whose name the netlist gives the port, and the
+    # logic moves behind the buffer
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm X] connect $net
   }
   incr port_buffers
 }
