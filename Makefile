@@ -104,7 +104,7 @@ signoff: $(NETLIST)
 	python3 flow/power_sources.py $(FINAL_DEF) signoff/wfp_power.toml
 	$(call layout_netlist,$(FINAL_DB),$(FINAL_NETLIST))
 	status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF) || status=1; \
+	signoff run -j $(THREADS) --record $(SIGNOFF) || status=1; \
 	$(MAKE) -k own_checks || status=1; \
 	exit $$status
 
