@@ -522,8 +522,8 @@ effect for every lane N and touches only lane N.
      - kept
      - cleared
      - kept
-   * - data registers of the datapaths, header and shot descriptors,
-       record FIFO entries
+   * - data registers of the datapaths, lane FIFO heads, header and shot
+       descriptors, record FIFO entries
      - all
      - kept
      - kept
