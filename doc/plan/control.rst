@@ -428,7 +428,7 @@ Address        Name              Bits    Access      Reset value           Conte
                                  1       W1S         0                     attitude commit pending
 0x0001         ``STATUS``        15:0    RO          0                     ``drop_total``
                                  19:16   W1C         0                     lane error, sticky, lanes 3 to 0
-                                 20      RO          --                    surface model clearing
+                                 20      RO          1                     surface model clearing
 0x0002         ``REF_TAP``       4:0     RW shadow   0                     kernel reference tap, 0 to 23
 0x0003         ``ROLL``          15:0    RW shadow   0                     roll, binary angle
 0x0004         ``PITCH``         15:0    RW shadow   0                     pitch, binary angle
