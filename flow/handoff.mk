@@ -45,7 +45,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/arcs.rpt
 $(HANDOFF_DIR)/wfp.lef $(HANDOFF_DIR)/wfp.v &: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	HANDOFF_STEP=abstract $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_abstract.log 2>&1 \
-	  || (grep -v STA-3592 $(LOG_DIR)/handoff_abstract.log | tail -20; exit 1)
+	  || (tail -20 $(LOG_DIR)/handoff_abstract.log; exit 1)
 	@grep "^PASS" $(LOG_DIR)/handoff_abstract.log
 
 # ----------------------------------------------------------------------------

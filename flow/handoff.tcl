@@ -161,8 +161,8 @@ if {$step eq "abstract"} {
   load_final
 
   # Every layer that the block uses, Metal1 to TopMetal1, is blocked over the
-  # whole die with the pins cut out, because the chip routes nothing across
-  # the block below TopMetal2
+  # whole die, pins included, because the chip routes nothing across the
+  # block below TopMetal2
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
 
   # Fill carries no signal, so the netlist leaves it out. The kit needs no
