@@ -160,7 +160,7 @@ lane_latency_final:
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC for the chip
 handoff: $(NETLIST)
-	$(MAKE) -f flow/flow.mk handoff NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
+	$(MAKE) -f flow/flow.mk gds handoff NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)

@@ -86,3 +86,4 @@ placement_image: $(RESULTS_DIR)/placed.odb flow/placement_image.tcl
 # ----------------------------------------------------------------------------
 
 include flow/back.mk
+include flow/handoff.mk
