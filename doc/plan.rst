@@ -244,3 +244,13 @@ ends within the fitter's longest shot, as the section Deconvolution shows.
 
 The current RTL at 8 columns synthesizes to 49,158 cells, and its placement
 after repair holds 54,204 instances with the nine macros.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that declares the fitter's delay line with a
+descending range, the last change that the full sign-off runs called for. The
+outline is fixed with it at a die of 3,048.96 x 771.12 um (2,351,114 um²) and a
+core of 3,039.36 x 763.56 um, at 52.0% utilization by the definition of the
+floorplan section. From here on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded in the design review.

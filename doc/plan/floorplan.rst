@@ -23,23 +23,26 @@ height a whole number of rows (3.78 um) and its width a whole number of sites
 (0.48 um). A margin of one row at the south and north edges and of ten sites
 at the west and east edges holds the pins.
 
-The die was derived from the first synthesis of the complete RTL at 8 MAC
-columns, whose cell count is given in the specification, section Size. The
-figures of the derivation are given in the following table.
+The die is derived from the synthesis of the frozen RTL at 8 MAC columns, whose
+cell count is given in the specification, section Size. The figures of the
+derivation, from the floorplan stage of the second full sign-off run, are given
+in the following table.
 
 ===================================  ========================
 Figure                               Value
 ===================================  ========================
-Cell area with scan flip-flops       883,090 um²
+Cell area with scan flip-flops       892,730 um²
 Macros and halos inside the core     603,952 um²
-Core                                 3,030.24 x 759.78 um
-Die                                  3,039.84 x 767.34 um
+Core                                 3,039.36 x 763.56 um
+Die                                  3,048.96 x 771.12 um
+Die area                             2,351,114 um²
 Utilization at first placement       52.0%
 ===================================  ========================
 
-The cell area is 31% above the estimate of the size budget (672,000 um²), so
-the strip is 9% longer and 10% higher than the 2,800 x 700 um first planned. The
-outline is fixed at RTL freeze.
+The cell area is 33% above the estimate of the size budget (672,000 um²), so
+the strip is 9% longer and 10% higher than the 2,800 x 700 um first planned.
+This outline is fixed with the RTL freeze. Sign-off's utilization, which counts
+the macros and every cell of the final layout, reads 63.8% on it.
 
 Macros
 ------
