@@ -16,8 +16,13 @@ if {[info exists ::env(IMAGE_AREA)]} {
   lappend options -area $::env(IMAGE_AREA)
 }
 
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+
 # Signal and clock wires over the cells; the supply grid would cover them
-save_image -width 1600 {*}$options \
+save_image -width $width {*}$options \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions true} \

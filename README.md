@@ -8,21 +8,32 @@ and sends one 64-bit depth record per shot to the point-record formatter on its
 north edge. It is a flat block in IHP SG13G2 with nine single-port SRAM macros
 and a 115 MHz core clock, loaded over a 25 MHz register ring.
 
-![Placement of the block](doc/images/placement.png)
+![Routed layout of the block](doc/images/layout_small.png)
 
-The block is **not signed off**. The table below gives each target of the
-specification against the figure measured so far and the run that gave it.
+The block is **not signed off**. In the second full run from a clean checkout
+(runs/signoff2.rst) every check of the sign-off command passed once two stale
+rows of the pending list were removed, and the Gray-bus, lane latency,
+TopMetal2, scan shift and four-state checks passed, but the project's own clock
+tree check misses two targets: the core clock's insertion delay and one lane
+clock's skew. The RTL and the outline (3,048.96 x 771.12 um) are frozen. The
+table below gives each target of the specification against the figure measured
+and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 | bench, `test=workload` |
-| core_clk setup slack at placement, slow corner, ideal clock | >= -0.43 ns (5% of the period) | +0.43 ns | placement, runs/ |
-| Lane latency, last marker word to aligned word | <= 10 core cycles | 5 (by derivation) | specification, lane receive |
-| core_clk insertion and skew | <= 2.7 ns, <= 0.6 ns | not yet measured | |
-| Lane clock insertion and skew | <= 2.7 ns, <= 0.5 ns | not yet measured | |
-| Gray-bus bit delay and spread | <= 6.0 ns, <= 1.0 ns | not yet measured on a routed layout | |
-| Setup and hold in both modes, slow and fast | >= 0 ns | not yet measured after routing | |
-| Static IR drop per rail | <= 3% | not yet measured | |
+| Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 | bench `test=workload`, runs/signoff2.rst |
+| Setup slack, func and shift, slow corner with OCV | >= 0 | +0.794 ns, +2.683 ns | runs/signoff2.rst |
+| Hold slack, func and shift, fast corner | >= 0 | +0.107 ns, +0.107 ns | runs/signoff2.rst |
+| core_clk insertion and skew, slow corner | <= 2.7 ns, <= 0.6 ns | **2.926 ns**, 0.564 ns | checks/clock_tree.tcl, runs/signoff2.rst |
+| Lane clock insertion and skew, slow corner | <= 2.7 ns, <= 0.5 ns | 1.802 ns, **0.572 ns** (lane_clk0) | checks/clock_tree.tcl, runs/signoff2.rst |
+| Gray-bus bit delay and spread | <= 6.0 ns, <= 1.0 ns | 0.510 ns, 0.075 ns | checks/gray_bus.tcl, runs/signoff2.rst |
+| Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 (final netlist) | tests/lane_latency.py, runs/signoff2.rst |
+| Static IR drop per rail | <= 3% | 0.04% (0.49 mV) | runs/signoff2.rst |
+| DRC and LVS | no fault | 0 markers, LVS clean | runs/signoff2.rst |
+| Placed instances | about 33,000 planned | 57,954 | runs/signoff2.rst, signoff/pending |
+
+The design is flat, so the sign-off command's own timing is the flat timing of
+the block; no hierarchy needs a separate flat run.
 
 ## Building and testing
 
@@ -33,7 +44,10 @@ The test command, which CI runs from a clean clone, is
 It runs the sign-off command's source checks (`signoff run signoff/wfp.toml
 --only lock,design,bench`), synthesis, the layout through placement with the
 floorplan check, the equivalence proof of the placed netlist against the RTL,
-and `signoff run --early` on the placed layout.
+and `signoff run --early` on the placed layout. `make signoff` rebuilds everything
+from a clean checkout to the GDS, runs the whole sign-off and then the project's
+own checks (`make own_checks`), and `make handoff` builds the views for chip
+integration (GDS, LEF, Liberty, netlist, SPEF and SDC).
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools described in
@@ -45,6 +59,7 @@ the synthesis, layout, simulation and equivalence tools described in
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | The specification: units, formats, budgets, floorplan and clocking |
 | [doc/interface.rst](doc/interface.rst) | What is seen at the ports and registers, with the outcome of every conflict |
+| [doc/integration.rst](doc/integration.rst) | What the chip must provide and what it receives |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, with their fixes and covering tests |
 | [runs/](runs/) | The table of runs and a record of each run that decided something |
 | [signoff/pending](signoff/pending), [tb/pending](tb/pending) | Every open item with its figure |
