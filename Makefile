@@ -30,8 +30,8 @@ FINAL_DEF      := $(LAYOUT_DIR)/final/wfp.def
 FINAL_GDS      := $(LAYOUT_DIR)/final/wfp.gds
 FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 
-# Checks that CI runs on the sources
-SOURCE_CHECKS  := lock,design,bench,mutants
+# Checks that CI runs on the sources; coverage from the RTL freeze on
+SOURCE_CHECKS  := lock,design,bench,coverage,mutants
 
 .PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench ci signoff handoff clean layout_stages
 all: ci
