@@ -65,7 +65,7 @@ set test_clock_sources {
 set clock_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout        8
 set clock_max_skew      0.25
-set clock_max_slew      0.25
+set clock_max_slew      0.20
 
 # Delay ahead of the taps of early slices, in steps of one buffer
 set balance_cell        sg13g2_buf_4
@@ -79,6 +79,11 @@ set balance_rounds      2
 # Hold into the SRAMs needs 0.1 ns at the fast corner, and the same margin
 # is kept everywhere
 set setup_margin_cts    0.05
+
+# Edges slower than 1 ns make a path swing with the wire capacitance: one
+# through two such nets read 0.33 ns worse at sign-off than on the nominal
+# extraction here. Repair keeps every slew to 40% of Liberty's 2.5 ns limit.
+set slew_margin         60
 set hold_margin         0.10
 set hold_buffer_percent 10
 
@@ -102,6 +107,10 @@ set layer_adjustments {
 # Every round is spent on the last few gcells at the fence edge, rather than
 # ending early once two rounds gain little
 set congestion_iterations 200
+
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# nominal extraction that repair sees after routing
+set routed_setup_margin 0.10
 
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30

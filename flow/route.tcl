@@ -69,7 +69,7 @@ detailed_route \
 # so hold is repaired once more on the routed design
 set_extraction_rules_file $extraction_rules
 repair_routed_timing \
-  -setup_margin 0 \
+  -setup_margin $routed_setup_margin \
   -hold_margin $hold_margin \
   -route_args [list -or_seed $route_seed -output_drc $reports_dir/route_drc.rpt]
 
