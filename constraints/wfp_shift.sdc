@@ -67,7 +67,10 @@ set_output_delay {*}$outside -min 0.0  [all_outputs]
 # The functional crossings keep their bounds here, named by pins, so that no
 # path between former domains is padded for hold on the test clock. Each ends
 # on functional data pins (D) alone, so that every shift path keeps its hold
-# check.
+# check. In this mode every register shares the test clock, so these are false
+# paths inside one clock. They are safe because scan_en is held at 1: each
+# scan flip-flop then loads its scan input (SCD) and never samples D, which
+# the scan shift check shows through every chain.
 
 # Clock pins of the flip-flops whose names match. Clock gates are left out,
 # because an exception that starts at a gate's clock pin stops the clock there.
