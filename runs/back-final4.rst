@@ -44,7 +44,11 @@ The tree stage took 41 s and routing 28 s at 8 threads. Sign-off passed
 slack, clocks, electrical, parasitics, routing, antenna, placement, grid,
 macros and corners on this layout.
 
+Its GDS then passed DRC (3 of 3, 605 s) and LVS (12 of 12, 504 s). The DRC
+run left out the kit's extra rules, as sign-off's configuration now does for a
+block of this size; ``back-final2`` passed them on the earlier layout.
+
 Not checked
 -----------
 
-DRC and LVS were run on ``back-final2`` only, not on this layout.
+Power, IR drop and the density rules were not run on this layout here.

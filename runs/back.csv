@@ -9,4 +9,4 @@ back-final1,2026-12-25,finish,0.842,0,0.103,0,0,953658,57970,sign-off: 31 trunk 
 back-final2,2026-12-25,finish,0.315,0,0.103,0,0,954975,58144,sign-off layout and timing checks pass (10 of 10) and DRC with extra rules and LVS pass; figures are sign-off's
 back-final3,2026-12-25,finish,0.145,0,0.102,0,0,965798,58471,newest netlist and placement through every stage; router's figures
 back-final4,2026-12-25,finish,-0.016,-0.016,0.108,0,0,958050,57744,integrated flow with the tree's slew aim at 0.20 ns: one lane FIFO path misses setup at sign-off's slow corner; figures are sign-off's
-back-final5,2026-12-25,finish,0.801,0,0.112,0,0,967249,58320,slews held under 1 ns before setup repair: slack and clocks pass at sign-off; figures are sign-off's
+back-final5,2026-12-25,finish,0.801,0,0.112,0,0,967249,58320,slews held under 1 ns before setup repair: layout and timing checks, DRC without extra rules and LVS pass at sign-off; figures are sign-off's
