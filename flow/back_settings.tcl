@@ -47,22 +47,22 @@ set trunk_rule_layers   {Metal5 TopMetal1}
 
 # Longest run of trunk wire between two trunk buffers on the way from the
 # pin to the middle of the block
-set trunk_segment       400.0
+set trunk_segment       800.0
 
 # Trunk net that feeds the test input of each other domain's clock mux. A
 # lane or ring tree below its mux takes about 0.5 ns longer than a slice
 # below its tap, so these muxes join the trunk three levels above the taps,
 # at the net into the middle node.
 set test_clock_sources {
-  lane*  clock_trunk_west_3_out
-  ring   clock_trunk_west_3_out
+  lane*  clock_trunk_west_1_out
+  ring   clock_trunk_west_1_out
 }
 
 # ----------------------------------------------------------------------------
 # Clock trees below the taps
 # ----------------------------------------------------------------------------
 
-set clock_cells         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cells         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout        8
 set clock_max_skew      0.25
 set clock_max_slew      0.20
