@@ -22,3 +22,4 @@ back-final5,2026-12-25,finish,0.801,0,0.112,0,0,967249,58320,slews held under 1 
 signoff1,2026-12-25,signoff,0.794,0,0.107,0,0,961948,57956,first make signoff from a clean checkout: 23 checks pass; record pins shorted by their port buffers fail structure equiv rtl gatesim power ir
 signoff2,2026-12-25,signoff,0.794,0,0.107,0,0,961948,57954,second make signoff: every sign-off check passes but two stale pending rows; own clock-tree check misses core_clk insertion 2.926 ns and lane_clk0 skew 0.572 ns
 back-cts5,2026-12-25,finish,0.202,0,0.116,0,0,,,trunk buffer every 800 um and no buf_2 in the trees: core_clk 2.575 ns and 0.453 ns skew with OCV; lane skew 0.272 ns at most; router's figures
+signoff3,2026-12-25,signoff,0.899,0,0.115,0,0,,58163,SIGNOFF PASS from a clean checkout; every own check passes; core_clk 2.575 ns insertion and 0.453 ns skew with OCV
