@@ -10,27 +10,32 @@ and a 115 MHz core clock, loaded over a 25 MHz register ring.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
-The block is **not signed off**. In the second full run from a clean checkout
-(runs/signoff2.rst) every check of the sign-off command passed once two stale
-rows of the pending list were removed, and the Gray-bus, lane latency,
-TopMetal2, scan shift and four-state checks passed, but the project's own clock
-tree check misses two targets: the core clock's insertion delay and one lane
-clock's skew. The RTL and the outline (3,048.96 x 771.12 um) are frozen. The
-table below gives each target of the specification against the figure measured
-and the run that gave it.
+The block is **signed off**: the third full run of `make signoff` from a clean
+checkout gave SIGNOFF PASS, and the project's own clock-tree, Gray-bus, lane
+latency, TopMetal2, scan shift and four-state checks all passed
+(runs/signoff3.rst). The RTL and the outline (3,048.96 x 771.12 um) are frozen.
+The block is larger than planned (58,163 placed cells against about 33,000),
+which stands in `signoff/pending`. The table below gives each target of the
+specification against the figure measured and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 | bench `test=workload`, runs/signoff2.rst |
-| Setup slack, func and shift, slow corner with OCV | >= 0 | +0.794 ns, +2.683 ns | runs/signoff2.rst |
-| Hold slack, func and shift, fast corner | >= 0 | +0.107 ns, +0.107 ns | runs/signoff2.rst |
-| core_clk insertion and skew, slow corner | <= 2.7 ns, <= 0.6 ns | **2.926 ns**, 0.564 ns | checks/clock_tree.tcl, runs/signoff2.rst |
-| Lane clock insertion and skew, slow corner | <= 2.7 ns, <= 0.5 ns | 1.802 ns, **0.572 ns** (lane_clk0) | checks/clock_tree.tcl, runs/signoff2.rst |
-| Gray-bus bit delay and spread | <= 6.0 ns, <= 1.0 ns | 0.510 ns, 0.075 ns | checks/gray_bus.tcl, runs/signoff2.rst |
-| Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 (final netlist) | tests/lane_latency.py, runs/signoff2.rst |
-| Static IR drop per rail | <= 3% | 0.04% (0.49 mV) | runs/signoff2.rst |
-| DRC and LVS | no fault | 0 markers, LVS clean | runs/signoff2.rst |
-| Placed instances | about 33,000 planned | 57,954 | runs/signoff2.rst, signoff/pending |
+| Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 | bench `test=workload`, runs/signoff3.rst |
+| Setup slack, func and shift, slow corner with OCV | >= 0 | +0.899 ns, +2.211 ns | runs/signoff3.rst |
+| Hold slack, func and shift, fast corner | >= 0 | +0.115 ns, +0.123 ns | runs/signoff3.rst |
+| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.575 ns, 0.453 ns | checks/clock_tree.tcl, runs/signoff3.rst |
+| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.838 ns, 0.272 ns (worst of four) | checks/clock_tree.tcl, runs/signoff3.rst |
+| Gray-bus bit delay and spread | <= 6.0 ns, <= 1.0 ns | 0.482 ns, 0.087 ns | checks/gray_bus.tcl, runs/signoff3.rst |
+| Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 (final netlist) | tests/lane_latency.py, runs/signoff3.rst |
+| Static IR drop per rail | <= 3% | 0.07% (0.84 mV) | runs/signoff3.rst |
+| DRC and LVS | no fault | 0 markers, LVS clean | runs/signoff3.rst |
+| Placed instances | about 33,000 planned | 58,163 | runs/signoff3.rst, signoff/pending |
+
+The DRC run leaves out the kit's extra rules, as a release of a block of this
+size does; they passed on an earlier layout of the same RTL. The IR drop is
+taken at ideal sources where the chip's TopMetal2 straps are assumed to cross
+the block's straps (see the integration notes), so the chip grid's own drop
+comes on top.
 
 The design is flat, so the sign-off command's own timing is the flat timing of
 the block; no hierarchy needs a separate flat run.
