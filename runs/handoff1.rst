@@ -123,8 +123,8 @@ Constraints
 The constraint files are written after the project's own files are read as
 sign-off reads them, without the flow's free scan enable, its 1 ns Gray
 pointer bound or the port drivers. They hold plain commands, with each port
-budget referred to the register that sign-off's helper chose, so the chip
-needs neither the helper nor any environment variable. All three corners are
+budget referred to the register that the sign-off command's SDC procedure chose, so the chip
+needs neither that procedure nor any environment variable. All three corners are
 loaded in that session, so the register chosen is the one nearest the mean
 arrival at every corner. Read back at the slow corner, the written functional
 file gave the same worst setup (-0.140 ns) and hold (+0.301 ns) slack as the
