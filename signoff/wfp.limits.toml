@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 66000             # ceiling, twice the planned 33,000 instances
+cells = 66000             # ceiling, twice the first estimate of 33,000 instances
 
 [limits]
 ir_drop_pct = 3           # static drop per rail
@@ -91,3 +91,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_shot_cycles"   # FIGURE shot_cycles of the sustained workload
 max    = 3300
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze, 3,048.96 x 771.12 um
+min    = 2351114
+max    = 2351115
