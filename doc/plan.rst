@@ -223,10 +223,18 @@ the MTBF stated there.
 Size
 ----
 
-The first synthesis of the complete RTL at the slow corner gave the cell counts
-given in the following table, for each allowed number of MAC columns, on one
-state of the RTL with the parameter overridden. The figures exclude scan,
-clock-tree and repair cells.
+The planned size of the block is about 49,000 synthesized cells and 58,000
+placed instances, with the nine SRAM macros in addition. These are the figures
+of the frozen RTL at 8 MAC columns, which is neither padded nor cut to reach
+another figure, and they lie below the specification's limit of 66,000 cells.
+The first estimate was about 33,000 placed instances. It was made before the RTL
+was written, from a budget of 31,300 cells by unit at 12 MAC columns, with about
+10% added for clock-tree and repair buffers.
+
+The first synthesis of the complete RTL at the slow corner (run record Synthesis
+of the whole block) gave the cell counts in the following table for each allowed
+number of MAC columns, on one state of the RTL with the parameter overridden.
+The figures exclude scan, clock-tree and repair cells.
 
 ===========  ========  ===========  ======================
 Columns      Cells     Registers    Area with macros (um²)
@@ -236,14 +244,75 @@ Columns      Cells     Registers    Area with macros (um²)
 16           58,233    8,723        1,410,605
 ===========  ========  ===========  ======================
 
-A MAC column costs about 1,170 cells. The fitter (about 20,500 cells at 8
-columns) and the register bank are larger than the size budget assumed, so
-every allowed value lies above the planned 33,000 instances, and
-``MAC_COLUMNS`` is set to 8, which comes nearest. The deconvolution then still
-ends within the fitter's longest shot, as the section Deconvolution shows.
+A MAC column costs about 1,170 cells, so every allowed value lies above the
+first estimate, and ``MAC_COLUMNS`` is set to 8, which comes nearest. The
+deconvolution then still ends within the fitter's longest shot, as the section
+Deconvolution shows.
 
-The current RTL at 8 columns synthesizes to 49,158 cells, and its placement
-after repair holds 54,204 instances with the nine macros.
+The tables below count the netlist and the final layout of the run record Third
+full sign-off: SIGNOFF PASS (commit ``8d11d5d``). The netlist is flat. Every
+register, clock gate, clock mux and macro keeps the instance path of its unit,
+and is counted with that unit. The combinational cells, which synthesis numbers,
+are each counted with the unit whose named cells their output reaches through
+the fewest cells, and where two units are equally near, with the one that has
+more loads there. Logic between two units is therefore counted with the unit
+that registers its result, and cells whose outputs reach only the ports form a
+row of their own. In every part of the budget these counts agree within 7% with
+the build that kept the units as modules in the run record Synthesis of the
+whole block, which was made on an earlier state of the RTL.
+
+.. include:: plan/size.rst
+
+Three units account for most of the excess over the budget.
+
+The echo fitter takes nearly three times its budget. It runs two identical
+datapaths, one for each green channel, and each of them is a complete
+least-squares solver. A datapath contains a 17 x 29-bit multiplier built from
+two partial products and three radix-4 dividers, each of which subtracts the
+divisor, its double and its triple from the partial remainder in one cycle, up
+to 38 bits wide for the slope. It also forms a 9 x 12-bit product of time and
+logarithm for every sample, and holds the logarithm and exponential tables with
+the exponential's shifter, five accumulators of up to 29 bits with their
+snapshot copies, and a delay line of 15 logarithms.
+
+The register bank with the ring station takes more than twice its budget. The
+bank keeps the 24-tap kernel twice in flip-flops, as the shadow that the ring
+writes and as the committed copy that drives the MAC array, so 768 of its
+flip-flops hold kernel taps. The library's flip-flop has no enable, so every
+register bit has its own hold multiplexer, and the read path selects one of the
+24 kernel shadows or another register onto 32 bits.
+
+The depth unit takes 1.7 times its budget. Its CORDIC has 20-bit x and y and an
+18-bit z, and its shifts by the iteration index need two 20-bit barrel shifters.
+The unit also contains an 18 x 18-bit signed multiplier and a 17-step restoring
+square root, and keeps the intermediate values of its fixed schedule (cos alpha,
+sin alpha, sin theta, the reciprocal of the index, the slant range and others)
+in 18-bit registers.
+
+The sequencer, record FIFO and memory registers also exceed their budget,
+because the sequencer keeps each shot's descriptor for every buffer set in
+flip-flops and the record FIFO holds four 64-bit records. The lane receive and
+the surface finder lie within a quarter of their budgets, and the MAC array lies
+below its budget at 8 columns.
+
+The layout keeps about 47,000 of the synthesized cells and adds about 11,100,
+mostly repair buffers and remapped gates, hold buffers, tie cells placed beside
+their loads, and the clock tree with its trunk. About 2,100 synthesized cells,
+most of them buffers and inverters, are removed by repair. Scan adds no cell,
+because every flip-flop is swapped in place for its scan twin and each chain
+ends on the buffer that synthesis put at its scan-out port. Antenna repair added
+no diode in this layout.
+
+The tables are regenerated from a build of ``make signoff`` by the following
+command. It fails when a cell falls in no unit, when a unit matches no cell,
+when a placed instance is of no known kind, and when its count of placed
+instances differs from the layout summary.
+
+::
+
+   python3 flow/size_table.py --netlist build/synth/wfp.v \
+     --def build/layout/final/wfp.def \
+     --summary build/layout/reports/final_summary.rpt --output doc/plan/size.rst
 
 RTL freeze
 ==========
