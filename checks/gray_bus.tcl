@@ -72,14 +72,19 @@ if {[catch {
   # Buses against the limits
   # --------------------------------------------------------------------------
 
-  puts "Parasitics: $parasitics"
-  puts [format "%-5s %-6s %9s %9s  %s" lane corner "max ns" "spread ns" "delay of bits 0 up, ns"]
+  # Both corners are held to the limits. The specification sets them at the
+  # slow corner, and the fast one is judged too because its spread can differ.
+  set lines {}
+  lappend lines "Parasitics: $parasitics"
+  lappend lines [format "%-5s %-6s %9s %9s  %s" lane corner "max ns" "spread ns" "delay of bits 0 up, ns"]
   set failures {}
-  set worst_bit -1.0
-  set worst_spread -1.0
   set lanes [lsort -integer [dict keys [dict get $delays slow]]]
   if {[llength $lanes] != $expected_buses} {
     lappend failures "[llength $lanes] buses found"
+  }
+  foreach corner {slow fast} {
+    set worst_bit($corner) -1.0
+    set worst_spread($corner) -1.0
   }
   foreach lane $lanes {
     foreach corner {slow fast} {
@@ -87,32 +92,53 @@ if {[catch {
       set values [lmap bit [lsort -integer [dict keys $bits]] {dict get $bits $bit}]
       set longest [tcl::mathfunc::max {*}$values]
       set spread [expr {$longest - [tcl::mathfunc::min {*}$values]}]
-      puts [format "%-5s %-6s %9.3f %9.3f  %s" $lane $corner $longest $spread \
+      dict set spreads $corner $lane $spread
+      lappend lines [format "%-5s %-6s %9.3f %9.3f  %s" $lane $corner $longest $spread \
         [join [lmap value $values {format %.3f $value}]]]
-      if {$corner ne "slow"} {
-        continue
-      }
-      set worst_bit [expr {max($worst_bit, $longest)}]
-      set worst_spread [expr {max($worst_spread, $spread)}]
+      set worst_bit($corner) [expr {max($worst_bit($corner), $longest)}]
+      set worst_spread($corner) [expr {max($worst_spread($corner), $spread)}]
       if {[dict size $bits] < $least_bits} {
         lappend failures "lane $lane has [dict size $bits] bits"
       }
       if {$longest > $bit_limit} {
-        lappend failures [format "lane %d bit delay %.3f ns" $lane $longest]
+        lappend failures [format "lane %d bit delay %.3f ns at the %s corner" $lane $longest $corner]
       }
       if {$spread > $spread_limit} {
-        lappend failures [format "lane %d spread %.3f ns" $lane $spread]
+        lappend failures [format "lane %d spread %.3f ns at the %s corner" $lane $spread $corner]
       }
     }
   }
 
-  set summary [format "%d buses, slowest bit %.3f ns (limit %.1f), widest spread %.3f ns (limit %.1f) at the slow corner" \
-    [llength $lanes] $worst_bit $bit_limit $worst_spread $spread_limit]
+  # Every bit of every bus at both corners
+  lappend lines ""
+  lappend lines [format "%-5s %-4s %-44s %9s %9s" lane bit "pointer register" "slow ns" "fast ns"]
+  foreach lane $lanes {
+    foreach bit [lsort -integer [dict keys [dict get $delays slow $lane]]] {
+      lappend lines [format "%-5s %-4s %-44s %9.3f %9.3f" $lane $bit "g_lane\[$lane\].u_lane_fifo.write_gray\[$bit\]" \
+        [dict get $delays slow $lane $bit] [dict get $delays fast $lane $bit]]
+    }
+    lappend lines [format "%-5s %-4s %-44s %9.3f %9.3f" $lane "" "spread" \
+      [dict get $spreads slow $lane] [dict get $spreads fast $lane]]
+  }
+  lappend lines [format "Limits: %.1f ns for every bit, %.1f ns spread across a bus, at both corners" $bit_limit $spread_limit]
+
+  set summary [format "%d buses, slowest bit %.3f ns (limit %.1f), widest spread %.3f ns (limit %.1f) at the slow corner, %.3f ns and %.3f ns at the fast corner" \
+    [llength $lanes] $worst_bit(slow) $bit_limit $worst_spread(slow) $spread_limit $worst_bit(fast) $worst_spread(fast)]
   if {[llength $failures]} {
-    puts "FAIL gray_bus: $summary; [join $failures {, }]"
+    set verdict "FAIL gray_bus: $summary; [join $failures {, }]"
+  } else {
+    set verdict "PASS gray_bus: $summary"
+  }
+  lappend lines "" $verdict
+  puts [join $lines "\n"]
+  if {[info exists ::env(GRAY_REPORT)]} {
+    set handle [open $::env(GRAY_REPORT) w]
+    puts $handle [join $lines "\n"]
+    close $handle
+  }
+  if {[llength $failures]} {
     exit 1
   }
-  puts "PASS gray_bus: $summary"
 } message]} {
   puts "FAIL gray_bus: cannot run: $message"
   exit 1
