@@ -14,6 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACRO           = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 MEMORIES        = ("u_raw_g0_0", "u_raw_g0_1")
 LIMIT           = 10
+LANES           = 4
 
 # Core cycles from the aligned marker word to the edge that presents the write
 # of address 0: word 1 follows word 0 at least one cycle later, and the shot
@@ -123,22 +124,49 @@ def prepare(arguments):
 
 
 def judge(arguments):
-    latencies = []
+    shots = []
     misses = 0
     with open(arguments.log) as handle:
         for line in handle:
             match = re.search(r"LATENCY shot (\d+) last_lane (\d+) edges (\d+)", line)
             if match:
-                latencies.append(int(match.group(3)) - 1 - FIXED_CYCLES)
+                shots.append((int(match.group(1)), int(match.group(2)),
+                              int(match.group(3)) - 1 - FIXED_CYCLES))
             elif re.search(r"LATENCY shot \d+ last_lane \d+ no write", line):
                 misses += 1
+    latencies = [latency for shot, lane, latency in shots]
     if not latencies or misses:
         print(f"lane latency: FAIL, {len(latencies)} shots measured, {misses} without a write")
         return 1
+
+    # Each lane in turn trails the others, so each lane's row holds the shots
+    # in which its marker was the last one written
+    lines = [f"Bench: tests/lane_latency_tb.sv on {arguments.netlist or 'the netlist of the simulation log'}",
+             f"Log: {arguments.log}",
+             f"Latency in core cycles from the last lane's marker word at its port to the aligned word, limit {LIMIT}",
+             "",
+             f"{'lane':<5} {'least':>6} {'most':>6} {'shots':>6}  shot numbers"]
+    empty = []
+    for lane in range(LANES):
+        own = [(shot, latency) for shot, last, latency in shots if last == lane]
+        if not own:
+            empty.append(lane)
+            continue
+        values = [latency for shot, latency in own]
+        lines.append(f"{lane:<5} {min(values):>6} {max(values):>6} {len(own):>6}  "
+                     + " ".join(str(shot) for shot, latency in own))
     worst = max(latencies)
-    verdict = "PASS" if worst <= LIMIT else "FAIL"
-    print(f"lane latency: {verdict}, {worst} core cycles at most, {min(latencies)} at least, "
-          f"over {len(latencies)} shots, limit {LIMIT}")
+    verdict = "PASS" if worst <= LIMIT and not empty else "FAIL"
+    summary = (f"lane latency: {verdict}, {worst} core cycles at most, {min(latencies)} at least, "
+               f"over {len(latencies)} shots, limit {LIMIT}")
+    if empty:
+        summary += f"; no shot with lane {', '.join(map(str, empty))} last"
+    lines += ["", summary]
+    print("\n".join(lines[4:-2]))
+    print(summary)
+    if arguments.report:
+        with open(arguments.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
     return 0 if verdict == "PASS" else 1
 
 
@@ -154,6 +182,8 @@ def main():
 
     verdict = steps.add_parser("judge", help="read the simulation log")
     verdict.add_argument("log")
+    verdict.add_argument("--netlist", help="the netlist that the log simulated, for the report")
+    verdict.add_argument("--report", help="file for the verdict with a row per lane")
 
     arguments = parser.parse_args()
     if arguments.step == "prepare":
