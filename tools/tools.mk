@@ -49,3 +49,10 @@ SCAN_SIM        = poppy sim -nospecify --threads 2 --build-threads 2 -f {files} 
 # $(call prove_equal,WORK_DIR,SYNTHESIZED,STAGES_DIR,PLACED,RTL_FILES)
 prove_equal     = python3 tools/equivalence.py --work $(1) --synthesized $(2) --stages $(3) \
                   --placed $(4) --threads $(THREADS) --wall 1800 $(5)
+
+# ============================================================================
+# Scripting
+# ============================================================================
+
+# Python with the klayout module, for the checks that read the GDS
+PYTHON_EXE     ?= /opt/eda/bin/python3
