@@ -96,12 +96,56 @@ to that shot.
 
 The head register is loaded in every cycle from the next read position, at the
 same edge as ``head_valid`` and ``fill``, so the crossing from storage ends in a
-core-clock register and adds no cycle. The fill threshold follows from the
-detection delay. The fill loaded at an edge includes every word written more than
-3 core cycles (26.1 ns) earlier, so at most 3 more words have been written when
-the head is loaded. A head loaded at a fill of 21 therefore has at most 24 words
-in front of it, and no word is overwritten before it is read. At 8 words of skew
-the early lane holds at most 14 words when the shot starts.
+core-clock register and adds no cycle.
+
+Overflow threshold
+~~~~~~~~~~~~~~~~~~
+
+At 8 words of skew the early lane holds at most 14 words when the shot starts.
+A larger fill is reached only while a lane waits for another one, and the
+threshold is set to the largest fill at which the head can still be read.
+
+Word n is overwritten by the write of word n + 24. The head loaded at a core edge
+E with a fill of f is word n, and the fill counts words n to n + f - 1, which the
+synchronized pointer shows at E. The words written after those and not yet shown
+come from lane edges in a span that ends at E. It starts at the edge two core
+cycles before E, at which the first synchronizer stage sampled the code that E
+uses, less the setup window in which that stage can resolve late to the old
+code. The delay of the Gray bits and the clock skew at both ends move its start
+earlier. A word launched at E itself is counted, and it reaches the head register
+later than the register's hold time. The terms of the span at the specification's
+limits are given in the following table.
+
+===================================================  ==========
+Term                                                 Value (ns)
+===================================================  ==========
+Two core periods, first stage sample to E            17.390
+Setup window, late resolution of the first stage     0.25
+Gray bit, pointer flip-flop to first stage           6.0
+Core clock skew, first stage to head register        0.6
+Lane clock skew, pointer to storage word             0.5
+Span                                                 24.74
+Three periods of the fastest lane clock              29.994
+===================================================  ==========
+
+The span is shorter than three lane periods, so it holds at most 3 lane edges,
+and at most 3 words beyond the fill have been written when the head is loaded.
+The head is intact while f + 3 is at most 24, so the largest fill that the core
+can read before a true overwrite is 21. At a fill of 22 word n + 24 may already
+be written, and the head may hold it. The latency of section Latency also counts
+a wait of up to one cycle for the sampling edge. That wait delays each word but
+does not widen the span, so it adds no word here.
+
+``overflow`` is loaded at the same edge as the head and ``fill`` and is high from
+a fill of 22 on. The deskew takes a word from the head at the edge after the one
+that loaded it, and in a shot it drops the shot instead whenever ``overflow`` is
+high. Every head that can hold an overwritten word therefore comes with
+``overflow``, and the threshold flags every overwrite before a word that is read
+is overwritten. At the specification's limits the threshold has no word of margin.
+In time the margin is 5.25 ns, so the result holds for any core period up to
+11.3 ns. In the signed-off layout (Gray bit 0.482 ns, core skew 0.453 ns, lane
+skew 0.272 ns, run record Third full sign-off: SIGNOFF PASS) the span is
+18.85 ns, which holds at most 2 lane edges and leaves one word of margin.
 
 Deskew
 ------
