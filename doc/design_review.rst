@@ -7,9 +7,10 @@ as the requirements ask in their paragraph on the design review, and a second
 review, the specification of the units and the first runs of the testbench,
 sign-off and the layout found further faults. Every fault is listed in the
 following table with its fix, or the reason for none, and what covers it: a
-run of the top-level testbench (named by its ``+test`` value), one of the
-project's own checks, the floorplan check or a run record. A row that nothing
-covers says so.
+run of the top-level testbench (named by its ``+test`` value), the lane FIFO
+testbench, one of the project's own checks, the floorplan check, a check of
+the sign-off command or a run record. Every testbench run named here passes
+on the frozen RTL. A row that nothing covers says so.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ covers says so.
      - The sums run a guard distance behind the read and are copied to a
        snapshot whenever the peak moves, so fit k covers the window before the
        bottom of the same pass. A window of fewer than two samples gives no fit
-       and no bottom (the plan, section Echo fitter).
+       and no bottom (the specification, section Echo fitter).
      - testbench run ``shapes`` (shots 701 to 703, strong shallow and weak deep
        bottom, checked against the worked cases)
    * - The deskew popped all four lanes for the whole green shot. The 257-word
@@ -72,7 +73,8 @@ covers says so.
      - high
      - The solve is bounded at 22 cycles, with the cross products on a
        pipelined multiplier and the slope and both means divided at once in
-       radix 4. The worst shot is now 3,221 cycles.
+       radix 4. The worst shot is now 3,221 cycles (the specification,
+       section Echo fitter).
      - testbench runs ``workload`` (``FIGURE shot_cycles`` against 3,300) and
        ``rate`` (six-sweep shots at 34.8 kHz, none dropped); the length of a
        single sweep is not checked
@@ -115,9 +117,13 @@ covers says so.
      - medium
      - The lane and ring test clocks are taken from the core tree after its mux,
        and the crossing exceptions are written from and to pins.
-     - clock tree check, ``checks/clock_tree.tcl`` (the port-register window
-       of every clock in shift), and the run record ``runs/back-cts4.rst``
-       (every domain within 0.44 ns of the test clock's mean)
+     - sign-off's ``clocks`` check, which holds the registers on port paths
+       near their clock's mean arrival in both modes, and the clock tree
+       check, ``checks/clock_tree.tcl``, which reports that window for every
+       clock in shift; both passed in the run record Third full sign-off:
+       SIGNOFF PASS. The run record Balanced slices and test clocks gave
+       every domain within 0.44 ns of the test clock's mean on an earlier
+       placement.
    * - Deconvolution delayed the waveform by the kernel's main tap, biasing the
        depth by 0.70 m at nadir for a tap of 11.5.
      - medium
@@ -173,9 +179,17 @@ covers says so.
    * - A pop at a fill of 21 can meet a word being overwritten, if a pointer
        synchronizer resolves late while one lane has stalled for about 7 words.
      - low
-     - None. It needs both rare events in one shot, and a fill of 22 or more is
-       never read.
-     - not covered
+     - No fault. With a late resolution, the Gray bit delay and both clock
+       skews at their limits, at most 3 words beyond the fill are written
+       when the head is loaded, so a head read at a fill of 21 is intact. The
+       first head that can hold an overwritten word has a fill of 22 and
+       comes with ``overflow`` (the specification, section Overflow
+       threshold).
+     - lane FIFO testbench, ``tests/lane_fifo_tb.sv`` (``make -f
+       tests/lane_fifo.mk``), with the pointer at its worst lag: heads read
+       at a fill of 21 with 24 words written, and 60 overflows, 22 of them
+       with the head word overwritten and flagged in the same cycle. It fails
+       with the threshold raised to 22.
    * - Lanes 2 and 3 are not read while lanes 0 and 1 finish their shot, so a
        next marker sent too early overflows them.
      - low
@@ -190,7 +204,8 @@ covers says so.
    * - A surface predicted from the model carries no scan-angle correction,
        about 0.6% of the range per bin at 25 degrees.
      - low
-     - None. The error is stated in the plan, section Surface finder.
+     - None. The error is stated in the specification, section Surface
+       finder.
      - not covered
    * - A ring read cut short by a frame flag after its issue can return the
        data of a later access.
@@ -240,8 +255,9 @@ covers says so.
      - low
      - The delay line is declared with the descending range
        ``[LINE_LENGTH-2:0]``, which the check pairs correctly.
-     - run record ``runs/rtl1.rst`` (the trials of each range); the check has
-       not been run on the committed RTL
+     - sign-off's ``rtl`` check, which passed on the committed RTL in the run
+       record Third full sign-off: SIGNOFF PASS, and the trials of each range
+       in the run record Sign-off's RTL check on the placed netlist
    * - The testbench run ``corereset`` hangs on the placed netlist in
        sign-off's simulation without delays, and passes on the RTL, on the
        synthesized netlist and on the placed netlist in the four-state
