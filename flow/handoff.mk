@@ -20,8 +20,18 @@ FINAL_DIR      ?= $(RESULTS_DIR)/final
 HANDOFF_DIR    ?= $(RESULTS_DIR)/handoff
 HANDOFF_DB     ?= $(RESULTS_DIR)/final.odb
 HANDOFF_DEF    ?= $(FINAL_DIR)/wfp.def
+HANDOFF_GDS    ?= $(FINAL_DIR)/wfp.gds
+HANDOFF_WORK   ?= $(RESULTS_DIR)/handoff_work
 
-export RESULTS_DIR REPORTS_DIR HANDOFF_DIR HANDOFF_DB HANDOFF_DEF THREADS
+# The sign-off record that judged the layout, and the run that made it
+SIGNOFF_REPORT ?= build/signoff/wfp/report.json
+HANDOFF_RUN    ?=
+CROSSING_CONFIG ?= signoff/wfp.toml
+PIN_DOC        ?= doc/integration/pins.rst
+
+export RESULTS_DIR REPORTS_DIR HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS THREADS
+
+.DELETE_ON_ERROR:
 
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/back_settings.tcl
@@ -35,8 +45,28 @@ HANDOFF_VIEWS  := $(HANDOFF_DIR)/wfp.lef $(HANDOFF_DIR)/wfp.v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef) \
                   $(HANDOFF_DIR)/wfp_func.sdc $(HANDOFF_DIR)/wfp_shift.sdc
 
+HANDOFF_COPIES := $(HANDOFF_DIR)/wfp.odb $(HANDOFF_DIR)/wfp.def $(HANDOFF_DIR)/wfp.gds
+HANDOFF_REPORTS := $(HANDOFF_DIR)/arcs.rpt $(HANDOFF_DIR)/crossings.rpt $(HANDOFF_DIR)/gray_bus.rpt \
+                  $(HANDOFF_DIR)/lane_latency.rpt $(HANDOFF_DIR)/pins.rst
+
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/arcs.rpt
+handoff: $(HANDOFF_DIR)/files.txt
+
+# ----------------------------------------------------------------------------
+# Signed-off layout
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/wfp.odb: $(HANDOFF_DB)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/wfp.def: $(HANDOFF_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/wfp.gds: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Abstract and netlist
@@ -79,3 +109,49 @@ $(HANDOFF_DIR)/wfp_%.sdc: constraints/wfp_%.sdc $(HANDOFF_SCRIPTS) \
 	HANDOFF_STEP=constraints HANDOFF_MODE=$* HANDOFF_SDC=$< $(VIEW_ENV) \
 	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$*.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/handoff_$*.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+CHECK_INPUTS   := checks/timing_session.tcl flow/settings.tcl constraints/wfp_func.sdc constraints/wfp_shift.sdc
+
+# $(call check_verdict,LOG,NAME) keeps the script's status and needs its verdict line
+check_verdict  = status=$$?; grep -E "^(PASS|FAIL) $(2)" $(1) \
+                 || { echo "FAIL $(2): no verdict in $(1)"; exit 1; }; exit $$status
+
+$(HANDOFF_DIR)/crossings.rpt: $(HANDOFF_DB) checks/crossing_report.tcl $(CHECK_INPUTS) $(CROSSING_CONFIG)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	env -u CHECK_EXTRA_SDC CHECK_DB=$(HANDOFF_DB) CROSSING_CONFIG=$(CROSSING_CONFIG) CROSSING_REPORT=$@ \
+	  $(PNR) checks/crossing_report.tcl > $(LOG_DIR)/handoff_crossings.log 2>&1; \
+	  $(call check_verdict,$(LOG_DIR)/handoff_crossings.log,crossing_report)
+
+$(HANDOFF_DIR)/gray_bus.rpt: $(HANDOFF_DB) checks/gray_bus.tcl $(CHECK_INPUTS)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	env -u CHECK_EXTRA_SDC CHECK_DB=$(HANDOFF_DB) GRAY_REPORT=$@ \
+	  $(PNR) checks/gray_bus.tcl > $(LOG_DIR)/handoff_gray_bus.log 2>&1; \
+	  $(call check_verdict,$(LOG_DIR)/handoff_gray_bus.log,gray_bus)
+
+# The latency is measured on the netlist of the folder
+$(HANDOFF_DIR)/lane_latency.rpt: $(HANDOFF_DIR)/wfp.v tests/lane_latency.py tests/lane_latency_tb.sv
+	@mkdir -p $(HANDOFF_WORK)
+	python3 tests/lane_latency.py prepare --out $(HANDOFF_WORK)/lane_latency --netlist $<
+	$(call simulate,$(HANDOFF_WORK)/lane_latency/files.f,lane_latency_tb,1) \
+	  > $(HANDOFF_WORK)/lane_latency/simulation.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/lane_latency/simulation.log; exit 1)
+	python3 tests/lane_latency.py judge $(HANDOFF_WORK)/lane_latency/simulation.log --netlist $< --report $@
+
+# The pin table goes into the folder and into the integration notes
+$(HANDOFF_DIR)/pins.rst: $(HANDOFF_DEF) flow/pin_table.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 flow/pin_table.py $< --out $@ --out $(PIN_DOC)
+
+# ----------------------------------------------------------------------------
+# List of the folder
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/files.txt: $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) flow/handoff.tcl
+	HANDOFF_STEP=list HANDOFF_RUN="$(HANDOFF_RUN)" SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_list.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/handoff_list.log; exit 1)
+	@cat $@

@@ -311,3 +311,119 @@ if {$step eq "arcs"} {
   puts [read_file $handoff_dir/arcs.rpt]
   puts "PASS arcs fall from slow to fast"
 }
+
+# ============================================================================
+# List of the folder
+# ============================================================================
+
+# Every file of the folder must have a line here, so that nothing unlisted
+# reaches the chip
+if {$step eq "list"} {
+  set descriptions [list \
+    $design_name.odb                  "final layout database, which the DEF was written from" \
+    $design_name.def                  "final layout DEF, as given to sign-off" \
+    $design_name.gds                  "merged GDS with the kit's cells and SRAMs" \
+    $design_name.lef                  "abstract: outline, pins, Metal1 to TopMetal1 blocked" \
+    $design_name.v                    "final netlist with scan, without fill" \
+    ${design_name}_slow_1p08V_125C.lib  "timing view, slow corner (1.08 V, 125 C)" \
+    ${design_name}_typ_1p20V_25C.lib    "timing view, typical corner (1.20 V, 25 C)" \
+    ${design_name}_fast_1p32V_m40C.lib  "timing view, fast corner (1.32 V, -40 C)" \
+    ${design_name}_slow_1p08V_125C.spef "parasitics, slow corner (capacitance x1.12)" \
+    ${design_name}_typ_1p20V_25C.spef   "parasitics, typical corner" \
+    ${design_name}_fast_1p32V_m40C.spef "parasitics, fast corner (capacitance x0.88)" \
+    ${design_name}_func.sdc           "functional constraints, written after reading" \
+    ${design_name}_shift.sdc          "scan shift constraints, written after reading" \
+    arcs.rpt                          "two arcs of each timing view across the corners" \
+    crossings.rpt                     "clock-domain crossings, their bounds and arrivals" \
+    gray_bus.rpt                      "Gray pointer bits at the slow and fast corners" \
+    lane_latency.rpt                  "lane latency per lane on the folder's netlist" \
+    pins.rst                          "pin order by edge, from the DEF" \
+    files.txt                         "this list"]
+
+  # Commit of the scripts that made the folder
+  set project_dir [file dirname [file dirname [file normalize [info script]]]]
+  set describe [exec git -C $project_dir describe --always --dirty]
+  set revision [exec git -C $project_dir rev-parse HEAD]
+  set status [string trim [exec git -C $project_dir status --porcelain --untracked-files=no]]
+  set changed [expr {$status eq "" ? 0 : [llength [split $status "\n"]]}]
+
+  # The layout must be the one that the sign-off record judged, and the
+  # constraints the ones that it read
+  set record $::env(SIGNOFF_REPORT)
+  if {![file isfile $record]} {
+    fail "no sign-off record $record"
+  }
+  set record_text [read_file $record]
+  if {![regexp {"verdict"\s*:\s*"([A-Z]+)"} $record_text -> verdict]} {
+    fail "no verdict in $record"
+  }
+  set compared {}
+  foreach {name source} [list $design_name.def $final_def $design_name.gds $::env(HANDOFF_GDS) \
+                           constraints/wfp_func.sdc [file join $project_dir constraints wfp_func.sdc] \
+                           constraints/wfp_shift.sdc [file join $project_dir constraints wfp_shift.sdc]] {
+    set suffix [expr {[string match constraints/* $name] ? $name : "final/$name"}]
+    if {![regexp "\"(\[^\"\]*$suffix)\"\\s*:\\s*\"(\[0-9a-f\]+)\"" $record_text -> key judged]} {
+      fail "$record holds no hash of $suffix"
+    }
+    set present [lindex [exec sha256sum $source] 0]
+    if {$present ne $judged} {
+      fail "$source differs from the $key that sign-off judged"
+    }
+    lappend compared $key
+  }
+
+  if {[string trim $::env(HANDOFF_RUN)] eq ""} {
+    fail "HANDOFF_RUN names no run that made the layout"
+  }
+
+  set rows {}
+  set unlisted {}
+  foreach path [lsort [glob -nocomplain -directory $handoff_dir *]] {
+    set name [file tail $path]
+    if {$name eq "files.txt"} {
+      continue
+    }
+    if {![dict exists $descriptions $name]} {
+      lappend unlisted $name
+      continue
+    }
+    lappend rows [list $name [file size $path] [dict get $descriptions $name] [lindex [exec sha256sum $path] 0]]
+  }
+  if {[llength $unlisted]} {
+    fail "files without a description: $unlisted"
+  }
+  set missing [lmap name [dict keys $descriptions] {
+    expr {$name eq "files.txt" || [file exists $handoff_dir/$name] ? [continue] : $name}
+  }]
+  if {[llength $missing]} {
+    fail "files missing from the folder: $missing"
+  }
+
+  # Copies of the layout must equal their sources
+  foreach {name source} [list $design_name.odb $final_db $design_name.def $final_def $design_name.gds $::env(HANDOFF_GDS)] {
+    if {[lindex [exec sha256sum $source] 0] ne [lindex [exec sha256sum $handoff_dir/$name] 0]} {
+      fail "$name differs from $source"
+    }
+  }
+
+  set list [open $handoff_dir/files.txt w]
+  puts $list "Hand-over folder of the $design_name block"
+  puts $list ""
+  puts $list [format "%-14s %s" "Made" "[clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}] by make handoff"]
+  puts $list [format "%-14s %s" "Commit" "$describe ($revision)"]
+  puts $list [format "%-14s %s" "Working tree" [expr {$changed ? "dirty, $changed tracked files changed" : "clean"}]]
+  puts $list [format "%-14s %s" "Layout run" $::env(HANDOFF_RUN)]
+  puts $list [format "%-14s %s" "Database" $final_db]
+  puts $list [format "%-14s %s" "Sign-off" "$verdict in $record, whose hashes of [join $compared {, }] match"]
+  puts $list ""
+  puts $list [format "%-30s %12s  %-54s %s" file bytes content sha256]
+  foreach row $rows {
+    puts $list [format "%-30s %12d  %-54s %s" {*}$row]
+  }
+  puts $list ""
+  puts $list "The netlist, SPEF and SDC rename each net that is named after a port it does not"
+  puts $list "reach (rec_valid_internal, for example), where the database and the DEF keep the name."
+  close $list
+  puts [read_file $handoff_dir/files.txt]
+  puts "PASS list of [llength $rows] files"
+}
