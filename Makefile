@@ -113,7 +113,6 @@ signoff: $(NETLIST)
 # ============================================================================
 
 CHECK_DIR      := build/checks
-PYTHON_EXE     ?= /opt/eda/bin/python3
 CHAIN_LIST     := $(LAYOUT_DIR)/scan_chains.txt
 RTL_BENCH      := tb/wfp_lane_driver.sv tb/wfp_ring_agent.sv tb/wfp_record_monitor.sv tb/wfp_tb.sv
 
@@ -158,9 +157,10 @@ lane_latency_final:
 	  || (tail -20 $(LATENCY_DIR)/final/simulation.log; exit 1)
 	python3 tests/lane_latency.py judge $(LATENCY_DIR)/final/simulation.log
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC for the chip
-handoff: $(NETLIST)
-	$(MAKE) -f flow/flow.mk gds handoff NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
+# Hand-over folder of the final layout, with its views and reports. Nothing
+# is rebuilt, so the folder holds the layout that sign-off judged.
+handoff:
+	$(MAKE) -f flow/handoff.mk handoff RESULTS_DIR=$(LAYOUT_DIR)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)
