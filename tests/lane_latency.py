@@ -89,7 +89,9 @@ def prepare(arguments):
         with open(os.path.join(ROOT, "design.json")) as handle:
             design = [os.path.join(ROOT, path) for path in json.load(handle)["files"]]
 
-    pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
+    pdk = os.environ.get("PDK_ROOT")
+    if not pdk:
+        sys.exit("lane latency: PDK_ROOT names no kit")
     cells = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
     memories = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     models = [os.path.join(memories, name + ".v") for name in
