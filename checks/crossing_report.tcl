@@ -555,7 +555,7 @@ if {[catch {
   emit "Crossing report of [file tail $check_db]"
   emit "Parasitics: $parasitics"
   emit "Crossing entries: [file tail $config_path]"
-  emit "Arrival is the data arrival less the launch, at the slow corner (1.08 V, 125 C, 5% derate, capacitance x1.12)."
+  emit "Arrival is the data arrival less the launch, at the slow corner (1.08 V, 125 C) with the 5% derate."
   emit "Depth counts the registers in a row from the first one of the destination, each feeding only the next."
   emit ""
   emit "Crossings in mode $main_mode"
