@@ -18,6 +18,10 @@ synthesize      = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $
 
 PNR             = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# Layout steps that need the router's own commands
+FLOW_HOOKS     ?= tools/hooks
+export FLOW_HOOKS
+
 # $(call layout_netlist,DATABASE,NETLIST)
 layout_netlist  = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(PNR) tools/layout_netlist.tcl
 
