@@ -36,10 +36,23 @@ proc load_stage {previous {constraints 1}} {
 proc save_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
+  save_runtime $name
+}
+
+proc save_runtime {name} {
   set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
   set log [open $::reports_dir/runtime.rpt a]
   puts $log [format "%-14s %8.1f s  %s" $name $seconds [clock format [clock seconds] -format %H:%M:%S]]
   close $log
+}
+
+# A step that needs a command of the router's own stands in a hook of the
+# tools folder, named by FLOW_HOOKS
+proc source_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    error "FLOW_HOOKS names no folder for the hook $name"
+  }
+  uplevel #0 [list source [file join $::env(FLOW_HOOKS) $name.tcl]]
 }
 
 proc microns {dbu} {

@@ -218,7 +218,8 @@ create_ndr -name $trunk_rule \
 foreach net $trunk_nets {
   assign_ndr -ndr $trunk_rule -net [$net getName]
 }
-set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
+set hook_nets [lmap net $trunk_nets {$net getName}]
+source_hook trunk_layers
 
 # Trunk buffers that fall in the lane fence join its group, which keeps
 # every other cell out
