@@ -22,7 +22,8 @@ GRAY_MAX_DELAY ?= 1.0
 
 export SDC_FILE SHIFT_SDC_FILE RESULTS_DIR REPORTS_DIR FINAL_DIR SCAN_EN_FREE GRAY_MAX_DELAY THREADS
 
-BACK_SCRIPTS   := flow/settings.tcl flow/common.tcl flow/back_settings.tcl flow/back_common.tcl
+BACK_SCRIPTS   := flow/settings.tcl flow/common.tcl flow/back_settings.tcl flow/back_common.tcl \
+                  flow/parasitics.tcl flow/extract.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -41,7 +42,8 @@ endef
 
 $(eval $(call back_stage,cts,cts,$(RESULTS_DIR)/placed.odb))
 $(eval $(call back_stage,routed,route,$(RESULTS_DIR)/cts.odb))
-$(eval $(call back_stage,final,finish,$(RESULTS_DIR)/routed.odb))
+$(eval $(call back_stage,eco,eco,$(RESULTS_DIR)/routed.odb))
+$(eval $(call back_stage,final,finish,$(RESULTS_DIR)/eco.odb))
 
 .PHONY: route finish
 route: routed

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] back_settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set_thread_count $thread_count
 
@@ -223,4 +224,96 @@ proc marker_count {file} {
     close $handle
   }
   return $count
+}
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+# The layout as it stands goes out as a DEF, is extracted as sign-off does,
+# and each scene reads the parasitics of its corner
+proc time_on_extraction {name} {
+  set folder $::results_dir/extraction
+  file mkdir $folder
+  write_def $folder/$name.def
+  set files [extract_corners $folder/$name.def $folder/$name]
+  foreach scene {slow fast} {
+    read_spef -corner $scene [dict get $files $scene]
+  }
+  if {"shift" in [modes_loaded]} {
+    foreach corner {slow fast} {
+      read_spef -corner shift_$corner [dict get $files $corner]
+    }
+  }
+}
+
+# Slew, capacitance and fanout limits broken in any scene
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                [sta::max_fanout_violation_count]}]
+}
+
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Instances added, removed and resized between two calls of instance_masters
+proc master_changes {before after} {
+  set added {}
+  set resized {}
+  dict for {name master} $after {
+    if {![dict exists $before $name]} {
+      lappend added $name $master
+    } elseif {[dict get $before $name] ne $master} {
+      lappend resized $name [dict get $before $name] $master
+    }
+  }
+  set removed {}
+  dict for {name master} $before {
+    if {![dict exists $after $name]} {
+      lappend removed $name $master
+    }
+  }
+  return [dict create added $added removed $removed resized $resized]
+}
+
+# Rounds of repair on extracted wires. A round starts where setup or hold
+# slack lies below its threshold, or a limit is broken. It repairs to the
+# aims, legalizes, routes the changed nets again and extracts afresh, and the
+# last extraction stays loaded. Returns one line of figures a round.
+proc repair_on_extraction {name thresholds aims rounds drc_file} {
+  lassign $thresholds setup_threshold hold_threshold
+  lassign $aims setup_aim hold_aim
+  set lines {}
+  for {set round 0} {1} {incr round} {
+    time_on_extraction ${name}_$round
+    set setup [worst_slack max]
+    set hold [worst_slack min]
+    set limits [limit_violations]
+    lappend lines [format "%-6d %10.3f %10.3f %8d %8d" $round $setup $hold $limits \
+      [llength [[ord::get_db_block] getInsts]]]
+    if {($setup >= $setup_threshold && $hold >= $hold_threshold && $limits == 0) || $round == $rounds} {
+      break
+    }
+
+    global_route -start_incremental
+    if {$limits > 0} {
+      repair_design -slew_margin $::slew_margin
+    }
+    if {$setup < $setup_threshold} {
+      repair_timing -setup -setup_margin $setup_aim
+    }
+    if {$hold < $hold_threshold} {
+      repair_timing -hold -hold_margin $hold_aim -max_buffer_percent $::hold_buffer_percent
+    }
+    detailed_placement
+    connect_supplies
+    global_route -end_incremental
+    detailed_route -or_seed $::route_seed -output_drc $drc_file -verbose 1
+  }
+  return $lines
 }

@@ -8,7 +8,7 @@
 
 # Setup is repaired at the slow corner and hold at the fast one, in one
 # session with both corners loaded
-set fast_libs           [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set fast_libs           [list $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
@@ -108,9 +108,14 @@ set layer_adjustments {
 # ending early once two rounds gain little
 set congestion_iterations 200
 
-# Sign-off times the slow corner with 12% more wire capacitance than the
-# nominal extraction that repair sees after routing
-set routed_setup_margin 0.10
+# Timing on sign-off's extraction reads every register path within 0.03 ns
+# of sign-off, so repair on it aims that far past zero
+set routed_setup_margin 0.03
+set routed_hold_margin  0.03
+set routed_rounds       3
+
+# ECO on the routed layout
+set eco_rounds          3
 
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
@@ -127,4 +132,3 @@ set final_dir           $::env(RESULTS_DIR)/final
 if {[info exists ::env(FINAL_DIR)]} {
   set final_dir         $::env(FINAL_DIR)
 }
-set extraction_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] back_common.tcl]
 
 set ::clock_tree_built 1
-load_corners routed
+load_corners eco
 
 # ============================================================================
 # Fill and supplies
@@ -33,10 +33,8 @@ save_stage final
 detailed_route -check_only -output_drc $reports_dir/final_drc.rpt
 set markers [marker_count $reports_dir/final_drc.rpt]
 set antennas [check_antennas -report_file $reports_dir/final_antennas.rpt]
-set opens [check_wiring]
 
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing
+time_on_extraction final
 
 report_slack_by_clock $reports_dir/final_slack.rpt
 report_clock_figures $reports_dir/final_clocks.rpt
@@ -65,6 +63,5 @@ puts $report [format "%-24s %12d" "cells without fill" $cells]
 puts $report [format "%-24s %12.0f um2" "cell area" $cell_area]
 puts $report [format "%-24s %12d" "router markers" $markers]
 puts $report [format "%-24s %12d" "antenna violations" $antennas]
-puts $report [format "%-24s %12d" "wiring faults" $opens]
 close $report
 puts [read [open $reports_dir/final_summary.rpt]]

@@ -65,13 +65,20 @@ detailed_route \
 # Repair on extracted wires
 # ============================================================================
 
-# Extracted clock wires move hold by up to 0.15 ns against the estimates,
-# so hold is repaired once more on the routed design
-set_extraction_rules_file $extraction_rules
-repair_routed_timing \
-  -setup_margin $routed_setup_margin \
-  -hold_margin $hold_margin \
-  -route_args [list -or_seed $route_seed -output_drc $reports_dir/route_drc.rpt]
+# Extracted clock wires move hold by up to 0.15 ns against the estimates, so
+# timing is repaired once more on sign-off's parasitics. A run with
+# ROUTED_REPAIR=0 leaves it to the ECO stage.
+if {![info exists ::env(ROUTED_REPAIR)] || $::env(ROUTED_REPAIR)} {
+  set margins [list $routed_setup_margin $routed_hold_margin]
+  set rounds [repair_on_extraction routed $margins $margins $routed_rounds $reports_dir/route_drc.rpt]
+} else {
+  set rounds [repair_on_extraction routed {0 0} {0 0} 0 $reports_dir/route_drc.rpt]
+}
+set report [open $reports_dir/routed_repair.rpt w]
+puts $report [format "%-6s %10s %10s %8s %8s" round "setup ns" "hold ns" limits cells]
+puts $report [join $rounds "\n"]
+close $report
+puts [read [open $reports_dir/routed_repair.rpt]]
 
 report_slack_by_clock $reports_dir/routed_slack.rpt
 check_antennas -report_file $reports_dir/route_antennas.rpt

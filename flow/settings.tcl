@@ -29,8 +29,13 @@ set cell_lef            $platform_dir/lef/sg13g2_stdcell.lef
 set platform_rc         $platform_dir/setRC.tcl
 set macro_lefs          [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
 
+# Sign-off times the cells with the platform's copy of their Liberty
+# (revision 0.1.3), whose slow corner is about 6% faster than the kit's
+# newer 0.1.4, so the layout and its checks time with the same files
+set cell_lib_dir        $platform_dir/lib
+
 # Slow corner, 1.08 V and 125 C
-set slow_libs           [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set slow_libs           [list $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
@@ -39,6 +44,29 @@ set site_name           CoreSite
 set site_width          0.48
 set row_height          3.78
 set thread_count        4
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Routed timing takes the parasitics that sign-off extracts: OpenROAD's
+# extractor on the DEF with the kit's rules, each cut at the kit's
+# resistance (the platform's wire values give vias a tenth of it), and wire
+# capacitance scaled by corner as the spread of the kit's rule sets
+set extraction_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {
+  Cont      22.0
+  Via1      20.0
+  Via2      20.0
+  Via3      20.0
+  Via4      20.0
+  TopVia1    4.0
+  TopVia2    2.2
+}
+set capacitance_scale {
+  slow      1.12
+  fast      0.88
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan
