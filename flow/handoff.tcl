@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] back_settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set_thread_count $thread_count
 
@@ -18,7 +19,8 @@ file mkdir $handoff_dir
 # ============================================================================
 
 # The kit's extraction rules hold a single nominal model, so the slow and
-# fast views scale its capacitance by 12%, the spread that sign-off applies
+# fast views scale its capacitance by 12%, the spread that sign-off applies.
+# The parasitics are sign-off's own extraction of the final DEF.
 set view_corners {
   slow_1p08V_125C  {slow_1p08V_125C  1.12}
   typ_1p20V_25C    {typ_1p20V_25C    1.00}
@@ -198,32 +200,16 @@ if {$step eq "abstract"} {
 if {$step eq "corner"} {
   set corner $::env(HANDOFF_CORNER)
   lassign [dict get $view_corners $corner] sram_corner scale
-  set libs [list $cell_dir/lib/sg13g2_stdcell_$corner.lib]
+  set libs [list $cell_lib_dir/sg13g2_stdcell_$corner.lib]
   foreach master $sram_masters {
     lappend libs $sram_dir/lib/${master}_$sram_corner.lib
   }
   load_final $libs
 
-  extract_parasitics -ext_model_file $extraction_rules
-
-  # The SPEF unit carries the corner's capacitance scale, which every reader
-  # applies to the nominal values
-  set raw $handoff_dir/$design_name.$corner.nominal.spef
   set spef $handoff_dir/${design_name}_$corner.spef
-  write_spef $raw
-  set input [open $raw]
-  set output [open $spef w]
-  set header 1
-  while {[gets $input line] >= 0} {
-    if {$header && [string match "\*C_UNIT *" $line]} {
-      set line "*C_UNIT $scale PF"
-      set header 0
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  file delete $raw
+  set files [extract_corners $final_def $handoff_dir/$design_name.$corner [dict create $corner $scale]]
+  file rename -force [dict get $files $corner] $spef
+  file delete $handoff_dir/$design_name.$corner.nominal.spef
 
   read_spef $spef
 
@@ -269,7 +255,7 @@ if {$step eq "constraints"} {
   define_corners {*}[dict keys $view_corners]
   dict for {corner setting} $view_corners {
     set sram_corner [lindex $setting 0]
-    read_liberty -corner $corner $cell_dir/lib/sg13g2_stdcell_$corner.lib
+    read_liberty -corner $corner $cell_lib_dir/sg13g2_stdcell_$corner.lib
     foreach master $sram_masters {
       read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner.lib
     }

@@ -8,7 +8,10 @@ set extract_script [file join [file dirname [file normalize [info script]]] extr
 # sign-off's does, which read up to 0.18 ns of setup worse on the core
 # clock, so routed timing extracts the DEF with OpenROAD as sign-off does.
 # Returns the SPEF of each corner, the nominal one with its unit scaled.
-proc extract_corners {def prefix} {
+proc extract_corners {def prefix {scales ""}} {
+  if {$scales eq ""} {
+    set scales $::capacitance_scale
+  }
   set nominal $prefix.nominal.spef
   file delete $nominal
   set ::env(EXTRACT_DEF) $def
@@ -27,7 +30,7 @@ proc extract_corners {def prefix} {
     error "$nominal has no *C_UNIT line"
   }
   set files [dict create]
-  dict for {corner scale} $::capacitance_scale {
+  dict for {corner scale} $scales {
     set file $prefix.$corner.spef
     set channel [open $file w]
     puts -nonewline $channel [regsub -line {^\*C_UNIT\s.*$} $text "*C_UNIT [expr {$unit_value * $scale}] $unit_name"]
