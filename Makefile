@@ -33,7 +33,7 @@ FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 # Checks that CI runs on the sources; coverage from the RTL freeze on
 SOURCE_CHECKS  := lock,design,bench,coverage,mutants
 
-.PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench ci signoff handoff clean layout_stages
+.PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench lane_fifo ci signoff handoff clean layout_stages
 all: ci
 
 # ============================================================================
@@ -92,7 +92,11 @@ early: $(PLACED_DB)
 bench:
 	signoff run -j $(THREADS) $(SIGNOFF) --only $(SOURCE_CHECKS)
 
-ci: bench place floorplan_check gray_bus lane_latency eq early
+# Lane FIFO alone at the worst pointer lag, against its overflow threshold
+lane_fifo:
+	$(MAKE) -f tests/lane_fifo.mk lane_fifo
+
+ci: bench lane_fifo place floorplan_check gray_bus lane_latency eq early
 
 # ============================================================================
 # Sign-off
@@ -116,8 +120,16 @@ CHECK_DIR      := build/checks
 CHAIN_LIST     := $(LAYOUT_DIR)/scan_chains.txt
 RTL_BENCH      := tb/wfp_lane_driver.sv tb/wfp_ring_agent.sv tb/wfp_record_monitor.sv tb/wfp_tb.sv
 
-.PHONY: own_checks clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final
-own_checks: clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final
+.PHONY: own_checks clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final correlation
+own_checks: clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final correlation
+
+# The flow's timing of the final layout against sign-off's, endpoint by endpoint
+correlation:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(FINAL_DB) CORRELATION_OUT=$(CHECK_DIR)/correlation.tsv $(PNR) flow/correlation.tcl \
+	  > $(CHECK_DIR)/correlation.log 2>&1 || { tail -5 $(CHECK_DIR)/correlation.log; exit 1; }
+	python3 flow/correlation.py $(CHECK_DIR)/correlation.tsv build/signoff/wfp > $(CHECK_DIR)/correlation.rpt; \
+	  status=$$?; cat $(CHECK_DIR)/correlation.rpt; exit $$status
 
 # Insertion, skew and port-register window of every clock, both modes and corners
 clock_tree:
