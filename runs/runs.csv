@@ -23,3 +23,5 @@ signoff1,2026-12-25,signoff,0.794,0,0.107,0,0,961948,57956,first make signoff fr
 signoff2,2026-12-25,signoff,0.794,0,0.107,0,0,961948,57954,second make signoff: every sign-off check passes but two stale pending rows; own clock-tree check misses core_clk insertion 2.926 ns and lane_clk0 skew 0.572 ns
 back-cts5,2026-12-25,finish,0.202,0,0.116,0,0,,,trunk buffer every 800 um and no buf_2 in the trees: core_clk 2.575 ns and 0.453 ns skew with OCV; lane skew 0.272 ns at most; router's figures
 signoff3,2026-12-25,signoff,0.899,0,0.115,0,0,,58163,SIGNOFF PASS from a clean checkout; every own check passes; core_clk 2.575 ns insertion and 0.453 ns skew with OCV
+correlation1,2026-12-25,finish,0.899,0,0.115,0,0,,58163,third sign-off's database timed by the flow against sign-off: former model off by up to 0.371 ns (core setup) and 2.318 ns (shift setup); sign-off's extraction and Liberty bring every register endpoint within 0.002 ns
+eco1,2026-12-25,eco,0.453,0,0.064,0,0,963920,56967,routing without its repair leaves hold at -0.047 ns; the ECO stage adds 88 hold buffers in one round; sign-off's slack and electrical checks pass; on a clean routed layout it changes nothing
