@@ -77,6 +77,7 @@ if {[catch {
 
   set failures {}
   set rows {}
+  set branches {}
   foreach mode $check_modes {
     set_mode $mode
     set sinks [all_registers -clock_pins]
@@ -146,6 +147,19 @@ if {[catch {
         if {$mode eq "func" && $corner eq "slow" && $clock eq "core_clk"} {
           set core_figures [format "core_clk %.3f ns insertion and %.3f ns skew at the slow corner" $insertion $skew]
         }
+
+        # Sinks at both ends of the late arrivals, which bound insertion and skew
+        set latest ""
+        set earliest_late ""
+        dict for {pin time} [dict get $arrivals $clock] {
+          if {$latest eq "" || [lindex $time 1] > [lindex [dict get $arrivals $clock $latest] 1]} {
+            set latest $pin
+          }
+          if {$earliest_late eq "" || [lindex $time 1] < [lindex [dict get $arrivals $clock $earliest_late] 1]} {
+            set earliest_late $pin
+          }
+        }
+        lappend branches [format "%-6s %-5s %-10s latest %s, earliest %s" $mode $corner $clock $latest $earliest_late]
         lappend rows [format "%-6s %-5s %-10s %6d %9.3f %7.3f %8.3f %9s  %s" $mode $corner $clock \
           [llength $times] $insertion $skew $ocv_skew $limit $window]
       }
@@ -221,6 +235,10 @@ if {[catch {
     "insert ns" "skew ns" "ocv ns" limits "port window ns (registers, mean)"]
   foreach row $rows {
     puts $row
+  }
+  puts "Sinks of the latest and earliest late arrival"
+  foreach branch $branches {
+    puts $branch
   }
   foreach mode $check_modes {
     if {![dict exists $clock_slew_limits $mode]} {
