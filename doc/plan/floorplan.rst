@@ -118,6 +118,21 @@ fence, against 52% for the block, because the lane receive estimate of the
 size budget also counted the deskew and the shot writer, which sit east of the
 fence.
 
+Routing is tightest where the wires between the FIFOs and the logic on either
+side cross the fence's edges. On the release run's layout, Metal3 is 70 to 83%
+used at the west edge between y 195 and 375, and 75 to 90% at the east edge
+between y 140 and 285 (tiles of 28.8 um), against a median of 26% over the die
+and 7 to 41% in the fence's interior. The global route's tightest area, at the east edge, is
+at 116% of what detailed routing can fill, which detailed routing closes with
+no marker. The fence gives no more headroom within the outline. It already
+spans the whole height below the north row, the lane pins run from x 1,359 to
+1,821 with 19 um to spare at each side, and the halo of ``u_irtx_0`` ends at
+its east edge. Placement at half density across both edges moved the crossings
+outward and made them tighter (120%, record "Routing headroom at the lane
+fence"). An ECO in the lane end should therefore expect no free horizontal
+track at the fence's edges in those bands, and cross the edges above or below
+them.
+
 Power grid
 ----------
 
