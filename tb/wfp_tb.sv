@@ -334,9 +334,13 @@ module wfp_tb;
   // Watchdog
   // --------------------------------------------------------------------------
 
+  // The limit is read 1 ns after the clocks start: from an all-ones start
+  // state clocks_ready is seen before the main block has cleared it and
+  // loaded the case
   initial begin : watchdog
     wait (clocks_ready);
-    #(real'(config_words[CFG_LIMIT_US]) * 1000.0);
+    #(1.0);
+    #(real'(config_words[CFG_LIMIT_US]) * 1000.0 - 1.0);
     fail($sformatf("watchdog: case %s still running after %0d us", test, config_words[CFG_LIMIT_US]));
     report();
   end
