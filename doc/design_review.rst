@@ -258,11 +258,27 @@ on the frozen RTL. A row that nothing covers says so.
      - sign-off's ``rtl`` check, which passed on the committed RTL in the run
        record Third full sign-off: SIGNOFF PASS, and the trials of each range
        in the run record Sign-off's RTL check on the placed netlist
-   * - The testbench run ``corereset`` hangs on the placed netlist in
-       sign-off's simulation without delays, and passes on the RTL, on the
+   * - The testbench run ``corereset`` hung on the placed netlist in
+       sign-off's simulation without delays, and passed on the RTL, on the
        synthesized netlist and on the placed netlist in the four-state
        simulator.
-     - medium
-     - None yet. The placed netlist is proved equal to the synthesized one, so
-       a race in the simulation is the likely cause. It has not been located.
-     - run record ``runs/gatesim1.rst``; open
+     - low
+     - None needed in the design. The bench built for that run read case
+       files that were rewritten for a new ring agent while it ran, and held
+       ``core_rst_n`` low for 65,539 ring cycles instead of 3. With matching
+       files the RTL and every netlist pass, and with the mixed files the RTL
+       and both netlists hang alike. Sign-off runs from a clean clone of one
+       commit.
+     - run record "Gate-level corereset hang located", and sign-off's
+       ``gatesim`` check, which passed on the committed RTL in the run record
+       "Third full sign-off: SIGNOFF PASS"
+   * - From the all-ones start state of sign-off's netlist simulation, the
+       testbench's watchdog read its limit before the main block had loaded
+       it and waited 2^32-1 us, so a hang from that start was never caught.
+     - low
+     - The watchdog reads its limit 1 ns after the clocks start. With the
+       limit of ``corereset`` cut to 50 us in a scratch copy, the former bench
+       ran to its end at 443 us from all ones, and the bench now stops at
+       50 us from all ones and from a random start.
+     - sign-off's ``gatesim`` check (every run from all ones), in the run
+       record "Release 1.0"
