@@ -9,7 +9,7 @@ Cause
 The hang of the testbench run ``corereset`` on the placed netlist, reported
 in the run record Testbench on the synthesized and placed netlists, is neither
 a race of the two-state simulation nor a fault of the design. That run of
-sign-off's ``gatesim`` check took 20 minutes in the shared working tree, and
+sign-off's ``gatesim`` check took 20 minutes in a working tree that was in use, and
 during it the ring agent's reset command and every case file that uses it were
 changed there (commit ``8316fba``, 01:28). The bench had been built at 01:22
 with the ring agent of commit ``6a45b91``, but each run reads its case files
