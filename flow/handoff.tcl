@@ -207,9 +207,10 @@ if {$step eq "corner"} {
   load_final $libs
 
   set spef $handoff_dir/${design_name}_$corner.spef
-  set files [extract_corners $final_def $handoff_dir/$design_name.$corner [dict create $corner $scale]]
+  set work_dir $::env(HANDOFF_WORK)/extraction
+  file mkdir $work_dir
+  set files [extract_corners $final_def $work_dir/$design_name.$corner [dict create $corner $scale]]
   file rename -force [dict get $files $corner] $spef
-  file delete $handoff_dir/$design_name.$corner.nominal.spef
 
   read_spef $spef
 
@@ -222,13 +223,12 @@ if {$step eq "corner"} {
   write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $handoff_dir/${design_name}_$corner.lib
 
-  # Checks of the two views. Unread SRAM data outputs have neither wire nor
-  # port, and no entry in the SPEF.
+  # Checks of the two views. Unread SRAM data outputs and the unread lane
+  # flag inputs have no wire, and no entry in the SPEF.
   set block [ord::get_db_block]
   set nets 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} &&
-        ([$net getWire] ne "NULL" || [llength [$net getBTerms]] > 0)} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       incr nets
     }
   }
