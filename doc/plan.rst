@@ -223,7 +223,7 @@ the MTBF stated there.
 Size
 ----
 
-The planned size of the block is about 49,000 synthesized cells and 58,000
+The planned size of the block is about 49,000 synthesized cells and 57,000
 placed instances, with the nine SRAM macros in addition. These are the figures
 of the frozen RTL at 8 MAC columns, which is neither padded nor cut to reach
 another figure, and they lie below the specification's limit of 66,000 cells.
@@ -249,8 +249,8 @@ first estimate, and ``MAC_COLUMNS`` is set to 8, which comes nearest. The
 deconvolution then still ends within the fitter's longest shot, as the section
 Deconvolution shows.
 
-The tables below count the netlist and the final layout of the run record Third
-full sign-off: SIGNOFF PASS (commit ``8d11d5d``). The netlist is flat. Every
+The tables below count the netlist and the final layout of the run record
+Release 1.0 (``make signoff`` from a clean checkout of commit ``839df44``). The netlist is flat. Every
 register, clock gate, clock mux and macro keeps the instance path of its unit,
 and is counted with that unit. The combinational cells, which synthesis numbers,
 are each counted with the unit whose named cells their output reaches through
@@ -295,9 +295,9 @@ flip-flops and the record FIFO holds four 64-bit records. The lane receive and
 the surface finder lie within a quarter of their budgets, and the MAC array lies
 below its budget at 8 columns.
 
-The layout keeps about 47,000 of the synthesized cells and adds about 11,100,
-mostly repair buffers and remapped gates, hold buffers, tie cells placed beside
-their loads, and the clock tree with its trunk. About 2,100 synthesized cells,
+The layout keeps about 47,400 of the synthesized cells and adds about 9,500,
+mostly repair buffers and remapped gates, tie cells placed beside their loads,
+the clock tree with its trunk, and hold buffers. About 1,700 synthesized cells,
 most of them buffers and inverters, are removed by repair. Scan adds no cell,
 because every flip-flop is swapped in place for its scan twin and each chain
 ends on the buffer that synthesis put at its scan-out port. Antenna repair added

@@ -143,9 +143,9 @@ high. Every head that can hold an overwritten word therefore comes with
 ``overflow``, and the threshold flags every overwrite before a word that is read
 is overwritten. At the specification's limits the threshold has no word of margin.
 In time the margin is 5.25 ns, so the result holds for any core period up to
-11.3 ns. In the signed-off layout (Gray bit 0.482 ns, core skew 0.453 ns, lane
-skew 0.272 ns, run record Third full sign-off: SIGNOFF PASS) the span is
-18.85 ns, which holds at most 2 lane edges and leaves one word of margin.
+11.3 ns. In the signed-off layout (Gray bit 0.531 ns, core skew 0.559 ns, lane
+skew 0.361 ns, run record Release 1.0) the span is 19.09 ns, which holds at
+most 2 lane edges and leaves one word of margin.
 
 Deskew
 ------
