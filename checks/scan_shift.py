@@ -134,7 +134,9 @@ def write_inputs(work, netlist, lengths, inversions, margin, seed):
         out.write(f"  localparam bit INVERT [CHAINS] = '{{{', '.join(map(str, inversions))}}};\n")
         out.write("endpackage\n")
 
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
+    if "PDK_ROOT" not in os.environ:
+        fail("PDK_ROOT names no kit folder")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
     models = [os.path.join(kit, "sg13g2_stdcell/verilog/sg13g2_udp.v"),
               os.path.join(kit, "sg13g2_stdcell/verilog/sg13g2_stdcell.v"),
               os.path.join(kit, "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")]

@@ -41,8 +41,9 @@ def map_layers(path, name):
 
 
 def main():
-    kit_map = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
-                           "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map")
+    if "PDK_ROOT" not in os.environ:
+        fail("PDK_ROOT names no kit folder")
+    kit_map = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map")
     parser = argparse.ArgumentParser(description="TopMetal2 shapes and the TM2.bR spacing of a GDS")
     parser.add_argument("gds")
     parser.add_argument("--layer-map", default=kit_map)
