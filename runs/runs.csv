@@ -26,3 +26,7 @@ signoff3,2026-12-25,signoff,0.899,0,0.115,0,0,,58163,SIGNOFF PASS from a clean c
 correlation1,2026-12-25,finish,0.899,0,0.115,0,0,,58163,third sign-off's database timed by the flow against sign-off: former model off by up to 0.371 ns (core setup) and 2.318 ns (shift setup); sign-off's extraction and Liberty bring every register endpoint within 0.002 ns
 eco1,2026-12-25,eco,0.453,0,0.064,0,0,963920,56967,routing without its repair leaves hold at -0.047 ns; the ECO stage adds 88 hold buffers in one round; sign-off's slack and electrical checks pass; on a clean routed layout it changes nothing
 gatesim2,2026-12-25,placement,,,,,,,,corereset hang of gatesim1 located: a bench of 6a45b91 read case files of 8316fba written during the run and held core_rst_n low for 65539 ring cycles; with matching files both netlists pass at 6a45b91 and 5bf7319 and 621106d; the bench watchdog is off from all ones
+signoff4,2026-12-25,signoff,0.453,0,0.064,0,0,963920,56967,dry run of make signoff from a clean checkout of 478b596: every check passes but lvs where Magic stopped on signal 11 reading the GDS; lvs alone passes when run again on that build
+release1,2026-12-25,signoff,0.453,0,0.064,0,0,963920,56967,release 1.0 from a clean checkout of 839df44: make ci passes; make signoff SIGNOFF PASS and every own check passes; signoff --release SIGNOFF PASS with nothing open; make handoff passes
+drc-extra1,2026-12-25,drc,,,,,0,,58163,the kit's extra rules (862 rules) on the third sign-off's GDS: no marker in 86 minutes
+drc-extra2,2026-12-25,drc,,,,,0,963920,56967,the kit's extra rules (862 rules) on the release geometry: no marker in 82 minutes

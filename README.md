@@ -10,35 +10,64 @@ and a 115 MHz core clock, loaded over a 25 MHz register ring.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
-The block is **signed off**: the third full run of `make signoff` from a clean
-checkout gave SIGNOFF PASS, and the project's own clock-tree, Gray-bus, lane
-latency, TopMetal2, scan shift and four-state checks all passed
-(runs/signoff3.rst). The RTL and the outline (3,048.96 x 771.12 um) are frozen.
-The block is larger than planned (58,163 placed cells against about 33,000),
-which stands in `signoff/pending`. The table below gives each target of the
-specification against the figure measured and the run that gave it.
+**Release 1.0.** The figures below come from `make signoff` run from a clean
+checkout of commit `839df44` (run record [runs/release1.rst](runs/release1.rst)).
+It gave SIGNOFF PASS, every project check passed, `signoff run --release` on
+the same build gave SIGNOFF PASS with nothing open, and `make handoff` built
+and checked every view and report. Later commits change documents, and the
+way two checks fail when `PDK_ROOT` is unset; none changes a figure. The
+RTL and the outline (3,048.96 x 771.12 um) are frozen.
 
-| Target | Limit | Measured | Run |
+The table below gives each target of the specification against the figure
+measured in that run.
+
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 | bench `test=workload`, runs/signoff3.rst |
-| Setup slack, func and shift, slow corner with OCV | >= 0 | +0.899 ns, +2.211 ns | runs/signoff3.rst |
-| Hold slack, func and shift, fast corner | >= 0 | +0.115 ns, +0.123 ns | runs/signoff3.rst |
-| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.575 ns, 0.453 ns | checks/clock_tree.tcl, runs/signoff3.rst |
-| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.838 ns, 0.272 ns (worst of four) | checks/clock_tree.tcl, runs/signoff3.rst |
-| Gray-bus bit delay and spread | <= 6.0 ns, <= 1.0 ns | 0.482 ns, 0.087 ns | checks/gray_bus.tcl, runs/signoff3.rst |
-| Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 (final netlist) | tests/lane_latency.py, runs/signoff3.rst |
-| Static IR drop per rail | <= 3% | 0.07% (0.84 mV) | runs/signoff3.rst |
-| DRC and LVS | no fault | 0 markers, LVS clean | runs/signoff3.rst |
-| Placed instances | about 33,000 planned | 58,163 | runs/signoff3.rst, signoff/pending |
+| Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 | bench `test=workload` |
+| Setup slack, func and shift, slow corner with OCV | >= 0 | +0.453 ns, +2.701 ns | sign-off `slack` |
+| Hold slack, func and shift, fast corner | >= 0 | +0.064 ns, +0.088 ns | sign-off `slack` |
+| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.445 ns, 0.559 ns | checks/clock_tree.tcl |
+| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.627 ns, 0.361 ns (worst of four) | checks/clock_tree.tcl |
+| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.531 ns, 0.130 ns | checks/gray_bus.tcl |
+| Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 (final netlist) | tests/lane_latency.py |
+| Bounded crossings, worst arrival, slow corner | <= 6.0 ns | 2.952 ns (lane 0 FIFO words) | checks/crossing_report.tcl |
+| Static IR drop per rail | <= 3% | 0.061% (0.73 mV, VSS) | sign-off `ir` |
+| DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
+| Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2 | sign-off `goals` |
+| Cells | <= 66,000 synthesized | 49,149 synthesized, 56,967 placed | sign-off `size` |
 
-The DRC run leaves out the kit's extra rules, as a release of a block of this
-size does; they passed on an earlier layout of the same RTL. The IR drop is
-taken at ideal sources where the chip's TopMetal2 straps are assumed to cross
-the block's straps (see the integration notes), so the chip grid's own drop
-comes on top.
+The block is about 57,000 placed instances, where the first estimate before
+the RTL was about 33,000. The frozen RTL synthesizes to about 49,000 cells
+rather than the budget's 31,300: the fitter runs two complete least-squares
+solvers, each with a multiplier and three radix-4 dividers, the register bank
+keeps the 24-tap kernel twice in flip-flops, and the depth unit needs a CORDIC
+with barrel shifters, a multiplier and a square root. The layout then adds
+about 9,500 repair, tie, clock-tree, hold and port cells. The specification's
+Size section gives the count by unit.
 
-The design is flat, so the sign-off command's own timing is the flat timing of
-the block; no hierarchy needs a separate flat run.
+Timing after routing is read on sign-off's own extraction and cell library,
+and reads every register path within 0.002 ns of sign-off
+([runs/correlation1.rst](runs/correlation1.rst)). An ECO stage on the routed
+database repairs any violation left at sign-off's corners and leaves a clean
+layout as it is ([runs/eco1.rst](runs/eco1.rst)).
+
+## What is open
+
+- The main DRC run leaves out the kit's extra rules, as a release of a block
+  of this size does. They were run once on their own on the release layout's
+  geometry and found no marker (862 rules, release record).
+- The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
+  assumed to cross the block's straps (see the integration notes), so the chip
+  grid's own drop comes on top. Metal density was not checked.
+- The thinnest margins are the core clock's skew (0.041 ns under its limit),
+  hold into the raw-sample SRAMs (+0.064 ns) and setup on the fitter's
+  multiplier (+0.453 ns). The release record says what limits each.
+- Routing at the lane fence's edges uses up to 90% of the horizontal tracks,
+  which an ECO in the lane end must route around
+  ([runs/fence1.rst](runs/fence1.rst)).
+- Weaknesses that the design keeps, with their reasons, are listed in the
+  design review; those that the chip can see are in the integration notes.
+  One mutant of the surface finder (timing only) survives.
 
 ## Building and testing
 
@@ -47,24 +76,28 @@ The test command, which CI runs from a clean clone, is
     make ci
 
 It runs the sign-off command's source checks (`signoff run signoff/wfp.toml
---only lock,design,bench`), synthesis, the layout through placement with the
-floorplan check, the equivalence proof of the placed netlist against the RTL,
-and `signoff run --early` on the placed layout. `make signoff` rebuilds everything
-from a clean checkout to the GDS, runs the whole sign-off and then the project's
-own checks (`make own_checks`), and `make handoff` builds the views for chip
-integration (GDS, LEF, Liberty, netlist, SPEF and SDC).
+--only lock,design,bench,coverage,mutants`), the lane FIFO testbench,
+synthesis, the layout through placement with the floorplan check, the Gray-bus
+check and the lane latency probe, the equivalence proof of the placed netlist
+against the RTL, and `signoff run --early` on the placed layout. `make signoff`
+rebuilds everything from a clean checkout to the GDS, ECO stage included, runs
+the whole sign-off and then the project's own checks (`make own_checks`), and
+`make handoff` builds the hand-over folder for chip integration (database,
+DEF, GDS, LEF, Liberty, netlist, SPEF and SDC, with the crossing, latency and
+pin reports).
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools described in
-[tools/README.rst](tools/README.rst), with the IHP SG13G2 PDK in `$PDK_ROOT`.
+[tools/README.rst](tools/README.rst), with the IHP SG13G2 PDK in `$PDK_ROOT`
+and the OpenROAD flow's platform in `$FLOW_HOME`.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | The specification: units, formats, budgets, floorplan and clocking |
+| [doc/plan.rst](doc/plan.rst) | The specification: units, formats, budgets, size, floorplan and clocking |
 | [doc/interface.rst](doc/interface.rst) | What is seen at the ports and registers, with the outcome of every conflict |
 | [doc/integration.rst](doc/integration.rst) | What the chip must provide and what it receives |
-| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, with their fixes and covering tests |
+| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and later, with their fixes and covering tests |
 | [runs/](runs/) | The table of runs and a record of each run that decided something |
-| [signoff/pending](signoff/pending), [tb/pending](tb/pending) | Every open item with its figure |
+| [signoff/pending](signoff/pending) | Open sign-off items with their figures (empty at the release) |
