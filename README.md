@@ -11,7 +11,7 @@ and a 115 MHz core clock, loaded over a 25 MHz register ring.
 ![Routed layout of the block](doc/images/layout_small.png)
 
 **Release 1.0.** The figures below come from `make signoff` run from a clean
-checkout of commit `839df44` (run record [runs/release1.rst](runs/release1.rst)).
+checkout of commit `839df44` (run record [Release 1.0](runs/release1.rst)).
 It gave SIGNOFF PASS, every project check passed, `signoff run --release` on
 the same build gave SIGNOFF PASS with nothing open, and `make handoff` built
 and checked every view and report. Later commits change documents, and the
@@ -46,10 +46,11 @@ about 9,500 repair, tie, clock-tree, hold and port cells. The specification's
 Size section gives the count by unit.
 
 Timing after routing is read on sign-off's own extraction and cell library,
-and reads every register path within 0.002 ns of sign-off
-([runs/correlation1.rst](runs/correlation1.rst)). An ECO stage on the routed
+and reads every register path within 0.002 ns of sign-off (run record
+[Flow timing against sign-off](runs/correlation1.rst)). An ECO stage on the routed
 database repairs any violation left at sign-off's corners and leaves a clean
-layout as it is ([runs/eco1.rst](runs/eco1.rst)).
+layout as it is (run record
+[ECO stage on a planted hold violation](runs/eco1.rst)).
 
 ## What is open
 
@@ -64,7 +65,7 @@ layout as it is ([runs/eco1.rst](runs/eco1.rst)).
   multiplier (+0.453 ns). The release record says what limits each.
 - Routing at the lane fence's edges uses up to 90% of the horizontal tracks,
   which an ECO in the lane end must route around
-  ([runs/fence1.rst](runs/fence1.rst)).
+  (run record [Routing headroom at the lane fence](runs/fence1.rst)).
 - Weaknesses that the design keeps, with their reasons, are listed in the
   design review; those that the chip can see are in the integration notes.
   One mutant of the surface finder (timing only) survives.
@@ -88,16 +89,16 @@ pin reports).
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools described in
-[tools/README.rst](tools/README.rst), with the IHP SG13G2 PDK in `$PDK_ROOT`
+[Tools](tools/README.rst), with the IHP SG13G2 PDK in `$PDK_ROOT`
 and the OpenROAD flow's platform in `$FLOW_HOME`.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | The specification: units, formats, budgets, size, floorplan and clocking |
-| [doc/interface.rst](doc/interface.rst) | What is seen at the ports and registers, with the outcome of every conflict |
-| [doc/integration.rst](doc/integration.rst) | What the chip must provide and what it receives |
-| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and later, with their fixes and covering tests |
-| [runs/](runs/) | The table of runs and a record of each run that decided something |
-| [signoff/pending](signoff/pending) | Open sign-off items with their figures (empty at the release) |
+| [Specification](doc/plan.rst) | The specification: units, formats, budgets, size, floorplan and clocking |
+| [Interface description](doc/interface.rst) | What is seen at the ports and registers, with the outcome of every conflict |
+| [Integration notes](doc/integration.rst) | What the chip must provide and what it receives |
+| [Design review](doc/design_review.rst) | Faults found in the plan and later, with their fixes and covering tests |
+| [Run records](runs/) | The table of runs and a record of each run that decided something |
+| [Pending list](signoff/pending) | Open sign-off items with their figures (empty at the release) |
