@@ -38,5 +38,5 @@ core_clk setup, nominal      +0.16 ns         +0.20 ns
 ===========================  ===============  ===============
 
 The layout was built from the placed database of the frozen RTL in
-``build/lead/layout`` with ``make -f flow/flow.mk final``; the full sign-off
+a scratch build folder with ``make -f flow/flow.mk final``; the full sign-off
 on it is the third run.
