@@ -121,7 +121,7 @@ CHAIN_LIST     := $(LAYOUT_DIR)/scan_chains.txt
 RTL_BENCH      := tb/wfp_lane_driver.sv tb/wfp_ring_agent.sv tb/wfp_record_monitor.sv tb/wfp_tb.sv
 
 .PHONY: own_checks clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final correlation
-own_checks: clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final correlation
+own_checks: clock_tree gray_bus_final top_metal2 scan_shift xcheck xcheck_netlist lane_latency_final correlation
 
 # The flow's timing of the final layout against sign-off's, endpoint by endpoint
 correlation:
@@ -156,11 +156,35 @@ scan_shift:
 	  --chains $(CHAIN_LIST) --work $(CHECK_DIR)/scan_shift
 
 # No control output unknown after reset, in four states
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+XCHECK_DIR      = $(CHECK_DIR)/xcheck_netlist
+XCHECK_ARGS     = +test=xcheck +period_ns=8.695
+
+# The bench's verdict line, which a bad exit of the simulator overrules
+# $(call xcheck_verdict,LOG)
+xcheck_verdict  = status=$$?; verdict=$$(grep -E '^(PASS|FAIL) xcheck' $(1) | tail -1); \
+                  [ -n "$$verdict" ] || verdict="FAIL xcheck: no verdict in $(1)"; \
+                  [ $$status -eq 0 ] || [ "$${verdict%% *}" = FAIL ] \
+                  || verdict="FAIL xcheck: simulator exit $$status in $(1)"; \
+                  [ "$${verdict%% *}" = PASS ] || grep -m 5 -E 'ERROR|error:' $(1) || tail -5 $(1); \
+                  echo "$$verdict"; [ "$${verdict%% *}" = PASS ]
+
 xcheck:
 	@mkdir -p $(CHECK_DIR)
-	$(call four_state,xcheck_tb,$(RTL_FILES) $(RTL_BENCH) tests/xcheck_tb.sv,+test=xcheck +period_ns=8.695) \
-	  > $(CHECK_DIR)/xcheck.log 2>&1 || { tail -5 $(CHECK_DIR)/xcheck.log; exit 1; }
-	@tail -1 $(CHECK_DIR)/xcheck.log
+	$(call four_state,xcheck_tb,$(RTL_FILES) $(RTL_BENCH) tests/xcheck_tb.sv,$(XCHECK_ARGS)) \
+	  > $(CHECK_DIR)/xcheck.log 2>&1; $(call xcheck_verdict,$(CHECK_DIR)/xcheck.log)
+
+# The same bench on a netlist of the layout, with the kit's cell and memory
+# models, scan_en and test_mode held low
+.PHONY: xcheck_netlist
+xcheck_netlist:
+	@mkdir -p $(XCHECK_DIR)
+	@test -s "$(XCHECK_NETLIST)" || { echo "FAIL xcheck: no netlist at $(XCHECK_NETLIST)"; exit 1; }
+	@echo "netlist $(abspath $(XCHECK_NETLIST)) sha256 $$(sha256sum < $(XCHECK_NETLIST) | cut -c 1-64)" \
+	  | tee $(XCHECK_DIR)/xcheck.log
+	$(call four_state,xcheck_tb,$(XCHECK_NETLIST) $(RTL_BENCH) tests/xcheck_tb.sv,$(XCHECK_ARGS) \
+	  +design=$(abspath $(XCHECK_NETLIST))) >> $(XCHECK_DIR)/xcheck.log 2>&1; \
+	  $(call xcheck_verdict,$(XCHECK_DIR)/xcheck.log)
 
 # Cycles from the last lane's marker to its raw write, on the final netlist
 lane_latency_final:
