@@ -10,7 +10,10 @@ following table with its fix, or the reason for none, and what covers it: a
 run of the top-level testbench (named by its ``+test`` value), the lane FIFO
 testbench, one of the project's own checks, the floorplan check, a check of
 the sign-off command or a run record. Every testbench run named here passes
-on the frozen RTL. A row that nothing covers says so.
+on the frozen RTL. A row that nothing covers says so. The last rows belong to
+functional ECO 1, whose cases were worked through the change by reading, cycle
+by cycle, before its RTL patch was committed. Their runs are those of the
+patched copy of the tree (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +285,51 @@ on the frozen RTL. A row that nothing covers says so.
        50 us from all ones and from a random start.
      - sign-off's ``gatesim`` check (every run from all ones), in the run
        record "Release 1.0"
+   * - A shot that met no free input buffer set and that the alignment then
+       dropped (a word with bit 12 set inside it, a lane FIFO overflow or a
+       lane reset) was counted twice, once at its markers and once at the
+       drop, and twice in one cycle when the fault came in the first cycle
+       after the markers (release 1.0).
+     - medium
+     - Functional ECO 1. The shot writer marks an alignment drop of a shot
+       that holds no input set (``rx_refused_abort``), and the sequencer does
+       not count that drop. No register is added, and only the drop counters
+       change.
+     - testbench runs ``lanefault`` (refused shots dropped in the cycle of
+       their refusal, at word 100, at word 512, by a lane FIFO overflow and by
+       a lane 1 reset), ``limits`` (253 drops and then a double case, read as
+       254), ``ringreset`` and ``corereset`` of the patched copy, and the drop
+       total testbench (65,533 drops, then two double cases, read as 65,534
+       and 65,535). Each fails on release 1.0's RTL.
+   * - A shot dropped at word indices 1 to 4 (a word with bit 12 set on lanes
+       0 to 2, a lane reset or an overflow of another lane) leaves the rest of
+       the transmit header in lane 3's FIFO unguarded. A header word with bit
+       12 set (shot 0x1007, scan angle 0xFF00) then opens a window that
+       expires, so one lost shot is counted twice with lanes 0 to 2 at fault,
+       or it aligns a shot that was never sent.
+     - medium
+     - None in ECO 1, which changes the counting rule alone. The interface
+       description gives the count of 2 for this case. A later change can load
+       the deskew's header skip count with the header words still due when it
+       drops a shot inside the header, and clear it when lane 3 is flushed.
+     - not covered by a testbench run. Found by reading, and seen in a scratch
+       harness of the deskew, writer and sequencer that is not kept.
+   * - A shot whose markers stand at every FIFO head in the cycle after a shot
+       drop reads ``rx_set_ready`` and ``rx_set`` before ``rx_abort`` moves
+       the claim pointer back. With the other set free, the writer fills that
+       set while the sequencer marks the freed one as receiving, so the shot's
+       record comes from a stale set (release 1.0 and 1.1).
+     - low
+     - None in ECO 1. It needs repeated words with bit 12 set inside one shot.
+       A later change can make ``rx_set_ready`` high and ``rx_set`` name the
+       freed set in the cycle of ``rx_abort``.
+     - not covered by a testbench run. Found by reading, and seen in the same
+       scratch harness.
+   * - In release 1.1 a refusal and a counted alignment drop never fall in
+       one cycle, so the drop counters' path for two events in one cycle
+       cannot be driven, and mutants of it change no output.
+     - low
+     - None in the RTL. The plan states that at most one counted event falls
+       in a cycle.
+     - sign-off's mutant check on the patched copy (30 of 30 and 19 of 20
+       caught, the one survivor in the surface finder)

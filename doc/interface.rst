@@ -176,11 +176,66 @@ a lane reset after the shot was aligned         the lanes in reset
 no free input buffer set at the markers         none
 ==============================================  ===============================================
 
-A dropped shot gives no record. It is counted in the drop field of the next
-record, which saturates at 255, and in ``drop_total`` of ``STATUS``, which
-saturates at 65,535. The lanes at fault set their sticky bits in ``STATUS``.
-A shot that meets no free buffer set and is then also dropped by the alignment
-is counted twice.
+A dropped shot gives no record. Every lost shot is counted once, in the drop
+field of the next record, which saturates at 255, and in ``drop_total`` of
+``STATUS``, which saturates at 65,535. The lanes at fault set their sticky bits
+in ``STATUS``. A shot that meets no free buffer set is counted at its markers,
+and a later alignment drop of the same shot adds nothing. Release 1.0 counts
+such a shot twice. Release 1.1 is release 1.0 with this rule alone changed, by
+functional ECO 1. The count of each case is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Case
+     - Release 1.1
+     - Release 1.0
+   * - a shot with no free buffer set, sent whole
+     - 1
+     - 1
+   * - a shot dropped by the alignment (a window expiry, or a fault in a shot
+       that holds a buffer set)
+     - 1
+     - 1
+   * - a shot with no free buffer set that the alignment then drops (a word
+       with bit 12 set, a lane FIFO overflow or a lane reset inside it)
+     - 1
+     - 2
+   * - as above, with the fault in the first core cycle after the markers, so
+       that both events fall in one cycle
+     - 1
+     - 2
+   * - a shot dropped by the alignment, and the next shot meeting no free
+       buffer set at markers that follow at once
+     - 2, one for each shot
+     - 2
+   * - a core reset during a shot with no free buffer set
+     - 0, both counters are cleared and the rest of the shot is discarded
+     - 0
+   * - a ring reset during such a shot
+     - as without the reset
+     - as without the reset
+   * - either counter at its saturation value
+     - 0
+     - 0
+   * - a shot dropped by the alignment at word indices 1 to 4, when a transmit
+       header word still to come has bit 12 set
+     - 2, with lanes 0 to 2 reported at fault the second time
+     - 2, or 3 for a shot with no free buffer set
+
+Below saturation a shot of the third case adds 1 in release 1.1 and 2 in
+release 1.0, so a drop field of 253 becomes 254 and 255 and a ``drop_total`` of
+65,533 becomes 65,534 and 65,535. A lane reset during a shot with no free buffer
+set is the third case. The refusal of the next shot comes at least two core
+cycles after the alignment drop of the shot before, so the two pulses never
+fall in one cycle.
+
+The last case is the one exception to the rule in release 1.1. A drop inside
+the transmit header leaves the header words that lane 3 has still to send
+unguarded, so a header word with bit 12 set (a shot number with bit 12 set, or
+a negative scan angle) opens a window of its own, which expires, or aligns with
+stray words as a shot that was never sent.
 
 After a drop every lane is flushed to its next marker. After a window expiry the
 lanes at fault also discard every word, markers included, for 16 more core
@@ -670,7 +725,8 @@ table.
      - the finished shot waits in the sequencer, the pipeline stops behind it,
        and no record is lost
    * - shot arriving with no free input buffer set
-     - dropped at its markers and counted, with no lane error
+     - dropped at its markers and counted once, with no lane error, even if
+       the alignment drops it later (twice in release 1.0)
    * - lane FIFO above 21 words during a shot
      - the FIFO discards every word it holds, and the shot is dropped with the
        lanes of the drop table at fault

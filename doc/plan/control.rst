@@ -24,8 +24,9 @@ descriptor outputs (``srf_angle``, ``srf_range``, ``srf_flags``, ``fit_surface``
 Group    Inputs                                              Outputs
 =======  ==================================================  ==================================================
 receive  ``rx_claim``, ``rx_nobuf``, ``rx_done``,            ``rx_set_ready``, ``rx_set``
-         ``rx_abort``, ``deskew_drop``, ``hdr_shot``,
-         ``hdr_angle``, ``hdr_range``, ``hdr_flags``
+         ``rx_abort``, ``rx_refused_abort`` (release 1.1),
+         ``deskew_drop``, ``hdr_shot``, ``hdr_angle``,
+         ``hdr_range``, ``hdr_flags``
 filter   ``dcv_done``, ``srf_done``, ``srf_surface``,        ``dcv_start``, ``dcv_in_set``, ``dcv_out_set``,
          ``srf_from_model``, ``srf_none``, ``srf_clearing``  ``srf_start``, ``srf_set``, ``srf_angle``,
                                                              ``srf_range``, ``srf_flags``
@@ -112,7 +113,8 @@ offset are all 0.
 
 Every ``*_done`` input must be a single-cycle pulse, given once for each start
 and at least one cycle after it. The ``rx_claim``, ``rx_nobuf``, ``rx_done``,
-``rx_abort`` and ``deskew_drop`` inputs are single-cycle pulses as well.
+``rx_abort``, ``rx_refused_abort`` and ``deskew_drop`` inputs are single-cycle
+pulses as well.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -125,10 +127,22 @@ dropped at receive and counted. No record is lost.
 Drops
 ~~~~~
 
-A shot is counted as dropped for each pulse of ``rx_nobuf`` (no free input set
-at the shot's marker) and for each pulse of ``deskew_drop``. An aborted shot is
-counted through its ``deskew_drop`` pulse, so ``rx_abort`` only releases the set.
-Two counters are kept, as given in the following table.
+Every lost shot is counted once. A pulse of ``rx_nobuf`` (no free input set at
+the shot's marker) counts a refused shot. A pulse of ``deskew_drop`` counts a
+shot that the alignment drops, unless ``rx_refused_abort`` is high in the same
+cycle. The shot writer raises ``rx_refused_abort`` with ``al_abort`` when it
+holds no set for the shot, which is the alignment drop of a shot already counted
+at its refusal. An aborted shot that holds a set is counted through its
+``deskew_drop`` pulse, so ``rx_abort`` only releases the set. Release 1.0 has no
+``rx_refused_abort`` and counts a refused shot that the alignment then drops
+twice. The cases are given in the interface description, section Drops.
+
+A refusal and the alignment drop of the same shot fall in one cycle when the
+fault comes in the first cycle after the markers, and only the refusal is then
+counted. A refusal and the alignment drop of the shot before are at least two
+cycles apart, so in release 1.1 at most one counted event falls in a cycle. The
+counters' adders still take two, as in release 1.0, which counts both events of
+that first cycle. Two counters are kept, as given in the following table.
 
 =================  ======  =================================================================
 Counter            Width   Behaviour

@@ -279,8 +279,10 @@ The transmit words at indices 1 to 4 are also captured as ``hdr_shot``,
 ``hdr_angle``, ``hdr_range`` and ``hdr_flags``, which hold until the next claimed
 shot. One cycle after the write of word 512, ``rx_done`` is pulsed. If
 ``al_abort`` arrives for a claimed shot, the writer stops and pulses
-``rx_abort``, which releases the set. Every bundle output is zero when its enable
-is low.
+``rx_abort``, which releases the set. In release 1.1, ``al_abort`` for a shot
+that was refused gives ``rx_refused_abort`` in the same cycle, so that the
+sequencer does not count that shot again. Every bundle output is zero when its
+enable is low.
 
 Resets
 ------
