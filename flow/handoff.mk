@@ -29,6 +29,10 @@ HANDOFF_RUN    ?=
 CROSSING_CONFIG ?= signoff/wfp.toml
 PIN_DOC        ?= doc/integration/pins.rst
 
+# A layout that must keep the pins of an earlier release gives no new pin
+# table for the documents, and its table must equal the committed one
+PIN_REFERENCE  ?=
+
 export RESULTS_DIR REPORTS_DIR HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS THREADS HANDOFF_WORK
 
 .DELETE_ON_ERROR:
@@ -144,14 +148,14 @@ $(HANDOFF_DIR)/lane_latency.rpt: $(HANDOFF_DIR)/wfp.v tests/lane_latency.py test
 # The pin table goes into the folder and into the integration notes
 $(HANDOFF_DIR)/pins.rst: $(HANDOFF_DEF) flow/pin_table.py
 	@mkdir -p $(HANDOFF_DIR)
-	python3 flow/pin_table.py $< --out $@ --out $(PIN_DOC)
+	python3 flow/pin_table.py $< --out $@ $(if $(PIN_DOC),--out $(PIN_DOC))
 
 # ----------------------------------------------------------------------------
 # List of the folder
 # ----------------------------------------------------------------------------
 
 $(HANDOFF_DIR)/files.txt: $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) flow/handoff.tcl
-	HANDOFF_STEP=list HANDOFF_RUN="$(HANDOFF_RUN)" SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	HANDOFF_STEP=list HANDOFF_RUN="$(HANDOFF_RUN)" SIGNOFF_REPORT=$(SIGNOFF_REPORT) PIN_REFERENCE=$(PIN_REFERENCE) \
 	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_list.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/handoff_list.log; exit 1)
 	@cat $@

@@ -362,6 +362,20 @@ if {$step eq "list"} {
     fail "HANDOFF_RUN names no run that made the layout"
   }
 
+  # An ECO keeps the pins of the release that it starts from
+  set pin_line "new, written to the integration notes"
+  if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+    set reference [file join $project_dir $::env(PIN_REFERENCE)]
+    if {![file isfile $reference]} {
+      fail "no pin table $reference to compare with"
+    }
+    if {[read_file $reference] ne [read_file $handoff_dir/pins.rst]} {
+      fail "pins.rst differs from $::env(PIN_REFERENCE)"
+    }
+    set pin_line "unchanged, equal to $::env(PIN_REFERENCE)"
+    puts "PASS pin table: $pin_line"
+  }
+
   set rows {}
   set unlisted {}
   foreach path [lsort [glob -nocomplain -directory $handoff_dir *]] {
@@ -401,6 +415,7 @@ if {$step eq "list"} {
   puts $list [format "%-14s %s" "Layout run" $::env(HANDOFF_RUN)]
   puts $list [format "%-14s %s" "Database" $final_db]
   puts $list [format "%-14s %s" "Sign-off" "$verdict in $record, whose hashes of [join $compared {, }] match"]
+  puts $list [format "%-14s %s" "Pin table" $pin_line]
   puts $list ""
   puts $list [format "%-30s %12s  %-54s %s" file bytes content sha256]
   foreach row $rows {
