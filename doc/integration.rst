@@ -16,7 +16,10 @@ give what the chip must provide and what it receives.
 Every figure of the layout below comes from the final database of the release
 run (the run record "Release 1.0", ``make signoff`` from a clean checkout of
 commit ``839df44``), which is the signed-off layout, or from views built from
-it.
+it. Release 1.1 is that layout with two gates added by functional ECO 1. Its
+run (the run record "Release 1.1", commit ``b5784d3``) gave the same figures
+to the digits given here, the same crossing report and the same pin table,
+and its hand-over folder comes from ``make eco1_handoff``.
 
 Hand-off views
 ==============
@@ -241,7 +244,10 @@ Input timing           4.0 ns external input delay on ``lane_dataN`` and
 Words beyond the length of a shot, and every word between shots that is not a
 marker, are discarded. A shot that cannot be aligned or received whole is
 dropped, counted in the next record and in ``STATUS``, and the lanes at fault
-are flagged there. The latency from the last marker at its port to the aligned
+are flagged there. From release 1.1 a shot that meets no free buffer set and
+is then also dropped by the alignment is counted once, where release 1.0
+counts it twice. A drop inside the transmit header can still count one shot
+twice (interface description, section Drops). The latency from the last marker at its port to the aligned
 four-lane word is at most one lane cycle and 5 core cycles.
 
 Register ring
@@ -429,6 +435,12 @@ has no severity.
      - medium
      - Keep the transmit lane's marker intact, because the block cannot tell
        such a header word from a marker.
+   * - A shot dropped inside its transmit header (word indices 1 to 4)
+       leaves the rest of the header unguarded, so a header word with bit 12
+       set counts the shot a second time, with lanes 0 to 2 reported at fault.
+     - medium
+     - Allow for one extra drop, and lane errors on lanes 0 to 2, after a
+       fault in the first words of a shot.
    * - A shot that one lane sends short puts its next marker inside the
        current shot, which costs the following shot as well.
      - low

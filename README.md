@@ -10,13 +10,21 @@ and a 115 MHz core clock, loaded over a 25 MHz register ring.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
-**Release 1.0.** The figures below come from `make signoff` run from a clean
-checkout of commit `839df44` (run record [Release 1.0](runs/release1.rst)).
-It gave SIGNOFF PASS, every project check passed, `signoff run --release` on
-the same build gave SIGNOFF PASS with nothing open, and `make handoff` built
-and checked every view and report. Later commits change documents, and the
-way two checks fail when `PDK_ROOT` is unset; none changes a figure. The
-RTL and the outline (3,048.96 x 771.12 um) are frozen.
+**Release 1.1.** Release 1.1 is release 1.0 with one functional change, made
+as an ECO on release 1.0's routed database: a shot that meets no free input
+buffer set and is then also dropped by the alignment is counted once in the
+record's drop field and in `drop_total`, where release 1.0 counts it twice
+(interface description, section Drops). Two gates were added next to the drop
+counters, no start cell moved, and six nets were routed again (run record
+[Functional ECO 1](runs/eco2.rst)). The figures below come from `make signoff`
+run from a clean checkout of commit `b5784d3` (run record
+[Release 1.1](runs/release1_1.rst)), which rebuilt release 1.0, signed it off,
+ran the ECO on its database and signed that off too. Both gave SIGNOFF PASS,
+every project check passed on both layouts, `signoff run
+signoff/wfp_eco1.toml --release` gave SIGNOFF PASS with nothing open, and
+`make eco1_handoff` built and checked every view and report of the ECO's
+layout, with the pin table unchanged. The release 1.0 RTL, scripts and
+outline (3,048.96 x 771.12 um) stay frozen; the change is a patch in `eco/`.
 
 The table below gives each target of the specification against the figure
 measured in that run.
@@ -30,11 +38,12 @@ measured in that run.
 | Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.627 ns, 0.361 ns (worst of four) | checks/clock_tree.tcl |
 | Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.531 ns, 0.130 ns | checks/gray_bus.tcl |
 | Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 (final netlist) | tests/lane_latency.py |
+| Drops, refused shot also dropped by the alignment | counted once | once (twice in release 1.0) | bench `test=lanefault`, `test=limits`, drop total testbench |
 | Bounded crossings, worst arrival, slow corner | <= 6.0 ns | 2.952 ns (lane 0 FIFO words) | checks/crossing_report.tcl |
 | Static IR drop per rail | <= 3% | 0.061% (0.73 mV, VSS) | sign-off `ir` |
 | DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2 | sign-off `goals` |
-| Cells | <= 66,000 synthesized | 49,149 synthesized, 56,967 placed | sign-off `size` |
+| Cells | <= 66,000 synthesized | 48,964 synthesized (the ECO's proof netlist; 49,149 in release 1.0), 56,969 placed | sign-off `size` |
 
 The block is about 57,000 placed instances, where the first estimate before
 the RTL was about 33,000. The frozen RTL synthesizes to about 49,000 cells
@@ -66,6 +75,15 @@ layout as it is (run record
 - Routing at the lane fence's edges uses up to 90% of the horizontal tracks,
   which an ECO in the lane end must route around
   (run record [Routing headroom at the lane fence](runs/fence1.rst)).
+- A shot dropped inside its transmit header (word indices 1 to 4) can still
+  be counted twice, when a later header word has bit 12 set. Reading the ECO's
+  cases found it; release 1.0 has it too, and ECO 1 leaves it, so the
+  interface description gives that count. The same reading found a stale
+  buffer set after a drop that repeated bit-12 words can reach. Both stand
+  in the design review for a later change.
+- The core clock's worst setup path starts on the fitter's guard flag, whose
+  net repair never had cause to touch; a buffer on its far loads would gain
+  about 0.07 ns for the block (run record "Functional ECO 1").
 - Weaknesses that the design keeps, with their reasons, are listed in the
   design review; those that the chip can see are in the integration notes.
   One mutant of the surface finder (timing only) survives.
@@ -80,12 +98,21 @@ It runs the sign-off command's source checks (`signoff run signoff/wfp.toml
 --only lock,design,bench,coverage,mutants`), the lane FIFO testbench,
 synthesis, the layout through placement with the floorplan check, the Gray-bus
 check and the lane latency probe, the equivalence proof of the placed netlist
-against the RTL, and `signoff run --early` on the placed layout. `make signoff`
-rebuilds everything from a clean checkout to the GDS, ECO stage included, runs
-the whole sign-off and then the project's own checks (`make own_checks`), and
-`make handoff` builds the hand-over folder for chip integration (database,
-DEF, GDS, LEF, Liberty, netlist, SPEF and SDC, with the crossing, latency and
-pin reports).
+against the RTL, and `signoff run --early` on the placed layout. For the ECO it
+applies the patches to a copy of the tree under `build/eco1/src`, runs
+`signoff run signoff/wfp_eco1.toml --only lock,design,bench,mutants` on that
+copy and the drop total testbench, which takes `drop_total` to its saturation.
+
+`make signoff` rebuilds everything from a clean checkout. It builds release 1.0
+to the GDS in `build/layout`, ECO stage included, synthesizes the patched copy,
+runs the logic ECO on a copy of release 1.0's final database in
+`build/eco1/layout`, and then signs off both: `signoff/wfp.toml` and the own
+checks (`make own_checks`) on release 1.0, and `signoff/wfp_eco1.toml` and the
+same own checks on the ECO's layout (`make eco1_signoff`). `make handoff`
+builds release 1.0's hand-over folder for chip integration (database, DEF,
+GDS, LEF, Liberty, netlist, SPEF and SDC, with the crossing, latency and pin
+reports), and `make eco1_handoff HANDOFF_RUN=...` builds release 1.1's from
+the ECO's layout, whose pin table must equal release 1.0's.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools described in
