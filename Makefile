@@ -229,7 +229,7 @@ ECO1_CHECKS    := LAYOUT_DIR=$(ECO1_LAYOUT) CHECK_DIR=$(ECO1_DIR)/checks \
                   LATENCY_DIR=$(ECO1_DIR)/lane_latency SIGNOFF_NAME=wfp_eco1 \
                   RTL_FILES="$(ECO1_RTL_FILES)" RTL_BENCH="$(ECO1_BENCH)"
 
-.PHONY: eco1_copy eco1_synth eco1_layout eco1_bench eco1_drop_total eco1_signoff eco1_handoff
+.PHONY: eco1_copy eco1_synth eco1_layout eco1_bench eco1_drop_total eco1_eq eco1_signoff eco1_handoff
 
 eco1_copy: $(ECO1_DESIGN)
 
@@ -296,11 +296,17 @@ eco1_handoff:
 	$(MAKE) -f flow/handoff.mk handoff RESULTS_DIR=$(ECO1_LAYOUT) SIGNOFF_REPORT=build/signoff/wfp_eco1/report.json \
 	  CROSSING_CONFIG=$(ECO1_SIGNOFF) PIN_DOC= PIN_REFERENCE=doc/integration/pins.rst
 
+# The ECO's final netlist against the patched RTL, by the equivalence
+# checker, beside sign-off's own proofs
+eco1_eq: $(ECO1_NETLIST) $(ECO1_FINAL_NETLIST)
+	$(call prove_equal,$(ECO1_DIR)/eq,$(ECO1_NETLIST),$(ECO1_SYNTH_DIR)/stages,$(ECO1_FINAL_NETLIST),$(ECO1_RTL_FILES))
+
 # Sign-off of the ECO's layout and the own checks on it, after release 1.0's
 eco1_signoff: $(ECO1_NETLIST) $(ECO1_FINAL_NETLIST)
 	status=0; \
 	signoff run -j $(THREADS) --record $(ECO1_SIGNOFF) || status=1; \
 	$(MAKE) -k own_checks $(ECO1_CHECKS) || status=1; \
+	$(MAKE) eco1_eq || status=1; \
 	exit $$status
 
 clean:
