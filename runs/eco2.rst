@@ -92,8 +92,16 @@ proved the ECO layout's netlist against that netlist: 74 of 74 outputs, and
 8,021 of 8,021 registers' next states, clocks and resets. The ``rtl`` check
 proved it against the patched RTL, with the 24 drop counter registers among
 the proved points. The 352 points that rest on random runs are the
-deconvolution's products, as in release 1.0. Equivalence is what proves the
-hand edit.
+deconvolution's products, as in release 1.0. The project's equivalence
+checker (``make eco1_eq``) gave the same verdict in its two steps, the
+patched RTL against the resynthesized netlist and that netlist against the
+ECO's final netlist register by register. Given release 1.0's final netlist
+in place of the ECO's, its second step fails::
+
+    NOT-EQUIVALENT the designs differ at u_shot_sequencer.drop_total[0]$_DFF_PP0_:data
+    in frame 1; suspect cell u_lane_deskew.drop$_DFF_PP0_ (sg13g2_sdfrbpq_1)
+
+Equivalence is what proves the hand edit.
 
 The ``frozen`` check, against release 1.0's final DEF, and the ECO's goals on
 its figures are given in the following table. Fill is not counted by the

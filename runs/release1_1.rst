@@ -84,6 +84,11 @@ resynthesized netlist and RTL::
             pass registers: 7669 of 8021 registers' next states proved equal to the RTL
             pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
 
+The project's equivalence checker (``make eco1_eq``, added to ``make
+signoff`` after this run and run on this run's build by its script) proved
+the patched RTL equal to its resynthesized netlist, and that netlist equal to
+the ECO's final netlist register by register; both steps exit 0.
+
 The 352 registers that rest on random runs in ``rtl`` are the deconvolution's
 product registers, as in release 1.0, and the drop counters are among the
 proved ones. Release 1.0's DEF from this run equals the release 1.0 run's
