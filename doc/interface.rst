@@ -182,7 +182,8 @@ field of the next record, which saturates at 255, and in ``drop_total`` of
 in ``STATUS``. A shot that meets no free buffer set is counted at its markers,
 and a later alignment drop of the same shot adds nothing. Release 1.0 counts
 such a shot twice. Release 1.1 is release 1.0 with this rule alone changed, by
-functional ECO 1. The count of each case is given in the following table.
+functional ECO 1, and is signed off from commit ``b5784d3`` (the run record
+"Release 1.1"). The count of each case is given in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -148,9 +148,36 @@ Placed cells without fill                          56,967        56,969
 Wire length                                        3,059,572 um  3,059,621 um
 =================================================  ============  ============
 
-The flow's own timing on sign-off's extraction gives the same worst setup
-and hold of each clock before and after, to the digit, from the final
-reports of both layouts. The drop counters' worst path now starts on
+The worst setup and hold slack of each clock and mode, with the insertion
+and skew of its tree, are given in the following table. The slack is the
+flow's timing on sign-off's extraction (the final reports of both layouts,
+which read register paths within 0.002 ns of sign-off), and insertion and
+skew come from the clock tree check with OCV. Every figure is the same
+before and after to the digit shown, so one column stands for both. The
+core clock's setup at the slow corner includes the flow's own Gray pointer
+bound of 1.0 ns, where sign-off's 6.0 ns bound gives +0.453 ns.
+
+=========  =====  ======  ==========  =========  ============  =========
+Clock      Mode   Corner  Setup ns    Hold ns    Insertion ns  Skew ns
+=========  =====  ======  ==========  =========  ============  =========
+core_clk   func   slow    +0.152      +0.241     2.445         0.559
+core_clk   func   fast    +0.663      +0.065     1.085         0.238
+lane_clk0  func   slow    +3.870      +0.310     1.614         0.356
+lane_clk0  func   fast    +5.088      +0.093     0.631         0.133
+lane_clk1  func   slow    +3.886      +0.246     1.627         0.361
+lane_clk1  func   fast    +5.057      +0.092     0.651         0.127
+lane_clk2  func   slow    +3.057      +0.253     1.548         0.298
+lane_clk2  func   fast    +4.814      +0.093     0.613         0.106
+lane_clk3  func   slow    +3.885      +0.284     1.603         0.227
+lane_clk3  func   fast    +5.035      +0.108     0.644         0.074
+ring_clk   func   slow    +18.748     +0.271     1.351         0.233
+ring_clk   func   fast    +20.257     +0.084     0.529         0.094
+test_clk   shift  slow    +2.700      +0.246     2.459         0.838
+test_clk   shift  fast    +4.826      +0.091     1.085         0.410
+=========  =====  ======  ==========  =========  ============  =========
+
+The test clock's skew spans every domain's tree in shift, which has no skew
+limit of its own. The drop counters' worst path now starts on
 ``al_abort`` and passes both new gates (0.47 ns for the two) on its way to
 ``drop_total[6]``, with 3.00 ns of setup slack at the slow corner, against
 3.38 ns for those registers in release 1.0 (the project's timing session on

@@ -91,7 +91,14 @@ the ECO's final netlist register by register; both steps exit 0.
 
 The 352 registers that rest on random runs in ``rtl`` are the deconvolution's
 product registers, as in release 1.0, and the drop counters are among the
-proved ones. Release 1.0's DEF from this run equals the release 1.0 run's
+proved ones. The four-state check read four designs: release 1.0's RTL and its final
+netlist ``build/layout/final.v``, and the patched copy's RTL with the ECO's
+final netlist ``build/eco1/layout/final.v``, each with the kit's cell and
+SRAM models. No control output was unknown after reset in any of them, so
+no unknown had to be traced to the simulator's pessimism. The check counts
+unknown enables of clock gates as notes, and there were none.
+
+Release 1.0's DEF from this run equals the release 1.0 run's
 byte for byte (sha256 of both taken), and so does the ECO's DEF the one of the
 development run in the record "Functional ECO 1".
 
