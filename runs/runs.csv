@@ -33,3 +33,4 @@ drc-extra2,2026-12-25,drc,,,,,0,963920,56967,the kit's extra rules (862 rules) o
 eco1-probe,2026-12-25,signoff,0.453,0,0.064,0,0,963938,56969,first full sign-off of functional ECO 1 on the development build with the RTL patch alone: every check passes but record (no row yet); the copy was rewritten once during the run with equal contents
 eco2,2026-12-25,eco,0.453,0,0.064,0,0,963938,56969,functional ECO 1 on release 1.0's final database: two sg13g2_nor2b_1 gates in the drop counters' cone; no cell moved or resized; 6 nets routed again (one a neighbour); equiv and rtl pass against the patched copy; frozen and goals pass
 release1_1,2026-12-25,signoff,0.453,0,0.064,0,0,963938,56969,release 1.1 from a clean checkout of b5784d3: make ci passes (591 s); make signoff SIGNOFF PASS for release 1.0 (29) and ECO 1 (30) and every own check passes on both
+drc-extra3,2026-12-25,drc,,,,,,963938,56969,the kit's extra rules on the ECO's GDS with 2 jobs as one deck: timed out after 180 minutes with no verdict
