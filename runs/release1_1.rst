@@ -108,9 +108,9 @@ Not checked
 - The kit's extra DRC rules were not part of either sign-off run, as in
   release 1.0. A run of sign-off's DRC with them on the ECO's GDS, with 2
   jobs, ran the extra rules as one deck and stopped at its time-out of 180
-  minutes with no verdict, so they are unchecked on the ECO's layout. The
-  runs on release 1.0's geometry, which split them over more jobs, found no
-  marker in 82 and 86 minutes.
+  minutes with no verdict. Run again with 8 jobs, which split them into
+  parts, they found no marker on the ECO's GDS in 82 minutes, as on release
+  1.0's geometry.
 - The one exception to the new counting rule, a drop inside the transmit
   header, and a stale buffer set after a drop, both found by reading the
   ECO's cases, are not fixed and are not driven by a testbench run (design

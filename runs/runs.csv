@@ -34,3 +34,4 @@ eco1-probe,2026-12-25,signoff,0.453,0,0.064,0,0,963938,56969,first full sign-off
 eco2,2026-12-25,eco,0.453,0,0.064,0,0,963938,56969,functional ECO 1 on release 1.0's final database: two sg13g2_nor2b_1 gates in the drop counters' cone; no cell moved or resized; 6 nets routed again (one a neighbour); equiv and rtl pass against the patched copy; frozen and goals pass
 release1_1,2026-12-25,signoff,0.453,0,0.064,0,0,963938,56969,release 1.1 from a clean checkout of b5784d3: make ci passes (591 s); make signoff SIGNOFF PASS for release 1.0 (29) and ECO 1 (30) and every own check passes on both
 drc-extra3,2026-12-25,drc,,,,,,963938,56969,the kit's extra rules on the ECO's GDS with 2 jobs as one deck: timed out after 180 minutes with no verdict
+drc-extra4,2026-12-25,drc,,,,,0,963938,56969,the kit's extra rules on the ECO's GDS with 8 jobs: no marker in 82 minutes

@@ -65,9 +65,8 @@ layout as it is (run record
 
 - The main DRC run leaves out the kit's extra rules, as a release of a block
   of this size does. They were run once on their own on release 1.0's
-  geometry and found no marker (862 rules, release 1.0 record). Their run on
-  the ECO's GDS stopped at its time-out with no verdict, so they are
-  unchecked on release 1.1.
+  geometry and found no marker (862 rules, release 1.0 record), and again on
+  the ECO's GDS with no marker (release 1.1 record).
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top. Metal density was not checked.
