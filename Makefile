@@ -96,23 +96,20 @@ bench:
 lane_fifo:
 	$(MAKE) -f tests/lane_fifo.mk lane_fifo
 
-ci: bench lane_fifo place floorplan_check gray_bus lane_latency eq early eco1_bench eco1_drop_total
+ci: bench lane_fifo drop_total place floorplan_check gray_bus lane_latency eq early
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Release 1.0 and then functional ECO 1 on its database. Every check runs,
-# so that one failure does not hide the others.
+# Every check runs, so that one failure does not hide the others
 signoff: $(NETLIST)
 	$(MAKE) -f flow/flow.mk final gds NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
 	python3 flow/power_sources.py $(FINAL_DEF) signoff/wfp_power.toml
 	$(call layout_netlist,$(FINAL_DB),$(FINAL_NETLIST))
-	$(MAKE) eco1_synth eco1_layout
 	status=0; \
 	signoff run -j $(THREADS) --record $(SIGNOFF) || status=1; \
 	$(MAKE) -k own_checks || status=1; \
-	$(MAKE) eco1_signoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -204,110 +201,40 @@ handoff:
 
 
 # ============================================================================
-# Functional ECO 1 on release 1.0: a refused shot is counted once
+# drop_total up to its saturation
 # ============================================================================
 
-# The RTL, model and testbench changes are patches, applied to a copy of the
-# tree. Release 1.0's database stays as make builds it, and the ECO edits a
-# copy of its final database by script.
-ECO1_PATCHES   := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO1_DIR       := build/eco1
-ECO1_COPY      := $(ECO1_DIR)/src
-ECO1_DESIGN    := $(ECO1_DIR)/design.json
-ECO1_SIGNOFF   := signoff/wfp_eco1.toml
-ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
-ECO1_NETLIST   := $(ECO1_SYNTH_DIR)/wfp.v
-ECO1_LAYOUT    := $(ECO1_DIR)/layout
-ECO1_FINAL_DB  := $(ECO1_LAYOUT)/final.odb
-ECO1_FINAL_GDS := $(ECO1_LAYOUT)/final/wfp.gds
-ECO1_FINAL_NETLIST := $(ECO1_LAYOUT)/final.v
-ECO1_RTL_FILES := $(addprefix $(ECO1_COPY)/,$(RTL_FILES))
-ECO1_BENCH     := $(addprefix $(ECO1_COPY)/,$(RTL_BENCH))
+# drop_total saturates at 65,535, which takes some 65,000 drops and so runs
+# outside the sign-off bench
+DROP_TOTAL_DIR := build/drop_total
 
-# The own checks of the final layout, run again on the ECO's layout
-ECO1_CHECKS    := LAYOUT_DIR=$(ECO1_LAYOUT) CHECK_DIR=$(ECO1_DIR)/checks \
-                  LATENCY_DIR=$(ECO1_DIR)/lane_latency SIGNOFF_NAME=wfp_eco1 \
-                  RTL_FILES="$(ECO1_RTL_FILES)" RTL_BENCH="$(ECO1_BENCH)"
+.PHONY: drop_total
+drop_total:
+	@mkdir -p $(DROP_TOTAL_DIR)
+	$(call four_state,drop_total_tb,$(RTL_FILES) tests/drop_total_tb.sv,) \
+	  > $(DROP_TOTAL_DIR)/simulation.log 2>&1; status=$$?; \
+	  grep -E "^DROP TOTAL (PASS|FAIL)" $(DROP_TOTAL_DIR)/simulation.log \
+	  || { tail -5 $(DROP_TOTAL_DIR)/simulation.log; echo "DROP TOTAL FAIL: no verdict"; exit 1; }; \
+	  [ $$status -eq 0 ] && grep -q "^DROP TOTAL PASS" $(DROP_TOTAL_DIR)/simulation.log
 
-.PHONY: eco1_copy eco1_synth eco1_layout eco1_bench eco1_drop_total eco1_eq eco1_signoff eco1_handoff
+# ============================================================================
+# Earlier releases
+# ============================================================================
 
-eco1_copy: $(ECO1_DESIGN)
+# Releases 1.0 and 1.1 are both built by the make signoff of commit b5784d3:
+# release 1.0's layout, then functional ECO 1 on a copy of its database. The
+# commit is exported under build/ and built there with its own files alone,
+# with the 8 threads that made both releases.
+RELEASE1_COMMIT := b5784d3
+RELEASE1_DIR    := build/release1_1
 
-ECO1_SOURCES   := $(shell git ls-files rtl tb tests model) design.json
-
-$(ECO1_DESIGN): $(ECO1_PATCHES) flow/eco_copy.py $(ECO1_SOURCES)
-	python3 flow/eco_copy.py --copy $(ECO1_COPY) --design $@ $(ECO1_PATCHES)
-
-# The patched RTL, synthesized with the release's settings, is the netlist
-# that sign-off proves the ECO's layout against
-eco1_synth: $(ECO1_NETLIST)
-
-$(ECO1_NETLIST): $(ECO1_DESIGN) $(SDC_FUNC) tools/synth.tcl
-	@mkdir -p $(ECO1_SYNTH_DIR)
-	$(call synthesize,$(ECO1_SYNTH_DIR),$(SDC_FUNC),$(ECO1_RTL_FILES))
-	cat $(ECO1_SYNTH_DIR)/results.txt
-
-# Logic ECO on a copy of release 1.0's final database, then the release's
-# repair at sign-off's corners, finish and GDS
-eco1_layout: $(ECO1_FINAL_NETLIST)
-
-$(ECO1_LAYOUT)/start.odb: $(FINAL_DB)
-	@mkdir -p $(ECO1_LAYOUT)
-	cp $< $@
-	cp $(CHAIN_LIST) $(ECO1_LAYOUT)/scan_chains.txt
-
-# The edit writes the database that the release's ECO stage reads. Its later
-# stages are removed with it, since the flow's make is told never to remake
-# the edited database from a clock tree stage that this folder lacks.
-$(ECO1_LAYOUT)/routed.odb: $(ECO1_LAYOUT)/start.odb flow/drop_count_eco.tcl
-	@mkdir -p $(ECO1_LAYOUT)/logs
-	rm -f $(ECO1_LAYOUT)/eco.odb $(ECO1_LAYOUT)/final.odb
-	SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=constraints/wfp_shift.sdc RESULTS_DIR=$(ECO1_LAYOUT) \
-	  REPORTS_DIR=$(ECO1_LAYOUT)/reports $(PNR) flow/drop_count_eco.tcl \
-	  > $(ECO1_LAYOUT)/logs/drop_count_eco.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/logs/drop_count_eco.log; exit 1)
-	@sed -n '/^cells added/,/^router markers/p' $(ECO1_LAYOUT)/reports/drop_count_eco.rpt
-
-$(ECO1_FINAL_DB): $(ECO1_LAYOUT)/routed.odb
-	$(MAKE) -f flow/back.mk final gds RESULTS_DIR=$(ECO1_LAYOUT) -o $(ECO1_LAYOUT)/cts.odb \
-	  -o $(ECO1_LAYOUT)/routed.odb
-	python3 flow/def_changes.py $(FINAL_DEF) $(ECO1_LAYOUT)/final/wfp.def > $(ECO1_LAYOUT)/reports/eco_changes.rpt
-	@grep -E "^(cells|nets) " $(ECO1_LAYOUT)/reports/eco_changes.rpt
-
-$(ECO1_FINAL_NETLIST): $(ECO1_FINAL_DB)
-	$(call layout_netlist,$(ECO1_FINAL_DB),$@)
-
-# The patched copy's sources and bench, as CI runs them
-eco1_bench: $(ECO1_DESIGN)
-	signoff run -j $(THREADS) $(ECO1_SIGNOFF) --only lock,design,bench,mutants --out $(ECO1_DIR)/signoff_bench
-
-# drop_total up to its saturation at 65,535, which takes some 65,000 drops and
-# so runs outside the sign-off bench
-eco1_drop_total: $(ECO1_DESIGN)
-	@mkdir -p $(ECO1_DIR)/drop_total
-	$(call four_state,drop_total_tb,$(ECO1_RTL_FILES) $(ECO1_COPY)/tests/drop_total_tb.sv,) \
-	  > $(ECO1_DIR)/drop_total/simulation.log 2>&1; status=$$?; \
-	  grep -E "^DROP TOTAL (PASS|FAIL)" $(ECO1_DIR)/drop_total/simulation.log \
-	  || { tail -5 $(ECO1_DIR)/drop_total/simulation.log; echo "DROP TOTAL FAIL: no verdict"; exit 1; }; \
-	  [ $$status -eq 0 ] && grep -q "^DROP TOTAL PASS" $(ECO1_DIR)/drop_total/simulation.log
-
-# Hand-over folder of the ECO's layout, whose pin table must equal release
-# 1.0's in the integration notes
-eco1_handoff:
-	$(MAKE) -f flow/handoff.mk handoff RESULTS_DIR=$(ECO1_LAYOUT) SIGNOFF_REPORT=build/signoff/wfp_eco1/report.json \
-	  CROSSING_CONFIG=$(ECO1_SIGNOFF) PIN_DOC= PIN_REFERENCE=doc/integration/pins.rst
-
-# The ECO's final netlist against the patched RTL, by the equivalence
-# checker, beside sign-off's own proofs
-eco1_eq: $(ECO1_NETLIST) $(ECO1_FINAL_NETLIST)
-	$(call prove_equal,$(ECO1_DIR)/eq,$(ECO1_NETLIST),$(ECO1_SYNTH_DIR)/stages,$(ECO1_FINAL_NETLIST),$(ECO1_RTL_FILES))
-
-# Sign-off of the ECO's layout and the own checks on it, after release 1.0's
-eco1_signoff: $(ECO1_NETLIST) $(ECO1_FINAL_NETLIST)
-	status=0; \
-	signoff run -j $(THREADS) --record $(ECO1_SIGNOFF) || status=1; \
-	$(MAKE) -k own_checks $(ECO1_CHECKS) || status=1; \
-	$(MAKE) eco1_eq || status=1; \
-	exit $$status
+.PHONY: release1_1
+release1_1:
+	rm -rf $(RELEASE1_DIR)
+	mkdir -p $(RELEASE1_DIR)/src
+	git archive --format=tar $(RELEASE1_COMMIT) | tar -x -C $(RELEASE1_DIR)/src
+	$(MAKE) -C $(RELEASE1_DIR)/src signoff THREADS=8 > $(RELEASE1_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep -E "^SIGNOFF |^(PASS|FAIL) " $(RELEASE1_DIR)/signoff.log; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)

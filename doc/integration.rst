@@ -19,7 +19,8 @@ commit ``839df44``), which is the signed-off layout, or from views built from
 it. Release 1.1 is that layout with two gates added by functional ECO 1. Its
 run (the run record "Release 1.1", commit ``b5784d3``) gave the same figures
 to the digits given here, the same crossing report and the same pin table,
-and its hand-over folder comes from ``make eco1_handoff``.
+and its hand-over folder comes from ``make eco1_handoff`` in the copy of that
+commit that ``make release1_1`` builds.
 
 Hand-off views
 ==============

@@ -9,6 +9,7 @@ module shot_sequencer (
   input  logic        rx_nobuf,
   input  logic        rx_done,
   input  logic        rx_abort,
+  input  logic        rx_refused_abort,
   input  logic        deskew_drop,
   input  logic [15:0] hdr_shot,
   input  logic [15:0] hdr_angle,
@@ -95,7 +96,7 @@ module shot_sequencer (
   logic [7:0] drops_next;
   logic [16:0] total_sum;
 
-  assign drop_events = 2'(rx_nobuf) + 2'(deskew_drop);
+  assign drop_events = 2'(rx_nobuf) + 2'(deskew_drop && !rx_refused_abort);
   assign drops_sum   = 9'(drops_since) + 9'(drop_events);
   assign drops_next  = drops_sum[8] ? DROPS_MAX : drops_sum[7:0];
   assign total_sum   = 17'(drop_total) + 17'(drop_events);

@@ -17,6 +17,7 @@ module shot_writer (
   output logic        rx_nobuf,
   output logic        rx_done,
   output logic        rx_abort,
+  output logic        rx_refused_abort,
   output logic [15:0] hdr_shot,
   output logic [15:0] hdr_angle,
   output logic [15:0] hdr_range,
@@ -49,6 +50,10 @@ module shot_writer (
   assign write      = active && al_valid && !al_first;
   assign write_irtx = write && (al_index <= IRTX_LAST);
   assign address    = al_index - 10'd1;
+
+  // A refused shot was counted at its refusal, so an alignment drop later in
+  // the same shot is marked for the drop counters to skip
+  assign rx_refused_abort = al_abort && !active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

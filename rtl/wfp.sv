@@ -217,6 +217,7 @@ module wfp #(
   logic        rx_nobuf;
   logic        rx_done;
   logic        rx_abort;
+  logic        rx_refused_abort;
   logic [15:0] hdr_shot;
   logic [15:0] hdr_angle;
   logic [15:0] hdr_range;
@@ -247,6 +248,7 @@ module wfp #(
     .rx_nobuf     (rx_nobuf),
     .rx_done      (rx_done),
     .rx_abort     (rx_abort),
+    .rx_refused_abort (rx_refused_abort),
     .hdr_shot     (hdr_shot),
     .hdr_angle    (hdr_angle),
     .hdr_range    (hdr_range),
@@ -393,6 +395,7 @@ module wfp #(
     .rx_nobuf       (rx_nobuf),
     .rx_done        (rx_done),
     .rx_abort       (rx_abort),
+    .rx_refused_abort (rx_refused_abort),
     .deskew_drop    (deskew_drop),
     .hdr_shot       (hdr_shot),
     .hdr_angle      (hdr_angle),

@@ -71,6 +71,7 @@ module wfp_tb;
   // --------------------------------------------------------------------------
 
   string       test;
+  string       cases_dir;
   string       case_dir;
   int          seed;
   real         core_period;
@@ -384,25 +385,25 @@ module wfp_tb;
 
   initial begin
     wait (play_go);
-    u_lane0.play({case_dir, "/lane0.hex"}, "tests/cases/library.hex", start_ps);
+    u_lane0.play({case_dir, "/lane0.hex"}, {cases_dir, "/library.hex"}, start_ps);
     play_done[0] = 1'b1;
   end
 
   initial begin
     wait (play_go);
-    u_lane1.play({case_dir, "/lane1.hex"}, "tests/cases/library.hex", start_ps);
+    u_lane1.play({case_dir, "/lane1.hex"}, {cases_dir, "/library.hex"}, start_ps);
     play_done[1] = 1'b1;
   end
 
   initial begin
     wait (play_go);
-    u_lane2.play({case_dir, "/lane2.hex"}, "tests/cases/library.hex", start_ps);
+    u_lane2.play({case_dir, "/lane2.hex"}, {cases_dir, "/library.hex"}, start_ps);
     play_done[2] = 1'b1;
   end
 
   initial begin
     wait (play_go);
-    u_lane3.play({case_dir, "/lane3.hex"}, "tests/cases/library.hex", start_ps);
+    u_lane3.play({case_dir, "/lane3.hex"}, {cases_dir, "/library.hex"}, start_ps);
     play_done[3] = 1'b1;
   end
 
@@ -441,7 +442,9 @@ module wfp_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
-    case_dir = {"tests/cases/", test};
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    case_dir = {cases_dir, "/", test};
 
     $readmemh({case_dir, "/config.hex"}, config_words);
     if (config_words[CFG_MAGIC] != MAGIC) begin

@@ -31,6 +31,7 @@ LANE_NS         = 10.0
 RING_NS         = 40.0
 SHOT_NS         = 28700          # 3,300 core cycles and 0.7 ns
 DROPPED_NS      = 7000           # after a shot that is dropped at receive
+BURST_NS        = 5620           # markers 562 lane words apart
 GREEN_WORDS     = 513
 MARKER          = 1 << 12
 SHARED_FROM     = (0, 0, 0, 5)   # the transmit header is written out per shot
@@ -67,6 +68,7 @@ OP_END          = 0xF
 
 TARGET_RING     = 0
 TARGET_CORE     = 1
+DOMAIN_RING     = 4
 DOMAIN_CORE     = 5
 DOMAIN_ALL      = 6
 
@@ -248,8 +250,10 @@ class LaneTimeline:
 class Case:
     """Scripts for one bench run and the records that the model expects."""
 
-    def __init__(self, name, limit_us=2000, drain_us=200):
+    def __init__(self, name, limit_us=2000, drain_us=200, plan_sets=False):
         self.name = name
+        self.plan_sets = plan_sets
+        self.ready_changes = []
         self.lanes = [[] for _ in range(4)]
         self.timelines = [LaneTimeline() for _ in range(4)]
         self.ring = []
@@ -337,7 +341,8 @@ class Case:
             self.marker_counts[lane] += 1
 
     def send(self, shot, time_ns, hint=KIND_MUST, skew=None, gaps=None, edits=None,
-             lanes_sent=(0, 1, 2, 3), figure=False, mask=FULL_MASK, cut=None):
+             lanes_sent=(0, 1, 2, 3), figure=False, mask=FULL_MASK, cut=None,
+             refused=False):
         """Send a shot on the lanes.
 
         skew is (leader, follower, words): the follower's marker comes that
@@ -345,7 +350,8 @@ class Case:
         changes, gaps map a lane to {index: idle cycles before the word}, and
         cut maps a lane to the number of words it sends. hint says whether
         the record may be dropped by timing (KIND_OPTIONAL) or lost to a core
-        reset (KIND_LOST).
+        reset (KIND_LOST). refused says that the shot must find both input
+        buffer sets taken, which the set plan of the case has to confirm.
         """
         source = shot.lane_words()
         words = [list(lane) for lane in source]
@@ -368,7 +374,8 @@ class Case:
             self.lane_follow(follower, leader, int((count - 0.9) * LANE_NS * 1000))
             self.lane_send(follower, words[follower],
                            gaps.get(follower) if gaps else None, source[follower])
-        self.sent.append(dict(shot=shot, hint=hint, figure=figure, mask=mask, time=time_ns))
+        self.sent.append(dict(shot=shot, hint=hint, figure=figure, mask=mask, time=time_ns,
+                              refused=refused))
 
     # ------------------------------------------------------------------------
     # Events and ring
@@ -393,6 +400,7 @@ class Case:
     def ready(self, time_ns, mode, percent=0):
         self.at(time_ns)
         self.events.append(OP_READY << 28 | mode << 24 | percent)
+        self.ready_changes.append((time_ns, mode))
 
     def frame(self, time_ns, frame, expect=None, mask=FULL_MASK, idle=0, mode=0,
               alternative=0, reference=0):
@@ -430,6 +438,12 @@ class Case:
         word = frame_word(OTHER_STATION, write, address, data)
         return self.frame(time_ns, word, idle=idle, mode=MODE_PASS)
 
+    def status_read(self, time_ns):
+        """A read of STATUS, expected to show the drops up to its time."""
+        tag = self.ring_read(time_ns, regs.STATUS, value=0)
+        self.deferred.append(("status_at", tag, time_ns))
+        return tag
+
     def reset_then_frame(self, time_ns, target, cycles=RING_RESET_MIN, edge=1):
         """A ring (target 0) or core (1) reset, with byte 0 of the next frame
         sampled at the given ring edge after the release."""
@@ -458,9 +472,64 @@ class Case:
     # Expected records
     # ------------------------------------------------------------------------
 
+    def run_model(self, streams, nobuf=()):
+        return top.run(streams, self.writes, self.lane_resets, self.core_resets, nobuf=nobuf)
+
+    def set_plan(self, streams):
+        """A model run with the shots refused that the stage timing predicts.
+
+        The decisions are taken for the fewest MAC columns with every set
+        released later by a margin, and for the most with every set released
+        earlier by it. They must agree, or a shot meets a release too closely
+        to be judged.
+        """
+        events = self.run_model(streams)
+        fallback = {item["aligned_ns"]: item for kind, item in events if kind == "record"}
+        nobuf = []
+        for _ in range(4):
+            late = input_plan(self, events, fallback, COLUMN_RANGE[0], SET_MARGIN_NS)
+            early = input_plan(self, events, fallback, COLUMN_RANGE[1], -SET_MARGIN_NS)
+            spans = []
+            for aligned_ns, (refused, span) in late.items():
+                if early[aligned_ns][0] != refused:
+                    raise ValueError(f"{self.name}: the shot aligned at {aligned_ns:.0f} ns "
+                                     "meets a release of an input set too closely")
+                if refused:
+                    other = early[aligned_ns][1]
+                    spans.append((max(span[0], other[0]), min(span[1], other[1])))
+            if spans == nobuf:
+                return events
+            nobuf = spans
+            events = self.run_model(streams, nobuf)
+        raise ValueError(f"{self.name}: the input set plan does not settle")
+
+    def status_at(self, events, time_ns):
+        """drop_total and the lane errors that a STATUS read at time_ns returns."""
+        total = errors = 0
+        for kind, item in events:
+            if kind == "reset":
+                if abs(item - time_ns) < READ_MARGIN_NS:
+                    raise ValueError(f"{self.name}: STATUS read at {time_ns} ns meets a reset")
+                if item < time_ns:
+                    total = errors = 0
+            if kind != "drop":
+                continue
+            times = [item["time_ns"], item.get("aligned_ns", item["time_ns"])]
+            if any(-READ_MARGIN_NS < when - time_ns < 2 * READ_MARGIN_NS for when in times):
+                raise ValueError(f"{self.name}: STATUS read at {time_ns} ns meets a drop")
+            if max(times) < time_ns:
+                total = item["drop_total"]
+                errors |= item["lanes"]
+        return total, errors
+
     def expect(self):
         streams = [timeline.stream for timeline in self.timelines]
-        events = top.run(streams, self.writes, self.lane_resets, self.core_resets)
+        if self.plan_sets:
+            events = self.set_plan(streams)
+        elif any(sent["refused"] for sent in self.sent):
+            raise ValueError(f"{self.name}: a refused shot needs the input set plan")
+        else:
+            events = self.run_model(streams)
 
         # A shot still in the pipeline when a core reset falls is lost, and
         # with the fewest MAC columns the pipeline is longest
@@ -475,28 +544,32 @@ class Case:
                 in_flight.add(number)
         records = {}
         order = []
-        drops = 0
+        total = 0
         for kind, item in events:
             if kind == "record":
                 records[item["shot"]] = item
                 order.append(("record", item["shot"]))
             else:
-                order.append((kind, None))
+                order.append((kind, item))
             if kind == "drop":
-                drops += 1
+                total = item["drop_total"]
                 self.drop_lanes |= item["lanes"]
             if kind == "reset":
-                drops = 0
+                total = 0
                 self.drop_lanes = 0
 
-        # Status reads after the last shot: drops since the last core reset
-        # and the sticky lane errors
+        # Status reads after the last shot show the drops since the last core
+        # reset and the sticky lane errors, and those at a time the drops up
+        # to it
         for item in self.deferred:
             word = frame_word(STATION, False, regs.STATUS, 0)
             errors = self.drop_lanes
             if item[0] == "status_cleared":
                 errors &= ~item[2]
-            self.deferred_values[item[1]] = word | drops | errors << 16
+            value = total
+            if item[0] == "status_at":
+                value, errors = self.status_at(events, item[2])
+            self.deferred_values[item[1]] = word | value | errors << 16
 
         # Shots without a record are given drop events in order, and those left
         # over must have been lost to a core reset
@@ -516,6 +589,8 @@ class Case:
                 if drops_pending:
                     raise ValueError(f"{self.name}: {drops_pending} drops before shot "
                                      f"{number} not matched to a sent shot")
+                if sent["refused"]:
+                    raise ValueError(f"{self.name}: shot {number} meant to be refused is received")
                 kind = KIND_LOST if number in in_flight else sent["hint"]
                 word, mask = result["word"], sent["mask"]
             else:
@@ -523,10 +598,21 @@ class Case:
                 scan = position
                 while scan < len(order) and order[scan][0] != "record":
                     if order[scan][0] == "drop":
+                        if order[scan][1]["refused"] != sent["refused"]:
+                            raise ValueError(f"{self.name}: shot {number} is "
+                                             f"{'' if sent['refused'] else 'not '}meant to be "
+                                             "refused, the set plan disagrees")
                         order[scan] = ("counted", None)
                         kind = KIND_DROPPED
                         break
                     scan += 1
+
+                # A core reset before the next record clears the count
+                later = scan + 1
+                while kind == KIND_DROPPED and later < len(order) and order[later][0] != "record":
+                    if order[later][0] == "reset":
+                        kind = KIND_LOST
+                    later += 1
                 if sent["hint"] == KIND_LOST or number in in_flight:
                     kind = KIND_LOST
                 word, mask = 0, 0
@@ -674,6 +760,86 @@ def window(case, after, before, block=None, margin_ns=2000.0):
     return earliest
 
 
+# ----------------------------------------------------------------------------
+# Input buffer sets
+# ----------------------------------------------------------------------------
+
+SET_MARGIN_NS   = 1000.0
+READ_MARGIN_NS  = 1000.0
+CLEAR_NS        = surface_model.CLEAR_CYCLES * CORE_NS
+
+
+def input_plan(case, events, fallback, columns, shift_ns):
+    """Whether each aligned shot finds both input buffer sets taken.
+
+    The accepted shots go through the filter, fit, depth and record stages in
+    turn, with back-pressure from the record FIFO of four while rec_ready is
+    low. An input set is released at the filter end of its shot, or at the
+    drop of a shot that held it, and shift_ns moves every release. A refused
+    shot sent whole takes its fit cycles from fallback, a model run without
+    refusals. Returns {aligned_ns: (refused, span)}, with span the time in
+    which the two sets that refuse the shot are both taken.
+    """
+    changes = sorted(case.ready_changes)
+    if any(mode == READY_RANDOM for _, mode in changes):
+        raise ValueError(f"{case.name}: no set plan under random back-pressure")
+
+    def ready_from(time_ns):
+        mode = READY_ALWAYS
+        for when, value in changes:
+            if when <= time_ns:
+                mode = value
+        if mode == READY_ALWAYS:
+            return time_ns
+        return min((when for when, value in changes if when > time_ns and value == READY_ALWAYS),
+                   default=math.inf)
+
+    deconv_ns = (deconv_model.cycles(columns) + 4) * CORE_NS
+    decisions = {}
+    state = None
+    for kind, item in [("reset", 0.0)] + list(events):
+        if kind == "reset":
+            state = dict(held=[], filter_free=item, fit_free=item, slot_free=item,
+                         depth_free=item, clear_end=item + CLEAR_NS, dcv_free=[item, item],
+                         filtered=0, leaves=[])
+            continue
+        aligned_ns = item.get("aligned_ns")
+        if aligned_ns is None:
+            continue
+        held = [entry for entry in state["held"] if entry[1] > aligned_ns]
+        state["held"] = held
+        if len(held) >= 2:
+            decisions[aligned_ns] = (True, (max(claim for claim, _ in held) + 1.0,
+                                            min(release for _, release in held)))
+            continue
+        decisions[aligned_ns] = (False, None)
+        if kind == "drop" and item["cause"] != "refused":
+            held.append((aligned_ns, item["time_ns"] + 3 * CORE_NS + shift_ns))
+            continue
+        if kind == "cut" or aligned_ns not in fallback:
+            held.append((aligned_ns, math.inf))
+            continue
+
+        result = item if kind == "record" else fallback[aligned_ns]
+        parity = state["filtered"] % 2
+        start = max(result["done_ns"] + 3 * CORE_NS, state["filter_free"],
+                    state["dcv_free"][parity], state["clear_end"]) + CORE_NS
+        state["filter_free"] = start + deconv_ns
+        held.append((aligned_ns, state["filter_free"] + shift_ns))
+        fit_start = max(state["filter_free"], state["fit_free"], state["slot_free"]) + 2 * CORE_NS
+        fit_end = fit_start + result["cycles"] * CORE_NS
+        state["dcv_free"][parity] = fit_end
+        state["filtered"] += 1
+        state["fit_free"] = fit_end
+        state["slot_free"] = max(fit_end, state["depth_free"])
+        finished = state["slot_free"] + (DEPTH_NS if result["found"] else CORE_NS)
+        leaves = state["leaves"]
+        push = max(finished, leaves[-4] if len(leaves) >= 4 else 0.0)
+        state["depth_free"] = push
+        leaves.append(ready_from(max(push + CORE_NS, leaves[-1] + CORE_NS if leaves else 0.0)))
+    return decisions
+
+
 def kernel_frames(case, time_ns, taps, ref_tap, shot):
     """Load a kernel and commit it, to take effect at the filter start of shot."""
     case.ring_write(time_ns, regs.REF_TAP, ref_tap, shot)
@@ -703,6 +869,120 @@ SOLVE_EDGES = [
 
 # The longest first window that starts clear of the surface pulse
 LONG_WINDOW     = 6 | 511 << 16 | 4 << 28
+
+
+# ----------------------------------------------------------------------------
+# Refused shots
+# ----------------------------------------------------------------------------
+
+# Two shots sent back to back after an idle pipeline take both input sets
+# until the first one's filter ends, at least 19 us later with the most MAC
+# columns. The two shots sent next are refused, and the one sent once the
+# second one's filter has ended with the fewest columns is accepted.
+BURST_PERIOD_NS = 62000
+BURST_READ_NS   = 45000
+
+
+def with_fault(shot, lane, index):
+    """An edit that sets bit 12 in one word of a shot."""
+    return (lane, index, shot.lane_words()[lane][index] | MARKER)
+
+
+def refused_whole(case, time, number):
+    case.send(Shot(number, seed=number % VARIANTS), time, refused=True)
+    return 1
+
+
+def refused_marker(lane, index):
+    """A refused shot dropped by a word with bit 12 set inside it."""
+    def send(case, time, number):
+        shot = Shot(number, seed=number % VARIANTS)
+        case.send(shot, time, edits=[with_fault(shot, lane, index)], refused=True)
+        return 1
+    return send
+
+
+def refused_first_cycle(case, time, number):
+    """A refused shot dropped in the first core cycle after its markers.
+
+    Lane 3 comes 3 to 4 words late, so lane 0 holds word 1 when the markers
+    align, and its bit 12 drops the shot in the cycle of the refusal.
+    """
+    shot = Shot(number, seed=number % VARIANTS)
+    case.send(shot, time, skew=(0, 3, 4), edits=[with_fault(shot, 0, 1)], refused=True)
+    return 1
+
+
+def refused_overflow(case, time, number):
+    case.send(Shot(number, seed=number % VARIANTS), time, gaps={2: {100: 40}}, refused=True)
+    return 1
+
+
+def refused_lane_reset(lane, split):
+    """A refused shot dropped by a reset of one lane inside it."""
+    def send(case, time, number):
+        shot = Shot(number, seed=number % VARIANTS)
+        words = shot.lane_words()
+        case.lane_at(lane, time)
+        case.lane_send(lane, words[lane], end=split)
+        case.lane_reset(lane, LANE_RESET_MIN, words[lane][split])
+        case.lane_send(lane, words[lane], begin=split + 1)
+        case.send(shot, time, lanes_sent=[other for other in range(4) if other != lane],
+                  refused=True)
+        return 1
+    return send
+
+
+def window_missing(case, time, number):
+    """A shot without its lane 2 marker, dropped when the window expires."""
+    shot = Shot(number, seed=number % VARIANTS)
+    case.send(shot, time, edits=[(2, 0, 0)])
+    return 1
+
+
+def refused_pair(case, time, number):
+    """A refused shot dropped at its last word, and the next one refused at
+    markers that follow at once.
+
+    Lanes 0 and 1 pause before word 512, which has bit 12 set on lane 0, so
+    the drop falls next to the next markers, 560 lane words after the first.
+    Lanes 2 and 3 wait 5 ns more, so that they never start sooner.
+    """
+    shot, after = (Shot(value, seed=value % VARIANTS) for value in (number, number + 1))
+    words, next_words = shot.lane_words(), after.lane_words()
+    for lane in range(4):
+        case.lane_at(lane, time)
+        if lane < 2:
+            sent = list(words[lane])
+            if lane == 0:
+                sent[512] |= MARKER
+            case.lane_send(lane, sent, gaps={512: 47}, source=words[lane])
+        else:
+            case.lane_send(lane, words[lane])
+            case.lane_at(lane, time + 560 * LANE_NS + 5)
+        case.lane_send(lane, next_words[lane])
+    case.send(shot, time, lanes_sent=(), refused=True)
+    case.send(after, time + 560 * LANE_NS, lanes_sent=(), refused=True)
+    return 2
+
+
+def refused_burst(case, time, number, slots):
+    """Two shots that take both input sets, then two slots of refused shots.
+
+    STATUS is read after them. Returns the time and number of the next shot,
+    which is accepted and carries their count.
+    """
+    start = time
+    for _ in range(2):
+        case.send(Shot(number, seed=number % VARIANTS), time)
+        number += 1
+        time += BURST_NS
+    for slot in slots:
+        used = slot(case, time, number)
+        number += used
+        time += used * BURST_NS
+    case.status_read(start + BURST_READ_NS)
+    return start + BURST_PERIOD_NS, number
 
 
 # ----------------------------------------------------------------------------
@@ -781,8 +1061,8 @@ def case_skew():
 
 
 def case_lanefault():
-    """Missing markers, a dead lane, markers right after lane resets and gaps."""
-    case = Case("lanefault", limit_us=1400)
+    """Missing markers, a dead lane, markers right after lane resets, gaps and refused shots."""
+    case = Case("lanefault", limit_us=1400, plan_sets=True)
     time = 1000
     number = 400
 
@@ -865,6 +1145,20 @@ def case_lanefault():
     time += DROPPED_NS
     clean()
 
+    # Shots refused for want of an input set, each counted once whatever the
+    # alignment does to it: with a window drop before, whole, dropped in the
+    # cycle of the refusal, by a marker, at the last word with the next shot
+    # refused at once, by an overflow and by a lane reset
+    time += 30000
+    for slots in ((window_missing, refused_whole),
+                  (refused_first_cycle, refused_marker(1, 100)),
+                  (refused_pair,),
+                  (refused_overflow, refused_lane_reset(1, 150))):
+        time, number = refused_burst(case, time, number, slots)
+    case.send(Shot(number, seed=number % VARIANTS), time)
+    number += 1
+    time += SHOT_NS
+
     # Drop count and sticky lane errors, then a clear of two error bits
     end_ns = time + 60000
     status = case.ring_read(end_ns, regs.STATUS, value=0)
@@ -914,7 +1208,7 @@ def case_lanereset():
 
 def case_corereset():
     """Core reset alone and all resets together in mid-traffic."""
-    case = Case("corereset", limit_us=1300)
+    case = Case("corereset", limit_us=1300, plan_sets=True)
     number = 800
     case.ring_write(200, regs.THRESHOLD, 600 | 2000 << 16, number)
     kernel_frames(case, None, KERNEL_DELAY_11, 11, number)
@@ -983,12 +1277,31 @@ def case_corereset():
     number += 1
     time += SHOT_NS
     case.ring_read(time + 40000, regs.THRESHOLD)
+
+    # A refused shot that the alignment drops is counted once, then a core
+    # reset in the middle of the next refused shot clears both counters
+    time += 45000
+    for _ in range(2):
+        case.send(Shot(number, seed=number % VARIANTS), time)
+        number += 1
+        time += BURST_NS
+    number += refused_marker(0, 30)(case, time, number)
+    case.status_read(time + 2500)
+    time += BURST_NS
+    number += refused_whole(case, time, number)
+    case.reset(time + 2500, DOMAIN_CORE)
+    time += 20000
+    number += window_missing(case, time, number)
+    time += DROPPED_NS
+    case.send(Shot(number, seed=number % VARIANTS), time)
+    number += 1
+    case.status_read(time + 40000)
     return case
 
 
 def case_ringreset():
     """Ring reset alone in mid-traffic, and a frame right after it."""
-    case = Case("ringreset", limit_us=500)
+    case = Case("ringreset", limit_us=500, plan_sets=True)
     number = 900
     case.ring_write(200, regs.MIN_ECHO, 40, number)
     case.ring_write(None, regs.kernel_address(5), 0x0123)
@@ -1015,6 +1328,16 @@ def case_ringreset():
             case.reset_then_frame(None, TARGET_RING, edge=3)
             case.ring_write(None, regs.FIT_WINDOW, 12 | 100 << 16 | 4 << 28, number + 1)
             case.ring_read(None, regs.FIT_WINDOW)
+
+    # A ring reset in the middle of a refused shot, after its refusal and
+    # before the alignment drops it, leaves both counts alone
+    time += 30000
+    case.reset(time + 2 * BURST_NS + 1500, DOMAIN_RING)
+    time, number = refused_burst(case, time, number,
+                                 (refused_marker(0, 300), refused_first_cycle))
+    case.send(Shot(number, seed=number % VARIANTS), time)
+    number += 1
+    time += SHOT_NS
     case.ring_read(time + 40000, regs.kernel_address(5))
     case.ring_read(None, regs.MIN_ECHO)
     return case
@@ -1273,7 +1596,7 @@ def case_random():
 
 def case_limits():
     """Saturation, clamps and the ends of every range."""
-    case = Case("limits", limit_us=1400)
+    case = Case("limits", limit_us=2000, plan_sets=True)
     number = 1300
     time = 1000
     pending = []
@@ -1392,6 +1715,27 @@ def case_limits():
     shot()
     shot()
 
+    # Ten shots held behind a low rec_ready take every buffer, so every shot
+    # after them is refused. 253 drops and a refused shot that the alignment
+    # drops then give 254 in the next record, where a second count of that
+    # shot would saturate the field. The dropped shots send their header
+    # words on lane 3, which the deskew skips with a discarded marker.
+    time += 30000
+    case.ready(time - 2000, READY_LOW)
+    for _ in range(10):
+        shot()
+    for _ in range(253):
+        case.send(Shot(number, seed=0), time, lanes_sent=(0, 1, 3), cut={0: 1, 1: 1, 3: 5})
+        number += 1
+        time += 400
+    time += 5000
+    number += refused_marker(0, 100)(case, time, number)
+    time += BURST_NS
+    held_read_ns = time
+    case.ready(time + 2000, READY_ALWAYS)
+    time += 60000
+    shot()
+
     # Register writes placed between the stage starts of two shots
     for target, stage, write in pending:
         write_ns = window(case, (target - 1, stage), (target, stage))
@@ -1399,6 +1743,7 @@ def case_limits():
             kernel_frames(case, write_ns, write, 0, target)
         else:
             case.ring_write(write_ns, write[0], write[1], target)
+    case.status_read(held_read_ns)
     case.ring_read(time + 40000, regs.INDEX)
     return case
 

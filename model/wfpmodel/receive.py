@@ -129,8 +129,9 @@ def needed_lanes(index):
 def run_shot(lanes, starts, first_ns, resets, strict):
     """Follow the pops of one aligned shot.
 
-    Returns (event, positions): event is None for a complete shot, else a
-    drop dictionary, and positions are where each lane resumes its search.
+    Returns (event, positions, end_ns): event is None for a complete shot,
+    else a drop dictionary, positions are where each lane resumes its search,
+    and end_ns is the time of the last pop or of the drop.
     """
     pop_ns = first_ns
     popped = [starts[lane] + 1 for lane in range(LANES)]
@@ -138,7 +139,7 @@ def run_shot(lanes, starts, first_ns, resets, strict):
     for index in range(1, LAST_INDEX + 1):
         needed = list(needed_lanes(index))
         if any(popped[lane] >= len(lanes[lane]) for lane in needed):
-            return {"cause": "end", "lanes": 0, "index": index}, popped
+            return {"cause": "end", "lanes": 0, "index": index}, popped, pop_ns
 
         arrival = {lane: lanes[lane][popped[lane]][0] for lane in needed}
         ready_ns = max(max(arrival.values()), pop_ns + CORE_NS)
@@ -153,8 +154,10 @@ def run_shot(lanes, starts, first_ns, resets, strict):
                     raise Uncertain(f"lane resets at {fall_ns:.1f} ns fall within two core cycles")
                 positions = list(popped)
                 positions[lane] = first_after(lanes[lane], popped[lane], fall_ns)
-                return {"cause": RESET, "lanes": 1 << lane, "index": index,
-                        "after_first": True, "reset": reset}, positions
+                drop = {"cause": RESET, "lanes": 1 << lane, "index": index,
+                        "after_first": True, "reset": reset,
+                        "time_ns": fall_ns + 2.5 * CORE_NS}
+                return drop, positions, drop["time_ns"]
 
         # Marker inside the shot, the transmit header words excepted
         inside = [lane for lane in needed
@@ -183,21 +186,24 @@ def run_shot(lanes, starts, first_ns, resets, strict):
             positions = list(popped)
             for lane in overflowed:
                 positions[lane] = first_after(lanes[lane], popped[lane], overflow_ns)
-            return {"cause": OVERFLOW, "lanes": sum(1 << lane for lane in fault),
-                    "index": index, "after_first": True}, positions
+            drop = {"cause": OVERFLOW, "lanes": sum(1 << lane for lane in fault),
+                    "index": index, "after_first": True, "time_ns": overflow_ns}
+            return drop, positions, drop["time_ns"]
 
         if inside:
             positions = list(popped)
             for lane in inside:
                 positions[lane] = past_marker(lane, lanes[lane], positions[lane])
-            return {"cause": MARKER_INSIDE, "lanes": sum(1 << lane for lane in inside),
-                    "index": index, "after_first": True}, positions
+            drop = {"cause": MARKER_INSIDE, "lanes": sum(1 << lane for lane in inside),
+                    "index": index, "after_first": True,
+                    "time_ns": max(marker_ns, pop_ns + CORE_NS)}
+            return drop, positions, drop["time_ns"]
 
         pop_ns = ready_ns
         for lane in needed:
             popped[lane] += 1
 
-    return None, popped
+    return None, popped, pop_ns
 
 
 # ----------------------------------------------------------------------------
@@ -235,7 +241,10 @@ def align(lane_streams, resets=(), strict=True, core_clock=None):
     given, the window and guard are decided in exact core cycles instead.
 
     Returns {"shots": [...], "drops": [...], "events": [...]}, events holding
-    both in order.
+    both in order. An aligned shot carries aligned_ns, the time of its last
+    marker, and done_ns, that of its last pop. Every drop carries time_ns, the
+    time of its decision, and a drop after the markers also aligned_ns. A shot
+    that the streams end inside is given last, as ("cut", {"aligned_ns": ...}).
     """
     lanes = [timed(stream) for stream in lane_streams]
     position = [0] * LANES
@@ -292,7 +301,7 @@ def align(lane_streams, resets=(), strict=True, core_clock=None):
         if not all(in_window):
             fault = [lane for lane in range(LANES) if not in_window[lane]]
             drop = {"cause": WINDOW, "lanes": sum(1 << lane for lane in fault),
-                    "after_first": False}
+                    "after_first": False, "time_ns": window_ns}
             events.append(("drop", drop))
             guard_ns = window_ns + GUARD_CYCLES * CORE_NS
             if core_clock:
@@ -309,15 +318,19 @@ def align(lane_streams, resets=(), strict=True, core_clock=None):
 
         first_ns = max(lanes[lane][markers[lane]][0] for lane in range(LANES))
         active = [item for item in pending if item[1] + 2.5 * CORE_NS >= first_ns]
-        event, resume = run_shot(lanes, markers, first_ns, active, strict)
+        event, resume, end_ns = run_shot(lanes, markers, first_ns, active, strict)
         if event is None:
-            events.append(("shot", assemble(lanes, markers)))
+            shot = assemble(lanes, markers)
+            shot.update(aligned_ns=first_ns, done_ns=end_ns)
+            events.append(("shot", shot))
         elif event["cause"] == "end":
+            events.append(("cut", {"starts": tuple(markers), "aligned_ns": first_ns}))
             break
         else:
             if event["cause"] == RESET:
                 pending.remove(event.pop("reset"))
             event["starts"] = tuple(markers)
+            event["aligned_ns"] = first_ns
             events.append(("drop", event))
         position = resume
 

@@ -10,6 +10,7 @@ from . import regs as regs_model
 from . import surface as surface_model
 
 DROP_MAX        = 255
+TOTAL_MAX       = 65535
 
 # A core reset also holds every lane end in reset, and its synchronizer takes
 # three lane edges after the release, so earlier words never reach the FIFOs
@@ -54,12 +55,14 @@ class Block:
         self.bank = regs_model.RegisterBank()
         self.surface = surface_model.SurfaceModel()
         self.drops = 0
+        self.drop_total = 0
 
     def write(self, address, data):
         self.bank.edge(write=(address, data))
 
     def drop(self, count=1):
         self.drops += count
+        self.drop_total = min(self.drop_total + count, TOTAL_MAX)
 
     def process(self, shot, depth_writes=()):
         """One aligned shot, as the receive model assembles it.
@@ -102,7 +105,7 @@ class Block:
 # Whole block
 # ----------------------------------------------------------------------------
 
-def run(lane_streams, writes=None, lane_resets=(), core_resets=(), strict=True):
+def run(lane_streams, writes=None, lane_resets=(), core_resets=(), strict=True, nobuf=()):
     """Expected outcome of a whole case.
 
     lane_streams holds four lists of (time_ns, word), the time being the lane
@@ -113,16 +116,25 @@ def run(lane_streams, writes=None, lane_resets=(), core_resets=(), strict=True):
     (lane, fall_ns, rise_ns) and core_resets (fall_ns, rise_ns). A core reset
     clears the registers, so writes before it are given again after it.
 
-    Returns the events in order: ("record", result), ("drop", drop) and
-    ("reset", fall_ns).
+    nobuf holds (from_ns, to_ns) spans in which both input buffer sets are
+    taken. A shot whose markers align inside one is refused: it is counted
+    once, at its markers, gives no record, and a later alignment drop of it is
+    not counted again.
+
+    Returns the events in order: ("record", result), ("drop", drop),
+    ("cut", shot) for a shot that a core reset cuts off, and
+    ("reset", rise_ns). A record carries aligned_ns and done_ns, and a drop
+    time_ns, drop_total after it, and refused.
     """
     writes = writes or {}
     block = Block()
     events = []
+    carried = []
     edges = [(-1.0, 0.0)] + sorted(core_resets) + [(float("inf"), float("inf"))]
     for (_, rise_ns), (next_fall_ns, _) in zip(edges, edges[1:]):
         if rise_ns > 0:
             block.reset_core()
+            carried = []
             events.append(("reset", rise_ns))
         begin_ns = rise_ns + RESET_SETTLE_NS if rise_ns > 0 else rise_ns
         segment = [[(time, word) for time, word in lane if begin_ns <= time < next_fall_ns]
@@ -130,12 +142,34 @@ def run(lane_streams, writes=None, lane_resets=(), core_resets=(), strict=True):
         resets = [item for item in lane_resets if begin_ns <= item[1] < next_fall_ns]
         aligned = receive_model.align(segment, resets, strict)
         for kind, item in aligned["events"]:
+            aligned_ns = item.get("aligned_ns")
+            refused = aligned_ns is not None and any(low <= aligned_ns < high
+                                                     for low, high in nobuf)
+
+            # A shot cut off by a core reset is counted only if it was refused
+            if kind == "cut" and not refused:
+                events.append(("cut", item))
+                continue
+
+            # A refused shot sent whole is lost at its markers
+            if kind in ("shot", "cut") and refused:
+                if kind == "shot":
+                    carried += list(writes.get(item["tx_header"][0], ()))
+                item = {"cause": "refused", "lanes": 0, "after_first": True,
+                        "starts": item["starts"], "aligned_ns": aligned_ns,
+                        "time_ns": aligned_ns}
+                kind = "drop"
+
             if kind == "drop":
                 block.drop()
-                events.append(("drop", item))
+                events.append(("drop", dict(item, refused=refused,
+                                            drop_total=block.drop_total)))
                 continue
             number = item["tx_header"][0]
-            for address, data in writes.get(number, ()):
+            for address, data in carried + list(writes.get(number, ())):
                 block.write(address, data)
-            events.append(("record", block.process(item, writes.get((number, "depth"), ()))))
+            carried = []
+            result = block.process(item, writes.get((number, "depth"), ()))
+            result.update(aligned_ns=aligned_ns, done_ns=item["done_ns"])
+            events.append(("record", result))
     return events

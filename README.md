@@ -21,10 +21,15 @@ run from a clean checkout of commit `b5784d3` (run record
 [Release 1.1](runs/release1_1.rst)), which rebuilt release 1.0, signed it off,
 ran the ECO on its database and signed that off too. Both gave SIGNOFF PASS,
 every project check passed on both layouts, `signoff run
-signoff/wfp_eco1.toml --release` gave SIGNOFF PASS with nothing open, and
-`make eco1_handoff` built and checked every view and report of the ECO's
-layout, with the pin table unchanged. The release 1.0 RTL, scripts and
-outline (3,048.96 x 771.12 um) stay frozen; the change is a patch in `eco/`.
+signoff/wfp_eco1.toml --release` gave SIGNOFF PASS with nothing open, and the
+ECO's hand-over folder was built and checked, with the pin table unchanged.
+
+The tree now holds release 1.1's function as its own sources: the ECO's RTL,
+model and testbench changes are part of `rtl/`, `model/`, `tb/` and `tests/`,
+and the ECO's own scripts have left the tree (their records stay in `runs/`).
+Layouts built from the tree are new layouts of that RTL, not the released
+ones. Releases 1.0 and 1.1 are rebuilt from their commit by `make release1_1`
+(see Building and testing).
 
 The table below gives each target of the specification against the figure
 measured in that run.
@@ -96,24 +101,24 @@ The test command, which CI runs from a clean clone, is
     make ci
 
 It runs the sign-off command's source checks (`signoff run signoff/wfp.toml
---only lock,design,bench,coverage,mutants`), the lane FIFO testbench,
+--only lock,design,bench,coverage,mutants`), the lane FIFO testbench, the drop
+total testbench, which takes `drop_total` to its saturation at 65,535,
 synthesis, the layout through placement with the floorplan check, the Gray-bus
 check and the lane latency probe, the equivalence proof of the placed netlist
-against the RTL, and `signoff run --early` on the placed layout. For the ECO it
-applies the patches to a copy of the tree under `build/eco1/src`, runs
-`signoff run signoff/wfp_eco1.toml --only lock,design,bench,mutants` on that
-copy and the drop total testbench, which takes `drop_total` to its saturation.
+against the RTL, and `signoff run --early` on the placed layout.
 
-`make signoff` rebuilds everything from a clean checkout. It builds release 1.0
-to the GDS in `build/layout`, ECO stage included, synthesizes the patched copy,
-runs the logic ECO on a copy of release 1.0's final database in
-`build/eco1/layout`, and then signs off both: `signoff/wfp.toml` and the own
-checks (`make own_checks`) on release 1.0, and `signoff/wfp_eco1.toml` and the
-same own checks on the ECO's layout (`make eco1_signoff`). `make handoff`
-builds release 1.0's hand-over folder for chip integration (database, DEF,
-GDS, LEF, Liberty, netlist, SPEF and SDC, with the crossing, latency and pin
-reports), and `make eco1_handoff HANDOFF_RUN=...` builds release 1.1's from
-the ECO's layout, whose pin table must equal release 1.0's.
+`make signoff` builds the layout of the tree from a clean checkout to the GDS
+in `build/layout`, ECO stage included, and signs it off: `signoff/wfp.toml`
+and the own checks (`make own_checks`). `make handoff` builds the hand-over
+folder for chip integration (database, DEF, GDS, LEF, Liberty, netlist, SPEF
+and SDC, with the crossing, latency and pin reports).
+
+`make release1_1` rebuilds releases 1.0 and 1.1: it exports commit `b5784d3`
+with `git archive` into `build/release1_1/src` and runs that commit's own
+`make signoff` there with 8 threads, which builds release 1.0, signs it off,
+runs functional ECO 1 on a copy of its final database and signs that off
+too. Its log is `build/release1_1/signoff.log`; the release 1.1 hand-over
+folder then comes from `make eco1_handoff` in the same folder.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools described in
