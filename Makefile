@@ -13,7 +13,15 @@ SHELL          := /bin/bash
 # ============================================================================
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC       := constraints/wfp_func.sdc
+# The speed grade whose period the layout is closed at: 125 (8.0 ns, release
+# 2.0) or 115 (8.695 ns). Its functional constraints set the core period and
+# read the common ones.
+GRADE          ?= 125
+SDC_FUNC       := constraints/grade$(GRADE)_func.sdc
+export GRADE
+
+# $(call grade_period,GRADE): the core period that the grade's constraints set
+grade_period    = $(shell sed -n 's/^set ::wfp_core_period_ns *//p' constraints/grade$(1)_func.sdc)
 SIGNOFF        := signoff/wfp.toml
 
 SYNTH_DIR      := build/synth
@@ -33,6 +41,16 @@ FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 # Checks that CI runs on the sources; coverage from the RTL freeze on
 SOURCE_CHECKS  := lock,design,bench,coverage,mutants
 
+# The 125 MHz grade's sign-off reads the design description with its own core
+# period, which its bench runs at
+SIGNOFF125     := signoff/wfp125.toml
+DESIGN125      := build/grade125/design.json
+
+$(DESIGN125): design.json flow/grade_design.py constraints/grade125_func.sdc
+	@mkdir -p $(dir $@)
+	python3 flow/grade_design.py --period-ns $(call grade_period,125) \
+	  --sdc constraints/grade125_func.sdc design.json $@
+
 .PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench lane_fifo ci signoff handoff clean layout_stages
 all: ci
 
@@ -42,7 +60,7 @@ all: ci
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) design.json tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) constraints/wfp_func.sdc design.json tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(SDC_FUNC),$(RTL_FILES))
 	cat $(SYNTH_DIR)/results.txt
@@ -76,7 +94,8 @@ gray_bus: $(PLACED_DB)
 
 # Cycles from the last lane's marker to its raw write, on the placed netlist
 lane_latency: $(PLACED_NETLIST)
-	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR) --netlist $(PLACED_NETLIST)
+	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR) --netlist $(PLACED_NETLIST) \
+	  --period-ns $(call grade_period,$(GRADE))
 	$(call simulate,$(LATENCY_DIR)/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/simulation.log 2>&1 \
 	  || (tail -20 $(LATENCY_DIR)/simulation.log; exit 1)
 	python3 tests/lane_latency.py judge $(LATENCY_DIR)/simulation.log
@@ -86,11 +105,14 @@ eq: $(PLACED_NETLIST)
 	$(call prove_equal,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(PLACED_NETLIST),$(RTL_FILES))
 
 # Constraints and taps of the placed layout in every mode and corner
-early: $(PLACED_DB)
-	signoff run -j $(THREADS) $(SIGNOFF) --early $(PLACED_DEF)
+early: $(PLACED_DB) $(DESIGN125)
+	signoff run -j $(THREADS) $(SIGNOFF125) --early $(PLACED_DEF) --out build/signoff/early125
 
-bench:
-	signoff run -j $(THREADS) $(SIGNOFF) --only $(SOURCE_CHECKS)
+# Source checks of both grades: the bench runs at each grade's core period,
+# and coverage and mutants at the layout's
+bench: $(DESIGN125)
+	signoff run -j $(THREADS) $(SIGNOFF125) --only $(SOURCE_CHECKS) --out build/signoff/bench125
+	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench --out build/signoff/bench115
 
 # Lane FIFO alone at the worst pointer lag, against its overflow threshold
 lane_fifo:
@@ -102,14 +124,21 @@ ci: bench lane_fifo drop_total place floorplan_check gray_bus lane_latency eq ea
 # Sign-off
 # ============================================================================
 
-# Every check runs, so that one failure does not hide the others
-signoff: $(NETLIST)
+# One layout, closed at the 125 MHz grade's period, signed off under both
+# grades with the own checks at each grade's period. Every check runs, so
+# that one failure does not hide the others.
+GRADE_CHECKS    = GRADE=$(1) SIGNOFF_NAME=$(2) CHECK_DIR=build/checks/$(2) \
+                  LATENCY_DIR=$(LATENCY_DIR)/$(2)
+
+signoff: $(NETLIST) $(DESIGN125)
 	$(MAKE) -f flow/flow.mk final gds NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
 	python3 flow/power_sources.py $(FINAL_DEF) signoff/wfp_power.toml
 	$(call layout_netlist,$(FINAL_DB),$(FINAL_NETLIST))
 	status=0; \
+	signoff run -j $(THREADS) --record $(SIGNOFF125) || status=1; \
+	$(MAKE) -k own_checks $(call GRADE_CHECKS,125,wfp125) || status=1; \
 	signoff run -j $(THREADS) --record $(SIGNOFF) || status=1; \
-	$(MAKE) -k own_checks || status=1; \
+	$(MAKE) -k own_checks $(call GRADE_CHECKS,115,wfp) || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -159,7 +188,7 @@ scan_shift:
 # No control output unknown after reset, in four states
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
 XCHECK_DIR      = $(CHECK_DIR)/xcheck_netlist
-XCHECK_ARGS     = +test=xcheck +period_ns=8.695
+XCHECK_ARGS     = +test=xcheck +period_ns=$(call grade_period,$(GRADE))
 
 # The bench's verdict line, which a bad exit of the simulator overrules
 # $(call xcheck_verdict,LOG)
@@ -189,7 +218,8 @@ xcheck_netlist:
 
 # Cycles from the last lane's marker to its raw write, on the final netlist
 lane_latency_final:
-	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR)/final --netlist $(FINAL_NETLIST)
+	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR)/final --netlist $(FINAL_NETLIST) \
+	  --period-ns $(call grade_period,$(GRADE))
 	$(call simulate,$(LATENCY_DIR)/final/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/final/simulation.log 2>&1 \
 	  || (tail -20 $(LATENCY_DIR)/final/simulation.log; exit 1)
 	python3 tests/lane_latency.py judge $(LATENCY_DIR)/final/simulation.log
@@ -223,16 +253,18 @@ drop_total:
 
 # Releases 1.0 and 1.1 are both built by the make signoff of commit b5784d3:
 # release 1.0's layout, then functional ECO 1 on a copy of its database. The
-# commit is exported under build/ and built there with its own files alone,
-# with the 8 threads that made both releases.
+# commit is checked out in a clone under build/, since the ECO's copy step
+# lists the tracked files, and built there with its own files alone, with the
+# 8 threads that made both releases.
 RELEASE1_COMMIT := b5784d3
 RELEASE1_DIR    := build/release1_1
 
 .PHONY: release1_1
 release1_1:
 	rm -rf $(RELEASE1_DIR)
-	mkdir -p $(RELEASE1_DIR)/src
-	git archive --format=tar $(RELEASE1_COMMIT) | tar -x -C $(RELEASE1_DIR)/src
+	mkdir -p $(RELEASE1_DIR)
+	git clone --quiet --no-checkout . $(RELEASE1_DIR)/src
+	git -C $(RELEASE1_DIR)/src checkout --quiet --detach $(RELEASE1_COMMIT)
 	$(MAKE) -C $(RELEASE1_DIR)/src signoff THREADS=8 > $(RELEASE1_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep -E "^SIGNOFF |^(PASS|FAIL) " $(RELEASE1_DIR)/signoff.log; exit $$status
 

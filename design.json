@@ -141,7 +141,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/wfp_func.sdc"
+      "constraints/grade115_func.sdc"
     ]
   },
   "goal": {

@@ -79,6 +79,21 @@ if {$routed_nets > 0} {
 # they are cleared and the constraints are read as sign-off reads them.
 unset -nocomplain ::env(SCAN_EN_FREE) ::env(GRAY_MAX_DELAY)
 
+# The functional mode's file is the speed grade's, which sets the core period
+proc mode_constraints {mode} {
+  if {$mode ne "func"} {
+    return [file join $::project_dir constraints wfp_$mode.sdc]
+  }
+  if {![info exists ::env(GRADE)] || $::env(GRADE) eq ""} {
+    error "GRADE names no speed grade for the functional constraints"
+  }
+  set file [file join $::project_dir constraints grade$::env(GRADE)_func.sdc]
+  if {![file isfile $file]} {
+    error "no functional constraints $file for grade $::env(GRADE)"
+  }
+  return $file
+}
+
 foreach mode $check_modes {
   set_mode $mode
   foreach corner $check_corners {
@@ -90,7 +105,7 @@ foreach mode $check_modes {
   }
   set_propagated_clock [all_clocks]
   set reading_mode $mode
-  read_sdc -mode $mode [file join $project_dir constraints wfp_$mode.sdc]
+  read_sdc -mode $mode [mode_constraints $mode]
   if {[info exists ::env(CHECK_EXTRA_SDC)]} {
     read_sdc -mode $mode $::env(CHECK_EXTRA_SDC)
   }

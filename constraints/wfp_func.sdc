@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# wfp_func.sdc              Functional mode constraints
+# wfp_func.sdc              Functional mode constraints of both speed grades
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -22,7 +22,12 @@ if {!$scan_en_free} {
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk  -period 8.695 [get_ports core_clk]
+# The core period is the speed grade's, set by the grade's own file, which
+# reads this one (constraints/grade115_func.sdc, constraints/grade125_func.sdc)
+if {![info exists ::wfp_core_period_ns]} {
+    error "wfp_func.sdc: no core period; read a grade's file, constraints/grade*_func.sdc"
+}
+create_clock -name core_clk  -period $::wfp_core_period_ns [get_ports core_clk]
 create_clock -name lane_clk0 -period 9.998 [get_ports lane_clk0]
 create_clock -name lane_clk1 -period 9.998 [get_ports lane_clk1]
 create_clock -name lane_clk2 -period 9.998 [get_ports lane_clk2]

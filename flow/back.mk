@@ -11,7 +11,8 @@ endif
 # Inputs and outputs
 # ----------------------------------------------------------------------------
 
-SDC_FILE       ?= constraints/wfp_func.sdc
+GRADE          ?= 125
+SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc
 SHIFT_SDC_FILE ?= constraints/wfp_shift.sdc
 RESULTS_DIR    ?= build
 REPORTS_DIR    ?= $(RESULTS_DIR)/reports
@@ -32,7 +33,7 @@ BACK_SCRIPTS   := flow/settings.tcl flow/common.tcl flow/back_settings.tcl flow/
 # Each stage reads the database of the one before and writes its own, so any
 # stage can be run again alone
 define back_stage
-$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(BACK_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(BACK_SCRIPTS) $(SDC_FILE) constraints/wfp_func.sdc $(SHIFT_SDC_FILE)
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
 

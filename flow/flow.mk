@@ -10,7 +10,8 @@ include $(TOOLS_MK)
 # ----------------------------------------------------------------------------
 
 NETLIST        ?= build/synth/wfp.v
-SDC_FILE       ?= constraints/wfp_func.sdc
+GRADE          ?= 125
+SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc
 RESULTS_DIR    ?= build
 REPORTS_DIR    ?= $(RESULTS_DIR)/reports
 LOG_DIR        ?= $(RESULTS_DIR)/logs
@@ -31,7 +32,7 @@ FLOW_SCRIPTS   := flow/settings.tcl flow/common.tcl
 # Each stage reads the database of the one before and writes its own, so any
 # stage can be run again alone
 define layout_stage
-$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_SCRIPTS) $(SDC_FILE)
+$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_SCRIPTS) $(SDC_FILE) constraints/wfp_func.sdc
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
 

@@ -11,7 +11,8 @@ endif
 # Inputs and outputs
 # ----------------------------------------------------------------------------
 
-SDC_FILE       ?= constraints/wfp_func.sdc
+GRADE          ?= 125
+SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc
 SHIFT_SDC_FILE ?= constraints/wfp_shift.sdc
 RESULTS_DIR    ?= build
 REPORTS_DIR    ?= $(RESULTS_DIR)/reports

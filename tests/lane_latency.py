@@ -180,7 +180,7 @@ def main():
     setup.add_argument("--out", default=os.path.join(ROOT, "build", "lane_latency"))
     setup.add_argument("--netlist", help="a netlist of the block instead of its RTL")
     setup.add_argument("--top", default="wfp")
-    setup.add_argument("--period-ns", dest="period_ns", default="8.695")
+    setup.add_argument("--period-ns", dest="period_ns", required=True)
 
     verdict = steps.add_parser("judge", help="read the simulation log")
     verdict.add_argument("log")
