@@ -113,9 +113,9 @@ and the own checks (`make own_checks`). `make handoff` builds the hand-over
 folder for chip integration (database, DEF, GDS, LEF, Liberty, netlist, SPEF
 and SDC, with the crossing, latency and pin reports).
 
-`make release1_1` rebuilds releases 1.0 and 1.1: it exports commit `b5784d3`
-with `git archive` into `build/release1_1/src` and runs that commit's own
-`make signoff` there with 8 threads, which builds release 1.0, signs it off,
+`make release1_1` rebuilds releases 1.0 and 1.1: it checks out commit
+`b5784d3` in a clone of the repository at `build/release1_1/src` and runs that
+commit's own `make signoff` there with 8 threads, which builds release 1.0, signs it off,
 runs functional ECO 1 on a copy of its final database and signs that off
 too. Its log is `build/release1_1/signoff.log`; the release 1.1 hand-over
 folder then comes from `make eco1_handoff` in the same folder.
