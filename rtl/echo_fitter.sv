@@ -49,6 +49,7 @@ module echo_fitter (
   logic [2:0]  sweep;
   logic        first_sweep;
   logic [3:0]  tap;
+  logic [3:0]  channel_tap [CHANNELS];
   logic [9:0]  remaining;
   logic [9:0]  first_reads;
   logic [9:0]  next_reads;
@@ -252,6 +253,32 @@ module echo_fitter (
   end
 
   // ==========================================================================
+  // Channel taps
+  // ==========================================================================
+
+  // Each channel takes the tap from a copy of its own, loaded on the events
+  // that load the sweep counter and the guard. The shared tap net crossed the
+  // fitter to both channels ahead of the product and was the core clock's
+  // slowest path.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_tap
+    always_ff @(posedge clk) begin
+      if (state == IDLE && start) begin
+        channel_tap[c] <= first_sweep ? 4'd0 : cfg_guard;
+      end else if (state == SETUP) begin
+        channel_tap[c] <= 4'd0;
+      end else if (solving && solve_step == LAST_STEP) begin
+        channel_tap[c] <= guard;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && state != IDLE) begin
+        assert (channel_tap[c] == tap) else $error("echo_fitter: channel %0d tap differs from the tap", c);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Channel datapaths
   // ==========================================================================
 
@@ -266,7 +293,7 @@ module echo_fitter (
       .sample       (word[16*c +: 16]),
       .search_valid (search_valid),
       .search_index (search_index[8:0]),
-      .tap          (tap),
+      .tap          (channel_tap[c]),
       .tap_time     (tap_time[8:0]),
       .term_time    (term_time),
       .term_square  (term_square),

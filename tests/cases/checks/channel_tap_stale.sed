@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------------
+# channel_tap_stale.sed     Fitter channel tap that misses the sweep's load
+# ----------------------------------------------------------------------------
+
+s/channel_tap\[c\] <= guard;/channel_tap[c] <= channel_tap[c];/
