@@ -88,6 +88,11 @@ $(PLACED_NETLIST): $(PLACED_DB)
 floorplan_check: $(PLACED_DB)
 	$(MAKE) -f flow/flow.mk check_floorplan NETLIST=$(NETLIST) RESULTS_DIR=$(LAYOUT_DIR)
 
+# Outline and pins of the placed layout against release 1.1's
+.PHONY: placed_pins
+placed_pins: $(PLACED_DB)
+	$(MAKE) pin_check PIN_DEF=$(PLACED_DEF)
+
 # Delay and spread of the Gray pointer buses, with estimated wires
 gray_bus: $(PLACED_DB)
 	CHECK_DB=$(PLACED_DB) $(PNR) checks/gray_bus.tcl
@@ -118,7 +123,7 @@ bench: $(DESIGN125)
 lane_fifo:
 	$(MAKE) -f tests/lane_fifo.mk lane_fifo
 
-ci: bench lane_fifo drop_total place floorplan_check gray_bus lane_latency eq early
+ci: bench lane_fifo drop_total place floorplan_check placed_pins gray_bus lane_latency eq early
 
 # ============================================================================
 # Sign-off
@@ -150,8 +155,20 @@ SIGNOFF_NAME   := wfp
 CHAIN_LIST     := $(LAYOUT_DIR)/scan_chains.txt
 RTL_BENCH      := tb/wfp_lane_driver.sv tb/wfp_ring_agent.sv tb/wfp_record_monitor.sv tb/wfp_tb.sv
 
-.PHONY: own_checks clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final correlation
-own_checks: clock_tree gray_bus_final top_metal2 scan_shift xcheck xcheck_netlist lane_latency_final correlation
+.PHONY: own_checks clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final correlation pin_check
+own_checks: clock_tree gray_bus_final top_metal2 scan_shift xcheck xcheck_netlist lane_latency_final correlation \
+            pin_check
+
+# The outline and every pin stay where release 1.1 has them: the pin table of
+# a layout must equal the one in the integration notes
+PIN_DEF        ?= $(FINAL_DEF)
+pin_check:
+	@mkdir -p $(CHECK_DIR)
+	python3 flow/pin_table.py $(PIN_DEF) --out $(CHECK_DIR)/pins.rst
+	@cmp -s $(CHECK_DIR)/pins.rst doc/integration/pins.rst \
+	  && echo "PASS pin_check: pin table of $(PIN_DEF) equals doc/integration/pins.rst" \
+	  || { diff $(CHECK_DIR)/pins.rst doc/integration/pins.rst | head -20; \
+	       echo "FAIL pin_check: pin table of $(PIN_DEF) differs from doc/integration/pins.rst"; exit 1; }
 
 # The flow's timing of the final layout against sign-off's, endpoint by endpoint
 correlation:

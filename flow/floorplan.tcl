@@ -46,10 +46,6 @@ set macro_area [expr {
   [macro_row_area $north_row 1]
 }]
 
-set core_area [expr {$cell_area / $target_utilization + $macro_area}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

@@ -72,8 +72,11 @@ set capacitance_scale {
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline is fixed since the RTL freeze, so that every release drops into
+# the same place on the chip; the utilization target only reports against it
 set target_utilization  0.52
-set aspect_ratio        4.0
+set core_width          3039.36
+set core_height         763.56
 set core_margin_x       4.80
 set core_margin_y       3.78
 
