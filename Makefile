@@ -241,6 +241,21 @@ lane_latency_final:
 	  || (tail -20 $(LATENCY_DIR)/final/simulation.log; exit 1)
 	python3 tests/lane_latency.py judge $(LATENCY_DIR)/final/simulation.log
 
+# Worst slack of each budgeted path class, and the core clock's arrivals by
+# trunk tap and macro, on the final layout at the grade's period
+.PHONY: budget_report clock_spread
+budget_report:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(FINAL_DB) BUDGET_OUT=$(CHECK_DIR)/budget.rpt $(PNR) flow/budget_report.tcl \
+	  > $(CHECK_DIR)/budget.log 2>&1 || { tail -5 $(CHECK_DIR)/budget.log; exit 1; }
+	@cat $(CHECK_DIR)/budget.rpt
+
+clock_spread:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(FINAL_DB) SPREAD_OUT=$(CHECK_DIR)/clock_spread.rpt $(PNR) flow/clock_spread.tcl \
+	  > $(CHECK_DIR)/clock_spread.log 2>&1 || { tail -5 $(CHECK_DIR)/clock_spread.log; exit 1; }
+	@cat $(CHECK_DIR)/clock_spread.rpt
+
 # Hand-over folder of the final layout, with its views and reports. Nothing
 # is rebuilt, so the folder holds the layout that sign-off judged.
 handoff:
