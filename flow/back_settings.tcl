@@ -72,6 +72,10 @@ set balance_cell        sg13g2_buf_4
 set balance_step        0.12
 set balance_rounds      2
 
+# Delay ahead of a macro's clock pin, in steps of one buffer
+set macro_step          0.10
+set macro_clock_pin     A_CLK
+
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------

@@ -370,6 +370,58 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# The tree builder clocks the macros earlier than any register, by up to
+# 0.1 ns, and that lead counts as skew. A read needs its macro's clock no later
+# than its capture registers', which are at least as late as the earliest
+# register, so each macro pin is delayed by whole buffers up to that register.
+array unset tap_cache
+set register_times {}
+set macro_times [dict create]
+foreach inst [$block getInsts] {
+  set instances([plain_name $inst]) $inst
+}
+dict for {pin time} [dict get [::clock_arrival::sinks core_clk] slow] {
+  set inst $instances([get_full_name [$pin instance]])
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    dict set macro_times $inst $time
+  } else {
+    lappend register_times $time
+  }
+}
+set earliest_register [tcl::mathfunc::min {*}$register_times]
+set macro_delays 0
+dict for {inst time} $macro_times {
+  set count [expr {int(floor(($earliest_register - $time) / $macro_step + 0.5))}]
+  puts [format "macro clock %-24s %7.3f ns, earliest register %7.3f ns, %d buffers" \
+    [$inst getName] $time $earliest_register $count]
+  if {$count <= 0} {
+    continue
+  }
+  set clock_pin [$inst findITerm $macro_clock_pin]
+  set net [$clock_pin getNet]
+  $net setDoNotTouch 0
+  $clock_pin disconnect
+  lassign [$clock_pin getAvgXY] found x y
+  for {set step 0} {$step < $count} {incr step} {
+    set name clock_macro_[plain_name $inst]_$step
+    set name [string map {. _} $name]
+    set net [trunk_buffer $name [microns $x] [expr {[microns $y] - ($step + 1) * $row_height}] \
+      $net $balance_master]
+    incr macro_delays
+  }
+  $clock_pin connect $net
+}
+puts "macro clock delay buffers: $macro_delays"
+if {$macro_delays} {
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
