@@ -10,10 +10,12 @@ following table with its fix, or the reason for none, and what covers it: a
 run of the top-level testbench (named by its ``+test`` value), the lane FIFO
 testbench, one of the project's own checks, the floorplan check, a check of
 the sign-off command or a run record. Every testbench run named here passes
-on the frozen RTL. A row that nothing covers says so. The last rows belong to
+on the frozen RTL. A row that nothing covers says so. Later rows belong to
 functional ECO 1, whose cases were worked through the change by reading, cycle
-by cycle, before its RTL patch was committed. Their runs are those of the
-patched copy of the tree (release 1.1).
+by cycle, before its RTL patch was committed, and whose patches are now part
+of the tree (release 1.1). The last rows belong to the 125 MHz speed grade
+(release 2.0), whose budgets, cycle counts and RTL change were worked through
+by reading in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +335,60 @@ patched copy of the tree (release 1.1).
        in a cycle.
      - sign-off's mutant check on the patched copy (30 of 30 and 19 of 20
        caught, the one survivor in the surface finder)
+   * - At 8.0 ns the shared tap of the fitter's two channels was the core
+       clock's slowest path (+0.068 ns), and a first fix that registered the
+       tap one cycle late summed a stale delay-line sample when a shot started
+       right after the last one ended.
+     - high
+     - Each channel takes the tap from a register of its own, loaded on the
+       events that load the sweep counter and the guard, with an assertion
+       that each copy equals the tap whenever the fitter is not idle
+       (specification, section Echo fitter; run record "Fitter channel tap").
+     - every testbench run at 8.0 and 8.695 ns, with the assertion; the bad
+       input ``channel_tap_stale.sed`` makes it fire in all 12 runs, and it
+       fired on the first fix in ``limits`` and ``backpressure``
+   * - The 125 MHz grade serves a 2.0 GS/s digitizer, whose sample period is
+       0.5 ns, but the depth unit converts samples to metres with the range
+       scale of 1.84 GS/s (85,423 in Q3.14). Depth and offset then read 8.7%
+       too large at that grade (surface 40.3 and bottom 260 samples at nadir:
+       13.426 m for 12.352 m).
+     - high
+     - None in release 2.0, which keeps release 1.1's function. The depth and
+       offset fields count in units of the 1.84 GS/s sample period at both
+       grades, and the integration notes tell the chip to scale them by
+       1.84 / 2.0 = 0.92 at the 125 MHz grade. A later change can make the
+       range scale a register.
+     - not covered by a testbench run. Found by reading; the bench's model
+       uses the same scale.
+   * - The budget of the core clock tree at 8.0 ns gave 0.45 ns of skew while
+       the first layouts at 8.0 ns measured 0.49 to 0.52 ns, because the
+       macros' clock pins came before every register and the gated read-data
+       capture registers came last.
+     - medium
+     - The tree delays each macro's clock pin by whole buffers up to the
+       earliest register, and the budget counts the gated branches (run
+       record "Core tree at 8.0 ns", specification, section Speed grades).
+     - own clock tree check on the release layout, and the run record
+   * - The record output and ``rec_ready`` budgets at 8.0 ns were counted from
+       a zero clock, where the constraints count port budgets from the core
+       clock's mean arrival, and they named output flip-flops at the north
+       pins that the record FIFO does not have (``rec_data`` is a 4:1
+       multiplexer of the FIFO entries).
+     - low
+     - The budgets are stated from the mean arrival, as the constraints take
+       them, and the multiplexer is named (specification, section Speed
+       grades). The paths meet by +0.79 and +1.61 ns in the first layouts at
+       8.0 ns.
+     - sign-off's ``slack`` and ``clocks`` checks of both grades
+   * - Figures that change with the core period were missing at 8.0 ns: the
+       receive stage (about 641 cycles), the flush after a window expiry
+       (about 25 words, so a marker 26 words late costs two drops at 8.0 ns
+       and one at 8.695 ns) and the bench's shortest core reset (14 core
+       cycles, 112 ns at 8.0 ns against the stated 3 ring cycles).
+     - low
+     - The specification's section Speed grades gives each at both periods.
+       The shortest core reset still exceeds what the ring needs at 8.0 ns
+       (80 ns), so no outcome of the bench changes and the cases stay as
+       they are.
+     - the testbench at 8.0 ns (every run passes); the 26-word late marker is
+       not covered by a testbench run

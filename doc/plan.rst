@@ -11,8 +11,9 @@ The ``wfp`` block is the waveform separator of a green and infrared airborne
 bathymetric lidar. It receives four digitizer lanes on its south edge, finds the
 water surface and the bottom echo of every shot, and sends one 64-bit depth
 record per shot to the point-record formatter on its north edge. The block is
-implemented once per chip in IHP SG13G2, flat, at a 115 MHz core clock, with nine
-single-port SRAM macros.
+implemented once per chip in IHP SG13G2, flat, with nine single-port SRAM
+macros. One layout serves a 115 MHz and a 125 MHz core clock (section Speed
+grades).
 
 A shot passes four stages. Every buffer between two stages is doubled, so that
 one shot is written while the previous one is read. The stages and their cycle
@@ -52,7 +53,7 @@ listed in the following table.
 ==============================  ===========  ======================  ==========  ================================
 Clock                           Period (ns)  Setup uncertainty (ns)  Enters      Sinks
 ==============================  ===========  ======================  ==========  ================================
-``core_clk``                    8.695        0.26                    west edge   core logic and all nine macros
+``core_clk``                    8.0, 8.695   0.26                    west edge   core logic and all nine macros
 ``lane_clk0`` to ``lane_clk3``  9.998        0.30                    south edge  write side of one lane FIFO each
 ``ring_clk``                    40.0         0.80                    west edge   ring station
 ``test_clk``                    40.0         0.80                    west edge   every register in shift mode
@@ -169,18 +170,33 @@ as a balanced binary tree into eight taps, one for every eighth of the length.
 The trunk uses Metal5 and TopMetal1 at double width and spacing, and crosses the
 macros where it must. Each tap drives a tree that the tool builds for its slice,
 with at most eight loads on a buffer, because the cell library's fanout limit
-of 8 binds the clock too.
+of 8 binds the clock too. The slices hold from about 300 to 1,700 sinks, so
+their trees differ in depth, and buffers ahead of the early taps bring each
+slice's mean arrival to the latest one's.
 
-The budgets at the slow corner with OCV are given in the following table.
+A memory read needs the macro's clock pin no later than the clock pins of its
+capture registers (section Speed grades), and the tree builder clocks the
+macros early. Each macro pin is then delayed by whole buffers up to the
+earliest register's arrival, so the macros are the earliest sinks but add no
+skew of their own. The latest sinks are the registers behind clock gates, the
+read-data capture registers among them, which the read gains from.
+
+The budgets at the slow corner, for the layout at 8.0 ns, are given in the
+following table. Skew is the spread of the late arrivals over every sink, the
+macro clock pins included.
 
 =========================  ===============  =================  ==================
 Part                       Insertion (ns)   Skew budget (ns)   Limit (ns)
 =========================  ===============  =================  ==================
-Clock mux                  0.2
-Trunk to the taps          1.2              0.1
-Tree below a tap           0.9              0.3
-Total                      2.3              0.4                2.7 and 0.6
+Clock mux                  0.25
+Trunk to the taps          1.40             0.15
+Tree below a tap           0.70             0.20
+Clock gate branches        0.20 more        0.15
+Total                      2.55             0.50               2.7 and 0.6
 =========================  ===============  =================  ==================
+
+The skew budget of 0.50 ns leaves 0.10 ns under the limit. The figures
+measured on the release layout are given in the run record "Release 2.0".
 
 Each lane clock has a small tree inside the lane fence, and the ring clock one at
 the west end. The test inputs of the lane and ring clock muxes are taken from
@@ -198,17 +214,18 @@ Memory read path
 
 The memory read path binds the core clock. The slow-corner clock-to-output of
 the macros is given in the following table, with the time left for the wire to
-the capture flip-flop and the clock skew between the macro and that flip-flop.
-The time left is the period less the clock-to-output with a 5% derate, a setup
-time of 0.15 ns and the setup uncertainty of 0.26 ns.
+the capture flip-flop and the clock skew between the macro and that flip-flop
+at both grades. The time left is the period less the clock-to-output with a 5%
+derate, the setup of the scan capture flip-flop (0.37 ns, which holds a scan
+multiplexer ahead of its data input) and the setup uncertainty of 0.26 ns.
 
-===================================  ========================  ===============
-Macro                                Clock-to-output (ns)      Left (ns)
-===================================  ========================  ===============
-``RM_IHPSG13_1P_512x16_c2_bm_bist``  6.25 to 6.56              1.40
-``RM_IHPSG13_1P_256x32_c2_bm_bist``  5.13 to 5.44              2.58
-``RM_IHPSG13_1P_512x32_c2_bm_bist``  6.38 to 6.69              1.26
-===================================  ========================  ===============
+===================================  ========================  ==========  ==========
+Macro                                Clock-to-output (ns)      8.695 ns    8.0 ns
+===================================  ========================  ==========  ==========
+``RM_IHPSG13_1P_512x16_c2_bm_bist``  6.25 to 6.56              1.18        0.48
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  5.13 to 5.44              2.35        1.66
+``RM_IHPSG13_1P_512x32_c2_bm_bist``  6.38 to 6.69              1.04        0.35
+===================================  ========================  ==========  ==========
 
 The wrappers therefore register the read data in flip-flops placed at the
 macro's pins, and nothing else is done in that cycle.
@@ -313,6 +330,127 @@ instances differs from the layout summary.
    python3 flow/size_table.py --netlist build/synth/wfp.v \
      --def build/layout/final/wfp.def \
      --summary build/layout/reports/final_summary.rpt --output doc/plan/size.rst
+
+Speed grades
+============
+
+The block is built as one layout that serves two digitizers. The core clock is
+the digitizer's sample clock divided by 16, so a 1.84 GS/s digitizer gives the
+115 MHz grade and a 2.0 GS/s digitizer the 125 MHz grade. The layout is closed
+at 8.0 ns and signed off under both grades' limits. The lane, ring and test
+clocks, every uncertainty, the port delays in ns, the clock tree, Gray-bus,
+latency and IR targets, the outline and the pin order are the same at both
+grades, and so is the function. The depth unit's range scale is that of the
+1.84 GS/s sample period at both grades, so at the 125 MHz grade the depth and
+offset fields read 2.0 / 1.84 times the true range, and the chip scales them
+by 0.92 (integration notes). The grades are given in the following table.
+
+=====  ===========  ==============  =====================  ================================
+Grade  Period (ns)  Digitizer       Functional constraints Sign-off configuration
+=====  ===========  ==============  =====================  ================================
+115    8.695        1.84 GS/s / 16  ``grade115_func.sdc``  ``signoff/wfp.toml``
+125    8.0          2.0 GS/s / 16   ``grade125_func.sdc``  ``signoff/wfp125.toml``
+=====  ===========  ==============  =====================  ================================
+
+Each grade's file sets the core period and reads the common functional
+constraints, and the shift mode is common to both. The layout is built with
+``GRADE=125``, the default.
+
+Cycle counts and throughput
+---------------------------
+
+No pipeline changes with the grade, so every cycle count of the earlier
+sections holds at both grades. A fitter sweep is at most 540 cycles and a shot
+at most 3,223 cycles (section Control). The shot rates are given in the
+following table, for the bench's sustained workload of six-sweep shots (3,178
+cycles a shot) and for the limit of 3,300 cycles.
+
+=====  ========================  ==============================
+Grade  Workload, 3,178 cycles    Limit, 3,300 cycles
+=====  ========================  ==============================
+115    36.2 kHz (27.6 us)        34.8 kHz (28.7 us)
+125    39.3 kHz (25.4 us)        37.9 kHz (26.4 us)
+=====  ========================  ==============================
+
+The figures in ns of the lane receive and control sections change with the
+core period as given in the following table. Each still meets its requirement
+at 8.0 ns.
+
+==========================================  =============  =============  =================
+Figure                                      115 MHz        125 MHz        Requirement
+==========================================  =============  =============  =================
+Lane latency, 5 core cycles at most         43.5 ns        40.0 ns        10 core cycles
+Marker window, 15 core cycles               130.4 ns       120.0 ns
+Skew always absorbed                        12 words       11 words       8 words
+Skew always dropped                         14 words       13 words
+Overflow span, two core periods and terms   24.74 ns       23.35 ns       under 29.994 ns
+Lane reset of 5 lane cycles (50 ns)         5 core cycles  6 core cycles  3 core cycles
+Receive stage, 513 lane words               about 590      about 641
+Flush after a window expiry, 16 cycles      about 27 words about 25 words
+Core reset of 14 core cycles                122 ns         112 ns         80 ns for the ring
+Synchronizer resolution time                7.3 ns         6.64 ns
+MTBF of the four buses, tau = 150 ps        4.7 million y  about 50,000 y
+==========================================  =============  =============  =================
+
+A marker that arrives 26 words after the first one of an expired window is
+thus discarded with its shot at 8.695 ns, but opens a new window at 8.0 ns,
+which expires in turn, so that lost shot is counted twice. The testbench's
+shortest core reset is 14 core cycles, which at 8.0 ns is 112 ns, short of the
+3 ring cycles (120 ns) that the interface description asks for, and still
+longer than the 80 ns that the ring's reset indication needs. The ring
+handshake is counted in core cycles inside the ring's cycle, and a faster core
+only shortens it (section Control). Scan shift runs on the test clock in both
+grades.
+
+Budgets at 8.0 ns
+-----------------
+
+The budgets at the slow corner at 8.0 ns are given in the following table. A
+memory read is the macro's clock-to-output with the 5% derate, the setup of the
+scan capture flip-flop (0.35 to 0.37 ns) and the setup uncertainty of 0.26 ns,
+as in section Memory read path. What is left covers the wire to the capture
+flip-flop and the clock skew from the macro to that flip-flop. Port budgets
+count from the core clock's mean arrival M at the registers on port paths, as
+the constraints take them, so a launch or capture register clocked later than
+M by d has d less or more time.
+
+==============================  ==========================================  =======================
+Path                            Budget at 8.0 ns                            At 8.695 ns
+==============================  ==========================================  =======================
+512x32 read                     8.0 - 6.69 x 1.05 - 0.37 - 0.26 = 0.35 ns   1.04 ns
+512x16 read                     8.0 - 6.56 x 1.05 - 0.37 - 0.26 = 0.48 ns   1.18 ns
+256x32 read                     8.0 - 5.44 x 1.05 - 0.37 - 0.26 = 1.66 ns   2.35 ns
+Record outputs                  8.0 - 4.3 - 0.26 = 3.44 ns from M for       4.14 ns
+                                clock-to-output, multiplexer and wire
+``rec_ready``                   8.0 - 4.3 - 0.26 - 0.35 = 3.09 ns from M    3.79 ns
+                                for wire and logic
+Memory inputs, setup            8.0 - 0.26 - 0.85 = 6.89 ns for address,    7.59 ns
+                                data and enables (macro setup at most
+                                0.85 ns at the slow corner)
+Memory inputs, hold (fast)      the macro's hold after its own clock pin    the same
+                                (up to 1.38 ns at the slow corner), which
+                                its early clock eases
+Reset recovery, core            8.0 - 0.26 - 0.39 = 7.35 ns from the        8.05 ns
+                                synchronizer's second stage
+Ring ports                      40.0 - 18.0 - 0.80 = 21.2 ns on each side   the same
+Lane ports                      9.998 - 4.0 - 0.30 = 5.7 ns on each side    the same
+==============================  ==========================================  =======================
+
+The 512x32 read leaves 0.35 ns at the table's slowest clock-to-output, about
+as much as the wire and buffer to the capture flip-flop take (0.26 ns in the
+first layout at 8.0 ns, run record "Release 1.1 RTL at 8.0 ns"). The read
+therefore needs a macro clock pin that is no later than its capture
+flip-flops' clock pins (section Clock trees), and the capture flip-flops
+placed at the macro's pins. The record outputs leave the record FIFO through
+its 4:1 read multiplexer, ``rec_data = entry[read_pointer]``, which is placed
+at the north pins. With a clock-to-output of 0.45 ns and the read pointer
+clocked near M, 3.44 ns leaves about 3 ns for the multiplexer and its wire.
+The scan ports in the functional mode follow the budget of their chain's
+domain, as the constraints give it.
+
+The core clock tree keeps its limits of 2.7 ns insertion and 0.6 ns skew at
+both grades, since the limits are in ns. Its budget at 8.0 ns is given in
+section Clock trees.
 
 RTL freeze
 ==========
