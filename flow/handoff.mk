@@ -24,17 +24,20 @@ HANDOFF_DEF    ?= $(FINAL_DIR)/wfp.def
 HANDOFF_GDS    ?= $(FINAL_DIR)/wfp.gds
 HANDOFF_WORK   ?= $(RESULTS_DIR)/handoff_work
 
-# The sign-off record that judged the layout, and the run that made it
-SIGNOFF_REPORT ?= build/signoff/wfp/report.json
+# The sign-off records that judged the layout under each grade, and the run
+# that made it
+SIGNOFF_REPORT ?= build/signoff/wfp125/report.json
+SIGNOFF_REPORT_115 ?= build/signoff/wfp/report.json
 HANDOFF_RUN    ?=
-CROSSING_CONFIG ?= signoff/wfp.toml
-PIN_DOC        ?= doc/integration/pins.rst
+CROSSING_CONFIG ?= signoff/wfp125.toml
+GRADES         := 125 115
 
-# A layout that must keep the pins of an earlier release gives no new pin
-# table for the documents, and its table must equal the committed one
-PIN_REFERENCE  ?=
+# The outline and pins are release 1.1's, so the folder's pin table must equal
+# the committed one, and no new table is written to the documents
+PIN_DOC        ?=
+PIN_REFERENCE  ?= doc/integration/pins.rst
 
-export RESULTS_DIR REPORTS_DIR HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS THREADS HANDOFF_WORK
+export RESULTS_DIR REPORTS_DIR HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS THREADS HANDOFF_WORK GRADE
 
 .DELETE_ON_ERROR:
 
@@ -48,11 +51,11 @@ VIEW_ENV       := env -u SCAN_EN_FREE -u GRAY_MAX_DELAY VIEW_CONSTRAINTS=1
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/wfp.lef $(HANDOFF_DIR)/wfp.v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).lib) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef) \
-                  $(HANDOFF_DIR)/wfp_func.sdc $(HANDOFF_DIR)/wfp_shift.sdc
+                  $(foreach grade,$(GRADES),$(HANDOFF_DIR)/wfp_func_$(grade).sdc) $(HANDOFF_DIR)/wfp_shift.sdc
 
 HANDOFF_COPIES := $(HANDOFF_DIR)/wfp.odb $(HANDOFF_DIR)/wfp.def $(HANDOFF_DIR)/wfp.gds
 HANDOFF_REPORTS := $(HANDOFF_DIR)/arcs.rpt $(HANDOFF_DIR)/crossings.rpt $(HANDOFF_DIR)/gray_bus.rpt \
-                  $(HANDOFF_DIR)/lane_latency.rpt $(HANDOFF_DIR)/pins.rst
+                  $(foreach grade,$(GRADES),$(HANDOFF_DIR)/lane_latency_$(grade).rpt) $(HANDOFF_DIR)/pins.rst
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/files.txt
@@ -109,17 +112,25 @@ $(HANDOFF_DIR)/arcs.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_
 # Constraints
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/wfp_%.sdc: constraints/wfp_%.sdc $(HANDOFF_SCRIPTS) \
-                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef)
-	HANDOFF_STEP=constraints HANDOFF_MODE=$* HANDOFF_SDC=$< $(VIEW_ENV) \
-	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$*.log 2>&1 \
-	  || (tail -20 $(LOG_DIR)/handoff_$*.log; exit 1)
+# The functional mode once for each grade, from the grade's file
+$(HANDOFF_DIR)/wfp_func_%.sdc: constraints/grade%_func.sdc constraints/wfp_func.sdc $(HANDOFF_SCRIPTS) \
+                               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef)
+	HANDOFF_STEP=constraints HANDOFF_SDC=$< HANDOFF_SDC_NAME=wfp_func_$*.sdc $(VIEW_ENV) \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_func_$*.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/handoff_func_$*.log; exit 1)
+
+$(HANDOFF_DIR)/wfp_shift.sdc: constraints/wfp_shift.sdc $(HANDOFF_SCRIPTS) \
+                              $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef)
+	HANDOFF_STEP=constraints HANDOFF_SDC=$< HANDOFF_SDC_NAME=wfp_shift.sdc $(VIEW_ENV) \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_shift.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/handoff_shift.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-CHECK_INPUTS   := checks/timing_session.tcl flow/settings.tcl constraints/wfp_func.sdc constraints/wfp_shift.sdc
+CHECK_INPUTS   := checks/timing_session.tcl flow/settings.tcl constraints/wfp_func.sdc constraints/wfp_shift.sdc \
+                  $(SDC_FILE)
 
 # $(call check_verdict,LOG,NAME) keeps the script's status and needs its verdict line
 check_verdict  = status=$$?; grep -E "^(PASS|FAIL) $(2)" $(1) \
@@ -137,14 +148,19 @@ $(HANDOFF_DIR)/gray_bus.rpt: $(HANDOFF_DB) checks/gray_bus.tcl $(CHECK_INPUTS)
 	  $(PNR) checks/gray_bus.tcl > $(LOG_DIR)/handoff_gray_bus.log 2>&1; \
 	  $(call check_verdict,$(LOG_DIR)/handoff_gray_bus.log,gray_bus)
 
-# The latency is measured on the netlist of the folder
-$(HANDOFF_DIR)/lane_latency.rpt: $(HANDOFF_DIR)/wfp.v tests/lane_latency.py tests/lane_latency_tb.sv
+# The latency is measured on the netlist of the folder, at each grade's core
+# period
+GRADE_PERIOD    = $(shell sed -n 's/^set ::wfp_core_period_ns *//p' constraints/grade$(1)_func.sdc)
+
+$(HANDOFF_DIR)/lane_latency_%.rpt: $(HANDOFF_DIR)/wfp.v tests/lane_latency.py tests/lane_latency_tb.sv \
+                                   constraints/grade%_func.sdc
 	@mkdir -p $(HANDOFF_WORK)
-	python3 tests/lane_latency.py prepare --out $(HANDOFF_WORK)/lane_latency --netlist $<
-	$(call simulate,$(HANDOFF_WORK)/lane_latency/files.f,lane_latency_tb,1) \
-	  > $(HANDOFF_WORK)/lane_latency/simulation.log 2>&1 \
-	  || (tail -20 $(HANDOFF_WORK)/lane_latency/simulation.log; exit 1)
-	python3 tests/lane_latency.py judge $(HANDOFF_WORK)/lane_latency/simulation.log --netlist $< --report $@
+	python3 tests/lane_latency.py prepare --out $(HANDOFF_WORK)/lane_latency_$* --netlist $< \
+	  --period-ns $(call GRADE_PERIOD,$*)
+	$(call simulate,$(HANDOFF_WORK)/lane_latency_$*/files.f,lane_latency_tb,1) \
+	  > $(HANDOFF_WORK)/lane_latency_$*/simulation.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/lane_latency_$*/simulation.log; exit 1)
+	python3 tests/lane_latency.py judge $(HANDOFF_WORK)/lane_latency_$*/simulation.log --netlist $< --report $@
 
 # The pin table goes into the folder and into the integration notes
 $(HANDOFF_DIR)/pins.rst: $(HANDOFF_DEF) flow/pin_table.py
@@ -156,7 +172,8 @@ $(HANDOFF_DIR)/pins.rst: $(HANDOFF_DEF) flow/pin_table.py
 # ----------------------------------------------------------------------------
 
 $(HANDOFF_DIR)/files.txt: $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) flow/handoff.tcl
-	HANDOFF_STEP=list HANDOFF_RUN="$(HANDOFF_RUN)" SIGNOFF_REPORT=$(SIGNOFF_REPORT) PIN_REFERENCE=$(PIN_REFERENCE) \
+	HANDOFF_STEP=list HANDOFF_RUN="$(HANDOFF_RUN)" SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  SIGNOFF_REPORT_115=$(SIGNOFF_REPORT_115) PIN_REFERENCE=$(PIN_REFERENCE) \
 	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_list.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/handoff_list.log; exit 1)
 	@cat $@

@@ -265,10 +265,9 @@ if {$step eq "constraints"} {
     read_spef -corner $corner $handoff_dir/${design_name}_$corner.spef
   }
 
-  set mode $::env(HANDOFF_MODE)
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
-  write_sdc -digits 4 $handoff_dir/${design_name}_$mode.sdc
+  write_sdc -digits 4 $handoff_dir/$::env(HANDOFF_SDC_NAME)
 }
 
 # ============================================================================
@@ -317,12 +316,14 @@ if {$step eq "list"} {
     ${design_name}_slow_1p08V_125C.spef "parasitics, slow corner (capacitance x1.12)" \
     ${design_name}_typ_1p20V_25C.spef   "parasitics, typical corner" \
     ${design_name}_fast_1p32V_m40C.spef "parasitics, fast corner (capacitance x0.88)" \
-    ${design_name}_func.sdc           "functional constraints, written after reading" \
-    ${design_name}_shift.sdc          "scan shift constraints, written after reading" \
+    ${design_name}_func_125.sdc       "functional constraints, 125 MHz grade (8.0 ns)" \
+    ${design_name}_func_115.sdc       "functional constraints, 115 MHz grade (8.695 ns)" \
+    ${design_name}_shift.sdc          "scan shift constraints, both grades" \
     arcs.rpt                          "two arcs of each timing view across the corners" \
     crossings.rpt                     "clock-domain crossings, their bounds and arrivals" \
     gray_bus.rpt                      "Gray pointer bits at the slow and fast corners" \
-    lane_latency.rpt                  "lane latency per lane on the folder's netlist" \
+    lane_latency_125.rpt              "lane latency per lane on the netlist, at 8.0 ns" \
+    lane_latency_115.rpt              "lane latency per lane on the netlist, at 8.695 ns" \
     pins.rst                          "pin order by edge, from the DEF" \
     files.txt                         "this list"]
 
@@ -333,30 +334,41 @@ if {$step eq "list"} {
   set status [string trim [exec git -C $project_dir status --porcelain --untracked-files=no]]
   set changed [expr {$status eq "" ? 0 : [llength [split $status "\n"]]}]
 
-  # The layout must be the one that the sign-off record judged, and the
-  # constraints the ones that it read
-  set record $::env(SIGNOFF_REPORT)
-  if {![file isfile $record]} {
-    fail "no sign-off record $record"
-  }
-  set record_text [read_file $record]
-  if {![regexp {"verdict"\s*:\s*"([A-Z]+)"} $record_text -> verdict]} {
-    fail "no verdict in $record"
-  }
+  # The layout must be the one that both grades' sign-off records judged, and
+  # the constraints the ones that they read. A record hashes the grade's file
+  # but not the common functional constraints that it sources, so those must
+  # be as committed.
   set compared {}
-  foreach {name source} [list $design_name.def $final_def $design_name.gds $::env(HANDOFF_GDS) \
-                           constraints/wfp_func.sdc [file join $project_dir constraints wfp_func.sdc] \
-                           constraints/wfp_shift.sdc [file join $project_dir constraints wfp_shift.sdc]] {
-    set suffix [expr {[string match constraints/* $name] ? $name : "final/$name"}]
-    if {![regexp "\"(\[^\"\]*$suffix)\"\\s*:\\s*\"(\[0-9a-f\]+)\"" $record_text -> key judged]} {
-      fail "$record holds no hash of $suffix"
+  set verdicts {}
+  foreach {record grade_file} [list $::env(SIGNOFF_REPORT) constraints/grade125_func.sdc \
+                                 $::env(SIGNOFF_REPORT_115) constraints/grade115_func.sdc] {
+    if {![file isfile $record]} {
+      fail "no sign-off record $record"
     }
-    set present [lindex [exec sha256sum $source] 0]
-    if {$present ne $judged} {
-      fail "$source differs from the $key that sign-off judged"
+    set record_text [read_file $record]
+    if {![regexp {"verdict"\s*:\s*"([A-Z]+)"} $record_text -> verdict]} {
+      fail "no verdict in $record"
     }
-    lappend compared $key
+    lappend verdicts "$verdict in $record"
+    foreach {name source} [list $design_name.def $final_def $design_name.gds $::env(HANDOFF_GDS) \
+                             $grade_file [file join $project_dir $grade_file] \
+                             constraints/wfp_shift.sdc [file join $project_dir constraints wfp_shift.sdc]] {
+      set suffix [expr {[string match constraints/* $name] ? $name : "final/$name"}]
+      if {![regexp "\"(\[^\"\]*$suffix)\"\\s*:\\s*\"(\[0-9a-f\]+)\"" $record_text -> key judged]} {
+        fail "$record holds no hash of $suffix"
+      }
+      set present [lindex [exec sha256sum $source] 0]
+      if {$present ne $judged} {
+        fail "$source differs from the $key that sign-off judged"
+      }
+      lappend compared $key
+    }
   }
+  set compared [lsort -unique $compared]
+  if {[catch {exec git -C $project_dir diff --quiet HEAD -- constraints}]} {
+    fail "constraints differ from the commit $revision"
+  }
+  set verdict [join $verdicts {; }]
 
   if {[string trim $::env(HANDOFF_RUN)] eq ""} {
     fail "HANDOFF_RUN names no run that made the layout"
@@ -414,7 +426,8 @@ if {$step eq "list"} {
   puts $list [format "%-14s %s" "Working tree" [expr {$changed ? "dirty, $changed tracked files changed" : "clean"}]]
   puts $list [format "%-14s %s" "Layout run" $::env(HANDOFF_RUN)]
   puts $list [format "%-14s %s" "Database" $final_db]
-  puts $list [format "%-14s %s" "Sign-off" "$verdict in $record, whose hashes of [join $compared {, }] match"]
+  puts $list [format "%-14s %s" "Sign-off" "$verdict; their hashes of [join $compared {, }] match"]
+  puts $list [format "%-14s %s" "Constraints" "as committed, wfp_func.sdc sha256 [lindex [exec sha256sum [file join $project_dir constraints wfp_func.sdc]] 0]"]
   puts $list [format "%-14s %s" "Pin table" $pin_line]
   puts $list ""
   puts $list [format "%-30s %12s  %-54s %s" file bytes content sha256]
