@@ -89,14 +89,21 @@ its pin with a sharp edge.
 ==============  ==========  ===============================================
 Clock           Period      Source
 ==============  ==========  ===============================================
-``core_clk``    8.695 ns    the digitizer's 1.84 GS/s divided by 16
+``core_clk``    8.0 ns      the 2.0 GS/s digitizer divided by 16 (125 MHz
+                            grade), or 8.695 ns for the 1.84 GS/s digitizer
+                            (115 MHz grade)
 ``lane_clkN``   9.998 ns    the lane's deserializer, +/-200 ppm
 ``ring_clk``    40 ns       the register ring
 ``test_clk``    40 ns       the tester, used only while ``test_mode`` is high
 ==============  ==========  ===============================================
 
 The lane, ring and core clocks are mutually asynchronous. A lane clock may stop
-while its lane is in reset.
+while its lane is in reset. The one layout is signed off at both core periods,
+each with its own functional constraints in the hand-over folder. Between the
+grades only the core period changes, and the block's function is the same.
+The depth unit converts sample counts to metres with the 1.84 GS/s sample
+period at both grades, so with the 2.0 GS/s digitizer the record's depth and
+offset fields must be multiplied by 0.92 (1.84 / 2.0) to give metres.
 
 Insertion
 ---------
@@ -160,8 +167,8 @@ reset port.
 Reset              Minimum low time         Clocks during the reset      First transfer after the release
 =================  =======================  ===========================  ========================================
 ``core_rst_n``     14 core cycles and       ``core_clk`` and             lane words from the third lane edge,
-                   3 ring cycles (122 ns)   ``ring_clk`` run, lane       ring frames performed from the second
-                                            clocks may stop              ring edge, ``rec_valid`` low until the
+                   3 ring cycles (122 ns,   ``ring_clk`` run, lane       ring frames performed from the second
+                   120 ns at 125 MHz)       clocks may stop              ring edge, ``rec_valid`` low until the
                                                                          first shot after the reset is finished
 ``ring_rst_n``     3 ring cycles (120 ns)   ``ring_clk`` and             frames passed and performed from the
                                             ``core_clk`` run             third ring edge
@@ -177,7 +184,8 @@ Step  Action
 1     Start ``core_clk`` and ``ring_clk``, with ``test_mode`` and ``scan_en`` low.
 2     Assert ``core_rst_n`` and ``ring_rst_n`` together. The lane resets may be
       asserted with them or left high, because the core reset holds every lane end.
-3     Hold them for at least 14 core cycles and 3 ring cycles (122 ns).
+3     Hold them for at least 14 core cycles and 3 ring cycles (122 ns at 115 MHz,
+      120 ns at 125 MHz).
 4     Release them in any order. Each port behaves as after its own reset, counted
       from the later of the resets that hold it.
 ====  ==================================================================================
@@ -231,7 +239,8 @@ Rule                   Value
 =====================  =============================================================
 Lane skew              at most 8 words between the first and the last marker of a
                        shot, as the specification gives it (the block accepts up to
-                       12 words and drops a shot at 14 or more)
+                       12 words and drops a shot at 14 or more at 115 MHz, up to 11
+                       and from 13 at 125 MHz)
 Marker spacing         at least 560 words from one marker to the next on each lane,
                        against about 2,870 at the shot rate
 Gaps                   the words of a shot on consecutive lane cycles, where a cycle
@@ -455,7 +464,7 @@ has no severity.
        cycles, which needs a core clock above about 65 MHz. A slower core
        clock can leave reads not done.
      -
-     - Run ``core_clk`` at its 115 MHz while the ring reads registers.
+     - Run ``core_clk`` at its 115 or 125 MHz while the ring reads registers.
    * - A read cut short by a frame flag after its byte 3 can return the data
        of a later access.
      - low

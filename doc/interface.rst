@@ -43,7 +43,7 @@ Port                Dir  Width  Clock       Edge   Budget
 ``ring_in_frame``   in   1      ring_clk    west   input 18 ns
 ``ring_out_data``   out  8      ring_clk    east   output 18 ns
 ``ring_out_frame``  out  1      ring_clk    east   output 18 ns
-``core_clk``        in   1      own         west   115 MHz (8.695 ns)
+``core_clk``        in   1      own         west   125 or 115 MHz (8.0 or 8.695 ns)
 ``core_rst_n``      in   1      async       west   6.0 ns to the reset synchronizer
 ``test_clk``        in   1      own         west   25 MHz, shift mode only
 ``test_mode``       in   1      static      west   0 in functional mode
@@ -604,7 +604,8 @@ Reset             ``core_clk``          ``ring_clk``         ``lane_clkN``
 ``lane_rst_nN``   5 cycles, running     not involved         5 cycles, may stop
 ================  ====================  ===================  ======================
 
-The core reset is therefore at least 122 ns long, the ring reset 120 ns and a
+The core reset is therefore at least 122 ns long at 115 MHz (120 ns at 125 MHz,
+where 3 ring cycles are the longer), the ring reset 120 ns and a
 lane reset 50 ns. The ring reset lasts 3 ring cycles so that the request toggle,
 cleared at its second edge, reaches the core while the core still sees the ring
 in reset. The core reset lasts 3 ring cycles so that the ring sees it before the

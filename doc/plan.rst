@@ -345,12 +345,12 @@ grades, and so is the function. The depth unit's range scale is that of the
 offset fields read 2.0 / 1.84 times the true range, and the chip scales them
 by 0.92 (integration notes). The grades are given in the following table.
 
-=====  ===========  ==============  =====================  ================================
-Grade  Period (ns)  Digitizer       Functional constraints Sign-off configuration
-=====  ===========  ==============  =====================  ================================
-115    8.695        1.84 GS/s / 16  ``grade115_func.sdc``  ``signoff/wfp.toml``
-125    8.0          2.0 GS/s / 16   ``grade125_func.sdc``  ``signoff/wfp125.toml``
-=====  ===========  ==============  =====================  ================================
+=====  ===========  ==============  ======================  ================================
+Grade  Period (ns)  Digitizer       Functional constraints  Sign-off configuration
+=====  ===========  ==============  ======================  ================================
+115    8.695        1.84 GS/s / 16  ``grade115_func.sdc``   ``signoff/wfp.toml``
+125    8.0          2.0 GS/s / 16   ``grade125_func.sdc``   ``signoff/wfp125.toml``
+=====  ===========  ==============  ======================  ================================
 
 Each grade's file sets the core period and reads the common functional
 constraints, and the shift mode is common to both. The layout is built with
@@ -376,21 +376,21 @@ The figures in ns of the lane receive and control sections change with the
 core period as given in the following table. Each still meets its requirement
 at 8.0 ns.
 
-==========================================  =============  =============  =================
-Figure                                      115 MHz        125 MHz        Requirement
-==========================================  =============  =============  =================
-Lane latency, 5 core cycles at most         43.5 ns        40.0 ns        10 core cycles
-Marker window, 15 core cycles               130.4 ns       120.0 ns
-Skew always absorbed                        12 words       11 words       8 words
-Skew always dropped                         14 words       13 words
-Overflow span, two core periods and terms   24.74 ns       23.35 ns       under 29.994 ns
-Lane reset of 5 lane cycles (50 ns)         5 core cycles  6 core cycles  3 core cycles
-Receive stage, 513 lane words               about 590      about 641
-Flush after a window expiry, 16 cycles      about 27 words about 25 words
-Core reset of 14 core cycles                122 ns         112 ns         80 ns for the ring
-Synchronizer resolution time                7.3 ns         6.64 ns
-MTBF of the four buses, tau = 150 ps        4.7 million y  about 50,000 y
-==========================================  =============  =============  =================
+==========================================  ===============  ===============  ==================
+Figure                                      115 MHz          125 MHz          Requirement
+==========================================  ===============  ===============  ==================
+Lane latency, 5 core cycles at most         43.5 ns          40.0 ns          10 core cycles
+Marker window, 15 core cycles               130.4 ns         120.0 ns
+Skew always absorbed                        12 words         11 words         8 words
+Skew always dropped                         14 words         13 words
+Overflow span, two core periods and terms   24.74 ns         23.35 ns         under 29.994 ns
+Lane reset of 5 lane cycles (50 ns)         5 core cycles    6 core cycles    3 core cycles
+Receive stage, 513 lane words               about 590        about 641
+Flush after a window expiry, 16 cycles      about 27 words   about 25 words
+Core reset of 14 core cycles                122 ns           112 ns           80 ns for the ring
+Synchronizer resolution time                7.3 ns           6.64 ns
+MTBF of the four buses, tau = 150 ps        4.7 million y    about 50,000 y
+==========================================  ===============  ===============  ==================
 
 A marker that arrives 26 words after the first one of an expired window is
 thus discarded with its shot at 8.695 ns, but opens a new window at 8.0 ns,
