@@ -63,6 +63,7 @@ module echo_fitter (
   logic        pass_start;
   logic        fit_load;
   logic [4:0]  solve_step;
+  logic [4:0]  solve_step_next;
   logic        solving;
 
   logic        read_valid_1;
@@ -252,6 +253,16 @@ module echo_fitter (
     term_square <= tap_time[8:0] * tap_time[8:0];
   end
 
+  // The step that the sequencer loads next, for the solvers' operand selects
+  always_comb begin
+    solve_step_next = solve_step;
+    if (state == PASS && cycle == pass_last) begin
+      solve_step_next = 5'd0;
+    end else if (state == SOLVE) begin
+      solve_step_next = solve_step + 5'd1;
+    end
+  end
+
   // ==========================================================================
   // Channel taps
   // ==========================================================================
@@ -299,6 +310,7 @@ module echo_fitter (
       .term_square  (term_square),
       .solving      (solving),
       .solve_step   (solve_step),
+      .solve_step_next (solve_step_next),
       .count_ok     (count_ok[c]),
       .peak_index   (peak_index[c]),
       .peak_value   (peak_value[c])

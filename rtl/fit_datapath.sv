@@ -18,6 +18,7 @@ module fit_datapath (
   input  logic [17:0] term_square,
   input  logic        solving,
   input  logic [4:0]  solve_step,
+  input  logic [4:0]  solve_step_next,
   output logic        count_ok,
   output logic [8:0]  peak_index,
   output logic [17:0] peak_value
@@ -193,8 +194,10 @@ module fit_datapath (
 
   fit_solver u_solver (
     .clk       (clk),
+    .rst_n     (rst_n),
     .solving   (solving),
     .step      (solve_step),
+    .step_next (solve_step_next),
     .count     (snap_count),
     .sum_t     (snap_t),
     .sum_tt    (snap_tt),

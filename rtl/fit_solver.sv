@@ -4,8 +4,10 @@
 
 module fit_solver (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        solving,
   input  logic [4:0]  step,
+  input  logic [4:0]  step_next,
   input  logic [9:0]  count,
   input  logic [16:0] sum_t,
   input  logic [25:0] sum_tt,
@@ -15,6 +17,7 @@ module fit_solver (
   output logic [24:0] slope
 );
 
+  logic [4:0]  operands;
   logic [16:0] left;
   logic [28:0] right;
   logic [40:0] product;
@@ -38,33 +41,45 @@ module fit_solver (
   // Multiplier schedule
   // ==========================================================================
 
+  // The operand select is decoded from the next step and registered beside
+  // the multiplier, since the step counter sits in the fitter's sequencer and
+  // its decode ahead of the multiplier was the slowest path at 8.0 ns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operands <= 5'b00001;
+    end else begin
+      operands <= {step_next == 5'd19, step_next == 5'd3, step_next == 5'd2,
+                   step_next == 5'd1, step_next == 5'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (operands == {step == 5'd19, step == 5'd3, step == 5'd2, step == 5'd1, step == 5'd0})
+        else $error("fit_solver: operand select differs from the step");
+    end
+  end
+
   always_comb begin
-    case (step)
-      5'd0 : begin
-        left  = sum_t;
-        right = {12'd0, sum_t};
-      end
-      5'd1 : begin
-        left  = {7'd0, count};
-        right = {3'd0, sum_tt};
-      end
-      5'd2 : begin
-        left  = sum_t;
-        right = {8'd0, sum_l};
-      end
-      5'd3 : begin
-        left  = {7'd0, count};
-        right = sum_tl;
-      end
-      5'd19 : begin
-        left  = mean_time;
-        right = {5'd0, slope_magnitude};
-      end
-      default : begin
-        left  = 17'd0;
-        right = 29'd0;
-      end
-    endcase
+    if (operands[0]) begin
+      left  = sum_t;
+      right = {12'd0, sum_t};
+    end else if (operands[1]) begin
+      left  = {7'd0, count};
+      right = {3'd0, sum_tt};
+    end else if (operands[2]) begin
+      left  = sum_t;
+      right = {8'd0, sum_l};
+    end else if (operands[3]) begin
+      left  = {7'd0, count};
+      right = sum_tl;
+    end else if (operands[4]) begin
+      left  = mean_time;
+      right = {5'd0, slope_magnitude};
+    end else begin
+      left  = 17'd0;
+      right = 29'd0;
+    end
   end
 
   fit_multiplier u_multiplier (
