@@ -16,3 +16,15 @@ sdc  = ["constraints/grade125_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wfp_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The sustained workload once more, held to the specification's 3,300 core
+# cycles a shot, so that a change that only slows the fitter fails a run
+[[extra_bench]]
+top      = "throughput_tb"
+files    = ["tb/wfp_lane_driver.sv", "tb/wfp_ring_agent.sv", "tb/wfp_record_monitor.sv", "tb/wfp_tb.sv",
+            "tests/throughput_tb.sv"]
+plusargs = ["+test=workload"]
