@@ -72,6 +72,10 @@ set balance_cell        sg13g2_buf_4
 set balance_step        0.12
 set balance_rounds      2
 
+# Clock gate of the lane FIFO words and its clock input
+set clock_gate_cell     sg13g2_slgcp_1
+set clock_gate_clock_pin CLK
+
 # Delay ahead of a macro's clock pin, in steps of one buffer
 set macro_step          0.10
 set macro_clock_pin     A_CLK

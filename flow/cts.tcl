@@ -422,6 +422,97 @@ if {$macro_delays} {
   estimate_parasitics -placement
 }
 
+# ============================================================================
+# Lane clock branches
+# ============================================================================
+
+# The tree builder balances the branches behind the lane FIFOs' clock gates
+# coarsely, so one lane's gate branches could end 0.55 ns apart, over the lane
+# clock's skew limit of 0.5 ns. A branch is the clock gate above a register,
+# or the leaf buffer of a register that no gate is above. Each branch that
+# ends before the latest one gets whole buffers ahead of it.
+proc branch_of {iterm root_net} {
+  set net [$iterm getNet]
+  set leaf ""
+  while {$net ne "NULL" && $net ne $root_net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+      return [$inst findITerm $::clock_gate_clock_pin]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    if {$leaf eq ""} {
+      set leaf $input
+    }
+    set net [$input getNet]
+  }
+  return $leaf
+}
+
+set branch_buffers 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  foreach inst [$block getInsts] {
+    set instances([plain_name $inst]) $inst
+  }
+  set added 0
+  foreach lane {0 1 2 3} {
+    set root_net [[[root_instance lane$lane] findITerm X] getNet]
+    set branches [dict create]
+    dict for {pin time} [dict get [::clock_arrival::sinks lane_clk$lane] slow] {
+      set clock_pin [$instances([get_full_name [$pin instance]]) findITerm CLK]
+      if {$clock_pin eq "NULL"} {
+        continue
+      }
+      set branch [branch_of $clock_pin $root_net]
+      if {$branch eq ""} {
+        continue
+      }
+      if {![dict exists $branches $branch] || [dict get $branches $branch] < $time} {
+        dict set branches $branch $time
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $branches]]
+    set lane_added 0
+    dict for {branch time} $branches {
+      set count [expr {int(floor(($latest - $time) / $balance_step + 0.25))}]
+      if {$count <= 0} {
+        continue
+      }
+      set inst [$branch getInst]
+      set net [$branch getNet]
+      $branch disconnect
+      lassign [$inst getLocation] x y
+      for {set step 0} {$step < $count} {incr step} {
+        set name clock_lane${lane}_[string map {. _ [ _ ] _ \\ _} [plain_name $inst]]_${round}_$step
+        set net [trunk_buffer $name [microns $x] [microns $y] $net $balance_master]
+        set buffer [lindex $trunk_insts end]
+        if {[in_fence $buffer]} {
+          $fence_group addInst $buffer
+        }
+        incr lane_added
+      }
+      $branch connect $net
+    }
+    puts [format "lane branches round %d  lane_clk%d  %d branches, latest %.3f ns, %d buffers" \
+      $round $lane [dict size $branches] $latest $lane_added]
+    incr added $lane_added
+  }
+  incr branch_buffers $added
+  if {$added == 0} {
+    break
+  }
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "lane branch buffers: $branch_buffers"
+
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
