@@ -199,7 +199,13 @@ rename set_max_delay crossing_set_max_delay
 proc set_max_delay {args} {
   set frame [info frame -1]
   set text [expr {[dict exists $frame cmd] ? [dict get $frame cmd] : ""}]
-  set bound [dict create file $::reading_file mode $::reading_mode text $text \
+  # A grade's constraints source the common file, so the bound's own file
+  # comes from the frame where the interpreter gives it
+  set file $::reading_file
+  if {[dict exists $frame file]} {
+    set file [file normalize [dict get $frame file]]
+  }
+  set bound [dict create file $file mode $::reading_mode text $text \
                value "" from {} to {} through {} given {}]
   for {set at 0} {$at < [llength $args]} {incr at} {
     set word [lindex $args $at]

@@ -29,7 +29,7 @@ HANDOFF_WORK   ?= $(RESULTS_DIR)/handoff_work
 SIGNOFF_REPORT ?= build/signoff/wfp125/report.json
 SIGNOFF_REPORT_115 ?= build/signoff/wfp/report.json
 HANDOFF_RUN    ?=
-CROSSING_CONFIG ?= signoff/wfp125.toml
+CROSSING_CONFIG ?= signoff/wfp_common.toml
 GRADES         := 125 115
 
 # The outline and pins are release 1.1's, so the folder's pin table must equal
