@@ -49,7 +49,7 @@ module echo_fitter (
   logic [2:0]  sweep;
   logic        first_sweep;
   logic [3:0]  tap;
-  logic [3:0]  channel_tap [CHANNELS];
+  logic [15:0] channel_tap [CHANNELS];
   logic [9:0]  remaining;
   logic [9:0]  first_reads;
   logic [9:0]  next_reads;
@@ -267,24 +267,24 @@ module echo_fitter (
   // Channel taps
   // ==========================================================================
 
-  // Each channel takes the tap from a copy of its own, loaded on the events
-  // that load the sweep counter and the guard. The shared tap net crossed the
-  // fitter to both channels ahead of the product and was the core clock's
-  // slowest path.
+  // Each channel takes the tap, one-hot, from a copy of its own, loaded on
+  // the events that load the sweep counter and the guard. The shared tap net
+  // crossed the fitter to both channels ahead of the product, and its decode
+  // ahead of the delay-line multiplexer was the core clock's slowest path.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_tap
     always_ff @(posedge clk) begin
       if (state == IDLE && start) begin
-        channel_tap[c] <= first_sweep ? 4'd0 : cfg_guard;
+        channel_tap[c] <= first_sweep ? 16'd1 : 16'd1 << cfg_guard;
       end else if (state == SETUP) begin
-        channel_tap[c] <= 4'd0;
+        channel_tap[c] <= 16'd1;
       end else if (solving && solve_step == LAST_STEP) begin
-        channel_tap[c] <= guard;
+        channel_tap[c] <= 16'd1 << guard;
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst_n && state != IDLE) begin
-        assert (channel_tap[c] == tap) else $error("echo_fitter: channel %0d tap differs from the tap", c);
+        assert (channel_tap[c] == 16'd1 << tap) else $error("echo_fitter: channel %0d tap differs from the tap", c);
       end
     end
   end

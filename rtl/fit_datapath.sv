@@ -12,7 +12,7 @@ module fit_datapath (
   input  logic [15:0] sample,
   input  logic        search_valid,
   input  logic [8:0]  search_index,
-  input  logic [3:0]  tap,
+  input  logic [15:0] tap,
   input  logic [8:0]  tap_time,
   input  logic [8:0]  term_time,
   input  logic [17:0] term_square,
@@ -97,15 +97,14 @@ module fit_datapath (
     end
   end
 
+  // The tap is one-hot: bit 0 takes the logarithm itself, and bit i + 1
+  // entry i of the line, which holds the value delayed by i + 1 cycles
   always_comb begin
-    tap_log   = log_value;
-    tap_valid = log_valid;
-    // Entry i holds the value delayed by i + 1 cycles
+    tap_log   = {12{tap[0]}} & log_value;
+    tap_valid = tap[0] & log_valid;
     for (int i = 0; i < LINE_LENGTH - 1; i++) begin
-      if (tap == 4'(i + 1)) begin
-        tap_log   = line_log[i];
-        tap_valid = line_valid[i];
-      end
+      tap_log   = tap_log | ({12{tap[i+1]}} & line_log[i]);
+      tap_valid = tap_valid | (tap[i+1] & line_valid[i]);
     end
   end
 

@@ -61,3 +61,24 @@ Mutants, all and control        30 of 30, 19 of 20          30 of 30, 19 of 20
 The fitter no longer holds the worst core path. The tree's figures moved with
 the new placement, not with the change, and are taken up in the run record
 "Core tree at 8.0 ns".
+
+One-hot copy
+------------
+
+On a later layout at 8.0 ns, with the lane branches balanced, the path from
+the channel's own tap register came back at +0.035 ns. It decoded the 4-bit
+tap (two ``or2`` and an inverter), buffered the decode out to the 15 entries
+of 12 bits each (0.3 ns), and then multiplexed and multiplied::
+
+    2.732 ^ u_echo_fitter.channel_tap[1][1]$_DFFE_PP_/Q
+    3.669 v fanout8316/X (sg13g2_buf_1)              decode, fanned out
+    9.624 ^ u_echo_fitter.g_channel[1].u_datapath.term_product[20]$_DFF_P_/D
+            0.035   slack (MET)
+
+The copy now holds the tap one-hot (16 bits, bit 0 for no delay), loaded on
+the same events, and the delay-line multiplexer is an AND-OR of the line
+entries with the one-hot bits. The assertion holds each copy equal to
+``1 << tap``. The bad input ``channel_tap_stale.sed``, changed to the one-hot
+load, still makes it fire in all 12 bench runs. With it the worst core path
+of the next layout from the same scripts was the lane 3 FIFO head (+0.094 ns),
+and the product was no longer among the paths under 0.25 ns.
