@@ -84,14 +84,17 @@ set macro_clock_pin     A_CLK
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
-# Hold into the SRAMs needs 0.1 ns at the fast corner, and the same margin
-# is kept everywhere
-set setup_margin_cts    0.05
+# At 8.0 ns the core paths lost up to 0.2 ns from this stage to the routed
+# extraction, so setup is repaired 0.2 ns past zero here
+set setup_margin_cts    0.20
 
 # Edges slower than 1 ns make a path swing with the wire capacitance: one
 # through two such nets read 0.33 ns worse at sign-off than on the nominal
 # extraction here. Repair keeps every slew to 40% of Liberty's 2.5 ns limit.
 set slew_margin         60
+
+# Hold into the SRAMs needs 0.1 ns at the fast corner, and the same margin
+# is kept everywhere
 set hold_margin         0.10
 set hold_buffer_percent 10
 

@@ -252,7 +252,10 @@ set dont_use_cells {
 }
 
 set place_density       0.62
-set setup_margin        0.0
+
+# Placement repairs setup 0.25 ns past zero, so that paths reach the tree
+# with room for what clock skew and routing take at 8.0 ns
+set setup_margin        0.25
 set repair_utilization  80
 
 # ----------------------------------------------------------------------------
