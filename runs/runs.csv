@@ -35,3 +35,14 @@ eco2,2026-12-25,eco,0.453,0,0.064,0,0,963938,56969,functional ECO 1 on release 1
 release1_1,2026-12-25,signoff,0.453,0,0.064,0,0,963938,56969,release 1.1 from a clean checkout of b5784d3: make ci passes (591 s); make signoff SIGNOFF PASS for release 1.0 (29) and ECO 1 (30) and every own check passes on both
 drc-extra3,2026-12-25,drc,,,,,,963938,56969,the kit's extra rules on the ECO's GDS with 2 jobs as one deck: timed out after 180 minutes with no verdict
 drc-extra4,2026-12-25,drc,,,,,0,963938,56969,the kit's extra rules on the ECO's GDS with 8 jobs: no marker in 82 minutes
+release1-rebuild,2026-12-25,signoff,0.453,0,0.064,0,0,963938,56969,make release1_1: commit b5784d3 cloned and signed off again; both final DEFs equal the release 1.1 run's; SIGNOFF PASS for wfp (28) and wfp_eco1 (29) and every own check passes
+grade125-trial,2026-12-25,finish,0.068,0,0.049,0,0,963163,57407,release 1.1 RTL at 8.0 ns on a die 12 um wider: placed timing met with ideal clocks; routed worst core path the fitter's shared tap into the product; core_clk 2.386 ns and 0.486 ns skew
+channel-tap,2026-12-25,finish,0.383,0,0.083,0,0,969521,57595,each fitter channel with its own tap register; worst core path now the lane 3 FIFO head; memory read +0.502 ns; core_clk 2.473 ns and 0.521 ns skew
+tree-bound,2026-12-25,finish,0.033,0,0.086,0,0,,,tree builder bound 0.10 ns: skew 0.426 ns but insertion 2.558 ns and memory read +0.338 ns; not kept
+tree-taps16,2026-12-25,finish,0.376,0,0.064,0,0,,,16 trunk taps: skew 0.538 ns, insertion 2.542 ns; not kept
+tree-macro,2026-12-25,finish,0.228,0,0.089,0,0,,,macro clock pins delayed to the earliest register: skew 0.444 ns, insertion 2.475 ns, memory read +0.528 ns; kept
+closure-dry,2026-12-25,signoff,0.032,0,0.067,0,0,981266,59572,first make signoff at 8.0 ns from a clean clone of 5ceb927 with the outline fixed: SIGNOFF PASS for wfp125 and wfp (28 each); own clock tree check fails on lane_clk0 skew 0.547 ns; worst core path the solver's operand select
+solver-select,2026-12-25,finish,0.280,0,0.071,0,0,972671,57842,solver operand select registered beside the multiplier: worst core path now the surface finder; memory read +0.516 ns
+lane-branches,2026-12-25,finish,0.035,0,0.069,0,0,980694,59262,lane clock gate branches balanced after the tree: lane skews 0.125 to 0.219 ns; worst core path the fitter's tap copy into the product
+tap-onehot,2026-12-25,finish,0.094,0,0.067,0,0,973006,57848,fitter tap copies one-hot: the product path leaves the paths under 0.25 ns; worst core path the lane 3 FIFO head
+repair-margins,2026-12-25,finish,0.376,0,0.069,0,0,979809,58269,setup repaired to +0.25 ns at placement and +0.20 ns after the tree: memory read +0.559 ns, record outputs +1.224 ns, core_clk 2.485 ns and 0.403 ns skew
