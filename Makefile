@@ -243,7 +243,10 @@ lane_latency_final:
 
 # Worst slack of each budgeted path class, and the core clock's arrivals by
 # trunk tap and macro, on the final layout at the grade's period
-.PHONY: budget_report clock_spread
+.PHONY: budget_report clock_spread placement_report
+placement_report:
+	CHECK_DB=$(FINAL_DB) $(PNR) flow/placement_report.tcl 2>&1 | grep -E "capture registers|record FIFO"
+
 budget_report:
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(FINAL_DB) BUDGET_OUT=$(CHECK_DIR)/budget.rpt $(PNR) flow/budget_report.tcl \
