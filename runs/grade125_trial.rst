@@ -47,8 +47,10 @@ Memory read, setup       +0.568        ``u_dcv_0.q[30]``
 Record outputs, setup    +0.514        ``rec_data[0]``
 ``rec_ready``, setup     +1.468        ``u_record_out.full``
 Core, hold (fast)        +0.049        ``u_raw_g1_0.u_mem/A_ADDR[0]``
-core_clk tree            2.386 ns insertion, 0.486 ns skew (slow corner)
 =======================  ============  ==============================================================
+
+The core clock's tree had 2.386 ns of insertion and 0.486 ns of skew at the
+slow corner.
 
 The worst core path starts on the fitter's sweep counter and ends on the
 product of the time and the logarithm in the far channel. It runs through the

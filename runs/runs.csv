@@ -46,3 +46,5 @@ solver-select,2026-12-25,finish,0.280,0,0.071,0,0,972671,57842,solver operand se
 lane-branches,2026-12-25,finish,0.035,0,0.069,0,0,980694,59262,lane clock gate branches balanced after the tree: lane skews 0.125 to 0.219 ns; worst core path the fitter's tap copy into the product
 tap-onehot,2026-12-25,finish,0.094,0,0.067,0,0,973006,57848,fitter tap copies one-hot: the product path leaves the paths under 0.25 ns; worst core path the lane 3 FIFO head
 repair-margins,2026-12-25,finish,0.376,0,0.069,0,0,979809,58269,setup repaired to +0.25 ns at placement and +0.20 ns after the tree: memory read +0.559 ns, record outputs +1.224 ns, core_clk 2.485 ns and 0.403 ns skew
+release2,2026-12-25,signoff,0.377,0,0.069,0,0,979809,58269,release 2.0 from a clean clone of ca65c8f: make ci passes (391 s); make signoff SIGNOFF PASS for wfp125 (29) and wfp (29) with every own check passing at both periods; --release SIGNOFF PASS (30 each); make handoff passes; func setup +1.072 ns at 8.695 ns
+drc-extra5,2026-12-25,drc,,,,,0,979809,58269,the kit's extra rules (862) on release 2.0's GDS with 8 jobs beside the sign-off runs: no marker in 70 minutes

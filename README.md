@@ -5,94 +5,118 @@ lidar ASIC. It takes four asynchronous digitizer lanes on its south edge,
 deconvolves the two green waveforms, finds the water surface from the infrared
 leading edge, fits and removes the water-column decay, locates the bottom echo,
 and sends one 64-bit depth record per shot to the point-record formatter on its
-north edge. It is a flat block in IHP SG13G2 with nine single-port SRAM macros
-and a 115 MHz core clock, loaded over a 25 MHz register ring.
+north edge. It is a flat block in IHP SG13G2 with nine single-port SRAM macros,
+loaded over a 25 MHz register ring. One layout serves two speed grades: a
+125 MHz core clock for a 2.0 GS/s digitizer and a 115 MHz one for a 1.84 GS/s
+digitizer.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
-**Release 1.1.** Release 1.1 is release 1.0 with one functional change, made
-as an ECO on release 1.0's routed database: a shot that meets no free input
-buffer set and is then also dropped by the alignment is counted once in the
-record's drop field and in `drop_total`, where release 1.0 counts it twice
-(interface description, section Drops). Two gates were added next to the drop
-counters, no start cell moved, and six nets were routed again (run record
-[Functional ECO 1](runs/eco2.rst)). The figures below come from `make signoff`
-run from a clean checkout of commit `b5784d3` (run record
-[Release 1.1](runs/release1_1.rst)), which rebuilt release 1.0, signed it off,
-ran the ECO on its database and signed that off too. Both gave SIGNOFF PASS,
-every project check passed on both layouts, `signoff run
-signoff/wfp_eco1.toml --release` gave SIGNOFF PASS with nothing open, and the
-ECO's hand-over folder was built and checked, with the pin table unchanged.
-
-The tree now holds release 1.1's function as its own sources: the ECO's RTL,
-model and testbench changes are part of `rtl/`, `model/`, `tb/` and `tests/`,
-and the ECO's own scripts have left the tree (their records stay in `runs/`).
-Layouts built from the tree are new layouts of that RTL, not the released
-ones. Releases 1.0 and 1.1 are rebuilt from their commit by `make release1_1`
-(see Building and testing).
+**Release 2.0.** Release 2.0 is the 125 MHz speed grade on release 1.1's
+outline and pins, with release 1.1's function. One layout, closed at 8.0 ns,
+is signed off under the limits of both grades (`signoff/wfp125.toml` and
+`signoff/wfp.toml`), so that it drops into release 1.1's place on the chip and
+serves both digitizers. The RTL changed only where a report at 8.0 ns showed
+the need: each fitter channel takes its tap from a one-hot copy of its own,
+and each solver registers its multiplier's operand select (run records
+[Fitter channel tap](runs/channel_tap.rst) and
+[Solver operand select](runs/solver_select.rst)). The core tree delays the
+macros' clock pins to the earliest register and the lane trees balance their
+clock gate branches ([Core tree at 8.0 ns](runs/tree125.rst)). The figures
+below come from `make signoff` run from a clean checkout of commit `ca65c8f`
+(run record [Release 2.0](runs/release2.rst)): SIGNOFF PASS under both grades
+(29 checks each), every project check passed at both grades' core periods,
+`signoff run --release` gave SIGNOFF PASS with nothing open for both, and the
+hand-over folder was built and checked with both grades' constraints and the
+pin table equal to release 1.1's. `make ci` passed on a clean clone of that
+commit in 391 s.
 
 The table below gives each target of the specification against the figure
-measured in that run.
+measured in that run, at 125 MHz and, where it differs, at 115 MHz.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 | bench `test=workload` |
-| Setup slack, func and shift, slow corner with OCV | >= 0 | +0.453 ns, +2.701 ns | sign-off `slack` |
-| Hold slack, func and shift, fast corner | >= 0 | +0.064 ns, +0.088 ns | sign-off `slack` |
-| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.445 ns, 0.559 ns | checks/clock_tree.tcl |
-| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.627 ns, 0.361 ns (worst of four) | checks/clock_tree.tcl |
-| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.531 ns, 0.130 ns | checks/gray_bus.tcl |
-| Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 (final netlist) | tests/lane_latency.py |
-| Drops, refused shot also dropped by the alignment | counted once | once (twice in release 1.0) | bench `test=lanefault`, `test=limits`, drop total testbench |
-| Bounded crossings, worst arrival, slow corner | <= 6.0 ns | 2.952 ns (lane 0 FIFO words) | checks/crossing_report.tcl |
-| Static IR drop per rail | <= 3% | 0.061% (0.73 mV, VSS) | sign-off `ir` |
+| Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 (39.3 kHz at 125 MHz, 36.2 kHz at 115 MHz) | bench `test=workload` |
+| Setup slack, func, slow corner with OCV | >= 0 | +0.377 ns at 8.0 ns, +1.072 ns at 8.695 ns | sign-off `slack` |
+| Setup slack, shift, slow corner | >= 0 | +2.931 ns | sign-off `slack` |
+| Hold slack, func and shift, fast corner | >= 0 | +0.069 ns, +0.087 ns | sign-off `slack` |
+| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.485 ns, 0.403 ns | checks/clock_tree.tcl |
+| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.910 ns, 0.309 ns (worst of four) | checks/clock_tree.tcl |
+| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.520 ns, 0.120 ns | checks/gray_bus.tcl |
+| Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 at both periods (final netlist) | tests/lane_latency.py |
+| Drops, refused shot also dropped by the alignment | counted once | once | bench `test=lanefault`, `test=limits`, drop total testbench |
+| Static IR drop per rail | <= 3% | 0.049% (0.59 mV, VSS) | sign-off `ir` |
+| Power, workload | | 56.6 mW at 125 MHz, 52.1 mW at 115 MHz | sign-off `power` |
 | DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
-| Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2 | sign-off `goals` |
-| Cells | <= 66,000 synthesized | 48,964 synthesized (the ECO's proof netlist; 49,149 in release 1.0), 56,969 placed | sign-off `size` |
+| Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2, pin table equal to release 1.1's | sign-off `goals`, `make pin_check` |
+| Cells | <= 66,000 synthesized | 49,448 synthesized, 58,269 placed | sign-off `size` |
 
-The block is about 57,000 placed instances, where the first estimate before
-the RTL was about 33,000. The frozen RTL synthesizes to about 49,000 cells
-rather than the budget's 31,300: the fitter runs two complete least-squares
-solvers, each with a multiplier and three radix-4 dividers, the register bank
-keeps the 24-tap kernel twice in flip-flops, and the depth unit needs a CORDIC
-with barrel shifters, a multiplier and a square root. The layout then adds
-about 9,500 repair, tie, clock-tree, hold and port cells. The specification's
-Size section gives the count by unit.
+The releases and how each is rebuilt are given in the following table.
+
+| Release | Commit | Core clock | Rebuilt by |
+|---|---|---|---|
+| 1.0 | `839df44` (signed off again at `b5784d3`) | 115 MHz | `make release1_1` |
+| 1.1 | `b5784d3`, functional ECO 1 on release 1.0's database | 115 MHz | `make release1_1` |
+| 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make signoff` |
+
+`make release1_1` rebuilt both earlier releases byte for byte from their
+commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
+The tree holds release 1.1's function as its own sources: ECO 1's RTL, model
+and testbench changes are part of `rtl/`, `model/`, `tb/` and `tests/`.
+
+The block is about 58,000 placed instances, where the first estimate before
+the RTL was about 33,000. The RTL synthesizes to about 49,000 cells rather
+than the budget's 31,300: the fitter runs two complete least-squares solvers,
+each with a multiplier and three radix-4 dividers, the register bank keeps the
+24-tap kernel twice in flip-flops, and the depth unit needs a CORDIC with
+barrel shifters, a multiplier and a square root. The layout then adds about
+9,000 repair, tie, clock-tree, hold and port cells. The specification's Size
+section gives the count by unit for release 1.0.
 
 Timing after routing is read on sign-off's own extraction and cell library,
-and reads every register path within 0.002 ns of sign-off (run record
-[Flow timing against sign-off](runs/correlation1.rst)). An ECO stage on the routed
-database repairs any violation left at sign-off's corners and leaves a clean
-layout as it is (run record
+and the project's correlation check holds the 20 worst endpoints of every
+clock within 2% of the period of sign-off at both grades (run record
+[Flow timing against sign-off](runs/correlation1.rst)). An ECO stage on the
+routed database repairs any violation left at sign-off's corners and leaves a
+clean layout as it is (run record
 [ECO stage on a planted hold violation](runs/eco1.rst)).
 
 ## What is open
 
+- The depth unit converts samples to metres with release 1.1's 1.84 GS/s
+  sample period at both grades. With the 2.0 GS/s digitizer the record's
+  depth and offset fields read 2.0 / 1.84 times the true range, and the chip
+  must scale them by 0.92 (integration notes). Release 2.0 keeps release
+  1.1's function, so the range scale is not a register yet (design review).
+- At 8.0 ns a marker that arrives 26 words after the first one of an expired
+  window costs a second drop, where at 8.695 ns it is discarded with its
+  shot, and the testbench's shortest core reset (14 core cycles) is 112 ns,
+  short of the 3 ring cycles that the interface asks for but longer than the
+  ring needs. No testbench run covers the late marker.
+- A shot dropped inside its transmit header (word indices 1 to 4) can still
+  be counted twice, when a later header word has bit 12 set, and a drop with
+  repeated bit-12 words can leave a stale buffer set. Both stand in the
+  design review for a later change, as in release 1.1.
 - The main DRC run leaves out the kit's extra rules, as a release of a block
-  of this size does. They were run once on their own on release 1.0's
-  geometry and found no marker (862 rules, release 1.0 record), and again on
-  the ECO's GDS with no marker (release 1.1 record).
+  of this size does. They were run once on their own on release 2.0's GDS,
+  beside the sign-off runs, and found no marker (862 rules, 70 minutes with
+  8 jobs, run record "Release 2.0").
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top. Metal density was not checked.
-- The thinnest margins are the core clock's skew (0.041 ns under its limit),
-  hold into the raw-sample SRAMs (+0.064 ns) and setup on the fitter's
-  multiplier (+0.453 ns). The release record says what limits each.
+- The thinnest margins are hold into the raw-sample SRAMs (+0.069 ns at the
+  fast corner) and setup of the fitter's solver multiplier at 8.0 ns
+  (+0.377 ns). The core clock's skew has 0.197 ns under its limit.
 - Routing at the lane fence's edges uses up to 90% of the horizontal tracks,
   which an ECO in the lane end must route around
   (run record [Routing headroom at the lane fence](runs/fence1.rst)).
-- A shot dropped inside its transmit header (word indices 1 to 4) can still
-  be counted twice, when a later header word has bit 12 set. Reading the ECO's
-  cases found it; release 1.0 has it too, and ECO 1 leaves it, so the
-  interface description gives that count. The same reading found a stale
-  buffer set after a drop that repeated bit-12 words can reach. Both stand
-  in the design review for a later change.
-- The core clock's worst setup path starts on the fitter's guard flag, whose
-  net repair never had cause to touch; a buffer on its far loads would gain
-  about 0.07 ns for the block (run record "Functional ECO 1").
+- Two mutants survive the locked testbench: the surface finder's `tx_found`
+  (timing only, as in release 1.1) and a fitter mutant that adds a sweep to
+  most shots. The throughput testbench of `signoff/wfp125.toml` catches the
+  second; it counts for the mutant check except at a release, where the
+  locked testbench alone binds (29 of 30 and 19 of 20 caught).
 - Weaknesses that the design keeps, with their reasons, are listed in the
   design review; those that the chip can see are in the integration notes.
-  One mutant of the surface finder (timing only) survives.
 
 ## Building and testing
 
@@ -100,18 +124,32 @@ The test command, which CI runs from a clean clone, is
 
     make ci
 
-It runs the sign-off command's source checks (`signoff run signoff/wfp.toml
---only lock,design,bench,coverage,mutants`), the lane FIFO testbench, the drop
-total testbench, which takes `drop_total` to its saturation at 65,535,
-synthesis, the layout through placement with the floorplan check, the Gray-bus
-check and the lane latency probe, the equivalence proof of the placed netlist
-against the RTL, and `signoff run --early` on the placed layout.
+It runs the sign-off command's source checks of both grades (`signoff run
+signoff/wfp125.toml --only lock,design,bench,coverage,mutants`, with the
+throughput testbench, and `signoff run signoff/wfp.toml --only
+lock,design,bench`), so that the locked testbench runs at 8.0 and 8.695 ns,
+the lane FIFO testbench, the drop total testbench, which takes `drop_total`
+to its saturation at 65,535, synthesis, the layout through placement at
+8.0 ns with the floorplan check, the pin table check, the Gray-bus check and
+the lane latency probe, the equivalence proof of the placed netlist against
+the RTL, and `signoff run signoff/wfp125.toml --early` on the placed layout.
 
 `make signoff` builds the layout of the tree from a clean checkout to the GDS
-in `build/layout`, ECO stage included, and signs it off: `signoff/wfp.toml`
-and the own checks (`make own_checks`). `make handoff` builds the hand-over
-folder for chip integration (database, DEF, GDS, LEF, Liberty, netlist, SPEF
-and SDC, with the crossing, latency and pin reports).
+in `build/layout` at the 125 MHz grade (`GRADE=125`, the default), ECO stage
+included, and signs it off under both grades: `signoff/wfp125.toml` and the
+own checks (`make own_checks`) at 8.0 ns, then `signoff/wfp.toml` and the own
+checks at 8.695 ns. The own checks are the clock tree, the Gray bus,
+TopMetal2, scan shift through every chain, the four-state check on the RTL
+and the final netlist, the lane latency on the final netlist at the grade's
+core period, the correlation of the flow's timing with sign-off's, and the
+pin table against release 1.1's. `make handoff HANDOFF_RUN=...` builds the
+hand-over folder for chip integration (database, DEF, GDS, LEF, Liberty,
+netlist, SPEF, the functional constraints of each grade and the shift
+constraints, with the crossing, lane latency and pin reports) and checks it
+against both grades' sign-off records. `make budget_report`, `make
+clock_spread` and `make placement_report` print the worst slack by path
+class, the core clock's arrivals by trunk tap and the placement of the read
+and record registers.
 
 `make release1_1` rebuilds releases 1.0 and 1.1: it checks out commit
 `b5784d3` in a clone of the repository at `build/release1_1/src` and runs that
@@ -135,3 +173,4 @@ and the OpenROAD flow's platform in `$FLOW_HOME`.
 | [Design review](doc/design_review.rst) | Faults found in the plan and later, with their fixes and covering tests |
 | [Run records](runs/) | The table of runs and a record of each run that decided something |
 | [Pending list](signoff/pending) | Open sign-off items with their figures (empty at the release) |
+| [Tools](tools/README.rst) | Versions of the tools and which one runs each step |
