@@ -244,6 +244,11 @@ Cycle     Operation
 21        a and b formed, fit ready
 ========  ================================================================================
 
+The multiplier's operands are chosen by a one-hot select registered in each
+datapath, decoded from the step that the sequencer loads next, so that the
+select is a register output beside the multiplier. It equals the decoded step
+in every cycle, which an assertion holds.
+
 Pass pipeline
 -------------
 
@@ -271,6 +276,13 @@ from 0 to 15 and a guard of 0 takes the logarithm register itself. Sweep 1
 takes the logarithm register, because its window needs no guard. The line is not cleared between passes. A
 later sweep starts at least 28 cycles after the last read of the sweep before it,
 so its tap never reaches an older sample, and a new shot starts with sweep 1.
+
+Each datapath takes its tap from a one-hot register of its own, bit 0 for the
+logarithm register and bit i + 1 for entry i, loaded on the events that load
+the sweep counter and the guard (a shot's start, the set-up cycle and the last
+solve step of a pass). The copy equals the tap from the cycle after a shot's
+start on, which an assertion holds while the fitter is not idle, and the
+delay-line multiplexer is an AND-OR of the entries with the one-hot bits.
 
 Cycle budget
 ------------
