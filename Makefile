@@ -303,5 +303,20 @@ release1_1:
 	$(MAKE) -C $(RELEASE1_DIR)/src signoff THREADS=8 > $(RELEASE1_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep -E "^SIGNOFF |^(PASS|FAIL) " $(RELEASE1_DIR)/signoff.log; exit $$status
 
+# Release 2.0 is the make signoff of commit ca65c8f: one layout closed at
+# 8.0 ns and signed off under both grades, with the own checks at each period.
+# It is built the same way, in a clone under build/, with its 8 threads.
+RELEASE2_COMMIT := ca65c8f
+RELEASE2_DIR    := build/release2_0
+
+.PHONY: release2_0
+release2_0:
+	rm -rf $(RELEASE2_DIR)
+	mkdir -p $(RELEASE2_DIR)
+	git clone --quiet --no-checkout . $(RELEASE2_DIR)/src
+	git -C $(RELEASE2_DIR)/src checkout --quiet --detach $(RELEASE2_COMMIT)
+	$(MAKE) -C $(RELEASE2_DIR)/src signoff THREADS=8 > $(RELEASE2_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep -E "^SIGNOFF |^(PASS|FAIL) " $(RELEASE2_DIR)/signoff.log; exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)
