@@ -68,7 +68,18 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top wfp {*}$parameters {*}$rtl_files
-read_sdc -read_dir /opt/signoff $sdc_file
+# The grade's file sets a Tcl variable that the common file reads, and each
+# read_sdc here runs in a fresh interpreter, so the files are read as one
+set joined_sdc [file join $out_dir constraints.sdc]
+set joined [open $joined_sdc w]
+foreach sdc_path $sdc_file {
+  set part [open $sdc_path]
+  puts $joined "# $sdc_path"
+  puts $joined [read $part]
+  close $part
+}
+close $joined
+read_sdc -read_dir /opt/signoff $joined_sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis and results
