@@ -17,7 +17,7 @@ RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # 2.0) or 115 (8.695 ns). Its functional constraints set the core period and
 # read the common ones.
 GRADE          ?= 125
-SDC_FUNC       := constraints/grade$(GRADE)_func.sdc
+SDC_FUNC       := constraints/grade$(GRADE)_func.sdc constraints/wfp_func.sdc
 export GRADE
 
 # $(call grade_period,GRADE): the core period that the grade's constraints set
@@ -49,7 +49,7 @@ DESIGN125      := build/grade125/design.json
 $(DESIGN125): design.json flow/grade_design.py constraints/grade125_func.sdc
 	@mkdir -p $(dir $@)
 	python3 flow/grade_design.py --period-ns $(call grade_period,125) \
-	  --sdc constraints/grade125_func.sdc design.json $@
+	  --sdc constraints/grade125_func.sdc constraints/wfp_func.sdc -- design.json $@
 
 .PHONY: all synth place floorplan_check gray_bus lane_latency eq early bench lane_fifo ci signoff handoff clean layout_stages
 all: ci
@@ -60,9 +60,9 @@ all: ci
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) constraints/wfp_func.sdc design.json tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) design.json tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
-	$(call synthesize,$(SYNTH_DIR),$(SDC_FUNC),$(RTL_FILES))
+	$(call synthesize,$(SYNTH_DIR),"$(SDC_FUNC)",$(RTL_FILES))
 	cat $(SYNTH_DIR)/results.txt
 
 # ============================================================================

@@ -141,7 +141,8 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/grade115_func.sdc"
+      "constraints/grade115_func.sdc",
+      "constraints/wfp_func.sdc"
     ]
   },
   "goal": {

@@ -79,7 +79,8 @@ if {$routed_nets > 0} {
 # they are cleared and the constraints are read as sign-off reads them.
 unset -nocomplain ::env(SCAN_EN_FREE) ::env(GRAY_MAX_DELAY)
 
-# The functional mode's file is the speed grade's, which sets the core period
+# The functional mode reads the speed grade's file, which sets the core
+# period, and then the common one
 proc mode_constraints {mode} {
   if {$mode ne "func"} {
     return [file join $::project_dir constraints wfp_$mode.sdc]
@@ -91,7 +92,7 @@ proc mode_constraints {mode} {
   if {![file isfile $file]} {
     error "no functional constraints $file for grade $::env(GRADE)"
   }
-  return $file
+  return [list $file [file join $::project_dir constraints wfp_func.sdc]]
 }
 
 foreach mode $check_modes {
@@ -105,7 +106,9 @@ foreach mode $check_modes {
   }
   set_propagated_clock [all_clocks]
   set reading_mode $mode
-  read_sdc -mode $mode [mode_constraints $mode]
+  foreach sdc_file [mode_constraints $mode] {
+    read_sdc -mode $mode $sdc_file
+  }
   if {[info exists ::env(CHECK_EXTRA_SDC)]} {
     read_sdc -mode $mode $::env(CHECK_EXTRA_SDC)
   }

@@ -22,10 +22,10 @@ if {!$scan_en_free} {
 # Clocks
 # ============================================================================
 
-# The core period is the speed grade's, set by the grade's own file, which
-# reads this one (constraints/grade115_func.sdc, constraints/grade125_func.sdc)
+# The core period is the speed grade's, set by the grade's own file, which is
+# read first (constraints/grade115_func.sdc, constraints/grade125_func.sdc)
 if {![info exists ::wfp_core_period_ns]} {
-    error "wfp_func.sdc: no core period; read a grade's file, constraints/grade*_func.sdc"
+    error "wfp_func.sdc: no core period; read a grade's file, constraints/grade*_func.sdc, first"
 }
 create_clock -name core_clk  -period $::wfp_core_period_ns [get_ports core_clk]
 create_clock -name lane_clk0 -period 9.998 [get_ports lane_clk0]

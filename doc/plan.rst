@@ -352,8 +352,10 @@ Grade  Period (ns)  Digitizer       Functional constraints  Sign-off configurati
 125    8.0          2.0 GS/s / 16   ``grade125_func.sdc``   ``signoff/wfp125.toml``
 =====  ===========  ==============  ======================  ================================
 
-Each grade's file sets the core period and reads the common functional
-constraints, and the shift mode is common to both. The layout is built with
+Each grade's file sets the core period, and the common functional constraints
+are read after it. Sign-off names both files for the functional mode in that
+order, so its record holds the hash of each. The shift mode is common to both
+grades. The layout is built with
 ``GRADE=125``, the default.
 
 Cycle counts and throughput

@@ -12,7 +12,8 @@ endif
 # ----------------------------------------------------------------------------
 
 GRADE          ?= 125
-SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc
+# The grade's file sets the core period, the common one reads it
+SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc constraints/wfp_func.sdc
 SHIFT_SDC_FILE ?= constraints/wfp_shift.sdc
 RESULTS_DIR    ?= build
 REPORTS_DIR    ?= $(RESULTS_DIR)/reports
@@ -33,7 +34,7 @@ BACK_SCRIPTS   := flow/settings.tcl flow/common.tcl flow/back_settings.tcl flow/
 # Each stage reads the database of the one before and writes its own, so any
 # stage can be run again alone
 define back_stage
-$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(BACK_SCRIPTS) $(SDC_FILE) constraints/wfp_func.sdc $(SHIFT_SDC_FILE)
+$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(BACK_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
 
@@ -89,7 +90,8 @@ LAYOUT_IMAGE   ?= doc/images/layout.png
 # Clock figures and slack of the tree stage in each mode alone
 clock_reports: $(RESULTS_DIR)/cts.odb flow/clock_report.tcl
 	@for mode in func shift; do \
-	  REPORT_STAGE=cts REPORT_MODE=$$mode SDC_FILE=constraints/wfp_$$mode.sdc SHIFT_SDC_FILE= \
+	  sdc=constraints/wfp_$$mode.sdc; [ $$mode = func ] && sdc="constraints/grade$(GRADE)_func.sdc $$sdc"; \
+	  REPORT_STAGE=cts REPORT_MODE=$$mode SDC_FILE="$$sdc" SHIFT_SDC_FILE= \
 	    $(PNR) flow/clock_report.tcl > $(LOG_DIR)/clock_report_$$mode.log 2>&1 || exit 1; \
 	  cat $(REPORTS_DIR)/cts_clocks_$$mode.rpt; \
 	done

@@ -29,7 +29,9 @@ proc load_corners {previous} {
 }
 
 proc read_constraints {} {
-  read_sdc -mode func $::env(SDC_FILE)
+  foreach sdc_file $::env(SDC_FILE) {
+    read_sdc -mode func $sdc_file
+  }
   if {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne ""} {
     if {![info exists ::shift_scenes]} {
       set_mode shift

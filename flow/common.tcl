@@ -28,7 +28,9 @@ proc load_stage {previous {constraints 1}} {
   read_libraries
   read_db $::results_dir/$previous.odb
   if {$constraints} {
-    read_sdc $::env(SDC_FILE)
+    foreach sdc_file $::env(SDC_FILE) {
+      read_sdc $sdc_file
+    }
   }
   apply_layout_settings
 }

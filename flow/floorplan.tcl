@@ -16,7 +16,9 @@ foreach lef $macro_lefs {
 read_libraries
 read_verilog $::env(NETLIST)
 link_design $design_name
-read_sdc $::env(SDC_FILE)
+foreach sdc_file $::env(SDC_FILE) {
+  read_sdc $sdc_file
+}
 
 # ----------------------------------------------------------------------------
 # Size

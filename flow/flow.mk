@@ -11,7 +11,8 @@ include $(TOOLS_MK)
 
 NETLIST        ?= build/synth/wfp.v
 GRADE          ?= 125
-SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc
+# The grade's file sets the core period, the common one reads it
+SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc constraints/wfp_func.sdc
 RESULTS_DIR    ?= build
 REPORTS_DIR    ?= $(RESULTS_DIR)/reports
 LOG_DIR        ?= $(RESULTS_DIR)/logs
@@ -32,7 +33,7 @@ FLOW_SCRIPTS   := flow/settings.tcl flow/common.tcl
 # Each stage reads the database of the one before and writes its own, so any
 # stage can be run again alone
 define layout_stage
-$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_SCRIPTS) $(SDC_FILE) constraints/wfp_func.sdc
+$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
 

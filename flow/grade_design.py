@@ -8,7 +8,7 @@
 The bench takes its core period from the first clock of the design
 description, so each grade's sign-off reads a copy whose core clock has that
 grade's period and target, and whose flow reads that grade's functional
-constraints. Everything else is the tree's design.json.
+constraints and the common ones. Everything else is the tree's design.json.
 """
 
 import argparse
@@ -20,7 +20,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--clock", default="core_clk")
-    parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
+    parser.add_argument("--sdc", required=True, nargs="+",
+                        help="the grade's functional constraints, then the common ones")
     parser.add_argument("source")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -33,7 +34,7 @@ def main():
         sys.exit(f"grade_design: {args.clock} is not the first clock of {args.source}")
     clocks[0]["period_ns"] = args.period_ns
     clocks[0]["target_ns"] = args.period_ns
-    design["flow"]["sdc"] = [args.sdc]
+    design["flow"]["sdc"] = args.sdc
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -12,7 +12,8 @@ endif
 # ----------------------------------------------------------------------------
 
 GRADE          ?= 125
-SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc
+# The grade's file sets the core period, the common one reads it
+SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc constraints/wfp_func.sdc
 SHIFT_SDC_FILE ?= constraints/wfp_shift.sdc
 RESULTS_DIR    ?= build
 REPORTS_DIR    ?= $(RESULTS_DIR)/reports
@@ -95,7 +96,7 @@ $(HANDOFF_DIR)/wfp.lef $(HANDOFF_DIR)/wfp.v &: $(HANDOFF_DB) $(HANDOFF_DEF) $(HA
 define handoff_corner
 $(HANDOFF_DIR)/wfp_$(1).lib $(HANDOFF_DIR)/wfp_$(1).spef &: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	HANDOFF_STEP=corner HANDOFF_CORNER=$(1) SDC_FILE=$(SDC_FILE) $(VIEW_ENV) \
+	HANDOFF_STEP=corner HANDOFF_CORNER=$(1) SDC_FILE="$(SDC_FILE)" $(VIEW_ENV) \
 	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$(1).log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/handoff_$(1).log; exit 1)
 	@grep "^PASS" $(LOG_DIR)/handoff_$(1).log
@@ -115,7 +116,7 @@ $(HANDOFF_DIR)/arcs.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_
 # The functional mode once for each grade, from the grade's file
 $(HANDOFF_DIR)/wfp_func_%.sdc: constraints/grade%_func.sdc constraints/wfp_func.sdc $(HANDOFF_SCRIPTS) \
                                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef)
-	HANDOFF_STEP=constraints HANDOFF_SDC=$< HANDOFF_SDC_NAME=wfp_func_$*.sdc $(VIEW_ENV) \
+	HANDOFF_STEP=constraints HANDOFF_SDC="$< constraints/wfp_func.sdc" HANDOFF_SDC_NAME=wfp_func_$*.sdc $(VIEW_ENV) \
 	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_func_$*.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/handoff_func_$*.log; exit 1)
 

@@ -217,7 +217,9 @@ if {$step eq "corner"} {
   # The environment of the make rule reads the functional constraints as
   # sign-off does and without port drivers
   set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
+  foreach sdc_file $::env(SDC_FILE) {
+    read_sdc $sdc_file
+  }
   set_propagated_clock [all_clocks]
 
   write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
@@ -266,7 +268,9 @@ if {$step eq "constraints"} {
   }
 
   set ::clock_tree_built 1
-  read_sdc $::env(HANDOFF_SDC)
+  foreach sdc_file $::env(HANDOFF_SDC) {
+    read_sdc $sdc_file
+  }
   write_sdc -digits 4 $handoff_dir/$::env(HANDOFF_SDC_NAME)
 }
 
@@ -335,9 +339,9 @@ if {$step eq "list"} {
   set changed [expr {$status eq "" ? 0 : [llength [split $status "\n"]]}]
 
   # The layout must be the one that both grades' sign-off records judged, and
-  # the constraints the ones that they read. A record hashes the grade's file
-  # but not the common functional constraints that it sources, so those must
-  # be as committed.
+  # the constraints the ones that they read: each record hashes its grade's
+  # file and the common functional constraints, which it reads in that order.
+  # They must also be as committed.
   set compared {}
   set verdicts {}
   foreach {record grade_file} [list $::env(SIGNOFF_REPORT) constraints/grade125_func.sdc \
@@ -352,6 +356,7 @@ if {$step eq "list"} {
     lappend verdicts "$verdict in $record"
     foreach {name source} [list $design_name.def $final_def $design_name.gds $::env(HANDOFF_GDS) \
                              $grade_file [file join $project_dir $grade_file] \
+                             constraints/wfp_func.sdc [file join $project_dir constraints wfp_func.sdc] \
                              constraints/wfp_shift.sdc [file join $project_dir constraints wfp_shift.sdc]] {
       set suffix [expr {[string match constraints/* $name] ? $name : "final/$name"}]
       if {![regexp "\"(\[^\"\]*$suffix)\"\\s*:\\s*\"(\[0-9a-f\]+)\"" $record_text -> key judged]} {
@@ -427,7 +432,7 @@ if {$step eq "list"} {
   puts $list [format "%-14s %s" "Layout run" $::env(HANDOFF_RUN)]
   puts $list [format "%-14s %s" "Database" $final_db]
   puts $list [format "%-14s %s" "Sign-off" "$verdict; their hashes of [join $compared {, }] match"]
-  puts $list [format "%-14s %s" "Constraints" "as committed, wfp_func.sdc sha256 [lindex [exec sha256sum [file join $project_dir constraints wfp_func.sdc]] 0]"]
+  puts $list [format "%-14s %s" "Constraints" "as committed and as both records hash them, wfp_func.sdc sha256 [lindex [exec sha256sum [file join $project_dir constraints wfp_func.sdc]] 0]"]
   puts $list [format "%-14s %s" "Pin table" $pin_line]
   puts $list ""
   puts $list [format "%-30s %12s  %-54s %s" file bytes content sha256]

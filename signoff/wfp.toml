@@ -11,7 +11,7 @@ design  = "design.json"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/grade115_func.sdc"]
+sdc  = ["constraints/grade115_func.sdc", "constraints/wfp_func.sdc"]
 
 [[mode]]
 name = "shift"

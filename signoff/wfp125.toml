@@ -11,7 +11,7 @@ design  = "build/grade125/design.json"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/grade125_func.sdc"]
+sdc  = ["constraints/grade125_func.sdc", "constraints/wfp_func.sdc"]
 
 [[mode]]
 name = "shift"
