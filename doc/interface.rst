@@ -153,8 +153,34 @@ The four markers of a shot are aligned inside the block. The first marker that
 is seen opens a window of 16 core cycles. If the other three markers arrive
 within the window, the shot is accepted. A skew of up to 12 lane words between
 the first and the last marker is always accepted, a skew of 14 words or more is
-always dropped, and a skew of 13 words may go either way. Lane 3 header words are
-never taken for a marker once the lane 3 marker has been seen.
+always dropped, and a skew of 13 words may go either way. These figures are
+those of the 115 MHz grade. The window is counted in core cycles, so at the
+125 MHz grade it is 128 ns long, and a skew of 11 words is always accepted and
+one of 13 words or more is always dropped. The block must absorb 8 words at
+both grades. Lane 3 header words are never taken for a marker once the lane 3
+marker has been seen.
+
+A marker later than the window is discarded, together with every other word of
+its lane, for 16 more core cycles after the window expires. A marker that
+arrives after that opens a window of its own, which expires in turn, since the
+other lanes' next markers are a shot away. The outcome of one late marker at
+each grade is given in the following table, counted from the first marker of
+the shot.
+
+==================  ==========================================  ==========================================
+Marker late by      115 MHz (8.695 ns)                          125 MHz (8.0 ns)
+==================  ==========================================  ==========================================
+up to 11 words      shot received                               shot received
+12 words            shot received                               received or dropped
+13 words            received or dropped                         dropped, one count
+14 to 24 words      dropped, one count, the late lane at fault  dropped, one count, the late lane at fault
+26 words            dropped, one count                          dropped and counted, then the late marker's
+                                                                own window expires, a second count with
+                                                                the other three lanes at fault
+==================  ==========================================  ==========================================
+
+In every case the next shot is received. The boundaries between 24 and 30
+words are given in the specification's section on speed grades.
 
 Drops
 -----
@@ -183,45 +209,57 @@ in ``STATUS``. A shot that meets no free buffer set is counted at its markers,
 and a later alignment drop of the same shot adds nothing. Release 1.0 counts
 such a shot twice. Release 1.1 is release 1.0 with this rule alone changed, by
 functional ECO 1, and is signed off from commit ``b5784d3`` (the run record
-"Release 1.1"). The count of each case is given in the following table.
+"Release 1.1"). Release 2.0 has release 1.1's function. Release 2.1 also
+counts a drop inside the transmit header once, as described below. The count
+of each case is given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 21 21
+   :widths: 46 18 18 18
 
    * - Case
-     - Release 1.1
+     - Release 2.1
+     - Releases 1.1 and 2.0
      - Release 1.0
    * - a shot with no free buffer set, sent whole
+     - 1
      - 1
      - 1
    * - a shot dropped by the alignment (a window expiry, or a fault in a shot
        that holds a buffer set)
      - 1
      - 1
+     - 1
    * - a shot with no free buffer set that the alignment then drops (a word
        with bit 12 set, a lane FIFO overflow or a lane reset inside it)
+     - 1
      - 1
      - 2
    * - as above, with the fault in the first core cycle after the markers, so
        that both events fall in one cycle
+     - 1
      - 1
      - 2
    * - a shot dropped by the alignment, and the next shot meeting no free
        buffer set at markers that follow at once
      - 2, one for each shot
      - 2
+     - 2
    * - a core reset during a shot with no free buffer set
      - 0, both counters are cleared and the rest of the shot is discarded
      - 0
+     - 0
    * - a ring reset during such a shot
+     - as without the reset
      - as without the reset
      - as without the reset
    * - either counter at its saturation value
      - 0
      - 0
+     - 0
    * - a shot dropped by the alignment at word indices 1 to 4, when a transmit
        header word still to come has bit 12 set
+     - 1
      - 2, with lanes 0 to 2 reported at fault the second time
      - 2, or 3 for a shot with no free buffer set
 
@@ -232,16 +270,36 @@ set is the third case. The refusal of the next shot comes at least two core
 cycles after the alignment drop of the shot before, so the two pulses never
 fall in one cycle.
 
-The last case is the one exception to the rule in release 1.1. A drop inside
-the transmit header leaves the header words that lane 3 has still to send
-unguarded, so a header word with bit 12 set (a shot number with bit 12 set, or
-a negative scan angle) opens a window of its own, which expires, or aligns with
-stray words as a shot that was never sent.
+Before release 2.1 a drop inside the transmit header left the header words that
+lane 3 had still to send unguarded, so a header word with bit 12 set (a shot
+number with bit 12 set, or a negative scan angle) opened a window of its own,
+which expired, or aligned with stray words as a shot that was never sent. In
+release 2.1 a shot dropped while the next lane 3 word due is header word k
+(k = 1 to 4) leaves the deskew skipping the 5 - k header words still due, so
+that none of them is taken for a marker, whatever its bit 12. A flush of lane 3
+(its FIFO emptied by an overflow, or a lane 3 reset) ends the skip, since the
+words it would skip are gone. The numbers of header words skipped are given in
+the following table.
+
+=======================================  =====================
+Next lane 3 word due at the drop         Header words skipped
+=======================================  =====================
+header word 1 (shot number)              4
+header word 2 (scan angle)               3
+header word 3 (range gate delay)         2
+header word 4 (flags)                    1
+a sample word (index 5 or more)          0
+=======================================  =====================
+
+A shot whose markers are at every FIFO head in the core cycle after a drop is
+received into the buffer set that the drop has just freed, and gives its own
+record. Before release 2.1 the writer and the sequencer could name different
+sets in that cycle, and the record then came from a stale set.
 
 After a drop every lane is flushed to its next marker. After a window expiry the
 lanes at fault also discard every word, markers included, for 16 more core
-cycles, so that a late marker of up to about 27 words is discarded with its
-shot. A single fault therefore costs one shot, and the next shot is received,
+cycles, so that a late marker of up to about 27 words at 8.695 ns, or 25
+words at 8.0 ns, is discarded with its shot (section Alignment and skew). A single fault therefore costs one shot, and the next shot is received,
 with one exception. A shot that a lane sends short, so that its next marker falls
 inside the current shot, costs the following shot on that lane as well.
 
@@ -397,32 +455,48 @@ Registers are 32 bits wide at word addresses. Unused bits read 0. Addresses not
 listed read 0 and ignore writes, and an access to them is reported done. The
 registers are given in the following table.
 
-==========  ==============  =====  =========  =========  ==================================
-Address     Name            Bits   Access     Reset      Content
-==========  ==============  =====  =========  =========  ==================================
-0x0000      ``CONTROL``     0      W1S        0          kernel commit pending
-\           \               1      W1S        0          attitude commit pending
-0x0001      ``STATUS``      15:0   RO         0          ``drop_total``
-\           \               19:16  W1C        0          sticky lane error, lanes 3 to 0
-\           \               20     RO         1          surface model clearing
-0x0002      ``REF_TAP``     4:0    RW shadow  0          kernel reference tap, 0 to 23
-0x0003      ``ROLL``        15:0   RW shadow  0          roll, binary angle
-0x0004      ``PITCH``       15:0   RW shadow  0          pitch, binary angle
-0x0005      ``INDEX``       15:0   RW         0xAAA0     refractive index, unsigned Q1.15
-0x0006      ``THRESHOLD``   11:0   RW         512        infrared leading-edge threshold
-\           \               27:16  RW         2048       transmit leading-edge threshold
-0x0007      ``FIT_WINDOW``  8:0    RW         10         first-sweep window start, samples
-\           \               24:16  RW         100        first-sweep window length, samples
-\           \               31:28  RW         4          guard distance, samples
-0x0008      ``MIN_ECHO``    15:0   RW         50         smallest residual peak accepted
-0x0020 + k  ``KERNEL_k``    15:0   RW shadow  see below  kernel tap k, signed Q2.14
-==========  ==============  =====  =========  =========  ==================================
+==========  ===============  =====  =========  =========  ==================================
+Address     Name             Bits   Access     Reset      Content
+==========  ===============  =====  =========  =========  ==================================
+0x0000      ``CONTROL``      0      W1S        0          kernel commit pending
+\           \                1      W1S        0          attitude commit pending
+0x0001      ``STATUS``       15:0   RO         0          ``drop_total``
+\           \                19:16  W1C        0          sticky lane error, lanes 3 to 0
+\           \                20     RO         1          surface model clearing
+\           \                21     W1C        1          core reset seen
+0x0002      ``REF_TAP``      4:0    RW shadow  0          kernel reference tap, 0 to 23
+0x0003      ``ROLL``         15:0   RW shadow  0          roll, binary angle
+0x0004      ``PITCH``        15:0   RW shadow  0          pitch, binary angle
+0x0005      ``INDEX``        15:0   RW         0xAAA0     refractive index, unsigned Q1.15
+0x0006      ``THRESHOLD``    11:0   RW         512        infrared leading-edge threshold
+\           \                27:16  RW         2048       transmit leading-edge threshold
+0x0007      ``FIT_WINDOW``   8:0    RW         10         first-sweep window start, samples
+\           \                24:16  RW         100        first-sweep window length, samples
+\           \                31:28  RW         4          guard distance, samples
+0x0008      ``MIN_ECHO``     15:0   RW         50         smallest residual peak accepted
+0x0009      ``RANGE_SCALE``  16:0   RW         85,423     range of one sample, Q3.14
+0x0020 + k  ``KERNEL_k``     15:0   RW shadow  see below  kernel tap k, signed Q2.14
+==========  ===============  =====  =========  =========  ==================================
 
 The kernel taps k run from 0 to 23 (addresses 0x0020 to 0x0037). Their reset
 value is the identity kernel, 0x4000 at k = 0 and 0 elsewhere. The clearing bit
 of ``STATUS`` is 1 from a core reset until the surface model has been emptied,
 513 core cycles after the release. ``REF_TAP`` values above 23 must not be
 written. A ``CONTROL`` read returns the two pending bits.
+
+Bit 21 of ``STATUS`` is set by every core reset and is cleared only by a write
+of ``STATUS`` with bit 21 set. A host that finds it set knows that every
+register has returned to its reset value, and writes its configuration again
+(integration notes).
+
+``RANGE_SCALE`` is the slant range in water of one sample at a refractive index
+of 1.0, c T / 32 in Q3.14 units of 2^-10 m for a sample period T. Its reset
+value of 85,423 is that of the 1.84 GS/s digitizer of the 115 MHz grade, and a
+chip of the 125 MHz grade, with its 2.0 GS/s digitizer, writes 78,589. Every
+value from 0 to 131,071 is legal. The depth unit multiplies it by the
+reciprocal of the index, and that product saturates at 131,071, which only a
+value above 131,070 with an index of 1.0 reaches (section Depth unit of the
+specification). ``RANGE_SCALE`` is not a shadow register.
 
 Shadows and commits
 -------------------
@@ -435,11 +509,12 @@ reference tap are committed and the bit is cleared. Bit 1 does the same for roll
 and pitch at the start of the next depth computation. A shot in the
 deconvolution or in the depth unit never sees a commit.
 
-``INDEX``, ``THRESHOLD``, ``FIT_WINDOW`` and ``MIN_ECHO`` change in the core edge
-in which the write is performed. Each unit takes its values at the start of its
-own part of a shot and keeps them for that shot. The thresholds are taken at the
-surface finder's start, the window and ``MIN_ECHO`` at the fitter's start, and
-``INDEX`` one core cycle after the depth start.
+``INDEX``, ``THRESHOLD``, ``FIT_WINDOW``, ``MIN_ECHO`` and ``RANGE_SCALE``
+change in the core edge in which the write is performed. Each unit takes its
+values at the start of its own part of a shot and keeps them for that shot. The
+thresholds are taken at the surface finder's start, the window and
+``MIN_ECHO`` at the fitter's start, and ``INDEX`` and ``RANGE_SCALE`` together
+in the core edge one cycle after the depth start.
 
 Resets
 ======
@@ -537,10 +612,15 @@ effect for every lane N and touches only lane N.
      - cleared
      - kept
      - kept
-   * - configuration, shadow and committed registers, pending commits,
-       sticky lane errors
+   * - configuration, shadow and committed registers (``RANGE_SCALE``
+       included), pending commits, sticky lane errors
      - ``reg_bank``
      - reset values
+     - kept
+     - kept
+   * - core reset seen, ``STATUS`` bit 21
+     - ``reg_bank``
+     - set
      - kept
      - kept
    * - capture settle counter and busy flag
@@ -703,11 +783,17 @@ by the core is given in the following table.
    * - commit during a shot
      - a shot already in the deconvolution or the depth unit is not affected,
        and the next start of that unit takes the committed values
-   * - write of ``THRESHOLD``, ``FIT_WINDOW``, ``MIN_ECHO`` or ``INDEX`` during a
-       shot
+   * - write of ``THRESHOLD``, ``FIT_WINDOW``, ``MIN_ECHO``, ``INDEX`` or
+       ``RANGE_SCALE`` during a shot
      - the running shot keeps the value that its unit took at its start, and
        the next start takes the new value; a write near a start may reach
        either shot, the order is free
+   * - write of ``INDEX`` or ``RANGE_SCALE`` performed in the core edge in which
+       the depth unit takes them, one cycle after the depth start
+     - that shot takes the value from before the write, the next shot the
+       written value
+   * - write of 1 to ``STATUS`` bit 21 in the core edge of a lane-error update
+     - bit 21 is cleared, and the lane-error bits follow their own row above
    * - read of ``CONTROL`` in the core edge of a commit
      - the pending bit as it was before the commit
 

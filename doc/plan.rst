@@ -340,10 +340,11 @@ the digitizer's sample clock divided by 16, so a 1.84 GS/s digitizer gives the
 at 8.0 ns and signed off under both grades' limits. The lane, ring and test
 clocks, every uncertainty, the port delays in ns, the clock tree, Gray-bus,
 latency and IR targets, the outline and the pin order are the same at both
-grades, and so is the function. The depth unit's range scale is that of the
-1.84 GS/s sample period at both grades, so at the 125 MHz grade the depth and
-offset fields read 2.0 / 1.84 times the true range, and the chip scales them
-by 0.92 (integration notes). The grades are given in the following table.
+grades, and so is the function. The depth unit's range of one sample is the
+``RANGE_SCALE`` register, reset to the 1.84 GS/s value (85,423), which a chip
+of the 125 MHz grade sets to 78,589 after every core reset, so that the depth
+and offset fields are true at both grades. In release 2.0 the scale was a
+constant of the 1.84 GS/s value. The grades are given in the following table.
 
 =====  ===========  ==============  ======================  ================================
 Grade  Period (ns)  Digitizer       Functional constraints  Sign-off configuration
@@ -389,17 +390,18 @@ Overflow span, two core periods and terms   24.74 ns         23.35 ns         un
 Lane reset of 5 lane cycles (50 ns)         5 core cycles    6 core cycles    3 core cycles
 Receive stage, 513 lane words               about 590        about 641
 Flush after a window expiry, 16 cycles      about 27 words   about 25 words
-Core reset of 14 core cycles                122 ns           112 ns           80 ns for the ring
+Core reset, 14 core, 3 ring cycles          122 ns           120 ns           3 ring cycles
 Synchronizer resolution time                7.3 ns           6.64 ns
 MTBF of the four buses, tau = 150 ps        4.7 million y    about 50,000 y
 ==========================================  ===============  ===============  ==================
 
 A marker that arrives 26 words after the first one of an expired window is
 thus discarded with its shot at 8.695 ns, but opens a new window at 8.0 ns,
-which expires in turn, so that lost shot is counted twice. The testbench's
-shortest core reset is 14 core cycles, which at 8.0 ns is 112 ns, short of the
-3 ring cycles (120 ns) that the interface description asks for, and still
-longer than the 80 ns that the ring's reset indication needs. The ring
+which expires in turn, so that lost shot is counted twice. The block must
+absorb 8 words of skew, so both outcomes lie outside its requirement, and the
+interface description gives each grade's outcome. The testbench's shortest
+core reset is the longer of 14 core cycles and 3 ring cycles (120 ns), which
+the interface description asks for at both grades. The ring
 handshake is counted in core cycles inside the ring's cycle, and a faster core
 only shortens it (section Control). Scan shift runs on the test clock in both
 grades.

@@ -73,7 +73,12 @@ reported done. ``rx_abort`` frees the set claimed last and moves the claim
 pointer back, so the next shot reuses that set. The filter pointer and the
 deconvolved write pointer move at each filter start, and the fit pointer at each
 ``fit_start``. ``rx_set_ready`` is high while the set at the claim pointer is
-free, and ``rx_set`` is that pointer.
+free, and ``rx_set`` is that pointer. In the cycle of ``rx_abort``, whose
+update of the set states and the pointer takes effect only at the end of that
+cycle, ``rx_set_ready`` is high and ``rx_set`` names the set being freed, so a
+shot aligned in that cycle claims the freed set, and the claim that follows
+marks the same set receiving. Release 2.0 offered the other set in that cycle,
+and the writer and the sequencer then named different sets.
 
 Stage starts
 ~~~~~~~~~~~~
@@ -443,6 +448,7 @@ Address        Name              Bits    Access      Reset value           Conte
 0x0001         ``STATUS``        15:0    RO          0                     ``drop_total``
                                  19:16   W1C         0                     lane error, sticky, lanes 3 to 0
                                  20      RO          1                     surface model clearing
+                                 21      W1C         1                     core reset seen
 0x0002         ``REF_TAP``       4:0     RW shadow   0                     kernel reference tap, 0 to 23
 0x0003         ``ROLL``          15:0    RW shadow   0                     roll, binary angle
 0x0004         ``PITCH``         15:0    RW shadow   0                     pitch, binary angle
@@ -453,12 +459,15 @@ Address        Name              Bits    Access      Reset value           Conte
                                  24:16   RW          100                   first-sweep window length, samples
                                  31:28   RW          4                     guard distance, samples
 0x0008         ``MIN_ECHO``      15:0    RW          50                    smallest residual peak accepted
+0x0009         ``RANGE_SCALE``   16:0    RW          85,423                range of one sample, Q3.14
 0x0020 + k     ``KERNEL_k``      15:0    RW shadow   0x4000 at k = 0,      kernel tap k, signed Q2.14,
                                                      0 otherwise           k = 0 to 23
 =============  ================  ======  ==========  ====================  =================================
 
 A read of a shadow register returns the shadow. The committed values drive the
 units and cannot be read. ``REF_TAP`` values above 23 must not be written.
+``STATUS`` bit 21 is set asynchronously by the core reset and cleared by a
+write with bit 21 set, so a host can see that its configuration was lost.
 
 Commit rules
 ~~~~~~~~~~~~
@@ -468,7 +477,8 @@ no effect. On each clock edge at which ``dcv_start`` is high and the kernel comm
 is pending, the 24 kernel shadows and the reference tap shadow are copied to the
 committed kernel and reference tap, and the pending bit is cleared. ``CONTROL``
 bit 1 does the same for roll and pitch at ``dep_start``. ``INDEX``, ``THRESHOLD``,
-``FIT_WINDOW`` and ``MIN_ECHO`` take effect in the edge of their write.
+``FIT_WINDOW``, ``MIN_ECHO`` and ``RANGE_SCALE`` take effect in the edge of their
+write.
 
 Where a write meets a start in one edge, the outcome is as follows:
 
@@ -477,6 +487,8 @@ Where a write meets a start in one edge, the outcome is as follows:
 - A shadow written in the edge of a commit is committed with its old value. The
   new value waits for the next commit.
 - A lane error in the edge of a write that clears the same bit leaves the bit set.
+- ``INDEX`` or ``RANGE_SCALE`` written in the edge in which the depth unit takes
+  it, one cycle after ``dep_start``, reaches the next shot.
 
 The committed kernel and reference tap change only in the edge that ends a
 ``dcv_start`` cycle, so a shot in the deconvolution never sees a change. The

@@ -25,6 +25,7 @@ Port           Dir    Width   Function
 ``cfg_roll``   in     16      committed roll, binary angle
 ``cfg_pitch``  in     16      committed pitch, binary angle
 ``cfg_index``  in     16      refractive index of water, unsigned Q1.15
+``cfg_scale``  in     17      ``RANGE_SCALE`` register, range of one sample, Q3.14
 ``done``       out    1       pulse, results valid
 ``depth``      out    16      depth, unsigned, 2^-10 m
 ``offset``     out    16      horizontal offset, two's complement, 2^-10 m
@@ -32,8 +33,8 @@ Port           Dir    Width   Function
 
 ``surface``, ``bottom`` and ``angle`` are taken in the ``start`` cycle. The roll
 and pitch are committed on the clock edge that ends the ``start`` cycle, so the
-unit takes ``cfg_roll``, ``cfg_pitch`` and ``cfg_index`` one cycle later, and a
-shot always uses the attitude committed with it.
+unit takes ``cfg_roll``, ``cfg_pitch``, ``cfg_index`` and ``cfg_scale`` one
+cycle later, and a shot always uses the attitude committed with it.
 
 Formats
 -------
@@ -78,13 +79,21 @@ The constants and their fixed-point values are given in the following table.
 Name              Value                           Fixed       Format
 ================  ==============================  ==========  =====================
 c                 299,792,458 m/s                 --          --
-T                 1/1.84 GHz = 0.543478 ns        --          --
+T (115 MHz)       1/1.84 GHz = 0.543478 ns        --          --
+T (125 MHz)       1/2.0 GHz = 0.5 ns              --          --
 ``RANGE_SCALE``   c T / 32 = 5.2137819 x 2^-10 m  85423       Q3.14, 2^-10 m per
-                                                              Q9.4 LSB
+(115 MHz)                                                     Q9.4 LSB
+``RANGE_SCALE``   c T / 32 = 4.7966793 x 2^-10 m  78589       Q3.14
+(125 MHz)
 ``CORDIC_X0``     1/K = 0.6072529                 159188      Q1.18
 ``INVERSE_GAIN``  1/K = 0.6072529                 39797       Q1.16
 K                 1.6467603 (17 iterations)       --          --
 ================  ==============================  ==========  =====================
+
+``RANGE_SCALE`` is a register of the register bank, reset to the 115 MHz
+value, so that a 115 MHz chip needs no write, and written with the 125 MHz
+value by a chip of that grade. The sample period is the core period divided
+by 16 at both grades.
 
 The arctangent table holds atan(2^-i) for i = 0 to 16 in 2^-18 turn: 32768,
 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1.
@@ -121,7 +130,7 @@ Cycle    Operation
 40       CORDIC vectoring of (abs(sin alpha), cos alpha sin psi)
 58       multiply K sin theta by ``INVERSE_GAIN``, CORDIC 1/n
 76       multiply sin theta by 1/n, giving sin theta_w
-77       multiply ``RANGE_SCALE`` by 1/n
+77       multiply ``RANGE_SCALE`` by 1/n, the product saturating at 131,071
 78       multiply sin theta_w by itself
 79       multiply delta by the scale, giving L in 2^-11 m
 80       square root of max(0, 1 - sin^2 theta_w), giving cos theta_w
@@ -130,6 +139,14 @@ Cycle    Operation
 98       multiply L by cos theta_w
 100      depth = (product + 1) / 2, ``done`` in cycle 101
 =======  =================================================================
+
+Only the product of cycle 77 can leave the 18-bit signed range. With
+``RANGE_SCALE`` at its largest value, 131,071, and n = 1.0, the reciprocal ends
+at 65,537, and the product would be 131,072. It is therefore held at 131,071,
+0.8 ppm below the exact scale, instead of wrapping to a negative value, so
+every value of the register is legal. From 131,070 down the product is exact
+as truncated. The scale is at most 131,071, so the slant range L stays below
+2^17 (64 m) and the depth field holds it.
 
 The bit-exact reference is the depth model of the reference model package, which
 follows this schedule operation by operation.

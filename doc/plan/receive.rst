@@ -187,6 +187,12 @@ Output          Bits   Meaning
 The transmit header words carry all 16 bits, so bit 12 may be set in them. They
 are never checked for a marker inside the shot, and whenever the deskew discards
 a lane 3 marker it also discards the four words after it, whatever their bit 12.
+A header skip count holds the number of lane 3 words still to be discarded in
+this way, and no lane 3 word is taken for a marker while it is above 0. A drop
+of a shot whose next lane 3 word due is header word k (k = 1 to 4) loads the
+count with 5 - k, the header words of the dropped shot still in the FIFO or
+still to come. The count is cleared when lane 3 is flushed, by an overflow or
+by its lane reset, because the words it counts are then discarded anyway.
 
 A lane skew is absorbed when the last marker reaches its head at most 15 core
 cycles (130.4 ns) after the first. The synchronizers add up to one core cycle of
