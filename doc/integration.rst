@@ -100,10 +100,13 @@ Clock           Period      Source
 The lane, ring and core clocks are mutually asynchronous. A lane clock may stop
 while its lane is in reset. The one layout is signed off at both core periods,
 each with its own functional constraints in the hand-over folder. Between the
-grades only the core period changes, and the block's function is the same.
-The depth unit converts sample counts to metres with the 1.84 GS/s sample
-period at both grades, so with the 2.0 GS/s digitizer the record's depth and
-offset fields must be multiplied by 0.92 (1.84 / 2.0) to give metres.
+grades only the core period and the ``RANGE_SCALE`` register change. The
+depth unit converts sample counts to metres with ``RANGE_SCALE``, whose reset
+value of 85,423 is that of the 1.84 GS/s digitizer. A chip with the 2.0 GS/s
+digitizer writes 78,589 to it after every core reset (section Resets), and the
+record's depth and offset fields are then in metres at both grades. Release
+2.0 had no such register, and its records read 8.7% long at the 125 MHz
+grade.
 
 Insertion
 ---------
@@ -196,6 +199,31 @@ acknowledge of the register crossing has no reset. The ring reset clears its
 request toggle, and the core reset copies it into the acknowledge. After a core
 reset the surface model is emptied in 513 core cycles, well within the receive
 of the first shot.
+
+A core reset returns every register to its reset value and sets bit 21 of
+``STATUS``, which stays set until the host writes ``STATUS`` with bit 21 set.
+After every core reset, and before the markers of the first shot that it
+wants measured, the host writes the registers given in the following table and
+then clears the bit. ``RANGE_SCALE`` and ``INDEX`` are taken only at a shot's
+depth start, so a write that comes later still reaches every shot whose depth
+starts after it. A host
+that finds the bit set at any other time has missed a core reset and must do
+the same.
+
+====================  ==============================================================
+Register              Value to write
+====================  ==============================================================
+``RANGE_SCALE``       78,589 at the 125 MHz grade; none at the 115 MHz grade, whose
+                      value is the reset value
+``KERNEL_k``,         the kernel and its reference tap, then ``CONTROL`` bit 0,
+``REF_TAP``           where they differ from the identity kernel
+``ROLL``, ``PITCH``   the attitude, then ``CONTROL`` bit 1
+``INDEX``,            where they differ from their reset values
+``THRESHOLD``,
+``FIT_WINDOW``,
+``MIN_ECHO``
+``STATUS``            bit 21 set, to clear it
+====================  ==============================================================
 
 A lane reset may be applied alone at any time, for example while a link
 retrains. It drops only the shot in progress on that lane and leaves the other
