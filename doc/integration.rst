@@ -203,16 +203,20 @@ of the first shot.
 A core reset returns every register to its reset value and sets bit 21 of
 ``STATUS``, which stays set until the host writes ``STATUS`` with bit 21 set.
 After every core reset, and before the markers of the first shot that it
-wants measured, the host writes the registers given in the following table and
-then clears the bit. ``RANGE_SCALE`` and ``INDEX`` are taken only at a shot's
-depth start, so a write that comes later still reaches every shot whose depth
-starts after it. A host
+wants measured, the host first clears the bit, then writes the registers given
+in the following table, and then reads ``STATUS`` again. If bit 21 is set once
+more, another core reset fell between the writes, and the host starts again.
+Clearing the bit last would hide a core reset that falls between the writes
+and the clear. ``RANGE_SCALE`` and ``INDEX`` are taken only at a shot's depth
+start, so a write that comes later still reaches every shot whose depth starts
+after it. A host
 that finds the bit set at any other time has missed a core reset and must do
 the same.
 
 ====================  ==============================================================
 Register              Value to write
 ====================  ==============================================================
+``STATUS``            bit 21 set, to clear it, before the others
 ``RANGE_SCALE``       78,589 at the 125 MHz grade; none at the 115 MHz grade, whose
                       value is the reset value
 ``KERNEL_k``,         the kernel and its reference tap, then ``CONTROL`` bit 0,
@@ -222,7 +226,6 @@ Register              Value to write
 ``THRESHOLD``,
 ``FIT_WINDOW``,
 ``MIN_ECHO``
-``STATUS``            bit 21 set, to clear it
 ====================  ==============================================================
 
 A lane reset may be applied alone at any time, for example while a link

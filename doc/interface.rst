@@ -303,6 +303,10 @@ words at 8.0 ns, is discarded with its shot (section Alignment and skew). A sing
 with one exception. A shot that a lane sends short, so that its next marker falls
 inside the current shot, costs the following shot on that lane as well.
 
+A lane 3 reset during the header skip ends the skip. Lane 3's words up to the
+end of the reset are discarded, but a header word that lane 3 sends after it,
+because of a gap in lane 3 before the reset, is unguarded as below.
+
 A lost lane 3 marker leaves that shot's header words unguarded. A header word
 with bit 12 set (a negative scan angle, for instance) can then open a window,
 which expires with lanes 0 to 2 reported at fault.
@@ -486,8 +490,9 @@ written. A ``CONTROL`` read returns the two pending bits.
 
 Bit 21 of ``STATUS`` is set by every core reset and is cleared only by a write
 of ``STATUS`` with bit 21 set. A host that finds it set knows that every
-register has returned to its reset value, and writes its configuration again
-(integration notes).
+register has returned to its reset value. It clears the bit, writes its
+configuration again and then reads the bit once more, so that a core reset
+during the writes is seen (integration notes).
 
 ``RANGE_SCALE`` is the slant range in water of one sample at a refractive index
 of 1.0, c T / 32 in Q3.14 units of 2^-10 m for a sample period T. Its reset
@@ -730,7 +735,11 @@ bytes keep passing with ``ring_out_frame`` low, so frames in flight are lost.
 During a core reset every frame passes, and a frame addressed to this station
 leaves with bit 7 of its command byte set. A write frame whose byte 0 is sampled
 at the first edge after a core reset is also performed, and so is a read unless a
-request was still outstanding when the core reset began.
+request was still outstanding when the core reset began. The frame is issued to
+the core some ring edges after its byte 0, so a write frame whose byte 0 is
+sampled in the last 5 ring edges of the core reset can also be issued after the
+release, and is then performed and reported done. The core has settled by
+then at both grades.
 
 All resets together
 -------------------

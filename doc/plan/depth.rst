@@ -15,25 +15,25 @@ Ports
 The ports are listed in the following table. ``depth`` and ``offset`` hold their
 values from ``done`` until the next shot ends.
 
-=============  =====  ======  ==========================================================
-Port           Dir    Width   Function
-=============  =====  ======  ==========================================================
-``start``      in     1       pulse, starts one shot
-``surface``    in     13      surface time, Q9.4 sample index
-``bottom``     in     9       bottom time, sample index
-``angle``      in     16      scan angle (transmit header word 1), binary angle
-``cfg_roll``   in     16      committed roll, binary angle
-``cfg_pitch``  in     16      committed pitch, binary angle
-``cfg_index``  in     16      refractive index of water, unsigned Q1.15
-``cfg_scale``  in     17      ``RANGE_SCALE`` register, range of one sample, Q3.14
-``done``       out    1       pulse, results valid
-``depth``      out    16      depth, unsigned, 2^-10 m
-``offset``     out    16      horizontal offset, two's complement, 2^-10 m
-=============  =====  ======  ==========================================================
+=======================  =====  ======  ==========================================================
+Port                     Dir    Width   Function
+=======================  =====  ======  ==========================================================
+``start``                in     1       pulse, starts one shot
+``surface``              in     13      surface time, Q9.4 sample index
+``bottom``               in     9       bottom time, sample index
+``angle``                in     16      scan angle (transmit header word 1), binary angle
+``cfg_roll``             in     16      committed roll, binary angle
+``cfg_pitch``            in     16      committed pitch, binary angle
+``cfg_index``            in     16      refractive index of water, unsigned Q1.15
+``cfg_range_scale``      in     17      ``RANGE_SCALE`` register, range of one sample, Q3.14
+``done``                 out    1       pulse, results valid
+``depth``                out    16      depth, unsigned, 2^-10 m
+``offset``               out    16      horizontal offset, two's complement, 2^-10 m
+=======================  =====  ======  ==========================================================
 
 ``surface``, ``bottom`` and ``angle`` are taken in the ``start`` cycle. The roll
 and pitch are committed on the clock edge that ends the ``start`` cycle, so the
-unit takes ``cfg_roll``, ``cfg_pitch``, ``cfg_index`` and ``cfg_scale`` one
+unit takes ``cfg_roll``, ``cfg_pitch``, ``cfg_index`` and ``cfg_range_scale`` one
 cycle later, and a shot always uses the attitude committed with it.
 
 Formats
@@ -142,9 +142,9 @@ Cycle    Operation
 
 Only the product of cycle 77 can leave the 18-bit signed range. With
 ``RANGE_SCALE`` at its largest value, 131,071, and n = 1.0, the reciprocal ends
-at 65,537, and the product would be 131,072. It is therefore held at 131,071,
-0.8 ppm below the exact scale, instead of wrapping to a negative value, so
-every value of the register is legal. From 131,070 down the product is exact
+at 65,537, and the truncated product would be 131,072. It is therefore held
+at 131,071, which is the exact scale at n = 1.0, instead of wrapping to a
+negative value, so every value of the register is legal. From 131,070 down the product is exact
 as truncated. The scale is at most 131,071, so the slant range L stays below
 2^17 (64 m) and the depth field holds it.
 
