@@ -164,23 +164,29 @@ A marker later than the window is discarded, together with every other word of
 its lane, for 16 more core cycles after the window expires. A marker that
 arrives after that opens a window of its own, which expires in turn, since the
 other lanes' next markers are a shot away. The outcome of one late marker at
-each grade is given in the following table, counted from the first marker of
-the shot.
+each grade is given in the following table, with the lateness counted in lane
+cycles from the first marker of the shot. Where the table gives two outcomes,
+the phase of the lane clocks against the core clock decides.
 
-==================  ==========================================  ==========================================
-Marker late by      115 MHz (8.695 ns)                          125 MHz (8.0 ns)
-==================  ==========================================  ==========================================
-up to 11 words      shot received                               shot received
-12 words            shot received                               received or dropped
-13 words            received or dropped                         dropped, one count
-14 to 24 words      dropped, one count, the late lane at fault  dropped, one count, the late lane at fault
-26 words            dropped, one count                          dropped and counted, then the late marker's
-                                                                own window expires, a second count with
-                                                                the other three lanes at fault
-==================  ==========================================  ==========================================
+==================  ==========================  ==========================
+Marker late by      115 MHz (8.695 ns)          125 MHz (8.0 ns)
+==================  ==========================  ==========================
+up to 11 words      received                    received
+12 words            received                    received, or one drop
+13 words            received, or one drop       one drop
+14 to 24 words      one drop                    one drop
+25 words            one drop                    one drop, or two drops
+26 words            one drop                    two drops
+27 words            one drop, or two drops      two drops
+28 words or more    two drops                   two drops
+==================  ==========================  ==========================
 
-In every case the next shot is received. The boundaries between 24 and 30
-words are given in the specification's section on speed grades.
+One drop is counted once, with the late lane at fault. Two drops are the shot
+and the late marker's own window, counted once each, the second time with the
+other three lanes at fault. In every case the next shot is received. The
+window takes core cycles 0 to 15 and the discard cycles 16 to 31, so a marker
+that reaches its head in cycle 32 or later opens its own window. A marker 26
+words late thus costs one count at 8.695 ns and two at 8.0 ns.
 
 Drops
 -----
