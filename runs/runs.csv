@@ -48,3 +48,4 @@ tap-onehot,2026-12-25,finish,0.094,0,0.067,0,0,973006,57848,fitter tap copies on
 repair-margins,2026-12-25,finish,0.376,0,0.069,0,0,979809,58269,setup repaired to +0.25 ns at placement and +0.20 ns after the tree: memory read +0.559 ns, record outputs +1.224 ns, core_clk 2.485 ns and 0.403 ns skew
 release2,2026-12-25,signoff,0.377,0,0.069,0,0,979809,58269,release 2.0 from a clean clone of ca65c8f: make ci passes (391 s); make signoff SIGNOFF PASS for wfp125 (29) and wfp (29) with every own check passing at both periods; --release SIGNOFF PASS (30 each); make handoff passes; func setup +1.072 ns at 8.695 ns
 drc-extra5,2026-12-25,drc,,,,,0,979809,58269,the kit's extra rules (862) on release 2.0's GDS with 8 jobs beside the sign-off runs: no marker in 70 minutes
+release2-rebuild,2026-12-25,signoff,0.377,0,0.069,0,0,979809,58269,make release2_0 from commit ca65c8f in a clone: SIGNOFF PASS wfp125 (28) and wfp (28) with every own check passing; figures equal release 2.0's

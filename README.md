@@ -57,10 +57,14 @@ The releases and how each is rebuilt are given in the following table.
 |---|---|---|---|
 | 1.0 | `839df44` (signed off again at `b5784d3`) | 115 MHz | `make release1_1` |
 | 1.1 | `b5784d3`, functional ECO 1 on release 1.0's database | 115 MHz | `make release1_1` |
-| 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make signoff` |
+| 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make release2_0` |
 
 `make release1_1` rebuilt both earlier releases byte for byte from their
 commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
+`make release2_0` checks out `ca65c8f` in a clone at `build/release2_0/src`
+and runs its own `make signoff`; it signed off both grades again with every
+figure equal to release 2.0's (run record
+[Release 2.0 rebuilt](runs/release2_rebuild.rst)).
 The tree holds release 1.1's function as its own sources: ECO 1's RTL, model
 and testbench changes are part of `rtl/`, `model/`, `tb/` and `tests/`.
 
