@@ -95,6 +95,10 @@ module wfp_tb;
 
   localparam logic [31:0] MAGIC       = 32'h5746_5031;
   localparam int          FLAG_FIGURE = 0;
+  localparam int          FLAG_PERIOD = 1;
+
+  // The specification's shot rate, held by every run that measures it
+  localparam int          SHOT_CYCLES_MAX = 3300;
 
   logic [31:0] config_words [CFG_WORDS];
   logic [31:0] event_script [4096];
@@ -362,6 +366,9 @@ module wfp_tb;
         mean_cycles = real'(u_records.last_cycle - u_records.first_cycle)
                     / real'(u_records.figure_records - 1);
         $display("FIGURE shot_cycles %0d", int'(mean_cycles + 0.5));
+        if (mean_cycles > real'(SHOT_CYCLES_MAX))
+          fail($sformatf("throughput: %.1f core cycles a shot, limit %0d",
+                         mean_cycles, SHOT_CYCLES_MAX));
       end
     end
     total = errors + u_records.errors + u_ring.errors;
@@ -372,6 +379,24 @@ module wfp_tb;
       $error("%0d errors", total);
     end
     $finish;
+  endtask
+
+  // A case whose outcome depends on the grade has one expected list per core
+  // period, named by the period in ps, and a run at a period without one fails
+  task automatic load_expected();
+    string path;
+    int    handle;
+    path = {case_dir, "/expect.hex"};
+    if (config_words[CFG_FLAGS][FLAG_PERIOD])
+      path = $sformatf("%s/expect_%0dps.hex", case_dir, int'(core_period * 1000.0));
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("no expected records for core period %.3f ns (%s)", core_period, path));
+      report();
+    end else begin
+      $fclose(handle);
+      u_records.load(path);
+    end
   endtask
 
   // Each script has its own process, started together
@@ -472,7 +497,7 @@ module wfp_tb;
     // The agents are set up after their own initial blocks have run, and
     // every reset gets a real falling edge, whatever the start state
     #(1.0);
-    u_records.load({case_dir, "/expect.hex"});
+    load_expected();
     u_records.seed_random(32'(seed) * 32'd2654435761 + 32'd1);
     u_ring.release_cycles = int'(config_words[CFG_RING_SKIP]);
     u_records.armed = 1'b0;

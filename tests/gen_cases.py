@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from wfpmodel import top                     # noqa: E402
 from wfpmodel import deconv as deconv_model    # noqa: E402
+from wfpmodel import depth as depth_model      # noqa: E402
 from wfpmodel import receive as receive_model  # noqa: E402
 from wfpmodel import regs                      # noqa: E402
 from wfpmodel import ring as ring_model        # noqa: E402
@@ -83,7 +84,10 @@ FLAG_FIGURE     = 1 << 0
 # Minimum reset lengths in cycles of the domain's own clock
 LANE_RESET_MIN  = 5
 RING_RESET_MIN  = 3
-CORE_RESET_MIN  = 14             # 3 ring cycles, 120 ns
+# The bench releases a core reset 1 ns after its last counted edge, which can
+# follow the assertion by 15 periods only, so 16 keep every pulse at 3 ring
+# cycles (120 ns) or more at 8.0 ns as at 8.695 ns
+CORE_RESET_MIN  = 16
 RING_SKIP       = 2              # edges after a ring reset that take no frame
 STATION         = 0x01
 OTHER_STATION   = 0x22
@@ -277,6 +281,8 @@ class Case:
         self.deferred_values = {}
         self.drop_lanes = 0
         self.checks = []
+        self.reset_seen_bits = {}
+        self.deferred_alternatives = {}
         self.bank = regs.RegisterBank()
 
     # ------------------------------------------------------------------------
@@ -431,8 +437,11 @@ class Case:
         word = frame_word(STATION, False, address, 0)
         value = self.bank.read(address) if value is None else value
         other = 0 if alternative is None else word | alternative
-        return self.frame(time_ns, word, word | value, idle=idle, mode=mode,
-                          alternative=other, reference=reference)
+        seen = self.bank.read(regs.STATUS) & regs.RESET_SEEN if address == regs.STATUS else 0
+        tag = self.frame(time_ns, word, word | value | seen, idle=idle, mode=mode,
+                         alternative=other, reference=reference)
+        self.reset_seen_bits[tag] = seen
+        return tag
 
     def ring_pass(self, time_ns, address, data, write=True, idle=0):
         word = frame_word(OTHER_STATION, write, address, data)
@@ -442,6 +451,13 @@ class Case:
         """A read of STATUS, expected to show the drops up to its time."""
         tag = self.ring_read(time_ns, regs.STATUS, value=0)
         self.deferred.append(("status_at", tag, time_ns))
+        return tag
+
+    def status_read_either(self, time_ns, drops, lanes):
+        """A read of STATUS at its time, which may also show drops more and lanes
+        more at fault, for an outcome that the core period decides."""
+        tag = self.ring_read(time_ns, regs.STATUS, value=0, mode=MODE_EITHER)
+        self.deferred.append(("status_at", tag, time_ns, drops, lanes))
         return tag
 
     def reset_then_frame(self, time_ns, target, cycles=RING_RESET_MIN, edge=1):
@@ -457,6 +473,10 @@ class Case:
 
     def reset_in_frame(self, byte, target, delay_ps=0, cycles=RING_RESET_MIN):
         """A ring or core reset, delay_ps after a byte of the next frame is driven."""
+        # The release comes at a ring edge counted from the byte, so a delayed
+        # core reset takes one edge more to last 3 whole ring cycles
+        if target == TARGET_CORE and delay_ps > 0:
+            cycles += 1
         self.ring.append(OP_RESET_AT << 28 | byte << 24 | target << 20 | cycles)
         self.ring.append(int(delay_ps))
         if target == TARGET_CORE:
@@ -569,7 +589,11 @@ class Case:
             value = total
             if item[0] == "status_at":
                 value, errors = self.status_at(events, item[2])
-            self.deferred_values[item[1]] = word | value | errors << 16
+            seen = self.reset_seen_bits.get(item[1], 0)
+            self.deferred_values[item[1]] = word | value | errors << 16 | seen
+            if len(item) > 3:
+                self.deferred_alternatives[item[1]] = (word | value + item[3]
+                                                       | (errors | item[4]) << 16 | seen)
 
         # Shots without a record are given drop events in order, and those left
         # over must have been lost to a core reset
@@ -654,8 +678,9 @@ class Case:
             if item["tag"] in self.frames_unjudged:
                 mask, mode = 0, 0
             expect = self.deferred_values.get(item["tag"], item["expect"])
+            alternative = self.deferred_alternatives.get(item["tag"], item["alternative"])
             ring.append(OP_FRAME << 28 | mode << 16 | item["idle"])
-            for value in (item["frame"], expect, item["alternative"], mask):
+            for value in (item["frame"], expect, alternative, mask):
                 ring += [value >> 32, value & 0xFFFFFFFF]
             ring.append(item["reference"])
         dump("ring.hex", ring + [OP_END << 28])
@@ -748,12 +773,14 @@ def schedule(case, block=None, columns=deconv_model.COLUMNS_MIN, skip=()):
     return times
 
 
-def window(case, after, before, block=None, margin_ns=2000.0):
+def window(case, after, before, block=None, margin_ns=2000.0, skip=()):
     """A time well after the stage start 'after' and before 'before', for any MAC count.
 
-    after and before are (shot number, stage) pairs.
+    after and before are (shot number, stage) pairs. Shots in skip are left
+    out of the schedule, for a part of a case that starts with the pipeline
+    empty.
     """
-    plans = [schedule(case, block, columns) for columns in COLUMN_RANGE]
+    plans = [schedule(case, block, columns, skip) for columns in COLUMN_RANGE]
     earliest = max(plan[after[0]][after[1]] for plan in plans) + margin_ns
     latest = min(plan[before[0]][before[1]] for plan in plans) - margin_ns
     assert earliest <= latest, f"{case.name}: no room between {after} and {before}"
@@ -766,6 +793,7 @@ def window(case, after, before, block=None, margin_ns=2000.0):
 
 SET_MARGIN_NS   = 1000.0
 READ_MARGIN_NS  = 1000.0
+ABORT_FREE_NS   = CORE_NS        # the set is offered in the cycle of rx_abort
 CLEAR_NS        = surface_model.CLEAR_CYCLES * CORE_NS
 
 
@@ -814,7 +842,7 @@ def input_plan(case, events, fallback, columns, shift_ns):
             continue
         decisions[aligned_ns] = (False, None)
         if kind == "drop" and item["cause"] != "refused":
-            held.append((aligned_ns, item["time_ns"] + 3 * CORE_NS + shift_ns))
+            held.append((aligned_ns, item["time_ns"] + ABORT_FREE_NS + shift_ns))
             continue
         if kind == "cut" or aligned_ns not in fallback:
             held.append((aligned_ns, math.inf))
@@ -1040,7 +1068,7 @@ def case_rate():
 
 def case_skew():
     """8 words of skew between every pair of lanes, then 20 words."""
-    case = Case("skew", limit_us=900)
+    case = PeriodCase("skew", limit_us=2600)
     time = 1000
     number = 300
     for leader in range(4):
@@ -1055,14 +1083,19 @@ def case_skew():
         number += 1
         time += SHOT_NS
     case.send(Shot(number, seed=number % VARIANTS), time)
-    status = case.ring_read(time + 60000, regs.STATUS, value=0)
-    case.deferred.append(("status", status))
+    case.status_read(time + 60000)
+    time += 70000
+
+    # Markers at every FIFO head in the cycle after a drop, then markers 26
+    # words late, whose outcome the core period decides
+    time, _ = stale_sets(case, time, 1500)
+    late_markers(case, time + 30000, 2400)
     return case
 
 
 def case_lanefault():
     """Missing markers, a dead lane, markers right after lane resets, gaps and refused shots."""
-    case = Case("lanefault", limit_us=1400, plan_sets=True)
+    case = Case("lanefault", limit_us=1900, plan_sets=True)
     time = 1000
     number = 400
 
@@ -1159,6 +1192,11 @@ def case_lanefault():
     number += 1
     time += SHOT_NS
 
+    # Shots dropped inside the transmit header, each counted once
+    time, header_number = header_drops(case, time + 30000, MARKED_NUMBER)
+    case.send(Shot(header_number, seed=header_number % VARIANTS), time)
+    time += SHOT_NS
+
     # Drop count and sticky lane errors, then a clear of two error bits
     end_ns = time + 60000
     status = case.ring_read(end_ns, regs.STATUS, value=0)
@@ -1208,7 +1246,7 @@ def case_lanereset():
 
 def case_corereset():
     """Core reset alone and all resets together in mid-traffic."""
-    case = Case("corereset", limit_us=1300, plan_sets=True)
+    case = Case("corereset", limit_us=1800, plan_sets=True)
     number = 800
     case.ring_write(200, regs.THRESHOLD, 600 | 2000 << 16, number)
     kernel_frames(case, None, KERNEL_DELAY_11, 11, number)
@@ -1296,6 +1334,9 @@ def case_corereset():
     case.send(Shot(number, seed=number % VARIANTS), time)
     number += 1
     case.status_read(time + 40000)
+
+    # A core reset in mid-traffic with RANGE_SCALE at the 125 MHz value
+    range_reset(case, time + 120000, 2300)
     return case
 
 
@@ -1596,7 +1637,7 @@ def case_random():
 
 def case_limits():
     """Saturation, clamps and the ends of every range."""
-    case = Case("limits", limit_us=2000, plan_sets=True)
+    case = Case("limits", limit_us=2900, plan_sets=True)
     number = 1300
     time = 1000
     pending = []
@@ -1745,6 +1786,10 @@ def case_limits():
             case.ring_write(write_ns, write[0], write[1], target)
     case.status_read(held_read_ns)
     case.ring_read(time + 40000, regs.INDEX)
+
+    # The range scale at both grades' values and at the ends of its field
+    time, _ = range_scales(case, time + 50000, 2100)
+    time, _ = range_ends(case, time + 120000, 2200)
     return case
 
 
@@ -1767,6 +1812,396 @@ def case_xcheck():
     number += 1
     case.ring_read(time + 60000, regs.MIN_ECHO)
     return case
+
+# ----------------------------------------------------------------------------
+# Range scale, core reset seen and late markers
+# ----------------------------------------------------------------------------
+
+INDEX_ONE       = 0x8000
+SCALE_125       = 78589           # 2.0 GS/s digitizer
+FLAG_PERIOD     = 1 << 1
+PERIODS_PS      = (8695, 8000)
+
+# Shots whose depth and offset are checked: nadir, both sides and a deep
+# bottom at a steep angle. Their waveforms are in the library already, which
+# the lane driver holds 65,536 words of, and the negative angle keeps bit 12
+# of its header word clear.
+DEPTH_SHOTS     = [dict(angle=0x0400), dict(angle=0x0000), dict(angle=(-0x1800) & 0xFFFF),
+                   dict(angle=0x1800, surface=3.2, bottom=480.0, echo=900.0, seed=4)]
+
+
+class PeriodCase(Case):
+    """A case with one expected list per core period.
+
+    extra_drops maps a period in ps to {shot number: drops}, the drops that
+    the alignment counts at that period beyond those of the model's run at
+    8.695 ns, right after the given shot.
+    """
+
+    def __init__(self, name, **settings):
+        super().__init__(name, **settings)
+        self.flags |= FLAG_PERIOD
+        self.extra_drops = {}
+
+    def write(self, directory):
+        super().write(directory)
+        path = os.path.join(directory, self.name)
+        os.remove(os.path.join(path, "expect.hex"))
+        for period_ps in PERIODS_PS:
+            extra = self.extra_drops.get(period_ps, {})
+            expect = []
+            for control, word, mask in self.entries:
+                expect += [control, word >> 32, word & 0xFFFFFFFF, mask >> 32, mask & 0xFFFFFFFF]
+                number = control & 0xFFFF
+                # A drop with no shot of its own: an entry that no record can
+                # match, since the shot numbers sent stay below 0x8000
+                for _ in range(extra.get(number, 0)):
+                    expect += [KIND_DROPPED << 28 | 0x8000 | number, 0, 0, 0, 0]
+            with open(os.path.join(path, f"expect_{period_ps}ps.hex"), "w") as handle:
+                handle.write(HEADER + "\n")
+                for value in expect + [OP_END << 28]:
+                    handle.write(f"{value & 0xFFFFFFFF:08x}\n")
+
+
+def send_late(case, shot, time, leader, follower, words):
+    """A shot whose follower lane drives its marker words lane cycles after the leader's.
+
+    The follower starts on its first edge after the leader's marker and
+    words - 0.5 cycles, so it lags by words - 0.5 to words + 0.5 cycles, and
+    its timeline is placed at the mean of that.
+    """
+    lanes = shot.lane_words()
+    for lane in range(4):
+        if lane != follower:
+            case.lane_at(lane, time)
+            case.lane_send(lane, lanes[lane])
+    offset_ps = int((words - 0.5) * LANE_NS * 1000)
+    case.lanes[follower].append(OP_FOLLOW << 28 | leader << 24 | offset_ps)
+    case.lanes[follower].append(case.marker_counts[leader])
+    timeline = case.timelines[follower]
+    timeline.edge = max(timeline.edge + 2 * LANE_NS, case.timelines[leader].marker_drives[-1]
+                        + (words - 1) * LANE_NS)
+    case.lane_send(follower, lanes[follower])
+    case.send(shot, time, lanes_sent=())
+
+
+def depth_group(case, number, time, **settings):
+    """The checked shots sent one after the other. Returns the next number and time."""
+    for physics in DEPTH_SHOTS:
+        physics = dict(physics, **settings)
+        physics.setdefault("seed", number % VARIANTS)
+        case.send(Shot(number, **physics), time)
+        number += 1
+        time += SHOT_NS
+    return number, time
+
+
+def found_all(numbers, depth_zero=False):
+    def check(records):
+        for number in numbers:
+            record = records[number]
+            assert record is not None and record["found"], number
+            assert (record["depth"] == 0) == depth_zero, (number, record["depth"])
+            if depth_zero:
+                assert record["offset"] == 0, (number, record["offset"])
+    return check
+
+
+def last_sent(case):
+    """Number of the shot sent last, which a write for the next shot follows."""
+    return case.sent[-1]["shot"].number
+
+
+def sent_before(case):
+    """Shots already sent, which a part of a case that starts with the pipeline
+    empty leaves out of its write windows."""
+    return {sent["shot"].number for sent in case.sent}
+
+
+def range_scales(case, time, number):
+    """Depths and offsets at the reset RANGE_SCALE, then at 78,589 written over the ring.
+
+    Returns the time and number of the next shot.
+    """
+    earlier = sent_before(case)
+    case.ring_read(time, regs.RANGE_SCALE)
+    time += 1000
+    first = number
+    number, time = depth_group(case, number, time)
+    case.checks.append(found_all(range(first, number)))
+
+    # Bits 31:17 ignore the write
+    time += 30000
+    before = last_sent(case)
+    case.send(Shot(number, seed=number % VARIANTS), time)
+    write_ns = window(case, (before, "record"), (number, "dcv_start"), skip=earlier)
+    case.ring_write(write_ns, regs.RANGE_SCALE, 0xFFFE0000 | SCALE_125, number)
+    case.ring_read(None, regs.RANGE_SCALE)
+    number += 1
+    time += SHOT_NS
+    first = number
+    number, time = depth_group(case, number, time)
+    case.checks.append(found_all(range(first, number)))
+    return time, number
+
+
+def range_ends(case, time, number):
+    """RANGE_SCALE at 0 and at 131,071 with INDEX at 1.0, where the scale saturates.
+
+    Returns the time and number of the next shot. The pipeline must be empty
+    at the given time.
+    """
+    earlier = sent_before(case)
+    case.ring_write(time, regs.INDEX, INDEX_ONE, number)
+    case.ring_write(None, regs.RANGE_SCALE, 0, number)
+    case.ring_read(None, regs.RANGE_SCALE)
+    time += 2000
+    first = number
+    number, time = depth_group(case, number, time)
+    case.checks.append(found_all(range(first, number), depth_zero=True))
+
+    time += 30000
+    first = number
+    before = last_sent(case)
+    number, time = depth_group(case, number, time)
+    write_ns = window(case, (before, "record"), (first, "dcv_start"), skip=earlier)
+    case.ring_write(write_ns, regs.RANGE_SCALE, depth_model.RANGE_SCALE_MAX, first)
+    case.ring_read(None, regs.RANGE_SCALE)
+    case.checks.append(found_all(range(first, number)))
+
+    # The same top value with the reset INDEX stays inside the word
+    time += 30000
+    before = last_sent(case)
+    case.send(Shot(number, **DEPTH_SHOTS[3]), time)
+    write_ns = window(case, (before, "record"), (number, "dcv_start"), skip=earlier)
+    case.ring_write(write_ns, regs.INDEX, depth_model.INDEX_RESET, number)
+    number += 1
+    time += SHOT_NS
+    last = number - 1
+
+    def saturated(records):
+        reciprocal = depth_model.cordic_reciprocal(INDEX_ONE)
+        assert depth_model.RANGE_SCALE_MAX * reciprocal >> 16 > depth_model.RANGE_SCALE_MAX
+        assert records[first + 3]["depth"] != records[last]["depth"]
+
+    case.checks.append(saturated)
+    case.ring_read(time + 40000, regs.INDEX)
+    return time + 45000, number
+
+
+def range_reset(case, time, number):
+    """A core reset in mid-traffic at 78,589: STATUS shows it, then the host writes again.
+
+    Returns the time and number of the next shot. The pipeline must be empty
+    at the given time.
+    """
+    case.ring_write(time, regs.RANGE_SCALE, SCALE_125, number)
+    case.ring_write(None, regs.STATUS, regs.RESET_SEEN)
+    time += 2000
+    first = number
+    number, time = depth_group(case, number, time)
+    case.checks.append(found_all(range(first, number)))
+    case.status_read(time - 10000)
+
+    # Core reset while the next shot is received and two are in flight
+    case.send(Shot(number, seed=number % VARIANTS), time)
+    number += 1
+    reset_ns = time + 2500
+    case.reset(reset_ns, DOMAIN_CORE)
+    time += SHOT_NS
+
+    # Bit 21 set, RANGE_SCALE back at reset. A write of 0 leaves the bit, one
+    # of 1 clears it.
+    frame_ns = reset_ns + CLEAR_NS + 2000
+    case.ring_read(frame_ns, regs.RANGE_SCALE)
+    case.status_read(frame_ns + 1000)
+    case.ring_write(frame_ns + 2000, regs.STATUS, 0)
+    case.status_read(frame_ns + 3000)
+    case.ring_write(frame_ns + 4000, regs.STATUS, regs.RESET_SEEN)
+    case.ring_write(None, regs.RANGE_SCALE, SCALE_125, number)
+    case.status_read(frame_ns + 6000)
+    case.ring_read(None, regs.RANGE_SCALE)
+
+    time = max(time, frame_ns + 8000)
+    first = number
+    number, time = depth_group(case, number, time)
+    case.checks.append(found_all(range(first, number)))
+    return time, number
+
+
+def late_markers(case, time, number):
+    """One lane's marker 26 words after the others, on lane 3 and on lane 1.
+
+    Returns the time and number of the next shot.
+    """
+    late = []
+    for leader, follower in ((0, 3), (3, 1)):
+        case.send(Shot(number, seed=number % VARIANTS), time)
+        number += 1
+        time += SHOT_NS
+        send_late(case, Shot(number, seed=number % VARIANTS), time, leader, follower, 26)
+        late.append(number)
+        number += 1
+        time += SHOT_NS
+    case.send(Shot(number, seed=number % VARIANTS), time)
+    number += 1
+    time += SHOT_NS
+
+    # At 8.695 ns the marker falls in the discard cycles and goes with its
+    # shot. At 8.0 ns they have ended, and the marker's own window expires.
+    case.extra_drops[8000] = {shot: 1 for shot in late}
+
+    def one_drop(records):
+        for shot in late:
+            assert records[shot] is None, shot
+            assert records[shot + 1]["drops"] == 1, shot
+
+    case.checks.append(one_drop)
+
+    # The second count of each late marker at 8.0 ns has lanes 0 to 3 at
+    # fault between them
+    case.status_read_either(time + 40000, len(late), 0xF)
+    return time + 45000, number
+
+
+# ----------------------------------------------------------------------------
+# Drops inside the transmit header
+# ----------------------------------------------------------------------------
+
+# Every header word of these dropped shots has bit 12 set, so each header word
+# still due after the drop would open a window if it were taken for a marker
+MARKED_HEADER   = dict(angle=0xFF00, gate=0x1000 | 200, flags=0x1000)
+MARKED_NUMBER   = 0x1007
+
+
+def header_marker(lane, index):
+    """A shot dropped by a word with bit 12 set at one index of a lane."""
+    def send(case, time, number):
+        shot = Shot(number, seed=number % VARIANTS, **MARKED_HEADER)
+        case.send(shot, time, edits=[with_fault(shot, lane, index)])
+    return send
+
+
+def header_reset(lane, sent=4):
+    """A shot dropped inside the transmit header by a reset of one lane.
+
+    The lane comes 3 words late, so that its marker is the last, sends its
+    words 0 to sent - 1 and is reset in the next lane cycle. The shot is then
+    aligned at least 2 core cycles before the core sees the reset, and the
+    deskew still waits for a header word when it does. Lanes 0 to 2 send the
+    rest of the shot after the release. Lane 3 sends one word without bit 12
+    after the release and nothing more, so that a skip count left over from
+    the drop would take the next shot's marker.
+    """
+    def send(case, time, number):
+        shot = Shot(number, seed=number % VARIANTS, **MARKED_HEADER)
+        words = shot.lane_words()
+        case.lane_at(lane, time + 3 * LANE_NS)
+        case.lane_send(lane, words[lane], end=sent)
+        if lane == 3:
+            case.lane_reset(lane, LANE_RESET_MIN, 0x0000, delay=2)
+        else:
+            case.lane_reset(lane, LANE_RESET_MIN, words[lane][sent])
+            case.lane_send(lane, words[lane], begin=sent + 1)
+        case.send(shot, time, lanes_sent=[other for other in range(4) if other != lane])
+    return send
+
+
+def header_stall(index, cycles=40):
+    """A shot dropped when lane 3 pauses before a header word and the others overflow."""
+    def send(case, time, number):
+        shot = Shot(number, seed=number % VARIANTS, **MARKED_HEADER)
+        case.send(shot, time, gaps={3: {index: cycles}})
+    return send
+
+
+def header_drops(case, time, number):
+    """Shots dropped at transmit header words 1 to 4, each followed by a clean shot.
+
+    Every clean shot must be received with a drop field of 1, and STATUS is
+    read after some of them. Returns the time and number of the next shot.
+    """
+    def dropped_then_clean(drop):
+        nonlocal number, time
+        drop(case, time, number)
+        case.send(Shot(number + 1, seed=(number + 1) % VARIANTS, angle=0xFF00),
+                  time + DROPPED_NS)
+        number += 2
+        time += DROPPED_NS + SHOT_NS
+
+    # Lane 3 stalls before word 3 and is at fault alone, so that a window of
+    # its header words would show as lanes 0 to 2 in STATUS
+    dropped_then_clean(header_stall(3))
+    case.status_read(time - 10000)
+
+    # A word with bit 12 set on lane 0 at each header index
+    for index in range(1, 5):
+        dropped_then_clean(header_marker(0, index))
+        case.status_read(time - 10000)
+
+    # Lane resets inside the header, a flush of lane 3 last
+    for lane in (1, 2, 3):
+        dropped_then_clean(header_reset(lane))
+    return time, number
+
+
+# ----------------------------------------------------------------------------
+# Markers in the cycle after a drop
+# ----------------------------------------------------------------------------
+
+# The dropped shot's surface and bottom differ from those of the shot after
+# it, so that a record taken from the dropped shot's set shows
+STALE_INDEX     = 120
+STALE_LAG       = 5
+STALE_PHYSICS   = dict(surface=70.3, bottom=330.0, echo=900.0, seed=1)
+STALE_PERIOD_NS = 40000
+
+
+def drop_then_markers(case, time, number, index=STALE_INDEX):
+    """A shot dropped at a word index, with the next shot's markers right behind.
+
+    Lanes 0 to 2 send a word with bit 12 set at the index and then the next
+    shot at once. Lane 3 comes STALE_LAG words late and sends one idle cycle
+    after word index - 1, then the next shot. The drop falls in the first core
+    cycle at that index, which pops the three words with bit 12 set, and lane
+    3's marker reaches its FIFO head one or two core cycles later, so the next
+    shot is aligned in the cycle after the drop or in the one after that.
+    """
+    dropped = Shot(number, **STALE_PHYSICS)
+    after = Shot(number + 1, seed=(number + 1) % VARIANTS)
+    words, following = dropped.lane_words(), after.lane_words()
+    for lane in range(4):
+        case.lane_at(lane, time + (STALE_LAG * LANE_NS if lane == 3 else 0))
+        if lane < 3:
+            sent = words[lane][:index + 1]
+            sent[index] |= MARKER
+            case.lane_send(lane, sent, source=words[lane])
+            case.lane_send(lane, following[lane])
+        else:
+            case.lane_send(lane, words[lane], end=index)
+            case.lane_send(lane, following[lane], gaps={0: 1})
+    case.send(dropped, time, lanes_sent=())
+    case.send(after, time, lanes_sent=())
+
+
+def stale_sets(case, time, number):
+    """Shots whose markers follow a drop at once, first with the other input set
+    free and then with it held by a shot still filtered.
+
+    The next shot is aligned in the cycle after the drop in only about half
+    the shots, as the lane and core clock phases fall, so each way is sent
+    many times. Returns the time and number of the next shot.
+    """
+    for _ in range(10):
+        drop_then_markers(case, time, number)
+        number += 2
+        time += STALE_PERIOD_NS
+    for _ in range(6):
+        case.send(Shot(number, seed=number % VARIANTS), time)
+        drop_then_markers(case, time + BURST_NS, number + 1)
+        number += 3
+        time += BURST_PERIOD_NS
+    return time, number
 
 
 CASES = [case_workload, case_rate, case_skew, case_lanefault, case_lanereset,

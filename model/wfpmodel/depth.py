@@ -13,7 +13,8 @@ SAMPLE_RATE     = 1.84e9               # samples/s, green time base
 ITERATIONS      = 17                   # CORDIC and square-root steps
 CORDIC_X0       = 159188               # round(2^18 / K17)
 INVERSE_GAIN    = 39797                # round(2^16 / K17)
-RANGE_SCALE     = 85423                # round(c / (2 fs) / 16 * 2^10 * 2^14)
+RANGE_SCALE     = 85423                # round(c / (2 fs) / 16 * 2^10 * 2^14), reset value
+RANGE_SCALE_MAX = (1 << 17) - 1
 INDEX_MIN       = 0x8000               # refractive index 1.0 in Q1.15
 INDEX_RESET     = 0xAAA0               # 1.33301
 CYCLES          = 101                  # start to done
@@ -119,11 +120,13 @@ def square_root(value):
 # Depth and offset
 # ----------------------------------------------------------------------------
 
-def depth(surface_q4, bottom, angle, roll, pitch, index):
+def depth(surface_q4, bottom, angle, roll, pitch, index, range_scale=RANGE_SCALE):
     """Return (depth, offset) as the record carries them (16-bit fields).
 
     depth is unsigned in 2^-10 m, offset a signed integer in 2^-10 m.
+    range_scale is the register's value, taken with the index.
     """
+    assert 0 <= range_scale <= RANGE_SCALE_MAX, range_scale
     delta = max(0, 16 * (bottom & 0x1FF) - (surface_q4 & 0x1FFF)) << 3
 
     cos_alpha, sin_alpha = cordic_rotate(angle + roll)
@@ -138,7 +141,9 @@ def depth(surface_q4, bottom, angle, roll, pitch, index):
     sin_water_sq = multiply(sin_water, sin_water)
     cos_water = square_root(max(0, (1 << 16) - sin_water_sq))
 
-    scale = multiply(RANGE_SCALE, reciprocal)
+    # The one product that can leave the word: 131,071 at an index of 1.0
+    # gives 131,073, so it saturates
+    scale = min((range_scale * reciprocal) >> 16, WORD_MAX)
     slant = multiply(delta, scale)
     offset_half = multiply(slant, sin_water)
     depth_half = multiply(slant, cos_water)

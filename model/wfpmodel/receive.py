@@ -76,6 +76,20 @@ def past_marker(lane_number, lane, marker):
     return marker + 1
 
 
+def skip_header(lane, start, count, until_ns):
+    """Position after the header words still due when a shot drops in the header.
+
+    The deskew's skip count takes count more lane 3 words, so that none of them
+    is taken for a marker. A lane 3 reset clears the count, so words written
+    after its fall are not skipped.
+    """
+    position = start
+    while count and position < len(lane) and lane[position][0] < until_ns:
+        position += 1
+        count -= 1
+    return position
+
+
 def discard_until(lane_number, lane, start, time_ns):
     """Discard every word written up to time_ns, markers included."""
     position = start
@@ -126,6 +140,25 @@ def needed_lanes(index):
 # One shot after alignment
 # ----------------------------------------------------------------------------
 
+def header_due(lanes, drop, positions, popped, resets):
+    """Skip the transmit header words still due after a drop at index 1 to 4.
+
+    Lane 3's next word due is the header word of the drop's index k, so the
+    5 - k words from there are skipped, unless lane 3 was flushed by its own
+    reset or an overflow of its FIFO.
+    """
+    index = drop["index"]
+    if index > HEADER_WORDS or positions[3] != popped[3]:
+        return positions
+    if drop["cause"] == RESET and drop["lanes"] & 1 << 3:
+        return positions
+    falls = [reset[1] for reset in resets if reset[0] == 3 and reset[1] >= drop["time_ns"]]
+    positions = list(positions)
+    positions[3] = skip_header(lanes[3], popped[3], HEADER_WORDS + 1 - index,
+                               min(falls, default=float("inf")))
+    return positions
+
+
 def run_shot(lanes, starts, first_ns, resets, strict):
     """Follow the pops of one aligned shot.
 
@@ -133,6 +166,15 @@ def run_shot(lanes, starts, first_ns, resets, strict):
     else a drop dictionary, positions are where each lane resumes its search,
     and end_ns is the time of the last pop or of the drop.
     """
+    event, positions, end_ns = follow_shot(lanes, starts, first_ns, resets, strict)
+    if event is not None and event["cause"] != "end":
+        positions = header_due(lanes, event, positions,
+                               [starts[lane] + event["index"] for lane in range(LANES)],
+                               resets)
+    return event, positions, end_ns
+
+
+def follow_shot(lanes, starts, first_ns, resets, strict):
     pop_ns = first_ns
     popped = [starts[lane] + 1 for lane in range(LANES)]
 
@@ -190,13 +232,19 @@ def run_shot(lanes, starts, first_ns, resets, strict):
                     "index": index, "after_first": True, "time_ns": overflow_ns}
             return drop, positions, drop["time_ns"]
 
+        # The first marker at a head drops the shot, and a marker that reaches
+        # its head after the drop stays there for the next alignment
         if inside:
+            drop_ns = max(marker_ns, pop_ns + CORE_NS)
+            later = [lane for lane in inside if arrival[lane] > marker_ns]
+            if strict and any(abs(arrival[lane] - drop_ns) < CORE_NS for lane in later):
+                raise Uncertain(f"a marker reaches its head next to the drop at word {index}")
+            inside = [lane for lane in inside if arrival[lane] <= drop_ns]
             positions = list(popped)
             for lane in inside:
                 positions[lane] = past_marker(lane, lanes[lane], positions[lane])
             drop = {"cause": MARKER_INSIDE, "lanes": sum(1 << lane for lane in inside),
-                    "index": index, "after_first": True,
-                    "time_ns": max(marker_ns, pop_ns + CORE_NS)}
+                    "index": index, "after_first": True, "time_ns": drop_ns}
             return drop, positions, drop["time_ns"]
 
         pop_ns = ready_ns

@@ -18,11 +18,14 @@ INDEX           = 0x0005
 THRESHOLD       = 0x0006
 FIT_WINDOW      = 0x0007
 MIN_ECHO        = 0x0008
+RANGE_SCALE     = 0x0009
 KERNEL_BASE     = 0x0020
 TAPS            = deconv_model.TAPS
 
 KERNEL_COMMIT   = 1 << 0
 ATTITUDE_COMMIT = 1 << 1
+RESET_SEEN      = 1 << 21          # STATUS bit set by a core reset
+RANGE_MASK      = 0x1FFFF
 
 # ----------------------------------------------------------------------------
 # Reset values
@@ -40,6 +43,7 @@ RESET = {
     "fit_length":   100,
     "guard":        4,
     "min_echo":     50,
+    "range_scale":  depth_model.RANGE_SCALE,
 }
 
 KERNEL_GROUP    = ("kernel", "ref_tap")
@@ -68,6 +72,7 @@ class RegisterBank:
         self.kernel_pending = False
         self.attitude_pending = False
         self.lane_error = 0
+        self.reset_seen = True
 
     # ------------------------------------------------------------------------
     # Ring access
@@ -77,7 +82,8 @@ class RegisterBank:
         if address == CONTROL:
             return int(self.kernel_pending) | int(self.attitude_pending) << 1
         if address == STATUS:
-            return (drop_total & 0xFFFF) | self.lane_error << 16 | int(clearing) << 20
+            return ((drop_total & 0xFFFF) | self.lane_error << 16 | int(clearing) << 20
+                    | (RESET_SEEN if self.reset_seen else 0))
         if address == REF_TAP:
             return self.shadow["ref_tap"]
         if address == ROLL:
@@ -93,6 +99,8 @@ class RegisterBank:
                     | self.active["guard"] << 28)
         if address == MIN_ECHO:
             return self.active["min_echo"]
+        if address == RANGE_SCALE:
+            return self.active["range_scale"]
         if KERNEL_BASE <= address < KERNEL_BASE + TAPS:
             return self.shadow["kernel"][address - KERNEL_BASE]
         return 0
@@ -123,6 +131,8 @@ class RegisterBank:
             self.attitude_pending |= bool(data & ATTITUDE_COMMIT)
         elif address == STATUS:
             self.lane_error &= ~(data >> 16) & 0xF
+            if data & RESET_SEEN:
+                self.reset_seen = False
         elif address == REF_TAP:
             self.shadow["ref_tap"] = data & 0x1F
         elif address == ROLL:
@@ -140,6 +150,8 @@ class RegisterBank:
             self.active["guard"] = data >> 28 & 0xF
         elif address == MIN_ECHO:
             self.active["min_echo"] = data & 0xFFFF
+        elif address == RANGE_SCALE:
+            self.active["range_scale"] = data & RANGE_MASK
         elif KERNEL_BASE <= address < KERNEL_BASE + TAPS:
             self.shadow["kernel"][address - KERNEL_BASE] = data & 0xFFFF
 

@@ -90,7 +90,8 @@ class Block:
             config = self.bank.config()
             depth, offset = depth_model.depth(found_surface["surface"], fit["bottom"],
                                               transmit[1], config["roll"],
-                                              config["pitch"], config["index"])
+                                              config["pitch"], config["index"],
+                                              config["range_scale"])
 
         fields = dict(shot=transmit[0], depth=depth, offset=offset, drops=self.drops,
                       channel=fit["channel"], from_model=found_surface["from_model"],
