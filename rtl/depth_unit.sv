@@ -12,6 +12,7 @@ module depth_unit (
   input  logic [15:0] cfg_roll,
   input  logic [15:0] cfg_pitch,
   input  logic [15:0] cfg_index,
+  input  logic [16:0] cfg_range_scale,
   output logic        done,
   output logic [15:0] depth,
   output logic [15:0] offset
@@ -21,7 +22,7 @@ module depth_unit (
   localparam logic [1:0]         VECTOR       = 2'd1;
   localparam logic [1:0]         RECIPROCAL   = 2'd2;
   localparam logic signed [17:0] INVERSE_GAIN = 18'sd39797;
-  localparam logic signed [17:0] RANGE_SCALE  = 18'sd85423;
+  localparam logic signed [17:0] SCALE_MAX    = 18'sd131071;
 
   // --------------------------------------------------------------------------
   // Schedule
@@ -73,6 +74,7 @@ module depth_unit (
   logic [15:0]        alpha;
   logic [15:0]        psi;
   logic [14:0]        index_fraction;
+  logic [16:0]        range_scale;
 
   assign travel = $signed({2'b00, bottom, 4'd0}) - $signed({2'b00, surface});
 
@@ -90,6 +92,7 @@ module depth_unit (
       alpha          <= scan_angle + cfg_roll;
       psi            <= cfg_pitch;
       index_fraction <= cfg_index[15] ? cfg_index[14:0] : 15'd0;
+      range_scale    <= cfg_range_scale;
     end
   end
 
@@ -208,7 +211,7 @@ module depth_unit (
         multiplier_b <= cordic_z;
       end
       SCALE: begin
-        multiplier_a <= RANGE_SCALE;
+        multiplier_a <= $signed({1'b0, range_scale});
         multiplier_b <= reciprocal;
       end
       SIN_SQUARE: begin
@@ -217,8 +220,10 @@ module depth_unit (
         multiplier_b <= product;
       end
       SLANT: begin
+        // The scale product is never negative, so a set sign bit means that
+        // it passed 131,071, and the operand is held at that value instead
         multiplier_a <= {2'b00, delta, 3'b000};
-        multiplier_b <= product;
+        multiplier_b <= product[17] ? SCALE_MAX : product;
       end
       OFFSET_MUL: begin
         slant        <= product;

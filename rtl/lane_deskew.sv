@@ -190,12 +190,22 @@ module lane_deskew (
   end
 
   // A discarded transmit marker takes its four header words with it, because
-  // header words carry all 16 bits and bit 12 may be set in them
+  // header words carry all 16 bits and bit 12 may be set in them. A shot
+  // dropped inside its header leaves the words from index on still due, and
+  // a flush of lane 3 discards every word that the count stands for.
+  logic transmit_flush;
+
+  assign transmit_flush = overflow[3] || lane_in_reset[3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_skip <= '0;
+    end else if (transmit_flush) begin
+      header_skip <= '0;
     end else if (pop[3] && marker_at_head[3] && !align && !deliver) begin
       header_skip <= HEADER_WORDS;
+    end else if (shot_drop && in_header) begin
+      header_skip <= HEADER_WORDS + 3'd1 - index[2:0];
     end else if (pop[3] && skipping) begin
       header_skip <= header_skip - 3'd1;
     end

@@ -25,6 +25,7 @@ module reg_bank (
   output logic [8:0]   fit_length,
   output logic [3:0]   guard,
   output logic [15:0]  min_echo,
+  output logic [16:0]  range_scale,
   input  logic [15:0]  drop_total,
   input  logic [3:0]   lane_error,
   input  logic         clearing
@@ -34,26 +35,28 @@ module reg_bank (
   // Register map
   // --------------------------------------------------------------------------
 
-  localparam logic [15:0]  ADDR_CONTROL    = 16'h0000;
-  localparam logic [15:0]  ADDR_STATUS     = 16'h0001;
-  localparam logic [15:0]  ADDR_REF_TAP    = 16'h0002;
-  localparam logic [15:0]  ADDR_ROLL       = 16'h0003;
-  localparam logic [15:0]  ADDR_PITCH      = 16'h0004;
-  localparam logic [15:0]  ADDR_INDEX      = 16'h0005;
-  localparam logic [15:0]  ADDR_THRESHOLD  = 16'h0006;
-  localparam logic [15:0]  ADDR_FIT_WINDOW = 16'h0007;
-  localparam logic [15:0]  ADDR_MIN_ECHO   = 16'h0008;
-  localparam logic [15:0]  ADDR_KERNEL     = 16'h0020;
-  localparam int           TAPS            = 24;
+  localparam logic [15:0]  ADDR_CONTROL      = 16'h0000;
+  localparam logic [15:0]  ADDR_STATUS       = 16'h0001;
+  localparam logic [15:0]  ADDR_REF_TAP      = 16'h0002;
+  localparam logic [15:0]  ADDR_ROLL         = 16'h0003;
+  localparam logic [15:0]  ADDR_PITCH        = 16'h0004;
+  localparam logic [15:0]  ADDR_INDEX        = 16'h0005;
+  localparam logic [15:0]  ADDR_THRESHOLD    = 16'h0006;
+  localparam logic [15:0]  ADDR_FIT_WINDOW   = 16'h0007;
+  localparam logic [15:0]  ADDR_MIN_ECHO     = 16'h0008;
+  localparam logic [15:0]  ADDR_RANGE_SCALE  = 16'h0009;
+  localparam logic [15:0]  ADDR_KERNEL       = 16'h0020;
+  localparam int           TAPS              = 24;
 
-  localparam logic [15:0]  UNITY           = 16'h4000;
-  localparam logic [15:0]  INDEX_RESET     = 16'hAAA0;
-  localparam logic [11:0]  IR_RESET        = 12'd512;
-  localparam logic [11:0]  TX_RESET        = 12'd2048;
-  localparam logic [8:0]   OFFSET_RESET    = 9'd10;
-  localparam logic [8:0]   LENGTH_RESET    = 9'd100;
-  localparam logic [3:0]   GUARD_RESET     = 4'd4;
-  localparam logic [15:0]  MIN_ECHO_RESET  = 16'd50;
+  localparam logic [15:0]  UNITY             = 16'h4000;
+  localparam logic [15:0]  INDEX_RESET       = 16'hAAA0;
+  localparam logic [11:0]  IR_RESET          = 12'd512;
+  localparam logic [11:0]  TX_RESET          = 12'd2048;
+  localparam logic [8:0]   OFFSET_RESET      = 9'd10;
+  localparam logic [8:0]   LENGTH_RESET      = 9'd100;
+  localparam logic [3:0]   GUARD_RESET       = 4'd4;
+  localparam logic [15:0]  MIN_ECHO_RESET    = 16'd50;
+  localparam logic [16:0]  RANGE_SCALE_RESET = 17'd85423;
 
   // --------------------------------------------------------------------------
   // Crossing from the ring
@@ -137,6 +140,7 @@ module reg_bank (
   logic        kernel_pending;
   logic        attitude_pending;
   logic [3:0]  lane_error_sticky;
+  logic        core_reset_seen;
   logic        kernel_commit;
   logic        attitude_commit;
 
@@ -213,7 +217,9 @@ module reg_bank (
       fit_length        <= LENGTH_RESET;
       guard             <= GUARD_RESET;
       min_echo          <= MIN_ECHO_RESET;
+      range_scale       <= RANGE_SCALE_RESET;
       lane_error_sticky <= '0;
+      core_reset_seen   <= 1'b1;
     end else begin
       if (write_strobe && bus_addr == ADDR_INDEX) begin
         index <= bus_wdata[15:0];
@@ -230,12 +236,20 @@ module reg_bank (
       if (write_strobe && bus_addr == ADDR_MIN_ECHO) begin
         min_echo <= bus_wdata[15:0];
       end
+      if (write_strobe && bus_addr == ADDR_RANGE_SCALE) begin
+        range_scale <= bus_wdata[16:0];
+      end
 
       // A new error outlives a clear in the same edge
       if (write_strobe && bus_addr == ADDR_STATUS) begin
         lane_error_sticky <= (lane_error_sticky & ~bus_wdata[19:16]) | lane_error;
       end else begin
         lane_error_sticky <= lane_error_sticky | lane_error;
+      end
+
+      // Set by a core reset alone
+      if (write_strobe && bus_addr == ADDR_STATUS && bus_wdata[21]) begin
+        core_reset_seen <= 1'b0;
       end
     end
   end
@@ -254,16 +268,17 @@ module reg_bank (
       end
     end
     case (bus_addr)
-      ADDR_CONTROL:    read_value[1:0]   = {attitude_pending, kernel_pending};
-      ADDR_STATUS:     read_value[20:0]  = {clearing, lane_error_sticky, drop_total};
-      ADDR_REF_TAP:    read_value[4:0]   = ref_tap_shadow;
-      ADDR_ROLL:       read_value[15:0]  = roll_shadow;
-      ADDR_PITCH:      read_value[15:0]  = pitch_shadow;
-      ADDR_INDEX:      read_value[15:0]  = index;
-      ADDR_THRESHOLD:  read_value        = {4'd0, tx_threshold, 4'd0, ir_threshold};
-      ADDR_FIT_WINDOW: read_value        = {guard, 3'd0, fit_length, 7'd0, fit_offset};
-      ADDR_MIN_ECHO:   read_value[15:0]  = min_echo;
-      default:         ;
+      ADDR_CONTROL:      read_value[1:0]   = {attitude_pending, kernel_pending};
+      ADDR_STATUS:       read_value[21:0]  = {core_reset_seen, clearing, lane_error_sticky, drop_total};
+      ADDR_REF_TAP:      read_value[4:0]   = ref_tap_shadow;
+      ADDR_ROLL:         read_value[15:0]  = roll_shadow;
+      ADDR_PITCH:        read_value[15:0]  = pitch_shadow;
+      ADDR_INDEX:        read_value[15:0]  = index;
+      ADDR_THRESHOLD:    read_value        = {4'd0, tx_threshold, 4'd0, ir_threshold};
+      ADDR_FIT_WINDOW:   read_value        = {guard, 3'd0, fit_length, 7'd0, fit_offset};
+      ADDR_MIN_ECHO:     read_value[15:0]  = min_echo;
+      ADDR_RANGE_SCALE:  read_value[16:0]  = range_scale;
+      default:           ;
     endcase
   end
 

@@ -10,6 +10,8 @@ module shot_sequencer (
   input  logic        rx_done,
   input  logic        rx_abort,
   input  logic        rx_refused_abort,
+  input  logic        rx_write,
+  input  logic        rx_write_set,
   input  logic        deskew_drop,
   input  logic [15:0] hdr_shot,
   input  logic [15:0] hdr_angle,
@@ -86,8 +88,11 @@ module shot_sequencer (
   logic [15:0]  input_flags [2];
   logic [7:0]   input_drops [2];
 
-  assign rx_set_ready = input_state[claim_pointer] == INPUT_FREE;
-  assign rx_set       = claim_pointer;
+  // The set that an abort frees is offered in the abort cycle, because the
+  // claim pointer is moved back to it in that edge and a claim of the next
+  // cycle marks it receiving
+  assign rx_set_ready = rx_abort || input_state[claim_pointer] == INPUT_FREE;
+  assign rx_set       = rx_abort ? !claim_pointer : claim_pointer;
 
   // Drop counters
   logic [1:0] drop_events;
@@ -342,6 +347,13 @@ module shot_sequencer (
       end else if (rec_push) begin
         depth_done <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rx_write) begin
+      assert (input_state[rx_write_set] == INPUT_RECEIVING)
+        else $error("shot_sequencer: set %0d written while not receiving", rx_write_set);
     end
   end
 

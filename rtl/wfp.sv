@@ -321,6 +321,7 @@ module wfp #(
   logic [8:0]   cfg_fit_length;
   logic [3:0]   cfg_guard;
   logic [15:0]  cfg_min_echo;
+  logic [16:0]  cfg_range_scale;
   logic [15:0]  drop_total;
   logic         srf_clearing;
 
@@ -347,6 +348,7 @@ module wfp #(
     .fit_length      (cfg_fit_length),
     .guard           (cfg_guard),
     .min_echo        (cfg_min_echo),
+    .range_scale     (cfg_range_scale),
     .drop_total      (drop_total),
     .lane_error      (lane_error),
     .clearing        (srf_clearing)
@@ -396,6 +398,8 @@ module wfp #(
     .rx_done        (rx_done),
     .rx_abort       (rx_abort),
     .rx_refused_abort (rx_refused_abort),
+    .rx_write       (wr_raw_en),
+    .rx_write_set   (wr_raw_set),
     .deskew_drop    (deskew_drop),
     .hdr_shot       (hdr_shot),
     .hdr_angle      (hdr_angle),
@@ -545,18 +549,19 @@ module wfp #(
   );
 
   depth_unit u_depth_unit (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .start     (dep_start),
-    .surface   (dep_surface),
-    .bottom    (dep_bottom),
-    .angle     (dep_angle),
-    .cfg_roll  (cfg_roll),
-    .cfg_pitch (cfg_pitch),
-    .cfg_index (cfg_index),
-    .done      (dep_done),
-    .depth     (dep_depth),
-    .offset    (dep_offset)
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .start           (dep_start),
+    .surface         (dep_surface),
+    .bottom          (dep_bottom),
+    .angle           (dep_angle),
+    .cfg_roll        (cfg_roll),
+    .cfg_pitch       (cfg_pitch),
+    .cfg_index       (cfg_index),
+    .cfg_range_scale (cfg_range_scale),
+    .done            (dep_done),
+    .depth           (dep_depth),
+    .offset          (dep_offset)
   );
 
   record_out u_record_out (
