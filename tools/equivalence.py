@@ -49,6 +49,66 @@ def without_scan_output(source, target):
     target.write_text(text)
 
 
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+[ \t]|\w+)[ \t]*\(([^;]*)\);[ \t]*\n", re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+SPARE = re.compile(r"spare_\w+$")
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO"}
+
+
+def without_spares(text):
+    """Drop the spare cells that nothing reads, closing each chain around a spare flip-flop.
+
+    A spare gate goes if its output drives no net. A spare flip-flop goes if
+    its output reaches, through buffers, only scan inputs and scan-out ports,
+    and its output net then takes its scan input's net. Any other spare is
+    kept, and must pair with a register of the synthesized netlist.
+    """
+    cells = {}
+    loads = {}
+    for match in INSTANCE.finditer(text):
+        master, name, body = match.group(1), match.group(2).strip(), match.group(3)
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        cells[name] = (master, pins, match.span())
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+
+    def chain_only(net, seen=()):
+        if net.startswith(SCAN_OUTPUT + "["):
+            return True
+        for name, pin in loads.get(net, []):
+            master, pins, _ = cells[name]
+            if pin in OUTPUT_PINS or pin == "SCD":
+                continue
+            if pin == "A" and set(pins) == {"A", "X"} and pins["X"] not in seen:
+                if not chain_only(pins["X"], seen + (net,)):
+                    return False
+                continue
+            return False
+        return True
+
+    # Gates and flip-flops first, then the ties whose every load has gone
+    dropped = set()
+    bypasses = []
+    for name, (master, pins, span) in cells.items():
+        if not SPARE.match(name) or master.startswith("sg13g2_tie"):
+            continue
+        if "SCD" in pins:
+            if "Q" not in pins or not chain_only(pins["Q"]):
+                continue
+            bypasses.append(f"  assign {pins['Q']} = {pins['SCD']} ;\n")
+        elif any(pin in OUTPUT_PINS for pin in pins):
+            continue
+        dropped.add(name)
+    for name, (master, pins, span) in cells.items():
+        if SPARE.match(name) and master.startswith("sg13g2_tie") and all(
+                load in dropped for net in pins.values() for load, pin in loads[net] if load != name):
+            dropped.add(name)
+    for start, end in sorted((cells[name][2] for name in dropped), reverse=True):
+        text = text[:start] + text[end:]
+    end = text.rindex("endmodule")
+    return text[:end] + "".join(bypasses) + text[end:], len(dropped), len(bypasses)
+
+
 def prove(folder, job, wall, threads):
     """Run one job in its own folder; only exit code 0 is a proof."""
     job += [
@@ -111,12 +171,18 @@ def main():
     ], options.wall, options.threads)
 
     # Synthesized against placed netlist, register by register. Scan flip-flops,
-    # chains and repair buffers are all that the layout adds.
+    # chains, repair buffers and spare cells are all that the layout adds. A
+    # spare flip-flop has no partner, which stops a paired proof, so the spares
+    # that nothing reads leave the copy of the placed netlist.
     second = work / "synthesized_placed"
     inputs = second / "in"
     inputs.mkdir(parents=True)
     without_scan_output(Path(options.synthesized), inputs / "synthesized.v")
     without_scan_output(Path(options.placed), inputs / "placed.v")
+    text, dropped, bypassed = without_spares((inputs / "placed.v").read_text())
+    (inputs / "placed.v").write_text(text)
+    print(f"spare cells left out of the placed netlist: {dropped}, {bypassed} of them flip-flops "
+          "that the chain now passes by", flush=True)
     code = code or prove(second, [
         "input_paths: ['in/synthesized.v', 'in/placed.v']",
         "verilog_design1_top: 'wfp'",
