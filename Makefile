@@ -245,7 +245,7 @@ lane_latency_final:
 # trunk tap and macro, on the final layout at the grade's period
 .PHONY: budget_report clock_spread placement_report
 placement_report:
-	CHECK_DB=$(FINAL_DB) $(PNR) flow/placement_report.tcl 2>&1 | grep -E "capture registers|record FIFO"
+	CHECK_DB=$(FINAL_DB) $(PNR) flow/placement_report.tcl 2>&1 | grep -E "capture registers|record FIFO|spare cells"
 
 budget_report:
 	@mkdir -p $(CHECK_DIR)

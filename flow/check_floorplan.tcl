@@ -262,6 +262,75 @@ if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spares are added after the first global placement. Each lane end's group
+# lies in the fence as a member of its group, every other group outside it,
+# every gate input and flip-flop data or reset pin is on a tie, and no gate
+# output is connected.
+if {$stage eq "placed" && $region ne "NULL"} {
+  set scan_masters [dict values $scan_twins]
+  set group_size 0
+  foreach {kind master count} $spare_kinds {
+    incr group_size $count
+    dict set spare_masters $kind $master
+  }
+  set spare_count 0
+  set misplaced {}
+  set loose {}
+  foreach inst $cells {
+    set name [plain_name $inst]
+    if {![regexp {^spare_(.+)_g\d+_([a-z0-9]+)_\d+$} $name -> unit kind]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match tie* $kind]} {
+      continue
+    }
+    incr spare_count
+    if {![dict exists $spare_masters $kind] || [dict get $spare_masters $kind] ne $master} {
+      lappend loose "$name is $master"
+      continue
+    }
+    set lane_end [dict exists $spare_lane_units $unit]
+    set member [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $fence_name}]
+    if {$lane_end != $member || $lane_end != [inside_region $inst $boxes]} {
+      lappend misplaced $name
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$master ni $scan_masters && $net ne "NULL"} {
+          lappend loose "$name/$pin drives a net"
+        }
+        continue
+      }
+      if {$pin in {CLK SCE SCD}} {
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        lappend loose "$name/$pin not tied"
+      }
+    }
+    if {$master in $scan_masters && $lane_end &&
+        [clock_domain [[$inst findITerm CLK] getNet]] ne $unit} {
+      lappend loose "$name clocked off $unit"
+    }
+  }
+  judge spare_count [expr {$spare_count == $spare_groups * $group_size}] \
+    "$spare_count spare cells in $spare_groups groups of $group_size"
+  judge spare_fence [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] spares on the wrong side of the fence or out of its group [lrange $misplaced 0 3]"
+  judge spare_pins [expr {[llength $loose] == 0}] "[llength $loose] spare pins amiss [lrange $loose 0 3]"
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -48,7 +48,8 @@ $(eval $(call layout_stage,fence,fence,$(RESULTS_DIR)/pins.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(RESULTS_DIR)/fence.odb))
 $(eval $(call layout_stage,grid,grid,$(RESULTS_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,global_place,global_place,$(RESULTS_DIR)/grid.odb))
-$(eval $(call layout_stage,scan_stitch,scan_stitch,$(RESULTS_DIR)/global_place.odb))
+$(eval $(call layout_stage,spares,spares,$(RESULTS_DIR)/global_place.odb))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(RESULTS_DIR)/spares.odb))
 $(eval $(call layout_stage,placed,detail_place,$(RESULTS_DIR)/scan_stitch.odb))
 
 .PHONY: place

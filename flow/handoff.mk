@@ -24,6 +24,7 @@ HANDOFF_DB     ?= $(RESULTS_DIR)/final.odb
 HANDOFF_DEF    ?= $(FINAL_DIR)/wfp.def
 HANDOFF_GDS    ?= $(FINAL_DIR)/wfp.gds
 HANDOFF_WORK   ?= $(RESULTS_DIR)/handoff_work
+HANDOFF_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
 
 # The sign-off records that judged the layout under each grade, and the run
 # that made it
@@ -38,7 +39,8 @@ GRADES         := 125 115
 PIN_DOC        ?=
 PIN_REFERENCE  ?= doc/integration/pins.rst
 
-export RESULTS_DIR REPORTS_DIR HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS THREADS HANDOFF_WORK GRADE
+export RESULTS_DIR REPORTS_DIR HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS THREADS HANDOFF_WORK GRADE \
+       HANDOFF_CHAINS
 
 .DELETE_ON_ERROR:
 
@@ -56,7 +58,8 @@ HANDOFF_VIEWS  := $(HANDOFF_DIR)/wfp.lef $(HANDOFF_DIR)/wfp.v \
 
 HANDOFF_COPIES := $(HANDOFF_DIR)/wfp.odb $(HANDOFF_DIR)/wfp.def $(HANDOFF_DIR)/wfp.gds
 HANDOFF_REPORTS := $(HANDOFF_DIR)/arcs.rpt $(HANDOFF_DIR)/crossings.rpt $(HANDOFF_DIR)/gray_bus.rpt \
-                  $(foreach grade,$(GRADES),$(HANDOFF_DIR)/lane_latency_$(grade).rpt) $(HANDOFF_DIR)/pins.rst
+                  $(foreach grade,$(GRADES),$(HANDOFF_DIR)/lane_latency_$(grade).rpt) $(HANDOFF_DIR)/pins.rst \
+                  $(HANDOFF_DIR)/spares.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/files.txt
@@ -167,6 +170,13 @@ $(HANDOFF_DIR)/lane_latency_%.rpt: $(HANDOFF_DIR)/wfp.v tests/lane_latency.py te
 $(HANDOFF_DIR)/pins.rst: $(HANDOFF_DEF) flow/pin_table.py
 	@mkdir -p $(HANDOFF_DIR)
 	python3 flow/pin_table.py $< --out $@ $(if $(PIN_DOC),--out $(PIN_DOC))
+
+# Spare cells for a metal-only change
+$(HANDOFF_DIR)/spares.txt: $(HANDOFF_DB) $(HANDOFF_CHAINS) $(HANDOFF_SCRIPTS) flow/common.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_STEP=spares $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_spares.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/handoff_spares.log; exit 1)
+	@grep "^PASS" $(LOG_DIR)/handoff_spares.log
 
 # ----------------------------------------------------------------------------
 # List of the folder

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage global_place
+load_stage spares
 
 set block [ord::get_db_block]
 

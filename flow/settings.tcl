@@ -226,6 +226,54 @@ set domain_roots {
 set sync_first_stage    {*.stage1$*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group: kind, master and count. Gate inputs are tied low, and the
+# flip-flops' data and reset high, each tie with at most the library's
+# fanout limit of loads.
+set spare_kinds {
+  inv    sg13g2_inv_1      2
+  nand2  sg13g2_nand2_1    2
+  nor2   sg13g2_nor2_1     2
+  mux2   sg13g2_mux2_1     2
+  sdff   sg13g2_sdfrbpq_1  2
+}
+set spare_tie_fanout    8
+
+# 58 groups of 10 cells, about 1% of the placed instances of release 2.0,
+# one of them at each lane end in the fence and the rest shared among the
+# core units by their cell area
+set spare_groups        58
+
+# Units that draw groups, by the names of their cells
+set spare_units {
+  echo_fitter     u_echo_fitter.*
+  deconv          u_deconv.*
+  reg_bank        u_reg_bank.*
+  depth_unit      u_depth_unit.*
+  shot_sequencer  u_shot_sequencer.*
+  surface_finder  u_surface_finder.*
+  record_out      u_record_out.*
+  ring_station    u_ring_station.*
+  shot_writer     u_shot_writer.*
+  lane_deskew     u_lane_deskew.*
+}
+set spare_lane_units {
+  lane0  g_lane[[]0].u_lane_fifo.*
+  lane1  g_lane[[]1].u_lane_fifo.*
+  lane2  g_lane[[]2].u_lane_fifo.*
+  lane3  g_lane[[]3].u_lane_fifo.*
+}
+
+# Density bins, the window of bins that smooths them, the least distance
+# between two group centres and the width of a group's three rows
+set spare_bin           50.0
+set spare_window        1
+set spare_spacing       120.0
+set spare_row_width     24.0
+
+# ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
 

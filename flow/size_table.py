@@ -68,6 +68,7 @@ ADDED_KINDS = [
     ("Repair, remapped gates",       "``remap*``",             r"remap\d+"),
     ("Hold buffers",                 "``hold*``",              r"hold\d+"),
     ("Port buffers",                 "``port_buffer_*``",      r"port_buffer_\w+"),
+    ("Spare cells",                  "``spare_*``",            r"spare_\w+"),
 ]
 TIE_MASTER = re.compile(r"sg13g2_tie(hi|lo)$")
 ANTENNA_MASTER = re.compile(r"sg13g2_antennanp$")

@@ -87,6 +87,10 @@ names  = ["lane_data0[13]", "lane_data0[14]", "lane_data0[15]",
           "lane_data2[13]", "lane_data2[14]", "lane_data2[15]"]
 reason = "lane word flags are stored for the transmit lane only and ignored on lanes 0 to 2"
 
+# The spare cells (spare_*) need no entry. Their gate outputs are open, so
+# the check finds no constant output in them, and an entry that matches no
+# finding fails it.
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -149,11 +149,12 @@ core period, the correlation of the flow's timing with sign-off's, and the
 pin table against release 1.1's. `make handoff HANDOFF_RUN=...` builds the
 hand-over folder for chip integration (database, DEF, GDS, LEF, Liberty,
 netlist, SPEF, the functional constraints of each grade and the shift
-constraints, with the crossing, lane latency and pin reports) and checks it
+constraints, with the crossing, lane latency and pin reports and the list of
+spare cells) and checks it
 against both grades' sign-off records. `make budget_report`, `make
 clock_spread` and `make placement_report` print the worst slack by path
-class, the core clock's arrivals by trunk tap and the placement of the read
-and record registers.
+class, the core clock's arrivals by trunk tap, and the placement of the read
+and record registers and of the spare cells by region.
 
 `make release1_1` rebuilds releases 1.0 and 1.1: it checks out commit
 `b5784d3` in a clone of the repository at `build/release1_1/src` and runs that
