@@ -15,7 +15,8 @@ functional ECO 1, whose cases were worked through the change by reading, cycle
 by cycle, before its RTL patch was committed, and whose patches are now part
 of the tree (release 1.1). The last rows belong to the 125 MHz speed grade
 (release 2.0), whose budgets, cycle counts and RTL change were worked through
-by reading in the same way.
+by reading in the same way. The rows after them belong to release 2.1: its
+plan review, and a review of its specification and RTL by reading.
 
 .. list-table::
    :header-rows: 1
@@ -310,23 +311,30 @@ by reading in the same way.
        expires, so one lost shot is counted twice with lanes 0 to 2 at fault,
        or it aligns a shot that was never sent.
      - medium
-     - None in ECO 1, which changes the counting rule alone. The interface
-       description gives the count of 2 for this case. A later change can load
-       the deskew's header skip count with the header words still due when it
-       drops a shot inside the header, and clear it when lane 3 is flushed.
-     - not covered by a testbench run. Found by reading, and seen in a scratch
-       harness of the deskew, writer and sequencer that is not kept.
+     - None in ECO 1, which changes the counting rule alone. Release 2.1 loads
+       the deskew's header skip count with the 5 - k header words still due
+       at a drop at header word k and clears it when lane 3 is flushed
+       (specification, section Deskew; interface description, section Drops).
+     - testbench run ``lanefault`` (drops at header words 1 to 4 by a word
+       with bit 12 set, by lane 1, 2 and 3 resets and by an overflow while
+       lane 3 pauses, with shot 0x1007 and scan angle 0xFF00, each counted
+       once); it fails on release 2.0's RTL with "shot 4104 drop field 2,
+       expected 1"
    * - A shot whose markers stand at every FIFO head in the cycle after a shot
        drop reads ``rx_set_ready`` and ``rx_set`` before ``rx_abort`` moves
        the claim pointer back. With the other set free, the writer fills that
        set while the sequencer marks the freed one as receiving, so the shot's
        record comes from a stale set (release 1.0 and 1.1).
      - low
-     - None in ECO 1. It needs repeated words with bit 12 set inside one shot.
-       A later change can make ``rx_set_ready`` high and ``rx_set`` name the
-       freed set in the cycle of ``rx_abort``.
-     - not covered by a testbench run. Found by reading, and seen in the same
-       scratch harness.
+     - None in ECO 1. In release 2.1 ``rx_set_ready`` is high and ``rx_set``
+       names the freed set in the cycle of ``rx_abort`` (specification,
+       section Buffer sets), with an assertion that every write goes to a set
+       in the receiving state.
+     - testbench run ``skew`` (16 shots whose markers follow a drop at once,
+       10 with the other set free and 6 with it held); it fails on release
+       2.0's RTL with "shot 1501 got 05dd2e71036c019b expected
+       05dd35c103f6019b". The bad input ``rx_set_stale.sed`` restores release
+       2.0's offer and makes the assertion fire.
    * - In release 1.1 a refusal and a counted alignment drop never fall in
        one cycle, so the drop counters' path for two events in one cycle
        cannot be driven, and mutants of it change no output.
@@ -353,13 +361,13 @@ by reading in the same way.
        too large at that grade (surface 40.3 and bottom 260 samples at nadir:
        13.426 m for 12.352 m).
      - high
-     - None in release 2.0, which keeps release 1.1's function. The depth and
-       offset fields count in units of the 1.84 GS/s sample period at both
-       grades, and the integration notes tell the chip to scale them by
-       1.84 / 2.0 = 0.92 at the 125 MHz grade. A later change can make the
-       range scale a register.
-     - not covered by a testbench run. Found by reading; the bench's model
-       uses the same scale.
+     - None in release 2.0, which kept release 1.1's function. Release 2.1
+       makes the range scale the ``RANGE_SCALE`` register (0x0009, reset
+       85,423), which a 125 MHz chip writes with 78,589 (interface
+       description, section Registers).
+     - testbench run ``limits`` (depths and offsets at 85,423 and 78,589
+       against the model bit for bit); it fails on release 2.0's RTL with
+       "shot 2104 got 0838477c070a009b expected 083841c4067a009b"
    * - The budget of the core clock tree at 8.0 ns gave 0.45 ns of skew while
        the first layouts at 8.0 ns measured 0.49 to 0.52 ns, because the
        macros' clock pins came before every register and the gated read-data
@@ -387,8 +395,86 @@ by reading in the same way.
        cycles, 112 ns at 8.0 ns against the stated 3 ring cycles).
      - low
      - The specification's section Speed grades gives each at both periods.
-       The shortest core reset still exceeds what the ring needs at 8.0 ns
-       (80 ns), so no outcome of the bench changes and the cases stay as
-       they are.
-     - the testbench at 8.0 ns (every run passes); the 26-word late marker is
-       not covered by a testbench run
+       In release 2.1 the testbench's shortest core reset is 16 core cycles
+       and at least 3 ring cycles at both periods (119.98 ns at 8.0 ns with
+       the bench's 39.995 ns ring clock), and the interface description
+       gives a late marker's outcome at each grade.
+     - testbench run ``skew``, which sends markers 26 words late on lanes 3
+       and 1 and expects one count each at 8.695 ns and two at 8.0 ns. Release
+       2.0 already behaves so, and the run passes on its RTL.
+   * - Spare cells with tied inputs and spare flip-flops outside the chains,
+       spread evenly (plan review of release 2.1): a plain spare flip-flop
+       fails the scan-swap check, a spare scan flip-flop outside a chain fails
+       chain cover, those in the lane fence belong to no fence group, and tied
+       clock pins are sinks that no clock reaches.
+     - high
+     - Spare flip-flops are scan flip-flops with data and reset tied, on a
+       leaf of their domain's tree and in its chain, and each lane end's
+       group is a member of the fence group. Spare gates are allowed as
+       constant outputs (specification, section Floorplan).
+     - floorplan, scan-chain and clock tree checks and sign-off's structure
+       check on the release 2.1 layout
+   * - A marker window counted in core cycles makes a late marker's outcome
+       depend on the grade: 12 words late is received at 8.695 ns and can be
+       dropped at 8.0 ns, and 26 words late costs one count at 8.695 ns and
+       two at 8.0 ns (plan review of release 2.1). A flush counted in lane
+       words instead would never end on a dead lane.
+     - medium
+     - The window and the discard stay in core cycles, both outcomes lie
+       beyond the 8 words that the block must absorb, and the interface
+       description gives the outcome of 11 to 28 words at each grade.
+     - testbench run ``skew`` at 8.0 and 8.695 ns (26 words late)
+   * - A core reset returns ``RANGE_SCALE`` to 85,423 unseen, so a 125 MHz
+       chip that resets the core alone reads every later record 8.7% long
+       (surface 40.3 and bottom 260 at nadir: 13.426 m for 12.352 m) (plan
+       review of release 2.1).
+     - medium
+     - ``STATUS`` bit 21 is set by a core reset and cleared by a write of 1,
+       and the integration notes list what to write after a core reset. A
+       review of the change by reading found that clearing the bit after the
+       writes could hide a second core reset between them, so the notes clear
+       it first and read it again after the writes.
+     - testbench run ``corereset`` at 8.0 ns (RANGE_SCALE at 78,589, a core
+       reset in mid-traffic, bit 21 read as 1 and not cleared by a write of
+       0, RANGE_SCALE read as 85,423 and written again, then checked depths);
+       it fails on release 2.0's RTL with "frame 27 ... left as
+       0100000100000000, expected 0100000100200000"
+   * - ``RANGE_SCALE`` at 131,071 with ``INDEX`` at 1.0 gives a scale product
+       of 131,072, one past the 18-bit signed range, which would wrap and
+       give 0.125 m for 31 m (plan review of release 2.1).
+     - low
+     - The product is held at 131,071, the exact scale at an index of 1.0,
+       so every value of the field is legal (specification, section Depth
+       unit).
+     - testbench run ``limits`` (0 and 131,071 with ``INDEX`` at 0x8000
+       against the model bit for bit); it fails on release 2.0's RTL with
+       "shot 2200 got 0898477c070a009b expected 089800000000009b"
+   * - A lane 3 reset during the header skip, after a gap in lane 3, ends the
+       skip while header words of the dropped shot are still to come, so one
+       of them with bit 12 set opens a window that expires (found by reading
+       the release 2.1 change).
+     - low
+     - None in the RTL. A reset during a gap already leaves the words after
+       it unguarded, as a lost lane 3 marker does; the interface description
+       states it.
+     - not covered by a testbench run; seen in a scratch harness of the
+       deskew that is not kept
+   * - A frame for this station whose byte 0 is sampled in the last 5 ring
+       edges of a core reset is issued after the release, and a write is then
+       performed and reported done, where the interface description said that
+       every frame during a core reset leaves with bit 7 set (found by reading
+       the release 2.1 change).
+     - low
+     - None in the RTL, since the core has settled by then at both grades.
+       The interface description states the boundary.
+     - not covered by a testbench run
+   * - Two mutants survived release 2.0's testbench: the fitter's extra sweep,
+       caught only by an extra bench, and the surface finder's ``tx_found``
+       stuck at 0 in the search branch.
+     - low
+     - The testbench's sustained workload now fails above the specification's
+       3,300 core cycles a shot, which catches the extra sweep. The
+       ``tx_found`` mutant only starts the surface-model search at candidate
+       0 instead of 1, one cycle later, and the search always ends long before
+       the deconvolution of the same shot, so no port shows it.
+     - sign-off's mutant check; ``tx_found`` stays a listed survivor
