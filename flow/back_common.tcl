@@ -287,6 +287,32 @@ proc master_changes {before after} {
 # slack lies below its threshold, or a limit is broken. It repairs to the
 # aims, legalizes, routes the changed nets again and extracts afresh, and the
 # last extraction stays loaded. Returns one line of figures a round.
+# Extra hold uncertainty at the SRAM clock pins, for hold repair alone: on
+# with the setting's amount, off with 0
+proc macro_hold_guard {extra} {
+  set pins [get_pins *.u_mem/$::macro_clock_pin]
+  foreach mode [modes_loaded] {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] $pins
+  }
+  set_mode func
+}
+
+# Hold repair with the SRAM inputs guarded
+proc repair_hold {margin} {
+  macro_hold_guard $::macro_hold_extra
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
+  macro_hold_guard 0
+}
+
+# Worst hold slack with the SRAM inputs guarded
+proc guarded_hold_slack {} {
+  macro_hold_guard $::macro_hold_extra
+  set slack [worst_slack min]
+  macro_hold_guard 0
+  return $slack
+}
+
 proc repair_on_extraction {name thresholds aims rounds drc_file} {
   lassign $thresholds setup_threshold hold_threshold
   lassign $aims setup_aim hold_aim
@@ -295,10 +321,11 @@ proc repair_on_extraction {name thresholds aims rounds drc_file} {
     time_on_extraction ${name}_$round
     set setup [worst_slack max]
     set hold [worst_slack min]
+    set guarded [guarded_hold_slack]
     set limits [limit_violations]
     lappend lines [format "%-6d %10.3f %10.3f %8d %8d" $round $setup $hold $limits \
       [llength [[ord::get_db_block] getInsts]]]
-    if {($setup >= $setup_threshold && $hold >= $hold_threshold && $limits == 0) || $round == $rounds} {
+    if {($setup >= $setup_threshold && $guarded >= $hold_threshold && $limits == 0) || $round == $rounds} {
       break
     }
 
@@ -309,8 +336,8 @@ proc repair_on_extraction {name thresholds aims rounds drc_file} {
     if {$setup < $setup_threshold} {
       repair_timing -setup -setup_margin $setup_aim
     }
-    if {$hold < $hold_threshold} {
-      repair_timing -hold -hold_margin $hold_aim -max_buffer_percent $::hold_buffer_percent
+    if {$guarded < $hold_threshold} {
+      repair_hold $hold_aim
     }
     detailed_placement
     connect_supplies

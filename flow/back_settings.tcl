@@ -98,6 +98,13 @@ set slew_margin         60
 set hold_margin         0.10
 set hold_buffer_percent 10
 
+# Hold repair sees the SRAM inputs with this much more hold uncertainty than
+# the constraints' 0.05 ns, so that routing, which took them from +0.10 to
+# +0.069 ns in release 2.0, leaves them more margin. Their setup has over
+# 2.5 ns to spare, so the buffers cost nothing there.
+set hold_uncertainty    0.05
+set macro_hold_extra    0.10
+
 # ----------------------------------------------------------------------------
 # Global and detailed routing
 # ----------------------------------------------------------------------------

@@ -530,7 +530,7 @@ report_clock_figures $reports_dir/cts_clocks_before_repair.rpt
 set_opt_config -keep_port_buffers 1
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin_cts
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

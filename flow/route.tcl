@@ -31,9 +31,9 @@ report_slack_by_clock $reports_dir/global_route_slack.rpt
 
 # Setup reads worse on global routes than on the placement, so what
 # misses is repaired here, before any wire is drawn
-if {[worst_slack max] < 0 || [worst_slack min] < 0} {
+if {[worst_slack max] < 0 || [guarded_hold_slack] < 0} {
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_hold $hold_margin
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental
