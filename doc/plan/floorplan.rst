@@ -133,6 +133,52 @@ fence"). An ECO in the lane end should therefore expect no free horizontal
 track at the fence's edges in those bands, and cross the edges above or below
 them.
 
+Spare cells
+-----------
+
+The layout holds 58 groups of spare cells for metal-only changes, 580 cells,
+about 1% of the placed instances, which no synthesized figure counts. Each
+group has two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_mux2_1`` and the scan flip-flop ``sg13g2_sdfrbpq_1``, and three tie
+cells of its own with at most 8 loads each. The cells are named
+``spare_<unit>_g<NN>_<kind>_<i>``. Gate inputs are tied low and gate outputs
+are left open. A spare flip-flop has its data and reset tied high, its clock
+pin on its domain's clock after the test mux, so that the tree builder makes it
+a leaf of that domain's tree with no clock gate, and its scan path stitched into
+that domain's chain. The scan, chain and clock tree checks therefore count it
+like any register. A change then needs only the metal from a tie to the spare's
+pins and from its output to the nets that it serves.
+
+The groups are placed after the first global placement, before the chains are
+stitched, where each unit's logic is densest, since a fix is most likely needed
+there and its wires should be short. Every cell is counted with the unit of the
+nearest register in its fan-out, and a group stands where its unit's cell area
+within 150 um is largest, at least 120 um from every other group. Each lane end
+has one group inside the lane fence as a member of its fence group, because the
+fence's edges leave no free track for a change in the lane end to reach
+outside. The other 54 groups are shared among the core units by cell area, at
+least one for each, which gives the echo fitter 23 and the deconvolution 11.
+The spare cells of the release 2.1 layout by region (``make placement_report``)
+are given in the following table.
+
+============  ======  =======
+Region        Cells   Groups
+============  ======  =======
+West end      87      9
+MAC array     213     22
+Lane fence    40      4
+Above fence   30      3
+Channel       210     21
+Total         580     58
+============  ======  =======
+
+The spare gates are not listed as constant outputs under sign-off's structure
+allowances, as the plan first had it: their outputs are open, so the
+structure check finds no constant output among them, and an allowance that
+matches no finding fails that check. ``make handoff`` lists every spare cell
+with its master, place, unit, group, and for a flip-flop its domain and chain
+position, in ``spares.txt`` of the hand-over folder.
+
 Power grid
 ----------
 
@@ -177,6 +223,9 @@ Chain    Domain      Flops      Wire (mm)
 15       lane_clk3   411        9.2
 16       ring_clk    181        3.0
 =======  ==========  =========  ================
+
+With release 2.1's RTL and the spare flip-flops the core chains hold 550 or 551
+flops, lanes 0 to 2 hold 338, lane 3 holds 413 and the ring chain 182.
 
 Regions
 -------
@@ -250,5 +299,8 @@ Supply                   a via from Metal4 to Metal5 on every SRAM supply pin, n
 Scan                     no flip-flop left without scan, 17 chains traced from port to
                          port through buffers and inverter pairs, each within its domain,
                          none ending on a first synchronizer stage, every scan flop in one
+Spares                   580 spare cells in 58 groups of 10, the 40 of the lane ends inside
+                         the fence and in its group, every gate input tied, no gate output
+                         on a net
 Settings                 52%, 20 um halos, 17 chains, signals and straps up to TopMetal1
 =======================  ==================================================================
