@@ -45,7 +45,19 @@ Netlist                the final Verilog netlist with scan, without fill cells
 SPEF                   the extracted parasitics at each of the three corners
 SDC                    the constraints of the two modes, ``func`` and ``shift``,
                        without port drivers
+Spare cells            ``spares.txt``, every spare cell with its master, place,
+                       unit and group, and for a flip-flop its clock domain and
+                       place in its scan chain
 =====================  ============================================================
+
+From release 2.1 the layout holds 58 groups of spare cells (inverters, NAND2,
+NOR2, 2:1 multiplexers and scan flip-flops, 580 cells in all) for a
+metal-only change, placed near each unit's densest logic and one group in each
+lane end inside the lane fence (specification, section Floorplan). Gate inputs
+are tied low and outputs open. The spare flip-flops are on their domain's
+clock tree and in its scan chain, so a metal-only change that uses one keeps
+the chain's length, and one that removes one from its chain changes the
+chain table below.
 
 The views that these notes read were built by ``make handoff`` from the release
 run's final database. Every check of the stage passed on them (203 LEF pins and
