@@ -127,8 +127,10 @@ set layer_adjustments {
 set congestion_iterations 200
 
 # Timing on sign-off's extraction reads every register path within 0.03 ns
-# of sign-off, so repair on it aims that far past zero
-set routed_setup_margin 0.03
+# of sign-off, so hold repair on it aims that far past zero. Extraction took
+# the solver multiplier's setup from +0.18 ns after the tree to +0.12 ns on
+# release 2.1's layout, so setup repair aims as far past zero as the tree's.
+set routed_setup_margin 0.20
 set routed_hold_margin  0.03
 set routed_rounds       3
 
