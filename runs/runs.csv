@@ -49,3 +49,8 @@ repair-margins,2026-12-25,finish,0.376,0,0.069,0,0,979809,58269,setup repaired t
 release2,2026-12-25,signoff,0.377,0,0.069,0,0,979809,58269,release 2.0 from a clean clone of ca65c8f: make ci passes (391 s); make signoff SIGNOFF PASS for wfp125 (29) and wfp (29) with every own check passing at both periods; --release SIGNOFF PASS (30 each); make handoff passes; func setup +1.072 ns at 8.695 ns
 drc-extra5,2026-12-25,drc,,,,,0,979809,58269,the kit's extra rules (862) on release 2.0's GDS with 8 jobs beside the sign-off runs: no marker in 70 minutes
 release2-rebuild,2026-12-25,signoff,0.377,0,0.069,0,0,979809,58269,make release2_0 from commit ca65c8f in a clone: SIGNOFF PASS wfp125 (28) and wfp (28) with every own check passing; figures equal release 2.0's
+tests21-r20,2026-12-25,bench,,,,,,,,release 2.1 cases on release 2.0's RTL at 8.0 and 8.695 ns: limits corereset lanefault skew fail for their new scenarios and rate ringreset for STATUS bit 21 (15 of 21 items); with the 2.1 RTL 21 of 21
+spares-4t,2026-12-25,finish,0.061,0,0.049,0,0,997944,60104,first layout with 58 spare groups on release 2.0's RTL with 4 threads (0.153 ns without spares at 4 threads); floorplan eq structure crossings timing clock_tree scan_shift pass
+close21-a,2026-12-25,finish,0.160,0,0.033,0,0,,58750,release 2.1 RTL and spares with 8 threads; hold into the memories +0.080 ns
+close21-b,2026-12-25,signoff,0.119,0,0.072,0,0,996031,59379,SRAM hold guard 0.10 ns: memory hold +0.187 ns; make signoff SIGNOFF PASS wfp125 (29) and wfp (29) with every own check passing
+close21-c,2026-12-25,timing,0.221,0,0.072,0,0,996044,59379,routed setup repair aim +0.20 ns: solver multiplier +0.118 -> +0.174 ns in the flow; sign-off timing only
