@@ -144,13 +144,16 @@ module drop_total_tb;
   endtask
 
   // A marker and one word on every lane, with bit 12 set in lane 0's word,
-  // so that the deskew drops the shot at word 1
+  // so that the deskew drops the shot at word 1. Lane 3 sends the whole
+  // transmit header, whose words after a drop in it are skipped.
   task automatic short_shot();
     wait_lanes();
     for (int lane = 0; lane < 4; lane++) begin
       push(lane, MARKER);
       push(lane, (lane == 0) ? MARKER : 16'h0000);
     end
+    for (int index = 2; index <= 4; index++)
+      push(3, 16'h0000);
   endtask
 
   // A whole shot of flat samples, which finds no surface, with bit 12 set in
