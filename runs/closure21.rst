@@ -20,7 +20,7 @@ Change                            RTL, spares   SRAM hold     routed setup
                                                 guard         aim +0.20
 Setup, core_clk, slow (flow)      +0.160 ns     +0.118 ns     +0.174 ns
 Setup, sign-off, func slow        --            +0.119 ns     +0.221 ns
-Hold into the memories, fast      +0.080 ns     +0.187 ns     +0.187 ns
+Hold into the memories, fast      +0.080 ns     +0.187 ns     +0.184 ns
 Hold, worst, fast                 +0.033 ns     +0.072 ns     +0.072 ns
 Cells without fill                58,750        59,379        59,379
 Router markers                    0             0             0

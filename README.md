@@ -12,24 +12,27 @@ digitizer.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
-**Release 2.0.** Release 2.0 is the 125 MHz speed grade on release 1.1's
-outline and pins, with release 1.1's function. One layout, closed at 8.0 ns,
-is signed off under the limits of both grades (`signoff/wfp125.toml` and
-`signoff/wfp.toml`), so that it drops into release 1.1's place on the chip and
-serves both digitizers. The RTL changed only where a report at 8.0 ns showed
-the need: each fitter channel takes its tap from a one-hot copy of its own,
-and each solver registers its multiplier's operand select (run records
-[Fitter channel tap](runs/channel_tap.rst) and
-[Solver operand select](runs/solver_select.rst)). The core tree delays the
-macros' clock pins to the earliest register and the lane trees balance their
-clock gate branches ([Core tree at 8.0 ns](runs/tree125.rst)). The figures
-below come from `make signoff` run from a clean checkout of commit `ca65c8f`
-(run record [Release 2.0](runs/release2.rst)): SIGNOFF PASS under both grades
-(29 checks each), every project check passed at both grades' core periods,
-`signoff run --release` gave SIGNOFF PASS with nothing open for both, and the
-hand-over folder was built and checked with both grades' constraints and the
-pin table equal to release 1.1's. `make ci` passed on a clean clone of that
-commit in 391 s.
+**Release 2.1.** Release 2.1 corrects the function of release 2.0 on its
+outline, pins, floorplan and clock plan, and places spare cells for later
+metal-only changes. The depth unit's range of one sample is the `RANGE_SCALE`
+register (0x0009, reset 85,423 for the 1.84 GS/s digitizer, 78,589 written by
+a 125 MHz chip), so that depth and offset are true at both grades, and
+`STATUS` bit 21 shows that a core reset returned the registers to their reset
+values. A shot dropped inside its transmit header is counted once, and a shot
+whose markers follow a drop at once is received into the freed buffer set.
+58 groups of spare cells (580 cells) stand near each unit's densest logic, one
+in each lane end inside the lane fence (run records
+[Release 2.1 tests on release 2.0](runs/tests21.rst),
+[Release 2.1 RTL](runs/rtl21.rst), [Spare cells](runs/spares1.rst) and
+[Release 2.1 closure](runs/closure21.rst)). One layout, closed at 8.0 ns, is
+signed off under the limits of both grades (`signoff/wfp125.toml` and
+`signoff/wfp.toml`). The figures below come from the run of commit `307a8f5`
+from a clean checkout (run record [Release 2.1](runs/release2_1.rst)):
+SIGNOFF PASS under both grades (29 checks each), every project check passed at
+both grades' core periods, `signoff run --release` gave SIGNOFF PASS with
+nothing open for both, and the hand-over folder was built and checked with
+both grades' constraints, the spare cell list and the pin table equal to
+release 1.1's. `make ci` passed on a clean clone of that commit in 424 s.
 
 The table below gives each target of the specification against the figure
 measured in that run, at 125 MHz and, where it differs, at 115 MHz.
@@ -37,19 +40,20 @@ measured in that run, at 125 MHz and, where it differs, at 115 MHz.
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 (39.3 kHz at 125 MHz, 36.2 kHz at 115 MHz) | bench `test=workload` |
-| Setup slack, func, slow corner with OCV | >= 0 | +0.377 ns at 8.0 ns, +1.072 ns at 8.695 ns | sign-off `slack` |
-| Setup slack, shift, slow corner | >= 0 | +2.931 ns | sign-off `slack` |
-| Hold slack, func and shift, fast corner | >= 0 | +0.069 ns, +0.087 ns | sign-off `slack` |
-| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.485 ns, 0.403 ns | checks/clock_tree.tcl |
-| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.910 ns, 0.309 ns (worst of four) | checks/clock_tree.tcl |
-| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.520 ns, 0.120 ns | checks/gray_bus.tcl |
+| Setup slack, func, slow corner with OCV | >= 0 | +0.221 ns at 8.0 ns, SETUP115 at 8.695 ns | sign-off `slack` |
+| Setup slack, shift, slow corner | >= 0 | +2.633 ns | sign-off `slack` |
+| Hold slack, func and shift, fast corner | >= 0 | +0.072 ns, +0.079 ns (memory inputs +0.184 ns) | sign-off `slack` |
+| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.381 ns, 0.434 ns | checks/clock_tree.tcl |
+| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.789 ns, 0.240 ns (worst of four) | checks/clock_tree.tcl |
+| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.509 ns, 0.131 ns | checks/gray_bus.tcl |
 | Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 at both periods (final netlist) | tests/lane_latency.py |
-| Drops, refused shot also dropped by the alignment | counted once | once | bench `test=lanefault`, `test=limits`, drop total testbench |
-| Static IR drop per rail | <= 3% | 0.049% (0.59 mV, VSS) | sign-off `ir` |
-| Power, workload | | 56.6 mW at 125 MHz, 52.1 mW at 115 MHz | sign-off `power` |
+| Every lost shot counted once | once | once, drops in the transmit header included | bench `test=lanefault`, `test=limits`, drop total testbench |
+| Depth and offset at both grades' range scale | the model, bit for bit | equal at 85,423, 78,589, 0 and 131,071 | bench `test=limits`, `test=corereset` |
+| Static IR drop per rail | <= 3% | 0.031% VDD, 0.063% VSS (0.76 mV) | sign-off `ir` |
+| Power, workload | | 58.1 mW at 125 MHz, POWER115 at 115 MHz | sign-off `power` |
 | DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2, pin table equal to release 1.1's | sign-off `goals`, `make pin_check` |
-| Cells | <= 66,000 synthesized | 49,448 synthesized, 58,269 placed | sign-off `size` |
+| Cells | <= 66,000 synthesized | 49,742 synthesized, 59,379 placed (580 spare cells and 174 ties among them) | sign-off `size` |
 
 The releases and how each is rebuilt are given in the following table.
 
@@ -58,6 +62,7 @@ The releases and how each is rebuilt are given in the following table.
 | 1.0 | `839df44` (signed off again at `b5784d3`) | 115 MHz | `make release1_1` |
 | 1.1 | `b5784d3`, functional ECO 1 on release 1.0's database | 115 MHz | `make release1_1` |
 | 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make release2_0` |
+| 2.1 | `307a8f5`, release 2.0's outline and pins with the corrected function and spare cells | 125 MHz, also signed off at 115 MHz | `make signoff` |
 
 `make release1_1` rebuilt both earlier releases byte for byte from their
 commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
@@ -65,8 +70,8 @@ commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
 and runs its own `make signoff`; it signed off both grades again with every
 figure equal to release 2.0's (run record
 [Release 2.0 rebuilt](runs/release2_rebuild.rst)).
-The tree holds release 1.1's function as its own sources: ECO 1's RTL, model
-and testbench changes are part of `rtl/`, `model/`, `tb/` and `tests/`.
+The tree holds release 2.1's function; ECO 1's RTL, model and testbench
+changes of release 1.1 are part of `rtl/`, `model/`, `tb/` and `tests/`.
 
 The block is about 58,000 placed instances, where the first estimate before
 the RTL was about 33,000. The RTL synthesizes to about 49,000 cells rather
@@ -87,38 +92,36 @@ clean layout as it is (run record
 
 ## What is open
 
-- The depth unit converts samples to metres with release 1.1's 1.84 GS/s
-  sample period at both grades. With the 2.0 GS/s digitizer the record's
-  depth and offset fields read 2.0 / 1.84 times the true range, and the chip
-  must scale them by 0.92 (integration notes). Release 2.0 keeps release
-  1.1's function, so the range scale is not a register yet (design review).
-- At 8.0 ns a marker that arrives 26 words after the first one of an expired
-  window costs a second drop, where at 8.695 ns it is discarded with its
-  shot, and the testbench's shortest core reset (14 core cycles) is 112 ns,
-  short of the 3 ring cycles that the interface asks for but longer than the
-  ring needs. No testbench run covers the late marker.
-- A shot dropped inside its transmit header (word indices 1 to 4) can still
-  be counted twice, when a later header word has bit 12 set, and a drop with
-  repeated bit-12 words can leave a stale buffer set. Both stand in the
-  design review for a later change, as in release 1.1.
+- The surface finder's `tx_found` mutant (stuck at 0 in its search branch)
+  survives the testbench, as in earlier releases. It only starts the
+  surface-model search one candidate earlier and one cycle later, and the
+  search always ends long before the deconvolution of the same shot, so no
+  port can show it (design review). Sign-off's mutant check passes with 19 of
+  20 control mutants caught.
+- The spare gates are not listed as constant outputs under sign-off's
+  structure allowances, as the plan had it: their outputs are open, the check
+  finds no constant output among them, and an allowance that matches nothing
+  fails it (specification, section Floorplan).
+- A lane 3 reset during the header skip, after a gap in lane 3, ends the skip
+  early, and a header word with bit 12 sent after the reset can then open a
+  window (interface description, section Drops). A frame sampled in the last
+  5 ring edges of a core reset can be performed (section Resets). No
+  testbench run covers either, nor a write of `RANGE_SCALE` or `INDEX` in the
+  exact core edge in which the depth unit takes them.
 - The main DRC run leaves out the kit's extra rules, as a release of a block
-  of this size does. They were run once on their own on release 2.0's GDS,
-  beside the sign-off runs, and found no marker (862 rules, 70 minutes with
-  8 jobs, run record "Release 2.0").
+  of this size does. They were run on their own on a signed-off layout of
+  release 2.1 that differs from the release layout only by its last routed
+  repair round (run record "Release 2.1"). Metal density is not checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
-  grid's own drop comes on top. Metal density was not checked.
-- The thinnest margins are hold into the raw-sample SRAMs (+0.069 ns at the
-  fast corner) and setup of the fitter's solver multiplier at 8.0 ns
-  (+0.377 ns). The core clock's skew has 0.197 ns under its limit.
+  grid's own drop comes on top.
+- The thinnest margins are hold at the fast corner (+0.072 ns, a scan input
+  in the deconvolution; the memory inputs now have +0.184 ns) and setup of
+  the fitter's solver multiplier at 8.0 ns (+0.221 ns, against +0.377 ns in
+  release 2.0). The core clock's skew has 0.166 ns under its limit.
 - Routing at the lane fence's edges uses up to 90% of the horizontal tracks,
-  which an ECO in the lane end must route around
+  which is why each lane end has its own spare group inside the fence
   (run record [Routing headroom at the lane fence](runs/fence1.rst)).
-- Two mutants survive the locked testbench: the surface finder's `tx_found`
-  (timing only, as in release 1.1) and a fitter mutant that adds a sweep to
-  most shots. The throughput testbench of `signoff/wfp125.toml` catches the
-  second; it counts for the mutant check except at a release, where the
-  locked testbench alone binds (29 of 30 and 19 of 20 caught).
 - Weaknesses that the design keeps, with their reasons, are listed in the
   design review; those that the chip can see are in the integration notes.
 
@@ -131,7 +134,7 @@ The test command, which CI runs from a clean clone, is
 It runs the sign-off command's source checks of both grades (`signoff run
 signoff/wfp125.toml --only lock,design,bench,coverage,mutants`, with the
 throughput testbench, and `signoff run signoff/wfp.toml --only
-lock,design,bench`), so that the locked testbench runs at 8.0 and 8.695 ns,
+lock,design,bench`), so that the testbench runs at 8.0 and 8.695 ns,
 the lane FIFO testbench, the drop total testbench, which takes `drop_total`
 to its saturation at 65,535, synthesis, the layout through placement at
 8.0 ns with the floorplan check, the pin table check, the Gray-bus check and
