@@ -405,11 +405,11 @@ Static IR drop, VDD                    0.37 mV (0.031%)     0.34 mV (0.028%)
 Static IR drop, VSS                    0.76 mV (0.063%)     0.70 mV (0.058%)
 =====================================  ===================  ===================
 
-The specification's limit of 3% per rail is the block's whole budget in the
-locked limits, and the block's drop is measured from the ideal sources at the
+The specification's limit of 3% per rail is the block's whole budget in its
+limits, and the block's drop is measured from the ideal sources at the
 crossings. The drop of the chip grid from its supply down to the crossings is
 not in that figure and adds to it. A chip that holds a rail to one budget from
-its supply to the cells must count the block's 0.59 mV in it.
+its supply to the cells must count the block's 0.76 mV in it.
 
 Layers
 ------

@@ -40,7 +40,7 @@ measured in that run, at 125 MHz and, where it differs, at 115 MHz.
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 (39.3 kHz at 125 MHz, 36.2 kHz at 115 MHz) | bench `test=workload` |
-| Setup slack, func, slow corner with OCV | >= 0 | +0.221 ns at 8.0 ns, SETUP115 at 8.695 ns | sign-off `slack` |
+| Setup slack, func, slow corner with OCV | >= 0 | +0.221 ns at 8.0 ns, +0.916 ns at 8.695 ns | sign-off `slack` |
 | Setup slack, shift, slow corner | >= 0 | +2.633 ns | sign-off `slack` |
 | Hold slack, func and shift, fast corner | >= 0 | +0.072 ns, +0.079 ns (memory inputs +0.184 ns) | sign-off `slack` |
 | core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.381 ns, 0.434 ns | checks/clock_tree.tcl |
@@ -50,7 +50,7 @@ measured in that run, at 125 MHz and, where it differs, at 115 MHz.
 | Every lost shot counted once | once | once, drops in the transmit header included | bench `test=lanefault`, `test=limits`, drop total testbench |
 | Depth and offset at both grades' range scale | the model, bit for bit | equal at 85,423, 78,589, 0 and 131,071 | bench `test=limits`, `test=corereset` |
 | Static IR drop per rail | <= 3% | 0.031% VDD, 0.063% VSS (0.76 mV) | sign-off `ir` |
-| Power, workload | | 58.1 mW at 125 MHz, POWER115 at 115 MHz | sign-off `power` |
+| Power, workload | | 58.1 mW at 125 MHz, 53.5 mW at 115 MHz | sign-off `power` |
 | DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2, pin table equal to release 1.1's | sign-off `goals`, `make pin_check` |
 | Cells | <= 66,000 synthesized | 49,742 synthesized, 59,379 placed (580 spare cells and 174 ties among them) | sign-off `size` |
@@ -73,14 +73,15 @@ figure equal to release 2.0's (run record
 The tree holds release 2.1's function; ECO 1's RTL, model and testbench
 changes of release 1.1 are part of `rtl/`, `model/`, `tb/` and `tests/`.
 
-The block is about 58,000 placed instances, where the first estimate before
+The block is about 59,000 placed instances, where the first estimate before
 the RTL was about 33,000. The RTL synthesizes to about 49,000 cells rather
 than the budget's 31,300: the fitter runs two complete least-squares solvers,
 each with a multiplier and three radix-4 dividers, the register bank keeps the
 24-tap kernel twice in flip-flops, and the depth unit needs a CORDIC with
 barrel shifters, a multiplier and a square root. The layout then adds about
-9,000 repair, tie, clock-tree, hold and port cells. The specification's Size
-section gives the count by unit for release 1.0.
+9,000 repair, tie, clock-tree, hold and port cells, and release 2.1 adds 754
+spare and tie cells. The specification's Size section gives the count by unit
+for release 1.0.
 
 Timing after routing is read on sign-off's own extraction and cell library,
 and the project's correlation check holds the 20 worst endpoints of every
