@@ -55,17 +55,17 @@ Results
 
 The results are given in the following table.
 
-==================================  =============  =============
-Figure                              Release 2.0    Release 2.1
-==================================  =============  =============
-Testbench runs passed, 8.0 ns       6 of 12        12 of 12
-Testbench runs passed, 8.695 ns     6 of 12        12 of 12
-FIGURE shot_cycles                  3,178          3,178
-Synthesized cells                   49,457         49,751
-Registers                           8,063          8,098
-Placed core setup at 8.0 ns         +0.180 ns      +0.163 ns
-Depth unit, worst path at placement +0.58 ns       +0.33 ns
-==================================  =============  =============
+======================================  =============  =============
+Figure                                  Release 2.0    Release 2.1
+======================================  =============  =============
+Testbench runs passed, 8.0 ns           6 of 12        12 of 12
+Testbench runs passed, 8.695 ns         6 of 12        12 of 12
+FIGURE shot_cycles                      3,178          3,178
+Synthesized cells                       49,457         49,751
+Registers                               8,063          8,098
+Placed core setup at 8.0 ns             +0.180 ns      +0.163 ns
+Depth unit, worst path at placement     +0.58 ns       +0.33 ns
+======================================  =============  =============
 
 The testbench figures are those of release 2.1's cases; release 2.0's RTL
 passes its own cases. The placed figures come from runs with 3 threads

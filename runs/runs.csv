@@ -56,3 +56,4 @@ close21-b,2026-12-25,signoff,0.119,0,0.072,0,0,996031,59379,SRAM hold guard 0.10
 close21-c,2026-12-25,timing,0.221,0,0.072,0,0,996044,59379,routed setup repair aim +0.20 ns: solver multiplier +0.118 -> +0.174 ns in the flow; sign-off timing only
 release21,2026-12-25,signoff,0.221,0,0.072,0,0,996044,59379,release 2.1 from a clean clone of 307a8f5: make ci passes (424 s); make signoff SIGNOFF PASS for wfp125 (29) and wfp (29) with every own check passing; make handoff passes with the spare list; func setup +0.916 ns at 8.695 ns
 drc-extra6,2026-12-25,drc,,,,,0,996031,59379,the kit's extra rules (862) on closure layout b's GDS with 6 jobs beside the closure and release runs: no marker in 70 minutes
+drc-extra7,2026-12-25,drc,,,,,0,996044,59379,the kit's extra rules (862) on release 2.1's GDS with 6 jobs beside the release runs: no marker in 69 minutes

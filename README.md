@@ -110,9 +110,9 @@ clean layout as it is (run record
   testbench run covers either, nor a write of `RANGE_SCALE` or `INDEX` in the
   exact core edge in which the depth unit takes them.
 - The main DRC run leaves out the kit's extra rules, as a release of a block
-  of this size does. They were run on their own on a signed-off layout of
-  release 2.1 that differs from the release layout only by its last routed
-  repair round (run record "Release 2.1"). Metal density is not checked.
+  of this size does. They were run on their own on the release GDS and found
+  no marker (862 rules, 69 minutes with 6 jobs, run record "Release 2.1").
+  Metal density is not checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top.
