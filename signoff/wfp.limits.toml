@@ -96,3 +96,7 @@ max    = 3300
 figure = "die_area_um2"        # outline fixed at RTL freeze, 3,048.96 x 771.12 um
 min    = 2351114
 max    = 2351115
+
+[[goal]]
+figure = "power_mw"            # workload power at 8.695 ns, release 2.2's power recovery
+max    = 39.0

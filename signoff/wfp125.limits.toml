@@ -96,3 +96,7 @@ max    = 3300
 figure = "die_area_um2"        # release 1.1 outline kept, 3,048.96 x 771.12 um
 min    = 2351114
 max    = 2351115
+
+[[goal]]
+figure = "power_mw"            # workload power at 8.0 ns, release 2.2's power recovery
+max    = 42.0
