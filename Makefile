@@ -318,5 +318,25 @@ release2_0:
 	$(MAKE) -C $(RELEASE2_DIR)/src signoff THREADS=8 > $(RELEASE2_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep -E "^SIGNOFF |^(PASS|FAIL) " $(RELEASE2_DIR)/signoff.log; exit $$status
 
+# Release 2.1 is the make signoff of commit 307a8f5, built the same way. Its
+# run record gives the first eight hex digits of its final DEF's SHA-256,
+# which the rebuilt DEF must start with.
+RELEASE21_COMMIT  := 307a8f5
+RELEASE21_DIR     := build/release2_1
+RELEASE21_DEF_SHA := 6fcf73f3
+
+.PHONY: release2_1
+release2_1:
+	rm -rf $(RELEASE21_DIR)
+	mkdir -p $(RELEASE21_DIR)
+	git clone --quiet --no-checkout . $(RELEASE21_DIR)/src
+	git -C $(RELEASE21_DIR)/src checkout --quiet --detach $(RELEASE21_COMMIT)
+	$(MAKE) -C $(RELEASE21_DIR)/src signoff THREADS=8 > $(RELEASE21_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep -E "^SIGNOFF |^(PASS|FAIL) " $(RELEASE21_DIR)/signoff.log; \
+	  sha=$$(sha256sum $(RELEASE21_DIR)/src/build/layout/final/wfp.def | cut -c1-8); \
+	  if [ "$$sha" = "$(RELEASE21_DEF_SHA)" ]; then echo "PASS final DEF sha256 $$sha..., as recorded"; \
+	  else echo "FAIL final DEF sha256 $$sha..., recorded $(RELEASE21_DEF_SHA)..."; status=1; fi; \
+	  exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)
