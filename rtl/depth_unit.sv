@@ -5,6 +5,7 @@
 module depth_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [12:0] surface,
   input  logic [8:0]  bottom,

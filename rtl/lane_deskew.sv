@@ -5,6 +5,7 @@
 module lane_deskew (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [63:0] head,
   input  logic [3:0]  head_valid,
   input  logic [19:0] fill,

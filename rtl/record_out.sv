@@ -5,6 +5,7 @@
 module record_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [63:0] word,
   output logic        full,

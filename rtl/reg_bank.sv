@@ -5,6 +5,7 @@
 module reg_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ring_in_reset,
   input  logic         req_toggle_sync,
   input  logic         req_write,

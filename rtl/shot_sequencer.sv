@@ -5,6 +5,7 @@
 module shot_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rx_claim,
   input  logic        rx_nobuf,
   input  logic        rx_done,

@@ -5,6 +5,7 @@
 module shot_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        al_valid,
   input  logic        al_first,
   input  logic        al_last,

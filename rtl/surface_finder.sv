@@ -5,6 +5,7 @@
 module surface_finder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        set,
   output logic        done,

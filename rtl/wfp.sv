@@ -195,6 +195,7 @@ module wfp #(
   lane_deskew u_lane_deskew (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .head          (fifo_head),
     .head_valid    (fifo_head_valid),
     .fill          (fifo_fill),
@@ -236,6 +237,7 @@ module wfp #(
   shot_writer u_shot_writer (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .al_valid     (al_valid),
     .al_first     (al_first),
     .al_last      (al_last),
@@ -328,6 +330,7 @@ module wfp #(
   reg_bank u_reg_bank (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .ring_in_reset   (ring_in_reset),
     .req_toggle_sync (req_toggle_sync),
     .req_write       (req_write),
@@ -393,6 +396,7 @@ module wfp #(
   shot_sequencer u_shot_sequencer (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .rx_claim       (rx_claim),
     .rx_nobuf       (rx_nobuf),
     .rx_done        (rx_done),
@@ -492,6 +496,7 @@ module wfp #(
   surface_finder u_surface_finder (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .start            (srf_start),
     .set              (srf_set),
     .done             (srf_done),
@@ -551,6 +556,7 @@ module wfp #(
   depth_unit u_depth_unit (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .start           (dep_start),
     .surface         (dep_surface),
     .bottom          (dep_bottom),
@@ -567,6 +573,7 @@ module wfp #(
   record_out u_record_out (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .push      (rec_push),
     .word      (rec_word),
     .full      (rec_full),
