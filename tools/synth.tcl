@@ -6,6 +6,12 @@ lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
 
+# A unit can be synthesized alone for its equivalence proof
+set top wfp
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+}
+
 # Trial builds may override top-level parameters (MAC_COLUMNS=16); the
 # project's netlist always takes the defaults of the RTL
 set parameters {}
@@ -67,7 +73,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top wfp {*}$parameters {*}$rtl_files
+read_rtl -top $top {*}$parameters {*}$rtl_files
 # The grade's file sets a Tcl variable that the common file reads, and each
 # read_sdc here runs in a fresh interpreter, so the files are read as one
 set joined_sdc [file join $out_dir constraints.sdc]
@@ -87,7 +93,7 @@ read_sdc -read_dir /opt/signoff $joined_sdc
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/wfp.v
+write_netlist $out_dir/$top.v
 report_results                      > $out_dir/results.txt
 report_estimate -path_count 4       > $out_dir/estimate.txt
 report_cell_usage                   > $out_dir/cells.txt

@@ -54,6 +54,11 @@ SCAN_SIM        = poppy sim -nospecify --threads 2 --build-threads 2 -f {files} 
 prove_equal     = python3 tools/equivalence.py --work $(1) --synthesized $(2) --stages $(3) \
                   --placed $(4) --threads $(THREADS) --wall 1800 $(5)
 
+# One unit against its release 2.1 RTL, register by register, clock gates
+# taken as enables
+# $(call prove_unit,UNIT,WORK_DIR)
+prove_unit      = python3 tools/unit_equivalence.py --unit $(1) --work $(2) --threads $(THREADS) --wall 1800
+
 # ============================================================================
 # Scripting
 # ============================================================================
