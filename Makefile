@@ -109,6 +109,18 @@ lane_latency: $(PLACED_NETLIST)
 eq: $(PLACED_NETLIST)
 	$(call prove_equal,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(PLACED_NETLIST),$(RTL_FILES))
 
+# Each clock-gated unit against release 2.1's, one proof a unit
+GATED_UNITS    := echo_fitter reg_bank shot_sequencer depth_unit surface_finder record_out shot_writer lane_deskew
+.PHONY: unit_eq
+unit_eq:
+	@mkdir -p $(EQ_DIR)/units
+	@status=0; for unit in $(GATED_UNITS); do \
+	  $(call prove_unit,$$unit,$(EQ_DIR)/units/$$unit) > $(EQ_DIR)/units/$$unit.log 2>&1; \
+	  verdict=$$(grep -E "^(PASS|FAIL) unit_equivalence" $(EQ_DIR)/units/$$unit.log); \
+	  [ -n "$$verdict" ] || verdict="FAIL unit_equivalence $$unit: no verdict in $(EQ_DIR)/units/$$unit.log"; \
+	  echo "$$verdict"; [ "$${verdict%% *}" = PASS ] || status=1; \
+	done; exit $$status
+
 # Constraints and taps of the placed layout in every mode and corner
 early: $(PLACED_DB) $(DESIGN125)
 	signoff run -j $(THREADS) $(SIGNOFF125) --early $(PLACED_DEF) --out build/signoff/early125
