@@ -278,6 +278,33 @@ handoff:
 
 
 # ============================================================================
+# Workload power between stages
+# ============================================================================
+
+# Enable duty of every clock gate on the RTL workload run, and the power of a
+# layout stage with its clock pins scaled by those duties
+ACTIVITY_DIR   := build/activity
+GATE_DUTY      := $(ACTIVITY_DIR)/gate_duty.log
+ESTIMATE_DB    ?= $(LAYOUT_DIR)/cts.odb
+
+$(GATE_DUTY): $(RTL_FILES) $(RTL_BENCH) tests/gate_activity_tb.sv
+	@mkdir -p $(ACTIVITY_DIR)
+	$(call four_state,gate_activity_tb,$(RTL_FILES) $(RTL_BENCH) tests/gate_activity_tb.sv,\
+	  +test=workload +period_ns=$(call grade_period,$(GRADE))) > $@.run 2>&1; status=$$?; \
+	  grep -q "^BENCH PASS" $@.run && [ $$status -eq 0 ] || { tail -5 $@.run; exit 1; }; \
+	  grep "^GATE " $@.run > $@
+
+.PHONY: power_estimate
+power_estimate: $(GATE_DUTY)
+	RESULTS_DIR=$(ACTIVITY_DIR) REPORTS_DIR=$(ACTIVITY_DIR) CHECK_DB=$(ESTIMATE_DB) GATE_DUTY=$(GATE_DUTY) \
+	  CORE_PERIOD_NS=$(call grade_period,$(GRADE)) POWER_OUT=$(ACTIVITY_DIR)/estimate.rpt \
+	  POWER_TABLE=$(ACTIVITY_DIR)/estimate_instances.tsv $(PNR) flow/power_estimate.tcl \
+	  > $(ACTIVITY_DIR)/estimate.log 2>&1 || { tail -5 $(ACTIVITY_DIR)/estimate.log; exit 1; }
+	grep -E "^(ESTIMATE|clock gates annotated)" $(ACTIVITY_DIR)/estimate.log
+	python3 flow/power_by_unit.py $(ACTIVITY_DIR)/estimate_instances.tsv > $(ACTIVITY_DIR)/estimate_by_unit.txt
+	tail -1 $(ACTIVITY_DIR)/estimate_by_unit.txt
+
+# ============================================================================
 # drop_total up to its saturation
 # ============================================================================
 
