@@ -377,5 +377,30 @@ release2_1:
 	  else echo "FAIL final DEF sha256 $$sha..., recorded $(RELEASE21_DEF_SHA)..."; status=1; fi; \
 	  exit $$status
 
+# The proof of release 2.2's layout against release 2.1: the netlist
+# synthesized from release 2.1's commit and its RTL, so that an enable that is
+# wrong in the tree's RTL cannot sit on both sides
+SINCE21_DIR     := build/since21
+SINCE21_NETLIST := $(SINCE21_DIR)/synth/wfp.v
+SINCE21_DESIGN  := $(SINCE21_DIR)/design.json
+
+$(SINCE21_NETLIST):
+	rm -rf $(SINCE21_DIR)/src
+	mkdir -p $(SINCE21_DIR)/synth
+	git clone --quiet --no-checkout . $(SINCE21_DIR)/src
+	git -C $(SINCE21_DIR)/src checkout --quiet --detach $(RELEASE21_COMMIT)
+	$(MAKE) -C $(SINCE21_DIR)/src synth THREADS=8 > $(SINCE21_DIR)/synth.log 2>&1 \
+	  || { tail -5 $(SINCE21_DIR)/synth.log; exit 1; }
+	cp $(SINCE21_DIR)/src/build/synth/wfp.v $@
+
+$(SINCE21_DESIGN): $(SINCE21_NETLIST) flow/grade_design.py
+	cd $(SINCE21_DIR)/src && python3 $(CURDIR)/flow/grade_design.py --period-ns $(call grade_period,125) \
+	  --sdc constraints/grade125_func.sdc constraints/wfp_func.sdc --files-in $(SINCE21_DIR)/src \
+	  -- design.json $(CURDIR)/$@
+
+.PHONY: since21
+since21: $(SINCE21_NETLIST) $(SINCE21_DESIGN) $(DESIGN125)
+	signoff run -j $(THREADS) signoff/wfp_since21.toml --only lock,equiv,rtl --out build/signoff/since21
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)

@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--sdc", required=True, nargs="+",
                         help="the grade's functional constraints, then the common ones")
+    parser.add_argument("--files-in", help="folder that the RTL paths are taken from, for an earlier release")
     parser.add_argument("source")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -35,6 +36,8 @@ def main():
     clocks[0]["period_ns"] = args.period_ns
     clocks[0]["target_ns"] = args.period_ns
     design["flow"]["sdc"] = args.sdc
+    if args.files_in:
+        design["files"] = [f"{args.files_in.rstrip('/')}/{name}" for name in design["files"]]
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

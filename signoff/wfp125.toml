@@ -5,6 +5,11 @@
 include = ["signoff/wfp125.limits.toml", "signoff/wfp_power.toml", "signoff/wfp_common.toml"]
 design  = "build/grade125/design.json"
 
+[files]
+synth = "build/synth/wfp.v"
+def   = "build/layout/final/wfp.def"
+gds   = "build/layout/final/wfp.gds"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -2,11 +2,6 @@
 # wfp_common.toml           Sign-off settings shared by both speed grades
 # ----------------------------------------------------------------------------
 
-[files]
-synth = "build/synth/wfp.v"
-def   = "build/layout/final/wfp.def"
-gds   = "build/layout/final/wfp.gds"
-
 # ----------------------------------------------------------------------------
 # Scan ports in the functional mode
 # ----------------------------------------------------------------------------
