@@ -5,6 +5,7 @@
 module depth_cordic (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic [1:0]         mode,
   input  logic [15:0]        angle,
@@ -83,14 +84,32 @@ module depth_cordic (
   // Iterations
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic iteration_clk;
+  logic x_clk;
+
+  // x stands still through a reciprocal, so it has a gate of its own
+  clock_gate u_iteration_gate (
+    .clk     (clk),
+    .en      (start || running),
+    .scan_en (scan_en),
+    .gclk    (iteration_clk)
+  );
+
+  clock_gate u_x_gate (
+    .clk     (clk),
+    .en      (start || (running && mode_r != RECIPROCAL)),
+    .scan_en (scan_en),
+    .gclk    (x_clk)
+  );
+
+  always_ff @(posedge iteration_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       step    <= 5'd0;
     end else if (start) begin
       running <= 1'b1;
       step    <= 5'd0;
-    end else if (running) begin
+    end else begin
       step <= step + 5'd1;
       if (step == LAST_STEP) begin
         running <= 1'b0;
@@ -98,32 +117,50 @@ module depth_cordic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The mode is taken at the start alone and held through the iterations
+  always_ff @(posedge iteration_clk) begin
     if (start) begin
       mode_r <= mode;
+    end
+  end
+
+  always_ff @(posedge iteration_clk) begin
+    if (start) begin
       case (mode)
         ROTATE: begin
-          x <= flip ? -X0 : X0;
           y <= 20'sd0;
           z <= {angle_start, 2'b00};
         end
         VECTOR: begin
-          x <= {x_in, 2'b00};
           y <= {y_in, 2'b00};
           z <= 18'sd0;
         end
         default: begin
-          x <= {1'b0, divisor, 3'b000};
           y <= 20'sd262144;
           z <= 18'sd0;
         end
       endcase
-    end else if (running) begin
-      if (mode_r != RECIPROCAL) begin
-        x <= up ? x - y_shifted : x + y_shifted;
-      end
+    end else begin
       y <= up ? y + x_shifted : y - x_shifted;
       z <= up ? z - z_step : z + z_step;
+    end
+  end
+
+  always_ff @(posedge x_clk) begin
+    if (start) begin
+      case (mode)
+        ROTATE: begin
+          x <= flip ? -X0 : X0;
+        end
+        VECTOR: begin
+          x <= {x_in, 2'b00};
+        end
+        default: begin
+          x <= {1'b0, divisor, 3'b000};
+        end
+      endcase
+    end else begin
+      x <= up ? x - y_shifted : x + y_shifted;
     end
   end
 

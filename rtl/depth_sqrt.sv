@@ -5,6 +5,7 @@
 module depth_sqrt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [16:0] value,
   output logic [16:0] root
@@ -26,14 +27,23 @@ module depth_sqrt (
   assign trial      = {root, 2'b01};
   assign difference = {1'b0, partial} - {1'b0, trial};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        iteration_clk;
+
+  clock_gate u_iteration_gate (
+    .clk     (clk),
+    .en      (start || running),
+    .scan_en (scan_en),
+    .gclk    (iteration_clk)
+  );
+
+  always_ff @(posedge iteration_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       step    <= 5'd0;
     end else if (start) begin
       running <= 1'b1;
       step    <= 5'd0;
-    end else if (running) begin
+    end else begin
       step <= step + 5'd1;
       if (step == LAST_STEP) begin
         running <= 1'b0;
@@ -41,12 +51,12 @@ module depth_sqrt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge iteration_clk) begin
     if (start) begin
       radicand  <= {1'b0, value};
       remainder <= 17'd0;
       root      <= 17'd0;
-    end else if (running) begin
+    end else begin
       radicand <= {radicand[15:0], 2'b00};
       if (!difference[19]) begin
         remainder <= difference[16:0];

@@ -48,15 +48,23 @@ module depth_unit (
 
   logic       busy;
   logic [6:0] step;
+  logic       step_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (start || busy),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= 7'd0;
     end else if (start && !busy) begin
       busy <= 1'b1;
       step <= 7'd1;
-    end else if (busy) begin
+    end else begin
       step <= step + 7'd1;
       if (step == DEPTH_OUT) begin
         busy <= 1'b0;
@@ -76,25 +84,39 @@ module depth_unit (
   logic [15:0]        psi;
   logic [14:0]        index_fraction;
   logic [16:0]        range_scale;
+  logic               shot_clk;
+  logic               attitude_clk;
 
   assign travel = $signed({2'b00, bottom, 4'd0}) - $signed({2'b00, surface});
 
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
-      delta      <= travel[14] ? 13'd0 : travel[12:0];
-      scan_angle <= angle;
-    end
+  // The sequencer's start strobe opens this gate, because the unit's own
+  // state is still idle in the load cycle
+  clock_gate u_shot_gate (
+    .clk     (clk),
+    .en      (start && !busy),
+    .scan_en (scan_en),
+    .gclk    (shot_clk)
+  );
+
+  clock_gate u_attitude_gate (
+    .clk     (clk),
+    .en      (busy && step == ATTITUDE),
+    .scan_en (scan_en),
+    .gclk    (attitude_clk)
+  );
+
+  always_ff @(posedge shot_clk) begin
+    delta      <= travel[14] ? 13'd0 : travel[12:0];
+    scan_angle <= angle;
   end
 
   // Roll and pitch are committed on the edge that ends the start cycle. An
   // index below 1.0 is taken as 1.0, so only its fraction is kept.
-  always_ff @(posedge clk) begin
-    if (busy && step == ATTITUDE) begin
-      alpha          <= scan_angle + cfg_roll;
-      psi            <= cfg_pitch;
-      index_fraction <= cfg_index[15] ? cfg_index[14:0] : 15'd0;
-      range_scale    <= cfg_range_scale;
-    end
+  always_ff @(posedge attitude_clk) begin
+    alpha          <= scan_angle + cfg_roll;
+    psi            <= cfg_pitch;
+    index_fraction <= cfg_index[15] ? cfg_index[14:0] : 15'd0;
+    range_scale    <= cfg_range_scale;
   end
 
   // --------------------------------------------------------------------------
@@ -163,6 +185,7 @@ module depth_unit (
   depth_cordic u_cordic (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (cordic_start),
     .mode    (cordic_mode),
     .angle   (cordic_angle),
@@ -178,23 +201,76 @@ module depth_unit (
   assign root_value = (product > 18'sd65536) ? 17'd0 : 17'd65536 - 17'(product);
 
   depth_sqrt u_sqrt (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (root_start),
-    .value (root_value),
-    .root  (root)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (root_start),
+    .value   (root_value),
+    .root    (root)
   );
 
   // --------------------------------------------------------------------------
   // Operands and intermediate results
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  logic operand_load;
+  logic operand_clk;
+  logic turn_clk;
+  logic sin_theta_clk;
+  logic reciprocal_clk;
+  logic sin_water_clk;
+  logic slant_clk;
+
+  // Operand load steps
+  assign operand_load = step == ALONG || step == SIN_THETA || step == SIN_WATER ||
+                        step == SCALE || step == SIN_SQUARE || step == SLANT ||
+                        step == OFFSET_MUL || step == DEPTH_MUL;
+
+  clock_gate u_operand_gate (
+    .clk     (clk),
+    .en      (operand_load),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  clock_gate u_turn_gate (
+    .clk     (clk),
+    .en      (step == TURN_PSI),
+    .scan_en (scan_en),
+    .gclk    (turn_clk)
+  );
+
+  clock_gate u_sin_theta_gate (
+    .clk     (clk),
+    .en      (step == SIN_KEEP),
+    .scan_en (scan_en),
+    .gclk    (sin_theta_clk)
+  );
+
+  clock_gate u_reciprocal_gate (
+    .clk     (clk),
+    .en      (step == SIN_WATER),
+    .scan_en (scan_en),
+    .gclk    (reciprocal_clk)
+  );
+
+  clock_gate u_sin_water_gate (
+    .clk     (clk),
+    .en      (step == SIN_SQUARE),
+    .scan_en (scan_en),
+    .gclk    (sin_water_clk)
+  );
+
+  clock_gate u_slant_gate (
+    .clk     (clk),
+    .en      (step == OFFSET_MUL),
+    .scan_en (scan_en),
+    .gclk    (slant_clk)
+  );
+
+  // Multiplier operands
+  always_ff @(posedge operand_clk) begin
     case (step)
-      TURN_PSI: begin
-        cos_alpha <= cordic_x;
-        sin_alpha <= cordic_y;
-      end
       ALONG: begin
         multiplier_a <= cos_alpha;
         multiplier_b <= cordic_y;
@@ -203,11 +279,7 @@ module depth_unit (
         multiplier_a <= cordic_x;
         multiplier_b <= INVERSE_GAIN;
       end
-      SIN_KEEP: begin
-        sin_theta <= product;
-      end
       SIN_WATER: begin
-        reciprocal   <= cordic_z;
         multiplier_a <= sin_theta;
         multiplier_b <= cordic_z;
       end
@@ -216,7 +288,6 @@ module depth_unit (
         multiplier_b <= reciprocal;
       end
       SIN_SQUARE: begin
-        sin_water    <= product;
         multiplier_a <= product;
         multiplier_b <= product;
       end
@@ -227,17 +298,37 @@ module depth_unit (
         multiplier_b <= product[17] ? SCALE_MAX : product;
       end
       OFFSET_MUL: begin
-        slant        <= product;
         multiplier_a <= product;
         multiplier_b <= sin_water;
       end
-      DEPTH_MUL: begin
+      // DEPTH_MUL, the only other step that opens the gate
+      default: begin
         multiplier_a <= slant;
         multiplier_b <= $signed({1'b0, root});
       end
-      default: begin
-      end
     endcase
+  end
+
+  // Intermediate results
+  always_ff @(posedge turn_clk) begin
+    cos_alpha <= cordic_x;
+    sin_alpha <= cordic_y;
+  end
+
+  always_ff @(posedge sin_theta_clk) begin
+    sin_theta <= product;
+  end
+
+  always_ff @(posedge reciprocal_clk) begin
+    reciprocal <= cordic_z;
+  end
+
+  always_ff @(posedge sin_water_clk) begin
+    sin_water <= product;
+  end
+
+  always_ff @(posedge slant_clk) begin
+    slant <= product;
   end
 
   // --------------------------------------------------------------------------
@@ -245,26 +336,48 @@ module depth_unit (
   // --------------------------------------------------------------------------
 
   logic [17:0] rounded;
+  logic        offset_clk;
+  logic        depth_clk;
 
   assign rounded = 18'(product + 18'sd1) >> 1;
 
+  clock_gate u_offset_gate (
+    .clk     (clk),
+    .en      (busy && step == OFFSET_OUT),
+    .scan_en (scan_en),
+    .gclk    (offset_clk)
+  );
+
+  clock_gate u_depth_gate (
+    .clk     (clk),
+    .en      (busy && step == DEPTH_OUT),
+    .scan_en (scan_en),
+    .gclk    (depth_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done   <= 1'b0;
-      depth  <= 16'd0;
-      offset <= 16'd0;
+      done <= 1'b0;
     end else begin
       done <= busy && step == DEPTH_OUT;
-      if (busy && step == OFFSET_OUT) begin
-        if (rounded > 18'd32767) begin
-          offset <= sin_alpha[17] ? -16'sd32767 : 16'sd32767;
-        end else begin
-          offset <= sin_alpha[17] ? -rounded[15:0] : rounded[15:0];
-        end
-      end
-      if (busy && step == DEPTH_OUT) begin
-        depth <= rounded[15:0];
-      end
+    end
+  end
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= 16'd0;
+    end else if (rounded > 18'd32767) begin
+      offset <= sin_alpha[17] ? -16'sd32767 : 16'sd32767;
+    end else begin
+      offset <= sin_alpha[17] ? -rounded[15:0] : rounded[15:0];
+    end
+  end
+
+  always_ff @(posedge depth_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      depth <= 16'd0;
+    end else begin
+      depth <= rounded[15:0];
     end
   end
 

@@ -101,13 +101,22 @@ module shot_sequencer (
   logic [8:0] drops_sum;
   logic [7:0] drops_next;
   logic [16:0] total_sum;
+  logic        drops_clk;
 
   assign drop_events = 2'(rx_nobuf) + 2'(deskew_drop && !rx_refused_abort);
   assign drops_sum   = 9'(drops_since) + 9'(drop_events);
   assign drops_next  = drops_sum[8] ? DROPS_MAX : drops_sum[7:0];
   assign total_sum   = 17'(drop_total) + 17'(drop_events);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // rx_done opens the gate without a drop too, to clear drops_since
+  clock_gate u_drops_gate (
+    .clk     (clk),
+    .en      (rx_done || rx_nobuf || (deskew_drop && !rx_refused_abort)),
+    .scan_en (scan_en),
+    .gclk    (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops_since <= '0;
       drop_total  <= '0;
@@ -121,13 +130,23 @@ module shot_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rx_done) begin
-      input_shot[done_pointer]  <= hdr_shot;
-      input_angle[done_pointer] <= hdr_angle;
-      input_range[done_pointer] <= hdr_range;
-      input_flags[done_pointer] <= hdr_flags;
-      input_drops[done_pointer] <= drops_since;
+  // Header sets
+  for (genvar set = 0; set < 2; set++) begin : g_input
+    logic input_clk;
+
+    clock_gate u_input_gate (
+      .clk     (clk),
+      .en      (rx_done && done_pointer == set),
+      .scan_en (scan_en),
+      .gclk    (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      input_shot[set]  <= hdr_shot;
+      input_angle[set] <= hdr_angle;
+      input_range[set] <= hdr_range;
+      input_flags[set] <= hdr_flags;
+      input_drops[set] <= drops_since;
     end
   end
 
@@ -159,16 +178,35 @@ module shot_sequencer (
   assign srf_range = input_range[srf_set];
   assign srf_flags = input_flags[srf_set];
 
-  always_ff @(posedge clk) begin
-    if (filter_go) begin
-      dcv_shot[write_pointer]  <= input_shot[filter_pointer];
-      dcv_angle[write_pointer] <= input_angle[filter_pointer];
-      dcv_drops[write_pointer] <= input_drops[filter_pointer];
+  // Deconvolved sets
+  for (genvar set = 0; set < 2; set++) begin : g_dcv
+    logic dcv_clk;
+    logic surface_clk;
+
+    clock_gate u_dcv_gate (
+      .clk     (clk),
+      .en      (filter_go && write_pointer == set),
+      .scan_en (scan_en),
+      .gclk    (dcv_clk)
+    );
+
+    clock_gate u_surface_gate (
+      .clk     (clk),
+      .en      (srf_done && dcv_out_set == set),
+      .scan_en (scan_en),
+      .gclk    (surface_clk)
+    );
+
+    always_ff @(posedge dcv_clk) begin
+      dcv_shot[set]  <= input_shot[filter_pointer];
+      dcv_angle[set] <= input_angle[filter_pointer];
+      dcv_drops[set] <= input_drops[filter_pointer];
     end
-    if (srf_done) begin
-      dcv_surface[dcv_out_set]    <= srf_surface;
-      dcv_from_model[dcv_out_set] <= srf_from_model;
-      dcv_none[dcv_out_set]       <= srf_none;
+
+    always_ff @(posedge surface_clk) begin
+      dcv_surface[set]    <= srf_surface;
+      dcv_from_model[set] <= srf_from_model;
+      dcv_none[set]       <= srf_none;
     end
   end
 
@@ -196,19 +234,26 @@ module shot_sequencer (
   // The slot empties in the cycle of the move, so the next fit may start then
   assign fit_go = dcv_state[fit_pointer] == DCV_READY && !fit_busy && (!slot_full || slot_move);
 
-  always_ff @(posedge clk) begin
-    if (fit_done) begin
-      slot_shot    <= dcv_shot[fit_set];
-      slot_angle   <= dcv_angle[fit_set];
-      slot_drops   <= dcv_drops[fit_set];
-      slot_surface <= dcv_surface[fit_set];
-      slot_bottom  <= fit_bottom;
-      if (dcv_none[fit_set]) begin
-        slot_flags <= {1'b0, dcv_from_model[fit_set], 1'b1, 5'd0};
-      end else begin
-        slot_flags <= {fit_channel, dcv_from_model[fit_set], 1'b0, fit_found,
-                       fit_settled, fit_sweeps};
-      end
+  logic        slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk     (clk),
+    .en      (fit_done),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_shot    <= dcv_shot[fit_set];
+    slot_angle   <= dcv_angle[fit_set];
+    slot_drops   <= dcv_drops[fit_set];
+    slot_surface <= dcv_surface[fit_set];
+    slot_bottom  <= fit_bottom;
+    if (dcv_none[fit_set]) begin
+      slot_flags <= {1'b0, dcv_from_model[fit_set], 1'b1, 5'd0};
+    end else begin
+      slot_flags <= {fit_channel, dcv_from_model[fit_set], 1'b0, fit_found,
+                     fit_settled, fit_sweeps};
     end
   end
 
@@ -230,19 +275,41 @@ module shot_sequencer (
   assign rec_push   = depth_done && !rec_full;
   assign rec_word   = {depth_shot, depth_value, offset_value, depth_drops, depth_flags};
 
-  always_ff @(posedge clk) begin
-    if (slot_move) begin
-      depth_shot  <= slot_shot;
-      depth_drops <= slot_drops;
-      depth_flags <= slot_flags;
-      dep_surface <= slot_surface;
-      dep_bottom  <= slot_bottom;
-      dep_angle   <= slot_angle;
-    end
-    if (slot_move && !slot_found) begin
+  logic        depth_clk;
+  logic        result_clk;
+  logic        result_clear;
+
+  // A shot without a bottom clears the result at its move, with no depth run
+  assign result_clear = slot_move && !slot_found;
+
+  clock_gate u_depth_gate (
+    .clk     (clk),
+    .en      (slot_move),
+    .scan_en (scan_en),
+    .gclk    (depth_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (result_clear || dep_done),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge depth_clk) begin
+    depth_shot  <= slot_shot;
+    depth_drops <= slot_drops;
+    depth_flags <= slot_flags;
+    dep_surface <= slot_surface;
+    dep_bottom  <= slot_bottom;
+    dep_angle   <= slot_angle;
+  end
+
+  always_ff @(posedge result_clk) begin
+    if (result_clear) begin
       depth_value  <= '0;
       offset_value <= '0;
-    end else if (dep_done) begin
+    end else begin
       depth_value  <= dep_depth;
       offset_value <= dep_offset;
     end
@@ -252,7 +319,39 @@ module shot_sequencer (
   // Sequencing
   // --------------------------------------------------------------------------
 
+  logic control_clk;
+  logic control_enable;
+
+  // The gate opens on every event that moves a register below, and the
+  // branches still pick what each register takes
+  assign control_enable = rx_claim || rx_done || rx_abort ||
+                          filter_go || dcv_done || srf_done || filter_end ||
+                          fit_go || fit_done ||
+                          slot_move || dep_done || rec_push;
+
+  clock_gate u_control_gate (
+    .clk     (clk),
+    .en      (control_enable),
+    .scan_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  // Stage starts
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dcv_start <= 1'b0;
+      srf_start <= 1'b0;
+      fit_start <= 1'b0;
+      dep_start <= 1'b0;
+    end else begin
+      dcv_start <= filter_go;
+      srf_start <= filter_go;
+      fit_start <= fit_go;
+      dep_start <= slot_move && slot_found;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_state   <= '{INPUT_FREE, INPUT_FREE};
       dcv_state     <= '{DCV_FREE, DCV_FREE};
@@ -268,20 +367,11 @@ module shot_sequencer (
       slot_full     <= 1'b0;
       depth_running <= 1'b0;
       depth_done    <= 1'b0;
-      dcv_start     <= 1'b0;
-      srf_start     <= 1'b0;
-      fit_start     <= 1'b0;
-      dep_start     <= 1'b0;
       dcv_in_set    <= 1'b0;
       dcv_out_set   <= 1'b0;
       srf_set       <= 1'b0;
       fit_set       <= 1'b0;
     end else begin
-      dcv_start <= filter_go;
-      srf_start <= filter_go;
-      fit_start <= fit_go;
-      dep_start <= slot_move && slot_found;
-
       // Receive: each event leaves a different state, so one set sees one
       if (rx_claim && rx_set_ready) begin
         input_state[claim_pointer] <= INPUT_RECEIVING;
