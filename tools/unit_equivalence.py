@@ -35,6 +35,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--replace", action="append", default=[],
+                        help="a file that takes the place of the tree's file of the same name (a bad input)")
     options = parser.parse_args()
 
     # The checker refuses paths through a link and inputs in its own folder
@@ -63,6 +65,11 @@ def main():
     sdc.write_text("create_clock -name clk -period 8.0 [get_ports clk]\n")
     design = json.loads(Path("design.json").read_text())
     candidate_rtl = [Path(name).resolve() for name in design["files"]]
+    for replacement in map(Path, options.replace):
+        matches = [index for index, path in enumerate(candidate_rtl) if path.name == replacement.name]
+        if len(matches) != 1:
+            sys.exit(f"{replacement}: no single file of that name in design.json")
+        candidate_rtl[matches[0]] = replacement.resolve()
     for side, files in (("golden", golden_rtl), ("candidate", candidate_rtl)):
         synthesis = ["gatesyn", "tools/synth.tcl", inputs / side, sdc] + files
         with open(work / f"synth_{side}.log", "w") as log:
