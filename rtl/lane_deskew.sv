@@ -124,6 +124,27 @@ module lane_deskew (
   end
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  logic word_clk;
+  logic wide_clk;
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (align || deliver),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  clock_gate u_wide_gate (
+    .clk     (clk),
+    .en      (align || (deliver && !green_only)),
+    .scan_en (scan_en),
+    .gclk    (wide_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
 
@@ -133,10 +154,7 @@ module lane_deskew (
     if (!rst_n) begin
       state      <= SEEK;
       cycle      <= '0;
-      index      <= '0;
       green_only <= 1'b0;
-      in_header  <= 1'b0;
-      last       <= 1'b0;
       held       <= '0;
     end else begin
       case (state)
@@ -175,18 +193,29 @@ module lane_deskew (
       endcase
 
       if (align) begin
-        index      <= 10'd1;
         green_only <= 1'b0;
-        in_header  <= 1'b1;
-        last       <= 1'b0;
       end else if (deliver) begin
-        index      <= index + 10'd1;
         green_only <= (index >= WIDE_LAST) && !last;
-        in_header  <= (index < 10'(HEADER_WORDS));
-        last       <= (index == INDEX_LAST - 10'd1);
       end else if (shot_drop) begin
         green_only <= 1'b0;
       end
+    end
+  end
+
+  // Word position, loaded at the marker and at every delivered word
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index     <= '0;
+      in_header <= 1'b0;
+      last      <= 1'b0;
+    end else if (align) begin
+      index     <= 10'd1;
+      in_header <= 1'b1;
+      last      <= 1'b0;
+    end else begin
+      index     <= index + 10'd1;
+      in_header <= (index < 10'(HEADER_WORDS));
+      last      <= (index == INDEX_LAST - 10'd1);
     end
   end
 
@@ -234,14 +263,14 @@ module lane_deskew (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (align || deliver) begin
-      al_index       <= align ? 10'd0 : index;
-      al_data[31:0]  <= head[31:0];
-    end
-    if (align || (deliver && !green_only)) begin
-      al_data[63:32] <= head[63:32];
-    end
+  always_ff @(posedge word_clk) begin
+    al_index      <= align ? 10'd0 : index;
+    al_data[31:0] <= head[31:0];
+  end
+
+  // Lanes 2 and 3 hold their last word through the green-only part of a shot
+  always_ff @(posedge wide_clk) begin
+    al_data[63:32] <= head[63:32];
   end
 
 endmodule

@@ -34,9 +34,22 @@ module record_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= word;
+  // One clock gate per entry
+  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = push && (write_pointer == 2'(slot));
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_enable),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[slot] <= word;
     end
   end
 

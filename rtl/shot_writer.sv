@@ -85,16 +85,54 @@ module shot_writer (
   // Transmit header
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      case (al_index)
-        10'd1:   hdr_shot  <= al_data[63:48];
-        10'd2:   hdr_angle <= al_data[63:48];
-        10'd3:   hdr_range <= al_data[63:48];
-        10'd4:   hdr_flags <= al_data[63:48];
-        default: ;
-      endcase
-    end
+  // One gate per header word
+  logic shot_clk;
+  logic angle_clk;
+  logic range_clk;
+  logic flags_clk;
+
+  clock_gate u_shot_gate (
+    .clk     (clk),
+    .en      (write && al_index == 10'd1),
+    .scan_en (scan_en),
+    .gclk    (shot_clk)
+  );
+
+  clock_gate u_angle_gate (
+    .clk     (clk),
+    .en      (write && al_index == 10'd2),
+    .scan_en (scan_en),
+    .gclk    (angle_clk)
+  );
+
+  clock_gate u_range_gate (
+    .clk     (clk),
+    .en      (write && al_index == 10'd3),
+    .scan_en (scan_en),
+    .gclk    (range_clk)
+  );
+
+  clock_gate u_flags_gate (
+    .clk     (clk),
+    .en      (write && al_index == 10'd4),
+    .scan_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  always_ff @(posedge shot_clk) begin
+    hdr_shot <= al_data[63:48];
+  end
+
+  always_ff @(posedge angle_clk) begin
+    hdr_angle <= al_data[63:48];
+  end
+
+  always_ff @(posedge range_clk) begin
+    hdr_range <= al_data[63:48];
+  end
+
+  always_ff @(posedge flags_clk) begin
+    hdr_flags <= al_data[63:48];
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module surface_edge #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        sample_valid,
   input  logic [7:0]  address,
@@ -34,6 +35,21 @@ module surface_edge #(
   assign trial = remainder - {1'b0, divisor};
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // The gate opens for every sample and division step rather than for the
+  // crossing alone, which would time the enable from the memory read data.
+  logic edge_clk;
+
+  clock_gate u_edge_gate (
+    .clk     (clk),
+    .en      (sample_valid || divide),
+    .scan_en (scan_en),
+    .gclk    (edge_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // First crossing
   // --------------------------------------------------------------------------
 
@@ -47,7 +63,7 @@ module surface_edge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     if (sample_valid) begin
       previous <= sample;
     end
@@ -59,7 +75,7 @@ module surface_edge #(
 
   // The remainder never exceeds the divisor before a step, so five steps give
   // floor(16 (threshold - low) / (high - low)), from 0 to 16.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     if (crossing) begin
       edge_address <= address;
       remainder    <= {1'b0, threshold - previous};

@@ -60,15 +60,22 @@ module surface_finder (
   logic [11:0] ir_threshold;
   logic [11:0] tx_threshold;
 
-  always_ff @(posedge clk) begin
-    if (start && state == IDLE) begin
-      angle_coarse <= hdr_angle[15:7];
-      gate_delay   <= hdr_range;
-      line_start   <= hdr_flags[0];
-      buffer_set   <= set;
-      ir_threshold <= cfg_ir_threshold;
-      tx_threshold <= cfg_tx_threshold;
-    end
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk     (clk),
+    .en      (start && state == IDLE),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    angle_coarse <= hdr_angle[15:7];
+    gate_delay   <= hdr_range;
+    line_start   <= hdr_flags[0];
+    buffer_set   <= set;
+    ir_threshold <= cfg_ir_threshold;
+    tx_threshold <= cfg_tx_threshold;
   end
 
   // --------------------------------------------------------------------------
@@ -121,6 +128,7 @@ module surface_finder (
   ) u_ir_edge (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (state == SETUP),
     .sample_valid (sample_valid),
     .address      (tag_address[1]),
@@ -136,6 +144,7 @@ module surface_finder (
   ) u_tx_edge (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (state == SETUP),
     .sample_valid (sample_valid),
     .address      (tag_address[1]),
@@ -228,21 +237,7 @@ module surface_finder (
       state        <= CLEAR_ALL;
       clearing     <= 1'b1;
       done         <= 1'b0;
-      line         <= 2'd0;
-      bin          <= 7'd0;
-      candidate    <= 9'd0;
       divide_count <= 3'd0;
-      range_base   <= 24'sd0;
-      surface      <= 13'd0;
-      from_model   <= 1'b0;
-      none         <= 1'b0;
-      irtx_en      <= 1'b0;
-      irtx_set     <= 1'b0;
-      irtx_addr    <= 8'd0;
-      surf_en      <= 1'b0;
-      surf_we      <= 1'b0;
-      surf_addr    <= 9'd0;
-      surf_din     <= 32'd0;
     end else begin
       done <= 1'b0;
 
@@ -250,17 +245,9 @@ module surface_finder (
 
         // Empty all 512 words, one per cycle
         CLEAR_ALL: begin
-          surf_en <= 1'b1;
-          surf_we <= 1'b1;
-          if (surf_en) begin
-            surf_addr <= surf_addr + 9'd1;
-          end
           if (surf_en && surf_addr == 9'd511) begin
-            surf_en   <= 1'b0;
-            surf_we   <= 1'b0;
-            surf_addr <= 9'd0;
-            clearing  <= 1'b0;
-            state     <= IDLE;
+            clearing <= 1'b0;
+            state    <= IDLE;
           end
         end
 
@@ -271,48 +258,23 @@ module surface_finder (
         end
 
         SETUP: begin
-          if (bin_unclamped < 10'sd0) begin
-            bin <= 7'd0;
-          end else if (bin_unclamped > 10'sd127) begin
-            bin <= 7'd127;
-          end else begin
-            bin <= bin_unclamped[6:0];
-          end
           if (line_start) begin
-            line      <= line + 2'd1;
-            surf_en   <= 1'b1;
-            surf_we   <= 1'b1;
-            surf_addr <= {line + 2'd1, 7'd0};
-            state     <= CLEAR_LINE;
+            state <= CLEAR_LINE;
           end else begin
-            irtx_en   <= 1'b1;
-            irtx_set  <= buffer_set;
-            irtx_addr <= 8'd0;
-            state     <= READ;
+            state <= READ;
           end
         end
 
         // Expire the slot being reused before the line's first access
         CLEAR_LINE: begin
-          surf_addr <= surf_addr + 9'd1;
           if (surf_addr[6:0] == 7'd127) begin
-            surf_en   <= 1'b0;
-            surf_we   <= 1'b0;
-            surf_addr <= 9'd0;
-            irtx_en   <= 1'b1;
-            irtx_set  <= buffer_set;
-            irtx_addr <= 8'd0;
-            state     <= READ;
+            state <= READ;
           end
         end
 
         READ: begin
-          irtx_addr <= irtx_addr + 8'd1;
           if (irtx_addr == 8'd255) begin
-            irtx_en   <= 1'b0;
-            irtx_set  <= 1'b0;
-            irtx_addr <= 8'd0;
-            state     <= DRAIN;
+            state <= DRAIN;
           end
         end
 
@@ -331,33 +293,212 @@ module surface_finder (
         end
 
         DECIDE: begin
-          range_base <= base;
-          from_model <= 1'b0;
           if (ir_found) begin
-            surface <= {1'b0, ir_time};
-            none    <= 1'b0;
-            if (tx_found) begin
-              surf_en   <= 1'b1;
-              surf_we   <= 1'b1;
-              surf_addr <= {line, bin};
-              surf_din  <= {8'h80, measured_range};
-            end
             state <= FINISH;
           end else if (tx_found) begin
-            candidate <= 9'd1;
-            surf_en   <= 1'b1;
-            surf_addr <= {line, bin};
-            state     <= SEARCH;
+            state <= SEARCH;
           end else begin
-            surface <= 13'd0;
-            none    <= 1'b1;
-            state   <= FINISH;
+            state <= FINISH;
           end
         end
 
         // One candidate per cycle until a filled word returns
         SEARCH: begin
-          candidate <= candidate + 9'd1;
+          if (hit || (tag_valid[1] && tag_last[1])) begin
+            state <= FINISH;
+          end
+        end
+
+        FINISH: begin
+          done  <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  // A gate opens in the states that load its group, and a group loaded in
+  // only some cycles of those states keeps that condition in its data path.
+  // Gates of registers with a reset also open while clearing, so that these
+  // see a clock edge in reset: a simulation from a random start state may give
+  // the reset no falling edge.
+  logic setup_clk;
+  logic read_clk;
+  logic address_clk;
+  logic range_clk;
+  logic model_data_clk;
+  logic result_clk;
+
+  clock_gate u_setup_gate (
+    .clk     (clk),
+    .en      (clearing || state == SETUP),
+    .scan_en (scan_en),
+    .gclk    (setup_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (clearing || state == SETUP || state == CLEAR_LINE || state == READ),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (state == CLEAR_ALL || state == SETUP || state == CLEAR_LINE
+              || state == DECIDE || state == SEARCH || state == FINISH),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  clock_gate u_range_gate (
+    .clk     (clk),
+    .en      (clearing || state == DECIDE),
+    .scan_en (scan_en),
+    .gclk    (range_clk)
+  );
+
+  clock_gate u_model_data_gate (
+    .clk     (clk),
+    .en      (clearing || state == DECIDE || state == FINISH),
+    .scan_en (scan_en),
+    .gclk    (model_data_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (clearing || state == DECIDE || state == SEARCH || state == FINISH),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bin and line
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line <= 2'd0;
+      bin  <= 7'd0;
+    end else if (state == SETUP) begin
+      if (bin_unclamped < 10'sd0) begin
+        bin <= 7'd0;
+      end else if (bin_unclamped > 10'sd127) begin
+        bin <= 7'd127;
+      end else begin
+        bin <= bin_unclamped[6:0];
+      end
+      if (line_start) begin
+        line <= line + 2'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Waveform reads
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irtx_en   <= 1'b0;
+      irtx_set  <= 1'b0;
+      irtx_addr <= 8'd0;
+    end else begin
+      case (state)
+        SETUP: begin
+          if (!line_start) begin
+            irtx_en   <= 1'b1;
+            irtx_set  <= buffer_set;
+            irtx_addr <= 8'd0;
+          end
+        end
+
+        CLEAR_LINE: begin
+          if (surf_addr[6:0] == 7'd127) begin
+            irtx_en   <= 1'b1;
+            irtx_set  <= buffer_set;
+            irtx_addr <= 8'd0;
+          end
+        end
+
+        READ: begin
+          irtx_addr <= irtx_addr + 8'd1;
+          if (irtx_addr == 8'd255) begin
+            irtx_en   <= 1'b0;
+            irtx_set  <= 1'b0;
+            irtx_addr <= 8'd0;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Model accesses
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      surf_en   <= 1'b0;
+      surf_we   <= 1'b0;
+      surf_addr <= 9'd0;
+    end else begin
+      case (state)
+        CLEAR_ALL: begin
+          surf_en <= 1'b1;
+          surf_we <= 1'b1;
+          if (surf_en) begin
+            surf_addr <= surf_addr + 9'd1;
+          end
+          if (surf_en && surf_addr == 9'd511) begin
+            surf_en   <= 1'b0;
+            surf_we   <= 1'b0;
+            surf_addr <= 9'd0;
+          end
+        end
+
+        SETUP: begin
+          if (line_start) begin
+            surf_en   <= 1'b1;
+            surf_we   <= 1'b1;
+            surf_addr <= {line + 2'd1, 7'd0};
+          end
+        end
+
+        CLEAR_LINE: begin
+          surf_addr <= surf_addr + 9'd1;
+          if (surf_addr[6:0] == 7'd127) begin
+            surf_en   <= 1'b0;
+            surf_we   <= 1'b0;
+            surf_addr <= 9'd0;
+          end
+        end
+
+        DECIDE: begin
+          if (ir_found) begin
+            if (tx_found) begin
+              surf_en   <= 1'b1;
+              surf_we   <= 1'b1;
+              surf_addr <= {line, bin};
+            end
+          end else if (tx_found) begin
+            surf_en   <= 1'b1;
+            surf_addr <= {line, bin};
+          end
+        end
+
+        SEARCH: begin
           if (candidate_read && candidate <= LAST_CANDIDATE) begin
             surf_en   <= 1'b1;
             surf_addr <= candidate_address;
@@ -365,10 +506,69 @@ module surface_finder (
             surf_en   <= 1'b0;
             surf_addr <= 9'd0;
           end
-          if (hit) begin
+          if (hit || (tag_valid[1] && tag_last[1])) begin
             surf_en   <= 1'b0;
             surf_addr <= 9'd0;
-            state     <= FINISH;
+          end
+        end
+
+        FINISH: begin
+          surf_en   <= 1'b0;
+          surf_we   <= 1'b0;
+          surf_addr <= 9'd0;
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge model_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      surf_din <= 32'd0;
+    end else if (state == FINISH) begin
+      surf_din <= 32'd0;
+    end else if (state == DECIDE && ir_found && tx_found) begin
+      surf_din <= {8'h80, measured_range};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decision
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge range_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_base <= 24'sd0;
+    end else if (state == DECIDE) begin
+      range_base <= base;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate  <= 9'd0;
+      surface    <= 13'd0;
+      from_model <= 1'b0;
+      none       <= 1'b0;
+    end else begin
+      case (state)
+        DECIDE: begin
+          from_model <= 1'b0;
+          if (ir_found) begin
+            surface <= {1'b0, ir_time};
+            none    <= 1'b0;
+          end else if (tx_found) begin
+            candidate <= 9'd1;
+          end else begin
+            surface <= 13'd0;
+            none    <= 1'b1;
+          end
+        end
+
+        SEARCH: begin
+          candidate <= candidate + 9'd1;
+          if (hit) begin
             if (predicted >= 24'sd0 && predicted <= 24'sd8191) begin
               surface    <= predicted[12:0];
               from_model <= 1'b1;
@@ -378,28 +578,16 @@ module surface_finder (
               none    <= 1'b1;
             end
           end else if (tag_valid[1] && tag_last[1]) begin
-            surf_en   <= 1'b0;
-            surf_addr <= 9'd0;
-            surface   <= 13'd0;
-            none      <= 1'b1;
-            state     <= FINISH;
+            surface <= 13'd0;
+            none    <= 1'b1;
           end
         end
 
         FINISH: begin
-          surf_en   <= 1'b0;
-          surf_we   <= 1'b0;
-          surf_addr <= 9'd0;
-          surf_din  <= 32'd0;
           candidate <= 9'd0;
-          done      <= 1'b1;
-          state     <= IDLE;
         end
 
-        default: begin
-          state <= IDLE;
-        end
-
+        default: ;
       endcase
     end
   end
