@@ -16,6 +16,32 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from equivalence import LIBRARIES, quoted, run  # noqa: E402
 
 
+ADDED_OUTPUTS = {("reg_bank", "starting"): "!settle[0]"}
+PORT = re.compile(r"^\s*(input|output)\s+logic\s*(?:\[[^\]]*\]\s*)?(\w+)\s*[,)]?", re.M)
+
+
+def header(text, unit, path):
+    match = re.search(rf"module\s+{unit}\b.*?\n\);", text, re.S)
+    if not match:
+        sys.exit(f"{path}: no module {unit}")
+    return match
+
+
+def ports_added(golden, candidate_path, unit):
+    """Ports of the tree's unit that the release's unit lacks, in order."""
+    old = {name for _, name in PORT.findall(header(golden, unit, "release").group(0))}
+    new = PORT.findall(header(candidate_path.read_text(), unit, candidate_path).group(0))
+    return [(direction, name) for direction, name in new if name not in old]
+
+
+def add_port(text, declaration):
+    """Add a port after rst_n in the module header."""
+    text, count = re.subn(r"(\n\s*input\s+logic\s+rst_n,)", rf"\1\n  {declaration},", text, count=1)
+    if count != 1:
+        sys.exit(f"no rst_n port to add '{declaration}' after")
+    return text
+
+
 def release_files(commit, folder):
     """Write the RTL of a commit, as its design description lists it."""
     design = json.loads(subprocess.check_output(["git", "show", f"{commit}:design.json"], text=True))
@@ -48,18 +74,25 @@ def main():
     # Both sides synthesized alone by the same script: the release's unit,
     # whose RTL the release proved against its netlist, and this tree's
     golden_rtl = release_files(options.golden_commit, work / "golden_rtl")
-    # Units that had no clock gate in the release took no scan enable; their
-    # copy gets it as an unread input, so that both sides have one port list
+    # Release 2.2 gave units ports that release 2.1's lack: the scan enable
+    # and the core start window as unread inputs, and the register bank's
+    # start window as an output of its existing settle[0] register. The
+    # release's copy gets them, so that both sides have one port list.
     source = work / "golden_rtl" / f"{options.unit}.sv"
     text = source.read_text()
-    header = re.search(rf"module\s+{options.unit}\b.*?\);", text, re.S)
-    if not header:
-        sys.exit(f"{source}: no module {options.unit}")
-    if not re.search(r"\bscan_en\b", header.group(0)):
-        text, count = re.subn(r"(\n\s*input\s+logic\s+rst_n,)", r"\1\n  input  logic scan_en,", text, count=1)
-        if count != 1:
-            sys.exit(f"{source}: no rst_n port to add scan_en after")
-        source.write_text(text)
+    added = ports_added(text, Path("rtl") / f"{options.unit}.sv", options.unit)
+    for direction, name in added:
+        if direction == "input":
+            text = add_port(text, f"input  logic {name}")
+        elif (options.unit, name) in ADDED_OUTPUTS:
+            text = add_port(text, f"output logic {name}")
+            end = text.rindex("endmodule")
+            text = text[:end] + f"  assign {name} = {ADDED_OUTPUTS[(options.unit, name)]};\n\n" + text[end:]
+        else:
+            sys.exit(f"{options.unit}: output {name} is new and has no stand-in in the release")
+    source.write_text(text)
+    if added:
+        print(f"ports added to the release's {options.unit}: {', '.join(name for _, name in added)}", flush=True)
 
     sdc = work / "unit.sdc"
     sdc.write_text("create_clock -name clk -period 8.0 [get_ports clk]\n")
@@ -97,6 +130,14 @@ def main():
         "log_file: 'check.log'",
     ]
     job.append("constants: {scan_en: 0}")
+    # The release's unit does not read the start window, so the checker
+    # cannot take a gate that it opens for an enable under its control rule.
+    # That rule looks for pulses on clocks alone; the full design, where the
+    # window is the register bank's settle[0], is proved with the rule by
+    # sign-off's equiv against release 2.1 (signoff/wfp_since21.toml).
+    if ("input", "starting") in added:
+        job.append("control_rule: off")
+        print("control rule off: the release's unit does not read the start window", flush=True)
     (work / "job.yaml").write_text("\n".join(job) + "\n")
     code = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work).returncode
     verdict = "PASS" if code == 0 else "FAIL"
