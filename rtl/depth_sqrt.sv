@@ -36,14 +36,16 @@ module depth_sqrt (
     .gclk    (iteration_clk)
   );
 
-  always_ff @(posedge iteration_clk or negedge rst_n) begin
+  // The count has a reset, so it stays on the free clock: a gate that is
+  // shut through a core reset would leave it unreset in simulation
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       step    <= 5'd0;
     end else if (start) begin
       running <= 1'b1;
       step    <= 5'd0;
-    end else begin
+    end else if (running) begin
       step <= step + 5'd1;
       if (step == LAST_STEP) begin
         running <= 1'b0;

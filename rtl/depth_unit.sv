@@ -6,6 +6,7 @@ module depth_unit (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        starting,
   input  logic        start,
   input  logic [12:0] surface,
   input  logic [8:0]  bottom,
@@ -52,7 +53,7 @@ module depth_unit (
 
   clock_gate u_step_gate (
     .clk     (clk),
-    .en      (start || busy),
+    .en      (start || busy || starting),
     .scan_en (scan_en),
     .gclk    (step_clk)
   );
@@ -64,7 +65,7 @@ module depth_unit (
     end else if (start && !busy) begin
       busy <= 1'b1;
       step <= 7'd1;
-    end else begin
+    end else if (busy) begin
       step <= step + 7'd1;
       if (step == DEPTH_OUT) begin
         busy <= 1'b0;
@@ -343,14 +344,14 @@ module depth_unit (
 
   clock_gate u_offset_gate (
     .clk     (clk),
-    .en      (busy && step == OFFSET_OUT),
+    .en      ((busy && step == OFFSET_OUT) || starting),
     .scan_en (scan_en),
     .gclk    (offset_clk)
   );
 
   clock_gate u_depth_gate (
     .clk     (clk),
-    .en      (busy && step == DEPTH_OUT),
+    .en      ((busy && step == DEPTH_OUT) || starting),
     .scan_en (scan_en),
     .gclk    (depth_clk)
   );
@@ -366,17 +367,19 @@ module depth_unit (
   always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= 16'd0;
-    end else if (rounded > 18'd32767) begin
-      offset <= sin_alpha[17] ? -16'sd32767 : 16'sd32767;
-    end else begin
-      offset <= sin_alpha[17] ? -rounded[15:0] : rounded[15:0];
+    end else if (busy && step == OFFSET_OUT) begin
+      if (rounded > 18'd32767) begin
+        offset <= sin_alpha[17] ? -16'sd32767 : 16'sd32767;
+      end else begin
+        offset <= sin_alpha[17] ? -rounded[15:0] : rounded[15:0];
+      end
     end
   end
 
   always_ff @(posedge depth_clk or negedge rst_n) begin
     if (!rst_n) begin
       depth <= 16'd0;
-    end else begin
+    end else if (busy && step == DEPTH_OUT) begin
       depth <= rounded[15:0];
     end
   end

@@ -6,6 +6,7 @@ module lane_deskew (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        starting,
   input  logic [63:0] head,
   input  logic [3:0]  head_valid,
   input  logic [19:0] fill,
@@ -202,8 +203,20 @@ module lane_deskew (
     end
   end
 
-  // Word position, loaded at the marker and at every delivered word
-  always_ff @(posedge word_clk or negedge rst_n) begin
+  // Word position, loaded at the marker and at every delivered word. Its
+  // gate also opens from a core reset to the first edge after it, which holds
+  // it, so that it is reset in simulation even when the reset has no falling
+  // edge.
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .en      (align || deliver || starting),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       index     <= '0;
       in_header <= 1'b0;
@@ -212,7 +225,7 @@ module lane_deskew (
       index     <= 10'd1;
       in_header <= 1'b1;
       last      <= 1'b0;
-    end else begin
+    end else if (deliver) begin
       index     <= index + 10'd1;
       in_header <= (index < 10'(HEADER_WORDS));
       last      <= (index == INDEX_LAST - 10'd1);

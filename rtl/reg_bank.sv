@@ -29,7 +29,8 @@ module reg_bank (
   output logic [16:0]  range_scale,
   input  logic [15:0]  drop_total,
   input  logic [3:0]   lane_error,
-  input  logic         clearing
+  input  logic         clearing,
+  output logic         starting
 );
 
   // --------------------------------------------------------------------------
@@ -66,7 +67,6 @@ module reg_bank (
   // The synchronizers refill in two cycles after a core reset, so requests
   // are taken only from the third
   logic [2:0]  settle;
-  logic        starting;
   logic        ready;
   logic        realign;
   logic        capture;

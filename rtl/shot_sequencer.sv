@@ -6,6 +6,7 @@ module shot_sequencer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        starting,
   input  logic        rx_claim,
   input  logic        rx_nobuf,
   input  logic        rx_done,
@@ -108,10 +109,13 @@ module shot_sequencer (
   assign drops_next  = drops_sum[8] ? DROPS_MAX : drops_sum[7:0];
   assign total_sum   = 17'(drop_total) + 17'(drop_events);
 
-  // rx_done opens the gate without a drop too, to clear drops_since
+  // rx_done opens the gate without a drop too, to clear drops_since. Gates
+  // of registers with a reset also open from a core reset to the first edge
+  // after it, which holds them, so that they are reset in simulation even
+  // when the reset has no falling edge.
   clock_gate u_drops_gate (
     .clk     (clk),
-    .en      (rx_done || rx_nobuf || (deskew_drop && !rx_refused_abort)),
+    .en      (rx_done || rx_nobuf || (deskew_drop && !rx_refused_abort) || starting),
     .scan_en (scan_en),
     .gclk    (drops_clk)
   );
@@ -327,7 +331,7 @@ module shot_sequencer (
   assign control_enable = rx_claim || rx_done || rx_abort ||
                           filter_go || dcv_done || srf_done || filter_end ||
                           fit_go || fit_done ||
-                          slot_move || dep_done || rec_push;
+                          slot_move || dep_done || rec_push || starting;
 
   clock_gate u_control_gate (
     .clk     (clk),

@@ -196,6 +196,7 @@ module wfp #(
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
+    .starting      (core_starting),
     .head          (fifo_head),
     .head_valid    (fifo_head_valid),
     .fill          (fifo_fill),
@@ -327,6 +328,10 @@ module wfp #(
   logic [15:0]  drop_total;
   logic         srf_clearing;
 
+  // High from a core reset to the first edge after it, when the gates of
+  // registers with a reset open
+  logic core_starting;
+
   reg_bank u_reg_bank (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
@@ -354,7 +359,8 @@ module wfp #(
     .range_scale     (cfg_range_scale),
     .drop_total      (drop_total),
     .lane_error      (lane_error),
-    .clearing        (srf_clearing)
+    .clearing        (srf_clearing),
+    .starting        (core_starting)
   );
 
   // --------------------------------------------------------------------------
@@ -397,6 +403,7 @@ module wfp #(
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .scan_en        (scan_en),
+    .starting       (core_starting),
     .rx_claim       (rx_claim),
     .rx_nobuf       (rx_nobuf),
     .rx_done        (rx_done),
@@ -557,6 +564,7 @@ module wfp #(
     .clk             (clk_core),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
+    .starting        (core_starting),
     .start           (dep_start),
     .surface         (dep_surface),
     .bottom          (dep_bottom),
