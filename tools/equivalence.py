@@ -171,7 +171,8 @@ def main():
     ], options.wall, options.threads)
 
     # Synthesized against placed netlist, register by register. Scan flip-flops,
-    # chains, repair buffers and spare cells are all that the layout adds. A
+    # chains, repair buffers, copies of clock gates and spare cells are all
+    # that the layout adds. A
     # spare flip-flop has no partner, which stops a paired proof, so the spares
     # that nothing reads leave the copy of the placed netlist.
     second = work / "synthesized_placed"
@@ -188,6 +189,8 @@ def main():
         "verilog_design1_top: 'wfp'",
         "verilog_design2_top: 'wfp'",
         "registers: paired",
+        # The layout copies a clock gate whose registers are spread
+        "cloned_gates: allow",
     ], options.wall, options.threads)
 
     sys.exit(code)
