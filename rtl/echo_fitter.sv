@@ -6,6 +6,7 @@ module echo_fitter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        starting,
   input  logic        start,
   input  logic        set,
   input  logic        skip,
@@ -95,6 +96,21 @@ module echo_fitter (
   logic                any_continue;
   logic                choose_deep;
 
+  logic                shot_load;
+  logic                tap_load;
+  logic                cycle_load;
+  logic                read_load;
+  logic                decision_load;
+  logic                result_load;
+  logic                shot_clk;
+  logic                tap_clk;
+  logic                pass_clk;
+  logic                cycle_clk;
+  logic                read_clk;
+  logic                word_clk;
+  logic                decision_clk;
+  logic                result_clk;
+
   // ==========================================================================
   // Sweep parameters
   // ==========================================================================
@@ -109,15 +125,82 @@ module echo_fitter (
   assign begin_pass  = (state == SETUP) || (solving && solve_step == LAST_STEP);
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  assign shot_load     = state == IDLE && start;
+  assign tap_load      = shot_load || begin_pass;
+  assign cycle_load    = begin_pass || state == PASS;
+  assign read_load     = begin_pass || read_en;
+  assign decision_load = solving && solve_step == 5'd0;
+  assign result_load   = (shot_load && skip) || state == FINISH;
+
+  // Gates of registers with a reset also open from a core reset to the first
+  // edge after it, which holds them, so that they are reset in simulation
+  // even when the reset has no falling edge
+  clock_gate u_shot_gate (
+    .clk     (clk),
+    .en      (shot_load),
+    .scan_en (scan_en),
+    .gclk    (shot_clk)
+  );
+
+  clock_gate u_tap_gate (
+    .clk     (clk),
+    .en      (tap_load),
+    .scan_en (scan_en),
+    .gclk    (tap_clk)
+  );
+
+  clock_gate u_pass_gate (
+    .clk     (clk),
+    .en      (begin_pass || starting),
+    .scan_en (scan_en),
+    .gclk    (pass_clk)
+  );
+
+  clock_gate u_cycle_gate (
+    .clk     (clk),
+    .en      (cycle_load || starting),
+    .scan_en (scan_en),
+    .gclk    (cycle_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_load || starting),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (read_valid_2),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  clock_gate u_decision_gate (
+    .clk     (clk),
+    .en      (decision_load),
+    .scan_en (scan_en),
+    .gclk    (decision_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (result_load || starting),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
-      sweep      <= 3'd0;
-      cycle      <= 10'd0;
-      pass_last  <= 10'd0;
       solve_step <= 5'd0;
       pass_start <= 1'b0;
       fit_load   <= 1'b0;
@@ -133,14 +216,10 @@ module echo_fitter (
         end
 
         SETUP : begin
-          state     <= PASS;
-          sweep     <= 3'd1;
-          cycle     <= 10'd0;
-          pass_last <= next_reads + 10'd5;
+          state <= PASS;
         end
 
         PASS : begin
-          cycle <= cycle + 10'd1;
           if (cycle == pass_last) begin
             state      <= SOLVE;
             solve_step <= 5'd0;
@@ -152,10 +231,7 @@ module echo_fitter (
           if (solve_step == 5'd0 && !any_continue) begin
             state <= FINISH;
           end else if (solve_step == LAST_STEP) begin
-            state     <= PASS;
-            sweep     <= sweep + 3'd1;
-            cycle     <= 10'd0;
-            pass_last <= next_reads + 10'd5;
+            state <= PASS;
           end
         end
 
@@ -170,25 +246,43 @@ module echo_fitter (
     end
   end
 
+  // Sweep count and pass length
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep     <= 3'd0;
+      pass_last <= 10'd0;
+    end else if (begin_pass) begin
+      sweep     <= (state == SETUP) ? 3'd1 : sweep + 3'd1;
+      pass_last <= next_reads + 10'd5;
+    end
+  end
+
+  // Pass cycle
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= 10'd0;
+    end else if (cycle_load) begin
+      cycle <= (state == PASS) ? cycle + 10'd1 : 10'd0;
+    end
+  end
+
   // ==========================================================================
   // Shot parameters
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
-      set_reg      <= set;
-      window_start <= {1'b0, surface[12:4]} + {1'b0, cfg_fit_offset};
-      fit_length   <= cfg_fit_length;
-      guard        <= cfg_guard;
-      min_echo     <= cfg_min_echo;
-    end
+  always_ff @(posedge shot_clk) begin
+    set_reg      <= set;
+    window_start <= {1'b0, surface[12:4]} + {1'b0, cfg_fit_offset};
+    fit_length   <= cfg_fit_length;
+    guard        <= cfg_guard;
+    min_echo     <= cfg_min_echo;
   end
 
   // ==========================================================================
   // Memory reads
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_en    <= 1'b0;
       address    <= 9'd0;
@@ -224,10 +318,8 @@ module echo_fitter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid_2) begin
-      word <= set_reg ? dcv_q[63:32] : dcv_q[31:0];
-    end
+  always_ff @(posedge word_clk) begin
+    word <= set_reg ? dcv_q[63:32] : dcv_q[31:0];
   end
 
   // ==========================================================================
@@ -272,12 +364,12 @@ module echo_fitter (
   // crossed the fitter to both channels ahead of the product, and its decode
   // ahead of the delay-line multiplexer was the core clock's slowest path.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_tap
-    always_ff @(posedge clk) begin
-      if (state == IDLE && start) begin
+    always_ff @(posedge tap_clk) begin
+      if (shot_load) begin
         channel_tap[c] <= first_sweep ? 16'd1 : 16'd1 << cfg_guard;
       end else if (state == SETUP) begin
         channel_tap[c] <= 16'd1;
-      end else if (solving && solve_step == LAST_STEP) begin
+      end else begin
         channel_tap[c] <= 16'd1 << guard;
       end
     end
@@ -297,6 +389,8 @@ module echo_fitter (
     fit_datapath u_datapath (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .starting     (starting),
       .pass_start   (pass_start),
       .fit_load     (fit_load),
       .first_sweep  (first_sweep),
@@ -340,19 +434,19 @@ module echo_fitter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (solving && solve_step == 5'd0) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (active[c] && !finishing[c]) begin
-          previous[c] <= peak_index[c];
-        end
-        if (active[c] && finishing[c]) begin
-          result_bottom[c]  <= first_sweep ? 9'd0 : peak_index[c];
-          result_found[c]   <= ~first_sweep && (same[c] || sweep == LAST_SWEEP) && above_minimum[c];
-          result_settled[c] <= ~first_sweep && same[c];
-          result_sweeps[c]  <= sweep;
-          result_peak[c]    <= peak_value[c];
-        end
+  // The gate opens on the decision step of both channels, and each channel
+  // keeps its own select, so the enable stays clear of the peak compare
+  always_ff @(posedge decision_clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (active[c] && !finishing[c]) begin
+        previous[c] <= peak_index[c];
+      end
+      if (active[c] && finishing[c]) begin
+        result_bottom[c]  <= first_sweep ? 9'd0 : peak_index[c];
+        result_found[c]   <= ~first_sweep && (same[c] || sweep == LAST_SWEEP) && above_minimum[c];
+        result_settled[c] <= ~first_sweep && same[c];
+        result_sweeps[c]  <= sweep;
+        result_peak[c]    <= peak_value[c];
       end
     end
   end
@@ -375,29 +469,32 @@ module echo_fitter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done    <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= result_load;
+    end
+  end
+
+  // A skipped shot clears the result, a finished one takes the chosen channel
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bottom  <= 9'd0;
       channel <= 1'b0;
       found   <= 1'b0;
       settled <= 1'b0;
       sweeps  <= 3'd0;
-    end else begin
-      done <= 1'b0;
-      if (state == IDLE && start && skip) begin
-        done    <= 1'b1;
-        bottom  <= 9'd0;
-        channel <= 1'b0;
-        found   <= 1'b0;
-        settled <= 1'b0;
-        sweeps  <= 3'd0;
-      end else if (state == FINISH) begin
-        done    <= 1'b1;
-        bottom  <= result_bottom[choose_deep];
-        channel <= choose_deep;
-        found   <= result_found[choose_deep];
-        settled <= result_settled[choose_deep];
-        sweeps  <= result_sweeps[choose_deep];
-      end
+    end else if (state == FINISH) begin
+      bottom  <= result_bottom[choose_deep];
+      channel <= choose_deep;
+      found   <= result_found[choose_deep];
+      settled <= result_settled[choose_deep];
+      sweeps  <= result_sweeps[choose_deep];
+    end else if (shot_load && skip) begin
+      bottom  <= 9'd0;
+      channel <= 1'b0;
+      found   <= 1'b0;
+      settled <= 1'b0;
+      sweeps  <= 3'd0;
     end
   end
 

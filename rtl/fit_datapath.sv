@@ -5,6 +5,8 @@
 module fit_datapath (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        starting,
   input  logic        pass_start,
   input  logic        fit_load,
   input  logic        first_sweep,
@@ -42,6 +44,11 @@ module fit_datapath (
   logic [25:0] sum_tt;
   logic [20:0] sum_l;
   logic [28:0] sum_tl;
+  logic [9:0]  count_added;
+  logic [16:0] sum_t_added;
+  logic [25:0] sum_tt_added;
+  logic [20:0] sum_l_added;
+  logic [28:0] sum_tl_added;
   logic [9:0]  count_next;
   logic [16:0] sum_t_next;
   logic [25:0] sum_tt_next;
@@ -62,7 +69,15 @@ module fit_datapath (
   logic [17:0] residual;
   logic [17:0] residual_biased;
   logic [17:0] peak_biased;
+  logic        higher;
   logic        moved;
+
+  logic        sum_load;
+  logic        snapshot_load;
+  logic        peak_load;
+  logic        sum_clk;
+  logic        snapshot_clk;
+  logic        peak_clk;
 
   // ==========================================================================
   // Logarithm and guard delay
@@ -128,16 +143,52 @@ module fit_datapath (
   end
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  assign sum_load      = pass_start || term_valid;
+  assign snapshot_load = first_sweep || moved;
+  assign peak_load     = pass_start || (search_valid && higher);
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (sum_load),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .en      (snapshot_load),
+    .scan_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
+  clock_gate u_peak_gate (
+    .clk     (clk),
+    .en      (peak_load || starting),
+    .scan_en (scan_en),
+    .gclk    (peak_clk)
+  );
+
+  // ==========================================================================
   // Accumulators
   // ==========================================================================
 
+  assign count_added  = count + 10'd1;
+  assign sum_t_added  = sum_t + {8'd0, term_time};
+  assign sum_tt_added = sum_tt + {8'd0, term_square};
+  assign sum_l_added  = sum_l + {9'd0, term_log};
+  assign sum_tl_added = sum_tl + {8'd0, term_product};
+
+  // Sums as they stand after this cycle, for the first sweep's snapshot
   always_comb begin
     if (term_valid) begin
-      count_next  = count + 10'd1;
-      sum_t_next  = sum_t + {8'd0, term_time};
-      sum_tt_next = sum_tt + {8'd0, term_square};
-      sum_l_next  = sum_l + {9'd0, term_log};
-      sum_tl_next = sum_tl + {8'd0, term_product};
+      count_next  = count_added;
+      sum_t_next  = sum_t_added;
+      sum_tt_next = sum_tt_added;
+      sum_l_next  = sum_l_added;
+      sum_tl_next = sum_tl_added;
     end else begin
       count_next  = count;
       sum_t_next  = sum_t;
@@ -147,7 +198,7 @@ module fit_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (pass_start) begin
       count  <= 10'd0;
       sum_t  <= 17'd0;
@@ -155,11 +206,11 @@ module fit_datapath (
       sum_l  <= 21'd0;
       sum_tl <= 29'd0;
     end else begin
-      count  <= count_next;
-      sum_t  <= sum_t_next;
-      sum_tt <= sum_tt_next;
-      sum_l  <= sum_l_next;
-      sum_tl <= sum_tl_next;
+      count  <= count_added;
+      sum_t  <= sum_t_added;
+      sum_tt <= sum_tt_added;
+      sum_l  <= sum_l_added;
+      sum_tl <= sum_tl_added;
     end
   end
 
@@ -169,14 +220,14 @@ module fit_datapath (
 
   // The first sweep has no guard and no peak, so the snapshot follows the
   // sums one cycle ahead and is final when the pass has drained.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snapshot_clk) begin
     if (first_sweep) begin
       snap_count <= count_next;
       snap_t     <= sum_t_next;
       snap_tt    <= sum_tt_next;
       snap_l     <= sum_l_next;
       snap_tl    <= sum_tl_next;
-    end else if (moved) begin
+    end else begin
       snap_count <= count;
       snap_t     <= sum_t;
       snap_tt    <= sum_tt;
@@ -194,6 +245,7 @@ module fit_datapath (
   fit_solver u_solver (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .solving   (solving),
     .step      (solve_step),
     .step_next (solve_step_next),
@@ -236,22 +288,26 @@ module fit_datapath (
   // Offset binary turns the signed comparison into an unsigned one
   assign residual_biased = residual ^ 18'h20000;
   assign peak_biased     = peak_value ^ 18'h20000;
+  assign higher          = residual_biased > peak_biased;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_value <= 18'h20000;
       peak_index <= 9'd0;
-      moved      <= 1'b0;
     end else if (pass_start) begin
       peak_value <= 18'h20000;
       peak_index <= 9'd0;
-      moved      <= 1'b0;
-    end else if (search_valid && residual_biased > peak_biased) begin
+    end else if (search_valid && higher) begin
       peak_value <= residual;
       peak_index <= search_index;
-      moved      <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
     end else begin
-      moved      <= 1'b0;
+      moved <= !pass_start && search_valid && higher;
     end
   end
 

@@ -8,6 +8,7 @@ module fit_divider #(
   parameter int STEPS          = 12
 ) (
   input  logic                      clk,
+  input  logic                      scan_en,
   input  logic                      load,
   input  logic                      step,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
@@ -25,6 +26,7 @@ module fit_divider #(
   logic [TRIAL_WIDTH:0]     minus_three;
   logic [1:0]               digit;
   logic [TRIAL_WIDTH-1:0]   next_remainder;
+  logic                     divide_clk;
 
   // ==========================================================================
   // One step: two quotient bits
@@ -57,11 +59,18 @@ module fit_divider #(
   // Registers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  clock_gate u_divide_gate (
+    .clk     (clk),
+    .en      (load || step),
+    .scan_en (scan_en),
+    .gclk    (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (load) begin
       remainder <= DIVISOR_WIDTH'(dividend >> (2 * STEPS));
       quotient  <= dividend[2*STEPS-1:0];
-    end else if (step) begin
+    end else begin
       remainder <= next_remainder[DIVISOR_WIDTH-1:0];
       quotient  <= {quotient[2*STEPS-3:0], digit};
     end

@@ -5,6 +5,7 @@
 module fit_solver (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        solving,
   input  logic [4:0]  step,
   input  logic [4:0]  step_next,
@@ -36,6 +37,13 @@ module fit_solver (
 
   logic [34:0] base;
   logic [32:0] correction;
+
+  logic        square_clk;
+  logic        denominator_clk;
+  logic        numerator_clk;
+  logic        triple_clk;
+  logic        base_clk;
+  logic        line_clk;
 
   // ==========================================================================
   // Multiplier schedule
@@ -90,32 +98,77 @@ module fit_solver (
   );
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  clock_gate u_square_gate (
+    .clk     (clk),
+    .en      (solving && step == 5'd2),
+    .scan_en (scan_en),
+    .gclk    (square_clk)
+  );
+
+  clock_gate u_denominator_gate (
+    .clk     (clk),
+    .en      (solving && step == 5'd3),
+    .scan_en (scan_en),
+    .gclk    (denominator_clk)
+  );
+
+  clock_gate u_numerator_gate (
+    .clk     (clk),
+    .en      (solving && (step == 5'd4 || step == 5'd5)),
+    .scan_en (scan_en),
+    .gclk    (numerator_clk)
+  );
+
+  clock_gate u_triple_gate (
+    .clk     (clk),
+    .en      (solving && step == 5'd4),
+    .scan_en (scan_en),
+    .gclk    (triple_clk)
+  );
+
+  clock_gate u_base_gate (
+    .clk     (clk),
+    .en      (solving && step == 5'd19),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  clock_gate u_line_gate (
+    .clk     (clk),
+    .en      (solving && step == 5'd21),
+    .scan_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  // ==========================================================================
   // Denominator and numerator
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (solving) begin
-      case (step)
-        5'd2 : begin
-          square <= product[34:0];
-        end
-        5'd3 : begin
-          denominator <= product[34:0] - square;
-        end
-        5'd4 : begin
-          numerator <= {1'b0, product[37:0]};
-          triple    <= {2'd0, denominator} + {1'd0, denominator, 1'b0};
-        end
-        5'd5 : begin
-          numerator <= {1'b0, product[37:0]} - numerator;
-        end
-        5'd19 : begin
-          base <= {11'd0, mean_log} + 35'd4096;
-        end
-        default : begin
-        end
-      endcase
+  always_ff @(posedge square_clk) begin
+    square <= product[34:0];
+  end
+
+  always_ff @(posedge denominator_clk) begin
+    denominator <= product[34:0] - square;
+  end
+
+  always_ff @(posedge numerator_clk) begin
+    if (step == 5'd5) begin
+      numerator <= {1'b0, product[37:0]} - numerator;
+    end else begin
+      numerator <= {1'b0, product[37:0]};
     end
+  end
+
+  always_ff @(posedge triple_clk) begin
+    triple <= {2'd0, denominator} + {1'd0, denominator, 1'b0};
+  end
+
+  always_ff @(posedge base_clk) begin
+    base <= {11'd0, mean_log} + 35'd4096;
   end
 
   assign magnitude = numerator[38] ? 38'd0 - numerator[37:0] : numerator[37:0];
@@ -132,6 +185,7 @@ module fit_solver (
     .STEPS          (12)
   ) u_slope_divider (
     .clk      (clk),
+    .scan_en  (scan_en),
     .load     (solving && step == 5'd6),
     .step     (solving && step >= 5'd7 && step <= 5'd18),
     .dividend ({magnitude, 12'd0}),
@@ -148,6 +202,7 @@ module fit_solver (
     .STEPS          (9)
   ) u_time_divider (
     .clk      (clk),
+    .scan_en  (scan_en),
     .load     (solving && step == 5'd0),
     .step     (solving && step >= 5'd1 && step <= 5'd9),
     .dividend ({sum_t, 8'd0}),
@@ -162,6 +217,7 @@ module fit_solver (
     .STEPS          (12)
   ) u_log_divider (
     .clk      (clk),
+    .scan_en  (scan_en),
     .load     (solving && step == 5'd0),
     .step     (solving && step >= 5'd1 && step <= 5'd12),
     .dividend ({sum_l, 12'd0}),
@@ -180,11 +236,9 @@ module fit_solver (
   // The intercept carries half an exponent table step for rounding
   assign correction = product[40:8];
 
-  always_ff @(posedge clk) begin
-    if (solving && step == 5'd21) begin
-      intercept <= numerator[38] ? base + {2'd0, correction} : base - {2'd0, correction};
-      slope     <= numerator[38] ? 25'd0 - {1'b0, slope_magnitude} : {1'b0, slope_magnitude};
-    end
+  always_ff @(posedge line_clk) begin
+    intercept <= numerator[38] ? base + {2'd0, correction} : base - {2'd0, correction};
+    slope     <= numerator[38] ? 25'd0 - {1'b0, slope_magnitude} : {1'b0, slope_magnitude};
   end
 
 endmodule

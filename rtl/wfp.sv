@@ -540,6 +540,7 @@ module wfp #(
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .scan_en        (scan_en),
+    .starting       (core_starting),
     .start          (fit_start),
     .set            (fit_set),
     .skip           (fit_skip),
