@@ -72,6 +72,13 @@ set balance_cell        sg13g2_buf_4
 set balance_step        0.12
 set balance_rounds      2
 
+# A core clock gate whose registers lie along more of the strip than one
+# trunk slice (the core's width over the tap count, about 380 um) is copied
+# once for each slice-long run of them, of at least gate_clone_least
+# registers (flow/gate_clones.tcl). A copy costs a gate and an always-on
+# branch; the tree builder's own copying of gates copied none.
+set gate_clone_least    8
+
 # Clock gate of the lane FIFO words and its clock input
 set clock_gate_cell     sg13g2_slgcp_1
 set clock_gate_clock_pin CLK

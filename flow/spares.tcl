@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Without constraints: nothing here is timed
-load_stage global_place 0
+load_stage gate_clones 0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
