@@ -85,11 +85,11 @@ module shot_writer (
   // Transmit header
   // --------------------------------------------------------------------------
 
-  // One gate per header word
+  // One gate per header word. Only bit 0 of the flags word is read, so it
+  // is one flip-flop after synthesis and keeps the free clock.
   logic shot_clk;
   logic angle_clk;
   logic range_clk;
-  logic flags_clk;
 
   clock_gate u_shot_gate (
     .clk     (clk),
@@ -112,13 +112,6 @@ module shot_writer (
     .gclk    (range_clk)
   );
 
-  clock_gate u_flags_gate (
-    .clk     (clk),
-    .en      (write && al_index == 10'd4),
-    .scan_en (scan_en),
-    .gclk    (flags_clk)
-  );
-
   always_ff @(posedge shot_clk) begin
     hdr_shot <= al_data[63:48];
   end
@@ -131,8 +124,10 @@ module shot_writer (
     hdr_range <= al_data[63:48];
   end
 
-  always_ff @(posedge flags_clk) begin
-    hdr_flags <= al_data[63:48];
+  always_ff @(posedge clk) begin
+    if (write && al_index == 10'd4) begin
+      hdr_flags <= al_data[63:48];
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -100,6 +100,9 @@ module wfp #(
   logic [3:0] lane_in_reset;
   logic       ring_in_reset;
   logic       core_in_reset;
+  // High from a core reset to the first edge after it, while the gates of
+  // registers with a reset are open (the register bank's settle[0] low)
+  logic       core_starting;
 
   reset_sync u_core_rst_sync (
     .clk       (clk_core),
@@ -327,10 +330,6 @@ module wfp #(
   logic [16:0]  cfg_range_scale;
   logic [15:0]  drop_total;
   logic         srf_clearing;
-
-  // High from a core reset to the first edge after it, when the gates of
-  // registers with a reset open
-  logic core_starting;
 
   reg_bank u_reg_bank (
     .clk             (clk_core),
