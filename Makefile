@@ -109,6 +109,17 @@ lane_latency: $(PLACED_NETLIST)
 eq: $(PLACED_NETLIST)
 	$(call prove_equal,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(PLACED_NETLIST),$(RTL_FILES))
 
+# Flip-flops behind each clock gate of the synthesized netlist, by unit; a
+# gate that serves fewer than 8 fails. GATE_DOC names a copy for the
+# specification.
+GATE_DOC       ?=
+.PHONY: gate_table
+gate_table: $(NETLIST)
+	@mkdir -p build/checks
+	python3 flow/gate_table.py $(NETLIST) --rst build/checks/gate_table.rst > build/checks/gate_table.txt; \
+	  status=$$?; grep -v "^GATE " build/checks/gate_table.txt; exit $$status
+	$(if $(GATE_DOC),cp build/checks/gate_table.rst $(GATE_DOC))
+
 # Each clock-gated unit against release 2.1's, one proof a unit
 GATED_UNITS    := echo_fitter reg_bank shot_sequencer depth_unit surface_finder record_out shot_writer lane_deskew
 .PHONY: unit_eq
@@ -135,7 +146,7 @@ bench: $(DESIGN125)
 lane_fifo:
 	$(MAKE) -f tests/lane_fifo.mk lane_fifo
 
-ci: bench lane_fifo drop_total place floorplan_check placed_pins gray_bus lane_latency eq early
+ci: bench unit_eq gate_table lane_fifo drop_total place floorplan_check placed_pins gray_bus lane_latency eq early
 
 # ============================================================================
 # Sign-off
