@@ -72,6 +72,10 @@ set balance_cell        sg13g2_buf_4
 set balance_step        0.12
 set balance_rounds      2
 
+# Core branches that end earlier than the latest by more than this, at the
+# tree stage, get buffers ahead of them (flow/cts.tcl)
+set core_branch_window  [expr {[info exists ::env(CORE_BRANCH_WINDOW)] ? $::env(CORE_BRANCH_WINDOW) : 0.30}]
+
 # A core clock gate whose registers lie along more of the strip than one
 # trunk slice (the core's width over the tap count, about 380 um) is copied
 # once for each slice-long run of them, of at least gate_clone_least

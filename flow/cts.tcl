@@ -371,6 +371,93 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
 }
 # ============================================================================
+# Core clock branches
+# ============================================================================
+
+# A branch is the clock gate above a register, or the leaf buffer of a
+# register that no gate is above. Gated branches end later than free ones by
+# the gate and the tree below it, so each branch that ends more than
+# core_branch_window before the latest one gets whole buffers ahead of it,
+# up to that window. Every such buffer is always on and costs power, so the
+# window is no tighter than the skew needs.
+proc branch_of {iterm root_net} {
+  set net [$iterm getNet]
+  set leaf ""
+  while {$net ne "NULL" && $net ne $root_net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+      return [$inst findITerm $::clock_gate_clock_pin]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    if {$leaf eq ""} {
+      set leaf $input
+    }
+    set net [$input getNet]
+  }
+  return $leaf
+}
+
+set core_branch_buffers 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  foreach inst [$block getInsts] {
+    set instances([plain_name $inst]) $inst
+  }
+  set branches [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks core_clk] slow] {
+    set clock_pin [$instances([get_full_name [$pin instance]]) findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set branch [branch_of $clock_pin $root_net]
+    if {$branch eq "" || [string match ${trunk_prefix}* [[$branch getInst] getName]]} {
+      continue
+    }
+    if {![dict exists $branches $branch] || [dict get $branches $branch] < $time} {
+      dict set branches $branch $time
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $branches]]
+  set added 0
+  dict for {branch time} $branches {
+    set deficit [expr {$latest - $core_branch_window - $time}]
+    if {$deficit <= 0} {
+      continue
+    }
+    set count [expr {min(int(floor($deficit / $balance_step)) + 1, int(floor(($latest - $time) / $balance_step)))}]
+    if {$count <= 0} {
+      continue
+    }
+    set inst [$branch getInst]
+    set net [$branch getNet]
+    $branch disconnect
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set name clock_core_[string map {. _ [ _ ] _ \\ _} [plain_name $inst]]_${round}_$step
+      set net [trunk_buffer $name [microns $x] [microns $y] $net $balance_master]
+      incr added
+    }
+    $branch connect $net
+  }
+  puts [format "core branches round %d  %d branches, latest %.3f ns, %d buffers" \
+    $round [dict size $branches] $latest $added]
+  incr core_branch_buffers $added
+  if {$added == 0} {
+    break
+  }
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "core branch buffers: $core_branch_buffers"
+
+# ============================================================================
 # Macro clock pins
 # ============================================================================
 
@@ -431,30 +518,6 @@ if {$macro_delays} {
 # clock's skew limit of 0.5 ns. A branch is the clock gate above a register,
 # or the leaf buffer of a register that no gate is above. Each branch that
 # ends before the latest one gets whole buffers ahead of it.
-proc branch_of {iterm root_net} {
-  set net [$iterm getNet]
-  set leaf ""
-  while {$net ne "NULL" && $net ne $root_net} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
-      return [$inst findITerm $::clock_gate_clock_pin]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    if {$leaf eq ""} {
-      set leaf $input
-    }
-    set net [$input getNet]
-  }
-  return $leaf
-}
-
 set branch_buffers 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
   foreach inst [$block getInsts] {
