@@ -16,7 +16,15 @@ by cycle, before its RTL patch was committed, and whose patches are now part
 of the tree (release 1.1). The last rows belong to the 125 MHz speed grade
 (release 2.0), whose budgets, cycle counts and RTL change were worked through
 by reading in the same way. The rows after them belong to release 2.1: its
-plan review, and a review of its specification and RTL by reading.
+plan review, and a review of its specification and RTL by reading. The last
+rows belong to release 2.2's clock gating: its plan review, the faults met
+while the units were gated, and a review by reading of the specification's
+section Clock gating and the RTL, by a reviewer who wrote neither. That
+review worked every unit's loads on other units' strobes, the kernel and
+attitude commits, the first cycle of a shot, a core reset and the first
+access after it, lane and ring resets alone, scan shift and capture,
+start-up unknowns and the crossings, and found no register whose value
+differs from release 2.1's; its findings are the last five rows.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +486,95 @@ plan review, and a review of its specification and RTL by reading.
        0 instead of 1, one cycle later, and the search always ends long before
        the deconvolution of the same shot, so no port shows it.
      - sign-off's mutant check; ``tx_found`` stays a listed survivor
+   * - The sign-off configurations compare the layout with release 2.2's own
+       netlist and RTL, so a wrong clock gate enable sits on both sides and
+       passes. An enable of ``drop_events != 0`` on ``drops_since`` misses its
+       clear at ``rx_done`` when no shot was dropped, and a record that
+       reports 2 earlier drops is followed by another reporting 2 instead of
+       0 (plan review of section Clock gating).
+     - high
+     - Each gated unit is proved equal to release 2.1's unit register by
+       register, the gates taken as enables, and ``signoff/wfp_since21.toml``
+       runs sign-off's ``equiv`` on the layout against the netlist
+       synthesized from release 2.1's commit, and ``rtl`` against that
+       commit's RTL.
+     - ``make unit_eq`` (the sequencer's proof fails on that enable);
+       ``make since21`` on the release layout
+   * - An enable built from the unit's own state alone misses loads on
+       another unit's strobe. The depth unit loads ``delta`` and
+       ``scan_angle`` on ``start && !busy``, where its own state is idle, so
+       every record would take the previous shot's travel time. The record
+       output's entry enable ``write_pointer == i`` overwrites the head while
+       the FIFO is full (plan review).
+     - high
+     - Every enable is exactly the register's release 2.1 load condition,
+       from the unit's own registers and the core-clock strobes that it
+       receives, never from another clock domain (specification, section
+       Clock gating).
+     - ``make unit_eq`` (the depth unit's proof fails on an own-state
+       enable); ``make since21``; the locked testbench
+   * - The fitter's pipelines (logarithm, delay line, terms, exponent,
+       residual, both multipliers, search and tap counters) load in every
+       cycle and have no hold path, yet the plan gated them by pipeline
+       stage. Gated by ``solving``, the multipliers would hold ``snap_t²``
+       through idle time where release 2.1 computes in every cycle, and the
+       proof against release 2.1 fails on them (plan review).
+     - medium
+     - A register with no hold path keeps its free-running clock, and the
+       power budget counts it as ungated.
+     - ``make unit_eq``; ``make since21``
+   * - A register with an asynchronous reset behind a gate that is shut
+       through the reset is never reset in the testbench's simulator when the
+       core reset is low from the first instant, since it applies the reset
+       only at an edge of the register's clock; the register bank's
+       configuration registers read 0 and 11 of 12 runs failed, and a random
+       start left the surface finder's ``line`` and ``bin`` at their start
+       values (found while gating the units).
+     - high
+     - Such gates also open while ``core_starting`` (the register bank's
+       ``!settle[0]``) is high, from a core reset to the first edge after
+       it, and the registers keep their load condition; the surface finder
+       uses its own ``clearing``; the CORDIC's and square root's counts keep
+       the free clock (specification, section Clock gating).
+     - the locked testbench, ``random`` run; sign-off's gate-level runs from
+       random and all-ones starts
+   * - The transmit flags gate served one flip-flop in the synthesized
+       netlist, since only bit 0 of the word is read, against the rule of at
+       least 8 (review of the specification and RTL).
+     - low
+     - The flags word keeps the free clock.
+     - ``make gate_table`` (fails on the netlist of ``24c92ad``)
+   * - The specification's flip-flop counts were those of each unit
+       synthesized alone, which keeps registers that nothing reads (transmit
+       flags, lane flag bits), so 57 gated flip-flops did not exist in the
+       layout (review).
+     - low
+     - The counts are those of the synthesized netlist, generated by
+       ``make gate_table``.
+     - ``make gate_table``
+   * - The specification said that the chains keep their order; they are
+       stitched by placement, and 33 of 8,214 flip-flops kept their position
+       (review).
+     - low
+     - Only the chain count and lengths are claimed.
+     - the project's scan shift check (17 chains, each of its length)
+   * - Several enables open where no register of the group loads (the
+       surface finder's address, model data and read gates in SETUP, DECIDE
+       and CLEAR_LINE), against the rule that an enable is exactly the load
+       condition (review).
+     - low
+     - The rule allows a wider enable where each register keeps its load
+       condition in its data path, and names the gates that use it.
+     - ``make unit_eq``; ``make since21``
+   * - The fitter's read, word, cycle and sum gates are open in 68% of the
+       workload's cycles, where the plan keeps a group that loads in most
+       cycles on the free clock (review).
+     - low
+     - Kept gated: they hold in a third of the cycles and save about 0.3 mW
+       at 125 MHz. The specification states the rule that they follow.
+     - ``make power_estimate`` (gate duty on the RTL workload)
+   * - ``core_starting`` was used in the top level's port lists before its
+       declaration, which a strict simulator refuses (review).
+     - low
+     - Declared with the reset signals.
+     - synthesis log without SV-003

@@ -206,6 +206,8 @@ registers on port paths within 3% of the period or 0.5 ns, whichever is larger,
 of their clock's mean arrival when macros are present (0.5 ns on the core and
 lane clocks, 1.2 ns on the ring and test clocks). ``scan_en`` gets a buffer tree.
 
+.. include:: plan/gating.rst
+
 Timing budgets
 ==============
 
