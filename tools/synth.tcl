@@ -91,10 +91,18 @@ read_sdc -read_dir /opt/signoff $joined_sdc
 # Synthesis and results
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# Release 2.2 builds its operators as release 2.1's synthesis did, so that
+# the proof of its layout against release 2.1's netlist compares like-built
+# multipliers
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out_dir/stages {*}$like
 
 write_netlist $out_dir/$top.v
 report_results                      > $out_dir/results.txt
+report_choices                      > $out_dir/choices.txt
 report_estimate -path_count 4       > $out_dir/estimate.txt
 report_cell_usage                   > $out_dir/cells.txt
 report_checks -path_count 20 -format end > $out_dir/endpoints.txt
