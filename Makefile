@@ -25,6 +25,15 @@ grade_period    = $(shell sed -n 's/^set ::wfp_core_period_ns *//p' constraints/
 SIGNOFF        := signoff/wfp.toml
 
 SYNTH_DIR      := build/synth
+
+# Release 2.1 and the clone of it that release 2.2 is built like and proved
+# against
+RELEASE21_COMMIT := 307a8f5
+SINCE21_DIR      := build/since21
+SINCE21_SOURCE   := $(SINCE21_DIR)/src/design.json
+SINCE21_NETLIST  := $(SINCE21_DIR)/synth/wfp.v
+SINCE21_DESIGN   := $(SINCE21_DIR)/design.json
+SINCE21_CHOICES  := $(SINCE21_DIR)/like/choices.txt
 LAYOUT_DIR     := build/layout
 EQ_DIR         := build/eq
 LATENCY_DIR    := build/lane_latency
@@ -60,9 +69,12 @@ all: ci
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) design.json tools/synth.tcl
+# Operators are built as release 2.1's synthesis built them, so that the
+# layout's proof against release 2.1's netlist compares like-built
+# multipliers (make since21)
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) design.json tools/synth.tcl $(SINCE21_CHOICES)
 	@mkdir -p $(SYNTH_DIR)
-	$(call synthesize,$(SYNTH_DIR),"$(SDC_FUNC)",$(RTL_FILES))
+	SYNTH_LIKE=$(SINCE21_CHOICES) $(call synthesize,$(SYNTH_DIR),"$(SDC_FUNC)",$(RTL_FILES))
 	cat $(SYNTH_DIR)/results.txt
 
 # ============================================================================
@@ -372,7 +384,6 @@ release2_0:
 # Release 2.1 is the make signoff of commit 307a8f5, built the same way. Its
 # run record gives the first eight hex digits of its final DEF's SHA-256,
 # which the rebuilt DEF must start with.
-RELEASE21_COMMIT  := 307a8f5
 RELEASE21_DIR     := build/release2_1
 RELEASE21_DEF_SHA := 6fcf73f3
 
@@ -392,20 +403,30 @@ release2_1:
 # The proof of release 2.2's layout against release 2.1: the netlist
 # synthesized from release 2.1's commit and its RTL, so that an enable that is
 # wrong in the tree's RTL cannot sit on both sides
-SINCE21_DIR     := build/since21
-SINCE21_NETLIST := $(SINCE21_DIR)/synth/wfp.v
-SINCE21_DESIGN  := $(SINCE21_DIR)/design.json
 
-$(SINCE21_NETLIST):
+$(SINCE21_SOURCE):
 	rm -rf $(SINCE21_DIR)/src
-	mkdir -p $(SINCE21_DIR)/synth
+	mkdir -p $(SINCE21_DIR)
 	git clone --quiet --no-checkout . $(SINCE21_DIR)/src
 	git -C $(SINCE21_DIR)/src checkout --quiet --detach $(RELEASE21_COMMIT)
+
+$(SINCE21_NETLIST): $(SINCE21_SOURCE)
+	mkdir -p $(SINCE21_DIR)/synth
 	$(MAKE) -C $(SINCE21_DIR)/src synth THREADS=8 > $(SINCE21_DIR)/synth.log 2>&1 \
 	  || { tail -5 $(SINCE21_DIR)/synth.log; exit 1; }
 	cp $(SINCE21_DIR)/src/build/synth/wfp.v $@
 
-$(SINCE21_DESIGN): $(SINCE21_NETLIST) flow/grade_design.py
+# How release 2.1's synthesis built its operators: its RTL synthesized again
+# by this tree's script, which must give release 2.1's netlist
+$(SINCE21_CHOICES): $(SINCE21_NETLIST) tools/synth.tcl
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(dir $@),"$(addprefix $(SINCE21_DIR)/src/,$(SDC_FUNC))",\
+	  $(addprefix $(SINCE21_DIR)/src/,$(shell git show $(RELEASE21_COMMIT):design.json \
+	    | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')))
+	cmp -s $(dir $@)wfp.v $(SINCE21_NETLIST) \
+	  || { echo "FAIL: release 2.1's RTL gives another netlist by this tree's script"; rm -f $@; exit 1; }
+
+$(SINCE21_DESIGN): $(SINCE21_SOURCE) flow/grade_design.py
 	cd $(SINCE21_DIR)/src && python3 $(CURDIR)/flow/grade_design.py --period-ns $(call grade_period,125) \
 	  --sdc constraints/grade125_func.sdc constraints/wfp_func.sdc --files-in $(SINCE21_DIR)/src \
 	  -- design.json $(CURDIR)/$@
