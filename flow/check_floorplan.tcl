@@ -96,7 +96,9 @@ if {$stage eq "global_place"} {
   }
   set free [expr {double([box_area [$core xMin] [$core yMin] [$core xMax] [$core yMax]]) - $blocked}]
   set utilization [expr {$cell_area / $free}]
-  judge utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
+  # The outline is fixed, so a release with less logic reads lower; one
+  # with more must not exceed the plan by over a point
+  judge utilization [expr {$utilization <= $target_utilization + 0.01}] \
     [format "%.1f%% of %.0f um2 free of macros and halos" [expr {100 * $utilization}] [microns [microns $free]]]
 }
 

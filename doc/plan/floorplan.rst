@@ -283,8 +283,9 @@ the following table, and fails on any of them.
 =======================  ==================================================================
 Rule                     Held on
 =======================  ==================================================================
-Utilization              52% within one point at the first global placement, by the
-                         definition above, halos merged where they overlap
+Utilization              at most 53% (52% and one point) at the first global placement,
+                         by the definition above, halos merged where they overlap; the
+                         outline is fixed, so release 2.2's gated logic reads 50.1%
 Halos                    no cell within 20 um of a macro, once placement is legal
 Read registers           every register on an SRAM read data pin within six rows past the
                          halo on the pin side, and within the macro's span
