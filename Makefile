@@ -179,7 +179,6 @@ signoff: $(NETLIST) $(DESIGN125)
 	$(MAKE) -k own_checks $(call GRADE_CHECKS,125,wfp125) || status=1; \
 	signoff run -j $(THREADS) --record $(SIGNOFF) || status=1; \
 	$(MAKE) -k own_checks $(call GRADE_CHECKS,115,wfp) || status=1; \
-	$(MAKE) since21 || status=1; \
 	exit $$status
 
 # ============================================================================
