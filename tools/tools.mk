@@ -59,6 +59,12 @@ prove_equal     = python3 tools/equivalence.py --work $(1) --synthesized $(2) --
 # $(call prove_unit,UNIT,WORK_DIR)
 prove_unit      = python3 tools/unit_equivalence.py --unit $(1) --work $(2) --threads $(THREADS) --wall 1800
 
+# The final netlist against release 2.1's synthesized netlist, register by
+# register, clock gates taken as enables
+# $(call prove_since21,GOLDEN,FINAL,WORK_DIR)
+prove_since21   = python3 tools/since21_equivalence.py --golden $(1) --final $(2) --work $(3) \
+                  --threads $(THREADS) --wall 1800
+
 # ============================================================================
 # Scripting
 # ============================================================================
