@@ -432,7 +432,13 @@ $(SINCE21_DESIGN): $(SINCE21_SOURCE) flow/grade_design.py
 
 .PHONY: since21
 since21: $(SINCE21_NETLIST) $(SINCE21_DESIGN) $(DESIGN125)
-	signoff run -j $(THREADS) signoff/wfp_since21.toml --only lock,equiv,rtl --out build/signoff/since21
+	status=0; \
+	signoff run -j $(THREADS) signoff/wfp_since21.toml --only lock,equiv,rtl --out build/signoff/since21 \
+	  || status=1; \
+	$(call prove_since21,$(SINCE21_NETLIST),$(FINAL_NETLIST),$(EQ_DIR)/since21) > $(EQ_DIR)/since21.log 2>&1; \
+	  grep -E "^(PASS|FAIL) since21_equivalence" $(EQ_DIR)/since21.log || { tail -3 $(EQ_DIR)/since21.log; status=1; }; \
+	  grep -q "^PASS since21_equivalence" $(EQ_DIR)/since21.log || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)
