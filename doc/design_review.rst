@@ -578,3 +578,30 @@ differs from release 2.1's; its findings are the last five rows.
      - low
      - Declared with the reset signals.
      - synthesis log without SV-003
+   * - The deconvolution's ``raw_en`` stuck at 1 survived the testbench:
+       reads past the waveform wrap to its first samples, and an idle
+       deconvolution keeps its address and enable on the input set that it
+       read last, which the shot writer may be filling behind a stalled
+       filter; no testbench case used a reference tap that reaches past
+       sample 511 together with a full record port (the mutant check of the
+       gated RTL).
+     - low
+     - None in the RTL, which is right; the case was missing. A case with
+       the reference tap at 23 and a tap-0 coefficient, then shots behind a
+       record port held low, shows both.
+     - extra bench of ``signoff/wfp125.toml``, ``+test=kerneledge``
+       (``tests/gen_kernel_edge.py``); fails on the mutant at shots 1300 and
+       1311
+   * - Four mutants of the gated RTL survive and cannot change the ports:
+       bit 14 of a raw read register (only bits 11 to 0 are read), the
+       attitude commit condition in the pitch's data path (the gate opens
+       without a commit only in the first edge after a reset, when pitch and
+       its shadow are both reset), FINISH dropped from the surface finder's
+       result gate (it loads only ``candidate <= 0`` there, and ``candidate``
+       is set before it is read), and ``irtx_addr`` cleared in every
+       CLEAR_LINE cycle (it is already 0 there).
+     - low
+     - None; listed survivors.
+     - port traces of the tree and of each mutated copy equal in 30 runs
+       (15 scenarios at both core periods), not kept
+

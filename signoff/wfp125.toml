@@ -33,3 +33,12 @@ top      = "throughput_tb"
 files    = ["tb/wfp_lane_driver.sv", "tb/wfp_ring_agent.sv", "tb/wfp_record_monitor.sv", "tb/wfp_tb.sv",
             "tests/throughput_tb.sv"]
 plusargs = ["+test=workload"]
+
+# Raw memory reads at their limits (tests/gen_kernel_edge.py). Kernel taps
+# past sample 511 must read zeros, not the waveform's leaked first samples,
+# and an idle deconvolution must leave alone the input set that the shot
+# writer fills behind a stalled filter.
+[[extra_bench]]
+top      = "wfp_tb"
+files    = ["tb/wfp_lane_driver.sv", "tb/wfp_ring_agent.sv", "tb/wfp_record_monitor.sv", "tb/wfp_tb.sv"]
+plusargs = ["+test=kerneledge"]
