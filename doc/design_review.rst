@@ -604,4 +604,13 @@ differs from release 2.1's; its findings are the last five rows.
      - None; listed survivors.
      - port traces of the tree and of each mutated copy equal in 30 runs
        (15 scenarios at both core periods), not kept
+   * - The sequencer's buffer sets and the record FIFO had a gate for each
+       element, so each array was written on several clocks; sign-off's
+       ``rtl`` check keeps an array read at a run-time index as a memory,
+       could not map it to flip-flops and failed to read the RTL (found by
+       the first release run's sign-off).
+     - medium
+     - Each such array has one gate, enabled by any of its writes, and is
+       written by index on one clock, as in release 2.1.
+     - sign-off's ``rtl`` check at the release run; ``make unit_eq``
 

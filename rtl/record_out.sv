@@ -34,23 +34,20 @@ module record_out (
     end
   end
 
-  // One clock gate per entry
-  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_entry
-    logic entry_enable;
-    logic entry_clk;
+  // The entries share one gate and are written by index, as one array on one
+  // clock, since a synthesis that keeps the array as a memory cannot map
+  // writes on several clocks to flip-flops
+  logic entry_clk;
 
-    assign entry_enable = push && (write_pointer == 2'(slot));
+  clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (push),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
 
-    clock_gate u_entry_gate (
-      .clk     (clk),
-      .en      (entry_enable),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry[slot] <= word;
-    end
+  always_ff @(posedge entry_clk) begin
+    entry[write_pointer] <= word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -134,24 +134,24 @@ module shot_sequencer (
     end
   end
 
-  // Header sets
-  for (genvar set = 0; set < 2; set++) begin : g_input
-    logic input_clk;
+  // Header sets. Both sets share one gate and are written by index, as
+  // one array on one clock, since a synthesis that keeps the array as a
+  // memory cannot map writes on two clocks to flip-flops.
+  logic input_clk;
 
-    clock_gate u_input_gate (
-      .clk     (clk),
-      .en      (rx_done && done_pointer == set),
-      .scan_en (scan_en),
-      .gclk    (input_clk)
-    );
+  clock_gate u_input_gate (
+    .clk     (clk),
+    .en      (rx_done),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
 
-    always_ff @(posedge input_clk) begin
-      input_shot[set]  <= hdr_shot;
-      input_angle[set] <= hdr_angle;
-      input_range[set] <= hdr_range;
-      input_flags[set] <= hdr_flags;
-      input_drops[set] <= drops_since;
-    end
+  always_ff @(posedge input_clk) begin
+    input_shot[done_pointer]  <= hdr_shot;
+    input_angle[done_pointer] <= hdr_angle;
+    input_range[done_pointer] <= hdr_range;
+    input_flags[done_pointer] <= hdr_flags;
+    input_drops[done_pointer] <= drops_since;
   end
 
   // --------------------------------------------------------------------------
@@ -182,36 +182,34 @@ module shot_sequencer (
   assign srf_range = input_range[srf_set];
   assign srf_flags = input_flags[srf_set];
 
-  // Deconvolved sets
-  for (genvar set = 0; set < 2; set++) begin : g_dcv
-    logic dcv_clk;
-    logic surface_clk;
+  // Deconvolved sets, one gate for each group and both sets
+  logic dcv_clk;
+  logic surface_clk;
 
-    clock_gate u_dcv_gate (
-      .clk     (clk),
-      .en      (filter_go && write_pointer == set),
-      .scan_en (scan_en),
-      .gclk    (dcv_clk)
-    );
+  clock_gate u_dcv_gate (
+    .clk     (clk),
+    .en      (filter_go),
+    .scan_en (scan_en),
+    .gclk    (dcv_clk)
+  );
 
-    clock_gate u_surface_gate (
-      .clk     (clk),
-      .en      (srf_done && dcv_out_set == set),
-      .scan_en (scan_en),
-      .gclk    (surface_clk)
-    );
+  clock_gate u_surface_gate (
+    .clk     (clk),
+    .en      (srf_done),
+    .scan_en (scan_en),
+    .gclk    (surface_clk)
+  );
 
-    always_ff @(posedge dcv_clk) begin
-      dcv_shot[set]  <= input_shot[filter_pointer];
-      dcv_angle[set] <= input_angle[filter_pointer];
-      dcv_drops[set] <= input_drops[filter_pointer];
-    end
+  always_ff @(posedge dcv_clk) begin
+    dcv_shot[write_pointer]  <= input_shot[filter_pointer];
+    dcv_angle[write_pointer] <= input_angle[filter_pointer];
+    dcv_drops[write_pointer] <= input_drops[filter_pointer];
+  end
 
-    always_ff @(posedge surface_clk) begin
-      dcv_surface[set]    <= srf_surface;
-      dcv_from_model[set] <= srf_from_model;
-      dcv_none[set]       <= srf_none;
-    end
+  always_ff @(posedge surface_clk) begin
+    dcv_surface[dcv_out_set]    <= srf_surface;
+    dcv_from_model[dcv_out_set] <= srf_from_model;
+    dcv_none[dcv_out_set]       <= srf_none;
   end
 
   // --------------------------------------------------------------------------

@@ -33,6 +33,11 @@ their lengths. The chains are stitched by placement, so their order is new. A ga
   synchronizer.
 - No register is added to build an enable, so every register pairs one to
   one with release 2.1's.
+- An array that is read at a run-time index (the sequencer's buffer sets,
+  the record FIFO) has one gate for all its elements and is written by
+  index on one clock, as in release 2.1, with the index in its data path.
+  Elements on gates of their own would be written on several clocks, which
+  a synthesis that keeps the array as a memory cannot map to flip-flops.
 - A register that loads in every cycle (a pipeline or a free-running count)
   has no hold path and keeps the free-running clock, and so does a group
   under 8 flip-flops, whose gate would cost about as much as it saves. A
@@ -96,12 +101,12 @@ Registers                                        Load condition (gate)          
 ===============================================  =====================================  ===========
 ``drops_since``, ``drop_total``                  ``rx_done`` or a counted drop, with    24
                                                  start
-``input_*`` of set s (shot, angle, range,        ``rx_done && done_pointer == s``       72 each
-flags, drops)
-``dcv_shot``, ``dcv_angle``, ``dcv_drops`` of    ``filter_go && write_pointer == s``    40 each
-set s
-``dcv_surface``, ``dcv_from_model``,             ``srf_done && dcv_out_set == s``       15 each
-``dcv_none`` of set s
+``input_*`` of both sets (shot, angle, range,    ``rx_done``, the set by                144
+flags, drops)                                    ``done_pointer``
+``dcv_shot``, ``dcv_angle``, ``dcv_drops`` of    ``filter_go``, the set by              80
+both sets                                        ``write_pointer``
+``dcv_surface``, ``dcv_from_model``,             ``srf_done``, the set by               30
+``dcv_none`` of both sets                        ``dcv_out_set``
 ``slot_*``                                       ``fit_done``                           70
 ``depth_shot``, ``depth_drops``,                 ``slot_move``                          70
 ``depth_flags``, ``dep_surface``,
@@ -160,7 +165,8 @@ given in the following table.
 ===============================================  =====================================  ===========
 Registers                                        Load condition (gate)                  Flip-flops
 ===============================================  =====================================  ===========
-Record FIFO ``entry[i]``                         ``push && write_pointer == i``         64 each
+Record FIFO ``entry``, all four entries          ``push``, the entry by                 256
+                                                 ``write_pointer``
 Transmit header ``hdr_shot``, ``hdr_angle``,     ``write && al_index == 1`` to ``3``    16 each
 ``hdr_range``
 Deskew ``index``, ``in_header``, ``last``        ``align || deliver``, with start       12
