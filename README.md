@@ -134,9 +134,11 @@ The test command, which CI runs from a clean clone, is
 
 It runs the sign-off command's source checks of both grades (`signoff run
 signoff/wfp125.toml --only lock,design,bench,coverage,mutants`, with the
-throughput testbench, and `signoff run signoff/wfp.toml --only
-lock,design,bench`), so that the testbench runs at 8.0 and 8.695 ns,
-the lane FIFO testbench, the drop total testbench, which takes `drop_total`
+throughput testbench and the kernel edge case, and `signoff run
+signoff/wfp.toml --only lock,design,bench`), so that the testbench runs at
+8.0 and 8.695 ns, the proof of each clock-gated unit against release 2.1's
+(`make unit_eq`), the count of flip-flops behind each clock gate (`make
+gate_table`, at least 8 each), the lane FIFO testbench, the drop total testbench, which takes `drop_total`
 to its saturation at 65,535, synthesis, the layout through placement at
 8.0 ns with the floorplan check, the pin table check, the Gray-bus check and
 the lane latency probe, the equivalence proof of the placed netlist against
@@ -159,6 +161,15 @@ against both grades' sign-off records. `make budget_report`, `make
 clock_spread` and `make placement_report` print the worst slack by path
 class, the core clock's arrivals by trunk tap, and the placement of the read
 and record registers and of the spare cells by region.
+
+`make since21` proves the final layout against release 2.1: sign-off's
+`equiv` against the netlist synthesized from release 2.1's commit and `rtl`
+against that commit's RTL (`signoff/wfp_since21.toml`), and the equivalence
+checker's proof of the final netlist against that netlist, register by
+register with the clock gates as enables. `make power_estimate` gives the
+workload power of a layout stage (`ESTIMATE_DB`, the tree stage by default)
+from the clock gates' duty on the RTL workload run, and
+`flow/power_by_unit.py` splits a sign-off power table by unit and class.
 
 `make release1_1` rebuilds releases 1.0 and 1.1: it checks out commit
 `b5784d3` in a clone of the repository at `build/release1_1/src` and runs that
