@@ -601,7 +601,8 @@ differs from release 2.1's; its findings are the last five rows.
        is set before it is read), and ``irtx_addr`` cleared in every
        CLEAR_LINE cycle (it is already 0 there).
      - low
-     - None; listed survivors.
+     - None; listed survivors. At the release run sign-off's mutant check
+       proved the first and third equivalent, and the other two survive.
      - port traces of the tree and of each mutated copy equal in 30 runs
        (15 scenarios at both core periods), not kept
    * - The sequencer's buffer sets and the record FIFO had a gate for each

@@ -26,6 +26,7 @@ A, B       every unit gated; A copies gates per 250 um run, B none     copies co
 a          A's netlist, gates copied per trunk slice (380 um)          first gated layout
 b          transmit flags on the free clock, core branches balanced    tree and power
 c          netlist built like release 2.1's operators                  the proof against 2.1
+d          one gate and one clock for each array read by index         the release layout
 =========  ==========================================================  ===========================
 
 Results
@@ -98,6 +99,15 @@ release 2.1, although their RTL is unchanged. Layout c's netlist builds its
 operators as release 2.1's synthesis did (``synthesize -like``, 122 of 134
 operators alike); the equivalence checker proves that netlist against
 release 2.1's, register by register with the gates as enables, in 14 s.
+
+Sign-off's ``rtl`` check of layout c failed to read the RTL: the
+sequencer's buffer sets and the record FIFO had a gate for each element, so
+each array was written on several clocks, which the check's reading of an
+array as a memory could not map to flip-flops. Layout d, the release layout
+(run record "Release 2.2"), gives each such array one gate and one clock;
+its final DEF is byte-identical to the release's, and it reads 34.851 mW,
+setup +0.298 ns, hold +0.090 ns, core_clk 2.530 ns and 0.427 ns, with 227
+gates (12 copies) and 4,028 hold cells.
 
 Hold repair grew little: the hold cells range from 3,616 to 3,881 against
 3,765. The worst hold of layout c, +0.039 ns, is a lane valid input in shift

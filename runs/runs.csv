@@ -57,3 +57,12 @@ close21-c,2026-12-25,timing,0.221,0,0.072,0,0,996044,59379,routed setup repair a
 release21,2026-12-25,signoff,0.221,0,0.072,0,0,996044,59379,release 2.1 from a clean clone of 307a8f5: make ci passes (424 s); make signoff SIGNOFF PASS for wfp125 (29) and wfp (29) with every own check passing; make handoff passes with the spare list; func setup +0.916 ns at 8.695 ns
 drc-extra6,2026-12-25,drc,,,,,0,996031,59379,the kit's extra rules (862) on closure layout b's GDS with 6 jobs beside the closure and release runs: no marker in 70 minutes
 drc-extra7,2026-12-25,drc,,,,,0,996044,59379,the kit's extra rules (862) on release 2.1's GDS with 6 jobs beside the release runs: no marker in 69 minutes
+rebuild21,2026-12-26,signoff,0.221,0,0.072,0,0,996044,59379,make release2_1: commit 307a8f5 signed off again under both grades; final DEF sha256 6fcf73f3... as recorded
+gate1,2026-12-26,cts,,,,,,,,sequencer depth unit and register bank gated; tree stage estimate 55.8 mW against 63.7 for release 2.1; core_clk 2.394 ns 0.405 ns
+gate1b,2026-12-26,cts,,,,,,,,the tree builder's own gate copies: none of 170 gates copied
+gateA,2026-12-26,cts,,,,,,,,every unit gated; gates copied per 250 um run (30 copies): estimate 48.26 mW core_clk 2.401 ns 0.427 ns
+gateB,2026-12-26,cts,,,,,,,,every unit gated; no copies: estimate 48.08 mW core_clk 2.397 ns 0.434 ns
+gate-a,2026-12-26,signoff-partial,0.183,0,0.078,0,0,,54257,gates copied per trunk slice: 34.242 mW at 125 MHz; core_clk 2.519 ns 0.540 ns
+gate-b,2026-12-26,signoff-partial,0.185,0,0.078,0,0,,54544,core branches balanced (5 buffers) and flags word free: 34.726 mW; core_clk 2.386 ns 0.380 ns; equiv against release 2.1 130 registers undecided
+gate-c,2026-12-26,signoff-partial,0.202,0,0.039,0,0,,54536,netlist built like release 2.1's operators: 34.652 mW; core_clk 2.576 ns 0.398 ns; equiv against release 2.1 with patience 8 92 registers undecided; sign-off rtl failed to read the RTL (arrays on several clocks)
+release22,2026-12-26,signoff,0.298,0,0.090,0,0,972442,56244,release 2.2 from a clean clone of 90d6a19: make signoff SIGNOFF PASS wfp125 (29) and wfp (29) with every own check passing; 34.851 mW at 125 MHz and 32.110 mW at 115 MHz
