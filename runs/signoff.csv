@@ -1,29 +1,29 @@
 name,figure,value
 wfp,bench_shot_cycles,3178
-wfp,cell_area_um2,996044
+wfp,cell_area_um2,972442
 wfp,core_area_um2,2.32073e+06
 wfp,die_area_um2,2.35111e+06
 wfp,excepted_endpoints,720
 wfp,exceptions,26
-wfp,hold_slack_ns,0.071935
+wfp,hold_slack_ns,0.089994
 wfp,max_delays_ns,6
 wfp,period_ns,8.695
-wfp,power_mw,53.5257
-wfp,setup_slack_ns,0.915898
-wfp,synth_cells,49742
-wfp,timed_endpoints,37052
-wfp,wire_length_um,3.056e+06
+wfp,power_mw,32.1105
+wfp,setup_slack_ns,0.993043
+wfp,synth_cells,45660
+wfp,timed_endpoints,37246
+wfp,wire_length_um,3.04163e+06
 wfp125,bench_shot_cycles,3178
-wfp125,cell_area_um2,996044
+wfp125,cell_area_um2,972442
 wfp125,core_area_um2,2.32073e+06
 wfp125,die_area_um2,2.35111e+06
 wfp125,excepted_endpoints,720
 wfp125,exceptions,26
-wfp125,hold_slack_ns,0.071935
+wfp125,hold_slack_ns,0.089994
 wfp125,max_delays_ns,6
 wfp125,period_ns,8
-wfp125,power_mw,58.1495
-wfp125,setup_slack_ns,0.220898
-wfp125,synth_cells,49742
-wfp125,timed_endpoints,37052
-wfp125,wire_length_um,3.056e+06
+wfp125,power_mw,34.8505
+wfp125,setup_slack_ns,0.298043
+wfp125,synth_cells,45660
+wfp125,timed_endpoints,37246
+wfp125,wire_length_um,3.04163e+06

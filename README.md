@@ -12,27 +12,30 @@ digitizer.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
-**Release 2.1.** Release 2.1 corrects the function of release 2.0 on its
-outline, pins, floorplan and clock plan, and places spare cells for later
-metal-only changes. The depth unit's range of one sample is the `RANGE_SCALE`
-register (0x0009, reset 85,423 for the 1.84 GS/s digitizer, 78,589 written by
-a 125 MHz chip), so that depth and offset are true at both grades, and
-`STATUS` bit 21 shows that a core reset returned the registers to their reset
-values. A shot dropped inside its transmit header is counted once, and a shot
-whose markers follow a drop at once is received into the freed buffer set.
-58 groups of spare cells (580 cells) stand near each unit's densest logic, one
-in each lane end inside the lane fence (run records
-[Release 2.1 tests on release 2.0](runs/tests21.rst),
-[Release 2.1 RTL](runs/rtl21.rst), [Spare cells](runs/spares1.rst) and
-[Release 2.1 closure](runs/closure21.rst)). One layout, closed at 8.0 ns, is
-signed off under the limits of both grades (`signoff/wfp125.toml` and
-`signoff/wfp.toml`). The figures below come from the run of commit `307a8f5`
-from a clean checkout (run record [Release 2.1](runs/release2_1.rst)):
-SIGNOFF PASS under both grades (29 checks each), every project check passed at
-both grades' core periods, `signoff run --release` gave SIGNOFF PASS with
-nothing open for both, and the hand-over folder was built and checked with
-both grades' constraints, the spare cell list and the pin table equal to
-release 1.1's. `make ci` passed on a clean clone of that commit in 424 s.
+**Release 2.2.** Release 2.2 lowers the workload power of release 2.1 from
+58.1 to 34.9 mW at 125 MHz, and from 53.5 to 32.1 mW at 115 MHz, by clock
+gating, at release 2.1's function, outline, pins, floorplan, power grid and
+spare cells. 215 clock gates, each enabled by exactly its registers' load
+condition in release 2.1, now serve 6,355 of the 8,098 flip-flops, against
+2,435 before; the register bank, sequencer, depth unit, surface finder,
+record output, shot writer, lane deskew and echo fitter are gated, and
+registers that load in every cycle keep the free clock (specification,
+section Clock gating). Each gated unit is proved equal to release 2.1's
+unit register by register with the gates as enables, and the release layout
+is proved equal to release 2.1's synthesized netlist by the equivalence
+checker and, but for the products of five MAC columns, by sign-off's own
+`equiv` (run records [Clock gating of the units](runs/gating_units.rst),
+[Clock gating layouts](runs/gating_layouts.rst) and
+[Release 2.1's workload power](runs/power21.rst)). One layout, closed at
+8.0 ns, is signed off under the limits of both grades (`signoff/wfp125.toml`
+and `signoff/wfp.toml`), whose power goals are 42.0 and 39.0 mW. The figures
+below come from the run of commit `90d6a19` from a clean checkout (run
+record [Release 2.2](runs/release2_2.rst)): SIGNOFF PASS under both grades
+(29 checks each), every project check passed at both grades' core periods,
+`signoff run --release` gave SIGNOFF PASS with nothing open for both, and
+the hand-over folder was built and checked with both grades' constraints,
+the spare cell list and the pin table equal to release 1.1's. `make ci`
+passed on a clean clone of a later commit (`37b41b9`) in 697 s.
 
 The table below gives each target of the specification against the figure
 measured in that run, at 125 MHz and, where it differs, at 115 MHz.
@@ -40,20 +43,21 @@ measured in that run, at 125 MHz and, where it differs, at 115 MHz.
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 (39.3 kHz at 125 MHz, 36.2 kHz at 115 MHz) | bench `test=workload` |
-| Setup slack, func, slow corner with OCV | >= 0 | +0.221 ns at 8.0 ns, +0.916 ns at 8.695 ns | sign-off `slack` |
-| Setup slack, shift, slow corner | >= 0 | +2.633 ns | sign-off `slack` |
-| Hold slack, func and shift, fast corner | >= 0 | +0.072 ns, +0.079 ns (memory inputs +0.184 ns) | sign-off `slack` |
-| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.381 ns, 0.434 ns | checks/clock_tree.tcl |
-| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.789 ns, 0.240 ns (worst of four) | checks/clock_tree.tcl |
-| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.509 ns, 0.131 ns | checks/gray_bus.tcl |
+| Setup slack, func, slow corner with OCV | >= 0 | +0.298 ns at 8.0 ns, +0.993 ns at 8.695 ns | sign-off `slack` |
+| Setup slack, shift, slow corner | >= 0 | +2.820 ns | sign-off `slack` |
+| Hold slack, func and shift, fast corner | >= 0 | +0.090 ns, +0.090 ns | sign-off `slack` |
+| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.530 ns, 0.427 ns | checks/clock_tree.tcl |
+| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.888 ns, 0.319 ns (worst of four) | checks/clock_tree.tcl |
+| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.514 ns, 0.139 ns | checks/gray_bus.tcl |
 | Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 at both periods (final netlist) | tests/lane_latency.py |
 | Every lost shot counted once | once | once, drops in the transmit header included | bench `test=lanefault`, `test=limits`, drop total testbench |
 | Depth and offset at both grades' range scale | the model, bit for bit | equal at 85,423, 78,589, 0 and 131,071 | bench `test=limits`, `test=corereset` |
-| Static IR drop per rail | <= 3% | 0.031% VDD, 0.063% VSS (0.76 mV) | sign-off `ir` |
-| Power, workload | | 58.1 mW at 125 MHz, 53.5 mW at 115 MHz | sign-off `power` |
+| Static IR drop per rail | <= 3% | 0.038% VDD, 0.034% VSS (0.45 mV) | sign-off `ir` |
+| Power, workload (goal) | <= 42.0 mW at 125 MHz, <= 39.0 mW at 115 MHz | 34.9 mW at 125 MHz, 32.1 mW at 115 MHz (release 2.1: 58.1 and 53.5) | sign-off `power`, `goals` |
+| Function against release 2.1 | equal | each gated unit and the final netlist proved equal, register by register | `make unit_eq`, `make since21` |
 | DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2, pin table equal to release 1.1's | sign-off `goals`, `make pin_check` |
-| Cells | <= 66,000 synthesized | 49,742 synthesized, 59,379 placed (580 spare cells and 174 ties among them) | sign-off `size` |
+| Cells | <= 66,000 synthesized | 45,660 synthesized, 56,244 placed (580 spare cells and 174 ties among them) | sign-off `size` |
 
 The releases and how each is rebuilt are given in the following table.
 
@@ -62,24 +66,28 @@ The releases and how each is rebuilt are given in the following table.
 | 1.0 | `839df44` (signed off again at `b5784d3`) | 115 MHz | `make release1_1` |
 | 1.1 | `b5784d3`, functional ECO 1 on release 1.0's database | 115 MHz | `make release1_1` |
 | 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make release2_0` |
-| 2.1 | `307a8f5`, release 2.0's outline and pins with the corrected function and spare cells | 125 MHz, also signed off at 115 MHz | `make signoff` |
+| 2.1 | `307a8f5`, release 2.0's outline and pins with the corrected function and spare cells | 125 MHz, also signed off at 115 MHz | `make release2_1` |
+| 2.2 | `90d6a19`, release 2.1 with clock gating | 125 MHz, also signed off at 115 MHz | `make signoff` |
 
 `make release1_1` rebuilt both earlier releases byte for byte from their
 commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
 `make release2_0` checks out `ca65c8f` in a clone at `build/release2_0/src`
 and runs its own `make signoff`; it signed off both grades again with every
 figure equal to release 2.0's (run record
-[Release 2.0 rebuilt](runs/release2_rebuild.rst)).
+[Release 2.0 rebuilt](runs/release2_rebuild.rst)). `make release2_1` does
+the same for `307a8f5` and compares the final DEF with the SHA-256 prefix of
+the release 2.1 record; it signed off both grades again with release 2.1's
+DEF (run record [Release 2.1 rebuilt](runs/release2_1_rebuild.rst)).
 The tree holds release 2.1's function; ECO 1's RTL, model and testbench
 changes of release 1.1 are part of `rtl/`, `model/`, `tb/` and `tests/`.
 
-The block is about 59,000 placed instances, where the first estimate before
-the RTL was about 33,000. The RTL synthesizes to about 49,000 cells rather
+The block is about 56,000 placed instances, where the first estimate before
+the RTL was about 33,000. The RTL synthesizes to about 46,000 cells rather
 than the budget's 31,300: the fitter runs two complete least-squares solvers,
 each with a multiplier and three radix-4 dividers, the register bank keeps the
 24-tap kernel twice in flip-flops, and the depth unit needs a CORDIC with
 barrel shifters, a multiplier and a square root. The layout then adds about
-9,000 repair, tie, clock-tree, hold and port cells, and release 2.1 adds 754
+10,000 repair, tie, clock-tree, hold and port cells, and release 2.1 adds 754
 spare and tie cells. The specification's Size section gives the count by unit
 for release 1.0.
 
@@ -93,33 +101,48 @@ clean layout as it is (run record
 
 ## What is open
 
-- The surface finder's `tx_found` mutant (stuck at 0 in its search branch)
-  survives the testbench, as in earlier releases. It only starts the
-  surface-model search one candidate earlier and one cycle later, and the
-  search always ends long before the deconvolution of the same shot, so no
-  port can show it (design review). Sign-off's mutant check passes with 19 of
-  20 control mutants caught.
+- Sign-off's `equiv` of the release layout against release 2.1's
+  synthesized netlist (`signoff/wfp_since21.toml`) leaves 115 registers
+  undecided, all products of five MAC columns whose unchanged RTL synthesis
+  built otherwise than in release 2.1; it proves every other register, the
+  gated ones among them, and every output, clock, reset and macro input, and
+  `rtl` against release 2.1's RTL passes. This stays open in
+  `signoff/pending` as a `tool:` row, and the equivalence checker's proof of
+  the final netlist against release 2.1's netlist, register by register with
+  the gates as enables, stands in (`make since21`). Building release 2.2's
+  operators like release 2.1's and eight times the patience left 92.
+- Two mutants of the control draw survive and cannot change the ports: the
+  attitude commit condition in the pitch's data path (its gate opens without
+  a commit only in the first edge after a core reset, when pitch and its
+  shadow are both reset) and `irtx_addr` cleared in every CLEAR_LINE cycle,
+  where it is already 0 (design review). Sign-off's mutant check passes with
+  18 of 20 control mutants caught by `make signoff` at 125 MHz, whose extra
+  benches catch the deconvolution's `raw_en` mutant (kernel edge case), and
+  with 16 of 20 at `--release` and at 115 MHz, where no extra bench counts.
+- The surface finder's `tx_found` mutant of earlier releases and the cases
+  that no testbench run covers (a lane 3 reset during the header skip, a
+  frame sampled in the last 5 ring edges of a core reset, a write of
+  `RANGE_SCALE` or `INDEX` in the exact edge of its capture) stand as in
+  release 2.1 (design review).
 - The spare gates are not listed as constant outputs under sign-off's
   structure allowances, as the plan had it: their outputs are open, the check
   finds no constant output among them, and an allowance that matches nothing
   fails it (specification, section Floorplan).
-- A lane 3 reset during the header skip, after a gap in lane 3, ends the skip
-  early, and a header word with bit 12 sent after the reset can then open a
-  window (interface description, section Drops). A frame sampled in the last
-  5 ring edges of a core reset can be performed (section Resets). No
-  testbench run covers either, nor a write of `RANGE_SCALE` or `INDEX` in the
-  exact core edge in which the depth unit takes them.
+- Registers with an asynchronous reset behind a gate keep their load
+  multiplexer, and their gates open from a core reset to the first edge after
+  it, because the testbench's simulator resets such a register only at an
+  edge of its own clock. This costs area, not power.
 - The main DRC run leaves out the kit's extra rules, as a release of a block
-  of this size does. They were run on their own on the release GDS and found
-  no marker (862 rules, 69 minutes with 6 jobs, run record "Release 2.1").
-  Metal density is not checked.
+  of this size does. They were run on their own on the release GDS and
+  found no marker (862 rules, 70 minutes with 4 jobs, run record "Release
+  2.2"). Metal density is not checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top.
-- The thinnest margins are hold at the fast corner (+0.072 ns, a scan input
-  in the deconvolution; the memory inputs now have +0.184 ns) and setup of
-  the fitter's solver multiplier at 8.0 ns (+0.221 ns, against +0.377 ns in
-  release 2.0). The core clock's skew has 0.166 ns under its limit.
+- The thinnest margins are hold at the fast corner (+0.090 ns) and the core
+  clock's insertion, 0.170 ns under its limit of 2.7 ns. The first
+  placement fills 50.1% of the fixed outline, under the plan's 52%, since the
+  gates removed hold multiplexers.
 - Routing at the lane fence's edges uses up to 90% of the horizontal tracks,
   which is why each lane end has its own spare group inside the fence
   (run record [Routing headroom at the lane fence](runs/fence1.rst)).
