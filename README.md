@@ -54,7 +54,7 @@ measured in that run, at 125 MHz and, where it differs, at 115 MHz.
 | Depth and offset at both grades' range scale | the model, bit for bit | equal at 85,423, 78,589, 0 and 131,071 | bench `test=limits`, `test=corereset` |
 | Static IR drop per rail | <= 3% | 0.038% VDD, 0.034% VSS (0.45 mV) | sign-off `ir` |
 | Power, workload (goal) | <= 42.0 mW at 125 MHz, <= 39.0 mW at 115 MHz | 34.9 mW at 125 MHz, 32.1 mW at 115 MHz (release 2.1: 58.1 and 53.5) | sign-off `power`, `goals` |
-| Function against release 2.1 | equal | each gated unit and the final netlist proved equal, register by register | `make unit_eq`, `make since21` |
+| Function against release 2.1 | equal | each gated unit and the final netlist proved equal, register by register, by the equivalence checker; sign-off's `rtl` passes and its `equiv` leaves 115 MAC products open (tool row) | `make unit_eq`, `make since21` |
 | DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2, pin table equal to release 1.1's | sign-off `goals`, `make pin_check` |
 | Cells | <= 66,000 synthesized | 45,660 synthesized, 56,244 placed (580 spare cells and 174 ties among them) | sign-off `size` |
