@@ -442,3 +442,54 @@ since21: $(SINCE21_NETLIST) $(SINCE21_DESIGN) $(DESIGN125)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)
+
+# ============================================================================
+# The 125 MHz part, release 2.3
+# ============================================================================
+
+# Release 2.2's final database with RANGE_SCALE's reset changed in metal.
+# The part's RTL, model, cases and bench are patches in eco/ that make
+# applies to a copy of the tree.
+PART_DIR        := build/part125
+PART_SIGNOFF    := signoff/wfp125_part.toml
+PART_LAYOUT     := $(PART_DIR)/layout
+PART_FINAL_DB   := $(PART_LAYOUT)/final.odb
+PART_FINAL_DEF  := $(PART_LAYOUT)/final/wfp.def
+PART_FINAL_NETLIST := $(PART_LAYOUT)/final.v
+HELD_LAYERS     := Metal5 Via4 TopMetal1 TopVia1 TopMetal2 TopVia2
+PART_METAL_ENV  := SDC_FILE="$(SDC_FUNC)" SHIFT_SDC_FILE=constraints/wfp_shift.sdc
+
+.PHONY: part_layout part_layout_bad part_signoff
+
+part_layout: $(PART_FINAL_NETLIST)
+
+$(PART_LAYOUT)/start.odb: $(FINAL_DB)
+	@mkdir -p $(PART_LAYOUT)/logs
+	cp $< $@
+	cp $(CHAIN_LIST) $(PART_LAYOUT)/scan_chains.txt
+
+# The change, its GDS and the comparison with release 2.2's DEF, which fails
+# on any change to a held layer or a pin
+$(PART_FINAL_DB): $(PART_LAYOUT)/start.odb flow/part_metal.tcl flow/def_changes.py
+	rm -rf $(PART_LAYOUT)/final $(PART_LAYOUT)/reports
+	$(PART_METAL_ENV) RESULTS_DIR=$(PART_LAYOUT) REPORTS_DIR=$(PART_LAYOUT)/reports \
+	  $(PNR) flow/part_metal.tcl > $(PART_LAYOUT)/logs/part_metal.log 2>&1 \
+	  || { tail -5 $(PART_LAYOUT)/logs/part_metal.log; exit 1; }
+	@sed -n '/^touched paths/,$$p' $(PART_LAYOUT)/reports/part_metal.rpt
+	$(MAKE) -f flow/back.mk gds RESULTS_DIR=$(PART_LAYOUT) -o $@
+	python3 flow/def_changes.py $(FINAL_DEF) $(PART_FINAL_DEF) --held $(HELD_LAYERS) \
+	  > $(PART_LAYOUT)/reports/changes.rpt || { grep -v "^  " $(PART_LAYOUT)/reports/changes.rpt; exit 1; }
+	@grep -v "^  " $(PART_LAYOUT)/reports/changes.rpt
+
+$(PART_FINAL_NETLIST): $(PART_FINAL_DB)
+	$(call layout_netlist,$(PART_FINAL_DB),$@)
+
+# The change must stop on a start that is not release 2.2's: its own result
+part_layout_bad: $(PART_FINAL_DB)
+	@rm -rf $(PART_DIR)/bad_start && mkdir -p $(PART_DIR)/bad_start
+	cp $(PART_FINAL_DB) $(PART_DIR)/bad_start/start.odb
+	$(PART_METAL_ENV) RESULTS_DIR=$(PART_DIR)/bad_start REPORTS_DIR=$(PART_DIR)/bad_start/reports \
+	  $(PNR) flow/part_metal.tcl > $(PART_DIR)/bad_start/part_metal.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q "not one inverter\|not an inverter" $(PART_DIR)/bad_start/part_metal.log; then \
+	    echo "PASS part_layout_bad: $$(grep -m 1 -o 'u_reg_bank[^ ]* resets to [01] in release 2.2 but [^;]*' $(PART_DIR)/bad_start/part_metal.log)"; \
+	  else echo "FAIL part_layout_bad: the change ran on its own result"; exit 1; fi
