@@ -28,6 +28,30 @@ Releases 1.0 and 1.1 are rebuilt from their commit by ``make release1_1``,
 and release 1.1's hand-over folder then comes from ``make eco1_handoff`` in
 the clone of that commit.
 
+Parts
+=====
+
+The block is supplied as two parts, the 115 MHz part (release 2.2) and the
+125 MHz part (release 2.3). They share every base-layer mask and differ only
+in Metal1 to Metal4 and Via1 to Via3, where the 125 MHz part moves one
+inverter across each of ten ``RANGE_SCALE`` flip-flops (specification,
+section The 125 MHz part). Both have the same cells in the same places, the
+same ports, pins, outline and abstract, and the same scan chains. Their
+function differs only in the reset value of ``RANGE_SCALE``. The parts are
+given in the following table.
+
+=============  ========  ==================  =====================  =====================
+Part           Release   Core clock          ``RANGE_SCALE`` reset  Hand-over folder
+=============  ========  ==================  =====================  =====================
+115 MHz part   2.2       8.695 ns or 8.0 ns  85,423                 ``make handoff``
+125 MHz part   2.3       8.0 ns              78,589                 ``make part_handoff``
+=============  ========  ==================  =====================  =====================
+
+A host tells the parts apart by reading ``RANGE_SCALE`` after a reset, before
+it writes the register. Unless a part is named, the figures of
+these notes are release 2.2's, and the 125 MHz part's own sign-off figures
+are given in its run record.
+
 Hand-off views
 ==============
 
@@ -55,6 +79,11 @@ Spare cells            ``spares.txt``, every spare cell with its master, place,
                        unit and group, and for a flip-flop its clock domain and
                        place in its scan chain
 =====================  ============================================================
+
+The 125 MHz part's hand-over folder, built by ``make part_handoff`` from the
+part's final database, holds its own GDS, netlist, SPEF, Liberty views and
+constraints. Its LEF and pin table equal release 2.2's, and so do its spare
+cells, since the change adds, removes, moves and resizes no cell.
 
 From release 2.1 the layout holds 58 groups of spare cells (inverters, NAND2,
 NOR2, 2:1 multiplexers and scan flip-flops, 580 cells in all) for a
@@ -116,15 +145,16 @@ Clock           Period      Source
 ==============  ==========  ===============================================
 
 The lane, ring and core clocks are mutually asynchronous. A lane clock may stop
-while its lane is in reset. The one layout is signed off at both core periods,
-each with its own functional constraints in the hand-over folder. Between the
-grades only the core period and the ``RANGE_SCALE`` register change. The
-depth unit converts sample counts to metres with ``RANGE_SCALE``, whose reset
-value of 85,423 is that of the 1.84 GS/s digitizer. A chip with the 2.0 GS/s
-digitizer writes 78,589 to it after every core reset (section Resets), and the
-record's depth and offset fields are then in metres at both grades. Release
-2.0 had no such register, and its records read 8.7% long at the 125 MHz
-grade.
+while its lane is in reset. The 115 MHz part is signed off at both core
+periods, each with its own functional constraints in the hand-over folder,
+and the 125 MHz part at 8.0 ns. Between the grades only the core period and
+the ``RANGE_SCALE`` register change. The depth unit converts sample counts to
+metres with ``RANGE_SCALE``. On the 115 MHz part its reset value is 85,423,
+that of the 1.84 GS/s digitizer, so a chip with the 2.0 GS/s digitizer writes
+78,589 to it after every core reset (section Resets). The 125 MHz part resets
+it to 78,589. The record's depth and offset fields are then in metres at both
+grades. Release 2.0 had no such register, and its records read 8.7% long at
+the 125 MHz grade.
 
 Insertion
 ---------
@@ -222,21 +252,26 @@ A core reset returns every register to its reset value and sets bit 21 of
 ``STATUS``, which stays set until the host writes ``STATUS`` with bit 21 set.
 After every core reset, and before the markers of the first shot that it
 wants measured, the host first clears the bit, then writes the registers given
-in the following table, and then reads ``STATUS`` again. If bit 21 is set once
-more, another core reset fell between the writes, and the host starts again.
+in the following table for its part, and then reads ``STATUS`` again. If bit
+21 is set once more, another core reset fell between the writes, and the host
+starts again.
 Clearing the bit last would hide a core reset that falls between the writes
 and the clear. ``RANGE_SCALE`` and ``INDEX`` are taken only at a shot's depth
 start, so a write that comes later still reaches every shot whose depth starts
 after it. A host
 that finds the bit set at any other time has missed a core reset and must do
-the same.
+the same. On the 115 MHz part at 8.0 ns the records read 8.7% long from the
+reset until the ``RANGE_SCALE`` write. On the 125 MHz part the reset value is
+already the 2.0 GS/s value, so its records are true from the reset on and the
+``RANGE_SCALE`` write is not needed.
 
 ====================  ==============================================================
 Register              Value to write
 ====================  ==============================================================
 ``STATUS``            bit 21 set, to clear it, before the others
-``RANGE_SCALE``       78,589 at the 125 MHz grade; none at the 115 MHz grade, whose
-                      value is the reset value
+``RANGE_SCALE``       78,589 on the 115 MHz part at the 125 MHz grade. None on
+                      the 115 MHz part at the 115 MHz grade or on the 125 MHz
+                      part, whose reset value is then right
 ``KERNEL_k``,         the kernel and its reference tap, then ``CONTROL`` bit 0,
 ``REF_TAP``           where they differ from the identity kernel
 ``ROLL``, ``PITCH``   the attitude, then ``CONTROL`` bit 1
@@ -443,7 +478,11 @@ Scan uses 17 chains, which never cross a clock domain. Chains 0 to 11 hold the
 core flip-flops, 12 to 15 lanes 0 to 3, and 16 the ring. ``scan_in`` enters on
 the west edge and ``scan_out`` leaves on the east edge. In functional mode a
 chain end still follows its first or last flip-flop, so each ``scan_in`` and
-``scan_out`` bit is timed on its chain's functional clock.
+``scan_out`` bit is timed on its chain's functional clock. Both parts have the
+same chains in the same order. On the 125 MHz part the ten ``RANGE_SCALE``
+flip-flops whose reset value differs hold the complement of release 2.2's bit
+for the same register value, so scan patterns for it are made from its own
+netlist.
 
 .. include:: integration/chains.rst
 

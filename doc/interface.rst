@@ -15,7 +15,9 @@ clock. A register ring passes through the block from west to east and reaches
 the configuration and status registers.
 
 The behaviour described here is that of the RTL as seen from outside. The
-internal design is specified in the plan.
+internal design is specified in the plan. The block is made as two parts,
+which differ only in the reset value of ``RANGE_SCALE`` (section Register
+map). The 115 MHz part is release 2.2, and the 125 MHz part is release 2.3.
 
 Ports
 =====
@@ -465,28 +467,29 @@ Registers are 32 bits wide at word addresses. Unused bits read 0. Addresses not
 listed read 0 and ignore writes, and an access to them is reported done. The
 registers are given in the following table.
 
-==========  ===============  =====  =========  =========  ==================================
-Address     Name             Bits   Access     Reset      Content
-==========  ===============  =====  =========  =========  ==================================
-0x0000      ``CONTROL``      0      W1S        0          kernel commit pending
-\           \                1      W1S        0          attitude commit pending
-0x0001      ``STATUS``       15:0   RO         0          ``drop_total``
-\           \                19:16  W1C        0          sticky lane error, lanes 3 to 0
-\           \                20     RO         1          surface model clearing
-\           \                21     W1C        1          core reset seen
-0x0002      ``REF_TAP``      4:0    RW shadow  0          kernel reference tap, 0 to 23
-0x0003      ``ROLL``         15:0   RW shadow  0          roll, binary angle
-0x0004      ``PITCH``        15:0   RW shadow  0          pitch, binary angle
-0x0005      ``INDEX``        15:0   RW         0xAAA0     refractive index, unsigned Q1.15
-0x0006      ``THRESHOLD``    11:0   RW         512        infrared leading-edge threshold
-\           \                27:16  RW         2048       transmit leading-edge threshold
-0x0007      ``FIT_WINDOW``   8:0    RW         10         first-sweep window start, samples
-\           \                24:16  RW         100        first-sweep window length, samples
-\           \                31:28  RW         4          guard distance, samples
-0x0008      ``MIN_ECHO``     15:0   RW         50         smallest residual peak accepted
-0x0009      ``RANGE_SCALE``  16:0   RW         85,423     range of one sample, Q3.14
-0x0020 + k  ``KERNEL_k``     15:0   RW shadow  see below  kernel tap k, signed Q2.14
-==========  ===============  =====  =========  =========  ==================================
+==========  ===============  =====  =========  ======================  ==================================
+Address     Name             Bits   Access     Reset                   Content
+==========  ===============  =====  =========  ======================  ==================================
+0x0000      ``CONTROL``      0      W1S        0                       kernel commit pending
+\           \                1      W1S        0                       attitude commit pending
+0x0001      ``STATUS``       15:0   RO         0                       ``drop_total``
+\           \                19:16  W1C        0                       sticky lane error, lanes 3 to 0
+\           \                20     RO         1                       surface model clearing
+\           \                21     W1C        1                       core reset seen
+0x0002      ``REF_TAP``      4:0    RW shadow  0                       kernel reference tap, 0 to 23
+0x0003      ``ROLL``         15:0   RW shadow  0                       roll, binary angle
+0x0004      ``PITCH``        15:0   RW shadow  0                       pitch, binary angle
+0x0005      ``INDEX``        15:0   RW         0xAAA0                  refractive index, unsigned Q1.15
+0x0006      ``THRESHOLD``    11:0   RW         512                     infrared leading-edge threshold
+\           \                27:16  RW         2048                    transmit leading-edge threshold
+0x0007      ``FIT_WINDOW``   8:0    RW         10                      first-sweep window start, samples
+\           \                24:16  RW         100                     first-sweep window length, samples
+\           \                31:28  RW         4                       guard distance, samples
+0x0008      ``MIN_ECHO``     15:0   RW         50                      smallest residual peak accepted
+0x0009      ``RANGE_SCALE``  16:0   RW         85,423 (115 MHz part),  range of one sample, Q3.14
+                                               78,589 (125 MHz part)
+0x0020 + k  ``KERNEL_k``     15:0   RW shadow  see below               kernel tap k, signed Q2.14
+==========  ===============  =====  =========  ======================  ==================================
 
 The kernel taps k run from 0 to 23 (addresses 0x0020 to 0x0037). Their reset
 value is the identity kernel, 0x4000 at k = 0 and 0 elsewhere. The clearing bit
@@ -501,13 +504,18 @@ configuration again and then reads the bit once more, so that a core reset
 during the writes is seen (integration notes).
 
 ``RANGE_SCALE`` is the slant range in water of one sample at a refractive index
-of 1.0, c T / 32 in Q3.14 units of 2^-10 m for a sample period T. Its reset
-value of 85,423 is that of the 1.84 GS/s digitizer of the 115 MHz grade, and a
-chip of the 125 MHz grade, with its 2.0 GS/s digitizer, writes 78,589. Every
-value from 0 to 131,071 is legal. The depth unit multiplies it by the
-reciprocal of the index, and that product saturates at 131,071, which only a
-value above 131,070 with an index of 1.0 reaches (section Depth unit of the
-specification). ``RANGE_SCALE`` is not a shadow register.
+of 1.0, c T / 32 in Q3.14 units of 2^-10 m for a sample period T, so 85,423 for
+the 1.84 GS/s digitizer of the 115 MHz grade and 78,589 for the 2.0 GS/s
+digitizer of the 125 MHz grade. Its reset value depends on the part. The
+115 MHz part resets it to 85,423, and a chip that runs this part at the
+125 MHz grade writes 78,589 after every core reset. The 125 MHz part resets
+it to 78,589, so that its records are true from a core reset on and its
+configuration after a core reset needs no ``RANGE_SCALE`` write. A host tells
+the parts apart by reading ``RANGE_SCALE`` after a reset and before its own
+first write of the register. Every value from 0 to 131,071 is legal. The
+depth unit multiplies it by the reciprocal of the index, and that product
+saturates at 131,071, which only a value above 131,070 with an index of 1.0
+reaches (section Depth unit of the specification). ``RANGE_SCALE`` is not a shadow register.
 
 Shadows and commits
 -------------------
@@ -910,4 +918,8 @@ Test mode
 In shift mode (``test_mode`` and ``scan_en`` high) every register is clocked by
 ``test_clk`` and every reset follows its port without synchronization. The 17
 scan chains never cross a clock domain. Chains 0 to 11 hold the core domain,
-chains 12 to 15 lanes 0 to 3, and chain 16 the ring domain.
+chains 12 to 15 lanes 0 to 3, and chain 16 the ring domain. Both parts have
+the same chains in the same order. The ten ``RANGE_SCALE`` flip-flops whose
+reset value differs hold the complement of the other part's bit for the same
+register value, so their scan bits differ between the parts (specification,
+section The 125 MHz part).

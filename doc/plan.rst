@@ -13,7 +13,8 @@ water surface and the bottom echo of every shot, and sends one 64-bit depth
 record per shot to the point-record formatter on its north edge. The block is
 implemented once per chip in IHP SG13G2, flat, with nine single-port SRAM
 macros. One layout serves a 115 MHz and a 125 MHz core clock (section Speed
-grades).
+grades). Release 2.3 gives the 125 MHz part metal layers of its own, in which
+only the reset value of ``RANGE_SCALE`` differs (section The 125 MHz part).
 
 A shot passes four stages. Every buffer between two stages is doubled, so that
 one shot is written while the previous one is read. The stages and their cycle
@@ -346,7 +347,8 @@ grades, and so is the function. The depth unit's range of one sample is the
 ``RANGE_SCALE`` register, reset to the 1.84 GS/s value (85,423), which a chip
 of the 125 MHz grade sets to 78,589 after every core reset, so that the depth
 and offset fields are true at both grades. In release 2.0 the scale was a
-constant of the 1.84 GS/s value. The grades are given in the following table.
+constant of the 1.84 GS/s value. The 125 MHz part of release 2.3 resets the
+register to 78,589 and needs no such write (section The 125 MHz part). The grades are given in the following table.
 
 =====  ===========  ==============  ======================  ================================
 Grade  Period (ns)  Digitizer       Functional constraints  Sign-off configuration
@@ -457,6 +459,8 @@ domain, as the constraints give it.
 The core clock tree keeps its limits of 2.7 ns insertion and 0.6 ns skew at
 both grades, since the limits are in ns. Its budget at 8.0 ns is given in
 section Clock trees.
+
+.. include:: plan/part125.rst
 
 RTL freeze
 ==========

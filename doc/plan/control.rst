@@ -459,7 +459,8 @@ Address        Name              Bits    Access      Reset value           Conte
                                  24:16   RW          100                   first-sweep window length, samples
                                  31:28   RW          4                     guard distance, samples
 0x0008         ``MIN_ECHO``      15:0    RW          50                    smallest residual peak accepted
-0x0009         ``RANGE_SCALE``   16:0    RW          85,423                range of one sample, Q3.14
+0x0009         ``RANGE_SCALE``   16:0    RW          85,423 (78,589 on     range of one sample, Q3.14
+                                                     the 125 MHz part)
 0x0020 + k     ``KERNEL_k``      15:0    RW shadow   0x4000 at k = 0,      kernel tap k, signed Q2.14,
                                                      0 otherwise           k = 0 to 23
 =============  ================  ======  ==========  ====================  =================================

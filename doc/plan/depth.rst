@@ -92,7 +92,8 @@ K                 1.6467603 (17 iterations)       --          --
 
 ``RANGE_SCALE`` is a register of the register bank, reset to the 115 MHz
 value, so that a 115 MHz chip needs no write, and written with the 125 MHz
-value by a chip of that grade. The sample period is the core period divided
+value by a chip of that grade. The 125 MHz part resets it to the 125 MHz
+value (section The 125 MHz part). The sample period is the core period divided
 by 16 at both grades.
 
 The arctangent table holds atan(2^-i) for i = 0 to 16 in 2^-18 turn: 32768,
