@@ -65,6 +65,12 @@ prove_unit      = python3 tools/unit_equivalence.py --unit $(1) --work $(2) --th
 prove_since21   = python3 tools/since21_equivalence.py --golden $(1) --final $(2) --work $(3) \
                   --threads $(THREADS) --wall 1800
 
+# The 125 MHz part's final netlist against release 2.2's, register by
+# register, with the ten changed range_scale flip-flops held as complements
+# $(call prove_part,GOLDEN,FINAL,WORK_DIR)
+prove_part      = python3 tools/part_equivalence.py --golden $(1) --final $(2) --work $(3) \
+                  --threads $(THREADS) --wall 1800
+
 # ============================================================================
 # Scripting
 # ============================================================================
