@@ -73,7 +73,15 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$parameters {*}$rtl_files
+# A patched copy selects its part by define (WFP_PART=125)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach setting $::env(SYNTH_DEFINES) {
+        lappend defines -define $setting
+    }
+}
+
+read_rtl -top $top {*}$parameters {*}$defines {*}$rtl_files
 # The grade's file sets a Tcl variable that the common file reads, and each
 # read_sdc here runs in a fresh interpreter, so the files are read as one
 set joined_sdc [file join $out_dir constraints.sdc]

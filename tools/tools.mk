@@ -40,7 +40,9 @@ KIT_MODELS      = -v $(KIT_VERILOG)/sg13g2_stdcell.v -v $(KIT_VERILOG)/sg13g2_ud
                   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # $(call four_state,TOP,FILES,PLUSARGS)
-four_state      = poppy sim --threads 1 -DFUNCTIONAL --timescale 1ns/1ps --top $(1) $(KIT_MODELS) $(2) $(3)
+# SIM_DEFINES selects a patched copy's part (WFP_PART=125)
+four_state      = poppy sim --threads 1 -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES)) --timescale 1ns/1ps \
+                  --top $(1) $(KIT_MODELS) $(2) $(3)
 
 # Scan shift bench; checks/scan_shift.py fills in {files} and {top}
 SCAN_SIM        = poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top}
