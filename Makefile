@@ -158,7 +158,8 @@ bench: $(DESIGN125)
 lane_fifo:
 	$(MAKE) -f tests/lane_fifo.mk lane_fifo
 
-ci: bench unit_eq gate_table lane_fifo drop_total place floorplan_check placed_pins gray_bus lane_latency eq early
+ci: bench unit_eq gate_table lane_fifo drop_total place floorplan_check placed_pins gray_bus lane_latency eq early \
+    part_bench
 
 # ============================================================================
 # Sign-off
@@ -179,6 +180,7 @@ signoff: $(NETLIST) $(DESIGN125)
 	$(MAKE) -k own_checks $(call GRADE_CHECKS,125,wfp125) || status=1; \
 	signoff run -j $(THREADS) --record $(SIGNOFF) || status=1; \
 	$(MAKE) -k own_checks $(call GRADE_CHECKS,115,wfp) || status=1; \
+	$(MAKE) part_signoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -240,7 +242,8 @@ scan_shift:
 # No control output unknown after reset, in four states
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
 XCHECK_DIR      = $(CHECK_DIR)/xcheck_netlist
-XCHECK_ARGS     = +test=xcheck +period_ns=$(call grade_period,$(GRADE))
+XCHECK_CASES   ?=
+XCHECK_ARGS     = +test=xcheck +period_ns=$(call grade_period,$(GRADE)) $(XCHECK_CASES)
 
 # The bench's verdict line, which a bad exit of the simulator overrules
 # $(call xcheck_verdict,LOG)
@@ -447,24 +450,60 @@ clean:
 # The 125 MHz part, release 2.3
 # ============================================================================
 
-# Release 2.2's final database with RANGE_SCALE's reset changed in metal.
-# The part's RTL, model, cases and bench are patches in eco/ that make
-# applies to a copy of the tree.
+# The part resets RANGE_SCALE to 78,589. Its RTL, model and testbench changes
+# are patches, applied to a copy of the tree in which the define WFP_PART
+# selects the part, and the part's cases are generated there by the patched
+# model. Its layout is release 2.2's final database with the reset changed in
+# metal.
+PART_PATCHES    := eco/part125_rtl.patch eco/part125_model.patch eco/part125_bench.patch
 PART_DIR        := build/part125
+PART_COPY       := $(PART_DIR)/src
+PART_DESIGN     := $(PART_DIR)/design.json
+PART_DEFINE     := WFP_PART=125
 PART_SIGNOFF    := signoff/wfp125_part.toml
+PART_SYNTH_DIR  := $(PART_DIR)/synth
+PART_NETLIST    := $(PART_SYNTH_DIR)/wfp.v
+PART_RTL_FILES  := $(addprefix $(PART_COPY)/,$(RTL_FILES))
+PART_BENCH      := $(addprefix $(PART_COPY)/,$(RTL_BENCH))
+PART_SOURCES    := $(shell git ls-files rtl tb tests model)
+PART_SDC        := constraints/grade125_func.sdc constraints/wfp_func.sdc
 PART_LAYOUT     := $(PART_DIR)/layout
 PART_FINAL_DB   := $(PART_LAYOUT)/final.odb
 PART_FINAL_DEF  := $(PART_LAYOUT)/final/wfp.def
 PART_FINAL_NETLIST := $(PART_LAYOUT)/final.v
 HELD_LAYERS     := Metal5 Via4 TopMetal1 TopVia1 TopMetal2 TopVia2
-PART_METAL_ENV  := SDC_FILE="$(SDC_FUNC)" SHIFT_SDC_FILE=constraints/wfp_shift.sdc
+PART_METAL_ENV  := SDC_FILE="$(PART_SDC)" SHIFT_SDC_FILE=constraints/wfp_shift.sdc
+# Release 2.2's final DEF, which the part is made from
+RELEASE22_DEF_SHA := 4f1684470edd54586c6402628ae79f1d930135cda77e59c840b9fd2b2ec2e96e
 
-.PHONY: part_layout part_layout_bad part_signoff
+.PHONY: part_copy part_synth part_bench part_layout part_layout_bad part_signoff
+
+part_copy: $(PART_DESIGN)
+
+$(PART_DESIGN): $(PART_PATCHES) flow/eco_copy.py $(DESIGN125) $(PART_SOURCES)
+	python3 flow/eco_copy.py --copy $(PART_COPY) --design $@ --source $(DESIGN125) --part 125 \
+	  --define $(PART_DEFINE) $(PART_PATCHES)
+
+# The patched RTL with release 2.2's settings, as the netlist that sign-off
+# proves the part's layout against
+part_synth: $(PART_NETLIST)
+
+$(PART_NETLIST): $(PART_DESIGN) $(PART_SDC) tools/synth.tcl $(SINCE21_CHOICES)
+	@mkdir -p $(PART_SYNTH_DIR)
+	SYNTH_LIKE=$(SINCE21_CHOICES) SYNTH_DEFINES=$(PART_DEFINE) \
+	  $(call synthesize,$(PART_SYNTH_DIR),"$(PART_SDC)",$(PART_RTL_FILES))
+	cat $(PART_SYNTH_DIR)/results.txt
+
+# The patched copy's bench on the part's cases at 8.0 ns, as CI runs it
+part_bench: $(PART_DESIGN)
+	signoff run -j $(THREADS) $(PART_SIGNOFF) --only lock,design,bench --out $(PART_DIR)/signoff_bench
 
 part_layout: $(PART_FINAL_NETLIST)
 
 $(PART_LAYOUT)/start.odb: $(FINAL_DB)
 	@mkdir -p $(PART_LAYOUT)/logs
+	@sha=$$(sha256sum $(FINAL_DEF) | cut -c1-64); [ "$$sha" = $(RELEASE22_DEF_SHA) ] \
+	  || { echo "FAIL: $(FINAL_DEF) sha256 $$sha..., not release 2.2's"; exit 1; }
 	cp $< $@
 	cp $(CHAIN_LIST) $(PART_LAYOUT)/scan_chains.txt
 
@@ -484,6 +523,16 @@ $(PART_FINAL_DB): $(PART_LAYOUT)/start.odb flow/part_metal.tcl flow/def_changes.
 $(PART_FINAL_NETLIST): $(PART_FINAL_DB)
 	$(call layout_netlist,$(PART_FINAL_DB),$@)
 
+# The touched nets over the cells of the changed region
+PART_IMAGE      ?= doc/images/part_region.png
+.PHONY: part_image
+part_image: $(PART_FINAL_DB) flow/part_image.tcl
+	@mkdir -p $(dir $(PART_IMAGE))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PART_FINAL_DEF) IMAGE_FILE=$(PART_IMAGE) \
+	  IMAGE_NETS="$$(cat $(PART_LAYOUT)/reports/part_metal_nets.txt)" \
+	  openroad -gui -no_init flow/part_image.tcl > $(PART_LAYOUT)/logs/part_image.log 2>&1 \
+	  || { tail -5 $(PART_LAYOUT)/logs/part_image.log; exit 1; }
+
 # The change must stop on a start that is not release 2.2's: its own result
 part_layout_bad: $(PART_FINAL_DB)
 	@rm -rf $(PART_DIR)/bad_start && mkdir -p $(PART_DIR)/bad_start
@@ -493,3 +542,57 @@ part_layout_bad: $(PART_FINAL_DB)
 	  if [ $$? -ne 0 ] && grep -q "not one inverter\|not an inverter" $(PART_DIR)/bad_start/part_metal.log; then \
 	    echo "PASS part_layout_bad: $$(grep -m 1 -o 'u_reg_bank[^ ]* resets to [01] in release 2.2 but [^;]*' $(PART_DIR)/bad_start/part_metal.log)"; \
 	  else echo "FAIL part_layout_bad: the change ran on its own result"; exit 1; fi
+
+# The final netlist against release 2.2's, the ten changed flip-flops held
+# as complements. A stand-in part made from release 2.2's netlist by the
+# change's pin moves must pass, and each bad input must fail.
+PART_EQ_CASES   := eleventh nine same reader
+
+.PHONY: part_eq part_eq_bad
+
+part_eq: $(PART_FINAL_NETLIST)
+	@mkdir -p $(EQ_DIR)
+	$(call prove_part,$(FINAL_NETLIST),$(PART_FINAL_NETLIST),$(EQ_DIR)/part) > $(EQ_DIR)/part.log 2>&1; \
+	  grep -E "^(PASS|FAIL) part_equivalence" $(EQ_DIR)/part.log || tail -3 $(EQ_DIR)/part.log; \
+	  grep -q "^PASS part_equivalence" $(EQ_DIR)/part.log
+
+part_eq_bad:
+	@rm -rf $(EQ_DIR)/part_bad && mkdir -p $(EQ_DIR)/part_bad
+	status=0; \
+	for case in part $(PART_EQ_CASES); do \
+	  python3 tests/cases/checks/part_netlist.py --case $$case $(FINAL_NETLIST) $(EQ_DIR)/part_bad/$$case.v \
+	    || { status=1; continue; }; \
+	  $(call prove_part,$(FINAL_NETLIST),$(EQ_DIR)/part_bad/$$case.v,$(EQ_DIR)/part_bad/$$case) \
+	    > $(EQ_DIR)/part_bad/$$case.log 2>&1; \
+	  verdict=$$(grep -E "^(PASS|FAIL) part_equivalence" $(EQ_DIR)/part_bad/$$case.log); \
+	  echo "$$case: $${verdict:-no verdict in $(EQ_DIR)/part_bad/$$case.log}"; \
+	  expected=FAIL; [ $$case = part ] && expected=PASS; \
+	  [ "$${verdict%% *}" = $$expected ] || status=1; \
+	done; \
+	exit $$status
+
+# The own checks of the final layout, on the part's layout with its RTL and
+# bench
+PART_CHECKS     = GRADE=125 LAYOUT_DIR=$(PART_LAYOUT) CHECK_DIR=$(PART_DIR)/checks \
+                  LATENCY_DIR=$(PART_DIR)/lane_latency SIGNOFF_NAME=wfp125_part \
+                  RTL_FILES="$(PART_RTL_FILES)" RTL_BENCH="$(PART_BENCH)" SIM_DEFINES=$(PART_DEFINE) \
+                  XCHECK_CASES=+cases=$(PART_COPY)/tests/cases
+
+# Sign-off of the part, its own checks at 8.0 ns and its proof against
+# release 2.2's final netlist
+part_signoff: $(PART_NETLIST) $(PART_DESIGN) $(PART_FINAL_NETLIST)
+	status=0; \
+	signoff run -j $(THREADS) --record $(PART_SIGNOFF) || status=1; \
+	$(MAKE) -k own_checks $(PART_CHECKS) || status=1; \
+	$(MAKE) part_eq part_eq_bad || status=1; \
+	$(MAKE) part_layout_bad || status=1; \
+	exit $$status
+
+# Hand-over folder of the part: its abstract must be release 2.2's, and its
+# GDS may differ from release 2.2's in the changed metals alone
+.PHONY: part_handoff
+part_handoff:
+	$(MAKE) -f flow/handoff.mk $(LAYOUT_DIR)/handoff/wfp.lef RESULTS_DIR=$(LAYOUT_DIR)
+	$(MAKE) -f flow/handoff.mk handoff RESULTS_DIR=$(PART_LAYOUT) GRADES=125 \
+	  SIGNOFF_REPORT=build/signoff/wfp125_part/report.json \
+	  HANDOFF_BASE_GDS=$(FINAL_GDS) HANDOFF_BASE_LEF=$(LAYOUT_DIR)/handoff/wfp.lef
