@@ -631,8 +631,9 @@ committed cases and the sign-off command's rules, by reading.
      - ``[frozen] layers`` lists the held layers (Metal5, Via4, TopMetal1,
        TopVia1, TopMetal2, TopVia2), and the other nets on Metal1 to Metal4
        are held by the ``nets_rerouted`` target. ``signoff/wfp125_part.toml``
-       includes the 125 MHz grade's locked limits and the power settings
-       instead of the common file (specification, section The 125 MHz part).
+       includes the 125 MHz grade's locked limits, the power settings and
+       the common file, which no longer sets the files since release 2.2
+       (specification, section The 125 MHz part).
      - sign-off's ``frozen`` check of ``signoff/wfp125_part.toml`` on the
        part's layout (``make part_signoff``)
    * - The planned inversions sat on the wrong side of the flip-flops. A bit
@@ -663,7 +664,11 @@ committed cases and the sign-off command's rules, by reading.
      - medium
      - The ten are paired as complements, and the proof's script passes only
        when the points that differ are exactly those ten reset states. A bad
-       input that changes an eleventh register must fail it.
+       input that changes an eleventh register must fail it. The checker's
+       own complement pairing needs plain clock and reset controls, which
+       the test-mode multiplexers do not meet, so the script turns the ten
+       flip-flops in its copy of the part's netlist and runs a certified
+       next-state proof and a reset-state run.
      - ``make part_eq`` on the part's final netlist; its bad input
        ``make part_eq_bad``
    * - Release 2.2's committed cases fail on the part. They were generated
@@ -680,3 +685,49 @@ committed cases and the sign-off command's rules, by reading.
        and every read of the register after a reset.
      - ``make part_bench`` (the patched testbench at 8.0 ns on the part's
        cases)
+   * - ``make part_signoff`` was listed as a phony target before it had a
+       rule, so make reported nothing to do and passed (review of the
+       part's section and metal-change script).
+     - medium
+     - The target has its rule, which runs sign-off, the own checks and the
+       proofs, and fails on any of them.
+     - ``make signoff`` (release 2.3 run)
+   * - The part's configuration left out the 125 MHz grade's extra benches
+       (the workload held to 3,300 cycles a shot, and the kernel edge case),
+       although the patch gives the kernel edge case's generator the part
+       (review of the part's section and metal-change script).
+     - medium
+     - ``signoff/wfp125_part.toml`` runs both extra benches from the patched
+       copy, with the kernel edge case generated for the part.
+     - sign-off's ``mutants`` and ``coverage`` under ``wfp125_part``
+   * - The metal-change report printed its cell counts as constants, and
+       the placement was compared only before the route, so nothing in
+       ``make part_layout`` measured the cells after routing (review of the
+       part's section and metal-change script).
+     - low
+     - The script takes the placement again after the route, reports the
+       counts measured and stops on any change, and the DEF comparison with
+       ``--held`` fails on any cell added, removed, resized or moved.
+     - ``make part_layout``
+   * - The change's timing report followed ``GRADE``, so
+       ``make GRADE=115 part_layout`` would have timed the part at 8.695 ns
+       (review of the part's section and metal-change script).
+     - low
+     - The part's stage reads the 125 MHz grade's constraints by name.
+     - ``make part_layout``
+   * - Nothing checked that the start database was release 2.2's. A changed
+       rebuild of release 2.2 would have been changed in metal, and its
+       frozen check would compare it with itself (review of the part's
+       section and metal-change script).
+     - low
+     - The start is copied only when release 2.2's final DEF has the SHA-256
+       of release 2.2's run (``4f168447...``).
+     - ``make part_layout``
+   * - The specification said that the script finds the inverters and gates
+       by name, where only the flip-flops are found by name, and its table
+       of targets left out ``part_layout_bad`` and ``part_eq_bad`` (review
+       of the part's section and metal-change script).
+     - low
+     - The section says that the inverters, gates and readers are found
+       through their connections, and lists both targets.
+     - reading

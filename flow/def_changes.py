@@ -121,7 +121,8 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--fill", default="sg13g2_fill_")
     parser.add_argument("--held", nargs="*", default=[],
-                        help="layers on which nothing may differ; the script fails where one does")
+                        help="layers on which nothing may differ; the script then fails on such a change, "
+                             "a changed pin or any cell added, removed, resized or moved")
     arguments = parser.parse_args()
 
     start = sections(arguments.start)
@@ -183,6 +184,9 @@ def main():
 
     held = [layer for layer in arguments.held if changed_layers.get(layer)]
     failures = []
+    cell_changes = len(added) + len(removed) + len(resized) + len(moved)
+    if cell_changes:
+        failures.append(f"{cell_changes} cells added, removed, resized or moved")
     if held:
         failures.append(f"held layers changed: {', '.join(held)}")
     if pins_changed:
@@ -191,7 +195,7 @@ def main():
         if failures:
             print(f"FAIL def_changes: {'; '.join(failures)}")
             return 1
-        print(f"PASS def_changes: no change on {', '.join(arguments.held)}, pins unchanged")
+        print(f"PASS def_changes: no cell changed, no change on {', '.join(arguments.held)}, pins unchanged")
     return 0
 
 

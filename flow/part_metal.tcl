@@ -363,6 +363,22 @@ write_db $final_dir/$design_name.odb
 write_def $final_dir/$design_name.def
 save_stage final
 
+# The router moves no cell, which the placement taken again must show
+set placed_final [placement_state]
+set cell_changes [dict create added 0 removed 0 moved 0]
+foreach name [dict keys $placed_before] {
+  if {![dict exists $placed_final $name]} {
+    dict incr cell_changes removed
+  } elseif {[dict get $placed_before $name] ne [dict get $placed_final $name]} {
+    dict incr cell_changes moved
+  }
+}
+foreach name [dict keys $placed_final] {
+  if {![dict exists $placed_before $name]} {
+    dict incr cell_changes added
+  }
+}
+
 detailed_route -check_only -output_drc $reports_dir/final_drc.rpt
 set final_markers [marker_count $reports_dir/final_drc.rpt]
 time_on_extraction part_final
@@ -403,15 +419,22 @@ foreach plan $plans {
   }
 }
 puts $report ""
-puts $report [format "%-28s %8d" "cells added" 0]
-puts $report [format "%-28s %8d" "cells removed" 0]
-puts $report [format "%-28s %8d" "cells moved or resized" 0]
+puts $report [format "%-28s %8d" "cells added" [dict get $cell_changes added]]
+puts $report [format "%-28s %8d" "cells removed" [dict get $cell_changes removed]]
+puts $report [format "%-28s %8d" "cells moved or resized" [dict get $cell_changes moved]]
 puts $report [format "%-28s %8d" "nets touched" [llength $touched]]
 puts $report [format "%-28s %8d" "router markers" $final_markers]
 puts $report [format "%-28s %8d" "antenna violations" $antennas]
 close $report
 puts [read [open $reports_dir/part_metal.rpt]]
 
+set names [open $reports_dir/part_metal_nets.txt w]
+puts $names [join [lmap net $touched {$net getName}] "\n"]
+close $names
+
+if {[dict get $cell_changes added] + [dict get $cell_changes removed] + [dict get $cell_changes moved] > 0} {
+  error "the route changed cells: $cell_changes"
+}
 if {$final_markers > 0 || $antennas > 0} {
   error "the change leaves $final_markers router markers and $antennas antenna violations"
 }

@@ -201,7 +201,8 @@ Layers and ECO targets
 ----------------------
 
 The change is made by a script on a copy of release 2.2's final database,
-which finds the ten flip-flops, their inverters and gates by name. Release
+which finds the ten flip-flops by name and their inverters, gates and
+readers through their connections. Release
 2.2's RTL and scripts are not changed, so ``make`` still rebuilds release 2.2.
 The layers of the change are given in the following table.
 
@@ -300,7 +301,9 @@ Target                Result
 ``part_synth``        the netlist synthesized from the patched RTL
 ``part_bench``        sign-off's ``lock``, ``design`` and ``bench`` checks of the part
 ``part_layout``       the metal change on a copy of release 2.2's final database
+``part_layout_bad``   the metal change on its own result, which must stop
 ``part_eq``           the proof against release 2.2's final netlist
+``part_eq_bad``       the proof on a stand-in part and on four bad inputs
 ``part_signoff``      sign-off of the part with its own checks
 ``part_handoff``      the part's hand-over folder
 ====================  ==================================================================
