@@ -32,15 +32,20 @@ SIGNOFF_REPORT ?= build/signoff/wfp125/report.json
 SIGNOFF_REPORT_115 ?= build/signoff/wfp/report.json
 HANDOFF_RUN    ?=
 CROSSING_CONFIG ?= signoff/wfp_common.toml
-GRADES         := 125 115
+GRADES         ?= 125 115
+# A part made in metal on another's base layers: the base's GDS and abstract
+HANDOFF_BASE_GDS ?=
+HANDOFF_BASE_LEF ?=
+HANDOFF_METAL_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 
 # The outline and pins are release 1.1's, so the folder's pin table must equal
 # the committed one, and no new table is written to the documents
 PIN_DOC        ?=
 PIN_REFERENCE  ?= doc/integration/pins.rst
 
+HANDOFF_GRADES := $(GRADES)
 export RESULTS_DIR REPORTS_DIR HANDOFF_DIR HANDOFF_DB HANDOFF_DEF HANDOFF_GDS THREADS HANDOFF_WORK GRADE \
-       HANDOFF_CHAINS
+       HANDOFF_CHAINS HANDOFF_GRADES HANDOFF_BASE_GDS HANDOFF_BASE_LEF
 
 .DELETE_ON_ERROR:
 
@@ -60,6 +65,9 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/wfp.odb $(HANDOFF_DIR)/wfp.def $(HANDOFF_DIR)/w
 HANDOFF_REPORTS := $(HANDOFF_DIR)/arcs.rpt $(HANDOFF_DIR)/crossings.rpt $(HANDOFF_DIR)/gray_bus.rpt \
                   $(foreach grade,$(GRADES),$(HANDOFF_DIR)/lane_latency_$(grade).rpt) $(HANDOFF_DIR)/pins.rst \
                   $(HANDOFF_DIR)/spares.txt
+ifneq ($(HANDOFF_BASE_GDS),)
+HANDOFF_REPORTS += $(HANDOFF_DIR)/gds_layers.rpt
+endif
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/files.txt
@@ -177,6 +185,17 @@ $(HANDOFF_DIR)/spares.txt: $(HANDOFF_DB) $(HANDOFF_CHAINS) $(HANDOFF_SCRIPTS) fl
 	HANDOFF_STEP=spares $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_spares.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/handoff_spares.log; exit 1)
 	@grep "^PASS" $(LOG_DIR)/handoff_spares.log
+
+# Layers in which the GDS differs from its base's, each compared shape by
+# shape; a difference outside the metal layers of the change fails
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(HANDOFF_DIR)/gds_layers.rpt: $(HANDOFF_GDS) $(HANDOFF_BASE_GDS) flow/gds_layers.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON_EXE) flow/gds_layers.py $(HANDOFF_BASE_GDS) $(HANDOFF_GDS) --map $(PLATFORM_DIR)/sg13g2.map \
+	  --allowed $(HANDOFF_METAL_LAYERS) > $@.tmp; status=$$?; \
+	  grep -E "^(layers that differ|PASS|FAIL)" $@.tmp; \
+	  [ $$status -eq 0 ] && mv $@.tmp $@ || { rm -f $@.tmp; exit 1; }
 
 # ----------------------------------------------------------------------------
 # List of the folder

@@ -384,16 +384,26 @@ if {$step eq "list"} {
     ${design_name}_typ_1p20V_25C.spef   "parasitics, typical corner" \
     ${design_name}_fast_1p32V_m40C.spef "parasitics, fast corner (capacitance x0.88)" \
     ${design_name}_func_125.sdc       "functional constraints, 125 MHz grade (8.0 ns)" \
-    ${design_name}_func_115.sdc       "functional constraints, 115 MHz grade (8.695 ns)" \
     ${design_name}_shift.sdc          "scan shift constraints, both grades" \
     arcs.rpt                          "two arcs of each timing view across the corners" \
     crossings.rpt                     "clock-domain crossings, their bounds and arrivals" \
     gray_bus.rpt                      "Gray pointer bits at the slow and fast corners" \
     lane_latency_125.rpt              "lane latency per lane on the netlist, at 8.0 ns" \
-    lane_latency_115.rpt              "lane latency per lane on the netlist, at 8.695 ns" \
     pins.rst                          "pin order by edge, from the DEF" \
     spares.txt                        "spare cells: place, domain and scan chain" \
     files.txt                         "this list"]
+
+  # A part signed off at one grade has that grade's views alone, and a part
+  # made in metal on another's base layers lists where its GDS differs
+  set grades $::env(HANDOFF_GRADES)
+  if {115 in $grades} {
+    lappend descriptions \
+      ${design_name}_func_115.sdc     "functional constraints, 115 MHz grade (8.695 ns)" \
+      lane_latency_115.rpt            "lane latency per lane on the netlist, at 8.695 ns"
+  }
+  if {$::env(HANDOFF_BASE_GDS) ne ""} {
+    lappend descriptions gds_layers.rpt "layers in which the GDS differs from $::env(HANDOFF_BASE_GDS)"
+  }
 
   # Commit of the scripts that made the folder
   set project_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -408,8 +418,11 @@ if {$step eq "list"} {
   # They must also be as committed.
   set compared {}
   set verdicts {}
-  foreach {record grade_file} [list $::env(SIGNOFF_REPORT) constraints/grade125_func.sdc \
-                                 $::env(SIGNOFF_REPORT_115) constraints/grade115_func.sdc] {
+  set records [list $::env(SIGNOFF_REPORT) constraints/grade125_func.sdc]
+  if {115 in $grades} {
+    lappend records $::env(SIGNOFF_REPORT_115) constraints/grade115_func.sdc
+  }
+  foreach {record grade_file} $records {
     if {![file isfile $record]} {
       fail "no sign-off record $record"
     }
@@ -422,8 +435,12 @@ if {$step eq "list"} {
                              $grade_file [file join $project_dir $grade_file] \
                              constraints/wfp_func.sdc [file join $project_dir constraints wfp_func.sdc] \
                              constraints/wfp_shift.sdc [file join $project_dir constraints wfp_shift.sdc]] {
+      # The layout's own paths first: a record of a change in metal also
+      # hashes its start, whose path ends alike
       set suffix [expr {[string match constraints/* $name] ? $name : "final/$name"}]
-      if {![regexp "\"(\[^\"\]*$suffix)\"\\s*:\\s*\"(\[0-9a-f\]+)\"" $record_text -> key judged]} {
+      set exact [expr {[string match constraints/* $name] ? $name : $source}]
+      if {![regexp "\"([string map {. \\.} $exact])\"\\s*:\\s*\"(\[0-9a-f\]+)\"" $record_text -> key judged] &&
+          ![regexp "\"(\[^\"\]*$suffix)\"\\s*:\\s*\"(\[0-9a-f\]+)\"" $record_text -> key judged]} {
         fail "$record holds no hash of $suffix"
       }
       set present [lindex [exec sha256sum $source] 0]
@@ -455,6 +472,19 @@ if {$step eq "list"} {
     }
     set pin_line "unchanged, equal to $::env(PIN_REFERENCE)"
     puts "PASS pin table: $pin_line"
+  }
+
+  # The abstract of a part made in metal must be its base's
+  set abstract_line "written from the database"
+  if {$::env(HANDOFF_BASE_LEF) ne ""} {
+    if {![file isfile $::env(HANDOFF_BASE_LEF)]} {
+      fail "no abstract $::env(HANDOFF_BASE_LEF) to compare with"
+    }
+    if {[read_file $::env(HANDOFF_BASE_LEF)] ne [read_file $handoff_dir/$design_name.lef]} {
+      fail "$design_name.lef differs from $::env(HANDOFF_BASE_LEF)"
+    }
+    set abstract_line "equal to $::env(HANDOFF_BASE_LEF)"
+    puts "PASS abstract: $abstract_line"
   }
 
   set rows {}
@@ -496,8 +526,9 @@ if {$step eq "list"} {
   puts $list [format "%-14s %s" "Layout run" $::env(HANDOFF_RUN)]
   puts $list [format "%-14s %s" "Database" $final_db]
   puts $list [format "%-14s %s" "Sign-off" "$verdict; their hashes of [join $compared {, }] match"]
-  puts $list [format "%-14s %s" "Constraints" "as committed and as both records hash them, wfp_func.sdc sha256 [lindex [exec sha256sum [file join $project_dir constraints wfp_func.sdc]] 0]"]
+  puts $list [format "%-14s %s" "Constraints" "as committed and as the records hash them, wfp_func.sdc sha256 [lindex [exec sha256sum [file join $project_dir constraints wfp_func.sdc]] 0]"]
   puts $list [format "%-14s %s" "Pin table" $pin_line]
+  puts $list [format "%-14s %s" "Abstract" $abstract_line]
   puts $list ""
   puts $list [format "%-30s %12s  %-54s %s" file bytes content sha256]
   foreach row $rows {
