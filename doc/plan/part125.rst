@@ -244,7 +244,7 @@ inverter, and the paths to the depth unit's copy and the read-back gate lose
 it. On the five bits now stored inverted it is the other way round. The
 worst setup and hold slack of the paths into and out of each of the ten
 flip-flops, before and after the change at both corners, is given in the
-run record of the change.
+run record "The 125 MHz part in metal".
 
 Proof and tests
 ---------------
