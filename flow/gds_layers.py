@@ -150,7 +150,7 @@ def main():
         if outside:
             print(f"FAIL gds_layers: {', '.join(outside)} differ outside {', '.join(arguments.allowed)}")
             return 1
-        print(f"PASS gds_layers: the files differ only in {', '.join(changed) if changed else 'nothing'}")
+        print("PASS gds_layers: " + (f"the files differ only in {', '.join(changed)}" if changed else "the files are equal on every layer"))
     return 0
 
 
