@@ -16,7 +16,9 @@ give what the chip must provide and what it receives.
 Every figure of the layout below comes from the final database of the release
 2.2 run (the run record "Release 2.2", ``make signoff`` from a clean checkout
 of commit ``90d6a19``), which is the signed-off layout of both speed grades,
-or from views built from it. Release 2.2 keeps release 1.1's outline, pin
+or from views built from it. The release 2.3 run (the run record "Release
+2.3", commit ``0768235``) rebuilt that layout byte for byte and made the
+125 MHz part from it in metal. Release 2.2 keeps release 1.1's outline, pin
 table and ports, so it takes release 1.1's place on the chip, and release
 2.1's function bit for bit: it only gates the clocks of registers that hold
 their value. Release 2.1's function differs from release 2.0's in the
@@ -35,7 +37,10 @@ The block is supplied as two parts, the 115 MHz part (release 2.2) and the
 125 MHz part (release 2.3). They share every base-layer mask and differ only
 in Metal1 to Metal4 and Via1 to Via3, where the 125 MHz part moves one
 inverter across each of ten ``RANGE_SCALE`` flip-flops (specification,
-section The 125 MHz part). Both have the same cells in the same places, the
+section The 125 MHz part). A layer-by-layer comparison of the two GDS files
+of the release 2.3 run (``gds_layers.rpt`` in the part's hand-over folder)
+found shapes that differ on Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4 alone. Both have the same cells in the same places, the
 same ports, pins, outline and abstract, and the same scan chains. Their
 function differs only in the reset value of ``RANGE_SCALE``. The parts are
 given in the following table.
@@ -50,7 +55,7 @@ Part           Release   Core clock          ``RANGE_SCALE`` reset  Hand-over fo
 A host tells the parts apart by reading ``RANGE_SCALE`` after a reset, before
 it writes the register. Unless a part is named, the figures of
 these notes are release 2.2's, and the 125 MHz part's own sign-off figures
-are given in its run record.
+are given in the run record "Release 2.3".
 
 Hand-off views
 ==============

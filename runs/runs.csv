@@ -66,3 +66,5 @@ gate-a,2026-12-26,signoff-partial,0.183,0,0.078,0,0,,54257,gates copied per trun
 gate-b,2026-12-26,signoff-partial,0.185,0,0.078,0,0,,54544,core branches balanced (5 buffers) and flags word free: 34.726 mW; core_clk 2.386 ns 0.380 ns; equiv against release 2.1 130 registers undecided
 gate-c,2026-12-26,signoff-partial,0.202,0,0.039,0,0,,54536,netlist built like release 2.1's operators: 34.652 mW; core_clk 2.576 ns 0.398 ns; equiv against release 2.1 with patience 8 92 registers undecided; sign-off rtl failed to read the RTL (arrays on several clocks)
 release22,2026-12-26,signoff,0.298,0,0.090,0,0,972442,56244,release 2.2 from a clean clone of 90d6a19: make signoff SIGNOFF PASS wfp125 (29) and wfp (29) with every own check passing; 34.851 mW at 125 MHz and 32.110 mW at 115 MHz
+part125,2026-12-26,eco,0.298,0,0.090,0,0,972442,56244,metal change of RANGE_SCALE's reset on release 2.2's final database in the development tree (c8b19f8): 10 inverters moved and 30 nets rerouted on Metal1 to Metal4 with no cell changed; SIGNOFF PASS wfp125_part (30) with 34.850 mW
+release23,2026-12-26,signoff,0.298,0,0.090,0,0,972442,56244,release 2.3 from a clean clone of 0768235: make signoff SIGNOFF PASS wfp125 (29) and wfp (29) and wfp125_part (30) with every own check passing; release 2.2's DEF byte-identical; --release SIGNOFF PASS for all three

@@ -27,3 +27,17 @@ wfp125,setup_slack_ns,0.298043
 wfp125,synth_cells,45660
 wfp125,timed_endpoints,37246
 wfp125,wire_length_um,3.04163e+06
+wfp125_part,bench_shot_cycles,3178
+wfp125_part,cell_area_um2,972442
+wfp125_part,core_area_um2,2.32073e+06
+wfp125_part,die_area_um2,2.35111e+06
+wfp125_part,excepted_endpoints,720
+wfp125_part,exceptions,26
+wfp125_part,hold_slack_ns,0.089994
+wfp125_part,max_delays_ns,6
+wfp125_part,period_ns,8
+wfp125_part,power_mw,34.85
+wfp125_part,setup_slack_ns,0.298043
+wfp125_part,synth_cells,45695
+wfp125_part,timed_endpoints,37246
+wfp125_part,wire_length_um,3.04177e+06

@@ -12,33 +12,73 @@ digitizer.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
+**Release 2.3.** Release 2.3 is the 125 MHz part: release 2.2's layout with
+metal layers of its own, in which `RANGE_SCALE` resets to 78,589, the
+2.0 GS/s digitizer's value, instead of 85,423, so that the part's records
+are true from a core reset on. The 115 MHz part stays release 2.2, both
+parts share every base-layer mask, and the reset value tells the host which
+part it runs on (specification, section The 125 MHz part). Ten of the 17
+flip-flops change their reset value, and each is reversed by moving its own
+inverter across it by pins alone: no cell is added, removed, moved or
+resized, 30 nets are routed again on Metal1 to Metal4, and Metal5 and the
+layers above are held (run record
+[The 125 MHz part in metal](runs/part125.rst)). Release 2.2's RTL and
+scripts are unchanged. The part's RTL, model, case generator and testbench
+changes are patches in `eco/` that `make part_copy` applies to a copy of
+the tree, where the define `WFP_PART` selects the part, and the part is
+signed off under the 125 MHz grade's limits with its own configuration
+(`signoff/wfp125_part.toml`), which holds the layout frozen to release 2.2's
+final DEF. The figures below come from the run of commit `0768235` from a
+clean checkout (run record [Release 2.3](runs/release2_3.rst)):
+`make signoff` gave SIGNOFF PASS for release 2.2 under both grades and for
+the part, with every project check passing on each layout at its grade's
+period; `signoff run --release` gave SIGNOFF PASS with nothing open for all
+three; the equivalence checker proved the part's final netlist against
+release 2.2's with the ten flip-flops held as complements; and both
+hand-over folders were built and checked, the part's with release 2.2's
+abstract and pin table and a GDS that differs from release 2.2's on Metal1
+to Metal4 and Via1 to Via3 alone. `make ci` passed on a clean clone of the
+same commit in 677 s.
+
+The part against release 2.2 at 125 MHz, from that run's sign-off records,
+is given in the following table.
+
+| Figure | Release 2.2 (115 MHz part) at 8.0 ns | Release 2.3 (125 MHz part) |
+|---|---|---|
+| `RANGE_SCALE` after a reset | 85,423 | 78,589 |
+| Setup slack, func and shift, slow corner | +0.298 ns, +2.820 ns | +0.298 ns, +2.820 ns |
+| Hold slack, func and shift, fast corner | +0.090 ns, +0.090 ns | +0.090 ns, +0.090 ns |
+| Touched paths, least setup and hold slack | 2.733 ns, 0.132 ns | 2.735 ns, 0.139 ns |
+| Power, workload | 34.851 mW | 34.850 mW |
+| Cells, synthesized and placed | 45,660, 56,244 | 45,695 (patched RTL), 56,244 |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| Nets rerouted (bound) | | 30 (60) |
+| Layers that differ from release 2.2 | | Metal1 to Metal4, Via1 to Via3 |
+| Throughput, workload | 3,178 cycles a shot | 3,178 cycles a shot |
+
 **Release 2.2.** Release 2.2 lowers the workload power of release 2.1 from
 58.1 to 34.9 mW at 125 MHz, and from 53.5 to 32.1 mW at 115 MHz, by clock
 gating, at release 2.1's function, outline, pins, floorplan, power grid and
 spare cells. 215 clock gates, each enabled by exactly its registers' load
 condition in release 2.1, now serve 6,355 of the 8,098 flip-flops, against
-2,435 before; the register bank, sequencer, depth unit, surface finder,
-record output, shot writer, lane deskew and echo fitter are gated, and
-registers that load in every cycle keep the free clock (specification,
-section Clock gating). Each gated unit is proved equal to release 2.1's
-unit register by register with the gates as enables, and the release layout
-is proved equal to release 2.1's synthesized netlist by the equivalence
-checker and, but for the products of five MAC columns, by sign-off's own
-`equiv` (run records [Clock gating of the units](runs/gating_units.rst),
+2,435 before (specification, section Clock gating). Each gated unit is
+proved equal to release 2.1's unit register by register with the gates as
+enables, and the release layout is proved equal to release 2.1's
+synthesized netlist by the equivalence checker and, but for the products of
+five MAC columns, by sign-off's own `equiv` (run records
+[Clock gating of the units](runs/gating_units.rst),
 [Clock gating layouts](runs/gating_layouts.rst) and
-[Release 2.1's workload power](runs/power21.rst)). One layout, closed at
+[Release 2.1's workload power](runs/power21.rst)). Its layout, closed at
 8.0 ns, is signed off under the limits of both grades (`signoff/wfp125.toml`
-and `signoff/wfp.toml`), whose power goals are 42.0 and 39.0 mW. The figures
-below come from the run of commit `90d6a19` from a clean checkout (run
-record [Release 2.2](runs/release2_2.rst)): SIGNOFF PASS under both grades
-(29 checks each), every project check passed at both grades' core periods,
-`signoff run --release` gave SIGNOFF PASS with nothing open for both, and
-the hand-over folder was built and checked with both grades' constraints,
-the spare cell list and the pin table equal to release 1.1's. `make ci`
-passed on a clean clone of a later commit (`37b41b9`) in 697 s.
+and `signoff/wfp.toml`), whose power goals are 42.0 and 39.0 mW; it was
+first released from commit `90d6a19` (run record
+[Release 2.2](runs/release2_2.rst)), and the release 2.3 run rebuilt it byte
+for byte.
 
 The table below gives each target of the specification against the figure
-measured in that run, at 125 MHz and, where it differs, at 115 MHz.
+measured in the release 2.3 run for release 2.2's layout, at 125 MHz and,
+where it differs, at 115 MHz. The part's figures are the same but where the
+table above gives them.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -67,7 +107,8 @@ The releases and how each is rebuilt are given in the following table.
 | 1.1 | `b5784d3`, functional ECO 1 on release 1.0's database | 115 MHz | `make release1_1` |
 | 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make release2_0` |
 | 2.1 | `307a8f5`, release 2.0's outline and pins with the corrected function and spare cells | 125 MHz, also signed off at 115 MHz | `make release2_1` |
-| 2.2 | `90d6a19`, release 2.1 with clock gating | 125 MHz, also signed off at 115 MHz | `make signoff` |
+| 2.2 | `90d6a19`, release 2.1 with clock gating; the 115 MHz part | 125 MHz, also signed off at 115 MHz | `make signoff` |
+| 2.3 | `0768235`, the 125 MHz part: release 2.2's base layers with `RANGE_SCALE`'s reset changed in metal | 125 MHz | `make signoff` (release 2.2, then the part on a copy of its final database) |
 
 `make release1_1` rebuilt both earlier releases byte for byte from their
 commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
@@ -101,12 +142,31 @@ clean layout as it is (run record
 
 ## What is open
 
+- The equivalence checker's own pairing of a register with its complement
+  needs plain clock and reset controls, which the block's test-mode
+  multiplexers do not meet, so the proof of the part against release 2.2
+  turns the ten flip-flops in its copy of the part's netlist. Its next-state
+  proof is certified; its reset-state run must fail on exactly the ten
+  flip-flops' clear and preset points, and that diagnosis is not certified
+  (tools/README.rst).
+- The metal change's path for a bit without its own inverter, which takes
+  two spare inverters, was never run, since every bit had its inverter. The
+  touched paths' slack comes from the change's own timer on sign-off's
+  extraction; sign-off times the whole layout.
+- The part's testbench judges the reset value of `RANGE_SCALE` in two reads,
+  one after the power-up reset and one after the core reset in mid-traffic,
+  and skips a read within 16 ring cycles of a write. A case without the
+  part's word counts as the 115 MHz part, so that release 2.2's cases stay
+  valid. Scan patterns for the part must be made from its own netlist, since
+  the ten flip-flops hold the complement of release 2.2's bits (integration
+  notes).
 - Sign-off's `equiv` of the release layout against release 2.1's
   synthesized netlist (`signoff/wfp_since21.toml`) leaves 115 registers
   undecided, all products of five MAC columns whose unchanged RTL synthesis
   built otherwise than in release 2.1; it proves every other register, the
   gated ones among them, and every output, clock, reset and macro input, and
-  `rtl` against release 2.1's RTL passes. This stays open in
+  `rtl` against release 2.1's RTL passes. Run again with sign-off 1.6d, it
+  left the same 115. This stays open in
   `signoff/pending` as a `tool:` row, and the equivalence checker's proof of
   the final netlist against release 2.1's netlist, register by register with
   the gates as enables, stands in (`make since21`). Building release 2.2's
@@ -119,6 +179,8 @@ clean layout as it is (run record
   18 of 20 control mutants caught by `make signoff` at 125 MHz, whose extra
   benches catch the deconvolution's `raw_en` mutant (kernel edge case), and
   with 16 of 20 at `--release` and at 115 MHz, where no extra bench counts.
+  The part's configuration gives the same figures with the same two
+  survivors.
 - The surface finder's `tx_found` mutant of earlier releases and the cases
   that no testbench run covers (a lane 3 reset during the header skip, a
   frame sampled in the last 5 ring edges of a core reset, a write of
@@ -133,9 +195,10 @@ clean layout as it is (run record
   it, because the testbench's simulator resets such a register only at an
   edge of its own clock. This costs area, not power.
 - The main DRC run leaves out the kit's extra rules, as a release of a block
-  of this size does. They were run on their own on the release GDS and
-  found no marker (862 rules, 70 minutes with 4 jobs, run record "Release
-  2.2"). Metal density is not checked.
+  of this size does. They were run on their own on release 2.2's GDS and
+  on the part's, and found no marker (862 rules, 70 minutes with 4 jobs,
+  run records "Release 2.2" and "Release 2.3"). Metal density is not
+  checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top.
@@ -165,7 +228,10 @@ gate_table`, at least 8 each), the lane FIFO testbench, the drop total testbench
 to its saturation at 65,535, synthesis, the layout through placement at
 8.0 ns with the floorplan check, the pin table check, the Gray-bus check and
 the lane latency probe, the equivalence proof of the placed netlist against
-the RTL, and `signoff run signoff/wfp125.toml --early` on the placed layout.
+the RTL, `signoff run signoff/wfp125.toml --early` on the placed layout, and
+the 125 MHz part's testbench at 8.0 ns on the patched copy (`make
+part_bench`: `signoff run signoff/wfp125_part.toml --only
+lock,design,bench`).
 
 `make signoff` builds the layout of the tree from a clean checkout to the GDS
 in `build/layout` at the 125 MHz grade (`GRADE=125`, the default), ECO stage
@@ -184,6 +250,23 @@ against both grades' sign-off records. `make budget_report`, `make
 clock_spread` and `make placement_report` print the worst slack by path
 class, the core clock's arrivals by trunk tap, and the placement of the read
 and record registers and of the spare cells by region.
+
+`make signoff` then makes and signs off the 125 MHz part: `make part_copy`
+applies the patches in `eco/` to a copy of the tree in `build/part125/src`
+and generates the part's cases there, `make part_synth` synthesizes the
+patched RTL, `make part_layout` copies release 2.2's final database (only if
+its DEF has release 2.2's SHA-256), runs the metal change
+(`flow/part_metal.tcl`), writes the GDS and compares the DEF with release
+2.2's, failing on any cell change or any change to a held layer or a pin,
+and `make part_signoff` runs `signoff/wfp125_part.toml`, the own checks on
+the part's layout at 8.0 ns with the part's RTL, testbench and cases, the
+equivalence checker's proof against release 2.2's final netlist (`make
+part_eq`) with its stand-in and bad inputs (`make part_eq_bad`), and the
+metal change on its own result, which must stop (`make part_layout_bad`).
+`make part_handoff HANDOFF_RUN=...` builds the part's hand-over folder, with
+its abstract and pin table checked equal to release 2.2's and the
+layer-by-layer comparison of its GDS with release 2.2's (`gds_layers.rpt`).
+`make part_image` draws the touched nets.
 
 `make since21` proves the final layout against release 2.1: sign-off's
 `equiv` against the netlist synthesized from release 2.1's commit and `rtl`
