@@ -523,6 +523,27 @@ $(PART_FINAL_DB): $(PART_LAYOUT)/start.odb flow/part_metal.tcl flow/def_changes.
 $(PART_FINAL_NETLIST): $(PART_FINAL_DB)
 	$(call layout_netlist,$(PART_FINAL_DB),$@)
 
+# The path for a bit without its own inverter, tried on two bits that have
+# one: each takes two spare inverters, and the result must still be the
+# part, with no cell changed and the held layers kept
+PART_SPARE_TRIAL := $(PART_DIR)/spare_trial
+.PHONY: part_spare_trial
+part_spare_trial: $(PART_LAYOUT)/start.odb
+	@rm -rf $(PART_SPARE_TRIAL) && mkdir -p $(PART_SPARE_TRIAL)
+	cp $(PART_LAYOUT)/start.odb $(PART_SPARE_TRIAL)/start.odb
+	PART_SPARE_BITS="4 11" $(PART_METAL_ENV) RESULTS_DIR=$(PART_SPARE_TRIAL) \
+	  REPORTS_DIR=$(PART_SPARE_TRIAL)/reports $(PNR) flow/part_metal.tcl > $(PART_SPARE_TRIAL)/part_metal.log 2>&1 \
+	  || { tail -5 $(PART_SPARE_TRIAL)/part_metal.log; exit 1; }
+	@grep "^spare inverters used" $(PART_SPARE_TRIAL)/reports/part_metal.rpt
+	$(call layout_netlist,$(PART_SPARE_TRIAL)/final.odb,$(PART_SPARE_TRIAL)/final.v)
+	python3 flow/def_changes.py $(FINAL_DEF) $(PART_SPARE_TRIAL)/final/wfp.def --held $(HELD_LAYERS) \
+	  > $(PART_SPARE_TRIAL)/changes.rpt || { grep -v "^  " $(PART_SPARE_TRIAL)/changes.rpt; exit 1; }
+	@grep -E "^(nets rerouted|PASS)" $(PART_SPARE_TRIAL)/changes.rpt
+	$(call prove_part,$(FINAL_NETLIST),$(PART_SPARE_TRIAL)/final.v,$(PART_SPARE_TRIAL)/eq) \
+	  > $(PART_SPARE_TRIAL)/eq.log 2>&1; \
+	  grep -E "^(PASS|FAIL) part_equivalence" $(PART_SPARE_TRIAL)/eq.log || tail -3 $(PART_SPARE_TRIAL)/eq.log; \
+	  grep -q "^PASS part_equivalence" $(PART_SPARE_TRIAL)/eq.log
+
 # The touched nets over the cells of the changed region
 PART_IMAGE      ?= doc/images/part_region.png
 .PHONY: part_image
@@ -585,7 +606,7 @@ part_signoff: $(PART_NETLIST) $(PART_DESIGN) $(PART_FINAL_NETLIST)
 	signoff run -j $(THREADS) --record $(PART_SIGNOFF) || status=1; \
 	$(MAKE) -k own_checks $(PART_CHECKS) || status=1; \
 	$(MAKE) part_eq part_eq_bad || status=1; \
-	$(MAKE) part_layout_bad || status=1; \
+	$(MAKE) part_layout_bad part_spare_trial || status=1; \
 	exit $$status
 
 # Hand-over folder of the part: its abstract must be release 2.2's, and its

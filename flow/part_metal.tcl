@@ -302,11 +302,25 @@ set timing_before [touched_timing]
 set placed_before [placement_state]
 global_route -start_incremental
 
+# Spare gates and their tie nets are dont_touch, which also bars
+# reconnecting their pins, so the mark is lifted for the move and set again
+# after it
 foreach plan $plans {
   foreach move [dict get $plan moves] {
     lassign $move iterm net
+    set objects [list [$iterm getInst] $net]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend objects [$iterm getNet]
+    }
+    set held [lmap object $objects {$object isDoNotTouch}]
+    foreach object $objects {
+      $object setDoNotTouch 0
+    }
     $iterm disconnect
     $iterm connect $net
+    foreach object $objects mark $held {
+      $object setDoNotTouch $mark
+    }
   }
 }
 
