@@ -736,3 +736,14 @@ committed cases and the sign-off command's rules, by reading.
      - The section says that the inverters, gates and readers are found
        through their connections, and lists both targets.
      - reading
+   * - The metal change's path for a bit without its own inverter stopped
+       at its first reconnection, because the spare gates and their tie nets
+       are dont_touch, and that mark also bars reconnecting a pin. The path
+       had never run, since every bit of the part has its own inverter
+       (found by trying the path after the release run).
+     - low
+     - The stage lifts the mark of each cell and net that a move touches
+       and sets it again after the move. The part's final DEF is unchanged
+       byte for byte.
+     - ``make part_spare_trial`` (bits 4 and 11 on spare inverters, proved
+       to be the part by the equivalence checker)

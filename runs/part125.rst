@@ -159,7 +159,15 @@ Not checked
 -----------
 
 The touched paths' timing comes from the stage's own timer on sign-off's
-extraction, and sign-off times the whole layout. The spare-inverter path of
-the script (for a bit without its own inverter) was not run, since every
-bit had its inverter. The proof's complement pairing is the script's, and
+extraction, and sign-off times the whole layout. The script's path for a bit
+without its own inverter was not used by the part, since every bit had its
+inverter. After the release run it was tried on bits 4 and 11 (``make
+part_spare_trial``): the first try stopped, because the spare gates and
+their tie nets are dont_touch, which also bars reconnecting a pin. The stage
+now lifts the mark for the move and sets it again, which leaves the part's
+final DEF byte-identical (sha256 ``c5bbba7a...``). The trial then used four
+spare inverters (groups g19 and g02, 94 to 132 um from their flip-flops),
+rerouted 35 nets with no cell changed and the held layers kept, and the
+equivalence checker proved its netlist to be the part
+(``PASS part_equivalence``). The proof's complement pairing is the script's, and
 its reset-state run is a failing run whose diagnosis is not certified.

@@ -150,9 +150,14 @@ clean layout as it is (run record
   flip-flops' clear and preset points, and that diagnosis is not certified
   (tools/README.rst).
 - The metal change's path for a bit without its own inverter, which takes
-  two spare inverters, was never run, since every bit had its inverter. The
-  touched paths' slack comes from the change's own timer on sign-off's
-  extraction; sign-off times the whole layout.
+  two spare inverters, is not used by the part, since every bit had its
+  inverter. It is tried on bits 4 and 11 by `make part_spare_trial` (in
+  `make part_signoff` after the release run), whose layout the equivalence
+  checker proves to be the part, with no cell changed and the held layers
+  kept; the first try stopped on the spare gates' dont_touch mark, which the
+  stage now lifts for the move. The touched paths' slack comes from the
+  change's own timer on sign-off's extraction; sign-off times the whole
+  layout.
 - The part's testbench judges the reset value of `RANGE_SCALE` in two reads,
   one after the power-up reset and one after the core reset in mid-traffic,
   and skips a read within 16 ring cycles of a write. A case without the
