@@ -40,8 +40,8 @@ uncertainty_ns = [0.05, 0.80]
 
 [[timing.clock]]
 name           = "test_clk"
-modes          = ["shift"]
-period_ns      = 40.0     # scan shift at 25 MHz
+modes          = ["shift", "capture"]
+period_ns      = 40.0     # scan shift and capture at 25 MHz
 uncertainty_ns = [0.05, 0.80]
 
 # ----------------------------------------------------------------------------
@@ -75,7 +75,7 @@ output_ns = [0.0, 18.0]
 
 [[timing.port]]
 name      = ["*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
