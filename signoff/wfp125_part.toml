@@ -63,6 +63,11 @@ sdc  = ["constraints/grade125_func.sdc", "constraints/wfp_func.sdc"]
 name = "shift"
 sdc  = ["constraints/wfp_shift.sdc"]
 
+# One capture pulse between a load and an unload, with scan_en timed
+[[mode]]
+name = "capture"
+sdc  = ["constraints/wfp_capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Benches
 # ----------------------------------------------------------------------------

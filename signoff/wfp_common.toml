@@ -31,13 +31,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # Crossings
 # ----------------------------------------------------------------------------
 
-# In shift the reset synchronizers are bypassed, and the tester drives each
-# reset from its port on the test clock
+# In shift and capture the reset synchronizers are bypassed, and the tester
+# drives each reset from its port on the test clock
 [[crossing]]
 scheme = "other"
-modes  = ["shift"]
+modes  = ["shift", "capture"]
 from   = ["core_rst_n", "lane_rst_n*", "ring_rst_n"]
-reason = "resets follow their ports in shift, timed on the test clock"
+reason = "resets follow their ports in shift and capture, timed on the test clock"
 
 [[crossing]]
 scheme = "synchroniser"

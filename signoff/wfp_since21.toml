@@ -27,3 +27,8 @@ sdc  = ["constraints/grade125_func.sdc", "constraints/wfp_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wfp_shift.sdc"]
+
+# One capture pulse between a load and an unload, with scan_en timed
+[[mode]]
+name = "capture"
+sdc  = ["constraints/wfp_capture.sdc"]
