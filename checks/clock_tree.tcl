@@ -22,7 +22,7 @@ proc set_max_transition {args} {
 }
 
 if {[catch {
-  set check_modes {func shift}
+  set check_modes {func shift capture}
   source [file join [file dirname [file normalize [info script]]] timing_session.tcl]
 
   # --------------------------------------------------------------------------

@@ -89,7 +89,7 @@ LAYOUT_IMAGE   ?= doc/images/layout.png
 
 # Clock figures and slack of the tree stage in each mode alone
 clock_reports: $(RESULTS_DIR)/cts.odb flow/clock_report.tcl
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	  sdc=constraints/wfp_$$mode.sdc; [ $$mode = func ] && sdc="constraints/grade$(GRADE)_func.sdc $$sdc"; \
 	  REPORT_STAGE=cts REPORT_MODE=$$mode SDC_FILE="$$sdc" SHIFT_SDC_FILE= \
 	    $(PNR) flow/clock_report.tcl > $(LOG_DIR)/clock_report_$$mode.log 2>&1 || exit 1; \

@@ -59,7 +59,8 @@ VIEW_ENV       := env -u SCAN_EN_FREE -u GRAY_MAX_DELAY VIEW_CONSTRAINTS=1
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/wfp.lef $(HANDOFF_DIR)/wfp.v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).lib) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef) \
-                  $(foreach grade,$(GRADES),$(HANDOFF_DIR)/wfp_func_$(grade).sdc) $(HANDOFF_DIR)/wfp_shift.sdc
+                  $(foreach grade,$(GRADES),$(HANDOFF_DIR)/wfp_func_$(grade).sdc) $(HANDOFF_DIR)/wfp_shift.sdc \
+                  $(HANDOFF_DIR)/wfp_capture.sdc
 
 HANDOFF_COPIES := $(HANDOFF_DIR)/wfp.odb $(HANDOFF_DIR)/wfp.def $(HANDOFF_DIR)/wfp.gds
 HANDOFF_REPORTS := $(HANDOFF_DIR)/arcs.rpt $(HANDOFF_DIR)/crossings.rpt $(HANDOFF_DIR)/gray_bus.rpt \
@@ -131,17 +132,19 @@ $(HANDOFF_DIR)/wfp_func_%.sdc: constraints/grade%_func.sdc constraints/wfp_func.
 	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_func_$*.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/handoff_func_$*.log; exit 1)
 
-$(HANDOFF_DIR)/wfp_shift.sdc: constraints/wfp_shift.sdc $(HANDOFF_SCRIPTS) \
-                              $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef)
-	HANDOFF_STEP=constraints HANDOFF_SDC=$< HANDOFF_SDC_NAME=wfp_shift.sdc $(VIEW_ENV) \
-	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_shift.log 2>&1 \
-	  || (tail -20 $(LOG_DIR)/handoff_shift.log; exit 1)
+# Scan shift and capture, common to both grades
+$(HANDOFF_DIR)/wfp_%.sdc: constraints/wfp_%.sdc $(HANDOFF_SCRIPTS) \
+                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef)
+	HANDOFF_STEP=constraints HANDOFF_SDC=$< HANDOFF_SDC_NAME=wfp_$*.sdc $(VIEW_ENV) \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$*.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/handoff_$*.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
 CHECK_INPUTS   := checks/timing_session.tcl flow/settings.tcl constraints/wfp_func.sdc constraints/wfp_shift.sdc \
+                  constraints/wfp_capture.sdc \
                   $(SDC_FILE)
 
 # $(call check_verdict,LOG,NAME) keeps the script's status and needs its verdict line

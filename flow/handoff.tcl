@@ -385,6 +385,7 @@ if {$step eq "list"} {
     ${design_name}_fast_1p32V_m40C.spef "parasitics, fast corner (capacitance x0.88)" \
     ${design_name}_func_125.sdc       "functional constraints, 125 MHz grade (8.0 ns)" \
     ${design_name}_shift.sdc          "scan shift constraints, both grades" \
+    ${design_name}_capture.sdc        "scan capture constraints, both grades" \
     arcs.rpt                          "two arcs of each timing view across the corners" \
     crossings.rpt                     "clock-domain crossings, their bounds and arrivals" \
     gray_bus.rpt                      "Gray pointer bits at the slow and fast corners" \
@@ -434,7 +435,8 @@ if {$step eq "list"} {
     foreach {name source} [list $design_name.def $final_def $design_name.gds $::env(HANDOFF_GDS) \
                              $grade_file [file join $project_dir $grade_file] \
                              constraints/wfp_func.sdc [file join $project_dir constraints wfp_func.sdc] \
-                             constraints/wfp_shift.sdc [file join $project_dir constraints wfp_shift.sdc]] {
+                             constraints/wfp_shift.sdc [file join $project_dir constraints wfp_shift.sdc] \
+                             constraints/wfp_capture.sdc [file join $project_dir constraints wfp_capture.sdc]] {
       # The layout's own paths first: a record of a change in metal also
       # hashes its start, whose path ends alike
       set suffix [expr {[string match constraints/* $name] ? $name : "final/$name"}]
