@@ -47,6 +47,21 @@ four_state      = poppy sim --threads 1 -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINE
 # Scan shift bench; checks/scan_shift.py fills in {files} and {top}
 SCAN_SIM        = poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top}
 
+# The capture check's RTL reference, beside SCAN_SIM's netlist run. Its
+# assertions are left out, because a loaded state need not be one that the
+# design reaches, and the RTL's invariants fail there.
+SCAN_REFERENCE_SIM = poppy sim -nospecify --no-assert --threads 2 --build-threads 2 -f {files} --top {top}
+
+# The register pairing of a synthesized netlist and of the layouts made from
+# it: synthesis's record of each RTL bit's flip-flop and polarity, which the
+# equivalence checker takes as its hints
+# $(call register_pairing,SYNTH_DIR)
+register_pairing = $(1)/stages/ladder.txt
+
+# RTL bits that the 125 MHz part's flip-flops hold as complements, from its
+# proof against release 2.2
+PART_COMPLEMENTS = $(shell python3 tools/register_pairing.py --part-complements)
+
 # ============================================================================
 # Equivalence
 # ============================================================================
