@@ -158,8 +158,8 @@ bench: $(DESIGN125)
 lane_fifo:
 	$(MAKE) -f tests/lane_fifo.mk lane_fifo
 
-ci: bench unit_eq gate_table lane_fifo drop_total place floorplan_check placed_pins gray_bus lane_latency eq early \
-    part_bench
+ci: bench unit_eq gate_table lane_fifo drop_total place floorplan_check placed_pins gray_bus lane_latency \
+    scan_capture_ci eq early part_bench
 
 # ============================================================================
 # Sign-off
@@ -193,8 +193,8 @@ CHAIN_LIST     := $(LAYOUT_DIR)/scan_chains.txt
 RTL_BENCH      := tb/wfp_lane_driver.sv tb/wfp_ring_agent.sv tb/wfp_record_monitor.sv tb/wfp_tb.sv
 
 .PHONY: own_checks clock_tree gray_bus_final top_metal2 scan_shift xcheck lane_latency_final correlation pin_check
-own_checks: clock_tree gray_bus_final top_metal2 scan_shift xcheck xcheck_netlist lane_latency_final correlation \
-            pin_check
+own_checks: clock_tree gray_bus_final top_metal2 scan_shift scan_capture xcheck xcheck_netlist lane_latency_final \
+            correlation pin_check
 
 # The outline and every pin stay where release 1.1 has them: the pin table of
 # a layout must equal the one in the integration notes
@@ -238,6 +238,56 @@ scan_shift:
 	@mkdir -p $(CHECK_DIR)
 	SIM_CMD='$(SCAN_SIM)' python3 checks/scan_shift.py --netlist $(FINAL_NETLIST) \
 	  --chains $(CHAIN_LIST) --work $(CHECK_DIR)/scan_shift
+
+# Every flop takes its next state in one capture: random states loaded
+# through the chains, one test clock pulse with scan_en low, then unloaded and
+# held against the RTL from the same states. A reset pulse follows as one
+# more pattern.
+CAPTURE_PATTERNS    ?= 64
+CAPTURE_COMPLEMENTS ?=
+# The coefficient broadcast reads past the kernel's end when step_d2 is loaded
+# above 23, which the design never reaches, and the RTL gives X there
+CAPTURE_UNDEFINED   := u_deconv.coefficient
+
+# $(call capture_check,NETLIST,CHAIN_LIST,PATTERNS,WORK_DIR)
+capture_check   = SIM_CMD='$(SCAN_SIM)' REFERENCE_SIM_CMD='$(SCAN_REFERENCE_SIM)' python3 checks/scan_capture.py \
+                  --netlist $(1) --chains $(2) --patterns $(3) --work $(4) \
+                  --pairing $(call register_pairing,$(SYNTH_DIR)) $(addprefix --undefined ,$(CAPTURE_UNDEFINED)) \
+                  $(foreach bit,$(CAPTURE_COMPLEMENTS),--complement '$(bit)') \
+                  $(addprefix --define ,$(SIM_DEFINES)) $(RTL_FILES)
+
+.PHONY: scan_capture scan_capture_bad scan_capture_ci
+scan_capture:
+	@mkdir -p $(CHECK_DIR)
+	$(call capture_check,$(FINAL_NETLIST),$(CHAIN_LIST),$(CAPTURE_PATTERNS),$(CHECK_DIR)/scan_capture)
+
+# The capture check must fail on a flop left on its functional clock (the
+# first flop of chain 0 on the core_clk port) and on a chain list with two
+# flops exchanged, each with its own verdict, not one that could not run
+CAPTURE_BAD_DIR = $(CHECK_DIR)/scan_capture_bad
+scan_capture_bad:
+	@rm -rf $(CAPTURE_BAD_DIR) && mkdir -p $(CAPTURE_BAD_DIR)
+	python3 tests/cases/checks/capture_bad.py clock --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) \
+	  --out $(CAPTURE_BAD_DIR)/clock.v
+	python3 tests/cases/checks/capture_bad.py swap --chains $(CHAIN_LIST) --out $(CAPTURE_BAD_DIR)/swap.txt
+	@status=0; \
+	for case in clock swap; do \
+	  netlist=$(FINAL_NETLIST); chains=$(CHAIN_LIST); \
+	  if [ $$case = clock ]; then netlist=$(CAPTURE_BAD_DIR)/clock.v; else chains=$(CAPTURE_BAD_DIR)/swap.txt; fi; \
+	  $(call capture_check,$$netlist,$$chains,$(CAPTURE_PATTERNS),$(CAPTURE_BAD_DIR)/$$case) \
+	    > $(CAPTURE_BAD_DIR)/$$case.log 2>&1; \
+	  verdict=$$(grep -E "^(PASS|FAIL) scan_capture" $(CAPTURE_BAD_DIR)/$$case.log); \
+	  echo "$$case: $${verdict:-no verdict in $(CAPTURE_BAD_DIR)/$$case.log}"; \
+	  case "$$verdict" in "FAIL scan_capture: cannot run"*) status=1;; FAIL*) ;; *) status=1;; esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS scan_capture_bad: both bad inputs fail"; \
+	else echo "FAIL scan_capture_bad: a bad input did not fail the capture check"; fi; \
+	exit $$status
+
+# Two patterns on the placed netlist, in CI
+scan_capture_ci: $(PLACED_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	$(call capture_check,$(PLACED_NETLIST),$(CHAIN_LIST),2,$(CHECK_DIR)/scan_capture_ci)
 
 # No control output unknown after reset, in four states
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
@@ -597,7 +647,7 @@ part_eq_bad:
 PART_CHECKS     = GRADE=125 LAYOUT_DIR=$(PART_LAYOUT) CHECK_DIR=$(PART_DIR)/checks \
                   LATENCY_DIR=$(PART_DIR)/lane_latency SIGNOFF_NAME=wfp125_part \
                   RTL_FILES="$(PART_RTL_FILES)" RTL_BENCH="$(PART_BENCH)" SIM_DEFINES=$(PART_DEFINE) \
-                  XCHECK_CASES=+cases=$(PART_COPY)/tests/cases
+                  XCHECK_CASES=+cases=$(PART_COPY)/tests/cases CAPTURE_COMPLEMENTS="$(PART_COMPLEMENTS)"
 
 # Sign-off of the part, its own checks at 8.0 ns and its proof against
 # release 2.2's final netlist

@@ -66,9 +66,13 @@ def passes(master, pins):
 
 
 def trace_chain(cells, loads, chain):
-    """Scan flops from scan_in[chain] to a scan_out port, and the inversion on the way."""
+    """Scan flops from scan_in[chain] to a scan_out port, and the inversion on the way.
+
+    The parities give the inversion from scan_in to each flop's scan input.
+    """
     net = f"scan_in[{chain}]"
     order = []
+    parities = []
     inversion = 0
     while True:
         # Every cell that the net reaches through buffers and inverters
@@ -98,10 +102,11 @@ def trace_chain(cells, loads, chain):
         kind, name, parity = reached[0]
         inversion ^= parity
         if kind == "port":
-            return order, name, inversion
+            return order, name, inversion, parities
         if name in order:
             raise ValueError(f"chain {chain} loops at {name}")
         order.append(name)
+        parities.append(inversion)
         net = cells[name][1].get("Q")
         if net is None:
             raise ValueError(f"chain {chain}: {name} drives the chain from no Q pin")
@@ -118,9 +123,46 @@ def read_chain_list(path):
     return {chain: [flop for _, flop in sorted(flops)] for chain, flops in chains.items()}
 
 
+def chain_problems(traced, listed):
+    """Chains that end on another port, and chains that differ from the list."""
+    problems = []
+    for chain, (order, port, _, _) in enumerate(traced):
+        if port != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} ends at {port}")
+    if listed is None:
+        return problems
+    if sorted(listed) != list(range(len(traced))):
+        problems.append(f"the chain list holds chains {sorted(listed)}")
+    for chain, (order, _, _, _) in enumerate(traced):
+        names = listed.get(chain, [])
+        if names != order:
+            position = next((index for index, (traced_name, listed_name) in enumerate(zip(order, names))
+                             if traced_name != listed_name), min(len(order), len(names)))
+            problems.append(f"chain {chain} has {len(order)} flops in the netlist and {len(names)} listed, "
+                            f"first different at position {position}")
+    return problems
+
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
+
+def kit_models(netlist):
+    """The kit's cell models and the models of the SRAM macros that the netlist holds."""
+    if "PDK_ROOT" not in os.environ:
+        raise ValueError("PDK_ROOT names no kit folder")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
+    models = [os.path.join(kit, "sg13g2_stdcell/verilog/sg13g2_udp.v"),
+              os.path.join(kit, "sg13g2_stdcell/verilog/sg13g2_stdcell.v"),
+              os.path.join(kit, "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+    with open(netlist) as source:
+        masters = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", source.read(), re.M)))
+    models += [os.path.join(kit, "sg13g2_sram/verilog", f"{master}.v") for master in masters]
+    for model in models:
+        if not os.path.isfile(model):
+            raise ValueError(f"no cell model {model}")
+    return models
+
 
 def write_inputs(work, netlist, lengths, inversions, margin, seed):
     chains_file = os.path.join(work, "scan_shift_chains.sv")
@@ -134,19 +176,7 @@ def write_inputs(work, netlist, lengths, inversions, margin, seed):
         out.write(f"  localparam bit INVERT [CHAINS] = '{{{', '.join(map(str, inversions))}}};\n")
         out.write("endpackage\n")
 
-    if "PDK_ROOT" not in os.environ:
-        fail("PDK_ROOT names no kit folder")
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
-    models = [os.path.join(kit, "sg13g2_stdcell/verilog/sg13g2_udp.v"),
-              os.path.join(kit, "sg13g2_stdcell/verilog/sg13g2_stdcell.v"),
-              os.path.join(kit, "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
-    with open(netlist) as source:
-        masters = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", source.read(), re.M)))
-    models += [os.path.join(kit, "sg13g2_sram/verilog", f"{master}.v") for master in masters]
-    for model in models:
-        if not os.path.isfile(model):
-            raise ValueError(f"no cell model {model}")
-
+    models = kit_models(netlist)
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as out:
         out.write("+define+FUNCTIONAL\n")
@@ -181,25 +211,14 @@ def main():
         traced = [trace_chain(cells, loads, chain) for chain in range(options.count)]
     except (ValueError, KeyError) as error:
         fail(f"cannot trace the chains: {error}")
-    problems = []
-    for chain, (order, port, inversion) in enumerate(traced):
-        if port != f"scan_out[{chain}]":
-            problems.append(f"chain {chain} ends at {port}")
+    listed = None
     if options.chains:
         if not os.path.isfile(options.chains):
             fail(f"cannot run: no chain list {options.chains}")
         listed = read_chain_list(options.chains)
-        if sorted(listed) != list(range(options.count)):
-            problems.append(f"the chain list holds chains {sorted(listed)}")
-        for chain, (order, _, _) in enumerate(traced):
-            names = listed.get(chain, [])
-            if names != order:
-                position = next((index for index, (traced_name, listed_name) in enumerate(zip(order, names))
-                                 if traced_name != listed_name), min(len(order), len(names)))
-                problems.append(f"chain {chain} has {len(order)} flops in the netlist and {len(names)} listed, "
-                                f"first different at position {position}")
-    lengths = [len(order) for order, _, _ in traced]
-    inversions = [inversion for _, _, inversion in traced]
+    problems = chain_problems(traced, listed)
+    lengths = [len(order) for order, _, _, _ in traced]
+    inversions = [inversion for _, _, inversion, _ in traced]
     instances = sum(1 for master, _ in cells.values() if master != "assign")
     print(f"Netlist {options.netlist}: {instances} cells, chain lengths {' '.join(map(str, lengths))}")
     if problems:
