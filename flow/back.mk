@@ -15,6 +15,7 @@ GRADE          ?= 125
 # The grade's file sets the core period, the common one reads it
 SDC_FILE       ?= constraints/grade$(GRADE)_func.sdc constraints/wfp_func.sdc
 SHIFT_SDC_FILE ?= constraints/wfp_shift.sdc
+CAPTURE_SDC_FILE ?= constraints/wfp_capture.sdc
 RESULTS_DIR    ?= build
 REPORTS_DIR    ?= $(RESULTS_DIR)/reports
 LOG_DIR        ?= $(RESULTS_DIR)/logs
@@ -22,7 +23,7 @@ FINAL_DIR      ?= $(RESULTS_DIR)/final
 SCAN_EN_FREE   ?= 1
 GRAY_MAX_DELAY ?= 1.0
 
-export SDC_FILE SHIFT_SDC_FILE RESULTS_DIR REPORTS_DIR FINAL_DIR SCAN_EN_FREE GRAY_MAX_DELAY THREADS
+export SDC_FILE SHIFT_SDC_FILE CAPTURE_SDC_FILE RESULTS_DIR REPORTS_DIR FINAL_DIR SCAN_EN_FREE GRAY_MAX_DELAY THREADS
 
 BACK_SCRIPTS   := flow/settings.tcl flow/common.tcl flow/back_settings.tcl flow/back_common.tcl \
                   flow/parasitics.tcl flow/extract.tcl
@@ -34,7 +35,7 @@ BACK_SCRIPTS   := flow/settings.tcl flow/common.tcl flow/back_settings.tcl flow/
 # Each stage reads the database of the one before and writes its own, so any
 # stage can be run again alone
 define back_stage
-$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(BACK_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl $(3) $(BACK_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
 
@@ -91,7 +92,7 @@ LAYOUT_IMAGE   ?= doc/images/layout.png
 clock_reports: $(RESULTS_DIR)/cts.odb flow/clock_report.tcl
 	@for mode in func shift capture; do \
 	  sdc=constraints/wfp_$$mode.sdc; [ $$mode = func ] && sdc="constraints/grade$(GRADE)_func.sdc $$sdc"; \
-	  REPORT_STAGE=cts REPORT_MODE=$$mode SDC_FILE="$$sdc" SHIFT_SDC_FILE= \
+	  REPORT_STAGE=cts REPORT_MODE=$$mode SDC_FILE="$$sdc" SHIFT_SDC_FILE= CAPTURE_SDC_FILE= \
 	    $(PNR) flow/clock_report.tcl > $(LOG_DIR)/clock_report_$$mode.log 2>&1 || exit 1; \
 	  cat $(REPORTS_DIR)/cts_clocks_$$mode.rpt; \
 	done

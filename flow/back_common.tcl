@@ -13,8 +13,9 @@ set_thread_count $thread_count
 # ----------------------------------------------------------------------------
 
 # Both corners in one session: setup is judged at the slow one and hold at
-# the fast one. With a shift SDC given, its mode joins with a scene at each
-# corner, so that repair also sees the chains and ports on the test clock.
+# the fast one. Each test mode whose SDC is given (SHIFT_SDC_FILE,
+# CAPTURE_SDC_FILE) joins with a scene at each corner, so that repair also
+# sees the chains, the ports and the capture paths on the test clock.
 proc load_corners {previous} {
   define_corners slow fast
   foreach lib $::slow_libs {
@@ -28,19 +29,27 @@ proc load_corners {previous} {
   apply_layout_settings
 }
 
+proc test_mode_file {mode} {
+  set variable [string toupper $mode]_SDC_FILE
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  return ""
+}
+
 proc read_constraints {} {
   foreach sdc_file $::env(SDC_FILE) {
     read_sdc -mode func $sdc_file
   }
-  if {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne ""} {
-    if {![info exists ::shift_scenes]} {
-      set_mode shift
-      define_scene shift_slow -mode shift -liberty $::slow_libs
-      define_scene shift_fast -mode shift -liberty $::fast_libs
+  foreach mode [lrange [modes_loaded] 1 end] {
+    if {![info exists ::test_scenes($mode)]} {
+      set_mode $mode
+      define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+      define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
       set_mode func
-      set ::shift_scenes 1
+      set ::test_scenes($mode) 1
     }
-    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    read_sdc -mode $mode [test_mode_file $mode]
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach mode [modes_loaded] {
@@ -52,10 +61,13 @@ proc read_constraints {} {
 }
 
 proc modes_loaded {} {
-  if {[info exists ::env(SHIFT_SDC_FILE)] && $::env(SHIFT_SDC_FILE) ne ""} {
-    return {func shift}
+  set modes func
+  foreach mode {shift capture} {
+    if {[test_mode_file $mode] ne ""} {
+      lappend modes $mode
+    }
   }
-  return func
+  return $modes
 }
 
 # ----------------------------------------------------------------------------
@@ -116,8 +128,8 @@ proc report_slack_by_clock {file} {
   set report [open $file w]
   puts $report [format "%-12s %-10s %10s %10s" clock scene "setup ns" "hold ns"]
   set scenes {slow fast}
-  if {"shift" in [modes_loaded]} {
-    lappend scenes shift_slow shift_fast
+  foreach mode [lrange [modes_loaded] 1 end] {
+    lappend scenes ${mode}_slow ${mode}_fast
   }
   foreach corner $scenes {
     set worst [dict create]
@@ -242,9 +254,9 @@ proc time_on_extraction {name} {
   foreach scene {slow fast} {
     read_spef -corner $scene [dict get $files $scene]
   }
-  if {"shift" in [modes_loaded]} {
+  foreach mode [lrange [modes_loaded] 1 end] {
     foreach corner {slow fast} {
-      read_spef -corner shift_$corner [dict get $files $corner]
+      read_spef -corner ${mode}_$corner [dict get $files $corner]
     }
   }
 }

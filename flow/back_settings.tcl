@@ -58,6 +58,17 @@ set test_clock_sources {
   ring   clock_trunk_west_1_out
 }
 
+# Buffers of the balance cell ahead of a test input's tap. The ring's tree
+# is shallower than a lane's, and its registers took the test clock 0.45 ns
+# (slow) and 0.23 ns (fast) before the register bank's, which failed hold in
+# capture on the request registers' direct wires. Four buffers brought the
+# ring within 0.10 ns of the bank at both corners; six balanced it at the
+# fast corner but moved the other trees' test arrivals further apart.
+set test_clock_delays {
+  lane*  0
+  ring   4
+}
+
 # ----------------------------------------------------------------------------
 # Clock trees below the taps
 # ----------------------------------------------------------------------------

@@ -9,7 +9,8 @@ import pathlib
 import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-CHECKS = [("func", "slow", "max"), ("func", "fast", "min"), ("shift", "slow", "max"), ("shift", "fast", "min")]
+CHECKS = [("func", "slow", "max"), ("func", "fast", "min"), ("shift", "slow", "max"), ("shift", "fast", "min"),
+          ("capture", "slow", "max"), ("capture", "fast", "min")]
 
 
 def fail(message):

@@ -2,7 +2,7 @@
 # correlation.tcl           Endpoint slack of a routed layout by scene
 # ----------------------------------------------------------------------------
 
-set check_modes {func shift}
+set check_modes {func shift capture}
 if {[info exists ::env(CORRELATION_CORNERS)]} {
   set check_corners $::env(CORRELATION_CORNERS)
 }

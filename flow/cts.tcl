@@ -188,6 +188,7 @@ foreach iterm $sinks {
 # other mux takes it from a buffer beside it, fed from the trunk net that
 # brings its registers nearest the mean of the core registers.
 set test_master [[ord::get_db] findMaster $test_tap_cell]
+set delay_master [[ord::get_db] findMaster $balance_cell]
 foreach iterm $test_inputs {
   set mux [$iterm getInst]
   set domain [dict get $domain_roots [plain_name $mux]]
@@ -201,6 +202,15 @@ foreach iterm $test_inputs {
     error "no trunk net is named for the test input of $domain"
   }
   lassign [$mux getLocation] x y
+  set delays [lindex [dict values [dict filter $test_clock_delays script {pattern count} \
+    {string match $pattern $domain}]] 0]
+  if {$delays eq ""} {
+    set delays 0
+  }
+  for {set step 0} {$step < $delays} {incr step} {
+    set source [trunk_buffer ${trunk_prefix}_test_${domain}_delay_$step [microns $x] \
+      [expr {[microns $y] + ($step + 2) * $row_height}] $source $delay_master]
+  }
   set name ${trunk_prefix}_test_$domain
   set net [trunk_buffer $name [microns $x] [expr {[microns $y] + $row_height}] $source $test_master]
   $iterm connect $net
