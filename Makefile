@@ -341,6 +341,15 @@ budget_report:
 	  > $(CHECK_DIR)/budget.log 2>&1 || { tail -5 $(CHECK_DIR)/budget.log; exit 1; }
 	@cat $(CHECK_DIR)/budget.rpt
 
+# Capture paths under a slack, by launch and capture domain and endpoint kind
+CAPTURE_PATHS_SLACK ?= 0.0
+.PHONY: capture_paths
+capture_paths:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(FINAL_DB) CAPTURE_PATHS_OUT=$(CHECK_DIR)/capture_paths.rpt CAPTURE_PATHS_SLACK=$(CAPTURE_PATHS_SLACK) \
+	  $(PNR) flow/capture_paths.tcl > $(CHECK_DIR)/capture_paths.log 2>&1 || { tail -5 $(CHECK_DIR)/capture_paths.log; exit 1; }
+	@cat $(CHECK_DIR)/capture_paths.rpt
+
 clock_spread:
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(FINAL_DB) SPREAD_OUT=$(CHECK_DIR)/clock_spread.rpt $(PNR) flow/clock_spread.tcl \
@@ -452,6 +461,31 @@ release2_1:
 	  else echo "FAIL final DEF sha256 $$sha..., recorded $(RELEASE21_DEF_SHA)..."; status=1; fi; \
 	  exit $$status
 
+# Release 2.3 is the make signoff of commit 0768235: release 2.2's layout and
+# the 125 MHz part made on it in metal, built the same way. Both final DEFs
+# must be byte for byte those of its run record.
+RELEASE23_COMMIT       := 0768235
+RELEASE23_DIR          := build/release2_3
+RELEASE22_DEF_SHA      := 4f1684470edd54586c6402628ae79f1d930135cda77e59c840b9fd2b2ec2e96e
+RELEASE23_PART_DEF_SHA := c5bbba7ac4226aa8bb03d27c18f9f2896c4ebcbdc96afa36b16128b0059afb33
+
+.PHONY: release2_3
+release2_3:
+	rm -rf $(RELEASE23_DIR)
+	mkdir -p $(RELEASE23_DIR)
+	git clone --quiet --no-checkout . $(RELEASE23_DIR)/src
+	git -C $(RELEASE23_DIR)/src checkout --quiet --detach $(RELEASE23_COMMIT)
+	$(MAKE) -C $(RELEASE23_DIR)/src signoff THREADS=8 > $(RELEASE23_DIR)/signoff.log 2>&1; \
+	  echo "make signoff of $(RELEASE23_COMMIT): exit $$?"; \
+	  grep -E "^SIGNOFF |^(PASS|FAIL) " $(RELEASE23_DIR)/signoff.log; status=0; \
+	  for pair in layout/final/wfp.def:$(RELEASE22_DEF_SHA) part125/layout/final/wfp.def:$(RELEASE23_PART_DEF_SHA); do \
+	    def=$(RELEASE23_DIR)/src/build/$${pair%%:*}; recorded=$${pair##*:}; \
+	    sha=$$(sha256sum $$def 2>/dev/null | cut -c1-64); \
+	    if [ "$$sha" = "$$recorded" ]; then echo "PASS $$def sha256 $$sha, as recorded"; \
+	    else echo "FAIL $$def sha256 $${sha:-missing}, recorded $$recorded"; status=1; fi; \
+	  done; \
+	  exit $$status
+
 # The proof of release 2.2's layout against release 2.1: the netlist
 # synthesized from release 2.1's commit and its RTL, so that an enable that is
 # wrong in the tree's RTL cannot sit on both sides
@@ -503,8 +537,8 @@ clean:
 # The part resets RANGE_SCALE to 78,589. Its RTL, model and testbench changes
 # are patches, applied to a copy of the tree in which the define WFP_PART
 # selects the part, and the part's cases are generated there by the patched
-# model. Its layout is release 2.2's final database with the reset changed in
-# metal.
+# model. Its layout is the 115 MHz part's final database with the reset
+# changed in metal.
 PART_PATCHES    := eco/part125_rtl.patch eco/part125_model.patch eco/part125_bench.patch
 PART_DIR        := build/part125
 PART_COPY       := $(PART_DIR)/src
@@ -523,8 +557,6 @@ PART_FINAL_DEF  := $(PART_LAYOUT)/final/wfp.def
 PART_FINAL_NETLIST := $(PART_LAYOUT)/final.v
 HELD_LAYERS     := Metal5 Via4 TopMetal1 TopVia1 TopMetal2 TopVia2
 PART_METAL_ENV  := SDC_FILE="$(PART_SDC)" SHIFT_SDC_FILE=constraints/wfp_shift.sdc
-# Release 2.2's final DEF, which the part is made from
-RELEASE22_DEF_SHA := 4f1684470edd54586c6402628ae79f1d930135cda77e59c840b9fd2b2ec2e96e
 
 .PHONY: part_copy part_synth part_bench part_layout part_layout_bad part_signoff
 
@@ -552,12 +584,10 @@ part_layout: $(PART_FINAL_NETLIST)
 
 $(PART_LAYOUT)/start.odb: $(FINAL_DB)
 	@mkdir -p $(PART_LAYOUT)/logs
-	@sha=$$(sha256sum $(FINAL_DEF) | cut -c1-64); [ "$$sha" = $(RELEASE22_DEF_SHA) ] \
-	  || { echo "FAIL: $(FINAL_DEF) sha256 $$sha..., not release 2.2's"; exit 1; }
 	cp $< $@
 	cp $(CHAIN_LIST) $(PART_LAYOUT)/scan_chains.txt
 
-# The change, its GDS and the comparison with release 2.2's DEF, which fails
+# The change, its GDS and the comparison with the 115 MHz part's DEF, which fails
 # on any change to a held layer or a pin
 $(PART_FINAL_DB): $(PART_LAYOUT)/start.odb flow/part_metal.tcl flow/def_changes.py
 	rm -rf $(PART_LAYOUT)/final $(PART_LAYOUT)/reports
@@ -604,7 +634,7 @@ part_image: $(PART_FINAL_DB) flow/part_image.tcl
 	  openroad -gui -no_init flow/part_image.tcl > $(PART_LAYOUT)/logs/part_image.log 2>&1 \
 	  || { tail -5 $(PART_LAYOUT)/logs/part_image.log; exit 1; }
 
-# The change must stop on a start that is not release 2.2's: its own result
+# The change must stop on a start that is not the 115 MHz part's: its own result
 part_layout_bad: $(PART_FINAL_DB)
 	@rm -rf $(PART_DIR)/bad_start && mkdir -p $(PART_DIR)/bad_start
 	cp $(PART_FINAL_DB) $(PART_DIR)/bad_start/start.odb
@@ -614,8 +644,8 @@ part_layout_bad: $(PART_FINAL_DB)
 	    echo "PASS part_layout_bad: $$(grep -m 1 -o 'u_reg_bank[^ ]* resets to [01] in release 2.2 but [^;]*' $(PART_DIR)/bad_start/part_metal.log)"; \
 	  else echo "FAIL part_layout_bad: the change ran on its own result"; exit 1; fi
 
-# The final netlist against release 2.2's, the ten changed flip-flops held
-# as complements. A stand-in part made from release 2.2's netlist by the
+# The final netlist against the 115 MHz part's, the ten changed flip-flops held
+# as complements. A stand-in part made from the 115 MHz part's netlist by the
 # change's pin moves must pass, and each bad input must fail.
 PART_EQ_CASES   := eleventh nine same reader
 
@@ -650,7 +680,7 @@ PART_CHECKS     = GRADE=125 LAYOUT_DIR=$(PART_LAYOUT) CHECK_DIR=$(PART_DIR)/chec
                   XCHECK_CASES=+cases=$(PART_COPY)/tests/cases CAPTURE_COMPLEMENTS="$(PART_COMPLEMENTS)"
 
 # Sign-off of the part, its own checks at 8.0 ns and its proof against
-# release 2.2's final netlist
+# the 115 MHz part's final netlist
 part_signoff: $(PART_NETLIST) $(PART_DESIGN) $(PART_FINAL_NETLIST)
 	status=0; \
 	signoff run -j $(THREADS) --record $(PART_SIGNOFF) || status=1; \
@@ -659,8 +689,8 @@ part_signoff: $(PART_NETLIST) $(PART_DESIGN) $(PART_FINAL_NETLIST)
 	$(MAKE) part_layout_bad part_spare_trial || status=1; \
 	exit $$status
 
-# Hand-over folder of the part: its abstract must be release 2.2's, and its
-# GDS may differ from release 2.2's in the changed metals alone
+# Hand-over folder of the part: its abstract must be the 115 MHz part's, and its
+# GDS may differ from the 115 MHz part's in the changed metals alone
 .PHONY: part_handoff
 part_handoff:
 	$(MAKE) -f flow/handoff.mk $(LAYOUT_DIR)/handoff/wfp.lef RESULTS_DIR=$(LAYOUT_DIR)

@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# wfp125_part.toml      Sign-off of the 125 MHz part, release 2.3
+# wfp125_part.toml      Sign-off of the 125 MHz part
 # ----------------------------------------------------------------------------
 
 include = ["signoff/wfp125.limits.toml", "signoff/wfp_power.toml", "signoff/wfp_common.toml"]
 
 # The part's own RTL, bench and cases live in the patched copy of the tree
-# (make part_copy). Its layout is release 2.2's final database with the
+# (make part_copy). Its layout is the 115 MHz part's final database with the
 # RANGE_SCALE reset changed in metal (make part_layout), and equivalence
 # proves it against the patched RTL synthesized afresh.
 design  = "build/part125/design.json"
@@ -16,7 +16,7 @@ def   = "build/part125/layout/final/wfp.def"
 gds   = "build/part125/layout/final/wfp.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen against release 2.2
+# Frozen against the 115 MHz part
 # ----------------------------------------------------------------------------
 
 # Both parts share every base-layer mask, the pins and the outline. The
@@ -26,7 +26,7 @@ gds   = "build/part125/layout/final/wfp.gds"
 start  = "build/layout/final/wfp.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "metal-only change of RANGE_SCALE's reset value on release 2.2's base layers"
+reason = "metal-only change of RANGE_SCALE's reset value on the 115 MHz part's base layers"
 
 # Ten inverters move across their flip-flops by pins alone, so no cell is
 # added, removed, moved or resized. Three nets change for each bit, and the
