@@ -25,12 +25,18 @@ attitude commits, the first cycle of a shot, a core reset and the first
 access after it, lane and ring resets alone, scan shift and capture,
 start-up unknowns and the crossings, and found no register whose value
 differs from release 2.1's; its findings are the rows marked review. The
-last four rows belong to release 2.3, the 125 MHz part. The first of them is
+rows after them belong to release 2.3, the 125 MHz part. The first of them is
 a fault found in the review of an earlier metal-only plan, which was
-withdrawn before any run. The other three are the findings of the part's plan
+withdrawn before any run. The next three are the findings of the part's plan
 review, which worked cases through the specification's section The 125 MHz
 part against release 2.2's RTL, final netlist and routed layout, its
-committed cases and the sign-off command's rules, by reading.
+committed cases and the sign-off command's rules, by reading. The others
+were found in a review of the part's section and metal-change script, and by
+trying the change's path for a bit without its own inverter. The last row
+belongs to release 2.4, scan capture, and is the finding of its plan review,
+which worked cases through the plan's capture mode against release 2.3's RTL,
+constraints, flow scripts and run records and the sign-off command's timing
+rules, by reading.
 
 .. list-table::
    :header-rows: 1
@@ -747,3 +753,24 @@ committed cases and the sign-off command's rules, by reading.
        byte for byte.
      - ``make part_spare_trial`` (bits 4 and 11 on spare inverters, proved
        to be the part by the equivalence checker)
+   * - The edges of ``scan_en`` into and out of capture were timed in no
+       mode. The functional constraints hold it at 0 and the shift
+       constraints at 1, and a capture mode arranged like shift's would hold
+       it at 0 too. Nothing then timed its fall before the capture edge or its
+       rise before the first unload edge, at the scan enables of 8,214
+       flip-flops, the test enables of 227 clock gates (a late fall lets a
+       gate's latch pass the capture edge to registers whose functional
+       enable is 0) and ``A_MEN = en & ~scan_en`` of the nine SRAM wrappers (a
+       late rise gives a macro a second access on the first unload edge)
+       (plan review of release 2.4).
+     - medium
+     - The capture constraints hold only ``test_mode`` by case analysis, and
+       ``scan_en`` takes the test ports' input delay of 0 to 10 ns against
+       the test clock's mean arrival, so that capture times both edges at
+       every scan enable, clock gate test enable and SRAM enable, with the
+       gates' latch checks. The integration notes give the window in which
+       the tester may move it (specification, section Scan capture).
+     - sign-off's ``slack`` and ``constrained`` checks in the ``capture``
+       mode of ``signoff/wfp125.toml``, ``signoff/wfp.toml`` and
+       ``signoff/wfp125_part.toml`` (``make signoff``), with the paths of
+       ``scan_en`` in the capture timing report

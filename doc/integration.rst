@@ -78,8 +78,8 @@ Liberty                timing views at the slow (1.08 V, 125 C), typical
                        port drivers
 Netlist                the final Verilog netlist with scan, without fill cells
 SPEF                   the extracted parasitics at each of the three corners
-SDC                    the constraints of the two modes, ``func`` and ``shift``,
-                       without port drivers
+SDC                    the constraints of the three modes, ``func`` (one file for
+                       each grade), ``shift`` and ``capture``, without port drivers
 Spare cells            ``spares.txt``, every spare cell with its master, place,
                        unit and group, and for a flip-flop its clock domain and
                        place in its scan chain
@@ -107,8 +107,8 @@ record "Hand-off views of the routed block" describes the stage and its checks
 on an earlier database, which was not signed off.
 
 The Liberty views model the functional mode alone, with ``test_mode`` and
-``scan_en`` at 0. Shift mode is timed flat, from the netlist, the SPEF and the
-shift constraints.
+``scan_en`` at 0. Shift and capture are timed flat, from the netlist, the SPEF
+and their own constraints.
 
 Placement in the chip
 =====================
@@ -202,7 +202,8 @@ Clock           Registers to balance against                    External delay (
 ``core_clk``    the point-record formatter's record registers   4.3 output, 4.3 on ``rec_ready``
 ``lane_clkN``   the receive strip's lane N output registers     4.0 input
 ``ring_clk``    the neighbouring ring stations, west and east   18 input, 18 output
-``test_clk``    the chip's test access to the scan ports        10 input, 10 output (shift)
+``test_clk``    the chip's test access to the scan ports        10 input, 10 output (shift and
+                                                                capture)
 ==============  ==============================================  ===================================
 
 ``test_clk`` has no arcs in the views. Its tree runs through the clock muxes
@@ -516,8 +517,61 @@ Port timing            10 ns input and output delay against the test clock's mea
                        arrival
 =====================  =============================================================
 
-Only shift is constrained and signed off. A capture cycle, with ``test_mode``
-high and ``scan_en`` low, is not timed by the block's constraints.
+Shift and capture are constrained and signed off, each with its own
+constraints in the hand-over folder (``wfp_shift.sdc`` and ``wfp_capture.sdc``).
+
+Capture
+-------
+
+A stuck-at pattern loads the chains with ``scan_en`` high, lowers ``scan_en``,
+gives one capture edge of ``test_clk``, raises ``scan_en`` and unloads the
+chains, and the unload can be the next pattern's load. The settings of the
+capture cycle are given in the following table.
+
+=====================  =============================================================
+Input or function      Capture
+=====================  =============================================================
+``test_mode``          1, held for the whole test
+``scan_en``            0 for the capture edge, moved only in the window below
+``test_clk``           one rising edge, at least 40 ns after the last load edge and
+                       at least 40 ns before the first unload edge
+Functional clocks      deselected by the clock muxes
+Reset ports            held high, because a port at 0 resets its domain at once
+Clock gates            on their functional enables, from the loaded state
+SRAMs                  on their functional controls, so each macro can make one
+                       read or write of a word in the capture cycle
+Port timing            10 ns input and output delay against the test clock's mean
+                       arrival, ``scan_en`` included
+=====================  =============================================================
+
+The block's capture constraints time ``scan_en`` like the other test inputs,
+launched by a rising edge of ``test_clk`` and caught by the next, at every scan
+flip-flop, clock gate and SRAM enable. The tester may therefore change
+``scan_en`` from M to M + 10 ns after a rising edge of ``test_clk`` at its pin,
+where M is the test clock's mean arrival at the block's registers. It falls
+after the last load edge and rises after the capture edge, both while
+``test_clk`` is high. A tester that holds ``test_clk`` low for longer before
+the capture edge or before the first unload edge may move ``scan_en`` later,
+no earlier than M after the previous rising edge and at least 30 ns before the
+next. The other inputs take the pattern's values in the same window. The
+specification derives these figures in its section Scan capture.
+
+Every register captures its functional data input, and a register behind a
+clock gate only where the gate's functional enable is 1 in the loaded state.
+The read data registers at the nine SRAM macros capture the macro's output,
+which depends on the macro's last access and on contents that the chains do
+not load. A pattern generator must therefore mask them in every pattern that
+loads their wrapper's ``read_issued`` at 1 (185 flip-flops in all). The
+specification's section Scan capture lists the registers to mask and what each
+kind of register captures. As for shift, patterns for the 125 MHz part must be
+made from its own netlist.
+
+The test clock's insertion, its mean arrival M and its arrival spread over
+every register and macro clock pin, in shift and capture at the slow and fast
+corners, are those reported by the clock tree check of the release run in its
+log ``clock_tree.log``.
+
+No pattern generator was run on the block, and no fault coverage was measured.
 
 Known weaknesses
 ================
@@ -601,7 +655,7 @@ The following were not checked for the chip:
 - the crossing bounds that end on register pins, which the timing views leave
   out, so the views may be tighter than the block,
 - the drop of the chip grid down to the feed points,
-- a capture cycle in test mode.
+- scan patterns from a pattern generator, and their fault coverage.
 
 Generated tables
 ================

@@ -47,17 +47,17 @@ Port                Dir  Width  Clock       Edge   Budget
 ``ring_out_frame``  out  1      ring_clk    east   output 18 ns
 ``core_clk``        in   1      own         west   125 or 115 MHz (8.0 or 8.695 ns)
 ``core_rst_n``      in   1      async       west   6.0 ns to the reset synchronizer
-``test_clk``        in   1      own         west   25 MHz, shift mode only
+``test_clk``        in   1      own         west   25 MHz, shift and capture only
 ``test_mode``       in   1      static      west   0 in functional mode
-``scan_en``         in   1      static      west   0 in functional mode
-``scan_in``         in   17     see below   west   as its chain's domain, 10 ns in shift
-``scan_out``        out  17     see below   east   as its chain's domain, 10 ns in shift
+``scan_en``         in   1      test_clk    west   0 in functional mode, 10 ns in capture
+``scan_in``         in   17     see below   west   as its chain's domain, 10 ns in test
+``scan_out``        out  17     see below   east   as its chain's domain, 10 ns in test
 ==================  ===  =====  ==========  =====  ==========================================
 
 N is the lane number, 0 to 3. The lanes are placed on the south edge from west to
 east in lane order, each group holding its data, valid, clock and reset pins.
 Every input is driven by an ``sg13g2_buf_4`` and every output sees 20 fF. In
-shift mode every timed port is held to 10 ns against ``test_clk``.
+shift and capture every timed port is held to 10 ns against ``test_clk``.
 
 In functional mode a scan chain end still follows its first or last flip-flop,
 so each ``scan_in`` and ``scan_out`` bit is timed on the clock of its chain's
@@ -916,7 +916,11 @@ Test mode
 =========
 
 In shift mode (``test_mode`` and ``scan_en`` high) every register is clocked by
-``test_clk`` and every reset follows its port without synchronization. The 17
+``test_clk`` and every reset follows its port without synchronization. In
+capture (``test_mode`` high, ``scan_en`` low) one ``test_clk`` edge loads every
+register from its functional input, a gated register only where its gate's
+enable is 1, and a memory may make one access (specification, section Scan
+capture). The 17
 scan chains never cross a clock domain. Chains 0 to 11 hold the core domain,
 chains 12 to 15 lanes 0 to 3, and chain 16 the ring domain. Both parts have
 the same chains in the same order. The ten ``RANGE_SCALE`` flip-flops whose

@@ -48,24 +48,25 @@ Clocks and modes
 The block has seven clock inputs. Every clock except ``test_clk`` passes a
 ``clock_mux`` at its entry, which selects the test clock while ``test_mode`` is
 high. The lane and ring muxes take their test input from the core clock tree
-after its mux, so that in shift mode every register is clocked from one tree. The clocks are
-listed in the following table.
+after its mux, so that in shift and capture every register is clocked from one
+tree. The clocks are listed in the following table.
 
-==============================  ===========  ======================  ==========  ================================
+==============================  ===========  ======================  ==========  ====================================
 Clock                           Period (ns)  Setup uncertainty (ns)  Enters      Sinks
-==============================  ===========  ======================  ==========  ================================
+==============================  ===========  ======================  ==========  ====================================
 ``core_clk``                    8.0, 8.695   0.26                    west edge   core logic and all nine macros
 ``lane_clk0`` to ``lane_clk3``  9.998        0.30                    south edge  write side of one lane FIFO each
 ``ring_clk``                    40.0         0.80                    west edge   ring station
-``test_clk``                    40.0         0.80                    west edge   every register in shift mode
-==============================  ===========  ======================  ==========  ================================
+``test_clk``                    40.0         0.80                    west edge   every register and all nine macros
+                                                                                 in shift and capture
+==============================  ===========  ======================  ==========  ====================================
 
 The core clock is the digitizer's 1.84 GS/s divided by 16. Each lane clock is
 recovered by its link's deserializer and may differ from 100 MHz by 200 ppm, so
 its period is taken as 9.998 ns. The hold uncertainty is 0.05 ns on every clock.
 The lane, ring and core clocks are mutually asynchronous.
 
-The two modes are given in the following table.
+The three modes are given in the following table.
 
 =========  ===============  ============  ===========================================================
 Mode       ``test_mode``    ``scan_en``   Behaviour
@@ -73,6 +74,10 @@ Mode       ``test_mode``    ``scan_en``   Behaviour
 func       0                0             normal operation
 shift      1                1             every register on ``test_clk`` at 25 MHz, every clock gate
                                           open through its test enable, memories disabled
+capture    1                0             one ``test_clk`` edge between a load and an unload, every
+                                          register from its data input, every clock gate on its
+                                          functional enable, memories on their functional controls
+                                          (section Scan capture)
 =========  ===============  ============  ===========================================================
 
 Resets
@@ -359,8 +364,8 @@ Grade  Period (ns)  Digitizer       Functional constraints  Sign-off configurati
 
 Each grade's file sets the core period, and the common functional constraints
 are read after it. Sign-off names both files for the functional mode in that
-order, so its record holds the hash of each. The shift mode is common to both
-grades. The layout is built with
+order, so its record holds the hash of each. The shift and capture modes are
+common to both grades. The layout is built with
 ``GRADE=125``, the default.
 
 Cycle counts and throughput
@@ -461,6 +466,8 @@ both grades, since the limits are in ns. Its budget at 8.0 ns is given in
 section Clock trees.
 
 .. include:: plan/part125.rst
+
+.. include:: plan/capture.rst
 
 RTL freeze
 ==========

@@ -258,6 +258,35 @@ def chains(options):
     print(f"integration_tables: {len(rows)} chains, {sum(lengths)} flops, written to {options.output}")
 
 
+# ============================================================================
+# Test clock
+# ============================================================================
+
+TREE_ROW = re.compile(r"^(shift|capture)\s+(slow|fast)\s+test_clk\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)"
+                      r"\s+\S+\s+[\d.]+ \((\d+), mean ([\d.]+)\)$")
+
+
+def test_clock(options):
+    text = read_text(options.log)
+    if not re.search(r"^PASS clock_tree", text, re.M):
+        fail(f"{options.log} holds no passing clock tree check")
+    rows = []
+    for line in text.splitlines():
+        match = TREE_ROW.match(line)
+        if match:
+            mode, corner, sinks, insertion, spread, ocv, _, mean = match.groups()
+            rows.append([mode, corner.capitalize(), sinks, insertion, mean, spread, ocv])
+    found = {(row[0], row[1]) for row in rows}
+    expected = {(mode, corner) for mode in ("shift", "capture") for corner in ("Slow", "Fast")}
+    if found != expected or len(rows) != 4:
+        fail(f"{options.log}: test clock rows for {sorted(found)}, expected shift and capture at slow and fast")
+    lines = [BANNER.format(options.log), ""]
+    lines += table(["Mode", "Corner", "Sinks", "Insertion (ns)", "Port mean (ns)", "Spread (ns)",
+                    "Spread with OCV (ns)"], rows)
+    write(options.output, lines)
+    print(f"integration_tables: test clock in {len(rows)} mode and corner rows, written to {options.output}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -273,8 +302,12 @@ def main():
     chain_parser.add_argument("--settings", default="flow/settings.tcl")
     chain_parser.add_argument("--output", "-o", required=True)
 
+    test_parser = commands.add_parser("test_clock")
+    test_parser.add_argument("--log", required=True, help="log of the clock tree check")
+    test_parser.add_argument("--output", "-o", required=True)
+
     options = parser.parse_args()
-    {"clocks": clocks, "chains": chains}[options.command](options)
+    {"clocks": clocks, "chains": chains, "test_clock": test_clock}[options.command](options)
 
 
 if __name__ == "__main__":
