@@ -68,3 +68,6 @@ gate-c,2026-12-26,signoff-partial,0.202,0,0.039,0,0,,54536,netlist built like re
 release22,2026-12-26,signoff,0.298,0,0.090,0,0,972442,56244,release 2.2 from a clean clone of 90d6a19: make signoff SIGNOFF PASS wfp125 (29) and wfp (29) with every own check passing; 34.851 mW at 125 MHz and 32.110 mW at 115 MHz
 part125,2026-12-26,eco,0.298,0,0.090,0,0,972442,56244,metal change of RANGE_SCALE's reset on release 2.2's final database in the development tree (c8b19f8): 10 inverters moved and 30 nets rerouted on Metal1 to Metal4 with no cell changed; SIGNOFF PASS wfp125_part (30) with 34.850 mW
 release23,2026-12-26,signoff,0.298,0,0.090,0,0,972442,56244,release 2.3 from a clean clone of 0768235: make signoff SIGNOFF PASS wfp125 (29) and wfp (29) and wfp125_part (30) with every own check passing; release 2.2's DEF byte-identical; --release SIGNOFF PASS for all three
+capture22,2026-12-26,signoff,0.298,-3.415,-0.078,0,0,972442,56244,release 2.2's final layout timed in the new capture mode (--only timing): 50 ring-to-register-bank hold misses at the fast corner; test clock spread 1.011 ns slow
+capture24a,2026-12-26,layout,0.245,0,0.044,0,0,969719,55808,ring test tap behind four balance buffers and hold repair with the capture mode loaded; every timing item of sign-off passes at 8.0 ns; test clock spread 0.608 ns slow; taken
+capture24b,2026-12-26,layout,0.256,0,0.025,0,0,977575,56444,six balance buffers on the ring test tap; timing passes but the worst hold falls to scan_in[15] into lane 3 and the test clock spread rises to 0.717 ns; not taken
