@@ -32,11 +32,18 @@ review, which worked cases through the specification's section The 125 MHz
 part against release 2.2's RTL, final netlist and routed layout, its
 committed cases and the sign-off command's rules, by reading. The others
 were found in a review of the part's section and metal-change script, and by
-trying the change's path for a bit without its own inverter. The last row
-belongs to release 2.4, scan capture, and is the finding of its plan review,
-which worked cases through the plan's capture mode against release 2.3's RTL,
-constraints, flow scripts and run records and the sign-off command's timing
-rules, by reading.
+trying the change's path for a bit without its own inverter. The rows after
+them belong to release 2.4, scan capture. The first is the finding of its
+plan review, which worked cases through the plan's capture mode against
+release 2.3's RTL, constraints, flow scripts and run records and the sign-off
+command's timing rules, by reading. The next two were found by timing release
+2.2's layout in capture and by writing the capture check. The last four are
+the findings of a review by reading of the specification's section Scan
+capture and the integration notes' capture section, by a reviewer who wrote
+neither, which worked a ring request crossing, a Gray pointer bit, a gated
+register with its enable low, an SRAM read and write, the 125 MHz part's
+complemented bits and shift to capture to shift through them against the
+RTL, the constraints and the tree scripts.
 
 .. list-table::
    :header-rows: 1
@@ -774,3 +781,61 @@ rules, by reading.
        mode of ``signoff/wfp125.toml``, ``signoff/wfp.toml`` and
        ``signoff/wfp125_part.toml`` (``make signoff``), with the paths of
        ``scan_en`` in the capture timing report
+   * - Timed in capture, release 2.2's layout missed hold at the fast corner
+       on 50 paths from the ring's request registers (``req_addr``,
+       ``req_wdata``, ``req_write``, ``req_toggle``) into the register bank
+       and its request synchronizer, by up to 0.078 ns. Each is a direct
+       wire, and the ring's 182-flop tree took the test clock 0.23 ns before
+       the bank's at the fast corner, from the same trunk net as the deeper
+       lane trees (found by timing release 2.2 in capture).
+     - medium
+     - The tree stage puts four balance buffers ahead of the ring mux's test
+       tap, which brings the ring within 0.10 ns of the bank, and hold repair
+       sees the capture mode beside func and shift. Capture hold is then
+       +0.044 ns at the fast corner.
+     - sign-off's ``slack`` check in the ``capture`` mode (``make
+       signoff``); run record "Scan capture timing and closure"
+   * - ``kernel[16*tap_index +: 16]`` in the deconvolution reads past the
+       384-bit kernel when ``step_d2`` holds 24 to 30, and the RTL then gives
+       ``u_deconv.coefficient`` no value, where the netlist gives a defined
+       one. The function never reaches these states, but a random scan load
+       does (found by writing the capture check).
+     - low
+     - None in the RTL, since no reachable state is affected and the frozen
+       RTL stays release 2.2's. The capture check masks the 16 flip-flops in
+       a pattern only where the RTL gives them no value, and the
+       specification lists them among the registers to mask against the RTL.
+     - ``make scan_capture`` (the 16 flip-flops masked in 7 of 64 patterns)
+   * - The integration notes told the tester to move ``scan_en`` from M to
+       M + 10 ns after an edge but gave no value of M, which depends on the
+       corner, and still gave release 2.2's test clock insertion and skew
+       (review of the capture sections).
+     - medium
+     - The notes give the window at both corners, 2.22 to 10.99 ns after the
+       edge at the pin, and include the test clock's table (insertion, mean
+       and spread in shift and capture at both corners) generated from the
+       release run's clock tree check.
+     - the clock tree check of the release run; run record "Release 2.4"
+   * - The specification's register table said that both stages of a
+       ``reset_sync`` capture 1, where the second captures the loaded first,
+       and that every ``sync_2ff`` first stage captures the other domain's
+       flip-flop, where six take an inverted reset port and capture 0 (review
+       of the capture sections).
+     - low
+     - The table gives each stage and the six port-fed synchronizers
+       separately.
+     - ``make scan_capture`` (every flip-flop compared against the RTL)
+   * - The sections said that an SRAM read data register captures the
+       macro's output after its last access, where a write leaves the output
+       unchanged, so a pattern generator carrying the contents would predict
+       a written word wrongly (review of the capture sections).
+     - low
+     - The sections say last read, and that a write leaves the output
+       unchanged.
+     - none beyond the review; the kit's SRAM model was read
+   * - The sections said that a clock gate's enable in capture comes from the
+       loaded registers, where the ring's request gate also reads
+       ``ring_in_frame`` (review of the capture sections).
+     - low
+     - The sections say the loaded registers and the applied inputs.
+     - none beyond the review

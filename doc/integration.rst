@@ -208,7 +208,8 @@ Clock           Registers to balance against                    External delay (
 
 ``test_clk`` has no arcs in the views. Its tree runs through the clock muxes
 into every domain, and the clock tree check of the release run measured
-2.733 ns of insertion and 1.011 ns of skew on it at the slow corner.
+2.727 ns of insertion and 0.608 ns of spread on it at the slow corner (section
+Test).
 
 Resets
 ======
@@ -546,30 +547,34 @@ Port timing            10 ns input and output delay against the test clock's mea
 
 The block's capture constraints time ``scan_en`` like the other test inputs,
 launched by a rising edge of ``test_clk`` and caught by the next, at every scan
-flip-flop, clock gate and SRAM enable. The tester may therefore change
-``scan_en`` from M to M + 10 ns after a rising edge of ``test_clk`` at its pin,
-where M is the test clock's mean arrival at the block's registers. It falls
-after the last load edge and rises after the capture edge, both while
-``test_clk`` is high. A tester that holds ``test_clk`` low for longer before
-the capture edge or before the first unload edge may move ``scan_en`` later,
-no earlier than M after the previous rising edge and at least 30 ns before the
-next. The other inputs take the pattern's values in the same window. The
-specification derives these figures in its section Scan capture.
+flip-flop, clock gate and SRAM enable, with an input delay of 0 to 10 ns
+against the test clock's mean arrival M at the block's registers. M is
+2.221 ns at the slow corner and 0.988 ns at the fast corner (table below), so
+the tester must change ``scan_en`` between 2.22 ns and 10.99 ns after a rising
+edge of ``test_clk`` at its pin. It falls after the last load edge and rises
+after the capture edge, both while ``test_clk`` is high. A tester that holds
+``test_clk`` low for longer before the capture edge or before the first unload
+edge may move ``scan_en`` later, no earlier than 2.22 ns after the previous
+rising edge and at least 30 ns before the next. The other inputs take the
+pattern's values in the same window. The specification derives these figures
+in its section Scan capture.
 
 Every register captures its functional data input, and a register behind a
-clock gate only where the gate's functional enable is 1 in the loaded state.
-The read data registers at the nine SRAM macros capture the macro's output,
-which depends on the macro's last access and on contents that the chains do
-not load. A pattern generator must therefore mask them in every pattern that
+clock gate only where the gate's functional enable, computed from the loaded
+registers and the applied inputs, is 1. The read data registers at the nine
+SRAM macros capture the macro's output, which depends on the macro's last read
+(a write leaves it unchanged) and on contents that the chains do not load. A pattern generator must therefore mask them in every pattern that
 loads their wrapper's ``read_issued`` at 1 (185 flip-flops in all). The
 specification's section Scan capture lists the registers to mask and what each
 kind of register captures. As for shift, patterns for the 125 MHz part must be
 made from its own netlist.
 
-The test clock's insertion, its mean arrival M and its arrival spread over
-every register and macro clock pin, in shift and capture at the slow and fast
-corners, are those reported by the clock tree check of the release run in its
-log ``clock_tree.log``.
+The test clock's insertion, its mean arrival at the registers on port paths
+and its arrival spread over every register and macro clock pin, in shift and
+capture at the slow and fast corners, are given in the following table. They
+are the clock tree check's on the release run's layout.
+
+.. include:: plan/capture_clock.rst
 
 No pattern generator was run on the block, and no fault coverage was measured.
 

@@ -58,7 +58,10 @@ Hold uncertainty                                  0.05
 ================================================  ==========
 
 The tester may therefore change ``scan_en`` from M to M + 10 ns after a rising
-edge of ``test_clk`` at its pin. It falls after the last load edge and rises
+edge of ``test_clk`` at its pin. M is the port mean of the table in the
+section Test clock, 2.221 ns at the slow corner and 0.988 ns at the fast one
+on the release layout, so the window that holds at both corners is 2.22 to
+10.99 ns after the edge. It falls after the last load edge and rises
 after the capture edge. The test clock is taken as high for the first 20 ns of
 its period, so with a ``scan_en`` tree shorter than 10 ns both changes reach
 the registers and gates while ``test_clk`` is high there. Every clock gate's
@@ -79,19 +82,25 @@ Register capture
 What each kind of register captures is given in the following table. Every
 one of the 227 clock gates has ``scan_en`` as its test enable, so in the
 capture cycle a gate follows its functional enable alone, which is computed
-from the loaded registers.
+from the loaded registers and the applied inputs (the ring's request gate
+reads ``ring_in_frame``, for example).
 
 ==========================================  =================================================
 Register                                    Captures
 ==========================================  =================================================
 Flip-flop on a free-running clock           its D, the RTL's next state of the loaded state
-Flip-flop behind a clock gate               its D where the gate's functional enable is 1 in
-                                            the loaded state, and its loaded value elsewhere
+Flip-flop behind a clock gate               its D where the gate's functional enable is 1,
+                                            and its loaded value elsewhere
 Flip-flop with an asynchronous reset        its D, since every reset port is held at 1 and
                                             test mode bypasses the ``reset_sync`` stages
-Stage of a ``reset_sync``                   1
-Flip-flop fed from an input port            the value that the tester applies at the port
-First stage of a ``sync_2ff``               the other former domain's flip-flop, on the
+First stage of a ``reset_sync``             1
+Second stage of a ``reset_sync``            the loaded first stage
+Flip-flop fed from an input port            the value that the tester applies at the port,
+                                            0 at the first stage of the six synchronizers
+                                            of another domain's reset (``u_lane_in_reset_sync``
+                                            x4, ``u_ring_in_reset_sync``,
+                                            ``u_core_in_reset_sync``), whose ports are high
+First stage of any other ``sync_2ff``       the other former domain's flip-flop, on the
                                             same edge
 Read data register of an SRAM wrapper       the macro's output (section Memories in capture)
 Spare flip-flop                             1, from its tied data input
@@ -123,9 +132,11 @@ macro contents from pattern to pattern or treat every macro output as unknown.
 The read data register ``q`` of each wrapper sits behind a clock gate whose
 enable is the wrapper's ``read_issued``, the record of a read in the cycle
 before. Where ``read_issued`` is 1 in the loaded state, ``q`` captures the
-macro's ``A_DOUT``. That output depends on the macro's last access, made in an
+macro's ``A_DOUT``. That output depends on the macro's last read, made in an
 earlier pattern's capture cycle or before the test, and not on the loaded
-state. Where ``read_issued`` is 0, ``q`` keeps its loaded value.
+state. A write leaves it unchanged, since the wrappers drive ``A_REN`` low
+while writing, so a pattern generator that carries the contents must still
+take the output from the last read. Where ``read_issued`` is 0, ``q`` keeps its loaded value.
 
 Test clock
 ----------
@@ -206,7 +217,7 @@ at the nine macros).
        ``u_raw_g1_1``
      - 12 each
      - the wrapper's ``read_issued`` is 1
-     - the macro's output, which depends on its last access and on contents
+     - the macro's output, which depends on its last read and on contents
        that the chains do not load
    * - ``q`` of ``u_irtx_0``, ``u_irtx_1``
      - 24 each
