@@ -14,18 +14,21 @@ the interface description, and its design in the specification. These notes
 give what the chip must provide and what it receives.
 
 Every figure of the layout below comes from the final database of the release
-2.2 run (the run record "Release 2.2", ``make signoff`` from a clean checkout
-of commit ``90d6a19``), which is the signed-off layout of both speed grades,
-or from views built from it. The release 2.3 run (the run record "Release
-2.3", commit ``0768235``) rebuilt that layout byte for byte and made the
-125 MHz part from it in metal. Release 2.2 keeps release 1.1's outline, pin
-table and ports, so it takes release 1.1's place on the chip, and release
-2.1's function bit for bit: it only gates the clocks of registers that hold
-their value. Release 2.1's function differs from release 2.0's in the
-``RANGE_SCALE`` register, ``STATUS`` bit 21 and the counting of drops inside
-the transmit header (interface description). Releases 2.0 and 2.1 are
+2.4 run (the run record "Release 2.4", ``make signoff`` from a clean checkout
+of commit ``f142243``), which is the signed-off layout of both speed grades,
+or from views built from it. Release 2.4 adds the scan capture mode (section
+Test) at release 2.2's function, outline, pins, floorplan, power grid and
+spare cells. Its clock tree stage takes the ring's test clock through four
+more buffers, so its base layers differ from release 2.2's, and the 125 MHz
+part is made from it again in metal. Release 2.2 keeps release 1.1's
+outline, pin table and ports, so it takes release 1.1's place on the chip,
+and release 2.1's function bit for bit: it only gates the clocks of registers
+that hold their value. Release 2.1's function differs from release 2.0's in
+the ``RANGE_SCALE`` register, ``STATUS`` bit 21 and the counting of drops
+inside the transmit header (interface description). Releases 2.0 and 2.1 are
 rebuilt from commits ``ca65c8f`` and ``307a8f5`` by ``make release2_0`` and
-``make release2_1``.
+``make release2_1``, and releases 2.2 and 2.3 from commit ``0768235`` by
+``make release2_3``.
 Releases 1.0 and 1.1 are rebuilt from their commit by ``make release1_1``,
 and release 1.1's hand-over folder then comes from ``make eco1_handoff`` in
 the clone of that commit.
@@ -33,12 +36,12 @@ the clone of that commit.
 Parts
 =====
 
-The block is supplied as two parts, the 115 MHz part (release 2.2) and the
-125 MHz part (release 2.3). They share every base-layer mask and differ only
+The block is supplied as two parts, the 115 MHz part and the 125 MHz part,
+both of release 2.4. They share every base-layer mask and differ only
 in Metal1 to Metal4 and Via1 to Via3, where the 125 MHz part moves one
 inverter across each of ten ``RANGE_SCALE`` flip-flops (specification,
 section The 125 MHz part). A layer-by-layer comparison of the two GDS files
-of the release 2.3 run (``gds_layers.rpt`` in the part's hand-over folder)
+of the release 2.4 run (``gds_layers.rpt`` in the part's hand-over folder)
 found shapes that differ on Metal1, Via1, Metal2, Via2, Metal3, Via3 and
 Metal4 alone. Both have the same cells in the same places, the
 same ports, pins, outline and abstract, and the same scan chains. Their
@@ -48,14 +51,14 @@ given in the following table.
 =============  ========  ==================  =====================  =====================
 Part           Release   Core clock          ``RANGE_SCALE`` reset  Hand-over folder
 =============  ========  ==================  =====================  =====================
-115 MHz part   2.2       8.695 ns or 8.0 ns  85,423                 ``make handoff``
-125 MHz part   2.3       8.0 ns              78,589                 ``make part_handoff``
+115 MHz part   2.4       8.695 ns or 8.0 ns  85,423                 ``make handoff``
+125 MHz part   2.4       8.0 ns              78,589                 ``make part_handoff``
 =============  ========  ==================  =====================  =====================
 
 A host tells the parts apart by reading ``RANGE_SCALE`` after a reset, before
 it writes the register. Unless a part is named, the figures of
-these notes are release 2.2's, and the 125 MHz part's own sign-off figures
-are given in the run record "Release 2.3".
+these notes are the 115 MHz part's, and the 125 MHz part's own sign-off
+figures are given in the run record "Release 2.4".
 
 Hand-off views
 ==============
@@ -87,8 +90,8 @@ Spare cells            ``spares.txt``, every spare cell with its master, place,
 
 The 125 MHz part's hand-over folder, built by ``make part_handoff`` from the
 part's final database, holds its own GDS, netlist, SPEF, Liberty views and
-constraints. Its LEF and pin table equal release 2.2's, and so do its spare
-cells, since the change adds, removes, moves and resizes no cell.
+constraints. Its LEF and pin table equal the 115 MHz part's, and so do its
+spare cells, since the change adds, removes, moves and resizes no cell.
 
 From release 2.1 the layout holds 58 groups of spare cells (inverters, NAND2,
 NOR2, 2:1 multiplexers and scan flip-flops, 580 cells in all) for a
@@ -175,7 +178,7 @@ views give them as tables of it.
 The table was generated by ``flow/integration_tables.py`` from the three views
 of the release run's database. The clock tree check of that run, which takes
 sign-off's own extraction, the 5% derate and the port drivers, measured
-2.530 ns of late insertion on ``core_clk`` at the slow corner against the
+2.522 ns of late insertion on ``core_clk`` at the slow corner against the
 specification's 2.7 ns. The views hold no period, so they serve both grades;
 each grade's functional constraints are in the hand-over folder.
 
@@ -441,17 +444,17 @@ testbench's sustained workload in functional mode at the typical corner
 =====================================  ===================  ===================
 Figure                                 125 MHz              115 MHz
 =====================================  ===================  ===================
-Power of the workload                  34.9 mW (29 mA)      32.1 mW (27 mA)
-Clock network                          8.5 mW               7.9 mW
+Power of the workload                  34.9 mW (29 mA)      32.2 mW (27 mA)
+Clock network                          8.6 mW               8.0 mW
 SRAM macros                            8.2 mW               7.5 mW
 Leakage                                0.013 mW             0.013 mW
-Static IR drop, VDD                    0.45 mV (0.038%)     0.42 mV (0.035%)
-Static IR drop, VSS                    0.41 mV (0.034%)     0.41 mV (0.034%)
+Static IR drop, VDD                    0.45 mV (0.037%)     0.41 mV (0.034%)
+Static IR drop, VSS                    0.49 mV (0.041%)     0.49 mV (0.041%)
 =====================================  ===================  ===================
 
-Release 2.2 gates the clocks of most registers that hold their value, so
-its workload power is 23.3 mW (125 MHz) and 21.4 mW (115 MHz) below release
-2.1's 58.1 and 53.5 mW at the same function. The power follows the activity:
+Since release 2.2 the clocks of most registers that hold their value are
+gated, so the workload power is 23.2 mW (125 MHz) and 21.3 mW (115 MHz) below
+release 2.1's 58.1 and 53.5 mW at the same function. The power follows the activity:
 a workload with more shots a second, or a ring that writes the kernel more
 often, opens the gates more often.
 
@@ -459,7 +462,7 @@ The specification's limit of 3% per rail is the block's whole budget in its
 limits, and the block's drop is measured from the ideal sources at the
 crossings. The drop of the chip grid from its supply down to the crossings is
 not in that figure and adds to it. A chip that holds a rail to one budget from
-its supply to the cells must count the block's 0.45 mV in it.
+its supply to the cells must count the block's 0.49 mV in it.
 
 Layers
 ------
@@ -487,8 +490,8 @@ the west edge and ``scan_out`` leaves on the east edge. In functional mode a
 chain end still follows its first or last flip-flop, so each ``scan_in`` and
 ``scan_out`` bit is timed on its chain's functional clock. Both parts have the
 same chains in the same order. On the 125 MHz part the ten ``RANGE_SCALE``
-flip-flops whose reset value differs hold the complement of release 2.2's bit
-for the same register value, so scan patterns for it are made from its own
+flip-flops whose reset value differs hold the complement of the 115 MHz
+part's bit for the same register value, so scan patterns for it are made from its own
 netlist.
 
 .. include:: integration/chains.rst
@@ -678,7 +681,11 @@ list of the layout, and must be generated again whenever the layout is rebuilt:
        -o doc/integration/clocks.rst
    python3 flow/integration_tables.py chains \
        --chains build/layout/scan_chains.txt -o doc/integration/chains.rst
+   python3 flow/integration_tables.py test_clock \
+       --log build/checks/wfp125/clock_tree.log -o doc/plan/capture_clock.rst
 
 The generator fails if a view lacks one of the six functional clocks or their
-clock-tree arcs, if a view is not at its corner's voltage and temperature, or
-if the chain list does not match the chains of the flow's settings.
+clock-tree arcs, if a view is not at its corner's voltage and temperature, if
+the chain list does not match the chains of the flow's settings, or if the
+clock tree check's log holds no passing verdict or not all four test clock
+rows.
