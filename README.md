@@ -12,49 +12,64 @@ digitizer.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
+**Release 2.4.** Release 2.4 adds the scan capture mode to both parts. A
+stuck-at pattern loads the chains, gives one capture pulse on `test_clk`
+with `test_mode` high and `scan_en` low, and unloads. Capture is now
+constrained (`constraints/wfp_capture.sdc`, with only `test_mode` held and
+`scan_en` timed like the other test inputs), signed off as a third mode of
+each configuration, simulated on the final netlists by the project's
+capture check, and handed over (specification, section Scan capture).
+Timed in capture, release 2.2's layout missed hold at the fast corner on 50
+paths from the ring's request registers into the register bank, by up to
+0.078 ns, because the ring's test clock came 0.23 ns early. The tree stage
+now puts four balance buffers ahead of the ring mux's test tap, and hold
+repair sees the capture mode beside func and shift (run record
+[Scan capture timing and closure](runs/capture24.rst)). The function,
+outline, pins, floorplan, power grid and spare cells are release 2.2's; the
+base layers changed with the tree, so the 125 MHz part is made again by
+release 2.3's metal change on release 2.4's final database, and
+`make release2_3` rebuilds releases 2.2 and 2.3 from their commit. The
+figures below come from the run of commit `f142243` from a clean checkout
+(run record [Release 2.4](runs/release2_4.rst)): `make signoff` gave
+SIGNOFF PASS for the 115 MHz part under both grades and for the 125 MHz
+part, each with the capture mode, with every project check passing on each
+layout at its grade's period, the scan capture check on both parts'
+netlists included; `signoff run --release` gave SIGNOFF PASS with nothing
+open for all three; and both hand-over folders, with the capture
+constraints, were built and checked. `make ci` passed on a clean clone of
+the same commit in 900 s.
+
+Release 2.4 against release 2.3 at 8.0 ns, from the sign-off records and the
+project's checks, is given in the following table.
+
+| Figure | Release 2.3 (release 2.2's layout) | Release 2.4, 115 MHz part | Release 2.4, 125 MHz part |
+|---|---|---|---|
+| Setup slack, func, shift and capture, slow corner | +0.298, +2.820 ns, capture not timed | +0.245, +2.968, +23.665 ns | +0.245, +2.968, +23.665 ns |
+| Hold slack, func, shift and capture, fast corner | +0.090, +0.090 ns, capture -0.078 ns (50 endpoints) | +0.081, +0.083, +0.044 ns | +0.081, +0.083, +0.044 ns |
+| Setup slack, func, slow corner, at 8.695 ns | +0.993 ns | +0.940 ns | |
+| test_clk insertion and spread, slow and fast corners | 2.733 / 1.011 ns, 1.155 / 0.410 ns | 2.727 / 0.608 ns, 1.141 / 0.231 ns | the same |
+| core_clk insertion and skew, slow corner | 2.530 ns, 0.427 ns | 2.522 ns, 0.382 ns | the same |
+| Power, workload, 125 MHz and 115 MHz | 34.851 mW, 32.110 mW | 34.928 mW, 32.178 mW | 34.928 mW at 125 MHz |
+| Cells placed, cell area | 56,244, 972,442 um2 | 55,808, 969,719 um2 | 55,808, 969,719 um2 |
+| Scan capture check, 64 patterns | not run | 8,013 of 8,214 flip-flops compared in every pattern, PASS | the same, with the ten complemented bits, PASS |
+| 125 MHz part's metal change | 0 cells changed, 30 nets rerouted | | 0 cells changed, 30 nets rerouted (bound 60) |
+
 **Release 2.3.** Release 2.3 is the 125 MHz part: release 2.2's layout with
-metal layers of its own, in which `RANGE_SCALE` resets to 78,589, the
-2.0 GS/s digitizer's value, instead of 85,423, so that the part's records
-are true from a core reset on. The 115 MHz part stays release 2.2, both
-parts share every base-layer mask, and the reset value tells the host which
-part it runs on (specification, section The 125 MHz part). Ten of the 17
-flip-flops change their reset value, and each is reversed by moving its own
-inverter across it by pins alone: no cell is added, removed, moved or
+metal layers of its own, in which `RANGE_SCALE` resets to 78,589 instead of
+85,423, so that the part's records are true from a core reset on. Ten of the
+17 flip-flops change their reset value, and each is reversed by moving its
+own inverter across it by pins alone: no cell is added, removed, moved or
 resized, 30 nets are routed again on Metal1 to Metal4, and Metal5 and the
 layers above are held (run record
-[The 125 MHz part in metal](runs/part125.rst)). Release 2.2's RTL and
-scripts are unchanged. The part's RTL, model, case generator and testbench
-changes are patches in `eco/` that `make part_copy` applies to a copy of
-the tree, where the define `WFP_PART` selects the part, and the part is
-signed off under the 125 MHz grade's limits with its own configuration
-(`signoff/wfp125_part.toml`), which holds the layout frozen to release 2.2's
-final DEF. The figures below come from the run of commit `0768235` from a
-clean checkout (run record [Release 2.3](runs/release2_3.rst)):
-`make signoff` gave SIGNOFF PASS for release 2.2 under both grades and for
-the part, with every project check passing on each layout at its grade's
-period; `signoff run --release` gave SIGNOFF PASS with nothing open for all
-three; the equivalence checker proved the part's final netlist against
-release 2.2's with the ten flip-flops held as complements; and both
-hand-over folders were built and checked, the part's with release 2.2's
-abstract and pin table and a GDS that differs from release 2.2's on Metal1
-to Metal4 and Via1 to Via3 alone. `make ci` passed on a clean clone of the
-same commit in 677 s.
-
-The part against release 2.2 at 125 MHz, from that run's sign-off records,
-is given in the following table.
-
-| Figure | Release 2.2 (115 MHz part) at 8.0 ns | Release 2.3 (125 MHz part) |
-|---|---|---|
-| `RANGE_SCALE` after a reset | 85,423 | 78,589 |
-| Setup slack, func and shift, slow corner | +0.298 ns, +2.820 ns | +0.298 ns, +2.820 ns |
-| Hold slack, func and shift, fast corner | +0.090 ns, +0.090 ns | +0.090 ns, +0.090 ns |
-| Touched paths, least setup and hold slack | 2.733 ns, 0.132 ns | 2.735 ns, 0.139 ns |
-| Power, workload | 34.851 mW | 34.850 mW |
-| Cells, synthesized and placed | 45,660, 56,244 | 45,695 (patched RTL), 56,244 |
-| Cells added, removed, moved, resized | | 0, 0, 0, 0 |
-| Nets rerouted (bound) | | 30 (60) |
-| Layers that differ from release 2.2 | | Metal1 to Metal4, Via1 to Via3 |
-| Throughput, workload | 3,178 cycles a shot | 3,178 cycles a shot |
+[The 125 MHz part in metal](runs/part125.rst)). The part's RTL, model, case
+generator and testbench changes are patches in `eco/` that `make part_copy`
+applies to a copy of the tree, where the define `WFP_PART` selects the
+part, and the part is signed off under the 125 MHz grade's limits with its
+own configuration (`signoff/wfp125_part.toml`), which holds the layout
+frozen to the 115 MHz part's final DEF. It was released from commit
+`0768235` (run record [Release 2.3](runs/release2_3.rst)), and
+`make release2_3` rebuilt both of its final DEFs byte for byte in the
+release 2.4 run.
 
 **Release 2.2.** Release 2.2 lowers the workload power of release 2.1 from
 58.1 to 34.9 mW at 125 MHz, and from 53.5 to 32.1 mW at 115 MHz, by clock
@@ -76,28 +91,30 @@ first released from commit `90d6a19` (run record
 for byte.
 
 The table below gives each target of the specification against the figure
-measured in the release 2.3 run for release 2.2's layout, at 125 MHz and,
-where it differs, at 115 MHz. The part's figures are the same but where the
-table above gives them.
+measured in the release 2.4 run for the 115 MHz part's layout, at 125 MHz
+and, where it differs, at 115 MHz. The 125 MHz part's figures are the same
+but where the table above gives them.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 (39.3 kHz at 125 MHz, 36.2 kHz at 115 MHz) | bench `test=workload` |
-| Setup slack, func, slow corner with OCV | >= 0 | +0.298 ns at 8.0 ns, +0.993 ns at 8.695 ns | sign-off `slack` |
-| Setup slack, shift, slow corner | >= 0 | +2.820 ns | sign-off `slack` |
-| Hold slack, func and shift, fast corner | >= 0 | +0.090 ns, +0.090 ns | sign-off `slack` |
-| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.530 ns, 0.427 ns | checks/clock_tree.tcl |
-| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.888 ns, 0.319 ns (worst of four) | checks/clock_tree.tcl |
-| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.514 ns, 0.139 ns | checks/gray_bus.tcl |
+| Setup slack, func, slow corner with OCV | >= 0 | +0.245 ns at 8.0 ns, +0.940 ns at 8.695 ns | sign-off `slack` |
+| Setup slack, shift and capture, slow corner | >= 0 | +2.968 ns, +23.665 ns | sign-off `slack` |
+| Hold slack, func, shift and capture, fast corner | >= 0 | +0.081 ns, +0.083 ns, +0.044 ns | sign-off `slack` |
+| Scan capture on the final netlists | every flip-flop its RTL next state | 64 patterns, 8,013 of 8,214 flip-flops compared in every pattern, 185 SRAM read data and 16 coefficient bits masked where unknown, on both parts | `make scan_capture` |
+| test_clk insertion and spread, shift and capture | reported | 2.727 ns and 0.608 ns slow, 1.141 ns and 0.231 ns fast | checks/clock_tree.tcl |
+| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.522 ns, 0.382 ns | checks/clock_tree.tcl |
+| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.879 ns, 0.334 ns (worst of four) | checks/clock_tree.tcl |
+| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.521 ns, 0.124 ns | checks/gray_bus.tcl |
 | Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 at both periods (final netlist) | tests/lane_latency.py |
 | Every lost shot counted once | once | once, drops in the transmit header included | bench `test=lanefault`, `test=limits`, drop total testbench |
 | Depth and offset at both grades' range scale | the model, bit for bit | equal at 85,423, 78,589, 0 and 131,071 | bench `test=limits`, `test=corereset` |
-| Static IR drop per rail | <= 3% | 0.038% VDD, 0.034% VSS (0.45 mV) | sign-off `ir` |
-| Power, workload (goal) | <= 42.0 mW at 125 MHz, <= 39.0 mW at 115 MHz | 34.9 mW at 125 MHz, 32.1 mW at 115 MHz (release 2.1: 58.1 and 53.5) | sign-off `power`, `goals` |
+| Static IR drop per rail | <= 3% | 0.037% VDD, 0.041% VSS (0.49 mV) | sign-off `ir` |
+| Power, workload (goal) | <= 42.0 mW at 125 MHz, <= 39.0 mW at 115 MHz | 34.9 mW at 125 MHz, 32.2 mW at 115 MHz (release 2.1: 58.1 and 53.5) | sign-off `power`, `goals` |
 | Function against release 2.1 | equal | each gated unit and the final netlist proved equal, register by register, by the equivalence checker; sign-off's `rtl` passes and its `equiv` leaves 115 MAC products open (tool row) | `make unit_eq`, `make since21` |
 | DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2, pin table equal to release 1.1's | sign-off `goals`, `make pin_check` |
-| Cells | <= 66,000 synthesized | 45,660 synthesized, 56,244 placed (580 spare cells and 174 ties among them) | sign-off `size` |
+| Cells | <= 66,000 synthesized | 45,660 synthesized, 55,808 placed (580 spare cells and 174 ties among them) | sign-off `size` |
 
 The releases and how each is rebuilt are given in the following table.
 
@@ -107,8 +124,9 @@ The releases and how each is rebuilt are given in the following table.
 | 1.1 | `b5784d3`, functional ECO 1 on release 1.0's database | 115 MHz | `make release1_1` |
 | 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make release2_0` |
 | 2.1 | `307a8f5`, release 2.0's outline and pins with the corrected function and spare cells | 125 MHz, also signed off at 115 MHz | `make release2_1` |
-| 2.2 | `90d6a19`, release 2.1 with clock gating; the 115 MHz part | 125 MHz, also signed off at 115 MHz | `make signoff` |
-| 2.3 | `0768235`, the 125 MHz part: release 2.2's base layers with `RANGE_SCALE`'s reset changed in metal | 125 MHz | `make signoff` (release 2.2, then the part on a copy of its final database) |
+| 2.2 | `90d6a19`, release 2.1 with clock gating; the 115 MHz part | 125 MHz, also signed off at 115 MHz | `make release2_3` |
+| 2.3 | `0768235`, the 125 MHz part: release 2.2's base layers with `RANGE_SCALE`'s reset changed in metal | 125 MHz | `make release2_3` (release 2.2, then the part on a copy of its final database) |
+| 2.4 | `f142243`, scan capture constrained, timed, simulated and handed over; the ring's test clock balanced; both parts | 115 MHz part at 125 and 115 MHz, 125 MHz part at 125 MHz | `make signoff` (the 115 MHz part, then the 125 MHz part on a copy of its final database) |
 
 `make release1_1` rebuilt both earlier releases byte for byte from their
 commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
@@ -142,10 +160,31 @@ clean layout as it is (run record
 
 ## What is open
 
+- No pattern generator was run and no fault coverage was measured. The
+  capture check's 64 pseudo-random patterns leave 2,322 of the 8,098
+  flip-flops paired with the RTL at one value in every pattern (most of the
+  register bank, the solvers and the depth unit), so their data logic is not
+  exercised by it; a swap of two such flip-flops is caught only by the
+  check's comparison of the chain list with the traced chains. Its register
+  pairing is synthesis's record, which the equivalence checker takes as its
+  hints, not a pairing that a proof established. The RTL reference runs
+  with its assertions off, since a random state need not be reachable, and
+  the simulation has no delays, so capture hold is left to sign-off's
+  timing.
+- The deconvolution's coefficient select reads past the kernel when
+  `step_d2` holds 24 to 30, a state that the function never reaches, and the
+  RTL then gives the 16 coefficient flip-flops no value. The capture check
+  masks them against the RTL in such patterns (7 of 64), and a pattern
+  generator that works from the netlist is not affected (design review).
+- The four balance buffers move the ring's test arrival alone, but the tree
+  stage rebuilt every tree, and the functional trees' figures changed within
+  their limits: the ring clock's late insertion in the views fell from 1.368
+  to 1.202 ns at the slow corner, and setup slack at 8.0 ns from +0.298 to
+  +0.245 ns. The chip must take the release 2.4 views (integration notes).
 - The equivalence checker's own pairing of a register with its complement
   needs plain clock and reset controls, which the block's test-mode
-  multiplexers do not meet, so the proof of the part against release 2.2
-  turns the ten flip-flops in its copy of the part's netlist. Its next-state
+  multiplexers do not meet, so the proof of the 125 MHz part against the
+  115 MHz part turns the ten flip-flops in its copy of the part's netlist. Its next-state
   proof is certified; its reset-state run must fail on exactly the ten
   flip-flops' clear and preset points, and that diagnosis is not certified
   (tools/README.rst).
@@ -163,14 +202,15 @@ clean layout as it is (run record
   and skips a read within 16 ring cycles of a write. A case without the
   part's word counts as the 115 MHz part, so that release 2.2's cases stay
   valid. Scan patterns for the part must be made from its own netlist, since
-  the ten flip-flops hold the complement of release 2.2's bits (integration
-  notes).
+  the ten flip-flops hold the complement of the 115 MHz part's bits
+  (integration notes).
 - Sign-off's `equiv` of the release layout against release 2.1's
   synthesized netlist (`signoff/wfp_since21.toml`) leaves 115 registers
   undecided, all products of five MAC columns whose unchanged RTL synthesis
   built otherwise than in release 2.1; it proves every other register, the
   gated ones among them, and every output, clock, reset and macro input, and
-  `rtl` against release 2.1's RTL passes. Run again with sign-off 1.6d, it
+  `rtl` against release 2.1's RTL passes. Run again with sign-off 1.6d, and
+  again on release 2.4's layout (`make since21` in the release clone), it
   left the same 115. This stays open in
   `signoff/pending` as a `tool:` row, and the equivalence checker's proof of
   the final netlist against release 2.1's netlist, register by register with
@@ -207,8 +247,9 @@ clean layout as it is (run record
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top.
-- The thinnest margins are hold at the fast corner (+0.090 ns) and the core
-  clock's insertion, 0.170 ns under its limit of 2.7 ns. The first
+- The thinnest margins are hold at the fast corner, +0.044 ns in capture
+  (the ring's request into the register bank) and +0.081 ns in func, and the
+  core clock's insertion, 0.178 ns under its limit of 2.7 ns. The first
   placement fills 50.1% of the fixed outline, under the plan's 52%, since the
   gates removed hold multiplexers.
 - Routing at the lane fence's edges uses up to 90% of the horizontal tracks,
@@ -232,8 +273,9 @@ signoff/wfp.toml --only lock,design,bench`), so that the testbench runs at
 gate_table`, at least 8 each), the lane FIFO testbench, the drop total testbench, which takes `drop_total`
 to its saturation at 65,535, synthesis, the layout through placement at
 8.0 ns with the floorplan check, the pin table check, the Gray-bus check and
-the lane latency probe, the equivalence proof of the placed netlist against
-the RTL, `signoff run signoff/wfp125.toml --early` on the placed layout, and
+the lane latency probe, two patterns of the scan capture check on the placed
+netlist (`make scan_capture_ci`), the equivalence proof of the placed netlist
+against the RTL, `signoff run signoff/wfp125.toml --early` on the placed layout, and
 the 125 MHz part's testbench at 8.0 ns on the patched copy (`make
 part_bench`: `signoff run signoff/wfp125_part.toml --only
 lock,design,bench`).
@@ -242,35 +284,44 @@ lock,design,bench`).
 in `build/layout` at the 125 MHz grade (`GRADE=125`, the default), ECO stage
 included, and signs it off under both grades: `signoff/wfp125.toml` and the
 own checks (`make own_checks`) at 8.0 ns, then `signoff/wfp.toml` and the own
-checks at 8.695 ns. The own checks are the clock tree, the Gray bus,
-TopMetal2, scan shift through every chain, the four-state check on the RTL
+checks at 8.695 ns. The own checks are the clock tree (the test clock in
+shift and capture included), the Gray bus, TopMetal2, scan shift through
+every chain, scan capture (`make scan_capture`: 64 pseudo-random states
+loaded through the chains, one capture pulse and an unload, every flip-flop
+held against the RTL's next state from the same state, with
+`make scan_capture_bad` showing it fail on a flip-flop left on its
+functional clock and on two exchanged chain bits), the four-state check on
+the RTL
 and the final netlist, the lane latency on the final netlist at the grade's
 core period, the correlation of the flow's timing with sign-off's, and the
 pin table against release 1.1's. `make handoff HANDOFF_RUN=...` builds the
 hand-over folder for chip integration (database, DEF, GDS, LEF, Liberty,
-netlist, SPEF, the functional constraints of each grade and the shift
-constraints, with the crossing, lane latency and pin reports and the list of
+netlist, SPEF, the functional constraints of each grade and the shift and
+capture constraints, with the crossing, lane latency and pin reports and the list of
 spare cells) and checks it
 against both grades' sign-off records. `make budget_report`, `make
 clock_spread` and `make placement_report` print the worst slack by path
 class, the core clock's arrivals by trunk tap, and the placement of the read
-and record registers and of the spare cells by region.
+and record registers and of the spare cells by region; `make capture_paths`
+groups the capture paths under a slack by launch and capture domain and
+endpoint kind.
 
 `make signoff` then makes and signs off the 125 MHz part: `make part_copy`
 applies the patches in `eco/` to a copy of the tree in `build/part125/src`
 and generates the part's cases there, `make part_synth` synthesizes the
-patched RTL, `make part_layout` copies release 2.2's final database (only if
-its DEF has release 2.2's SHA-256), runs the metal change
-(`flow/part_metal.tcl`), writes the GDS and compares the DEF with release
-2.2's, failing on any cell change or any change to a held layer or a pin,
-and `make part_signoff` runs `signoff/wfp125_part.toml`, the own checks on
-the part's layout at 8.0 ns with the part's RTL, testbench and cases, the
-equivalence checker's proof against release 2.2's final netlist (`make
-part_eq`) with its stand-in and bad inputs (`make part_eq_bad`), and the
+patched RTL, `make part_layout` copies the 115 MHz part's final database,
+runs the metal change (`flow/part_metal.tcl`), writes the GDS and compares
+the DEF with the 115 MHz part's, failing on any cell change or any change to
+a held layer or a pin, and `make part_signoff` runs
+`signoff/wfp125_part.toml`, the own checks on the part's layout at 8.0 ns
+with the part's RTL, testbench and cases (the scan capture check with the
+ten complemented bits), the equivalence checker's proof against the 115 MHz
+part's final netlist (`make part_eq`) with its stand-in and bad inputs (`make part_eq_bad`), and the
 metal change on its own result, which must stop (`make part_layout_bad`).
 `make part_handoff HANDOFF_RUN=...` builds the part's hand-over folder, with
-its abstract and pin table checked equal to release 2.2's and the
-layer-by-layer comparison of its GDS with release 2.2's (`gds_layers.rpt`).
+its abstract and pin table checked equal to the 115 MHz part's and the
+layer-by-layer comparison of its GDS with the 115 MHz part's
+(`gds_layers.rpt`).
 `make part_image` draws the touched nets.
 
 `make since21` proves the final layout against release 2.1: sign-off's
@@ -288,6 +339,12 @@ commit's own `make signoff` there with 8 threads, which builds release 1.0, sign
 runs functional ECO 1 on a copy of its final database and signs that off
 too. Its log is `build/release1_1/signoff.log`; the release 1.1 hand-over
 folder then comes from `make eco1_handoff` in the same folder.
+
+`make release2_3` rebuilds releases 2.2 and 2.3 in the same way: it checks
+out commit `0768235` in a clone at `build/release2_3/src`, runs its own
+`make signoff` with 8 threads, and checks both final DEFs byte for byte
+against release 2.3's record (release 2.2's `4f168447...` and the 125 MHz
+part's `c5bbba7a...`).
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools described in
