@@ -240,10 +240,12 @@ clean layout as it is (run record
   it, because the testbench's simulator resets such a register only at an
   edge of its own clock. This costs area, not power.
 - The main DRC run leaves out the kit's extra rules, as a release of a block
-  of this size does. They were run on their own on release 2.2's GDS and
-  on the part's, and found no marker (862 rules, 70 minutes with 4 jobs,
-  run records "Release 2.2" and "Release 2.3"). Metal density is not
-  checked.
+  of this size does. They were run on their own on the GDS of release 2.2,
+  of release 2.3's part and of release 2.4's 115 MHz part, and found no
+  marker (862 rules, 70 minutes with 4 jobs, run records "Release 2.2",
+  "Release 2.3" and "Release 2.4"); release 2.4's 125 MHz part differs from
+  its 115 MHz part on Metal1 to Metal4 and Via1 to Via3 alone. Metal density
+  is not checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top.
