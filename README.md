@@ -101,6 +101,7 @@ but where the table above gives them.
 | Setup slack, func, slow corner with OCV | >= 0 | +0.245 ns at 8.0 ns, +0.940 ns at 8.695 ns | sign-off `slack` |
 | Setup slack, shift and capture, slow corner | >= 0 | +2.968 ns, +23.665 ns | sign-off `slack` |
 | Hold slack, func, shift and capture, fast corner | >= 0 | +0.081 ns, +0.083 ns, +0.044 ns | sign-off `slack` |
+| Capture setup and hold slack, slow and fast corners | >= 0 | setup +23.665 ns slow, +27.090 ns fast; hold +0.274 ns slow, +0.044 ns fast (typical +0.131 ns) | sign-off `slack`, mode `capture` |
 | Scan capture on the final netlists | every flip-flop its RTL next state | 64 patterns, 8,013 of 8,214 flip-flops compared in every pattern, 185 SRAM read data and 16 coefficient bits masked where unknown, on both parts | `make scan_capture` |
 | test_clk insertion and spread, shift and capture | reported | 2.727 ns and 0.608 ns slow, 1.141 ns and 0.231 ns fast | checks/clock_tree.tcl |
 | core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.522 ns, 0.382 ns | checks/clock_tree.tcl |
