@@ -43,7 +43,14 @@ capture and the integration notes' capture section, by a reviewer who wrote
 neither, which worked a ring request crossing, a Gray pointer bit, a gated
 register with its enable low, an SRAM read and write, the 125 MHz part's
 complemented bits and shift to capture to shift through them against the
-RTL, the constraints and the tree scripts.
+RTL, the constraints and the tree scripts. The last five rows belong to
+release 2.5, the hand-off views. They are the findings of its plan review,
+which worked a lane input behind the lane clock mux, an output's early
+clock-to-output at the fast corner, the insertion arcs, a reset port's
+bound, the test modes' views, pin openings on Metal3 and Metal4, TopMetal2
+straps as IR sources and the 125 MHz part's views against release 2.4's
+hand-over scripts, constraints and integration notes and the sign-off
+command's power, IR and hierarchy rules, by reading.
 
 .. list-table::
    :header-rows: 1
@@ -839,3 +846,72 @@ RTL, the constraints and the tree scripts.
      - low
      - The sections say the loaded registers and the applied inputs.
      - none beyond the review
+   * - A comparison frame without on-chip variation shows no fault in the
+       derate. ``lane_data0[0]`` is captured behind the lane clock mux with
+       about 1.1 ns of data path against 1.5 to 1.8 ns of lane clock
+       insertion, and ``rec_valid`` has about 3.2 ns of clock-to-output at
+       the slow corner. A chip's derate scales a view's delay arcs but not
+       its setup and hold. A view without the 5% derate is optimistic on
+       the checks, and one with it is counted twice on the outputs by a chip
+       that derates the instance (plan review of release 2.5).
+     - high
+     - The frame carries the derate. Flat timing has the block's 5% derate,
+       and the view is timed as the integration notes tell the chip to time
+       it. The views hold the derate in their setup and hold arcs and not in
+       their delay arcs, so the notes tell the chip to derate the instance's
+       delay arcs, the clock tree arcs included, by exactly 0.95 early and
+       1.05 late, and not its checks. Timed so, every arc is within the
+       tolerance; timed without the instance's derate, release 2.4's views
+       are up to 0.28 ns optimistic on the outputs.
+     - view check at the three corners (``make handoff``, ``make
+       part_handoff``); run record "Hand-off views against flat timing"
+   * - A one-sided pass rule cannot fail its own bad input. One arc moved by
+       50 ps the pessimistic way passes a rule that bounds optimism alone,
+       and moved the optimistic way it could be listed. The insertion arcs,
+       which only the chip's tree builder reads, have no optimistic side
+       (plan review of release 2.5).
+     - high
+     - The tolerance is two-sided. A pin beyond it on the optimistic side
+       fails until the view is corrected, one beyond it on the pessimistic
+       side fails unless a committed list holds it with its figure and
+       reason, and an insertion arc fails beyond it either way. The bad
+       inputs move ``rec_valid``'s clock-to-output arc by 50 ps each way.
+     - view check and its bad inputs (``view_check_bad.rpt`` in both
+       hand-over folders)
+   * - Pin openings judged against the abstract alone let a short through.
+       A pin 5 um inside the die lies under the obstruction, and an opening
+       deep enough to reach it goes 1.2 um into the core, since the die
+       edge lies 3.78 um from the core. The router then connects with no
+       marker and no stub crosses the block, but another net's Metal4 wire
+       under the opening would short in the chip (plan review of release
+       2.5).
+     - high
+     - An opening reaches no further than its pin and the layer's spacing,
+       and is checked against the final DEF: no shape of another net on that
+       layer within the opening grown by the spacing. No test wire may lie
+       inside the block's outline except on a pin.
+     - pin access test of the abstract, with a pin 5 um inside the die and
+       an opening that uncovers another net's wire as bad inputs
+   * - The flat reference would read the view's own SPEF. The views are
+       written from the hand-over SPEF, so a fault there (a fast SPEF at the
+       slow scale, 1.12 for 0.88) moves both sides alike, and the chip checks
+       hold at the formatter with an output that is too late (plan review of
+       release 2.5).
+     - medium
+     - Flat timing takes sign-off's own parasitics of the corner, with the
+       hand-over netlist's port-net renames applied, and the hand-over SPEF
+       only reaches the views.
+     - view check, with a fast view written from parasitics at the slow
+       corner's scale as a bad input
+   * - The plan's first step for IR drop assumed that sign-off fed each
+       supply along the whole length of its TopMetal1 pins. Sign-off's
+       power configuration already holds 304 VDD and 266 VSS crossings of an
+       assumed chip TopMetal2 grid, from ``flow/power_sources.py``, which
+       give the 0.49 mV of the notes, and a test floorplan with strap
+       figures of its own could connect other points than those judged (plan
+       review of release 2.5).
+     - low
+     - The premise is corrected. The test floorplan drops straps onto the
+       abstract's power pins from the same definition as sign-off's feed
+       points, and the chip grid's own drop stays the chip's.
+     - feed test of the abstract, and sign-off's ``ir`` on the same points
