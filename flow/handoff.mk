@@ -56,8 +56,11 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/back_settings.tcl
 # and its tight Gray pointer bound are dropped, and so are the port drivers
 VIEW_ENV       := env -u SCAN_EN_FREE -u GRAY_MAX_DELAY VIEW_CONSTRAINTS=1
 
+HANDOFF_MODES  := shift capture
+
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/wfp.lef $(HANDOFF_DIR)/wfp.v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).lib) \
+                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(mode)_$(corner).lib)) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).spef) \
                   $(foreach grade,$(GRADES),$(HANDOFF_DIR)/wfp_func_$(grade).sdc) $(HANDOFF_DIR)/wfp_shift.sdc \
                   $(HANDOFF_DIR)/wfp_capture.sdc
@@ -65,7 +68,8 @@ HANDOFF_VIEWS  := $(HANDOFF_DIR)/wfp.lef $(HANDOFF_DIR)/wfp.v \
 HANDOFF_COPIES := $(HANDOFF_DIR)/wfp.odb $(HANDOFF_DIR)/wfp.def $(HANDOFF_DIR)/wfp.gds
 HANDOFF_REPORTS := $(HANDOFF_DIR)/arcs.rpt $(HANDOFF_DIR)/crossings.rpt $(HANDOFF_DIR)/gray_bus.rpt \
                   $(foreach grade,$(GRADES),$(HANDOFF_DIR)/lane_latency_$(grade).rpt) $(HANDOFF_DIR)/pins.rst \
-                  $(HANDOFF_DIR)/spares.txt
+                  $(HANDOFF_DIR)/spares.txt $(HANDOFF_DIR)/view_check.rpt $(HANDOFF_DIR)/view_exceptions.rpt \
+                  $(HANDOFF_DIR)/view_check_bad.rpt
 ifneq ($(HANDOFF_BASE_GDS),)
 HANDOFF_REPORTS += $(HANDOFF_DIR)/gds_layers.rpt
 endif
@@ -116,10 +120,64 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
+# Views of scan shift and capture, from the corner's hand-over parasitics
+define handoff_mode_view
+$(HANDOFF_DIR)/wfp_$(2)_$(1).lib: $(HANDOFF_DB) $(HANDOFF_DIR)/wfp_$(1).spef $(HANDOFF_SCRIPTS) constraints/wfp_$(2).sdc
+	HANDOFF_STEP=mode_view HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=constraints/wfp_$(2).sdc $(VIEW_ENV) \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$(2)_$(1).log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/handoff_$(2)_$(1).log; exit 1)
+	@grep "^PASS $(2) view" $(LOG_DIR)/handoff_$(2)_$(1).log
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_mode_view,$(corner),$(mode)))))
+
 $(HANDOFF_DIR)/arcs.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).lib)
 	HANDOFF_STEP=arcs $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_arcs.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/handoff_arcs.log; exit 1)
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Views against flat timing
+# ----------------------------------------------------------------------------
+
+# Flat timing takes sign-off's own parasitics of the layout, not the
+# hand-over SPEF that the views were written from
+VIEW_PARASITICS ?= $(dir $(SIGNOFF_REPORT))parasitics
+VIEW_WORK      := $(HANDOFF_WORK)/view_check
+VIEW_LISTS     := flow/view_accepted.txt flow/view_exceptions.txt
+VIEW_SCRIPTS   := flow/view_check.py flow/view_compare.py flow/view_timing.tcl flow/view_frame.tcl \
+                  flow/settings.tcl $(VIEW_LISTS)
+VIEW_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(corner).lib) \
+                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wfp_$(mode)_$(corner).lib))
+VIEW_ARGS       = --views $(HANDOFF_DIR) --db $(HANDOFF_DB) --parasitics $(VIEW_PARASITICS) \
+                  --wrapper-netlist $(HANDOFF_DIR)/wfp.v --accepted flow/view_accepted.txt \
+                  --exceptions flow/view_exceptions.txt --pnr "$(PNR)" --jobs $(THREADS)
+
+$(HANDOFF_DIR)/view_check.rpt $(HANDOFF_DIR)/view_exceptions.rpt &: $(VIEW_LIBS) $(HANDOFF_DIR)/wfp.v $(HANDOFF_DB) \
+                                                                   $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEW_WORK)/check
+	python3 flow/view_check.py check $(VIEW_ARGS) --work $(VIEW_WORK)/check \
+	  --report $(HANDOFF_DIR)/view_check.rpt --exceptions-report $(HANDOFF_DIR)/view_exceptions.rpt
+
+# Bad inputs: one arc moved 50 ps each way, another corner's view, and a fast
+# view written from parasitics at the slow corner's scale. Each must fail.
+$(VIEW_WORK)/scaled/wfp_fast_1p32V_m40C.lib: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SCRIPTS) $(SDC_FILE)
+	@mkdir -p $(VIEW_WORK)/scaled $(LOG_DIR)
+	HANDOFF_DIR=$(VIEW_WORK)/scaled HANDOFF_WORK=$(VIEW_WORK)/scaled HANDOFF_STEP=corner \
+	  HANDOFF_CORNER=fast_1p32V_m40C HANDOFF_SCALE=1.12 SDC_FILE="$(SDC_FILE)" $(VIEW_ENV) \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/view_check_scaled.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/view_check_scaled.log; exit 1)
+
+$(HANDOFF_DIR)/view_check_bad.rpt: $(VIEW_LIBS) $(VIEW_WORK)/scaled/wfp_fast_1p32V_m40C.lib $(HANDOFF_DIR)/wfp.v \
+                                   $(HANDOFF_DB) $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEW_WORK)/bad
+	python3 flow/view_check.py bad $(VIEW_ARGS) --work $(VIEW_WORK)/bad --report $@ \
+	  --scaled-view $(VIEW_WORK)/scaled/wfp_fast_1p32V_m40C.lib
+
+.PHONY: view_check view_check_bad
+view_check: $(HANDOFF_DIR)/view_check.rpt
+view_check_bad: $(HANDOFF_DIR)/view_check_bad.rpt
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -200,6 +200,13 @@ if {$step eq "abstract"} {
 if {$step eq "corner"} {
   set corner $::env(HANDOFF_CORNER)
   lassign [dict get $view_corners $corner] sram_corner scale
+
+  # The view check's bad input writes a corner's view from parasitics at
+  # another corner's scale
+  if {[info exists ::env(HANDOFF_SCALE)] && $::env(HANDOFF_SCALE) ne ""} {
+    set scale $::env(HANDOFF_SCALE)
+    puts "capacitance scale $scale, not the corner's own"
+  }
   set libs [list $cell_lib_dir/sg13g2_stdcell_$corner.lib]
   foreach master $sram_masters {
     lappend libs $sram_dir/lib/${master}_$sram_corner.lib
@@ -245,6 +252,43 @@ if {$step eq "corner"} {
   }]
   set liberty [read_file $handoff_dir/${design_name}_$corner.lib]
   compare_names "Liberty pins against DEF ports" [liberty_pins $liberty] $signal_ports
+}
+
+# ============================================================================
+# Timing view of a test mode at one corner
+# ============================================================================
+
+# The corner's hand-over parasitics and the mode's own constraints, without
+# port drivers, in a session of its own as for the functional view
+if {$step eq "mode_view"} {
+  set corner $::env(HANDOFF_CORNER)
+  set mode   $::env(HANDOFF_MODE)
+  set sram_corner [lindex [dict get $view_corners $corner] 0]
+  set libs [list $cell_lib_dir/sg13g2_stdcell_$corner.lib]
+  foreach master $sram_masters {
+    lappend libs $sram_dir/lib/${master}_$sram_corner.lib
+  }
+  load_final $libs
+  read_spef $handoff_dir/${design_name}_$corner.spef
+
+  set ::clock_tree_built 1
+  foreach sdc_file $::env(HANDOFF_SDC) {
+    read_sdc $sdc_file
+  }
+  set_propagated_clock [all_clocks]
+
+  set view $handoff_dir/${design_name}_${mode}_$corner.lib
+  write_timing_model -library_name ${design_name}_${mode}_$corner -cell_name $design_name $view
+
+  set signal_ports [lmap port [def_ports $final_def] {
+    expr {$port in [list $power_net $ground_net] ? [continue] : $port}
+  }]
+  set liberty [read_file $view]
+  compare_names "Liberty pins against DEF ports" [liberty_pins $liberty] $signal_ports
+  if {![regexp {related_pin : "test_clk";} $liberty]} {
+    fail "no arc of test_clk in $view"
+  }
+  puts "PASS $mode view at $corner"
 }
 
 # ============================================================================
@@ -380,6 +424,12 @@ if {$step eq "list"} {
     ${design_name}_slow_1p08V_125C.lib  "timing view, slow corner (1.08 V, 125 C)" \
     ${design_name}_typ_1p20V_25C.lib    "timing view, typical corner (1.20 V, 25 C)" \
     ${design_name}_fast_1p32V_m40C.lib  "timing view, fast corner (1.32 V, -40 C)" \
+    ${design_name}_shift_slow_1p08V_125C.lib   "timing view of scan shift, slow corner" \
+    ${design_name}_shift_typ_1p20V_25C.lib     "timing view of scan shift, typical corner" \
+    ${design_name}_shift_fast_1p32V_m40C.lib   "timing view of scan shift, fast corner" \
+    ${design_name}_capture_slow_1p08V_125C.lib "timing view of scan capture, slow corner" \
+    ${design_name}_capture_typ_1p20V_25C.lib   "timing view of scan capture, typical corner" \
+    ${design_name}_capture_fast_1p32V_m40C.lib "timing view of scan capture, fast corner" \
     ${design_name}_slow_1p08V_125C.spef "parasitics, slow corner (capacitance x1.12)" \
     ${design_name}_typ_1p20V_25C.spef   "parasitics, typical corner" \
     ${design_name}_fast_1p32V_m40C.spef "parasitics, fast corner (capacitance x0.88)" \
@@ -392,6 +442,9 @@ if {$step eq "list"} {
     lane_latency_125.rpt              "lane latency per lane on the netlist, at 8.0 ns" \
     pins.rst                          "pin order by edge, from the DEF" \
     spares.txt                        "spare cells: place, domain and scan chain" \
+    view_check.rpt                    "every view against flat timing, pin by pin" \
+    view_exceptions.rpt               "reset pins: view arcs against the block's bound" \
+    view_check_bad.rpt                "bad inputs of the view check, each failing" \
     files.txt                         "this list"]
 
   # A part signed off at one grade has that grade's views alone, and a part
@@ -532,9 +585,9 @@ if {$step eq "list"} {
   puts $list [format "%-14s %s" "Pin table" $pin_line]
   puts $list [format "%-14s %s" "Abstract" $abstract_line]
   puts $list ""
-  puts $list [format "%-30s %12s  %-54s %s" file bytes content sha256]
+  puts $list [format "%-32s %12s  %-54s %s" file bytes content sha256]
   foreach row $rows {
-    puts $list [format "%-30s %12d  %-54s %s" {*}$row]
+    puts $list [format "%-32s %12d  %-54s %s" {*}$row]
   }
   puts $list ""
   puts $list "The netlist, SPEF and SDC rename each net that is named after a port it does not"

@@ -287,6 +287,56 @@ def test_clock(options):
     print(f"integration_tables: test clock in {len(rows)} mode and corner rows, written to {options.output}")
 
 
+# ============================================================================
+# Views against flat timing
+# ============================================================================
+
+WORST_ROW = re.compile(r"^(setup|hold|output_late|output_early|insertion_early|insertion_late)\s+(\S+)\s+"
+                       r"(slow|typ|fast)_\S+\s+(func|shift|capture)\s+([-+][\d.]+)\s+")
+VIEW_KINDS = [("setup", "Setup"), ("hold", "Hold"), ("output_late", "Clock-to-output, late"),
+              ("output_early", "Clock-to-output, early"), ("insertion_early", "Insertion, early"),
+              ("insertion_late", "Insertion, late")]
+
+
+def view_worst(path):
+    text = read_text(path)
+    verdict = re.search(r"^(PASS|FAIL) view_check: (.*)$", text, re.M)
+    if not verdict or verdict.group(1) != "PASS":
+        fail(f"{path} holds no passing view check")
+    worst = {}
+    section = text.split("\nEvery comparison", 1)[0]
+    for line in section.splitlines():
+        match = WORST_ROW.match(line)
+        if match:
+            kind, clock, corner, mode, difference = match.groups()
+            key = (kind, corner)
+            if key not in worst or abs(float(difference)) > abs(worst[key]):
+                worst[key] = float(difference)
+    expected = {(kind, corner) for kind, _ in VIEW_KINDS for corner in ("slow", "typ", "fast")}
+    if set(worst) != expected:
+        fail(f"{path}: worst rows for {sorted(set(worst))}, expected every arc kind at three corners")
+    return worst, verdict.group(2)
+
+
+def views(options):
+    parts = [view_worst(path) for path in options.report]
+    rows = []
+    for kind, title in VIEW_KINDS:
+        row = [title]
+        for worst, _ in parts:
+            row += [f"{worst[(kind, corner)] * 1000:+.1f}" for corner in ("slow", "typ", "fast")]
+        rows.append(row)
+    header = ["Arc"]
+    for name in options.name:
+        header += [f"{name} slow", f"{name} typical", f"{name} fast"]
+    lines = [BANNER.format(", ".join(options.report)), ""]
+    for name, (_, summary) in zip(options.name, parts):
+        lines.append(f".. {name}: {summary}")
+    lines += [""] + table(header, rows)
+    write(options.output, lines)
+    print(f"integration_tables: worst view differences of {len(parts)} parts, written to {options.output}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -306,8 +356,15 @@ def main():
     test_parser.add_argument("--log", required=True, help="log of the clock tree check")
     test_parser.add_argument("--output", "-o", required=True)
 
+    view_parser = commands.add_parser("views")
+    view_parser.add_argument("--report", action="append", required=True, help="view check report of a part")
+    view_parser.add_argument("--name", action="append", required=True, help="part's name in the header")
+    view_parser.add_argument("--output", "-o", required=True)
+
     options = parser.parse_args()
-    {"clocks": clocks, "chains": chains, "test_clock": test_clock}[options.command](options)
+    if options.command == "views" and len(options.report) != len(options.name):
+        fail("give one --name for each --report")
+    {"clocks": clocks, "chains": chains, "test_clock": test_clock, "views": views}[options.command](options)
 
 
 if __name__ == "__main__":
