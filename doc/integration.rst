@@ -75,10 +75,10 @@ GDS                    the block's layout with the kit's cells and SRAMs merged
 LEF                    the abstract: outline 3,048.96 x 771.12 um, 203 pins, and
                        obstructions on every layer from Metal1 to TopMetal1 over
                        the whole block
-Liberty                timing views at the slow (1.08 V, 125 C), typical
-                       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each
-                       written in a session of its own from constraints without
-                       port drivers
+Liberty                timing views of the ``func``, ``shift`` and ``capture``
+                       modes at the slow (1.08 V, 125 C), typical (1.20 V,
+                       25 C) and fast (1.32 V, -40 C) corners, each written in a
+                       session of its own from constraints without port drivers
 Netlist                the final Verilog netlist with scan, without fill cells
 SPEF                   the extracted parasitics at each of the three corners
 SDC                    the constraints of the three modes, ``func`` (one file for
@@ -109,9 +109,163 @@ to TopMetal1 alone, no fill in the netlist). The
 record "Hand-off views of the routed block" describes the stage and its checks
 on an earlier database, which was not signed off.
 
-The Liberty views model the functional mode alone, with ``test_mode`` and
-``scan_en`` at 0. Shift and capture are timed flat, from the netlist, the SPEF
-and their own constraints.
+Since release 2.5 every view is checked against flat timing of the block in
+the frame in which the chip uses it, and the folder holds the reports of that
+check (section Timing views).
+
+Timing views
+============
+
+Modes
+-----
+
+The block has one timing view for each mode and corner. The views of a mode
+are written from the mode's own constraints, so each holds the arcs of the
+clocks that the mode times, and the cell is ``wfp`` in all of them. The chip
+reads the view of the mode that it times. The views are given in the
+following table.
+
+===========  ==============================  ==================================
+Mode         Files                           Clock pins with arcs
+===========  ==============================  ==================================
+``func``     ``wfp_<corner>.lib``            ``core_clk``, ``lane_clk0`` to
+                                             ``lane_clk3``, ``ring_clk``
+``shift``    ``wfp_shift_<corner>.lib``      ``test_clk``
+``capture``  ``wfp_capture_<corner>.lib``    ``test_clk``
+===========  ==============================  ==================================
+
+In ``func`` the views hold ``test_mode`` and ``scan_en`` at 0. In ``shift``
+they hold both at 1, and in ``capture`` only ``test_mode``, so that
+``scan_en`` has arcs against ``test_clk`` there like every other test input.
+The views hold no period and no clock uncertainty, so the ``func`` views
+serve both grades.
+
+Derate
+------
+
+The block is signed off with a derate of 0.95 on early and 1.05 on late
+delays of every cell and wire. The setup and hold arcs of the views hold this
+derate, because they are computed from the block's derated paths. The
+clock-to-output arcs and the clock tree arcs do not. The chip must therefore
+derate the instance's delay arcs by exactly 0.95 early and 1.05 late,
+whatever derate it applies to its own cells, and must not derate the
+instance's checks. With the chip's instance name in place of ``u_wfp``, the
+commands are:
+
+::
+
+   set_timing_derate -early 0.95 -cell_delay [get_cells u_wfp]
+   set_timing_derate -late  1.05 -cell_delay [get_cells u_wfp]
+
+A chip that leaves the instance without this derate reads release 2.4's and
+release 2.5's outputs up to 0.28 ns too early on their late arcs and up to
+0.28 ns too late on their early arcs at the slow corner, so it misses setup
+and hold faults at the formatter. The chip's tree builder takes the insertion
+arcs as written, and the chip's timing then derates them with the instance.
+
+Frame of the check
+------------------
+
+Each view is checked against flat timing of the block in the chip's frame:
+the clock edge at the block's clock pin with no latency outside, the block's
+tree propagated inside, no external delay on a data pin against the clock
+that launches or captures it, one input transition at every input, clock
+pins included, and one load on every output. Flat timing reads the final
+database with sign-off's own extraction of the corner, not the hand-over
+SPEF, the hand-over netlist's net renames, the mode's held inputs and the
+block's derate. The view is timed as a netlist of one ``wfp`` instance whose
+pins are ports, with the instance's derate above. The check compares, pin by
+pin, setup and hold at every input, late and early clock-to-output at every
+output, and the early and late insertion of every clock pin against the
+earliest and latest flat arrival at the block's register and memory clock
+pins. Each is compared at the three points of the following table. The
+largest transition is the smallest last transition point of the views'
+tables, and the largest load of an output the last load point of its own
+tables, so that no table is extrapolated.
+
+==========  ================  ============================================
+Point       Input transition  Output load
+==========  ================  ============================================
+Nominal     0.2 ns            0.020 pF
+Smallest    0 ns              0 pF
+Largest     2.504 ns          the output's last table point, 0.3 to 1.2 pF
+==========  ================  ============================================
+
+Tolerance
+---------
+
+The difference, view less flat, must lie within the tolerance on both sides.
+The tolerance of an arc at a point is 10 ps plus the writer's rounding plus
+the bound of the table's interpolation error at that point. The writer gives
+every table value to five decimals of a nanosecond, so its rounding is
+0.005 ps. A timer interpolates linearly between table points, so on each
+axis of the table the error at x between the points a and b is at most
+(x - a)(b - x)/2 times the largest second derivative of the arc, which the
+check takes from the second differences of the table at a and b. The bound
+is zero at a table point, and it is at most 3 ps at the nominal point on the
+views of release 2.4. The 10 ps cover the port net that a view lumps into its
+arc. At the table points, where no interpolation enters, release 2.4's views
+differ from flat timing by up to 7.7 ps, on ``ring_out_data[4]`` at its
+largest load in shift and capture, and by up to 5.9 ps on the long
+``scan_out`` nets of the lane chains, all at the slow corner and on the
+pessimistic side. The tolerance stays well below the 50 ps by which a moved
+arc must fail the check.
+
+A pin beyond the tolerance on the optimistic side fails: a setup or hold
+arc smaller than flat timing, a late output earlier, an early output later,
+or an insertion arc away from flat timing either way. A pin beyond it on the
+pessimistic side fails unless ``flow/view_accepted.txt`` lists it with its
+figure and reason. No arc of either part lies beyond the tolerance on the
+pessimistic side, so the list is empty.
+
+Results
+-------
+
+The worst difference of each kind of arc at each corner of the release run
+is given in ps in the following table, over every pin, mode, clock and
+point. A positive difference is a view later or larger than flat timing.
+
+.. include:: integration/views.rst
+
+The table was generated by ``flow/integration_tables.py`` from the view
+check reports (``view_check.rpt``) of both hand-over folders, which list
+every comparison. The check fails on its bad inputs, which are given in the
+following table with the verdict of the release run (``view_check_bad.rpt``).
+
+===============================================  ==================================
+Bad input                                        Verdict
+===============================================  ==================================
+``rec_valid``'s clock-to-output arc 50 ps later  fails, pessimistic late arc and
+                                                 optimistic early arc
+``rec_valid``'s clock-to-output arc 50 ps        fails, optimistic late arc and
+earlier                                          pessimistic early arc
+The typical view against slow flat timing        fails, optimistic arcs
+A fast view written from parasitics at the       fails, pessimistic arcs
+slow corner's scale (1.12 for 0.88)
+===============================================  ==================================
+
+Reset pins
+----------
+
+The reset ports are the only ports whose paths end at synchronizers under an
+exception of the block's constraints. In ``func`` each is bounded at 6.0 ns
+from its pin to its synchronizers and has no hold check, because the block
+synchronizes every release on its own clock. Their views show setup arcs
+against each clock whose synchronizer the reset reaches and no hold arcs.
+The bound and the arcs are given in the following table. The flat delay is
+the longest path from the pin at the nominal point, with the derate.
+
+.. include:: integration/resets.rst
+
+The block meets its bound with more than 4 ns to spare at the slow corner.
+The views' setup arcs ask more than the block needs, so they are only
+pessimistic, and a view gives no hold arc where the block has none. The chip
+need not meet these setup arcs. Where its reset is asynchronous to the
+block's clocks it cuts them with ``set_false_path -setup -to`` on each reset
+pin of the instance, and it sets no hold check there. What it must hold is
+the minimum low time of each reset (section Resets). In ``shift`` and
+``capture`` the reset ports are timed like the other test inputs, with setup
+and hold arcs against ``test_clk``, and must be held high.
 
 Placement in the chip
 =====================
@@ -171,7 +325,7 @@ Each clock pin of the Liberty views carries the block's clock tree as a pair
 of arcs. The early insertion (``min_clock_tree_path``) is the arrival at the
 first register or memory, and the late insertion (``max_clock_tree_path``) the
 arrival at the last. Both grow with the input transition at the pin, and the
-views give them as tables of it.
+views give them as tables of it, without the derate (section Derate).
 
 .. include:: integration/clocks.rst
 
@@ -209,10 +363,10 @@ Clock           Registers to balance against                    External delay (
                                                                 capture)
 ==============  ==============================================  ===================================
 
-``test_clk`` has no arcs in the views. Its tree runs through the clock muxes
-into every domain, and the clock tree check of the release run measured
-2.727 ns of insertion and 0.608 ns of spread on it at the slow corner (section
-Test).
+``test_clk`` has arcs in the ``shift`` and ``capture`` views alone. Its tree
+runs through the clock muxes into every domain, and the clock tree check of
+the release run measured 2.727 ns of insertion and 0.608 ns of spread on it
+at the slow corner (section Test).
 
 Resets
 ======

@@ -337,6 +337,37 @@ def views(options):
     print(f"integration_tables: worst view differences of {len(parts)} parts, written to {options.output}")
 
 
+EXCEPTION_ROW = re.compile(r"^(\S+)\s+func\s+(slow|typ|fast)_\S+\s+flat\s+([\d.]+) ns \(bound ([\d.]+)\) "
+                           r"view: (.*?); no hold arc")
+
+
+def resets(options):
+    text = read_text(options.report)
+    if not re.search(r"^PASS view_exceptions", text, re.M):
+        fail(f"{options.report} holds no passing exception table")
+    found = {}
+    for line in text.splitlines():
+        match = EXCEPTION_ROW.match(line)
+        if match:
+            pin, corner, delay, bound, arcs = match.groups()
+            setups = [float(value) for value in re.findall(r"setup_rising \S+ ([-+][\d.]+)", arcs)]
+            if not setups:
+                fail(f"{options.report}: no setup arc at {pin}")
+            found.setdefault(pin, {})[corner] = (delay, bound, len(setups), max(setups))
+    pins = ["core_rst_n", "ring_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+    if sorted(found) != sorted(pins) or any(set(found[pin]) != {"slow", "typ", "fast"} for pin in pins):
+        fail(f"{options.report}: rows for {sorted(found)}, expected six reset pins at three corners")
+    rows = []
+    for pin in pins:
+        slow, fast = found[pin]["slow"], found[pin]["fast"]
+        rows.append([f"``{pin}``", f"{float(slow[1]):.1f}", f"{slow[0]} / {fast[0]}", slow[2], f"{slow[3]:+.3f} / {fast[3]:+.3f}"])
+    lines = [BANNER.format(options.report), ""]
+    lines += table(["Pin", "Bound (ns)", "Flat delay, slow / fast (ns)", "Setup arcs",
+                    "Largest setup arc, slow / fast (ns)"], rows)
+    write(options.output, lines)
+    print(f"integration_tables: {len(rows)} reset pins, written to {options.output}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -361,10 +392,15 @@ def main():
     view_parser.add_argument("--name", action="append", required=True, help="part's name in the header")
     view_parser.add_argument("--output", "-o", required=True)
 
+    reset_parser = commands.add_parser("resets")
+    reset_parser.add_argument("--report", required=True, help="exception table of the view check")
+    reset_parser.add_argument("--output", "-o", required=True)
+
     options = parser.parse_args()
     if options.command == "views" and len(options.report) != len(options.name):
         fail("give one --name for each --report")
-    {"clocks": clocks, "chains": chains, "test_clock": test_clock, "views": views}[options.command](options)
+    {"clocks": clocks, "chains": chains, "test_clock": test_clock, "views": views,
+     "resets": resets}[options.command](options)
 
 
 if __name__ == "__main__":

@@ -25,7 +25,7 @@ NOMINAL_SLEW = 0.2
 NOMINAL_LOAD = 0.020
 
 # Delay calculation of a port net that a view lumps into its arc, measured at
-# the views' table points, where no interpolation enters: 5.9 ps at most on
+# the views' table points, where no interpolation enters: 7.7 ps at most on
 # release 2.4's views, so 10 ps stands
 TOLERANCE = 0.010
 
@@ -33,6 +33,9 @@ TOLERANCE = 0.010
 DERATE = ("0.95", "1.05")
 
 RESET_BOUND = 6.0
+
+# Largest load of each output, written by the points step
+LOADS = [None]
 
 
 def view_lib(views, corner, mode):
@@ -51,7 +54,7 @@ def session(args, side, corner, mode, lib, out, points):
     env = dict(os.environ)
     env.update(VIEW_SIDE=side, VIEW_CORNER=corner, VIEW_MODE=mode, VIEW_POINTS=points,
                VIEW_OUT=out, VIEW_WORK=os.path.dirname(out), VIEW_CORE_PERIOD=str(args.core_period),
-               VIEW_INSTANCE_DERATE=" ".join(DERATE))
+               VIEW_INSTANCE_DERATE=" ".join(DERATE), VIEW_LOADS=args.loads)
     if side == "flat":
         env.update(VIEW_DB=args.db, VIEW_SPEF=os.path.join(args.parasitics, f"{corner}.spef"))
     else:
@@ -66,7 +69,7 @@ def session(args, side, corner, mode, lib, out, points):
 
 def frame_points(args, libs):
     command = [sys.executable, COMPARE, "points", "--nominal-slew", str(NOMINAL_SLEW),
-               "--nominal-load", str(NOMINAL_LOAD)]
+               "--nominal-load", str(NOMINAL_LOAD), "--loads-out", args.loads]
     for lib in libs:
         command += ["--lib", lib]
     text = subprocess.check_output(command, text=True)
@@ -83,7 +86,7 @@ def tcl_points(points):
 def compare_command(points, flats, views, libs, report, accepted, exceptions):
     command = [sys.executable, COMPARE, "compare", "--tolerance", str(TOLERANCE),
                "--derate", *DERATE, "--accepted", accepted, "--exceptions", exceptions,
-               "--report", report]
+               "--report", report, "--loads", LOADS[0]]
     for name, slew, load in points:
         command += ["--point", f"{name}:{slew}:{load}"]
     for path in flats:
@@ -99,8 +102,16 @@ def compare_command(points, flats, views, libs, report, accepted, exceptions):
 # Check of the views
 # ============================================================================
 
+def fresh(folder):
+    """An empty work folder, so that no session of an earlier run is read."""
+    if os.path.isdir(folder):
+        for name in os.listdir(folder):
+            os.remove(os.path.join(folder, name))
+    os.makedirs(folder, exist_ok=True)
+
+
 def check(args):
-    os.makedirs(args.work, exist_ok=True)
+    fresh(args.work)
     libs = {}
     for corner in CORNERS:
         for mode in MODES:
@@ -136,7 +147,7 @@ def check(args):
     status = subprocess.call(compare_command(points, flats, views, libs, args.report,
                                              args.accepted, args.exceptions))
 
-    command = [sys.executable, COMPARE, "exceptions", "--bound", str(RESET_BOUND),
+    command = [sys.executable, COMPARE, "exceptions", "--bound", str(RESET_BOUND), "--loads", args.loads,
                "--exceptions", args.exceptions, "--report", args.exceptions_report]
     for name, slew, load in points:
         command += ["--point", f"{name}:{slew}:{load}"]
@@ -186,7 +197,7 @@ def move_arc(source, target, pin, clock, shift):
 
 
 def bad(args):
-    os.makedirs(args.work, exist_ok=True)
+    fresh(args.work)
     corner, mode = "slow_1p08V_125C", "func"
     good_libs = {(c, m): view_lib(args.views, c, m) for c in CORNERS for m in MODES}
     subprocess.check_call([sys.executable, COMPARE, "wrapper", "--netlist", args.wrapper_netlist,
@@ -259,6 +270,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     args.wrapper = os.path.join(args.work, "wrapper.v")
+    args.loads = os.path.join(args.work, "loads.txt")
+    LOADS[0] = args.loads
     if args.command == "check":
         if not args.exceptions_report:
             parser.error("check needs --exceptions-report")

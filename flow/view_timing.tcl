@@ -162,7 +162,24 @@ proc longest_path {port clock} {
 foreach point $points {
   lassign $point point_name transition load
   set_input_transition $transition [concat $clock_ports $data_inputs]
-  set_load $load $outputs
+
+  # The largest point loads each output at the last load of its own table
+  if {$load eq "table"} {
+    set loads [dict create]
+    foreach line [split [read_file $::env(VIEW_LOADS)] "\n"] {
+      if {[regexp {^(\S+) ([0-9.eE+-]+)$} $line -> pin value]} {
+        dict set loads $pin $value
+      }
+    }
+    foreach port $outputs {
+      if {![dict exists $loads [get_name $port]]} {
+        fail "no largest load of [get_name $port] in $::env(VIEW_LOADS)"
+      }
+      set_load [dict get $loads [get_name $port]] $port
+    }
+  } else {
+    set_load $load $outputs
+  }
 
   dict for {clock setting} $clocks {
     # Every delay refers to one clock at a time, so that each port is timed
