@@ -697,3 +697,15 @@ part_handoff:
 	$(MAKE) -f flow/handoff.mk handoff RESULTS_DIR=$(PART_LAYOUT) GRADES=125 \
 	  SIGNOFF_REPORT=build/signoff/wfp125_part/report.json \
 	  HANDOFF_BASE_GDS=$(FINAL_GDS) HANDOFF_BASE_LEF=$(LAYOUT_DIR)/handoff/wfp.lef
+
+# Pin access and chip feed of both parts' abstracts. The part's abstract must
+# be the 115 MHz part's.
+.PHONY: abstract_access abstract_access_bad
+abstract_access:
+	$(MAKE) -f flow/abstract.mk abstract_access RESULTS_DIR=$(LAYOUT_DIR)
+	$(MAKE) -f flow/abstract.mk abstract_access RESULTS_DIR=$(PART_LAYOUT) \
+	  ACCESS_BASE_ABSTRACT=$(LAYOUT_DIR)/handoff/wfp.lef
+
+abstract_access_bad:
+	$(MAKE) -f flow/abstract.mk abstract_access_bad RESULTS_DIR=$(LAYOUT_DIR)
+	$(MAKE) -f flow/abstract.mk abstract_access_bad RESULTS_DIR=$(PART_LAYOUT)
