@@ -116,9 +116,13 @@ expect_fail    = verdict=$$(grep -E "^(PASS|FAIL) $(3)" $(2) | tail -1); \
 # a wire of another net beside a pin, in a copy of the final DEF; openings
 # grown by far more than the spacing, which reach real wires; and chip straps
 # moved off the feed points
-abstract_access_bad: $(ACCESS_WRITTEN) $(HANDOFF_DEF) $(POWER_SOURCES) $(ACCESS_SCRIPTS)
+ACCESS_BAD_REPORT ?= $(HANDOFF_DIR)/abstract_access_bad.rpt
+
+abstract_access_bad: $(ACCESS_BAD_REPORT)
+
+$(ACCESS_BAD_REPORT): $(ACCESS_WRITTEN) $(HANDOFF_DEF) $(POWER_SOURCES) $(ACCESS_SCRIPTS)
 	@rm -rf $(ACCESS_BAD_DIR) && mkdir -p $(ACCESS_BAD_DIR)/moved $(ACCESS_BAD_DIR)/foreign $(ACCESS_BAD_DIR)/feed
-	@status=0; \
+	@( status=0; \
 	python3 flow/power_sources.py --straps $(ACCESS_BAD_DIR)/straps.tcl > /dev/null || exit 1; \
 	python3 flow/abstract_access.py move-pin $(ACCESS_WRITTEN) --pin $(BAD_MOVED_PIN) --depth 5 \
 	  --out $(ACCESS_BAD_DIR)/moved/wfp_moved.lef || exit 1; \
@@ -149,4 +153,7 @@ abstract_access_bad: $(ACCESS_WRITTEN) $(HANDOFF_DEF) $(POWER_SOURCES) $(ACCESS_
 	  || exit 1; \
 	$(call expect_fail,chip straps $(BAD_STRAP_OFFSET) um off,$(ACCESS_BAD_DIR)/feed/judge.rpt,abstract_access); \
 	grep -m 2 "straps at\|crossings missing" $(ACCESS_BAD_DIR)/feed/judge.rpt; \
-	exit $$status
+	if [ $$status -eq 0 ]; then echo "PASS abstract_access_bad: every bad input fails"; \
+	else echo "FAIL abstract_access_bad: a bad input passed"; fi; \
+	exit $$status ) > $@.tmp 2>&1; status=$$?; cat $@.tmp; \
+	[ $$status -eq 0 ] && mv $@.tmp $@ || { mv $@.tmp $(ACCESS_BAD_DIR)/abstract_access_bad.rpt; exit 1; }

@@ -451,7 +451,8 @@ def summarize(args):
     if not cut_pass:
         failures.append("the openings or pins fail against the final DEF")
     handed = args.abstract if written_pass else os.path.join(work, "wfp_opened.lef")
-    if not failures:
+    if not failures and (not os.path.exists(args.install) or
+                         open(handed).read() != open(args.install).read()):
         shutil.copyfile(handed, args.install)
     if args.base:
         try:

@@ -69,7 +69,8 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/wfp.odb $(HANDOFF_DIR)/wfp.def $(HANDOFF_DIR)/w
 HANDOFF_REPORTS := $(HANDOFF_DIR)/arcs.rpt $(HANDOFF_DIR)/crossings.rpt $(HANDOFF_DIR)/gray_bus.rpt \
                   $(foreach grade,$(GRADES),$(HANDOFF_DIR)/lane_latency_$(grade).rpt) $(HANDOFF_DIR)/pins.rst \
                   $(HANDOFF_DIR)/spares.txt $(HANDOFF_DIR)/view_check.rpt $(HANDOFF_DIR)/view_exceptions.rpt \
-                  $(HANDOFF_DIR)/view_check_bad.rpt
+                  $(HANDOFF_DIR)/view_check_bad.rpt $(HANDOFF_DIR)/abstract_access.rpt \
+                  $(HANDOFF_DIR)/abstract_access_bad.rpt
 ifneq ($(HANDOFF_BASE_GDS),)
 HANDOFF_REPORTS += $(HANDOFF_DIR)/gds_layers.rpt
 endif
@@ -178,6 +179,13 @@ $(HANDOFF_DIR)/view_check_bad.rpt: $(VIEW_LIBS) $(VIEW_WORK)/scaled/wfp_fast_1p3
 .PHONY: view_check view_check_bad
 view_check: $(HANDOFF_DIR)/view_check.rpt
 view_check_bad: $(HANDOFF_DIR)/view_check_bad.rpt
+
+# ----------------------------------------------------------------------------
+# Pin access and chip feed of the abstract
+# ----------------------------------------------------------------------------
+
+ACCESS_BASE_ABSTRACT := $(HANDOFF_BASE_LEF)
+include flow/abstract.mk
 
 # ----------------------------------------------------------------------------
 # Constraints

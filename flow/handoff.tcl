@@ -445,6 +445,8 @@ if {$step eq "list"} {
     view_check.rpt                    "every view against flat timing, pin by pin" \
     view_exceptions.rpt               "reset pins: view arcs against the block's bound" \
     view_check_bad.rpt                "bad inputs of the view check, each failing" \
+    abstract_access.rpt               "pins routed to the abstract, chip straps joined" \
+    abstract_access_bad.rpt           "bad inputs of the pin access check, each failing" \
     files.txt                         "this list"]
 
   # A part signed off at one grade has that grade's views alone, and a part
