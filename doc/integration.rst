@@ -576,7 +576,7 @@ in the following table.
 =========================  ==============================================================
 Item                       Value
 =========================  ==============================================================
-Chip straps                TopMetal2, horizontal
+Chip straps                TopMetal2, horizontal, 6 um wide
 Pitch                      one VDD and one VSS strap in every 100 um of height
 First VDD strap            25 um above the south edge
 VSS straps                 50 um above each VDD strap
@@ -585,7 +585,15 @@ Sources                    ideal, at every crossing of two straps of the same ne
 =========================  ==============================================================
 
 A chip grid that differs from this must be given to the block's IR-drop
-analysis again.
+analysis again. The straps and sign-off's feed points come from one
+definition in ``flow/power_sources.py``. The hand-over check drops these
+straps onto the abstract's power pins in a test floorplan with the power
+grid tool, and found every one of the 304 VDD and 266 VSS crossings joined
+by one TopVia2 array, no other crossing joined, and the straps at least
+44 um apart, against the 5.0 um that the kit's rule TM2.bR asks between
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+(``abstract_access.rpt`` in both hand-over folders). The chip grid's own
+drop from its supply down to these straps stays the chip's.
 
 Power and IR drop
 -----------------
@@ -625,6 +633,19 @@ The block uses Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1,
 and the supply uses Metal1, Metal5 and TopMetal1. The LEF blocks Metal1 to
 TopMetal1 over the whole block, so the chip may route across it on TopMetal2
 alone.
+
+The obstruction covers the pins too. The hand-over check places the
+abstract in a test floorplan 50.4 um larger on every side and routes one net
+from every signal pin to a pin on the test die's edge with the project's
+router and the kit's rules. Every one of the 201 nets connected, with no
+router marker and no test wire inside the block's outline except on a pin,
+so the abstract is handed over without openings. An abstract with an opening
+at each pin, the pin grown by 0.21 um on its own layer, is made and checked
+in every hand-over run all the same: no shape of another net in the final
+DEF lies within an opening grown by the spacing again, and it routes
+cleanly too. A chip whose router does not reach a pin under the obstruction
+can ask for it. The abstract's pins and power pins equal the final DEF's,
+layer by layer, and the 125 MHz part's abstract is the 115 MHz part's.
 
 The block draws no shape on TopMetal2 or TopVia2. The project's TopMetal2
 check (``checks/top_metal2.py``) found none in the GDS of the release run
@@ -809,14 +830,23 @@ has no severity.
 Not checked
 ===========
 
-The following were not checked for the chip:
+Since release 2.5 the timing views are checked against flat timing, the
+abstract's pins are reached by the project's router in a test floorplan, and
+the chip's straps are joined at every feed point there (sections Timing views
+and Power). The following were not checked for the chip:
 
-- whether the chip's router and grid reach the pins under the abstract's
-  blockage, which covers the whole die on every layer up to TopMetal1,
-- the Liberty views against flat timing of the netlist and SPEF,
-- the crossing bounds that end on register pins, which the timing views leave
-  out, so the views may be tighter than the block,
-- the drop of the chip grid down to the feed points,
+- pin access with a router other than the project's, which takes a wire onto
+  a pin that the abstract's own obstruction covers,
+- the views between and beyond the three points of the check, where only
+  the interpolation bound of their tables speaks for them,
+- the views' arcs against the crossing bounds inside the block, which the
+  view writer leaves out because they end on register pins. No port's path
+  ends under them, and the check found every port's arcs equal to flat
+  timing without them,
+- the drop of the chip grid down to the feed points, and chip straps outside
+  the block's outline, which the test floorplan does not draw,
+- TM2.bR with the kit's own DRC deck on the test straps, which the check
+  measures itself,
 - scan patterns from a pattern generator, and their fault coverage.
 
 Generated tables
@@ -837,9 +867,17 @@ list of the layout, and must be generated again whenever the layout is rebuilt:
        --chains build/layout/scan_chains.txt -o doc/integration/chains.rst
    python3 flow/integration_tables.py test_clock \
        --log build/checks/wfp125/clock_tree.log -o doc/plan/capture_clock.rst
+   python3 flow/integration_tables.py views \
+       --report build/layout/handoff/view_check.rpt --name "115 MHz" \
+       --report build/part125/layout/handoff/view_check.rpt --name "125 MHz" \
+       -o doc/integration/views.rst
+   python3 flow/integration_tables.py resets \
+       --report build/layout/handoff/view_exceptions.rpt -o doc/integration/resets.rst
 
 The generator fails if a view lacks one of the six functional clocks or their
 clock-tree arcs, if a view is not at its corner's voltage and temperature, if
 the chain list does not match the chains of the flow's settings, or if the
 clock tree check's log holds no passing verdict or not all four test clock
-rows.
+rows. It also fails if a view check report holds no passing verdict or lacks
+an arc kind at a corner, or if the exception table lacks a reset pin at a
+corner.
