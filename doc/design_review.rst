@@ -862,7 +862,7 @@ command's power, IR and hierarchy rules, by reading.
        delay arcs, the clock tree arcs included, by exactly 0.95 early and
        1.05 late, and not its checks. Timed so, every arc is within the
        tolerance; timed without the instance's derate, release 2.4's views
-       are up to 0.28 ns optimistic on the outputs.
+       are up to 0.33 ns optimistic on the outputs.
      - view check at the three corners (``make handoff``, ``make
        part_handoff``); run record "Hand-off views against flat timing"
    * - A one-sided pass rule cannot fail its own bad input. One arc moved by

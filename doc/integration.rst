@@ -158,7 +158,7 @@ commands are:
    set_timing_derate -late  1.05 -cell_delay [get_cells u_wfp]
 
 A chip that leaves the instance without this derate reads release 2.4's and
-release 2.5's outputs up to 0.28 ns too early on their late arcs and up to
+release 2.5's outputs up to 0.33 ns too early on their late arcs and up to
 0.28 ns too late on their early arcs at the slow corner, so it misses setup
 and hold faults at the formatter. The chip's tree builder takes the insertion
 arcs as written, and the chip's timing then derates them with the instance.
