@@ -58,6 +58,18 @@ Insertion, early         +0.1267     +0.0847     +0.0592
 Insertion, late          -0.1449     -0.0954     -0.0658
 =======================  ==========  ==========  ==========
 
+At the slow corner the worst differences by clock are given in ns in the
+following table. Every clock's outputs and insertion arcs fail alike.
+
+============  ============  =============  ===============  ================
+Clock         Output, late  Output, early  Insertion, late  Insertion, early
+============  ============  =============  ===============  ================
+``core_clk``  -0.3278       +0.2777        -0.1449          +0.1267
+lane clocks   -0.2188 to    +0.2040 to     -0.1018 to       +0.0914 to
+              -0.2461       +0.2390        -0.1157          +0.0997
+``ring_clk``  -0.2370       +0.2282        -0.0798          +0.0718
+============  ============  =============  ===============  ================
+
 Every failing delay arc is off by the derate: the flat late arrival is the
 view's times 1.05 and the flat early arrival the view's times 0.95, to a few
 picoseconds. The view writer computes the setup and hold arcs from the
