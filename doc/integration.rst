@@ -14,11 +14,14 @@ the interface description, and its design in the specification. These notes
 give what the chip must provide and what it receives.
 
 Every figure of the layout below comes from the final database of the release
-2.4 run (the run record "Release 2.4", ``make signoff`` from a clean checkout
-of commit ``f142243``), which is the signed-off layout of both speed grades,
-or from views built from it. Release 2.4 adds the scan capture mode (section
-Test) at release 2.2's function, outline, pins, floorplan, power grid and
-spare cells. Its clock tree stage takes the ring's test clock through four
+2.5 run (the run record "Release 2.5", ``make signoff`` from a clean checkout
+of commit ``4faca48``), which is the signed-off layout of both speed grades,
+or from views built from it. Release 2.5 hands over release 2.4's layout,
+both final DEFs byte for byte, with timing views of the scan modes, and
+checks every view against flat timing, the abstract's pin access and the
+chip grid's feed (sections Timing views and Power). Release 2.4 adds the scan
+capture mode (section Test) at release 2.2's function, outline, pins,
+floorplan, power grid and spare cells. Its clock tree stage takes the ring's test clock through four
 more buffers, so its base layers differ from release 2.2's, and the 125 MHz
 part is made from it again in metal. Release 2.2 keeps release 1.1's
 outline, pin table and ports, so it takes release 1.1's place on the chip,
@@ -37,11 +40,11 @@ Parts
 =====
 
 The block is supplied as two parts, the 115 MHz part and the 125 MHz part,
-both of release 2.4. They share every base-layer mask and differ only
+both of release 2.5. They share every base-layer mask and differ only
 in Metal1 to Metal4 and Via1 to Via3, where the 125 MHz part moves one
 inverter across each of ten ``RANGE_SCALE`` flip-flops (specification,
 section The 125 MHz part). A layer-by-layer comparison of the two GDS files
-of the release 2.4 run (``gds_layers.rpt`` in the part's hand-over folder)
+of the release 2.5 run (``gds_layers.rpt`` in the part's hand-over folder)
 found shapes that differ on Metal1, Via1, Metal2, Via2, Metal3, Via3 and
 Metal4 alone. Both have the same cells in the same places, the
 same ports, pins, outline and abstract, and the same scan chains. Their
@@ -51,14 +54,14 @@ given in the following table.
 =============  ========  ==================  =====================  =====================
 Part           Release   Core clock          ``RANGE_SCALE`` reset  Hand-over folder
 =============  ========  ==================  =====================  =====================
-115 MHz part   2.4       8.695 ns or 8.0 ns  85,423                 ``make handoff``
-125 MHz part   2.4       8.0 ns              78,589                 ``make part_handoff``
+115 MHz part   2.5       8.695 ns or 8.0 ns  85,423                 ``make handoff``
+125 MHz part   2.5       8.0 ns              78,589                 ``make part_handoff``
 =============  ========  ==================  =====================  =====================
 
 A host tells the parts apart by reading ``RANGE_SCALE`` after a reset, before
 it writes the register. Unless a part is named, the figures of
 these notes are the 115 MHz part's, and the 125 MHz part's own sign-off
-figures are given in the run record "Release 2.4".
+figures are given in the run record "Release 2.5".
 
 Hand-off views
 ==============
@@ -104,7 +107,7 @@ chain table below.
 
 The views that these notes read were built by ``make handoff`` from the release
 run's final database. Every check of the stage passed on them (203 LEF pins and
-201 Liberty pins against the DEF ports, 56,066 SPEF nets, obstructions on Metal1
+201 Liberty pins against the DEF ports, 55,630 SPEF nets, obstructions on Metal1
 to TopMetal1 alone, no fill in the netlist). The
 record "Hand-off views of the routed block" describes the stage and its checks
 on an earlier database, which was not signed off.

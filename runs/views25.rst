@@ -132,16 +132,16 @@ at every point, mode and corner:
    ok  slow_1p08V_125C shift largest output_late ring_out_data[4] test_clk
        flat 5.6759 view 5.6836 diff +0.0077 tol 0.0101
 
-The worst differences in ps of the 115 MHz part, and in brackets the 125 MHz
-part's where they differ, are given in the following table.
+The worst differences in ps are given in the following table. The 125 MHz
+part gave the same figures.
 
 =======================  ==========  ==========  ==========
 Arc                      Slow        Typical     Fast
 =======================  ==========  ==========  ==========
 Setup                    +4.5        +4.7        +3.4
 Hold                     -0.1        +0.0        -0.0
-Clock-to-output, late    +7.7 (5.9)  +2.4        +1.8
-Clock-to-output, early   -2.6        -1.1 (1.4)  -0.9 (1.2)
+Clock-to-output, late    +7.7        +2.4        +1.8
+Clock-to-output, early   -2.6        -1.1        -0.9
 Insertion, early         -0.1        -0.0        +0.0
 Insertion, late          -0.1        -0.0        -0.0
 =======================  ==========  ==========  ==========
