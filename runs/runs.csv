@@ -74,3 +74,4 @@ capture24b,2026-12-26,layout,0.256,0,0.025,0,0,977575,56444,six balance buffers 
 release24,2026-12-26,signoff,0.245,0,0.044,0,0,969719,55808,release 2.4 from a clean clone of f142243: make signoff SIGNOFF PASS wfp125 (29) and wfp (29) and wfp125_part (30) with the capture mode and every own check passing; --release SIGNOFF PASS for all three; make release2_3 rebuilt both release 2.3 DEFs byte for byte
 abstract_access,2026-12-26,handoff,,,,,0,,,pin access and chip feed of release 2.4's abstract at 88c0886: 201 of 201 nets routed with no marker and no opening needed; 304 VDD and 266 VSS crossings joined; same on the 125 MHz part; four bad inputs fail
 views25,2026-12-26,handoff,,,,,0,,,timing views of release 2.4 against flat timing at 37ab775: as they were (instance not derated) 1746 of 3582 comparisons fail (outputs up to 0.33 ns optimistic); with the instance derated 0.95/1.05 and shift and capture views added 10224 comparisons pass on both parts; four bad inputs fail
+release25,2026-12-26,signoff,0.245,0,0.044,0,0,969719,55808,release 2.5 from a clean clone of 4faca48: make signoff SIGNOFF PASS wfp125 (29) wfp (29) wfp125_part (30) with every own check; --release SIGNOFF PASS for all three; make handoff and make part_handoff with the view check (10224 comparisons each) and the pin access and feed checks passed; both final DEFs release 2.4s

@@ -196,7 +196,13 @@ Each bad input failed on both parts (``view_check_bad.rpt``):
 Not checked
 -----------
 
-The views were checked at three points of transition and load alone. A
+The views were checked at three points of transition and load alone. The
+flat insertion is the timer's earliest and latest arrival at register clock
+pins (``report_clock_latency``), and whether the timer counts the SRAM
+macros' clock pins there was not established. The nine SRAM clock pins
+of ``core_clk`` were read on their own at the slow corner at the nominal
+point: they lie at 2.037 to 2.354 ns, inside the flat figures of 2.003 and
+2.596 ns, so they move neither. A
 chip router and timer other than the project's were not run on the views.
 The hand-over SPEF was not compared with sign-off's extraction by the check;
 it enters only the views, and a fault in it shows as a difference of the

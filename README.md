@@ -12,6 +12,61 @@ digitizer.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
+**Release 2.5.** Release 2.5 hands over release 2.4's layout of both parts,
+both final DEFs byte for byte, and checks the hand-off views as the chip
+uses them. Every timing view, now with views of scan shift and capture at
+each corner beside the functional ones, is timed against flat timing of the
+final netlist on sign-off's own parasitics with the 5% derate, pin by pin at
+three corners and three points of transition and load, under a two-sided
+tolerance of 10 ps plus the tables' interpolation bound (integration notes,
+section Timing views; run record
+[Hand-off views against flat timing](runs/views25.rst)). Timed without a
+derate on the instance, as release 2.4's notes left it, release 2.4's views
+read the outputs up to 0.33 ns early at the slow corner, because the view
+writer keeps the derate in the setup and hold arcs and leaves it out of the
+delay arcs; the notes now tell the chip to derate the instance's delay
+arcs by exactly 0.95 and 1.05 and not its checks, and every arc of both
+parts is then within the tolerance. The reset pins, whose hold the block's
+constraints cut, are listed with the views' arcs beside the block's 6.0 ns
+bound and the chip's constraint. A test floorplan routes a net from every
+signal pin of the abstract to the die edge and drops the assumed chip
+TopMetal2 straps onto its power pins from the same definition as sign-off's
+feed points (run record
+[Pin access and chip feed of the abstract](runs/abstract_access.rst)). The
+figures below come from the run of commit `4faca48` from a clean checkout
+(run record [Release 2.5](runs/release2_5.rst)): `make signoff` gave
+SIGNOFF PASS for the 115 MHz part under both grades and for the 125 MHz
+part, with every project check passing, `signoff run --release` gave
+SIGNOFF PASS with nothing open for all three, `make handoff` and `make
+part_handoff` passed with every check of the views, the abstract and the
+feed and their bad inputs, and `make ci` passed on a clean clone of the
+same commit in 709 s.
+
+The worst difference of each kind of arc, view less flat timing, at each
+corner of the release run is given in ps in the following table, over every
+pin, mode, clock and point (10,224 comparisons on each part, none failing,
+none listed as pessimistic, 144 reset holds excepted).
+
+| Arc | 115 MHz slow | 115 MHz typical | 115 MHz fast | 125 MHz slow | 125 MHz typical | 125 MHz fast |
+|---|---|---|---|---|---|---|
+| Setup | +4.5 | +4.7 | +3.4 | +4.5 | +4.7 | +3.4 |
+| Hold | -0.1 | +0.0 | -0.0 | -0.1 | +0.0 | -0.0 |
+| Clock-to-output, late | +7.7 | +2.4 | +1.8 | +7.7 | +2.4 | +1.8 |
+| Clock-to-output, early | -2.6 | -1.1 | -0.9 | -2.6 | -1.1 | -0.9 |
+| Insertion, early | -0.1 | -0.0 | +0.0 | -0.1 | -0.0 | +0.0 |
+| Insertion, late | -0.1 | -0.0 | -0.0 | -0.1 | -0.0 | -0.0 |
+
+The pin access and feed checks of the release run are given in the
+following table, the same on both parts.
+
+| Check | Result |
+|---|---|
+| Signal pins routed from the test die's edge | 201 of 201 (59 on Metal3, 142 on Metal4), 0 open, 0 router markers, no test wire inside the outline off a pin |
+| Openings in the abstract | none needed; an abstract with openings of the pin grown by 0.21 um is made and checked (no other net's shape within an opening grown by the spacing) and routes as well |
+| Abstract against the final DEF | 201 signal and 2 power pins equal, layer by layer; the 125 MHz part's abstract is the 115 MHz part's |
+| Chip TopMetal2 straps on the power pins | 304 of 304 VDD and 266 of 266 VSS crossings joined, none extra; straps 44 um apart against TM2.bR's 5.0 um |
+| Bad inputs | a pin 5 um inside the die, a wire of another net in an opening, openings grown too far and straps 30 um off all fail; the view check fails on an arc moved 50 ps each way, another corner's view and a fast view from parasitics at the slow scale |
+
 **Release 2.4.** Release 2.4 adds the scan capture mode to both parts. A
 stuck-at pattern loads the chains, gives one capture pulse on `test_clk`
 with `test_mode` high and `scan_en` low, and unloads. Capture is now
@@ -91,8 +146,9 @@ first released from commit `90d6a19` (run record
 for byte.
 
 The table below gives each target of the specification against the figure
-measured in the release 2.4 run for the 115 MHz part's layout, at 125 MHz
-and, where it differs, at 115 MHz. The 125 MHz part's figures are the same
+measured in the release 2.5 run for the 115 MHz part's layout, at 125 MHz
+and, where it differs, at 115 MHz. Every figure equals the release 2.4
+run's, since the layout is the same. The 125 MHz part's figures are the same
 but where the table above gives them.
 
 | Target | Limit | Measured | Check |
@@ -127,7 +183,8 @@ The releases and how each is rebuilt are given in the following table.
 | 2.1 | `307a8f5`, release 2.0's outline and pins with the corrected function and spare cells | 125 MHz, also signed off at 115 MHz | `make release2_1` |
 | 2.2 | `90d6a19`, release 2.1 with clock gating; the 115 MHz part | 125 MHz, also signed off at 115 MHz | `make release2_3` |
 | 2.3 | `0768235`, the 125 MHz part: release 2.2's base layers with `RANGE_SCALE`'s reset changed in metal | 125 MHz | `make release2_3` (release 2.2, then the part on a copy of its final database) |
-| 2.4 | `f142243`, scan capture constrained, timed, simulated and handed over; the ring's test clock balanced; both parts | 115 MHz part at 125 and 115 MHz, 125 MHz part at 125 MHz | `make signoff` (the 115 MHz part, then the 125 MHz part on a copy of its final database) |
+| 2.4 | `f142243`, scan capture constrained, timed, simulated and handed over; the ring's test clock balanced; both parts | 115 MHz part at 125 and 115 MHz, 125 MHz part at 125 MHz | `make signoff` of `4faca48` (release 2.5) rebuilds both of its final DEFs byte for byte |
+| 2.5 | `4faca48`, release 2.4's layout; views of every mode checked against flat timing, pin access and chip feed checked, for both parts | as 2.4 | `make signoff`, then `make handoff` and `make part_handoff` |
 
 `make release1_1` rebuilt both earlier releases byte for byte from their
 commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
@@ -161,6 +218,23 @@ clean layout as it is (run record
 
 ## What is open
 
+- The chip must derate the block instance's delay arcs, the clock tree arcs
+  included, by exactly 0.95 early and 1.05 late and leave its checks
+  underated, since the view writer puts the derate into the setup and hold
+  arcs alone. A chip that does not reads the outputs up to 0.33 ns early at
+  the slow corner (integration notes, section Derate). The check's fixed
+  10 ps of tolerance rests on the 7.7 ps measured at the tables' points on
+  the longest port nets, not on a model of the writer, and the views were
+  compared at three points of transition and load alone. The check's flat
+  insertion is the timer's spread over register clock pins, and the SRAM
+  clock pins were read on their own only for `core_clk` at the slow corner,
+  where they lie inside it.
+- Pin access was judged with the project's router alone, which takes a wire
+  onto a pin that the abstract's own obstruction covers. The abstract with
+  an opening at each pin is made and checked in every hand-over run but not
+  handed over, and handing it over in place was tried only by hand. TM2.bR
+  was measured on the test straps by the check's own code, not the kit's
+  deck, and the chip straps outside the block's outline are not drawn.
 - No pattern generator was run and no fault coverage was measured. The
   capture check's 64 pseudo-random patterns leave 2,322 of the 8,098
   flip-flops paired with the RTL at one value in every pattern (most of the
@@ -181,7 +255,9 @@ clean layout as it is (run record
   stage rebuilt every tree, and the functional trees' figures changed within
   their limits: the ring clock's late insertion in the views fell from 1.368
   to 1.202 ns at the slow corner, and setup slack at 8.0 ns from +0.298 to
-  +0.245 ns. The chip must take the release 2.4 views (integration notes).
+  +0.245 ns. The chip must take the release 2.4 views, whose functional
+  views, abstract and netlist release 2.5 hands over byte for byte
+  (integration notes).
 - The equivalence checker's own pairing of a register with its complement
   needs plain clock and reset controls, which the block's test-mode
   multiplexers do not meet, so the proof of the 125 MHz part against the
@@ -211,8 +287,8 @@ clean layout as it is (run record
   built otherwise than in release 2.1; it proves every other register, the
   gated ones among them, and every output, clock, reset and macro input, and
   `rtl` against release 2.1's RTL passes. Run again with sign-off 1.6d, and
-  again on release 2.4's layout (`make since21` in the release clone), it
-  left the same 115. This stays open in
+  again on release 2.4's and release 2.5's layout (`make since21` in each
+  release clone), it left the same 115. This stays open in
   `signoff/pending` as a `tool:` row, and the equivalence checker's proof of
   the final netlist against release 2.1's netlist, register by register with
   the gates as enables, stands in (`make since21`). Building release 2.2's
@@ -245,7 +321,9 @@ clean layout as it is (run record
   of release 2.3's part and of release 2.4's 115 MHz part, and found no
   marker (862 rules, 70 minutes with 4 jobs, run records "Release 2.2",
   "Release 2.3" and "Release 2.4"); release 2.4's 125 MHz part differs from
-  its 115 MHz part on Metal1 to Metal4 and Via1 to Via3 alone. Metal density
+  its 115 MHz part on Metal1 to Metal4 and Via1 to Via3 alone, and release
+  2.5's GDS is equal to release 2.4's on every layer, so they were not run
+  again. Metal density
   is not checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
@@ -298,11 +376,15 @@ the RTL
 and the final netlist, the lane latency on the final netlist at the grade's
 core period, the correlation of the flow's timing with sign-off's, and the
 pin table against release 1.1's. `make handoff HANDOFF_RUN=...` builds the
-hand-over folder for chip integration (database, DEF, GDS, LEF, Liberty,
-netlist, SPEF, the functional constraints of each grade and the shift and
-capture constraints, with the crossing, lane latency and pin reports and the list of
-spare cells) and checks it
-against both grades' sign-off records. `make budget_report`, `make
+hand-over folder for chip integration (database, DEF, GDS, LEF, Liberty
+views of func, shift and capture at three corners, netlist, SPEF, the
+functional constraints of each grade and the shift and capture constraints,
+with the crossing, lane latency and pin reports and the list of spare cells)
+and checks it against both grades' sign-off records. It also runs the view
+check (`flow/view_check.py`: every view against flat timing on sign-off's
+parasitics, the reset pins' exception table and four bad inputs) and the
+pin access and feed check of the abstract (`make abstract_access` and
+`make abstract_access_bad`, `flow/abstract.mk`), and fails on a miss. `make budget_report`, `make
 clock_spread` and `make placement_report` print the worst slack by path
 class, the core clock's arrivals by trunk tap, and the placement of the read
 and record registers and of the spare cells by region; `make capture_paths`
