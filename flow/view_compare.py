@@ -2,13 +2,6 @@
 # ----------------------------------------------------------------------------
 # view_compare.py           Timing views against flat timing, pin by pin
 # ----------------------------------------------------------------------------
-"""Helpers of the view check and its verdict.
-
-wrapper     a netlist of one instance of the view's cell, its pins on ports
-points      the frame's input slews and output loads, read from the views
-compare     flat against view timing per pin, with the two-sided tolerance
-exceptions  ports under an exception, what the view shows and the bound
-"""
 
 import argparse
 import bisect
