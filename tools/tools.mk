@@ -74,7 +74,8 @@ prove_equal     = python3 tools/equivalence.py --work $(1) --synthesized $(2) --
 # One unit against its release 2.1 RTL, register by register, clock gates
 # taken as enables
 # $(call prove_unit,UNIT,WORK_DIR)
-prove_unit      = python3 tools/unit_equivalence.py --unit $(1) --work $(2) --threads $(THREADS) --wall 1800
+prove_unit      = python3 tools/unit_equivalence.py --unit $(1) --work $(2) --threads $(THREADS) --wall 1800 \
+                  $(addprefix --golden-patch ,$(RELEASE21_MENDS))
 
 # The final netlist against release 2.1's synthesized netlist, register by
 # register, clock gates taken as enables

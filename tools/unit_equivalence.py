@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--golden-patch", action="append", default=[],
+                        help="a mend made since the release, applied to the release's RTL")
     parser.add_argument("--replace", action="append", default=[],
                         help="a file that takes the place of the tree's file of the same name (a bad input)")
     options = parser.parse_args()
@@ -74,6 +76,19 @@ def main():
     # Both sides synthesized alone by the same script: the release's unit,
     # whose RTL the release proved against its netlist, and this tree's
     golden_rtl = release_files(options.golden_commit, work / "golden_rtl")
+    # A mend of the function made since the release goes into the release's
+    # copy too, so that the proof still compares clocking alone
+    for patch in map(Path, options.golden_patch):
+        targets = re.findall(r"^\+\+\+ b/\S*?([^/\s]+)$", patch.read_text(), re.M)
+        if not targets:
+            sys.exit(f"{patch}: names no file")
+        for name in targets:
+            code = subprocess.run(["patch", "--batch", "--silent", "--forward", str(work / "golden_rtl" / name),
+                                   str(patch.resolve())]).returncode
+            if code:
+                sys.exit(f"{patch}: does not apply to the release's {name}")
+        print(f"mend applied to the release's RTL: {patch}", flush=True)
+
     # Release 2.2 gave units ports that release 2.1's lack: the scan enable
     # and the core start window as unread inputs, and the register bank's
     # start window as an output of its existing settle[0] register. The
