@@ -34,6 +34,9 @@ SINCE21_SOURCE   := $(SINCE21_DIR)/src/design.json
 SINCE21_NETLIST  := $(SINCE21_DIR)/synth/wfp.v
 SINCE21_DESIGN   := $(SINCE21_DIR)/design.json
 SINCE21_CHOICES  := $(SINCE21_DIR)/like/choices.txt
+# Mends of the function made since release 2.1, which the proofs against it
+# apply to its RTL
+RELEASE21_MENDS  := eco/release21_deskew.patch
 LAYOUT_DIR     := build/layout
 EQ_DIR         := build/eq
 LATENCY_DIR    := build/lane_latency
