@@ -37,6 +37,8 @@ SINCE21_CHOICES  := $(SINCE21_DIR)/like/choices.txt
 # Mends of the function made since release 2.1, which the proofs against it
 # apply to its RTL
 RELEASE21_MENDS  := eco/release21_deskew.patch
+SINCE21_MENDED   := $(SINCE21_DIR)/mended
+SINCE21_GOLDEN   := $(SINCE21_MENDED)/synth/wfp.v
 LAYOUT_DIR     := build/layout
 EQ_DIR         := build/eq
 LATENCY_DIR    := build/lane_latency
@@ -515,17 +517,34 @@ $(SINCE21_CHOICES): $(SINCE21_NETLIST) tools/synth.tcl
 	cmp -s $(dir $@)wfp.v $(SINCE21_NETLIST) \
 	  || { echo "FAIL: release 2.1's RTL gives another netlist by this tree's script"; rm -f $@; exit 1; }
 
-$(SINCE21_DESIGN): $(SINCE21_SOURCE) flow/grade_design.py
-	cd $(SINCE21_DIR)/src && python3 $(CURDIR)/flow/grade_design.py --period-ns $(call grade_period,125) \
-	  --sdc constraints/grade125_func.sdc constraints/wfp_func.sdc --files-in $(SINCE21_DIR)/src \
+# The reference of the proofs: release 2.1's RTL with the mends made since,
+# synthesized by this tree's script, which gives release 2.1's netlist from
+# release 2.1's RTL
+$(SINCE21_MENDED)/src/design.json: $(SINCE21_SOURCE) $(RELEASE21_MENDS)
+	rm -rf $(SINCE21_MENDED)/src
+	mkdir -p $(SINCE21_MENDED)/src
+	git -C $(SINCE21_DIR)/src archive HEAD | tar -x -C $(SINCE21_MENDED)/src
+	for mend in $(RELEASE21_MENDS); do \
+	  patch -d $(SINCE21_MENDED)/src -p1 --batch --forward --silent < $$mend || exit 1; \
+	done
+
+$(SINCE21_GOLDEN): $(SINCE21_MENDED)/src/design.json tools/synth.tcl
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(dir $@),"$(addprefix $(SINCE21_MENDED)/src/,$(SDC_FUNC))",\
+	  $(addprefix $(SINCE21_MENDED)/src/,$(shell git show $(RELEASE21_COMMIT):design.json \
+	    | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')))
+
+$(SINCE21_DESIGN): $(SINCE21_MENDED)/src/design.json flow/grade_design.py
+	cd $(SINCE21_MENDED)/src && python3 $(CURDIR)/flow/grade_design.py --period-ns $(call grade_period,125) \
+	  --sdc constraints/grade125_func.sdc constraints/wfp_func.sdc --files-in $(SINCE21_MENDED)/src \
 	  -- design.json $(CURDIR)/$@
 
 .PHONY: since21
-since21: $(SINCE21_NETLIST) $(SINCE21_DESIGN) $(DESIGN125)
+since21: $(SINCE21_GOLDEN) $(SINCE21_DESIGN) $(DESIGN125)
 	status=0; \
 	signoff run -j $(THREADS) signoff/wfp_since21.toml --only lock,equiv,rtl --out build/signoff/since21 \
 	  || status=1; \
-	$(call prove_since21,$(SINCE21_NETLIST),$(FINAL_NETLIST),$(EQ_DIR)/since21) > $(EQ_DIR)/since21.log 2>&1; \
+	$(call prove_since21,$(SINCE21_GOLDEN),$(FINAL_NETLIST),$(EQ_DIR)/since21) > $(EQ_DIR)/since21.log 2>&1; \
 	  grep -E "^(PASS|FAIL) since21_equivalence" $(EQ_DIR)/since21.log || { tail -3 $(EQ_DIR)/since21.log; status=1; }; \
 	  grep -q "^PASS since21_equivalence" $(EQ_DIR)/since21.log || status=1; \
 	exit $$status

@@ -8,11 +8,12 @@ include = ["signoff/wfp125.limits.toml", "signoff/wfp_power.toml", "signoff/wfp_
 # configurations compare the layout with this tree's netlist and RTL, where a
 # wrong clock gate enable would sit on both sides, so this one runs equiv
 # against the netlist synthesized from release 2.1's commit (make since21),
-# and rtl against release 2.1's RTL. The clock gates are proved as enables.
+# and rtl against release 2.1's RTL, each with the mends made since (the lane
+# deskew's of release 2.6). The clock gates are proved as enables.
 design  = "build/since21/design.json"
 
 [files]
-synth = "build/since21/synth/wfp.v"
+synth = "build/since21/mended/synth/wfp.v"
 def   = "build/layout/final/wfp.def"
 gds   = "build/layout/final/wfp.gds"
 
