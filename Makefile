@@ -114,13 +114,57 @@ placed_pins: $(PLACED_DB)
 gray_bus: $(PLACED_DB)
 	CHECK_DB=$(PLACED_DB) $(PNR) checks/gray_bus.tcl
 
-# Cycles from the last lane's marker to its raw write, on the placed netlist
+# Core cycles from the last lane's marker at its port to the aligned word
+# $(call lane_latency_check,NETLIST,WORK_DIR,PREPARE_OPTIONS)
+lane_latency_check = python3 tests/lane_latency.py prepare --out $(2) --netlist $(1) \
+                       --period-ns $(call grade_period,$(GRADE)) $(3) \
+                     && { $(call simulate,$(2)/files.f,lane_latency_tb,1) > $(2)/simulation.log 2>&1 \
+                          || { tail -20 $(2)/simulation.log; \
+                               echo "FAIL lane_latency: cannot run, simulator exit in $(2)/simulation.log"; exit 1; }; } \
+                     && python3 tests/lane_latency.py judge $(2)/simulation.log --netlist $(1) \
+                          --report $(2)/lane_latency.rpt
+
+# On the placed netlist
 lane_latency: $(PLACED_NETLIST)
-	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR) --netlist $(PLACED_NETLIST) \
-	  --period-ns $(call grade_period,$(GRADE))
-	$(call simulate,$(LATENCY_DIR)/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/simulation.log 2>&1 \
-	  || (tail -20 $(LATENCY_DIR)/simulation.log; exit 1)
-	python3 tests/lane_latency.py judge $(LATENCY_DIR)/simulation.log
+	$(call lane_latency_check,$(PLACED_NETLIST),$(LATENCY_DIR))
+
+# The check on a bad input, which must exit non-zero: the placed netlist
+# behind 6 lane cycles of delay at its ports, counted from the drivers'
+# sampling edge, so that the figure exceeds the limit
+LATENCY_BAD_DIR    = $(LATENCY_DIR)/bad
+LATENCY_BAD_DELAY := 6
+
+.PHONY: lane_latency_delayed lane_latency_bad
+lane_latency_delayed: $(PLACED_NETLIST)
+	$(call lane_latency_check,$(PLACED_NETLIST),$(LATENCY_BAD_DIR)/delayed,--port-delay $(LATENCY_BAD_DELAY))
+
+# Each bad input must fail the check for its own reason: the delayed ports on
+# the limit, a copy of the good log with one shot's figure garbled on an
+# unparsed line, and one cut before its count line on the missing count
+lane_latency_bad: lane_latency
+	@rm -rf $(LATENCY_BAD_DIR) && mkdir -p $(LATENCY_BAD_DIR)
+	@sed '/^LATENCY shot 3 /s/ aligned \([0-9]*\)$$/ aligned \1x/' $(LATENCY_DIR)/simulation.log \
+	  > $(LATENCY_BAD_DIR)/garbled.log
+	@sed '/^LATENCY measured/,$$d' $(LATENCY_DIR)/simulation.log > $(LATENCY_BAD_DIR)/cut.log
+	@status=0; \
+	for case in delayed:"over the limit" garbled:"unparsed line" cut:"no count of measured shots"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  if [ $$name = delayed ]; then \
+	    $(MAKE) --no-print-directory lane_latency_delayed > $(LATENCY_BAD_DIR)/$$name.out 2>&1; \
+	  else \
+	    python3 tests/lane_latency.py judge $(LATENCY_BAD_DIR)/$$name.log > $(LATENCY_BAD_DIR)/$$name.out 2>&1; \
+	  fi; \
+	  exit_code=$$?; \
+	  verdict=$$(grep -E "^(PASS|FAIL) lane_latency" $(LATENCY_BAD_DIR)/$$name.out | tail -1); \
+	  seen=$$(grep -m 1 -F "$$reason" $(LATENCY_BAD_DIR)/$$name.out); \
+	  echo "$$name: exit $$exit_code, $${seen:-no line with \"$$reason\"}"; \
+	  echo "$$name: $${verdict:-no verdict in $(LATENCY_BAD_DIR)/$$name.out}"; \
+	  case "$$verdict" in "FAIL lane_latency: cannot run"*) status=1;; FAIL*) ;; *) status=1;; esac; \
+	  [ $$exit_code -ne 0 ] && [ -n "$$seen" ] || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS lane_latency_bad: every bad input fails the lane latency check"; \
+	else echo "FAIL lane_latency_bad: a bad input did not fail the lane latency check for its reason"; fi; \
+	exit $$status
 
 # The placed netlist, scan held off, against the RTL
 eq: $(PLACED_NETLIST)
@@ -326,13 +370,9 @@ xcheck_netlist:
 	  +design=$(abspath $(XCHECK_NETLIST))) >> $(XCHECK_DIR)/xcheck.log 2>&1; \
 	  $(call xcheck_verdict,$(XCHECK_DIR)/xcheck.log)
 
-# Cycles from the last lane's marker to its raw write, on the final netlist
+# The lane latency on the final netlist
 lane_latency_final:
-	python3 tests/lane_latency.py prepare --out $(LATENCY_DIR)/final --netlist $(FINAL_NETLIST) \
-	  --period-ns $(call grade_period,$(GRADE))
-	$(call simulate,$(LATENCY_DIR)/final/files.f,lane_latency_tb,1) > $(LATENCY_DIR)/final/simulation.log 2>&1 \
-	  || (tail -20 $(LATENCY_DIR)/final/simulation.log; exit 1)
-	python3 tests/lane_latency.py judge $(LATENCY_DIR)/final/simulation.log
+	$(call lane_latency_check,$(FINAL_NETLIST),$(LATENCY_DIR)/final)
 
 # Worst slack of each budgeted path class, and the core clock's arrivals by
 # trunk tap and macro, on the final layout at the grade's period
