@@ -1014,6 +1014,53 @@ def refused_burst(case, time, number, slots):
 
 
 # ----------------------------------------------------------------------------
+# Words beyond a shot and filler between shots
+# ----------------------------------------------------------------------------
+
+# Filler that a receive strip may send with valid high, every word with bit 12
+# clear
+FILLER          = [(n * 1297 + 0x155) & 0xFFF for n in range(3000)]
+BEYOND_WORDS    = 40
+SPACING_WORDS   = SHOT_NS // int(LANE_NS)
+PAUSE_INDEX     = 400
+PAUSE_CYCLES    = 30
+
+
+def beyond_shot(case, time, number):
+    """Shots with words beyond their length on lanes 2 and 3, then shots with
+    filler on every lane between them. Every shot must be received.
+
+    Lanes 2 and 3 send their extra words while lanes 0 and 1 still send
+    words 258 to 297. Between the filler shots every lane holds valid high,
+    and in the second one lanes 0 and 1 pause together while lanes 2 and 3
+    go on sending filler, so that the deskew must discard words in cycles
+    that deliver none. Returns the time and number of the next shot.
+    """
+    for extra in ((2,), (3,), (2, 3)):
+        shot = Shot(number, seed=number % VARIANTS)
+        case.send(shot, time)
+        for lane in extra:
+            case.lane_send(lane, FILLER, shared_from=0, end=BEYOND_WORDS)
+        number += 1
+        time += SHOT_NS
+
+    shots = [Shot(number + position, seed=(number + position) % VARIANTS)
+             for position in range(4)]
+    for lane in range(4):
+        case.lane_at(lane, time)
+        for position, shot in enumerate(shots):
+            words = shot.lane_words()[lane]
+            pause = position == 1 and lane < 2
+            case.lane_send(lane, words, {PAUSE_INDEX: PAUSE_CYCLES} if pause else None)
+            if position < len(shots) - 1:
+                filler = SPACING_WORDS - len(words) - (PAUSE_CYCLES if pause else 0)
+                case.lane_send(lane, FILLER, shared_from=0, end=filler)
+    for position, shot in enumerate(shots):
+        case.send(shot, time + position * SHOT_NS, lanes_sent=())
+    return time + len(shots) * SHOT_NS, number + len(shots)
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -1034,7 +1081,8 @@ def case_workload():
 
 
 def case_rate():
-    """Six-sweep shots at 34.8 kHz with commits during shots, none dropped."""
+    """Six-sweep shots at 34.8 kHz with commits during shots, then words beyond
+    shots and filler between them, none dropped."""
     case = Case("rate", limit_us=700)
     setup = top.Block()
     setup.write(regs.FIT_WINDOW, LONG_WINDOW)
@@ -1056,6 +1104,9 @@ def case_rate():
     case.ring_write(write_ns, regs.ROLL, 0x0300, depth_shot=sixth)
     case.ring_write(None, regs.PITCH, (-0x0200) & 0xFFFF, depth_shot=sixth)
     case.ring_write(None, regs.CONTROL, regs.ATTITUDE_COMMIT, depth_shot=sixth)
+
+    # Words beyond a shot and filler between shots, none dropped
+    time, _ = beyond_shot(case, time, shots[-1].number + 1)
 
     # Read back the shadows and the drop count once every shot is done
     end_ns = time + 60000
@@ -1094,7 +1145,8 @@ def case_skew():
 
 
 def case_lanefault():
-    """Missing markers, a dead lane, markers right after lane resets, gaps and refused shots."""
+    """Bit 12 late in lane 3, missing markers, a dead lane, markers right after
+    lane resets, gaps and refused shots."""
     case = Case("lanefault", limit_us=1900, plan_sets=True)
     time = 1000
     number = 400
@@ -1102,6 +1154,10 @@ def case_lanefault():
     # A negative scan angle sets bit 12 in a header word, which the deskew
     # must not take for a marker when it discards a transmit marker
     ANGLE = (-0x0400) & 0xFFFF
+
+    # Bit 12 in lane 3's last words, each drop counted once with lane 3 alone
+    # at fault
+    time, number = transmit_tail_markers(case, time, number)
 
     def clean():
         nonlocal number, time
@@ -2142,6 +2198,29 @@ def header_drops(case, time, number):
     # Lane resets inside the header, a flush of lane 3 last
     for lane in (1, 2, 3):
         dropped_then_clean(header_reset(lane))
+    return time, number
+
+
+def transmit_tail_markers(case, time, number):
+    """A word with bit 12 set at each of lane 3's last four indices, each
+    shot followed by a clean one.
+
+    Lane 3 sends nothing between its word 256 and the next marker, so that
+    a header skip left over from the drop would take that marker. Returns
+    the time and number of the next shot.
+    """
+    for index in range(253, 257):
+        shot = Shot(number, seed=number % VARIANTS)
+        words = shot.lane_words()[3]
+        sent = list(words)
+        sent[index] |= MARKER
+        case.lane_at(3, time)
+        case.lane_send(3, sent, source=words)
+        case.send(shot, time, lanes_sent=(0, 1, 2))
+        case.send(Shot(number + 1, seed=(number + 1) % VARIANTS), time + DROPPED_NS)
+        case.status_read(time + DROPPED_NS + 10000)
+        number += 2
+        time += SHOT_NS
     return time, number
 
 

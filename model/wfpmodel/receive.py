@@ -211,7 +211,12 @@ def follow_shot(lanes, starts, first_ns, resets, strict):
         overflow_ns = None
         overflowed = []
         for lane in range(LANES):
-            limit_position = popped[lane] + OVERFLOW_FILL
+            # A lane that the shot no longer reads discards every word up to
+            # its next marker
+            base = popped[lane] if lane in needed else next_marker(lanes[lane], popped[lane])
+            if base is None:
+                continue
+            limit_position = base + OVERFLOW_FILL
             if limit_position >= len(lanes[lane]):
                 continue
             reach_ns = lanes[lane][limit_position][0]
@@ -242,7 +247,7 @@ def follow_shot(lanes, starts, first_ns, resets, strict):
             inside = [lane for lane in inside if arrival[lane] <= drop_ns]
             positions = list(popped)
             for lane in inside:
-                positions[lane] = past_marker(lane, lanes[lane], positions[lane])
+                positions[lane] += 1
             drop = {"cause": MARKER_INSIDE, "lanes": sum(1 << lane for lane in inside),
                     "index": index, "after_first": True, "time_ns": drop_ns}
             return drop, positions, drop["time_ns"]
