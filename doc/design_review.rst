@@ -43,14 +43,16 @@ capture and the integration notes' capture section, by a reviewer who wrote
 neither, which worked a ring request crossing, a Gray pointer bit, a gated
 register with its enable low, an SRAM read and write, the 125 MHz part's
 complemented bits and shift to capture to shift through them against the
-RTL, the constraints and the tree scripts. The last five rows belong to
+RTL, the constraints and the tree scripts. The next five rows belong to
 release 2.5, the hand-off views. They are the findings of its plan review,
 which worked a lane input behind the lane clock mux, an output's early
 clock-to-output at the fast corner, the insertion arcs, a reset port's
 bound, the test modes' views, pin openings on Metal3 and Metal4, TopMetal2
 straps as IR sources and the 125 MHz part's views against release 2.4's
 hand-over scripts, constraints and integration notes and the sign-off
-command's power, IR and hierarchy rules, by reading.
+command's power, IR and hierarchy rules, by reading. The last two rows are
+faults of the lane deskew that lost shots which the interface description says
+are received, found at the block's ports.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +232,9 @@ command's power, IR and hierarchy rules, by reading.
        at a fill of 21 with 24 words written, and 60 overflows, 22 of them
        with the head word overwritten and flagged in the same cycle. It fails
        with the threshold raised to 22.
-   * - Lanes 2 and 3 are not read while lanes 0 and 1 finish their shot, so a
-       next marker sent too early overflows them.
+   * - A next marker that lane 2 or 3 sends too early waits at the head of its
+       FIFO until lanes 0 and 1 have finished their shot, so the words behind
+       it overflow the FIFO.
      - low
      - None in the block. The next marker must follow at least 560 words after
        the previous one, and the shot rate gives about 2,870.
@@ -915,3 +918,29 @@ command's power, IR and hierarchy rules, by reading.
        abstract's power pins from the same definition as sign-off's feed
        points, and the chip grid's own drop stays the chip's.
      - feed test of the abstract, and sign-off's ``ir`` on the same points
+   * - In words 257 to 512 the deskew read lanes 0 and 1 alone, so words that
+       lanes 2 and 3 sent beyond their shot stayed in their FIFOs. About 25
+       or more such words overflowed a FIFO and dropped the shot, and a lane
+       that held ``lane_validN`` high with filler words between shots lost
+       every shot.
+     - high
+     - While words 257 to 512 are due, lanes 2 and 3 discard every word that
+       is not a marker in every cycle, whether or not a word is delivered, as
+       between shots, and a marker stays at the head for the next shot
+       (specification, section Deskew).
+     - testbench run ``rate`` (``make bench``), shots 212 to 218: 40 words
+       beyond the shot on lane 2, lane 3 and both, then filler on every lane
+       between shots with a pause of lanes 0 and 1
+   * - A shot dropped for a lane 3 word with bit 12 set at index 5 to 256
+       took that word for a discarded transmit marker and skipped the four
+       lane 3 words after it. At index 253 to 256 the skip reached the next
+       shot's marker, whose window then expired, so one corrupted sample cost
+       two shots, each counted with lane 3 at fault.
+     - medium
+     - A drop inside a shot loads the header skip only by the rule of the
+       header (5 - k words at header word k), so a corrupted sample is
+       discarded alone. A true lane 3 marker inside a shot, from a shot sent
+       short, is then discarded alone too and leaves its header unguarded,
+       like a lost marker (specification, section Deskew).
+     - testbench run ``lanefault`` (``make bench``), shots 400 to 407: bit 12
+       at lane 3 index 253, 254, 255 and 256, each followed by a clean shot

@@ -508,8 +508,7 @@ marker, are discarded. A shot that cannot be aligned or received whole is
 dropped, counted in the next record and in ``STATUS``, and the lanes at fault
 are flagged there. From release 1.1 a shot that meets no free buffer set and
 is then also dropped by the alignment is counted once, where release 1.0
-counts it twice. A drop inside the transmit header can still count one shot
-twice (interface description, section Drops). The latency from the last marker at its port to the aligned
+counts it twice. The latency from the last marker at its port to the aligned
 four-lane word is at most one lane cycle and 5 core cycles.
 
 Register ring
@@ -775,16 +774,19 @@ has no severity.
    * - Weakness
      - Severity
      - What the chip must do
-   * - Lanes 2 and 3 are not read while lanes 0 and 1 finish their shot, so a
-       next marker sent too early overflows them and the shot is dropped.
+   * - A next marker that lane 2 or 3 sends too early waits at the head of its
+       FIFO until lanes 0 and 1 have finished their shot, so the words behind
+       it overflow the FIFO and shots are dropped.
      - low
      - Send each lane's next marker at least 560 words after the previous one.
    * - A lost lane 3 marker leaves that shot's four header words unguarded,
        and a header word with bit 12 set (a negative scan angle) is then taken
-       for a marker.
+       for a marker. A lane 3 marker that falls inside the current shot, from
+       a transmit shot sent short, is taken for a corrupted sample and lost in
+       this way.
      - medium
-     - Keep the transmit lane's marker intact, because the block cannot tell
-       such a header word from a marker.
+     - Keep the transmit lane's marker intact and send whole transmit shots,
+       because the block cannot tell such a header word from a marker.
    * - A lane 3 reset during the header skip that follows a drop inside the
        transmit header ends the skip, so a header word that lane 3 sends
        after the reset, following a gap, is unguarded (release 2.1; release

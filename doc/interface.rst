@@ -128,11 +128,11 @@ Lane  Content         Words  Words after the marker
 3     transmit        257    header at indices 1 to 4, samples at indices 5 to 256
 ====  ==============  =====  =============================================================
 
-The four header words are the shot number, the scan angle, the range gate delay
-and the flags, in that order. They are taken whole, so bit 12 may be set in
-them. Bit 0 of the flags word marks the first shot of a scan line. The scan
-angle is a two's complement binary angle of 2^-16 turn per LSB, and the range
-gate delay is counted in samples.
+The four header words, numbered 1 to 4 by their index, are the shot number, the
+scan angle, the range gate delay and the flags. They are taken whole, so bit 12
+may be set in them. Bit 0 of the flags word marks the first shot of a scan line.
+The scan angle is a two's complement binary angle of 2^-16 turn per LSB, and the
+range gate delay is an unsigned count of samples, 0 to 65,535.
 
 Valid, gaps and shot spacing
 ----------------------------
@@ -144,9 +144,11 @@ becomes a drop when another lane runs more than about 21 words ahead of the
 stalled one (see the drop table below).
 
 The next marker of a lane must not be sent sooner than 560 lane words after its
-previous marker, because lanes 2 and 3 are not read while lanes 0 and 1 finish
-their shot. Words that a lane sends beyond the length of its shot, and every word
-between shots that is not a marker, are discarded.
+previous marker. A marker that lane 2 or 3 sends early waits at the head of its
+FIFO until lanes 0 and 1 have finished their shot and the next shot is aligned,
+and the words behind it can overflow the FIFO. Words that a lane sends beyond
+the length of its shot, and every word between shots that is not a marker, are
+discarded.
 
 Alignment and skew
 ------------------
@@ -207,14 +209,15 @@ lane 3 at 5 to 256)
 a lane FIFO holds more than 21 words            the lanes that had no word for the shot, or the
 (a gap, or lanes 2 and 3 sending too early)     overflowing lanes if every lane had one
 a lane reset after the shot was aligned         the lanes in reset
-no free input buffer set at the markers         none
+no free input buffer set at the markers         none for the refusal; a later alignment drop of
+                                                the shot reports its lanes
 ==============================================  ===============================================
 
 A dropped shot gives no record. Every lost shot is counted once, in the drop
 field of the next record, which saturates at 255, and in ``drop_total`` of
 ``STATUS``, which saturates at 65,535. The lanes at fault set their sticky bits
 in ``STATUS``. A shot that meets no free buffer set is counted at its markers,
-and a later alignment drop of the same shot adds nothing. Release 1.0 counts
+and a later alignment drop of the same shot adds no count. Release 1.0 counts
 such a shot twice. Release 1.1 is release 1.0 with this rule alone changed, by
 functional ECO 1, and is signed off from commit ``b5784d3`` (the run record
 "Release 1.1"). Release 2.0 has release 1.1's function. Release 2.1 also
@@ -317,7 +320,9 @@ because of a gap in lane 3 before the reset, is unguarded as below.
 
 A lost lane 3 marker leaves that shot's header words unguarded. A header word
 with bit 12 set (a negative scan angle, for instance) can then open a window,
-which expires with lanes 0 to 2 reported at fault.
+which expires with lanes 0 to 2 reported at fault. A lane 3 marker that falls
+inside the current shot at index 5 to 256 is taken for a corrupted sample and
+is lost in this way.
 
 Latency
 -------
@@ -350,7 +355,7 @@ The fields of ``rec_data`` are given in the following table.
 =======  ==============================================================================
 Bits     Field
 =======  ==============================================================================
-63:48    shot number, the whole transmit header word 0
+63:48    shot number, transmit header word 1 (lane 3 index 1), taken whole
 47:32    depth, unsigned, 2^-10 m, 0 when no bottom is found
 31:16    horizontal offset, two's complement, 2^-10 m, 0 when no bottom is found
 15:8     shots dropped since the previous record, saturating at 255
@@ -836,8 +841,9 @@ table.
      - the finished shot waits in the sequencer, the pipeline stops behind it,
        and no record is lost
    * - shot arriving with no free input buffer set
-     - dropped at its markers and counted once, with no lane error, even if
-       the alignment drops it later (twice in release 1.0)
+     - dropped at its markers and counted once (twice in release 1.0); an
+       alignment drop of the same shot later adds no count and reports its own
+       lanes at fault
    * - lane FIFO above 21 words during a shot
      - the FIFO discards every word it holds, and the shot is dropped with the
        lanes of the drop table at fault
@@ -849,6 +855,12 @@ table.
        the drop is counted once
    * - two alignment faults in one core cycle
      - one drop, with the lanes of every fault reported
+   * - two words with bit 12 set in one shot, reaching the deskew in different
+       core cycles
+     - the shot is dropped at the first; the later word opens a window of its
+       own, which expires and is counted as a second drop with the other lanes
+       at fault, and a later word among the last words of a shot can also cost
+       the next shot
 
 Resets in each state
 --------------------

@@ -391,7 +391,7 @@ at 8.0 ns.
 ==========================================  ===============  ===============  ==================
 Figure                                      115 MHz          125 MHz          Requirement
 ==========================================  ===============  ===============  ==================
-Lane latency, 5 core cycles at most         43.5 ns          40.0 ns          10 core cycles
+Lane latency, a lane and 5 core cycles      53.5 ns          50.0 ns          10 core cycles
 Marker window, 15 core cycles               130.4 ns         120.0 ns
 Skew always absorbed                        12 words         11 words         8 words
 Skew always dropped                         14 words         13 words

@@ -183,7 +183,7 @@ in the following table.
 =======  ==========================================================================
 Bits     Field
 =======  ==========================================================================
-63:48    shot number, transmit header word 0
+63:48    shot number, transmit header word 1 (lane 3 index 1), taken whole
 47:32    depth, unsigned, 2^-10 m, 0 when no bottom is found
 31:16    horizontal offset, signed, 2^-10 m, 0 when no bottom is found
 15:8     shots dropped since the previous record, saturating at 255

@@ -21,7 +21,7 @@ Port                     Dir    Width   Function
 ``start``                in     1       pulse, starts one shot
 ``surface``              in     13      surface time, Q9.4 sample index
 ``bottom``               in     9       bottom time, sample index
-``angle``                in     16      scan angle (transmit header word 1), binary angle
+``angle``                in     16      scan angle (transmit header word 2), binary angle
 ``cfg_roll``             in     16      committed roll, binary angle
 ``cfg_pitch``            in     16      committed pitch, binary angle
 ``cfg_index``            in     16      refractive index of water, unsigned Q1.15

@@ -39,9 +39,11 @@ Lane  Content         Words   Words after the marker
 ====  ==============  ======  ==================================================
 
 The words of a shot normally follow without gaps. The next marker of a lane must
-not arrive sooner than 560 words after its previous marker, because lanes 2 and 3
-are not read while lanes 0 and 1 finish their shot. At one shot per 3,300 core
-cycles a lane sees about 2,870 words from marker to marker.
+not arrive sooner than 560 words after its previous marker. A marker that lane 2
+or 3 sends early waits at the head of its FIFO until lanes 0 and 1 have finished
+their shot and the next shot is aligned, and the words behind it fill the FIFO,
+which overflows at a fill of 22 (section Overflow threshold). At one shot per
+3,300 core cycles a lane sees about 2,870 words from marker to marker.
 
 Lane FIFO
 ---------
@@ -91,8 +93,8 @@ The reader must pop only while ``head_valid`` is high. The fill after a pop is r
 in the next cycle, so the deskew can pop on every cycle. In the cycle after
 ``overflow`` the FIFO has discarded every word it held, by setting its read count
 to the synchronized write count. A FIFO fills past 21 only while its lane waits
-for another lane, in a shot that is then dropped, so the discarded words belong
-to that shot.
+for another lane, and every word that it then discards belongs to a shot that
+is dropped.
 
 The head register is loaded in every cycle from the next read position, at the
 same edge as ``head_valid`` and ``fill``, so the crossing from storage ends in a
@@ -161,11 +163,14 @@ which all four markers are at their heads, the deskew pops the four lanes togeth
 and sends word 0 with ``al_first``. A window that opens with all four markers
 already at their heads aligns in cycle 0.
 
-In the shot the deskew pops the four lanes together for words 1 to 256, and lanes
-0 and 1 alone for words 257 to 512. A word is popped in the first cycle in which
+In the shot the deskew pops the four lanes together for words 1 to 256, and
+lanes 0 and 1 for words 257 to 512. A word is popped in the first cycle in which
 each lane it needs has ``head_valid``, so a gap on any lane only delays the pops.
-Word 512 carries ``al_last`` and ends the shot. Words that a lane sends beyond the
-length of its shot are discarded before the next marker.
+Word 512 carries ``al_last`` and ends the shot. While words 257 to 512 are due,
+lanes 2 and 3 discard every word that is not a marker, as between shots, in every
+cycle whether or not a word is delivered in it, and a marker stays at the head
+for the next shot. Words that a lane sends beyond the length of its shot are thus
+discarded before the next marker.
 
 The aligned stream to the shot writer is registered and is given in the
 following table.
@@ -186,13 +191,17 @@ Output          Bits   Meaning
 
 The transmit header words carry all 16 bits, so bit 12 may be set in them. They
 are never checked for a marker inside the shot, and whenever the deskew discards
-a lane 3 marker it also discards the four words after it, whatever their bit 12.
+a lane 3 marker outside a shot (at a window expiry, or in the discard cycles
+after one) it also discards the four words after it, whatever their bit 12.
 A header skip count holds the number of lane 3 words still to be discarded in
 this way, and no lane 3 word is taken for a marker while it is above 0. A drop
 of a shot whose next lane 3 word due is header word k (k = 1 to 4) loads the
 count with 5 - k, the header words of the dropped shot still in the FIFO or
-still to come. The count is cleared when lane 3 is flushed, by an overflow or
-by its lane reset, because the words it counts are then discarded anyway.
+still to come, and no other drop inside a shot loads it. A lane 3 word with
+bit 12 set at index 5 to 256 is a corrupted sample, which drops the shot and is
+discarded without the words after it. The count is cleared when lane 3 is
+flushed, by an overflow or by its lane reset, because the words it counts are
+then discarded anyway.
 
 A lane skew is absorbed when the last marker reaches its head at most 15 core
 cycles (130.4 ns) after the first. The synchronizers add up to one core cycle of
@@ -237,31 +246,34 @@ A missing marker or a dead lane therefore costs one shot, and the following shot
 is received. A shot that a lane sends short, so that its next marker falls inside
 the current shot, also costs the following shot on that lane. A lane 3 marker
 that never reaches the deskew (a corrupted bit, or a FIFO emptied by a reset or
-an overflow) leaves its header words unprotected, and a header word with bit 12
-set is then taken for a marker. The shot is then aligned with its transmit words
+an overflow), or that falls inside the current shot at index 5 to 256 and is
+taken for a corrupted sample, leaves its header words unprotected, and a header
+word with bit 12 set is then taken for a marker. The shot is then aligned with its transmit words
 shifted, which is only detected if the shift leaves lane 3 short of words.
 
 Latency
 ~~~~~~~
 
-The lane latency is counted from the lane clock edge that writes the last lane's
-marker word into its FIFO to the core clock edge after which ``al_first`` is
-high. The steps are given in the following table.
+The lane latency is counted from the lane clock edge at which the last lane's
+port register samples its marker word to the core clock edge after which
+``al_first`` is high. The steps are given in the following table.
 
-==============================================  ===================
+==============================================  ===============================
 Step                                            Core cycles
-==============================================  ===================
+==============================================  ===============================
+Port register to FIFO write and pointer          one lane cycle (1.15 at
+                                                 115 MHz, 1.25 at 125 MHz)
 Gray bus to the first synchronizer stage         up to 1
 Metastable first stage, resolved late            up to 1
 Second synchronizer stage                        1
 FIFO ``fill``, ``head_valid`` and ``head``       1
 Deskew decision, ``al_first`` registered         1
-Total                                            3 to 5
-==============================================  ===================
+Total                                            one lane cycle and 3 to 5
+==============================================  ===============================
 
-The latency is at most 5 core cycles (43.5 ns) against the specification's 10,
-and 4 core cycles when the first stage resolves at once. From the edge that
-samples the marker at the lane port it is one lane cycle more.
+The latency is at most one lane cycle and 5 core cycles (53.5 ns at 115 MHz,
+50.0 ns at 125 MHz) against the specification's 10 core cycles, and one lane
+cycle and 4 core cycles when the first stage resolves at once.
 
 Shot writer
 -----------

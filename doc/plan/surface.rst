@@ -21,9 +21,9 @@ Port                  Dir    Width   Function
 ====================  =====  ======  ===================================================
 ``start``             in     1       pulse, starts one shot
 ``set``               in     1       input buffer set to read (``u_irtx_0`` or ``_1``)
-``hdr_angle``         in     16      scan angle of the shot (transmit header word 1)
-``hdr_range``         in     16      range gate delay in samples (header word 2)
-``hdr_flags``         in     16      flags (header word 3), bit 0 is the line start
+``hdr_angle``         in     16      scan angle of the shot (transmit header word 2)
+``hdr_range``         in     16      range gate delay in samples (header word 3)
+``hdr_flags``         in     16      flags (header word 4), bit 0 is the line start
 ``cfg_ir_threshold``  in     12      infrared leading-edge threshold
 ``cfg_tx_threshold``  in     12      transmit leading-edge threshold
 ``done``              out    1       pulse, results valid
