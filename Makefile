@@ -581,6 +581,7 @@ $(SINCE21_DESIGN): $(SINCE21_MENDED)/src/design.json flow/grade_design.py
 
 .PHONY: since21
 since21: $(SINCE21_GOLDEN) $(SINCE21_DESIGN) $(DESIGN125)
+	@mkdir -p $(EQ_DIR)
 	status=0; \
 	signoff run -j $(THREADS) signoff/wfp_since21.toml --only lock,equiv,rtl --out build/signoff/since21 \
 	  || status=1; \
