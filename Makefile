@@ -619,7 +619,11 @@ PART_FINAL_DB   := $(PART_LAYOUT)/final.odb
 PART_FINAL_DEF  := $(PART_LAYOUT)/final/wfp.def
 PART_FINAL_NETLIST := $(PART_LAYOUT)/final.v
 HELD_LAYERS     := Metal5 Via4 TopMetal1 TopVia1 TopMetal2 TopVia2
-PART_METAL_ENV  := SDC_FILE="$(PART_SDC)" SHIFT_SDC_FILE=constraints/wfp_shift.sdc
+# Bits whose flip-flop has no inverter of its own in this layout take two
+# spare inverters each; the metal change stopped on each of them without
+PART_SPARE_BITS := 1 6 12 13 14
+PART_METAL_ENV  := SDC_FILE="$(PART_SDC)" SHIFT_SDC_FILE=constraints/wfp_shift.sdc \
+                   PART_SPARE_BITS="$(PART_SPARE_BITS)"
 
 .PHONY: part_copy part_synth part_bench part_layout part_layout_bad part_signoff
 
@@ -666,15 +670,15 @@ $(PART_FINAL_DB): $(PART_LAYOUT)/start.odb flow/part_metal.tcl flow/def_changes.
 $(PART_FINAL_NETLIST): $(PART_FINAL_DB)
 	$(call layout_netlist,$(PART_FINAL_DB),$@)
 
-# The path for a bit without its own inverter, tried on two bits that have
-# one: each takes two spare inverters, and the result must still be the
-# part, with no cell changed and the held layers kept
+# The path for a bit without its own inverter, tried also on two bits that
+# have one: each takes two spare inverters, and the result must still be
+# the part, with no cell changed and the held layers kept
 PART_SPARE_TRIAL := $(PART_DIR)/spare_trial
 .PHONY: part_spare_trial
 part_spare_trial: $(PART_LAYOUT)/start.odb
 	@rm -rf $(PART_SPARE_TRIAL) && mkdir -p $(PART_SPARE_TRIAL)
 	cp $(PART_LAYOUT)/start.odb $(PART_SPARE_TRIAL)/start.odb
-	PART_SPARE_BITS="4 11" $(PART_METAL_ENV) RESULTS_DIR=$(PART_SPARE_TRIAL) \
+	$(PART_METAL_ENV) PART_SPARE_BITS="$(PART_SPARE_BITS) 4 11" RESULTS_DIR=$(PART_SPARE_TRIAL) \
 	  REPORTS_DIR=$(PART_SPARE_TRIAL)/reports $(PNR) flow/part_metal.tcl > $(PART_SPARE_TRIAL)/part_metal.log 2>&1 \
 	  || { tail -5 $(PART_SPARE_TRIAL)/part_metal.log; exit 1; }
 	@grep "^spare inverters used" $(PART_SPARE_TRIAL)/reports/part_metal.rpt

@@ -19,6 +19,95 @@ set rounds [repair_on_extraction eco {0 0} [list $routed_setup_margin $routed_ho
 set changes [master_changes $before [instance_masters]]
 
 # ============================================================================
+# Nets of the 125 MHz part's metal change
+# ============================================================================
+
+# The 125 MHz part routes the nets at each RANGE_SCALE flip-flop whose reset
+# it changes again on Metal1 to Metal4 and holds every layer above, so such a
+# net that the router took above Metal4 is routed again below it here. The
+# nets are the flip-flop's data and output nets and the other net of an
+# inverter on either.
+set part_changed_bits [expr {85423 ^ 78589}]
+set held_layers       {Metal5 TopMetal1 TopMetal2}
+
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] ni $layers} {
+      lappend layers [$layer getName]
+    }
+  }
+  return $layers
+}
+
+set block [ord::get_db_block]
+set part_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_reg_bank\.range_scale\\\[(\d+)\\\]\$} [$inst getName] -> bit]} {
+    continue
+  }
+  if {!(($part_changed_bits >> $bit) & 1)} {
+    continue
+  }
+  foreach pin {D Q} {
+    set net [[$inst findITerm $pin] getNet]
+    lappend part_nets $net
+    foreach iterm [$net getITerms] {
+      set other_inst [$iterm getInst]
+      if {$other_inst eq $inst || ![string match sg13g2_inv_* [[$other_inst getMaster] getName]]} {
+        continue
+      }
+      foreach other [$other_inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] eq "SIGNAL"} {
+          lappend part_nets $other_net
+        }
+      }
+    }
+  }
+}
+set part_nets [lsort -unique $part_nets]
+set rerouted {}
+foreach net $part_nets {
+  foreach layer [wire_layers $net] {
+    if {$layer in $held_layers} {
+      lappend rerouted $net
+      break
+    }
+  }
+}
+puts "part nets: [llength $part_nets], [llength $rerouted] of them above Metal4"
+if {[llength $part_nets] == 0} {
+  error "no net found at the RANGE_SCALE flip-flops"
+}
+if {[llength $rerouted] > 0} {
+  global_route -start_incremental
+  foreach net $rerouted {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set_routing_layers -signal Metal1-Metal4
+  global_route -end_incremental
+  detailed_route -or_seed $route_seed -output_drc $reports_dir/eco_part_nets_drc.rpt -verbose 1
+  if {[marker_count $reports_dir/eco_part_nets_drc.rpt] > 0} {
+    error "routing the part's nets below Metal5 left router markers"
+  }
+  foreach net $rerouted {
+    foreach layer [wire_layers $net] {
+      if {$layer in $held_layers} {
+        error "[$net getName] is still routed on $layer"
+      }
+    }
+  }
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 
@@ -34,6 +123,7 @@ puts $report ""
 puts $report [format "%-24s %8d" "instances added" $added]
 puts $report [format "%-24s %8d" "instances removed" $removed]
 puts $report [format "%-24s %8d" "instances resized" $resized]
+puts $report [format "%-24s %8d" "part nets rerouted" [llength $rerouted]]
 foreach {name master} [dict get $changes added] {
   puts $report "added    $name $master"
 }
@@ -43,8 +133,13 @@ foreach {name master} [dict get $changes removed] {
 foreach {name from to} [dict get $changes resized] {
   puts $report "resized  $name $from $to"
 }
-if {$added + $removed + $resized == 0} {
+foreach net $rerouted {
+  puts $report "rerouted [$net getName], below Metal5 for the 125 MHz part"
+}
+if {$added + $removed + $resized + [llength $rerouted] == 0} {
   puts $report "ECO: no violation at sign-off's corners, the routed layout is left unchanged"
+} elseif {$added + $removed + $resized == 0} {
+  puts $report "ECO: no violation at sign-off's corners, the part's nets routed again"
 } elseif {$setup >= 0 && $hold >= 0 && $limits == 0} {
   puts $report "ECO: every violation repaired in $round rounds"
 } else {
@@ -58,7 +153,7 @@ puts [read [open $reports_dir/eco.rpt]]
 # ============================================================================
 
 # An unchanged layout goes on as the very files that routing wrote
-if {$added + $removed + $resized == 0} {
+if {$added + $removed + $resized + [llength $rerouted] == 0} {
   file copy -force $results_dir/routed.odb $results_dir/eco.odb
   file copy -force $results_dir/routed.def $results_dir/eco.def
   save_runtime eco
