@@ -728,7 +728,8 @@ part_eq_bad:
 	@rm -rf $(EQ_DIR)/part_bad && mkdir -p $(EQ_DIR)/part_bad
 	status=0; \
 	for case in part $(PART_EQ_CASES); do \
-	  python3 tests/cases/checks/part_netlist.py --case $$case $(FINAL_NETLIST) $(EQ_DIR)/part_bad/$$case.v \
+	  python3 tests/cases/checks/part_netlist.py --case $$case --spare-bits "$(PART_SPARE_BITS)" \
+	    $(FINAL_NETLIST) $(EQ_DIR)/part_bad/$$case.v \
 	    || { status=1; continue; }; \
 	  $(call prove_part,$(FINAL_NETLIST),$(EQ_DIR)/part_bad/$$case.v,$(EQ_DIR)/part_bad/$$case) \
 	    > $(EQ_DIR)/part_bad/$$case.log 2>&1; \
