@@ -50,9 +50,10 @@ clock-to-output at the fast corner, the insertion arcs, a reset port's
 bound, the test modes' views, pin openings on Metal3 and Metal4, TopMetal2
 straps as IR sources and the 125 MHz part's views against release 2.4's
 hand-over scripts, constraints and integration notes and the sign-off
-command's power, IR and hierarchy rules, by reading. The last two rows are
-faults of the lane deskew that lost shots which the interface description says
-are received, found at the block's ports.
+command's power, IR and hierarchy rules, by reading. The last three rows
+belong to release 2.6: two faults of the lane deskew that lost shots which the
+interface description says are received, found at the block's ports, and the
+125 MHz part's metal change on the layout of the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -944,3 +945,16 @@ are received, found at the block's ports.
        like a lost marker (specification, section Deskew).
      - testbench run ``lanefault`` (``make bench``), shots 400 to 407: bit 12
        at lane 3 index 253, 254, 255 and 256, each followed by a clean shot
+   * - On the layout of the mended RTL, synthesis gave five of the ten
+       ``RANGE_SCALE`` bits of the 125 MHz part no inverter of their own, so
+       the metal change stopped on them, and with spare inverters it
+       rerouted bit 6's output net, which the router had taken onto Metal5,
+       a layer that the part holds.
+     - medium
+     - The five bits take two spare inverters each (``PART_SPARE_BITS``),
+       and the layout's ECO stage routes every net at the ten flip-flops
+       that the router took above Metal4 again below Metal5, so the part
+       changes Metal1 to Metal4 alone (specification, section The 125 MHz
+       part).
+     - ``make part_layout`` (held layers and cells against the 115 MHz
+       part's DEF) and sign-off's ``frozen`` and ``goals`` of the part

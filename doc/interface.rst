@@ -17,7 +17,7 @@ the configuration and status registers.
 The behaviour described here is that of the RTL as seen from outside. The
 internal design is specified in the plan. The block is made as two parts,
 which differ only in the reset value of ``RANGE_SCALE`` (section Register
-map). The 115 MHz part is release 2.2, and the 125 MHz part is release 2.3.
+map). Both parts are of release 2.6.
 
 Ports
 =====
