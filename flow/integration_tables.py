@@ -298,10 +298,10 @@ VIEW_KINDS = [("setup", "Setup"), ("hold", "Hold"), ("output_late", "Clock-to-ou
               ("insertion_late", "Insertion, late")]
 
 
-def view_worst(path):
+def view_worst(path, failing=False):
     text = read_text(path)
     verdict = re.search(r"^(PASS|FAIL) view_check: (.*)$", text, re.M)
-    if not verdict or verdict.group(1) != "PASS":
+    if not verdict or (verdict.group(1) != "PASS" and not failing):
         fail(f"{path} holds no passing view check")
     worst = {}
     section = text.split("\nEvery comparison", 1)[0]
@@ -315,11 +315,11 @@ def view_worst(path):
     expected = {(kind, corner) for kind, _ in VIEW_KINDS for corner in ("slow", "typ", "fast")}
     if set(worst) != expected:
         fail(f"{path}: worst rows for {sorted(set(worst))}, expected every arc kind at three corners")
-    return worst, verdict.group(2)
+    return worst, f"{verdict.group(1)} {verdict.group(2)}"
 
 
 def views(options):
-    parts = [view_worst(path) for path in options.report]
+    parts = [view_worst(path, options.failing) for path in options.report]
     rows = []
     for kind, title in VIEW_KINDS:
         row = [title]
@@ -390,6 +390,8 @@ def main():
     view_parser = commands.add_parser("views")
     view_parser.add_argument("--report", action="append", required=True, help="view check report of a part")
     view_parser.add_argument("--name", action="append", required=True, help="part's name in the header")
+    view_parser.add_argument("--failing", action="store_true",
+                             help="tabulate a failing check too; its verdict goes into the header")
     view_parser.add_argument("--output", "-o", required=True)
 
     reset_parser = commands.add_parser("resets")
