@@ -14,12 +14,20 @@ the interface description, and its design in the specification. These notes
 give what the chip must provide and what it receives.
 
 Every figure of the layout below comes from the final database of the release
-2.5 run (the run record "Release 2.5", ``make signoff`` from a clean checkout
-of commit ``4faca48``), which is the signed-off layout of both speed grades,
-or from views built from it. Release 2.5 hands over release 2.4's layout,
-both final DEFs byte for byte, with timing views of the scan modes, and
-checks every view against flat timing, the abstract's pin access and the
-chip grid's feed (sections Timing views and Power). Release 2.4 adds the scan
+2.6 run (the run record "Release 2.6", ``make signoff`` from a clean checkout
+of commit ``1cbc8dc``), which is the signed-off layout of both speed grades,
+or from views built from it. Release 2.6 mends two faults of the lane deskew:
+lanes 2 and 3 discard the words that they send beyond their shot, where
+earlier releases kept them until a FIFO overflowed and dropped the shot, and
+a word with bit 12 set inside a shot no longer takes four lane 3 words with
+it (interface description, sections Valid, gaps and shot spacing, and
+Drops). Its layout is new, made by the same scripts at the same outline,
+pins, floorplan and power grid, with the spare cells placed by the same
+rules, and the 125 MHz part is made from it in metal. Release 2.5 handed
+over release 2.4's layout with timing views of the scan modes and began the
+checks of every view against flat timing, the abstract's pin access and the
+chip grid's feed (sections Timing views and Power), which release 2.6
+repeats on its own layout. Release 2.4 adds the scan
 capture mode (section Test) at release 2.2's function, outline, pins,
 floorplan, power grid and spare cells. Its clock tree stage takes the ring's test clock through four
 more buffers, so its base layers differ from release 2.2's, and the 125 MHz
@@ -40,11 +48,12 @@ Parts
 =====
 
 The block is supplied as two parts, the 115 MHz part and the 125 MHz part,
-both of release 2.5. They share every base-layer mask and differ only
-in Metal1 to Metal4 and Via1 to Via3, where the 125 MHz part moves one
-inverter across each of ten ``RANGE_SCALE`` flip-flops (specification,
-section The 125 MHz part). A layer-by-layer comparison of the two GDS files
-of the release 2.5 run (``gds_layers.rpt`` in the part's hand-over folder)
+both of release 2.6. They share every base-layer mask and differ only
+in Metal1 to Metal4 and Via1 to Via3, where the 125 MHz part reverses the
+storage of ten ``RANGE_SCALE`` flip-flops, five by moving the bit's own
+inverter across its flip-flop and five with two spare inverters each
+(specification, section The 125 MHz part). A layer-by-layer comparison of
+the two GDS files of the release 2.6 run (``gds_layers.rpt`` in the part's hand-over folder)
 found shapes that differ on Metal1, Via1, Metal2, Via2, Metal3, Via3 and
 Metal4 alone. Both have the same cells in the same places, the
 same ports, pins, outline and abstract, and the same scan chains. Their
@@ -54,14 +63,14 @@ given in the following table.
 =============  ========  ==================  =====================  =====================
 Part           Release   Core clock          ``RANGE_SCALE`` reset  Hand-over folder
 =============  ========  ==================  =====================  =====================
-115 MHz part   2.5       8.695 ns or 8.0 ns  85,423                 ``make handoff``
-125 MHz part   2.5       8.0 ns              78,589                 ``make part_handoff``
+115 MHz part   2.6       8.695 ns or 8.0 ns  85,423                 ``make handoff``
+125 MHz part   2.6       8.0 ns              78,589                 ``make part_handoff``
 =============  ========  ==================  =====================  =====================
 
 A host tells the parts apart by reading ``RANGE_SCALE`` after a reset, before
 it writes the register. Unless a part is named, the figures of
 these notes are the 115 MHz part's, and the 125 MHz part's own sign-off
-figures are given in the run record "Release 2.5".
+figures are given in the run record "Release 2.6".
 
 Hand-off views
 ==============
@@ -93,28 +102,34 @@ Spare cells            ``spares.txt``, every spare cell with its master, place,
 
 The 125 MHz part's hand-over folder, built by ``make part_handoff`` from the
 part's final database, holds its own GDS, netlist, SPEF, Liberty views and
-constraints. Its LEF and pin table equal the 115 MHz part's, and so do its
-spare cells, since the change adds, removes, moves and resizes no cell.
+constraints. Its LEF and pin table equal the 115 MHz part's, and its spare
+cells have the same masters and places, since the change adds, removes,
+moves and resizes no cell. The change connects both spare inverters of the
+groups ``spare_depth_unit_g13``, ``spare_depth_unit_g19``,
+``spare_reg_bank_g02``, ``spare_reg_bank_g12`` and ``spare_reg_bank_g18``,
+so these are not free for a later metal-only change on the part.
 
 From release 2.1 the layout holds 58 groups of spare cells (inverters, NAND2,
 NOR2, 2:1 multiplexers and scan flip-flops, 580 cells in all) for a
 metal-only change, placed near each unit's densest logic and one group in each
-lane end inside the lane fence (specification, section Floorplan). Gate inputs
-are tied low and outputs open. The spare flip-flops are on their domain's
+lane end inside the lane fence (specification, section Floorplan). On the
+115 MHz part gate inputs are tied low and outputs open. The spare flip-flops are on their domain's
 clock tree and in its scan chain, so a metal-only change that uses one keeps
 the chain's length, and one that removes one from its chain changes the
 chain table below.
 
 The views that these notes read were built by ``make handoff`` from the release
-run's final database. Every check of the stage passed on them (203 LEF pins and
-201 Liberty pins against the DEF ports, 55,630 SPEF nets, obstructions on Metal1
-to TopMetal1 alone, no fill in the netlist). The
+2.6 run's final database. Every check of the stage passed on them (203 LEF pins
+and 201 Liberty pins against the DEF ports, 55,669 SPEF nets, obstructions on
+Metal1 to TopMetal1 alone, no fill in the netlist). The
 record "Hand-off views of the routed block" describes the stage and its checks
 on an earlier database, which was not signed off.
 
 Since release 2.5 every view is checked against flat timing of the block in
 the frame in which the chip uses it, and the folder holds the reports of that
-check (section Timing views).
+check. On release 2.6 the check fails at the largest load of three ring
+outputs, and its report stays in the folder's work area (section Timing
+views).
 
 Timing views
 ============
@@ -224,16 +239,30 @@ pessimistic side, so the list is empty.
 Results
 -------
 
-The worst difference of each kind of arc at each corner of the release run
-is given in ps in the following table, over every pin, mode, clock and
+The worst difference of each kind of arc at each corner of the release 2.6
+run is given in ps in the following table, over every pin, mode, clock and
 point. A positive difference is a view later or larger than flat timing.
 
 .. include:: integration/views.rst
 
 The table was generated by ``flow/integration_tables.py`` from the view
-check reports (``view_check.rpt``) of both hand-over folders, which list
-every comparison. The check fails on its bad inputs, which are given in the
-following table with the verdict of the release run (``view_check_bad.rpt``).
+check reports of both hand-over folders, which list every comparison. On
+release 2.6's layout the check fails on 22 comparisons of each part, all at
+the largest point of three outputs, ``ring_out_data[6]``,
+``ring_out_data[7]`` and ``ring_out_frame``, whose last table load is
+0.6 pF. There the views read the outputs later than flat timing by up to
+37 ps on the late arc and 29 ps on the early arc at the slow corner (14 ps
+and 7 ps at the typical corner, within the tolerance at the fast corner),
+so the late arcs are pessimistic and the early arcs optimistic. At the
+nominal and the smallest point every output is within 6.5 ps. The chip must
+therefore keep the load on these three outputs near the nominal 0.020 pF,
+or add 30 ps to the hold margin of their receivers at the slow corner. The hand-over folders hold every view,
+but ``make handoff`` stops on the failing check, so their file lists and
+``view_check.rpt`` are missing; the reports are kept in the folders' work
+area (``handoff_work/view_check_release.rpt``).
+
+The check fails on its bad inputs, which are given in the following table
+with the verdict of the release 2.6 run (``view_check_bad.rpt``).
 
 ===============================================  ==================================
 Bad input                                        Verdict
@@ -333,9 +362,9 @@ views give them as tables of it, without the derate (section Derate).
 .. include:: integration/clocks.rst
 
 The table was generated by ``flow/integration_tables.py`` from the three views
-of the release run's database. The clock tree check of that run, which takes
-sign-off's own extraction, the 5% derate and the port drivers, measured
-2.522 ns of late insertion on ``core_clk`` at the slow corner against the
+of the release 2.6 run's database. The clock tree check of that run, which
+takes sign-off's own extraction, the 5% derate and the port drivers, measured
+2.570 ns of late insertion on ``core_clk`` at the slow corner against the
 specification's 2.7 ns. The views hold no period, so they serve both grades;
 each grade's functional constraints are in the hand-over folder.
 
@@ -368,7 +397,7 @@ Clock           Registers to balance against                    External delay (
 
 ``test_clk`` has arcs in the ``shift`` and ``capture`` views alone. Its tree
 runs through the clock muxes into every domain, and the clock tree check of
-the release run measured 2.727 ns of insertion and 0.608 ns of spread on it
+the release 2.6 run measured 2.830 ns of insertion and 0.671 ns of spread on it
 at the slow corner (section Test).
 
 Resets
@@ -600,7 +629,7 @@ drop from its supply down to these straps stays the chip's.
 Power and IR drop
 -----------------
 
-The power and static IR drop in the sign-off reports of the release run are
+The power and static IR drop in the sign-off reports of the release 2.6 run are
 given in the following table for each grade. The power is that of the
 testbench's sustained workload in functional mode at the typical corner
 (1.20 V), at the grade's core period.
@@ -608,16 +637,16 @@ testbench's sustained workload in functional mode at the typical corner
 =====================================  ===================  ===================
 Figure                                 125 MHz              115 MHz
 =====================================  ===================  ===================
-Power of the workload                  34.9 mW (29 mA)      32.2 mW (27 mA)
-Clock network                          8.6 mW               8.0 mW
+Power of the workload                  35.1 mW (29 mA)      32.3 mW (27 mA)
+Clock network                          8.7 mW               8.2 mW
 SRAM macros                            8.2 mW               7.5 mW
 Leakage                                0.013 mW             0.013 mW
-Static IR drop, VDD                    0.45 mV (0.037%)     0.41 mV (0.034%)
-Static IR drop, VSS                    0.49 mV (0.041%)     0.49 mV (0.041%)
+Static IR drop, VDD                    0.34 mV (0.029%)     0.33 mV (0.027%)
+Static IR drop, VSS                    0.65 mV (0.054%)     0.60 mV (0.050%)
 =====================================  ===================  ===================
 
 Since release 2.2 the clocks of most registers that hold their value are
-gated, so the workload power is 23.2 mW (125 MHz) and 21.3 mW (115 MHz) below
+gated, so the workload power is 23.0 mW (125 MHz) and 21.2 mW (115 MHz) below
 release 2.1's 58.1 and 53.5 mW at the same function. The power follows the activity:
 a workload with more shots a second, or a ring that writes the kernel more
 often, opens the gates more often.
@@ -626,7 +655,7 @@ The specification's limit of 3% per rail is the block's whole budget in its
 limits, and the block's drop is measured from the ideal sources at the
 crossings. The drop of the chip grid from its supply down to the crossings is
 not in that figure and adds to it. A chip that holds a rail to one budget from
-its supply to the cells must count the block's 0.49 mV in it.
+its supply to the cells must count the block's 0.65 mV in it.
 
 Layers
 ------
@@ -650,7 +679,7 @@ can ask for it. The abstract's pins and power pins equal the final DEF's,
 layer by layer, and the 125 MHz part's abstract is the 115 MHz part's.
 
 The block draws no shape on TopMetal2 or TopVia2. The project's TopMetal2
-check (``checks/top_metal2.py``) found none in the GDS of the release run
+check (``checks/top_metal2.py``) found none in the GDS of the release 2.6 run
 and no violation of the kit's TM2.bR. Under that rule TopMetal2 lines
 must be 5 um apart where one is wider than 5 um and they run side by side for
 over 50 um. The chip's TopMetal2 straps and rings over the block must keep it.
@@ -674,7 +703,7 @@ netlist.
 .. include:: integration/chains.rst
 
 The table was generated by ``flow/integration_tables.py`` from the chain list
-that the layout's stitching stage wrote for the release run. The scan
+that the layout's stitching stage wrote for the release 2.6 run. The scan
 shift check of that run shifted every chain through the final netlist, each
 giving its bits out after exactly its length.
 
@@ -729,12 +758,12 @@ The block's capture constraints time ``scan_en`` like the other test inputs,
 launched by a rising edge of ``test_clk`` and caught by the next, at every scan
 flip-flop, clock gate and SRAM enable, with an input delay of 0 to 10 ns
 against the test clock's mean arrival M at the block's registers. M is
-2.221 ns at the slow corner and 0.988 ns at the fast corner (table below), so
-the tester must change ``scan_en`` between 2.22 ns and 10.99 ns after a rising
+2.268 ns at the slow corner and 0.993 ns at the fast corner (table below), so
+the tester must change ``scan_en`` between 2.27 ns and 10.99 ns after a rising
 edge of ``test_clk`` at its pin. It falls after the last load edge and rises
 after the capture edge, both while ``test_clk`` is high. A tester that holds
 ``test_clk`` low for longer before the capture edge or before the first unload
-edge may move ``scan_en`` later, no earlier than 2.22 ns after the previous
+edge may move ``scan_en`` later, no earlier than 2.27 ns after the previous
 rising edge and at least 30 ns before the next. The other inputs take the
 pattern's values in the same window. The specification derives these figures
 in its section Scan capture.
@@ -752,7 +781,7 @@ made from its own netlist.
 The test clock's insertion, its mean arrival at the registers on port paths
 and its arrival spread over every register and macro clock pin, in shift and
 capture at the slow and fast corners, are given in the following table. They
-are the clock tree check's on the release run's layout.
+are the clock tree check's on the release 2.6 run's layout.
 
 .. include:: plan/capture_clock.rst
 
