@@ -52,8 +52,9 @@ straps as IR sources and the 125 MHz part's views against release 2.4's
 hand-over scripts, constraints and integration notes and the sign-off
 command's power, IR and hierarchy rules, by reading. The last three rows
 belong to release 2.6: two faults of the lane deskew that lost shots which the
-interface description says are received, found at the block's ports, and the
-125 MHz part's metal change on the layout of the mended RTL.
+interface description says are received, found at the block's ports, the
+125 MHz part's metal change on the layout of the mended RTL, and the view
+check on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -958,3 +959,16 @@ interface description says are received, found at the block's ports, and the
        part).
      - ``make part_layout`` (held layers and cells against the 115 MHz
        part's DEF) and sign-off's ``frozen`` and ``goals`` of the part
+   * - On release 2.6's layout the timing views of ``ring_out_data[6]``,
+       ``ring_out_data[7]`` and ``ring_out_frame`` read the outputs later
+       than flat timing at their largest table load of 0.6 pF, by up to
+       37 ps on the late arc and 29 ps on the early arc at the slow corner,
+       beyond the view check's tolerance of about 10 ps; within it at the
+       nominal and smallest points.
+     - medium
+     - None in release 2.6, whose layout was signed off before the hand-over
+       check ran. The integration notes tell the chip to keep these loads
+       near the nominal 0.020 pF or to add 30 ps of hold margin at their
+       receivers at the slow corner, and the check stays failing.
+     - view check (``make handoff``, ``make part_handoff``), FAIL on 22
+       comparisons of each part
