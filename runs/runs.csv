@@ -75,3 +75,6 @@ release24,2026-12-26,signoff,0.245,0,0.044,0,0,969719,55808,release 2.4 from a c
 abstract_access,2026-12-26,handoff,,,,,0,,,pin access and chip feed of release 2.4's abstract at 88c0886: 201 of 201 nets routed with no marker and no opening needed; 304 VDD and 266 VSS crossings joined; same on the 125 MHz part; four bad inputs fail
 views25,2026-12-26,handoff,,,,,0,,,timing views of release 2.4 against flat timing at 37ab775: as they were (instance not derated) 1746 of 3582 comparisons fail (outputs up to 0.33 ns optimistic); with the instance derated 0.95/1.05 and shift and capture views added 10224 comparisons pass on both parts; four bad inputs fail
 release25,2026-12-26,signoff,0.245,0,0.044,0,0,969719,55808,release 2.5 from a clean clone of 4faca48: make signoff SIGNOFF PASS wfp125 (29) wfp (29) wfp125_part (30) with every own check; --release SIGNOFF PASS for all three; make handoff and make part_handoff with the view check (10224 comparisons each) and the pin access and feed checks passed; both final DEFs release 2.4s
+deskew26,2026-12-27,rtl,,,,,,,,lane deskew mend at eddf12a: words beyond a shot on lanes 2 and 3 discarded and no header skip at a shot drop; the new rate and lanefault tests fail on release 2.5's RTL (7 and 19 errors) and pass on the mend at 8.0 and 8.695 ns; make bench both grades with 18 of 20 control mutants and make part_bench pass
+layout26a,2026-12-27,signoff,0.119,0,0.062,0,0,968670,55847,layout of the mended RTL from a clean clone of 4663ec4: SIGNOFF PASS wfp125 (29) and wfp (29) with every own check; the 125 MHz part's metal change stopped on bit 1 (bits 1 6 12 13 14 without an inverter of their own); not released
+part26a,2026-12-27,layout,,,,,0,,,metal change on a copy of layout26a with bits 1 6 12 13 14 on spare inverters: FAIL def_changes on Metal5 and Via4 (u_reg_bank.range_scale[6] taken onto Metal5 to a reader); with the ECO stage routing that net below Metal5 the change passes with 0 cells changed and 40 nets rerouted
