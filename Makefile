@@ -594,7 +594,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(LATENCY_DIR)
 
 # ============================================================================
-# The 125 MHz part, release 2.3
+# The 125 MHz part, made in metal on the 115 MHz part's layout
 # ============================================================================
 
 # The part resets RANGE_SCALE to 78,589. Its RTL, model and testbench changes

@@ -28,9 +28,11 @@ keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "metal-only change of RANGE_SCALE's reset value on the 115 MHz part's base layers"
 
-# Ten inverters move across their flip-flops by pins alone, so no cell is
-# added, removed, moved or resized. Three nets change for each bit, and the
-# router may move one neighbour of each to make room: 30 + 30 nets.
+# Each of the ten bits is reversed by pins alone, by its own inverter or by
+# two spare inverters, so no cell is added, removed, moved or resized. On
+# release 2.6's layout 40 nets change (three a bit with its own inverter,
+# five a bit with spares), and the bound leaves 20 for neighbours that the
+# router may move to make room.
 [[goal]]
 figure = "cells_added"
 max    = 0
