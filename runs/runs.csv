@@ -78,3 +78,4 @@ release25,2026-12-26,signoff,0.245,0,0.044,0,0,969719,55808,release 2.5 from a c
 deskew26,2026-12-27,rtl,,,,,,,,lane deskew mend at eddf12a: words beyond a shot on lanes 2 and 3 discarded and no header skip at a shot drop; the new rate and lanefault tests fail on release 2.5's RTL (7 and 19 errors) and pass on the mend at 8.0 and 8.695 ns; make bench both grades with 18 of 20 control mutants and make part_bench pass
 layout26a,2026-12-27,signoff,0.119,0,0.062,0,0,968670,55847,layout of the mended RTL from a clean clone of 4663ec4: SIGNOFF PASS wfp125 (29) and wfp (29) with every own check; the 125 MHz part's metal change stopped on bit 1 (bits 1 6 12 13 14 without an inverter of their own); not released
 part26a,2026-12-27,layout,,,,,0,,,metal change on a copy of layout26a with bits 1 6 12 13 14 on spare inverters: FAIL def_changes on Metal5 and Via4 (u_reg_bank.range_scale[6] taken onto Metal5 to a reader); with the ECO stage routing that net below Metal5 the change passes with 0 cells changed and 40 nets rerouted
+release26,2026-12-27,signoff,0.119,0,0.062,0,0,968670,55847,release 2.6 from a clean clone of 1cbc8dc: make signoff SIGNOFF PASS wfp125 (29) wfp (29) wfp125_part (30) with every own check; --release SIGNOFF PASS for all three; make handoff and make part_handoff FAIL on the view check (22 comparisons at 0.6 pF on three ring outputs) with every other check passing; the extra DRC rules timed out at 180 minutes on the release GDS

@@ -12,6 +12,82 @@ digitizer.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
+**Release 2.6.** Release 2.6 mends two faults of the lane deskew that lost
+shots which the interface description says are received. Words that lanes 2
+and 3 send beyond their shot, while lanes 0 and 1 still send theirs, stayed
+in their FIFOs until one overflowed and dropped the shot, so a receive strip
+that holds `lane_validN` high with filler between shots lost every shot;
+lanes that the shot no longer reads now discard every word but a marker. A
+word with bit 12 set at lane 3 index 253 to 256 took the next shot's marker
+with it, so one corrupted sample cost two shots; a shot dropped for a marker
+inside it no longer skips four lane 3 words. The testbench gains a test of
+each, in the generated cases `rate` and `lanefault`, both of which fail on
+release 2.5's RTL (run record
+[Lane deskew: words beyond a shot and bit 12 at lane 3's end](runs/deskew26.rst)).
+The lane latency check now counts from the lane edge that samples the last
+lane's marker at its port, and measures 5 to 6 core cycles at both periods
+on the final netlist against the limit of 10. The layout is new, made from
+the mended RTL by the layout flow, at release 2.2's outline, pins,
+floorplan and power grid. Five of the ten bits of the 125 MHz part's metal
+change now take two spare inverters each, because synthesis gave them no
+inverter of their own, and the layout's ECO stage keeps the nets of the
+ten bits below Metal5, so that the part still changes Metal1 to Metal4 alone
+(specification, section The 125 MHz part). The figures below come from
+the run of commit `1cbc8dc` from a clean checkout (run record
+[Release 2.6](runs/release2_6.rst)): `make signoff` gave
+SIGNOFF PASS for the 115 MHz part under both grades and for the 125 MHz
+part, with every project check passing, `signoff run --release` gave
+SIGNOFF PASS with nothing open for all three, and `make ci` passed on a
+clean clone of `47e649b` in 1,056 s. `make handoff` and `make
+part_handoff` fail on the view check (below), and every other check of the
+hand-over folders passed.
+
+Release 2.6 against release 2.5 at 8.0 ns, from the sign-off records and
+the project's checks, is given in the following table.
+
+| Figure | Release 2.5 (release 2.4's layout) | Release 2.6, 115 MHz part | Release 2.6, 125 MHz part |
+|---|---|---|---|
+| Setup slack, func, shift and capture, slow corner | +0.245, +2.968, +23.665 ns | +0.119, +1.923, +22.568 ns | +0.119, +1.923, +22.568 ns |
+| Hold slack, func, shift and capture, fast corner | +0.081, +0.083, +0.044 ns | +0.062, +0.074, +0.074 ns | +0.062, +0.074, +0.074 ns |
+| Setup slack, func, slow corner, at 8.695 ns | +0.940 ns | +0.814 ns | |
+| core_clk insertion and skew, slow corner | 2.522 ns, 0.382 ns | 2.570 ns, 0.428 ns | the same |
+| test_clk insertion and spread, slow and fast corners | 2.727 / 0.608 ns, 1.141 / 0.231 ns | 2.830 / 0.671 ns, 1.191 / 0.239 ns | the same |
+| Lane latency from the marker at its port | not measured (4 to 5 from the FIFO write) | 5 to 6 core cycles at 8.0 and 8.695 ns | 5 to 6 core cycles at 8.0 ns |
+| Power, workload, 125 MHz and 115 MHz | 34.928 mW, 32.178 mW | 35.087 mW, 32.341 mW | 35.086 mW at 125 MHz |
+| Static IR drop, worst rail | 0.041% | 0.054% (VSS) | |
+| Cells synthesized, placed, cell area | 45,660, 55,808, 969,719 um2 | 45,819, 55,847, 968,670 um2 | the same |
+| 125 MHz part's metal change | 0 cells changed, 30 nets rerouted | | 0 cells changed, 40 nets rerouted (bound 60), bits 1, 6, 12, 13 and 14 on spare inverters |
+
+The worst difference of each kind of arc, view less flat timing, at each
+corner of the release run is given in ps in the following table, over every
+pin, mode, clock and point (10,224 comparisons on each part, 144 reset
+holds excepted). The view check fails on 22 comparisons of each part, all at
+the largest load point (0.6 pF) of `ring_out_data[6]`, `ring_out_data[7]`
+and `ring_out_frame`, where the views read those outputs late by up to
+37 ps on the late arc (pessimistic) and 29 ps on the early arc (optimistic)
+at the slow corner; at the nominal and smallest points every output is
+within 6.5 ps. `make handoff` and `make part_handoff` stop on it (what is
+open, below).
+
+| Arc | 115 MHz slow | 115 MHz typical | 115 MHz fast | 125 MHz slow | 125 MHz typical | 125 MHz fast |
+|---|---|---|---|---|---|---|
+| Setup | +4.9 | +4.9 | +4.3 | +5.0 | +4.9 | +4.3 |
+| Hold | +0.3 | -0.1 | -0.1 | +0.3 | -0.1 | -0.1 |
+| Clock-to-output, late | +37.2 | +14.0 | +3.5 | +37.2 | +14.0 | +3.5 |
+| Clock-to-output, early | +29.2 | +6.5 | +2.6 | +29.2 | +6.5 | +2.6 |
+| Insertion, early | -0.2 | -0.1 | -0.1 | -0.2 | -0.1 | -0.1 |
+| Insertion, late | -0.2 | -0.1 | -0.1 | -0.2 | -0.1 | -0.1 |
+
+The pin access and feed checks of the release run are given in the
+following table, the same on both parts.
+
+| Check | Result |
+|---|---|
+| Signal pins routed from the test die's edge | 201 of 201 (59 on Metal3, 142 on Metal4), 0 open, 0 router markers, no test wire inside the outline off a pin |
+| Openings in the abstract | none needed; an abstract with openings of the pin grown by 0.21 um is made and checked (no other net's shape within an opening grown by the spacing) and routes as well |
+| Abstract against the final DEF | 201 signal and 2 power pins equal, layer by layer; the 125 MHz part's abstract is the 115 MHz part's, byte for byte |
+| Chip TopMetal2 straps on the power pins | 304 of 304 VDD and 266 of 266 VSS crossings joined, none extra; straps 44 um apart against TM2.bR's 5.0 um |
+| Bad inputs | a pin 5 um inside the die, a wire of another net in an opening, openings grown too far and straps 30 um off all fail; the view check fails on an arc moved 50 ps each way, another corner's view and a fast view from parasitics at the slow scale |
 **Release 2.5.** Release 2.5 hands over release 2.4's layout of both parts,
 both final DEFs byte for byte, and checks the hand-off views as the chip
 uses them. Every timing view, now with views of scan shift and capture at
@@ -33,7 +109,7 @@ signal pin of the abstract to the die edge and drops the assumed chip
 TopMetal2 straps onto its power pins from the same definition as sign-off's
 feed points (run record
 [Pin access and chip feed of the abstract](runs/abstract_access.rst)). The
-figures below come from the run of commit `4faca48` from a clean checkout
+release 2.5 run was of commit `4faca48` from a clean checkout
 (run record [Release 2.5](runs/release2_5.rst)): `make signoff` gave
 SIGNOFF PASS for the 115 MHz part under both grades and for the 125 MHz
 part, with every project check passing, `signoff run --release` gave
@@ -41,31 +117,7 @@ SIGNOFF PASS with nothing open for all three, `make handoff` and `make
 part_handoff` passed with every check of the views, the abstract and the
 feed and their bad inputs, and `make ci` passed on a clean clone of the
 same commit in 709 s.
-
-The worst difference of each kind of arc, view less flat timing, at each
-corner of the release run is given in ps in the following table, over every
-pin, mode, clock and point (10,224 comparisons on each part, none failing,
-none listed as pessimistic, 144 reset holds excepted).
-
-| Arc | 115 MHz slow | 115 MHz typical | 115 MHz fast | 125 MHz slow | 125 MHz typical | 125 MHz fast |
-|---|---|---|---|---|---|---|
-| Setup | +4.5 | +4.7 | +3.4 | +4.5 | +4.7 | +3.4 |
-| Hold | -0.1 | +0.0 | -0.0 | -0.1 | +0.0 | -0.0 |
-| Clock-to-output, late | +7.7 | +2.4 | +1.8 | +7.7 | +2.4 | +1.8 |
-| Clock-to-output, early | -2.6 | -1.1 | -0.9 | -2.6 | -1.1 | -0.9 |
-| Insertion, early | -0.1 | -0.0 | +0.0 | -0.1 | -0.0 | +0.0 |
-| Insertion, late | -0.1 | -0.0 | -0.0 | -0.1 | -0.0 | -0.0 |
-
-The pin access and feed checks of the release run are given in the
-following table, the same on both parts.
-
-| Check | Result |
-|---|---|
-| Signal pins routed from the test die's edge | 201 of 201 (59 on Metal3, 142 on Metal4), 0 open, 0 router markers, no test wire inside the outline off a pin |
-| Openings in the abstract | none needed; an abstract with openings of the pin grown by 0.21 um is made and checked (no other net's shape within an opening grown by the spacing) and routes as well |
-| Abstract against the final DEF | 201 signal and 2 power pins equal, layer by layer; the 125 MHz part's abstract is the 115 MHz part's |
-| Chip TopMetal2 straps on the power pins | 304 of 304 VDD and 266 of 266 VSS crossings joined, none extra; straps 44 um apart against TM2.bR's 5.0 um |
-| Bad inputs | a pin 5 um inside the die, a wire of another net in an opening, openings grown too far and straps 30 um off all fail; the view check fails on an arc moved 50 ps each way, another corner's view and a fast view from parasitics at the slow scale |
+Its view and pin access tables are in its run record.
 
 **Release 2.4.** Release 2.4 adds the scan capture mode to both parts. A
 stuck-at pattern loads the chains, gives one capture pulse on `test_clk`
@@ -146,32 +198,31 @@ first released from commit `90d6a19` (run record
 for byte.
 
 The table below gives each target of the specification against the figure
-measured in the release 2.5 run for the 115 MHz part's layout, at 125 MHz
-and, where it differs, at 115 MHz. Every figure equals the release 2.4
-run's, since the layout is the same. The 125 MHz part's figures are the same
+measured in the release 2.6 run for the 115 MHz part's layout, at 125 MHz
+and, where it differs, at 115 MHz. The 125 MHz part's figures are the same
 but where the table above gives them.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Shot rate (mean core cycles between records, six-sweep shots) | <= 3,300 | 3,178 (39.3 kHz at 125 MHz, 36.2 kHz at 115 MHz) | bench `test=workload` |
-| Setup slack, func, slow corner with OCV | >= 0 | +0.245 ns at 8.0 ns, +0.940 ns at 8.695 ns | sign-off `slack` |
-| Setup slack, shift and capture, slow corner | >= 0 | +2.968 ns, +23.665 ns | sign-off `slack` |
-| Hold slack, func, shift and capture, fast corner | >= 0 | +0.081 ns, +0.083 ns, +0.044 ns | sign-off `slack` |
-| Capture setup and hold slack, slow and fast corners | >= 0 | setup +23.665 ns slow, +27.090 ns fast; hold +0.274 ns slow, +0.044 ns fast (typical +0.131 ns) | sign-off `slack`, mode `capture` |
+| Setup slack, func, slow corner with OCV | >= 0 | +0.119 ns at 8.0 ns, +0.814 ns at 8.695 ns | sign-off `slack` |
+| Setup slack, shift and capture, slow corner | >= 0 | +1.923 ns, +22.568 ns | sign-off `slack` |
+| Hold slack, func, shift and capture, fast corner | >= 0 | +0.062 ns, +0.074 ns, +0.074 ns | sign-off `slack` |
+| Capture setup and hold slack, slow and fast corners | >= 0 | setup +22.568 ns slow, +26.606 ns fast; hold +0.260 ns slow, +0.074 ns fast (typical +0.158 ns) | sign-off `slack`, mode `capture` |
 | Scan capture on the final netlists | every flip-flop its RTL next state | 64 patterns, 8,013 of 8,214 flip-flops compared in every pattern, 185 SRAM read data and 16 coefficient bits masked where unknown, on both parts | `make scan_capture` |
-| test_clk insertion and spread, shift and capture | reported | 2.727 ns and 0.608 ns slow, 1.141 ns and 0.231 ns fast | checks/clock_tree.tcl |
-| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.522 ns, 0.382 ns | checks/clock_tree.tcl |
-| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.879 ns, 0.334 ns (worst of four) | checks/clock_tree.tcl |
-| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.521 ns, 0.124 ns | checks/gray_bus.tcl |
-| Lane latency, last marker word to aligned word | <= 10 core cycles | 4 to 5 at both periods (final netlist) | tests/lane_latency.py |
-| Every lost shot counted once | once | once, drops in the transmit header included | bench `test=lanefault`, `test=limits`, drop total testbench |
+| test_clk insertion and spread, shift and capture | reported | 2.830 ns and 0.671 ns slow, 1.191 ns and 0.239 ns fast | checks/clock_tree.tcl |
+| core_clk insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.6 ns | 2.570 ns, 0.428 ns | checks/clock_tree.tcl |
+| Lane clock insertion and skew, slow corner with OCV | <= 2.7 ns, <= 0.5 ns | 1.990 ns, 0.313 ns (worst of four) | checks/clock_tree.tcl |
+| Gray-bus bit delay and spread, slow corner | <= 6.0 ns, <= 1.0 ns | 0.637 ns, 0.244 ns | checks/gray_bus.tcl |
+| Lane latency, last marker word at its port to aligned word | <= 10 core cycles | 5 to 6 at both periods (final netlist) | tests/lane_latency.py |
+| Every lost shot counted once | once | once, drops in the transmit header and a corrupted sample at lane 3 index 253 to 256 included | bench `test=lanefault`, `test=limits`, drop total testbench |
 | Depth and offset at both grades' range scale | the model, bit for bit | equal at 85,423, 78,589, 0 and 131,071 | bench `test=limits`, `test=corereset` |
-| Static IR drop per rail | <= 3% | 0.037% VDD, 0.041% VSS (0.49 mV) | sign-off `ir` |
-| Power, workload (goal) | <= 42.0 mW at 125 MHz, <= 39.0 mW at 115 MHz | 34.9 mW at 125 MHz, 32.2 mW at 115 MHz (release 2.1: 58.1 and 53.5) | sign-off `power`, `goals` |
-| Function against release 2.1 | equal | each gated unit and the final netlist proved equal, register by register, by the equivalence checker; sign-off's `rtl` passes and its `equiv` leaves 115 MAC products open (tool row) | `make unit_eq`, `make since21` |
+| Static IR drop per rail | <= 3% | 0.029% VDD, 0.054% VSS (0.65 mV) | sign-off `ir` |
+| Power, workload (goal) | <= 42.0 mW at 125 MHz, <= 39.0 mW at 115 MHz | 35.1 mW at 125 MHz, 32.3 mW at 115 MHz (release 2.1: 58.1 and 53.5) | sign-off `power`, `goals` |
+| Function against release 2.1 with the lane deskew mend | equal | each gated unit and the final netlist proved equal, register by register, by the equivalence checker; sign-off's `rtl` passes and its `equiv` leaves 69 MAC products open (tool row) | `make unit_eq`, `make since21` |
 | DRC and LVS | no fault | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Die area | 2,351,114 um2 (outline goal) | 2,351,114 um2, pin table equal to release 1.1's | sign-off `goals`, `make pin_check` |
-| Cells | <= 66,000 synthesized | 45,660 synthesized, 55,808 placed (580 spare cells and 174 ties among them) | sign-off `size` |
+| Cells | <= 66,000 synthesized | 45,819 synthesized, 55,847 placed (580 spare cells and 174 ties among them) | sign-off `size` |
 
 The releases and how each is rebuilt are given in the following table.
 
@@ -184,7 +235,8 @@ The releases and how each is rebuilt are given in the following table.
 | 2.2 | `90d6a19`, release 2.1 with clock gating; the 115 MHz part | 125 MHz, also signed off at 115 MHz | `make release2_3` |
 | 2.3 | `0768235`, the 125 MHz part: release 2.2's base layers with `RANGE_SCALE`'s reset changed in metal | 125 MHz | `make release2_3` (release 2.2, then the part on a copy of its final database) |
 | 2.4 | `f142243`, scan capture constrained, timed, simulated and handed over; the ring's test clock balanced; both parts | 115 MHz part at 125 and 115 MHz, 125 MHz part at 125 MHz | `make signoff` of `4faca48` (release 2.5) rebuilds both of its final DEFs byte for byte |
-| 2.5 | `4faca48`, release 2.4's layout; views of every mode checked against flat timing, pin access and chip feed checked, for both parts | as 2.4 | `make signoff`, then `make handoff` and `make part_handoff` |
+| 2.5 | `4faca48`, release 2.4's layout; views of every mode checked against flat timing, pin access and chip feed checked, for both parts | as 2.4 | `make signoff` of `4faca48`, then `make handoff` and `make part_handoff` |
+| 2.6 | `1cbc8dc`, the lane deskew mended and a new layout of both parts; lane latency counted from the port | as 2.4 | `make signoff`, then `make handoff` and `make part_handoff` |
 
 `make release1_1` rebuilt both earlier releases byte for byte from their
 commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
@@ -195,8 +247,9 @@ figure equal to release 2.0's (run record
 the same for `307a8f5` and compares the final DEF with the SHA-256 prefix of
 the release 2.1 record; it signed off both grades again with release 2.1's
 DEF (run record [Release 2.1 rebuilt](runs/release2_1_rebuild.rst)).
-The tree holds release 2.1's function; ECO 1's RTL, model and testbench
-changes of release 1.1 are part of `rtl/`, `model/`, `tb/` and `tests/`.
+The tree holds release 2.1's function with release 2.6's lane deskew mend;
+ECO 1's RTL, model and testbench changes of release 1.1 are part of `rtl/`,
+`model/`, `tb/` and `tests/`.
 
 The block is about 56,000 placed instances, where the first estimate before
 the RTL was about 33,000. The RTL synthesizes to about 46,000 cells rather
@@ -218,6 +271,38 @@ clean layout as it is (run record
 
 ## What is open
 
+- The view check fails on release 2.6's layout: the timing views of
+  `ring_out_data[6]`, `ring_out_data[7]` and `ring_out_frame` read those
+  outputs later than flat timing, by up to 37 ps on the late arc and 29 ps
+  on the early arc, at their largest table load of 0.6 pF at the slow corner
+  (14 and 7 ps at the typical corner),
+  beyond the check's tolerance of about 10 ps, on 22 comparisons of each
+  part. The layout had been signed off before the hand-over check ran, and
+  no later layout was made. `make handoff` and `make part_handoff` stop on
+  the failure, so the hand-over folders hold every view, netlist, SPEF,
+  GDS, abstract and report but their file list (`files.txt`, whose step also
+  matches the folder against both grades' sign-off records and compares the
+  part's abstract) and `view_check.rpt`; the check's report is kept in each
+  folder's work area, and the part's abstract was compared with the 115 MHz
+  part's by `cmp` alone (equal). The integration notes tell the chip to keep
+  these loads near the nominal 0.020 pF or to add 30 ps of hold margin at
+  their receivers at the slow corner (section Timing views).
+- The lane deskew cannot tell a true lane 3 marker inside a shot, from a
+  transmit shot sent short, from a corrupted sample, and now discards it
+  alone. The next shot's four header words are then unguarded, as after a
+  lost marker, so a header word with bit 12 set can open a window that
+  expires and is counted (interface description, section Drops). A second
+  bit-12 word in a shot that is flushed after its drop still opens a window
+  of its own and can cost the next shot. No test sends a marker on lane 2
+  or 3 beyond its shot while lanes 0 and 1 still send theirs, bit 12 at lane
+  2's last indices, a true lane 3 marker inside a shot or filler with a
+  dropped shot (run record
+  [Lane deskew: words beyond a shot and bit 12 at lane 3's end](runs/deskew26.rst)).
+- The lane latency check takes the port register's sampling edge as the
+  first lane edge after the testbench drives the marker, in a simulation
+  without delays, and reads the end from the deskew's `al_first` by its
+  name in the netlist; the run of the hand-over folder keeps its own copy
+  of the check's recipe.
 - The chip must derate the block instance's delay arcs, the clock tree arcs
   included, by exactly 0.95 early and 1.05 late and leave its checks
   underated, since the view writer puts the derate into the setup and hold
@@ -236,8 +321,9 @@ clean layout as it is (run record
   was measured on the test straps by the check's own code, not the kit's
   deck, and the chip straps outside the block's outline are not drawn.
 - No pattern generator was run and no fault coverage was measured. The
-  capture check's 64 pseudo-random patterns leave 2,322 of the 8,098
-  flip-flops paired with the RTL at one value in every pattern (most of the
+  capture check's 64 pseudo-random patterns left 2,322 of the 8,098
+  flip-flops paired with the RTL at one value in every pattern on release
+  2.4's layout, a count not taken again (most of the
   register bank, the solvers and the depth unit), so their data logic is not
   exercised by it; a swap of two such flip-flops is caught only by the
   check's comparison of the chain list with the traced chains. Its register
@@ -251,13 +337,10 @@ clean layout as it is (run record
   RTL then gives the 16 coefficient flip-flops no value. The capture check
   masks them against the RTL in such patterns (7 of 64), and a pattern
   generator that works from the netlist is not affected (design review).
-- The four balance buffers move the ring's test arrival alone, but the tree
-  stage rebuilt every tree, and the functional trees' figures changed within
-  their limits: the ring clock's late insertion in the views fell from 1.368
-  to 1.202 ns at the slow corner, and setup slack at 8.0 ns from +0.298 to
-  +0.245 ns. The chip must take the release 2.4 views, whose functional
-  views, abstract and netlist release 2.5 hands over byte for byte
-  (integration notes).
+- Release 2.6's layout is new, so the chip must take its views, netlist,
+  SPEF and GDS; its outline and pin table are release 1.1's (pin table
+  check), but setup slack at 8.0 ns fell from +0.245 to +0.119 ns and the
+  core clock's insertion rose from 2.522 to 2.570 ns (table above).
 - The equivalence checker's own pairing of a register with its complement
   needs plain clock and reset controls, which the block's test-mode
   multiplexers do not meet, so the proof of the 125 MHz part against the
@@ -265,15 +348,17 @@ clean layout as it is (run record
   proof is certified; its reset-state run must fail on exactly the ten
   flip-flops' clear and preset points, and that diagnosis is not certified
   (tools/README.rst).
-- The metal change's path for a bit without its own inverter, which takes
-  two spare inverters, is not used by the part, since every bit had its
-  inverter. It is tried on bits 4 and 11 by `make part_spare_trial` (in
-  `make part_signoff` after the release run), whose layout the equivalence
-  checker proves to be the part, with no cell changed and the held layers
-  kept; the first try stopped on the spare gates' dont_touch mark, which the
-  stage now lifts for the move. The touched paths' slack comes from the
-  change's own timer on sign-off's extraction; sign-off times the whole
-  layout.
+- Five of the part's ten bits (1, 6, 12, 13 and 14) have no inverter of
+  their own on release 2.6's layout and take two spare inverters each,
+  146 to 240 um from their flip-flop, which uses both inverters of five
+  spare groups on the part (hand-over spare list). Which bits need spares
+  follows synthesis, so `PART_SPARE_BITS` is set by hand after the change
+  stops on a bit, and the ECO stage keeps only the nets at the ten
+  flip-flops and their own inverters below Metal5, not the spare groups'
+  tie nets, which the change also reroutes. `make part_spare_trial` also
+  moves bits 4 and 11 onto spares, and the equivalence checker proves its
+  layout to be the part. The touched paths' slack comes from the change's
+  own timer on sign-off's extraction; sign-off times the whole layout.
 - The part's testbench judges the reset value of `RANGE_SCALE` in two reads,
   one after the power-up reset and one after the core reset in mid-traffic,
   and skips a read within 16 ring cycles of a write. A case without the
@@ -282,17 +367,19 @@ clean layout as it is (run record
   the ten flip-flops hold the complement of the 115 MHz part's bits
   (integration notes).
 - Sign-off's `equiv` of the release layout against release 2.1's
-  synthesized netlist (`signoff/wfp_since21.toml`) leaves 115 registers
-  undecided, all products of five MAC columns whose unchanged RTL synthesis
-  built otherwise than in release 2.1; it proves every other register, the
-  gated ones among them, and every output, clock, reset and macro input, and
-  `rtl` against release 2.1's RTL passes. Run again with sign-off 1.6d, and
-  again on release 2.4's and release 2.5's layout (`make since21` in each
-  release clone), it left the same 115. This stays open in
-  `signoff/pending` as a `tool:` row, and the equivalence checker's proof of
-  the final netlist against release 2.1's netlist, register by register with
-  the gates as enables, stands in (`make since21`). Building release 2.2's
-  operators like release 2.1's and eight times the patience left 92.
+  synthesized netlist with the lane deskew mend (`signoff/wfp_since21.toml`)
+  leaves 69 registers undecided on release 2.6's layout, all products of
+  three MAC columns whose unchanged RTL synthesis built otherwise than in
+  release 2.1 (115 of five columns on the layouts of releases 2.2 to 2.5);
+  it proves every other register, the gated ones among them, and every
+  output, clock, reset and macro input, and `rtl` against release 2.1's RTL
+  with the mend passes. This stays open in `signoff/pending` as a `tool:`
+  row, and the equivalence checker's proof of the final netlist against the
+  same netlist, register by register with the gates as enables, stands in
+  (`make since21`). Building release 2.2's operators like release 2.1's and
+  eight times the patience left 92. The mend is applied to release 2.1's
+  RTL as a patch (`eco/release21_deskew.patch`), which the unit proof of
+  `lane_deskew` shows to be the tree's change, since it fails without it.
 - Two mutants of the control draw survive and cannot change the ports: the
   attitude commit condition in the pitch's data path (its gate opens without
   a commit only in the first edge after a core reset, when pitch and its
@@ -319,20 +406,24 @@ clean layout as it is (run record
 - The main DRC run leaves out the kit's extra rules, as a release of a block
   of this size does. They were run on their own on the GDS of release 2.2,
   of release 2.3's part and of release 2.4's 115 MHz part, and found no
-  marker (862 rules, 70 minutes with 4 jobs, run records "Release 2.2",
-  "Release 2.3" and "Release 2.4"); release 2.4's 125 MHz part differs from
-  its 115 MHz part on Metal1 to Metal4 and Via1 to Via3 alone, and release
-  2.5's GDS is equal to release 2.4's on every layer, so they were not run
-  again. Metal density
-  is not checked.
+  marker (862 rules, run records "Release 2.2", "Release 2.3" and "Release
+  2.4"). On release 2.6's GDS the run stopped at sign-off's time-out of
+  180 minutes on the loaded machine, so they are not passed there; they
+  found no marker on a GDS of the mended RTL's first layout, which differs
+  from the release's in one net's wiring (run record "Release 2.6"). Each
+  125 MHz part differs from its 115 MHz part on Metal1 to Metal4 and Via1 to
+  Via3 alone, and release 2.5's GDS is equal to release 2.4's on every
+  layer. Metal density is not checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top.
-- The thinnest margins are hold at the fast corner, +0.044 ns in capture
-  (the ring's request into the register bank) and +0.081 ns in func, and the
-  core clock's insertion, 0.178 ns under its limit of 2.7 ns. The first
-  placement fills 50.1% of the fixed outline, under the plan's 52%, since the
-  gates removed hold multiplexers.
+- The thinnest margins are hold at the fast corner, +0.062 ns in func (a
+  scan input into a MAC product flip-flop's scan data pin) and +0.074 ns in
+  shift and capture, setup at 8.0 ns, +0.119 ns (the surface memory's read
+  data into the surface finder), and the core clock's insertion, 0.130 ns
+  under its limit of 2.7 ns. Release 2.2's first placement filled 50.1% of
+  the fixed outline, under the plan's 52%, since the gates removed hold
+  multiplexers.
 - Routing at the lane fence's edges uses up to 90% of the horizontal tracks,
   which is why each lane end has its own spare group inside the fence
   (run record [Routing headroom at the lane fence](runs/fence1.rst)).
@@ -349,12 +440,14 @@ It runs the sign-off command's source checks of both grades (`signoff run
 signoff/wfp125.toml --only lock,design,bench,coverage,mutants`, with the
 throughput testbench and the kernel edge case, and `signoff run
 signoff/wfp.toml --only lock,design,bench`), so that the testbench runs at
-8.0 and 8.695 ns, the proof of each clock-gated unit against release 2.1's
-(`make unit_eq`), the count of flip-flops behind each clock gate (`make
+8.0 and 8.695 ns, the proof of each clock-gated unit against release 2.1's,
+with the lane deskew's mend applied to release 2.1's RTL
+(`eco/release21_deskew.patch`, `make unit_eq`), the count of flip-flops behind each clock gate (`make
 gate_table`, at least 8 each), the lane FIFO testbench, the drop total testbench, which takes `drop_total`
 to its saturation at 65,535, synthesis, the layout through placement at
 8.0 ns with the floorplan check, the pin table check, the Gray-bus check and
-the lane latency probe, two patterns of the scan capture check on the placed
+the lane latency probe (core cycles from the last marker's sampling edge at
+its lane port to the aligned word), two patterns of the scan capture check on the placed
 netlist (`make scan_capture_ci`), the equivalence proof of the placed netlist
 against the RTL, `signoff run signoff/wfp125.toml --early` on the placed layout, and
 the 125 MHz part's testbench at 8.0 ns on the patched copy (`make
@@ -374,7 +467,8 @@ held against the RTL's next state from the same state, with
 functional clock and on two exchanged chain bits), the four-state check on
 the RTL
 and the final netlist, the lane latency on the final netlist at the grade's
-core period, the correlation of the flow's timing with sign-off's, and the
+core period (`make lane_latency_bad` shows that check failing on ports
+delayed by six lane cycles, a garbled figure and a cut log), the correlation of the flow's timing with sign-off's, and the
 pin table against release 1.1's. `make handoff HANDOFF_RUN=...` builds the
 hand-over folder for chip integration (database, DEF, GDS, LEF, Liberty
 views of func, shift and capture at three corners, netlist, SPEF, the
@@ -409,9 +503,9 @@ layer-by-layer comparison of its GDS with the 115 MHz part's
 (`gds_layers.rpt`).
 `make part_image` draws the touched nets.
 
-`make since21` proves the final layout against release 2.1: sign-off's
-`equiv` against the netlist synthesized from release 2.1's commit and `rtl`
-against that commit's RTL (`signoff/wfp_since21.toml`), and the equivalence
+`make since21` proves the final layout against release 2.1 with the lane
+deskew's mend applied to its RTL (`eco/release21_deskew.patch`): sign-off's
+`equiv` against the netlist synthesized from that RTL and `rtl` against it (`signoff/wfp_since21.toml`), and the equivalence
 checker's proof of the final netlist against that netlist, register by
 register with the clock gates as enables. `make power_estimate` gives the
 workload power of a layout stage (`ESTIMATE_DB`, the tree stage by default)
