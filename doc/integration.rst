@@ -875,8 +875,9 @@ and Power). The following were not checked for the chip:
   the interpolation bound of their tables speaks for them,
 - the views' arcs against the crossing bounds inside the block, which the
   view writer leaves out because they end on register pins. No port's path
-  ends under them, and the check found every port's arcs equal to flat
-  timing without them,
+  ends under them, and the check found every port's arcs within its
+  tolerance of flat timing without them but those of three ring outputs at
+  their largest load (section Timing views),
 - the drop of the chip grid down to the feed points, and chip straps outside
   the block's outline, which the test floorplan does not draw,
 - TM2.bR with the kit's own DRC deck on the test straps, which the check
@@ -912,6 +913,8 @@ The generator fails if a view lacks one of the six functional clocks or their
 clock-tree arcs, if a view is not at its corner's voltage and temperature, if
 the chain list does not match the chains of the flow's settings, or if the
 clock tree check's log holds no passing verdict or not all four test clock
-rows. It also fails if a view check report holds no passing verdict or lacks
-an arc kind at a corner, or if the exception table lacks a reset pin at a
+rows. It also fails if a view check report holds no passing verdict, unless
+``--failing`` is given, which the release 2.6 table took with the reports
+of the folders' work area (``handoff_work/view_check_release.rpt``), or if
+it lacks an arc kind at a corner, or if the exception table lacks a reset pin at a
 corner.
