@@ -99,8 +99,9 @@ Extra DRC rules on the 115 MHz part's GDS        not finished: the run on the re
                                                  read before bit 6's net was routed again
                                                  below Metal5, 862 rules ran with no marker
                                                  (105 minutes, 4 jobs)
-``make ci``                                      passed on a clean clone of ``47e649b`` in
-                                                 1,056 s (loaded machine)
+``make ci``                                      passed on clean clones of ``47e649b`` in
+                                                 1,056 s (loaded machine) and of ``e1cf553``, the
+                                                 release record's commit, in 1,012 s
 ===============================================  ================================================
 
 The part's release run ended as follows (``signoff run
