@@ -964,10 +964,12 @@ check on that layout.
        than flat timing at their largest table load of 0.6 pF, by up to
        37 ps on the late arc and 29 ps on the early arc at the slow corner,
        beyond the view check's tolerance of about 10 ps; within it at the
-       nominal and smallest points.
+       nominal and smallest points. The three are driven by
+       ``sg13g2_buf_2`` port buffers, whose tables end at 0.6 pF, where the
+       layout's repair gave the other ring outputs ``sg13g2_buf_4``.
      - medium
      - None in release 2.6, whose layout was signed off before the hand-over
-       check ran. The integration notes tell the chip to keep these loads
+       check ran; a later layout can give these ports the stronger buffer. The integration notes tell the chip to keep these loads
        near the nominal 0.020 pF or to add 30 ps of hold margin at their
        receivers at the slow corner, and the check stays failing.
      - view check (``make handoff``, ``make part_handoff``), FAIL on 22

@@ -277,7 +277,9 @@ clean layout as it is (run record
   on the early arc, at their largest table load of 0.6 pF at the slow corner
   (14 and 7 ps at the typical corner),
   beyond the check's tolerance of about 10 ps, on 22 comparisons of each
-  part. The layout had been signed off before the hand-over check ran, and
+  part. The three are driven by `sg13g2_buf_2` port buffers, whose tables
+  end at 0.6 pF, where the layout's repair gave the other ring outputs
+  `sg13g2_buf_4`. The layout had been signed off before the hand-over check ran, and
   no later layout was made. `make handoff` and `make part_handoff` stop on
   the failure, so the hand-over folders hold every view, netlist, SPEF,
   GDS, abstract and report but their file list (`files.txt`, whose step also
