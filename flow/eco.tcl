@@ -8,15 +8,82 @@ set ::clock_tree_built 1
 load_corners routed
 
 # ============================================================================
+# Output port drivers
+# ============================================================================
+
+# A timing view lumps the net from an output's last buffer to its pin into
+# the output's arcs, and reads them at the last load of the driver's own
+# tables. Where that net is long and the buffer weak, the view reads the
+# output later than flat timing at that load (release 2.6: three ring outputs
+# with 0.26 to 0.35 pF of their own wire behind sg13g2_buf_2, up to 37 ps at
+# the slow corner, where the same wire behind sg13g2_buf_4 differs by 2.7 ps
+# at most). Every output port is therefore driven by the port buffer cell or
+# a stronger buffer: a weaker one is resized here, before the repairs below,
+# which then keep it.
+proc buffer_strength {master} {
+  if {![regexp {^sg13g2_buf_(\d+)$} $master -> strength]} {
+    return -1
+  }
+  return $strength
+}
+
+set block [ord::get_db_block]
+set port_strength [buffer_strength $port_buffer_cell]
+set port_drivers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set drivers [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $drivers] != 1} {
+    error "output [$bterm getName] has [llength $drivers] drivers"
+  }
+  set driver [lindex $drivers 0]
+  set master [[$driver getMaster] getName]
+  set strength [buffer_strength $master]
+  if {$strength < 0} {
+    error "output [$bterm getName] is driven by $master, not by a buffer"
+  }
+  if {$strength < $port_strength} {
+    lappend port_drivers [$bterm getName] $driver $master
+  }
+}
+puts "output ports driven below $port_buffer_cell: [expr {[llength $port_drivers] / 3}]"
+if {[llength $port_drivers] > 0} {
+  global_route -start_incremental
+  foreach {port driver master} $port_drivers {
+    puts "port driver of $port: [$driver getName] $master -> $port_buffer_cell"
+    $driver swapMaster [[ord::get_db] findMaster $port_buffer_cell]
+    $driver setDoNotTouch 1
+  }
+  detailed_placement
+  connect_supplies
+  global_route -end_incremental
+  detailed_route -or_seed $route_seed -output_drc $reports_dir/eco_port_drivers_drc.rpt -verbose 1
+  if {[marker_count $reports_dir/eco_port_drivers_drc.rpt] > 0} {
+    error "routing the resized port drivers left router markers"
+  }
+}
+set before [instance_masters]
+
+# ============================================================================
 # Repair on sign-off's parasitics
 # ============================================================================
 
 # A round starts only on a violation at sign-off's corners, and repairs to
 # the routed stage's margins, since timing here reads sign-off's figures
-set before [instance_masters]
 set rounds [repair_on_extraction eco {0 0} [list $routed_setup_margin $routed_hold_margin] \
   $eco_rounds $reports_dir/eco_drc.rpt]
 set changes [master_changes $before [instance_masters]]
+foreach {port driver master} $port_drivers {
+  $driver setDoNotTouch 0
+  if {[[$driver getMaster] getName] ne $port_buffer_cell} {
+    error "port driver [$driver getName] of $port is [[$driver getMaster] getName] after the repairs"
+  }
+}
 
 # ============================================================================
 # Nets of the 125 MHz part's metal change
@@ -123,7 +190,11 @@ puts $report ""
 puts $report [format "%-24s %8d" "instances added" $added]
 puts $report [format "%-24s %8d" "instances removed" $removed]
 puts $report [format "%-24s %8d" "instances resized" $resized]
+puts $report [format "%-24s %8d" "port drivers resized" [expr {[llength $port_drivers] / 3}]]
 puts $report [format "%-24s %8d" "part nets rerouted" [llength $rerouted]]
+foreach {port driver master} $port_drivers {
+  puts $report "port     $port [$driver getName] $master $port_buffer_cell"
+}
 foreach {name master} [dict get $changes added] {
   puts $report "added    $name $master"
 }
@@ -136,10 +207,10 @@ foreach {name from to} [dict get $changes resized] {
 foreach net $rerouted {
   puts $report "rerouted [$net getName], below Metal5 for the 125 MHz part"
 }
-if {$added + $removed + $resized + [llength $rerouted] == 0} {
+if {$added + $removed + $resized + [llength $rerouted] + [llength $port_drivers] == 0} {
   puts $report "ECO: no violation at sign-off's corners, the routed layout is left unchanged"
-} elseif {$added + $removed + $resized == 0} {
-  puts $report "ECO: no violation at sign-off's corners, the part's nets routed again"
+} elseif {$added + $removed + $resized == 0 && $setup >= 0 && $hold >= 0 && $limits == 0} {
+  puts $report "ECO: no violation at sign-off's corners after the port drivers and the part's nets"
 } elseif {$setup >= 0 && $hold >= 0 && $limits == 0} {
   puts $report "ECO: every violation repaired in $round rounds"
 } else {
