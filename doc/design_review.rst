@@ -54,7 +54,7 @@ command's power, IR and hierarchy rules, by reading. The last three rows
 belong to release 2.6: two faults of the lane deskew that lost shots which the
 interface description says are received, found at the block's ports, the
 125 MHz part's metal change on the layout of the mended RTL, and the view
-check on that layout.
+check on that layout, whose fix is release 2.7's.
 
 .. list-table::
    :header-rows: 1
@@ -968,9 +968,11 @@ check on that layout.
        ``sg13g2_buf_2`` port buffers, whose tables end at 0.6 pF, where the
        layout's repair gave the other ring outputs ``sg13g2_buf_4``.
      - medium
-     - None in release 2.6, whose layout was signed off before the hand-over
-       check ran; a later layout can give these ports the stronger buffer. The integration notes tell the chip to keep these loads
-       near the nominal 0.020 pF or to add 30 ps of hold margin at their
-       receivers at the slow corner, and the check stays failing.
-     - view check (``make handoff``, ``make part_handoff``), FAIL on 22
-       comparisons of each part
+     - The layout's ECO stage drives every output port by the port buffer
+       cell, ``sg13g2_buf_4``, or a stronger buffer: it resizes a weaker
+       driver before its repair rounds and keeps it through them. On
+       release 2.7's layout it resized 21 drivers, the three above, and
+       ``rec_valid``'s and the 17 ``scan_out`` ports' ``sg13g2_buf_1``.
+     - view check (``make handoff``, ``make part_handoff``): fails on
+       release 2.6's views, 22 comparisons of each part; passes on release
+       2.7's, 10,224 comparisons of each part

@@ -14,20 +14,24 @@ the interface description, and its design in the specification. These notes
 give what the chip must provide and what it receives.
 
 Every figure of the layout below comes from the final database of the release
-2.6 run (the run record "Release 2.6", ``make signoff`` from a clean checkout
-of commit ``1cbc8dc``), which is the signed-off layout of both speed grades,
-or from views built from it. Release 2.6 mends two faults of the lane deskew:
-lanes 2 and 3 discard the words that they send beyond their shot, where
-earlier releases kept them until a FIFO overflowed and dropped the shot, and
-a word with bit 12 set inside a shot no longer takes four lane 3 words with
-it (interface description, sections Valid, gaps and shot spacing, and
-Drops). Its layout is new, made by the same scripts at the same outline,
-pins, floorplan and power grid, with the spare cells placed by the same
-rules, and the 125 MHz part is made from it in metal. Release 2.5 handed
-over release 2.4's layout with timing views of the scan modes and began the
-checks of every view against flat timing, the abstract's pin access and the
-chip grid's feed (sections Timing views and Power), which release 2.6
-repeats on its own layout. Release 2.4 adds the scan
+2.7 run (the run record "Release 2.7", ``make signoff`` from a clean checkout
+of commit ``b52b625``), which is the signed-off layout of both speed grades,
+or from views built from it. Release 2.7 is release 2.6's routed layout
+with every output port driven by an ``sg13g2_buf_4`` or a stronger buffer:
+the layout's ECO stage resized 21 weaker port drivers, moved 17 of them by
+up to 5.7 um, and no other cell, and routed their 39 nets again, so that the
+timing view of every output holds up to the largest load of its tables
+(section Timing views). Its base layers therefore differ from release
+2.6's, and the 125 MHz part is made from it in metal. Release 2.6 mends two
+faults of the lane deskew: lanes 2 and 3 discard the words that they send
+beyond their shot, and a word with bit 12 set inside a shot no longer takes
+four lane 3 words with it (interface description, sections Valid, gaps and
+shot spacing, and Drops). Its layout was made by the same scripts at the
+same outline, pins, floorplan and power grid, with the spare cells placed
+by the same rules. Release 2.5 began the checks of every view against flat
+timing, the abstract's pin access and the chip grid's feed (sections Timing
+views and Power), which each later release repeats on its own layout.
+Release 2.4 adds the scan
 capture mode (section Test) at release 2.2's function, outline, pins,
 floorplan, power grid and spare cells. Its clock tree stage takes the ring's test clock through four
 more buffers, so its base layers differ from release 2.2's, and the 125 MHz
@@ -48,12 +52,12 @@ Parts
 =====
 
 The block is supplied as two parts, the 115 MHz part and the 125 MHz part,
-both of release 2.6. They share every base-layer mask and differ only
+both of release 2.7. They share every base-layer mask and differ only
 in Metal1 to Metal4 and Via1 to Via3, where the 125 MHz part reverses the
 storage of ten ``RANGE_SCALE`` flip-flops, five by moving the bit's own
 inverter across its flip-flop and five with two spare inverters each
 (specification, section The 125 MHz part). A layer-by-layer comparison of
-the two GDS files of the release 2.6 run (``gds_layers.rpt`` in the part's hand-over folder)
+the two GDS files of the release 2.7 run (``gds_layers.rpt`` in the part's hand-over folder)
 found shapes that differ on Metal1, Via1, Metal2, Via2, Metal3, Via3 and
 Metal4 alone. Both have the same cells in the same places, the
 same ports, pins, outline and abstract, and the same scan chains. Their
@@ -63,14 +67,14 @@ given in the following table.
 =============  ========  ==================  =====================  =====================
 Part           Release   Core clock          ``RANGE_SCALE`` reset  Hand-over folder
 =============  ========  ==================  =====================  =====================
-115 MHz part   2.6       8.695 ns or 8.0 ns  85,423                 ``make handoff``
-125 MHz part   2.6       8.0 ns              78,589                 ``make part_handoff``
+115 MHz part   2.7       8.695 ns or 8.0 ns  85,423                 ``make handoff``
+125 MHz part   2.7       8.0 ns              78,589                 ``make part_handoff``
 =============  ========  ==================  =====================  =====================
 
 A host tells the parts apart by reading ``RANGE_SCALE`` after a reset, before
 it writes the register. Unless a part is named, the figures of
 these notes are the 115 MHz part's, and the 125 MHz part's own sign-off
-figures are given in the run record "Release 2.6".
+figures are given in the run record "Release 2.7".
 
 Hand-off views
 ==============
@@ -119,7 +123,7 @@ the chain's length, and one that removes one from its chain changes the
 chain table below.
 
 The views that these notes read were built by ``make handoff`` from the release
-2.6 run's final database. Every check of the stage passed on them (203 LEF pins
+2.7 run's final database. Every check of the stage passed on them (203 LEF pins
 and 201 Liberty pins against the DEF ports, 55,669 SPEF nets, obstructions on
 Metal1 to TopMetal1 alone, no fill in the netlist). The
 record "Hand-off views of the routed block" describes the stage and its checks
@@ -127,9 +131,7 @@ on an earlier database, which was not signed off.
 
 Since release 2.5 every view is checked against flat timing of the block in
 the frame in which the chip uses it, and the folder holds the reports of that
-check. On release 2.6 the check fails at the largest load of three ring
-outputs, and its report stays in the folder's work area (section Timing
-views).
+check (section Timing views).
 
 Timing views
 ============
@@ -206,7 +208,7 @@ Point       Input transition  Output load
 ==========  ================  ============================================
 Nominal     0.2 ns            0.020 pF
 Smallest    0 ns              0 pF
-Largest     2.504 ns          the output's last table point, 0.3 to 1.2 pF
+Largest     2.496 ns          the output's last table point, 1.2 pF
 ==========  ================  ============================================
 
 Tolerance
@@ -220,14 +222,16 @@ every table value to five decimals of a nanosecond, so its rounding is
 axis of the table the error at x between the points a and b is at most
 (x - a)(b - x)/2 times the largest second derivative of the arc, which the
 check takes from the second differences of the table at a and b. The bound
-is zero at a table point, and it is at most 3 ps at the nominal point on the
-views of release 2.4. The 10 ps cover the port net that a view lumps into its
-arc. At the table points, where no interpolation enters, release 2.4's views
-differ from flat timing by up to 7.7 ps, on ``ring_out_data[4]`` at its
-largest load in shift and capture, and by up to 5.9 ps on the long
-``scan_out`` nets of the lane chains, all at the slow corner and on the
-pessimistic side. The tolerance stays well below the 50 ps by which a moved
-arc must fail the check.
+is zero at a table point. The 10 ps cover the net from an output's last
+buffer to its pin, which a view lumps into the output's arcs. Every output
+is driven by an ``sg13g2_buf_4`` or a stronger buffer, whose tables end at
+1.2 pF: behind a weaker buffer the long ring output nets, with 0.26 to
+0.35 pF of their own wire, read up to 37 ps late in the view at the last
+load of that buffer's tables. On release 2.7's views every difference is
+within 7.4 ps, the largest on ``ring_out_data[7]`` at its largest load in
+shift and capture at the slow corner, on the pessimistic side. The
+tolerance stays well below the 50 ps by which a moved arc must fail the
+check.
 
 A pin beyond the tolerance on the optimistic side fails: a setup or hold
 arc smaller than flat timing, a late output earlier, an early output later,
@@ -239,30 +243,20 @@ pessimistic side, so the list is empty.
 Results
 -------
 
-The worst difference of each kind of arc at each corner of the release 2.6
+The worst difference of each kind of arc at each corner of the release 2.7
 run is given in ps in the following table, over every pin, mode, clock and
 point. A positive difference is a view later or larger than flat timing.
 
 .. include:: integration/views.rst
 
 The table was generated by ``flow/integration_tables.py`` from the view
-check reports of both hand-over folders, which list every comparison. On
-release 2.6's layout the check fails on 22 comparisons of each part, all at
-the largest point of three outputs, ``ring_out_data[6]``,
-``ring_out_data[7]`` and ``ring_out_frame``, whose last table load is
-0.6 pF. There the views read the outputs later than flat timing by up to
-37 ps on the late arc and 29 ps on the early arc at the slow corner (14 ps
-and 7 ps at the typical corner, within the tolerance at the fast corner),
-so the late arcs are pessimistic and the early arcs optimistic. At the
-nominal and the smallest point every output is within 6.5 ps. The chip must
-therefore keep the load on these three outputs near the nominal 0.020 pF,
-or add 30 ps to the hold margin of their receivers at the slow corner. The hand-over folders hold every view,
-but ``make handoff`` stops on the failing check, so their file lists and
-``view_check.rpt`` are missing; the reports are kept in the folders' work
-area (``handoff_work/view_check_release.rpt``).
+check reports of both hand-over folders, which list every comparison. Every
+comparison of both parts lies within the tolerance (10,224 on each part,
+144 reset holds excepted), so the views hold for any output load up to
+1.2 pF and any input transition up to 2.496 ns.
 
 The check fails on its bad inputs, which are given in the following table
-with the verdict of the release 2.6 run (``view_check_bad.rpt``).
+with the verdict of the release 2.7 run (``view_check_bad.rpt``).
 
 ===============================================  ==================================
 Bad input                                        Verdict
@@ -362,7 +356,7 @@ views give them as tables of it, without the derate (section Derate).
 .. include:: integration/clocks.rst
 
 The table was generated by ``flow/integration_tables.py`` from the three views
-of the release 2.6 run's database. The clock tree check of that run, which
+of the release 2.7 run's database. The clock tree check of that run, which
 takes sign-off's own extraction, the 5% derate and the port drivers, measured
 2.570 ns of late insertion on ``core_clk`` at the slow corner against the
 specification's 2.7 ns. The views hold no period, so they serve both grades;
@@ -397,7 +391,7 @@ Clock           Registers to balance against                    External delay (
 
 ``test_clk`` has arcs in the ``shift`` and ``capture`` views alone. Its tree
 runs through the clock muxes into every domain, and the clock tree check of
-the release 2.6 run measured 2.830 ns of insertion and 0.671 ns of spread on it
+the release 2.7 run measured 2.830 ns of insertion and 0.671 ns of spread on it
 at the slow corner (section Test).
 
 Resets
@@ -679,7 +673,7 @@ can ask for it. The abstract's pins and power pins equal the final DEF's,
 layer by layer, and the 125 MHz part's abstract is the 115 MHz part's.
 
 The block draws no shape on TopMetal2 or TopVia2. The project's TopMetal2
-check (``checks/top_metal2.py``) found none in the GDS of the release 2.6 run
+check (``checks/top_metal2.py``) found none in the GDS of the release 2.7 run
 and no violation of the kit's TM2.bR. Under that rule TopMetal2 lines
 must be 5 um apart where one is wider than 5 um and they run side by side for
 over 50 um. The chip's TopMetal2 straps and rings over the block must keep it.
@@ -703,7 +697,7 @@ netlist.
 .. include:: integration/chains.rst
 
 The table was generated by ``flow/integration_tables.py`` from the chain list
-that the layout's stitching stage wrote for the release 2.6 run. The scan
+that the layout's stitching stage wrote for the release 2.7 run. The scan
 shift check of that run shifted every chain through the final netlist, each
 giving its bits out after exactly its length.
 
@@ -781,7 +775,7 @@ made from its own netlist.
 The test clock's insertion, its mean arrival at the registers on port paths
 and its arrival spread over every register and macro clock pin, in shift and
 capture at the slow and fast corners, are given in the following table. They
-are the clock tree check's on the release 2.6 run's layout.
+are the clock tree check's on the release 2.7 run's layout.
 
 .. include:: plan/capture_clock.rst
 
@@ -876,8 +870,7 @@ and Power). The following were not checked for the chip:
 - the views' arcs against the crossing bounds inside the block, which the
   view writer leaves out because they end on register pins. No port's path
   ends under them, and the check found every port's arcs within its
-  tolerance of flat timing without them but those of three ring outputs at
-  their largest load (section Timing views),
+  tolerance of flat timing without them (section Timing views),
 - the drop of the chip grid down to the feed points, and chip straps outside
   the block's outline, which the test floorplan does not draw,
 - TM2.bR with the kit's own DRC deck on the test straps, which the check
@@ -914,7 +907,6 @@ clock-tree arcs, if a view is not at its corner's voltage and temperature, if
 the chain list does not match the chains of the flow's settings, or if the
 clock tree check's log holds no passing verdict or not all four test clock
 rows. It also fails if a view check report holds no passing verdict, unless
-``--failing`` is given, which the release 2.6 table took with the reports
-of the folders' work area (``handoff_work/view_check_release.rpt``), or if
+``--failing`` is given, or if
 it lacks an arc kind at a corner, or if the exception table lacks a reset pin at a
 corner.

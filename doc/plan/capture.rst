@@ -60,7 +60,7 @@ Hold uncertainty                                  0.05
 The tester may therefore change ``scan_en`` from M to M + 10 ns after a rising
 edge of ``test_clk`` at its pin. M is the port mean of the table in the
 section Test clock, 2.268 ns at the slow corner and 0.993 ns at the fast one
-on the release 2.6 run's layout, so the window that holds at both corners is
+on the release 2.7 run's layout, so the window that holds at both corners is
 2.27 to 10.99 ns after the edge. It falls after the last load edge and rises
 after the capture edge. The test clock is taken as high for the first 20 ns of
 its period, so with a ``scan_en`` tree shorter than 10 ns both changes reach
@@ -175,7 +175,7 @@ The test clock's insertion and arrival spread over every register and macro
 clock pin are given in the following table, in shift and capture at both
 corners. They are the same in both modes, since the test enables of the clock
 gates only gate the clock and add no delay. The figures are the clock tree
-check's (``checks/clock_tree.tcl``) on the release 2.6 run's layout; its log
+check's (``checks/clock_tree.tcl``) on the release 2.7 run's layout; its log
 gives each row with the sinks at both ends.
 
 .. include:: capture_clock.rst

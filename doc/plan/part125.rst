@@ -6,7 +6,7 @@ The 115 MHz part's layout resets ``RANGE_SCALE`` to 85,423, the value of the
 therefore read 85,423 / 78,589 = 1.087 times the true range, 8.7% long, from
 every core reset until the host writes 78,589, and only ``STATUS`` bit 21
 shows that a reset happened. The 125 MHz part is the 115 MHz part's release
-2.6 layout with metal layers of its own, in which ``RANGE_SCALE`` resets to
+2.7 layout with metal layers of its own, in which ``RANGE_SCALE`` resets to
 78,589, so that its records are true from a core reset on. Release 2.3 was
 the first release with this part. Both parts share every base-layer mask, and
 the reset value of ``RANGE_SCALE`` tells the host which part it runs on.
@@ -72,10 +72,10 @@ again on Metal1 to Metal4 alone, so a touched net on Metal5 or above in the
 therefore routes again below Metal5 every net at the D and Q pins of the
 ten flip-flops, and the other net of an inverter on either, that the router
 took above Metal4. It fails on a router marker or on such a net left above
-Metal4. In release 2.6 one net is routed again in this way,
+Metal4. In release 2.7 one net is routed again in this way,
 ``u_reg_bank.range_scale[6]``.
 
-The ten bits in release 2.6's final netlist and on the part are given in the
+The ten bits in release 2.7's final netlist and on the part are given in the
 following table. The names come from that netlist. Every cell and net keeps
 its name on the part, and the change adds two nets for each bit that takes
 spares, ``part_spare_d_i`` from the ahead spare to D and ``part_spare_q_i``
@@ -302,9 +302,9 @@ Figure              Target      Derivation
                                 that the router may move to make room
 ==================  ==========  ==============================================
 
-On release 2.6 the change reconnects and reroutes the 40 touched nets and no
+On release 2.7 the change reconnects and reroutes the 40 touched nets and no
 other net, on Metal1 to Metal4 and Via1 to Via3 alone, and adds, removes,
-moves and resizes no cell (run record "Release 2.6").
+moves and resizes no cell (run record "Release 2.7").
 
 Timing
 ------
@@ -318,7 +318,7 @@ gains the ahead spare and the paths from Q to the readers gain the behind
 spare, each with the wire to a spare group 146 to 240 um away, so the loop
 through the hold input gains both. The worst setup and hold slack of the
 paths into and out of each of the ten flip-flops, before and after the
-change at both corners, is given in the run record "Release 2.6".
+change at both corners, is given in the run record "Release 2.7".
 
 Proof and tests
 ---------------
