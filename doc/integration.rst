@@ -623,7 +623,7 @@ drop from its supply down to these straps stays the chip's.
 Power and IR drop
 -----------------
 
-The power and static IR drop in the sign-off reports of the release 2.6 run are
+The power and static IR drop in the sign-off reports of the release 2.7 run are
 given in the following table for each grade. The power is that of the
 testbench's sustained workload in functional mode at the typical corner
 (1.20 V), at the grade's core period.
