@@ -14,12 +14,10 @@ load_corners routed
 # A timing view lumps the net from an output's last buffer to its pin into
 # the output's arcs, and reads them at the last load of the driver's own
 # tables. Where that net is long and the buffer weak, the view reads the
-# output later than flat timing at that load (release 2.6: three ring outputs
-# with 0.26 to 0.35 pF of their own wire behind sg13g2_buf_2, up to 37 ps at
-# the slow corner, where the same wire behind sg13g2_buf_4 differs by 2.7 ps
-# at most). Every output port is therefore driven by the port buffer cell or
-# a stronger buffer: a weaker one is resized here, before the repairs below,
-# which then keep it.
+# output later than flat timing at that load, beyond the view check's
+# tolerance. Every output port is therefore driven by the port buffer cell
+# or a stronger buffer: a weaker one is resized here, before the repairs
+# below, which then keep it.
 proc buffer_strength {master} {
   if {![regexp {^sg13g2_buf_(\d+)$} $master -> strength]} {
     return -1
