@@ -50,7 +50,7 @@ clock-to-output at the fast corner, the insertion arcs, a reset port's
 bound, the test modes' views, pin openings on Metal3 and Metal4, TopMetal2
 straps as IR sources and the 125 MHz part's views against release 2.4's
 hand-over scripts, constraints and integration notes and the sign-off
-command's power, IR and hierarchy rules, by reading. The last three rows
+command's power, IR and hierarchy rules, by reading. The last four rows
 belong to release 2.6: two faults of the lane deskew that lost shots which the
 interface description says are received, found at the block's ports, the
 125 MHz part's metal change on the layout of the mended RTL, and the view

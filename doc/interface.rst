@@ -58,8 +58,6 @@ N is the lane number, 0 to 3. The lanes are placed on the south edge from west t
 east in lane order, each group holding its data, valid, clock and reset pins.
 Every input is driven by an ``sg13g2_buf_4`` and every output sees 20 fF. In
 shift and capture every timed port is held to 10 ns against ``test_clk``.
-Inside the block every output port is driven by an ``sg13g2_buf_4`` or a
-stronger buffer.
 
 In functional mode a scan chain end still follows its first or last flip-flop,
 so each ``scan_in`` and ``scan_out`` bit is timed on the clock of its chain's

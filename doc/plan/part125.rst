@@ -318,7 +318,9 @@ gains the ahead spare and the paths from Q to the readers gain the behind
 spare, each with the wire to a spare group 146 to 240 um away, so the loop
 through the hold input gains both. The worst setup and hold slack of the
 paths into and out of each of the ten flip-flops, before and after the
-change at both corners, is given in the run record "Release 2.7".
+change at both corners, is given in the run record "Release 2.6"; the
+change on release 2.7's layout gives the same figures (run record
+"Release 2.7").
 
 Proof and tests
 ---------------
