@@ -12,74 +12,63 @@ digitizer.
 
 ![Routed layout of the block](doc/images/layout_small.png)
 
-**Release 2.6.** Release 2.6 mends two faults of the lane deskew that lost
-shots which the interface description says are received. Words that lanes 2
-and 3 send beyond their shot, while lanes 0 and 1 still send theirs, stayed
-in their FIFOs until one overflowed and dropped the shot, so a receive strip
-that holds `lane_validN` high with filler between shots lost every shot;
-lanes that the shot no longer reads now discard every word but a marker. A
-word with bit 12 set at lane 3 index 253 to 256 took the next shot's marker
-with it, so one corrupted sample cost two shots; a shot dropped for a marker
-inside it no longer skips four lane 3 words. The testbench gains a test of
-each, in the generated cases `rate` and `lanefault`, both of which fail on
-release 2.5's RTL (run record
-[Lane deskew: words beyond a shot and bit 12 at lane 3's end](runs/deskew26.rst)).
-The lane latency check now counts from the lane edge that samples the last
-lane's marker at its port, and measures 5 to 6 core cycles at both periods
-on the final netlist against the limit of 10. The layout is new, made from
-the mended RTL by the layout flow, at release 2.2's outline, pins,
-floorplan and power grid. Five of the ten bits of the 125 MHz part's metal
-change now take two spare inverters each, because synthesis gave them no
-inverter of their own, and the layout's ECO stage keeps the nets of the
-ten bits below Metal5, so that the part still changes Metal1 to Metal4 alone
-(specification, section The 125 MHz part). The figures below come from
-the run of commit `1cbc8dc` from a clean checkout (run record
-[Release 2.6](runs/release2_6.rst)): `make signoff` gave
-SIGNOFF PASS for the 115 MHz part under both grades and for the 125 MHz
-part, with every project check passing, `signoff run --release` gave
-SIGNOFF PASS with nothing open for all three, and `make ci` passed on a
-clean clone of `47e649b` in 1,056 s. `make handoff` and `make
-part_handoff` fail on the view check (below), and every other check of the
-hand-over folders passed.
+**Release 2.7.** Release 2.7 is the block of release 2.6, at its function,
+RTL, outline, pins, floorplan and power grid, with every output port driven
+by an `sg13g2_buf_4` or a stronger buffer. The layout's ECO stage resizes a
+weaker output driver before its repair rounds and keeps it through them. On
+this layout it resized 21: the `sg13g2_buf_2` of `ring_out_data[6]`,
+`ring_out_data[7]` and `ring_out_frame`, and the `sg13g2_buf_1` of
+`rec_valid` and the 17 `scan_out` ports. It moved 17 of them by up to
+5.7 um and no other cell, and routed their nets again; the layout up to
+routing is release 2.6's. The timing view of every output then agrees with
+flat timing within the view check's tolerance at the check's three points,
+the largest at the last load of its tables, 1.2 pF, at every corner and in
+every mode (integration notes, section Timing views). The block is supplied as two parts that
+share every base-layer mask: the 115 MHz part, signed off under both
+grades, and the 125 MHz part, made from it in metal so that `RANGE_SCALE`
+resets to 78,589 (specification, section The 125 MHz part). Every step ran from a
+clean checkout of commit `b52b625` (run record
+[Release 2.7](runs/release2_7.rst)): `make signoff` gave SIGNOFF PASS for
+the 115 MHz part under both grades and for the 125 MHz part, with every
+project check passing; `signoff run --release` gave SIGNOFF PASS with
+nothing open for all three; `make handoff` and `make part_handoff` passed
+with every check of the views, the abstract and the feed; the kit's extra
+DRC rules (862) found no marker on the 115 MHz part's GDS; and `make ci` passed on a clean clone of `39715ef` in 753 s.
 
-Release 2.6 against release 2.5 at 8.0 ns, from the sign-off records and
-the project's checks, is given in the following table.
+The figures of release 2.7 at 8.0 ns, from the sign-off records and the
+project's checks, are given in the following table.
 
-| Figure | Release 2.5 (release 2.4's layout) | Release 2.6, 115 MHz part | Release 2.6, 125 MHz part |
-|---|---|---|---|
-| Setup slack, func, shift and capture, slow corner | +0.245, +2.968, +23.665 ns | +0.119, +1.923, +22.568 ns | +0.119, +1.923, +22.568 ns |
-| Hold slack, func, shift and capture, fast corner | +0.081, +0.083, +0.044 ns | +0.062, +0.074, +0.074 ns | +0.062, +0.074, +0.074 ns |
-| Setup slack, func, slow corner, at 8.695 ns | +0.940 ns | +0.814 ns | |
-| core_clk insertion and skew, slow corner | 2.522 ns, 0.382 ns | 2.570 ns, 0.428 ns | the same |
-| test_clk insertion and spread, slow and fast corners | 2.727 / 0.608 ns, 1.141 / 0.231 ns | 2.830 / 0.671 ns, 1.191 / 0.239 ns | the same |
-| Lane latency from the marker at its port | not measured (4 to 5 from the FIFO write) | 5 to 6 core cycles at 8.0 and 8.695 ns | 5 to 6 core cycles at 8.0 ns |
-| Power, workload, 125 MHz and 115 MHz | 34.928 mW, 32.178 mW | 35.087 mW, 32.341 mW | 35.086 mW at 125 MHz |
-| Static IR drop, worst rail | 0.041% | 0.054% (VSS) | |
-| Cells synthesized, placed, cell area | 45,660, 55,808, 969,719 um2 | 45,819, 55,847, 968,670 um2 | the same |
-| 125 MHz part's metal change | 0 cells changed, 30 nets rerouted | | 0 cells changed, 40 nets rerouted (bound 60), bits 1, 6, 12, 13 and 14 on spare inverters |
+| Figure | 115 MHz part | 125 MHz part |
+|---|---|---|
+| Setup slack, func, shift and capture, slow corner | +0.119, +1.923, +22.568 ns | +0.119, +1.923, +22.568 ns |
+| Hold slack, func, shift and capture, fast corner | +0.062, +0.074, +0.074 ns | +0.062, +0.074, +0.074 ns |
+| Setup slack, func, slow corner, at 8.695 ns | +0.814 ns | |
+| core_clk insertion and skew, slow corner | 2.570 ns, 0.428 ns | the same |
+| test_clk insertion and spread, slow and fast corners | 2.830 / 0.671 ns, 1.191 / 0.239 ns | the same |
+| Output port drivers | every one `sg13g2_buf_4` or stronger, 21 resized by the ECO stage | the same cells |
+| View check, every view against flat timing | 10,224 comparisons, none failing, worst 7.4 ps | the same |
+| Lane latency from the marker at its port | 5 to 6 core cycles at 8.0 and 8.695 ns | 5 to 6 core cycles at 8.0 ns |
+| Power, workload, 125 MHz and 115 MHz | 35.087 mW, 32.342 mW | 35.087 mW at 125 MHz |
+| Static IR drop, worst rail | 0.054% (VSS) | 0.054% (VSS) |
+| Cells synthesized, placed, cell area | 45,819, 55,847, 968,817 um2 | 45,771 (part's RTL), the same placed |
+| 125 MHz part's metal change | | 0 cells changed, 40 nets rerouted (bound 60), bits 1, 6, 12, 13 and 14 on spare inverters |
 
 The worst difference of each kind of arc, view less flat timing, at each
-corner of the release run is given in ps in the following table, over every
-pin, mode, clock and point (10,224 comparisons on each part, 144 reset
-holds excepted). The view check fails on 22 comparisons of each part, all at
-the largest load point (0.6 pF) of `ring_out_data[6]`, `ring_out_data[7]`
-and `ring_out_frame`, where the views read those outputs late by up to
-37 ps on the late arc (pessimistic) and 29 ps on the early arc (optimistic)
-at the slow corner; at the nominal and smallest points every output is
-within 6.5 ps. `make handoff` and `make part_handoff` stop on it (what is
-open, below).
+corner is given in ps in the following table, over every pin, mode, clock
+and point (10,224 comparisons on each part, 144 reset holds excepted, none
+failing).
 
 | Arc | 115 MHz slow | 115 MHz typical | 115 MHz fast | 125 MHz slow | 125 MHz typical | 125 MHz fast |
 |---|---|---|---|---|---|---|
 | Setup | +4.9 | +4.9 | +4.3 | +5.0 | +4.9 | +4.3 |
 | Hold | +0.3 | -0.1 | -0.1 | +0.3 | -0.1 | -0.1 |
-| Clock-to-output, late | +37.2 | +14.0 | +3.5 | +37.2 | +14.0 | +3.5 |
-| Clock-to-output, early | +29.2 | +6.5 | +2.6 | +29.2 | +6.5 | +2.6 |
+| Clock-to-output, late | +7.4 | +2.8 | +1.9 | +7.4 | +2.8 | +1.9 |
+| Clock-to-output, early | +1.7 | +0.7 | -0.6 | +1.7 | +0.7 | -0.6 |
 | Insertion, early | -0.2 | -0.1 | -0.1 | -0.2 | -0.1 | -0.1 |
 | Insertion, late | -0.2 | -0.1 | -0.1 | -0.2 | -0.1 | -0.1 |
 
-The pin access and feed checks of the release run are given in the
-following table, the same on both parts.
+The pin access and feed checks are given in the following table, the same
+on both parts.
 
 | Check | Result |
 |---|---|
@@ -88,117 +77,9 @@ following table, the same on both parts.
 | Abstract against the final DEF | 201 signal and 2 power pins equal, layer by layer; the 125 MHz part's abstract is the 115 MHz part's, byte for byte |
 | Chip TopMetal2 straps on the power pins | 304 of 304 VDD and 266 of 266 VSS crossings joined, none extra; straps 44 um apart against TM2.bR's 5.0 um |
 | Bad inputs | a pin 5 um inside the die, a wire of another net in an opening, openings grown too far and straps 30 um off all fail; the view check fails on an arc moved 50 ps each way, another corner's view and a fast view from parasitics at the slow scale |
-**Release 2.5.** Release 2.5 hands over release 2.4's layout of both parts,
-both final DEFs byte for byte, and checks the hand-off views as the chip
-uses them. Every timing view, now with views of scan shift and capture at
-each corner beside the functional ones, is timed against flat timing of the
-final netlist on sign-off's own parasitics with the 5% derate, pin by pin at
-three corners and three points of transition and load, under a two-sided
-tolerance of 10 ps plus the tables' interpolation bound (integration notes,
-section Timing views; run record
-[Hand-off views against flat timing](runs/views25.rst)). Timed without a
-derate on the instance, as release 2.4's notes left it, release 2.4's views
-read the outputs up to 0.33 ns early at the slow corner, because the view
-writer keeps the derate in the setup and hold arcs and leaves it out of the
-delay arcs; the notes now tell the chip to derate the instance's delay
-arcs by exactly 0.95 and 1.05 and not its checks, and every arc of both
-parts is then within the tolerance. The reset pins, whose hold the block's
-constraints cut, are listed with the views' arcs beside the block's 6.0 ns
-bound and the chip's constraint. A test floorplan routes a net from every
-signal pin of the abstract to the die edge and drops the assumed chip
-TopMetal2 straps onto its power pins from the same definition as sign-off's
-feed points (run record
-[Pin access and chip feed of the abstract](runs/abstract_access.rst)). The
-release 2.5 run was of commit `4faca48` from a clean checkout
-(run record [Release 2.5](runs/release2_5.rst)): `make signoff` gave
-SIGNOFF PASS for the 115 MHz part under both grades and for the 125 MHz
-part, with every project check passing, `signoff run --release` gave
-SIGNOFF PASS with nothing open for all three, `make handoff` and `make
-part_handoff` passed with every check of the views, the abstract and the
-feed and their bad inputs, and `make ci` passed on a clean clone of the
-same commit in 709 s.
-Its view and pin access tables are in its run record.
-
-**Release 2.4.** Release 2.4 adds the scan capture mode to both parts. A
-stuck-at pattern loads the chains, gives one capture pulse on `test_clk`
-with `test_mode` high and `scan_en` low, and unloads. Capture is now
-constrained (`constraints/wfp_capture.sdc`, with only `test_mode` held and
-`scan_en` timed like the other test inputs), signed off as a third mode of
-each configuration, simulated on the final netlists by the project's
-capture check, and handed over (specification, section Scan capture).
-Timed in capture, release 2.2's layout missed hold at the fast corner on 50
-paths from the ring's request registers into the register bank, by up to
-0.078 ns, because the ring's test clock came 0.23 ns early. The tree stage
-now puts four balance buffers ahead of the ring mux's test tap, and hold
-repair sees the capture mode beside func and shift (run record
-[Scan capture timing and closure](runs/capture24.rst)). The function,
-outline, pins, floorplan, power grid and spare cells are release 2.2's; the
-base layers changed with the tree, so the 125 MHz part is made again by
-release 2.3's metal change on release 2.4's final database, and
-`make release2_3` rebuilds releases 2.2 and 2.3 from their commit. The
-figures below come from the run of commit `f142243` from a clean checkout
-(run record [Release 2.4](runs/release2_4.rst)): `make signoff` gave
-SIGNOFF PASS for the 115 MHz part under both grades and for the 125 MHz
-part, each with the capture mode, with every project check passing on each
-layout at its grade's period, the scan capture check on both parts'
-netlists included; `signoff run --release` gave SIGNOFF PASS with nothing
-open for all three; and both hand-over folders, with the capture
-constraints, were built and checked. `make ci` passed on a clean clone of
-the same commit in 900 s.
-
-Release 2.4 against release 2.3 at 8.0 ns, from the sign-off records and the
-project's checks, is given in the following table.
-
-| Figure | Release 2.3 (release 2.2's layout) | Release 2.4, 115 MHz part | Release 2.4, 125 MHz part |
-|---|---|---|---|
-| Setup slack, func, shift and capture, slow corner | +0.298, +2.820 ns, capture not timed | +0.245, +2.968, +23.665 ns | +0.245, +2.968, +23.665 ns |
-| Hold slack, func, shift and capture, fast corner | +0.090, +0.090 ns, capture -0.078 ns (50 endpoints) | +0.081, +0.083, +0.044 ns | +0.081, +0.083, +0.044 ns |
-| Setup slack, func, slow corner, at 8.695 ns | +0.993 ns | +0.940 ns | |
-| test_clk insertion and spread, slow and fast corners | 2.733 / 1.011 ns, 1.155 / 0.410 ns | 2.727 / 0.608 ns, 1.141 / 0.231 ns | the same |
-| core_clk insertion and skew, slow corner | 2.530 ns, 0.427 ns | 2.522 ns, 0.382 ns | the same |
-| Power, workload, 125 MHz and 115 MHz | 34.851 mW, 32.110 mW | 34.928 mW, 32.178 mW | 34.928 mW at 125 MHz |
-| Cells placed, cell area | 56,244, 972,442 um2 | 55,808, 969,719 um2 | 55,808, 969,719 um2 |
-| Scan capture check, 64 patterns | not run | 8,013 of 8,214 flip-flops compared in every pattern, PASS | the same, with the ten complemented bits, PASS |
-| 125 MHz part's metal change | 0 cells changed, 30 nets rerouted | | 0 cells changed, 30 nets rerouted (bound 60) |
-
-**Release 2.3.** Release 2.3 is the 125 MHz part: release 2.2's layout with
-metal layers of its own, in which `RANGE_SCALE` resets to 78,589 instead of
-85,423, so that the part's records are true from a core reset on. Ten of the
-17 flip-flops change their reset value, and each is reversed by moving its
-own inverter across it by pins alone: no cell is added, removed, moved or
-resized, 30 nets are routed again on Metal1 to Metal4, and Metal5 and the
-layers above are held (run record
-[The 125 MHz part in metal](runs/part125.rst)). The part's RTL, model, case
-generator and testbench changes are patches in `eco/` that `make part_copy`
-applies to a copy of the tree, where the define `WFP_PART` selects the
-part, and the part is signed off under the 125 MHz grade's limits with its
-own configuration (`signoff/wfp125_part.toml`), which holds the layout
-frozen to the 115 MHz part's final DEF. It was released from commit
-`0768235` (run record [Release 2.3](runs/release2_3.rst)), and
-`make release2_3` rebuilt both of its final DEFs byte for byte in the
-release 2.4 run.
-
-**Release 2.2.** Release 2.2 lowers the workload power of release 2.1 from
-58.1 to 34.9 mW at 125 MHz, and from 53.5 to 32.1 mW at 115 MHz, by clock
-gating, at release 2.1's function, outline, pins, floorplan, power grid and
-spare cells. 215 clock gates, each enabled by exactly its registers' load
-condition in release 2.1, now serve 6,355 of the 8,098 flip-flops, against
-2,435 before (specification, section Clock gating). Each gated unit is
-proved equal to release 2.1's unit register by register with the gates as
-enables, and the release layout is proved equal to release 2.1's
-synthesized netlist by the equivalence checker and, but for the products of
-five MAC columns, by sign-off's own `equiv` (run records
-[Clock gating of the units](runs/gating_units.rst),
-[Clock gating layouts](runs/gating_layouts.rst) and
-[Release 2.1's workload power](runs/power21.rst)). Its layout, closed at
-8.0 ns, is signed off under the limits of both grades (`signoff/wfp125.toml`
-and `signoff/wfp.toml`), whose power goals are 42.0 and 39.0 mW; it was
-first released from commit `90d6a19` (run record
-[Release 2.2](runs/release2_2.rst)), and the release 2.3 run rebuilt it byte
-for byte.
 
 The table below gives each target of the specification against the figure
-measured in the release 2.6 run for the 115 MHz part's layout, at 125 MHz
+measured in the release 2.7 run for the 115 MHz part's layout, at 125 MHz
 and, where it differs, at 115 MHz. The 125 MHz part's figures are the same
 but where the table above gives them.
 
@@ -226,17 +107,18 @@ but where the table above gives them.
 
 The releases and how each is rebuilt are given in the following table.
 
-| Release | Commit | Core clock | Rebuilt by |
-|---|---|---|---|
-| 1.0 | `839df44` (signed off again at `b5784d3`) | 115 MHz | `make release1_1` |
-| 1.1 | `b5784d3`, functional ECO 1 on release 1.0's database | 115 MHz | `make release1_1` |
-| 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make release2_0` |
-| 2.1 | `307a8f5`, release 2.0's outline and pins with the corrected function and spare cells | 125 MHz, also signed off at 115 MHz | `make release2_1` |
-| 2.2 | `90d6a19`, release 2.1 with clock gating; the 115 MHz part | 125 MHz, also signed off at 115 MHz | `make release2_3` |
-| 2.3 | `0768235`, the 125 MHz part: release 2.2's base layers with `RANGE_SCALE`'s reset changed in metal | 125 MHz | `make release2_3` (release 2.2, then the part on a copy of its final database) |
-| 2.4 | `f142243`, scan capture constrained, timed, simulated and handed over; the ring's test clock balanced; both parts | 115 MHz part at 125 and 115 MHz, 125 MHz part at 125 MHz | `make signoff` of `4faca48` (release 2.5) rebuilds both of its final DEFs byte for byte |
-| 2.5 | `4faca48`, release 2.4's layout; views of every mode checked against flat timing, pin access and chip feed checked, for both parts | as 2.4 | `make signoff` of `4faca48`, then `make handoff` and `make part_handoff` |
-| 2.6 | `1cbc8dc`, the lane deskew mended and a new layout of both parts; lane latency counted from the port | as 2.4 | `make signoff`, then `make handoff` and `make part_handoff` |
+| Release | Commit | Core clock | Rebuilt by | Run record |
+|---|---|---|---|---|
+| 1.0 | `839df44` (signed off again at `b5784d3`) | 115 MHz | `make release1_1` | [Release 1.0](runs/release1.rst) |
+| 1.1 | `b5784d3`, functional ECO 1 on release 1.0's database | 115 MHz | `make release1_1` | [Release 1.1](runs/release1_1.rst) |
+| 2.0 | `ca65c8f` | 125 MHz, also signed off at 115 MHz | `make release2_0` | [Release 2.0](runs/release2.rst) |
+| 2.1 | `307a8f5`, release 2.0's outline and pins with the corrected function and spare cells | 125 MHz, also signed off at 115 MHz | `make release2_1` | [Release 2.1](runs/release2_1.rst) |
+| 2.2 | `90d6a19`, release 2.1 with clock gating; the 115 MHz part | 125 MHz, also signed off at 115 MHz | `make release2_3` | [Release 2.2](runs/release2_2.rst) |
+| 2.3 | `0768235`, the 125 MHz part: release 2.2's base layers with `RANGE_SCALE`'s reset changed in metal | 125 MHz | `make release2_3` (release 2.2, then the part on a copy of its final database) | [Release 2.3](runs/release2_3.rst) |
+| 2.4 | `f142243`, scan capture constrained, timed, simulated and handed over; the ring's test clock balanced; both parts | 115 MHz part at 125 and 115 MHz, 125 MHz part at 125 MHz | `make signoff` of `4faca48` (release 2.5) rebuilds both of its final DEFs byte for byte | [Release 2.4](runs/release2_4.rst) |
+| 2.5 | `4faca48`, release 2.4's layout; views of every mode checked against flat timing, pin access and chip feed checked, for both parts | as 2.4 | `make signoff` of `4faca48`, then `make handoff` and `make part_handoff` | [Release 2.5](runs/release2_5.rst) |
+| 2.6 | `1cbc8dc`, the lane deskew mended and a new layout of both parts; lane latency counted from the port | as 2.4 | `make signoff`, then `make handoff` and `make part_handoff` | [Release 2.6](runs/release2_6.rst) |
+| 2.7 | `b52b625`, release 2.6 with every output port driven by `sg13g2_buf_4` or stronger, so that every output's view agrees with flat timing at the view check's largest load; both parts | as 2.4 | `make signoff`, then `make handoff` and `make part_handoff` | [Release 2.7](runs/release2_7.rst) |
 
 `make release1_1` rebuilt both earlier releases byte for byte from their
 commit (run record [Releases 1.0 and 1.1 rebuilt](runs/release1_rebuild.rst)).
@@ -265,32 +147,23 @@ Timing after routing is read on sign-off's own extraction and cell library,
 and the project's correlation check holds the 20 worst endpoints of every
 clock within 2% of the period of sign-off at both grades (run record
 [Flow timing against sign-off](runs/correlation1.rst)). An ECO stage on the
-routed database repairs any violation left at sign-off's corners and leaves a
-clean layout as it is (run record
+routed database resizes every output port driver weaker than
+`sg13g2_buf_4` to that cell, repairs any violation left at sign-off's
+corners, routes the 125 MHz part's nets below Metal5, and otherwise leaves
+the layout as it is (run record
 [ECO stage on a planted hold violation](runs/eco1.rst)).
 
 ## What is open
 
-- The view check fails on release 2.6's layout: the timing views of
-  `ring_out_data[6]`, `ring_out_data[7]` and `ring_out_frame` read those
-  outputs later than flat timing, by up to 37 ps on the late arc and 29 ps
-  on the early arc, at their largest table load of 0.6 pF at the slow corner
-  (14 and 7 ps at the typical corner),
-  beyond the check's tolerance of about 10 ps, on 22 comparisons of each
-  part. The three are driven by `sg13g2_buf_2` port buffers, whose tables
-  end at 0.6 pF, where the layout's repair gave the other ring outputs
-  `sg13g2_buf_4`. The layout had been signed off before the hand-over check ran, and
-  no later layout was made. `make handoff` and `make part_handoff` stop on
-  the failure, so the hand-over folders hold every view, netlist, SPEF,
-  GDS, abstract and report but their file list (`files.txt`, whose step also
-  matches the folder against both grades' sign-off records and compares the
-  part's abstract) and `view_check.rpt`; the check's report is kept in each
-  folder's work area, and the part's abstract was compared with the 115 MHz
-  part's by `cmp` alone (equal). The integration notes tell the chip to keep
-  these loads near the nominal 0.020 pF or to add 30 ps of hold margin at
-  their receivers at the slow corner (section Timing views).
+- The ECO stage resizes a weak output driver where it stands, so the nine
+  ring outputs keep their long nets, 0.26 to 0.35 pF of wire at the slow
+  corner from the last buffer to the pin, and their view differences at the largest load, up to
+  7.4 ps, are the largest of the views. The rule is applied only in the ECO
+  stage, so the stages before it time the weaker drivers, and an output
+  driven by a cell that is not a buffer stops the stage (none is on this
+  layout). Inputs have no such rule; their views are within 5 ps.
 - The lane deskew cannot tell a true lane 3 marker inside a shot, from a
-  transmit shot sent short, from a corrupted sample, and now discards it
+  transmit shot sent short, from a corrupted sample, and discards it
   alone. The next shot's four header words are then unguarded, as after a
   lost marker, so a header word with bit 12 set can open a window that
   expires and is counted (interface description, section Drops). A second
@@ -307,11 +180,12 @@ clean layout as it is (run record
   of the check's recipe.
 - The chip must derate the block instance's delay arcs, the clock tree arcs
   included, by exactly 0.95 early and 1.05 late and leave its checks
-  underated, since the view writer puts the derate into the setup and hold
-  arcs alone. A chip that does not reads the outputs up to 0.33 ns early at
-  the slow corner (integration notes, section Derate). The check's fixed
-  10 ps of tolerance rests on the 7.7 ps measured at the tables' points on
-  the longest port nets, not on a model of the writer, and the views were
+  without derate, since the view writer puts the derate into the setup and hold
+  arcs alone. On release 2.5's views, the last on which this was measured, a chip that
+  does not reads the outputs up to 0.33 ns early at the slow corner (integration notes, section Derate). The check's fixed
+  10 ps of tolerance rests on the differences measured at the tables'
+  points on the longest port nets (7.4 ps at most on release 2.7's views,
+  7.7 ps on release 2.4's), not on a model of the writer, and the views were
   compared at three points of transition and load alone. The check's flat
   insertion is the timer's spread over register clock pins, and the SRAM
   clock pins were read on their own only for `core_clk` at the slow corner,
@@ -339,10 +213,9 @@ clean layout as it is (run record
   RTL then gives the 16 coefficient flip-flops no value. The capture check
   masks them against the RTL in such patterns (7 of 64), and a pattern
   generator that works from the netlist is not affected (design review).
-- Release 2.6's layout is new, so the chip must take its views, netlist,
-  SPEF and GDS; its outline and pin table are release 1.1's (pin table
-  check), but setup slack at 8.0 ns fell from +0.245 to +0.119 ns and the
-  core clock's insertion rose from 2.522 to 2.570 ns (table above).
+- Release 2.7's layout differs from release 2.6's in the 21 port drivers
+  and their nets, so the chip must take its views, netlist, SPEF and GDS;
+  its outline and pin table are release 1.1's (pin table check).
 - The equivalence checker's own pairing of a register with its complement
   needs plain clock and reset controls, which the block's test-mode
   multiplexers do not meet, so the proof of the 125 MHz part against the
@@ -351,7 +224,7 @@ clean layout as it is (run record
   flip-flops' clear and preset points, and that diagnosis is not certified
   (tools/README.rst).
 - Five of the part's ten bits (1, 6, 12, 13 and 14) have no inverter of
-  their own on release 2.6's layout and take two spare inverters each,
+  their own on release 2.7's layout and take two spare inverters each,
   146 to 240 um from their flip-flop, which uses both inverters of five
   spare groups on the part (hand-over spare list). Which bits need spares
   follows synthesis, so `PART_SPARE_BITS` is set by hand after the change
@@ -370,7 +243,7 @@ clean layout as it is (run record
   (integration notes).
 - Sign-off's `equiv` of the release layout against release 2.1's
   synthesized netlist with the lane deskew mend (`signoff/wfp_since21.toml`)
-  leaves 69 registers undecided on release 2.6's layout, all products of
+  leaves 69 registers undecided on the layouts of releases 2.6 and 2.7, all products of
   three MAC columns whose unchanged RTL synthesis built otherwise than in
   release 2.1 (115 of five columns on the layouts of releases 2.2 to 2.5);
   it proves every other register, the gated ones among them, and every
@@ -406,16 +279,11 @@ clean layout as it is (run record
   it, because the testbench's simulator resets such a register only at an
   edge of its own clock. This costs area, not power.
 - The main DRC run leaves out the kit's extra rules, as a release of a block
-  of this size does. They were run on their own on the GDS of release 2.2,
-  of release 2.3's part and of release 2.4's 115 MHz part, and found no
-  marker (862 rules, run records "Release 2.2", "Release 2.3" and "Release
-  2.4"). On release 2.6's GDS the run stopped at sign-off's time-out of
-  180 minutes on the loaded machine, so they are not passed there; they
-  found no marker on a GDS of the mended RTL's first layout, which differs
-  from the release's in one net's wiring (run record "Release 2.6"). Each
-  125 MHz part differs from its 115 MHz part on Metal1 to Metal4 and Via1 to
-  Via3 alone, and release 2.5's GDS is equal to release 2.4's on every
-  layer. Metal density is not checked.
+  of this size does. They ran on their own on release 2.7's 115 MHz part's
+  GDS and found no marker (862 rules, 104 minutes with 4 jobs, run record
+  "Release 2.7"). The 125 MHz part differs from it on Metal1 to Metal4 and
+  Via1 to Via3 alone (`gds_layers.rpt`), so those rules were not run on the
+  part's own GDS. Metal density is not checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top.
