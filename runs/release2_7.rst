@@ -34,18 +34,19 @@ the ECO stage's rerouting of the part's nets run on this layout as on
 release 2.6's.
 
 Every step below ran from a clean clone of commit ``b52b625`` beside the
-repository, so that sign-off compared the locked files, with 8 threads
-for the layout and ``make signoff``: ``make signoff``, which built the
-layout, signed it off under both grades, made the 125 MHz part on a copy of
-its final database and signed the part off; ``signoff run --release`` for
-each configuration on the same build with output folders of their own
-(4 jobs each), each started once ``make signoff`` had recorded that
-configuration; ``make handoff`` once ``make signoff`` had recorded both
-grades, and ``make part_handoff`` after it; ``make since21``; and the kit's extra DRC rules on the 115 MHz
-part's GDS (4 jobs). ``--record`` rewrote the clone's ``runs/signoff.csv``, so the hand-over
-file lists name the commit ``b52b625-dirty`` with that one file changed.
-``.ci/run`` ran in a clone of its own. The machine was
-loaded with 12 to 17 threads on 15 cores for most of the run.
+repository, so that sign-off compared the locked files, with 8 threads for
+the layout and ``make signoff``: ``make signoff``, which built the layout,
+signed it off under both grades, made the 125 MHz part on a copy of its
+final database and signed the part off; ``signoff run --release`` for each
+configuration on the same build with output folders of their own (4 jobs
+each), each started once ``make signoff`` had recorded that configuration;
+``make handoff`` once ``make signoff`` had recorded both grades, and ``make
+part_handoff`` after it; ``make since21``; and the kit's extra DRC rules on
+both parts' GDS (4 jobs each). ``--record`` rewrote the clone's
+``runs/signoff.csv``, so the hand-over file lists name the commit
+``b52b625-dirty`` with that one file changed. ``.ci/run`` ran in a clone of
+its own. The machine was loaded with 12 to 17 threads on 15 cores for most
+of the run.
 
 The layout's stages up to routing gave a routed DEF equal to release 2.6's
 byte for byte. The ECO stage resized 21 drivers, moved 17 of them by up to
@@ -107,8 +108,11 @@ Step                                             Result
                                                  checker's proof against the same netlist
                                                  PASS; 13 minutes
 Extra DRC rules on the 115 MHz part's GDS        862 rules, no marker; 104 minutes, 4 jobs
-``make ci``                                      passed on a clean clone of ``39715ef`` in
-                                                 753 s
+Extra DRC rules on the 125 MHz part's GDS        862 rules, no marker; 71 minutes, 4 jobs, run
+                                                 after the other steps
+``make ci``                                      passed on clean clones of ``39715ef`` in 753
+                                                 s and of ``a986248``, the release record's
+                                                 commit, in 737 s
 ===============================================  ================================================
 
 The part's release run ended as follows (``signoff run
@@ -180,9 +184,7 @@ the touched paths (``part_metal.rpt``, equal line for line).
 Not checked
 -----------
 
-Metal density was not checked, and the kit's extra DRC rules ran on the
-115 MHz part's GDS alone; the 125 MHz part's GDS differs from it on Metal1
-to Metal4 and Via1 to Via3 alone (``gds_layers.rpt``). Sign-off's ``equiv`` against
+Metal density was not checked. Sign-off's ``equiv`` against
 release 2.1 with the mend leaves 69 MAC product registers undecided
 (pending row ``wfp_since21:equiv:registers``, tried again in this run); the
 equivalence checker's proof stands in. The

@@ -80,4 +80,4 @@ layout26a,2026-12-27,signoff,0.119,0,0.062,0,0,968670,55847,layout of the mended
 part26a,2026-12-27,layout,,,,,0,,,metal change on a copy of layout26a with bits 1 6 12 13 14 on spare inverters: FAIL def_changes on Metal5 and Via4 (u_reg_bank.range_scale[6] taken onto Metal5 to a reader); with the ECO stage routing that net below Metal5 the change passes with 0 cells changed and 40 nets rerouted
 release26,2026-12-27,signoff,0.119,0,0.062,0,0,968670,55847,release 2.6 from a clean clone of 1cbc8dc: make signoff SIGNOFF PASS wfp125 (29) wfp (29) wfp125_part (30) with every own check; --release SIGNOFF PASS for all three; make handoff and make part_handoff FAIL on the view check (22 comparisons at 0.6 pF on three ring outputs) with every other check passing; the extra DRC rules timed out at 180 minutes on the release GDS
 eco27,2026-12-27,eco,0.119,0,0.062,0,0,,55856,ECO stage of b52b625 on a copy of release 2.6's routed database: 21 output port drivers below sg13g2_buf_4 resized (3 sg13g2_buf_2 ring outputs and 18 sg13g2_buf_1) with no router marker; sign-off --only timing of wfp125 unchanged; view check of the 115 MHz part PASS (10224 comparisons 0 failing worst 7.4 ps)
-release27,2026-12-27,signoff,0.119,0,0.062,0,0,968817,55847,release 2.7 from a clean clone of b52b625: make signoff SIGNOFF PASS wfp125 (29) wfp (29) wfp125_part (30) with every own check; --release SIGNOFF PASS for all three; make handoff and make part_handoff PASS with file lists (view check 0 failing on both parts); extra DRC 862 rules no marker; make since21 69 undecided as on release 2.6
+release27,2026-12-27,signoff,0.119,0,0.062,0,0,968817,55847,release 2.7 from a clean clone of b52b625: make signoff SIGNOFF PASS wfp125 (29) wfp (29) wfp125_part (30) with every own check; --release SIGNOFF PASS for all three; make handoff and make part_handoff PASS with file lists (view check 0 failing on both parts); extra DRC 862 rules no marker on both parts' GDS; make since21 69 undecided as on release 2.6

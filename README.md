@@ -33,7 +33,8 @@ the 115 MHz part under both grades and for the 125 MHz part, with every
 project check passing; `signoff run --release` gave SIGNOFF PASS with
 nothing open for all three; `make handoff` and `make part_handoff` passed
 with every check of the views, the abstract and the feed; the kit's extra
-DRC rules (862) found no marker on the 115 MHz part's GDS; and `make ci` passed on a clean clone of `39715ef` in 753 s.
+DRC rules (862) found no marker on either part's GDS; and `make ci` passed on clean clones of `39715ef` (753 s) and
+`a986248` (737 s), the release record's commit.
 
 The figures of release 2.7 at 8.0 ns, from the sign-off records and the
 project's checks, are given in the following table.
@@ -279,11 +280,9 @@ the layout as it is (run record
   it, because the testbench's simulator resets such a register only at an
   edge of its own clock. This costs area, not power.
 - The main DRC run leaves out the kit's extra rules, as a release of a block
-  of this size does. They ran on their own on release 2.7's 115 MHz part's
-  GDS and found no marker (862 rules, 104 minutes with 4 jobs, run record
-  "Release 2.7"). The 125 MHz part differs from it on Metal1 to Metal4 and
-  Via1 to Via3 alone (`gds_layers.rpt`), so those rules were not run on the
-  part's own GDS. Metal density is not checked.
+  of this size does. They ran on their own on the GDS of both parts of
+  release 2.7 and found no marker (862 rules, 104 and 71 minutes with 4
+  jobs, run record "Release 2.7"). Metal density is not checked.
 - The IR drop is taken at ideal sources where the chip's TopMetal2 straps are
   assumed to cross the block's straps (see the integration notes), so the chip
   grid's own drop comes on top.
